@@ -272,6 +272,8 @@ The ID is compared with the IDs of the head copy and the two copies after it:
 
 At its last byte, the block's assigned copy gets its verdict and leaves the copy store.
 
+A block that the end of a track ends before its byte 2 was never on tape (the flywheel predicted it after the track's last block), so it is dropped: its copy, if one was assigned, stays held as the head copy, is not forwarded and gets no verdict.
+
 A verdict is missed when neither the comma nor a matching ID was found.
 Otherwise it counts the errored bytes and the longest burst of the block.
 A block is flagged when it is missed, when its errored bytes exceed the errored-byte threshold, or when its longest burst exceeds the burst threshold.
@@ -372,7 +374,7 @@ The top sends a lane a copy beat only while the lane has room for the copy.
      - the value of the register named by a read beat
 
 A lane forwards a copy to the top as 32 copy beats and then its verdict beat, and never begins another copy before that verdict beat.
-The forwarding of a copy begins when a block is assigned to it, or when the copy is retired.
+The forwarding of a copy begins at byte 2 of the block assigned to it, once the ID comparison has settled the assignment, or when the copy is retired.
 Read data beats can be sent between any two beats and answer read beats in order.
 When verdict, copy and read data beats are ready together, the verdict beat goes first and read data last.
 

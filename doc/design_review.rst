@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, by working concrete cases through it.
+Each row gives the failing case, its severity, the fix taken into the specification, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test=`` argument (see the verification chapter).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1. A 5-cycle gap after a block's last sample gave a header at 51 cycles, a track end with a 9-cycle flush up to 56, because the decision depth counted valid samples.
+     - serious
+     - Survivors and every later stage advance every cycle with a valid bit, so the 32-cycle depth counts cycles. The front end's gap density (one empty cycle in 16) and a postamble of two pairs are interface rules.
+     - ``gaps``: gaps at the maximum density, a gap right after a last sample, a four-lane track end, latency measured
+   * - R2. A missed block was recognized from the next block's ID (header at 58 to 61 cycles), a two-block dropout desynchronized the copies, and a dead head filled its copy store and stalled the formatter.
+     - serious
+     - The flywheel predicts every block, the head copy's verdict is issued at the predicted last byte, IDs are matched against the head and the next two copies, and old copies time out.
+     - ``missed``: one missed block with latency, a two-block dropout, a dead head for a track, a corrupted ID; the protocol models' retirement rules
+   * - R3. A channel reset during a lane register read left ``ahb_hreadyout`` low for ever, or returned OKAY with zero data.
+     - serious
+     - Both sides of the bridge are reset by ``hresetn``. The ``clk`` side takes the channel reset as an input and answers with ERROR.
+     - ``bridge``: ``rst_n`` asserted in every cycle of a read and of a write handshake
+   * - R4. A formatter block cut by a channel reset was stored from its 9th beat on as a whole block with a wrong ID.
+     - serious
+     - The distributor drops and counts every block whose ``fmt_last`` is not on its 16th beat, so the cut block's remainder is dropped. The discard up to the first ``fmt_last`` after a reset was removed again after the second review (S2).
+     - ``chanreset``: ``rst_n`` at each beat of a block
+   * - R5. A transfer in the first ``hclk`` cycle after ``hresetn`` rose was answered while the slave was still held by a synchronizer.
+     - serious
+     - The slave takes ``hresetn`` directly, timed by recovery and removal. Only the bridge's ``clk`` side synchronizes it.
+     - ``ahbreset`` and ``chanreset``: an access in the first cycle after each reset
+   * - R6. The centred equalizer's look-ahead and reading the header's ID from the SRAM took the budget from 46 to 49 cycles before any gap.
+     - serious
+     - The look-ahead and one gap are in the budget, the tentative slot's ID is kept in flops, and the header register is fed from the lane's output register. The budget is 47.
+     - ``gaps`` and ``workload`` with the cursor at the centre tap, latency measured
+   * - R7. Without a precoder a D21.5 payload gave an all-zero PR4 output, so one noise event spoiled a whole block.
+     - serious
+     - The write channel precodes with 1/(1+D^2) and the framer inverts it.
+     - ``noise``: D21.5 payload with noise; the reference model's bit checks
+   * - R8. Banking by slot parity put a write burst on the head's SRAM and delayed the ID bytes.
+     - minor
+     - Both levels bank by word parity.
+     - ``missed`` and ``workload`` with even distances in blocks
+   * - R9. SRAM input hold at the slow corner (up to 1.25 ns) exceeds the 0.7 ns clock advance by 0.10 to 0.33 ns.
+     - minor
+     - The SRAM clock branch splits at the last buffer level, and one delay cell is budgeted on each of the 76 switching inputs.
+     - hold at both corners on the routed lane (first full pass)
+   * - R10. The top's sample ports had no room for buffers where the south lanes touch the die edge.
+     - minor
+     - Two rows (at least 10 um) between the south lanes and the edge.
+     - the top's floorplan check and the electrical check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1. Copies A and B are lost before the lane gains sync and the first block found is C. Forwarding of A starts at the comma, the ID match at byte 2 retires A and B, and their verdicts overtook A's forwarding, so the top committed a half-written slot and B's verdict had no slot.
+     - serious
+     - A retired copy is forwarded whole and its verdict follows its last copy beat, one copy at a time. A lane never begins another copy before the verdict of the one it forwards.
+     - ``missed``: copies lost before sync, the first block found matching the third copy
+   * - S2. The first whole block after every channel reset was discarded by the rule that drops beats up to the first ``fmt_last``, so it was never verified.
+     - serious
+     - The rule was removed. A block's first beat is the first beat after a reset or after ``fmt_last``, and the length rule alone drops a cut block's remainder.
+     - ``resets`` and ``chanreset``: the first whole block after a reset is stored and verified
+   * - S3. With ``rw_ready`` low and a long dropout on all lanes, flagged blocks beyond the buffer's slots had nowhere to keep their headers and were lost.
+     - serious
+     - The rewrite buffer keeps waiting headers in 8 flop entries and a 256-entry ring in its SRAMs, leaving 44 committed data slots. The distributor holds ``fmt_ready`` low while the copies held in all lanes plus the waiting headers reach 264, so every copy that can still be flagged has a header entry.
+     - ``overflow``: ``rw_ready`` low until no-data headers are returned in order; the protocol models' bound
+   * - S4. ``rst_n`` falling just before a ``clk`` edge cleared the up-bus registers asynchronously while the bridge, on the other reset, sampled them, and ``hresetn`` could clear bridge flops that drive the shared down bus.
+     - serious
+     - Both resets are synchronized on assertion as well as release in the ``clk`` domain, and the top's channel reset is delayed to enter and leave reset in the same cycle as the lanes.
+     - ``bridge`` and ``ahbreset``; the crossings check
+   * - S5. A readable block with a damaged ID was charged to the head copy by one rule and given no verdict by another. After a channel reset, stale blocks would be charged to new copies.
+     - serious
+     - A block is assigned to the head copy only when that copy is due by its write time. Otherwise a block whose ID matches no held copy is counted in ``UNMATCHED`` and gets no verdict.
+     - ``missed``: a corrupted ID and a block that matches no copy
+   * - S6. With gaps at the maximum density, a healthy block's verdict came about 84 cycles after the time-out of the write-to-read distance plus one block time.
+     - serious
+     - The time-out is the distance plus two block times and one tick, and it is suspended while a block is assigned to the head copy.
+     - ``missed``: a healthy block read with gaps at the maximum density

@@ -1,0 +1,376 @@
+import os
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model import build  # noqa: E402
+from model.build import BlockPlan, Case, TrackPlan  # noqa: E402
+
+ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+INTERTRACK = 370
+
+
+def track_pairs(blocks, preamble=5, postamble=1):
+    return (10 * (preamble + postamble) + 1280 * blocks) // 2
+
+
+def track_cycles(blocks, gaps=False):
+    pairs = track_pairs(blocks)
+    return pairs + (pairs // 15 + 1 if gaps else 0)
+
+
+class Ids:
+    def __init__(self, base):
+        self.next = base
+
+    def take(self):
+        value = self.next & 0xFFFF
+        self.next += 1
+        return value
+
+
+def error_at(case, block, count=1, spacing=None):
+    positions = []
+    if spacing is None:
+        positions = case.random.sample(range(3, 128), count)
+    else:
+        first = case.random.randrange(3, 128 - spacing * (count - 1))
+        positions = [first + spacing * i for i in range(count)]
+    for position in positions:
+        block.values[position] = block.payload[position - 3] ^ (1 << case.random.randrange(8))
+    return block
+
+
+def blocks_for(case, ids, count, **options):
+    return [BlockPlan(ids.take(), case.payload(), **options) for _ in range(count)]
+
+
+def verdicts_of(case, lane):
+    return case.result["lanes"][lane].verdicts
+
+
+def expect(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+# workload
+
+def workload():
+    case = Case("workload", 11)
+    isis = [
+        [{0: 64, -1: 9, 1: 5}, {0: 64, -1: 7, 1: 6}],
+        [{0: 64, -1: 10, 1: 4, -2: 2}, {0: 64, -1: 9, 1: 5, -2: 2}],
+        [{0: 64, -1: 8, 1: 6}, {0: 64, -1: 8, 1: 6}],
+        [{0: 64, -1: 11, 1: 3}, {0: 64, -1: 9, 1: 4}],
+    ]
+    offsets = [0, 0, 200, 400]
+    tracks = 4
+    blocks = 16
+    for plan in case.lanes:
+        n = plan.number
+        plan.threshold = 0x0000
+        plan.distance = 40
+        plan.isi = isis[n]
+        ids = Ids(0x1000 * (n + 1))
+        start = 2100 + offsets[n]
+        for t in range(tracks):
+            track_blocks = blocks_for(case, ids, blocks)
+            for block in track_blocks:
+                error_at(case, block)
+            plan.tracks.append(TrackPlan(start, track_blocks, sigma=2.5))
+            start += track_cycles(blocks) + INTERTRACK
+
+    def check(case):
+        for n in range(4):
+            verdicts = verdicts_of(case, n)
+            expect(len(verdicts) == tracks * blocks, "workload lane %d verdict count" % n)
+            expect(all(v.flagged and not v.missed and v.errored >= 1 for v in verdicts),
+                   "workload lane %d: every block flagged" % n)
+            expect(case.result["lanes"][n].unmatched == 0, "workload unmatched")
+        expect(case.result["overflow"] == 0, "workload overflow")
+
+    case.checks.append(check)
+    return case
+
+
+# gaps
+
+def gaps():
+    case = Case("gaps", 12)
+    isi = [{0: 64, -1: 8, 1: 6}, {0: 64, -1: 7, 1: 5}]
+    blocks = 5
+    for plan in case.lanes:
+        n = plan.number
+        plan.threshold = 0x0000
+        plan.isi = isi
+        ids = Ids(0x2000 + 0x100 * n)
+        start = 2100 + 150 * n
+        phases = [3 + 4 * n, 11 - 2 * n]
+        for t in range(2):
+            track_blocks = blocks_for(case, ids, blocks)
+            for index in (1, 3, blocks - 1):
+                error_at(case, track_blocks[index])
+            plan.tracks.append(TrackPlan(start, track_blocks, gap_phase=phases[t],
+                                         gaps_after=(1, blocks - 1), sigma=1.0))
+            start += track_cycles(blocks, gaps=True) + INTERTRACK
+    # the last track of every lane ends in the same cycle
+    start = max(plan.tracks[-1].start + track_cycles(blocks, gaps=True) for plan in case.lanes)
+    start += INTERTRACK
+    for plan in case.lanes:
+        ids = Ids(0x2000 + 0x100 * plan.number + 0x80)
+        track_blocks = blocks_for(case, ids, blocks)
+        for index in (0, 2, blocks - 1):
+            error_at(case, track_blocks[index])
+        plan.tracks.append(TrackPlan(start, track_blocks, gap_phase=7, gaps_after=(0, blocks - 1),
+                                     sigma=1.0))
+
+    def check(case):
+        ends = set()
+        for plan in case.lanes:
+            verdicts = verdicts_of(case, plan.number)
+            expect(len(verdicts) == 3 * blocks, "gaps lane %d verdict count" % plan.number)
+            for track in plan.tracks:
+                last = track.blocks[-1]
+                verdict = [v for v in verdicts if v.copy.id == last.id][0]
+                expect(verdict.flagged and not verdict.missed, "gaps: last block of a track flagged")
+            ends.add(plan.tracks[-1].cycles[-1])
+        expect(len(ends) == 1, "gaps: four-lane track end in one cycle")
+
+    case.checks.append(check)
+    return case
+
+
+# missed, retired, unmatched and dropped blocks
+
+INVALID = [0b0100100100, 0b1011011011, 0b0010100100, 0b1101011011]
+D21_5 = 0b1010101010
+
+
+def missed():
+    case = Case("missed", 13)
+    lanes = case.lanes
+    start = 2100
+
+    # lane 0: one missed block and a two-block dropout
+    ids = Ids(0x3000)
+    first = blocks_for(case, ids, 10)
+    first[3].raw = {0: D21_5, 1: INVALID[0], 2: INVALID[1]}
+    first[6].dropouts = [(0, 127)]
+    first[7].dropouts = [(0, 124)]
+    lanes[0].tracks.append(TrackPlan(start, first, sigma=1.0))
+
+    # lane 1: a dead head for a whole track, then a late first block read with dense gaps
+    ids = Ids(0x3100)
+    dead = blocks_for(case, ids, 6)
+    lanes[1].tracks.append(TrackPlan(start + 60, dead, dead=True, sigma=1.0))
+    late = blocks_for(case, ids, 4, age=(lanes[1].distance + 15) * 64 + 16)
+    lanes[1].tracks.append(TrackPlan(8330, late, gap_phase=5, gaps_after=(0,), sigma=1.0))
+
+    # lane 2: sync first found at the third block, then a copy with no block that times out
+    ids = Ids(0x3200)
+    lost = blocks_for(case, ids, 7)
+    lost[0].dropouts = [(0, 127)]
+    lost[1].dropouts = [(0, 124)]
+    lanes[2].tracks.append(TrackPlan(start + 230, lost, preamble=8, sigma=1.0))
+    orphan = BlockPlan(ids.take(), case.payload(), on_tape=False)
+    lost_track = lanes[2].tracks[0]
+    lost_track.blocks.append(orphan)
+
+    # lane 3: corrupted IDs, a block whose copy the formatter dropped, and malformed blocks
+    lanes[3].threshold = 0x0000
+    ids = Ids(0x3300)
+    corrupt = blocks_for(case, ids, 8)
+    corrupt[2].raw = {1: INVALID[2]}
+    corrupt[5].values = {2: corrupt[5].id >> 8 ^ 0x40}
+    lanes[3].tracks.append(TrackPlan(start + 330, corrupt, sigma=1.0))
+    second = blocks_for(case, ids, 6)
+    second[2].copy = "drop_early"
+    lanes[3].tracks.append(TrackPlan(start + 330 + track_cycles(8) + INTERTRACK, second, sigma=1.0))
+    junk_late = BlockPlan(ids.take(), case.payload(), on_tape=False, copy="drop_late")
+    junk_id = BlockPlan(ids.take(), case.payload(), on_tape=False, copy="drop_id")
+    second.extend([junk_late, junk_id])
+
+    def place(case):
+        track = lost_track
+        last = [block for block in track.blocks if block.on_tape][-1]
+        phantom = last.start_cycle + 640
+        orphan.write_cycle = phantom - (lanes[2].distance - 13) * 64
+        tail = [block for block in second if block.on_tape][-1]
+        junk_late.write_cycle = tail.start_cycle - 500
+        junk_id.write_cycle = tail.start_cycle - 400
+
+    case.prepare.append(place)
+
+    def check(case):
+        v0 = {v.copy.id: v for v in verdicts_of(case, 0)}
+        expect(len(v0) == 10, "missed: lane 0 verdicts")
+        for index in (3, 6, 7):
+            v = v0[first[index].id]
+            expect(v.missed and not v.retired and v.flagged, "missed: lane 0 block %d missed" % index)
+        for index in (0, 1, 2, 4, 5, 8, 9):
+            expect(not v0[first[index].id].flagged, "missed: lane 0 block %d clean" % index)
+        v1 = verdicts_of(case, 1)
+        expect([v.copy.id for v in v1] == [b.id for b in dead + late], "missed: lane 1 order")
+        expect(all(v.retired for v in v1[:6]), "missed: dead head copies time out")
+        expect(all(not v.flagged for v in v1[6:]), "missed: late block read healthy")
+        v2 = verdicts_of(case, 2)
+        expect([v.copy.id for v in v2] == [b.id for b in lost], "missed: lane 2 order")
+        expect(v2[0].retired and v2[1].retired, "missed: lost copies retired by the ID match")
+        expect(all(not v.flagged for v in v2[2:7]), "missed: lane 2 blocks clean")
+        expect(v2[7].retired and v2[7].missed, "missed: orphan copy times out")
+        v3 = {v.copy.id: v for v in verdicts_of(case, 3)}
+        expect(v3[corrupt[2].id].flagged and not v3[corrupt[2].id].missed, "missed: invalid ID byte")
+        expect(v3[corrupt[5].id].errored == 1, "missed: wrong ID value")
+        expect(second[2].id not in v3, "missed: dropped copy has no verdict")
+        expect(case.result["lanes"][3].unmatched == 1, "missed: one unmatched block")
+        expect(case.result["dropped"] == 3, "missed: three formatter blocks dropped")
+
+    case.checks.append(check)
+    return case
+
+
+# noise, code errors and thresholds
+
+def burst_at(case, block, length, first=None):
+    if first is None:
+        first = case.random.randrange(3, 128 - length)
+    for position in range(first, first + length):
+        block.values[position] = block.payload[position - 3] ^ 0x10
+    return block
+
+
+def noise():
+    case = Case("noise", 14)
+    lanes = case.lanes
+    start = 2100
+
+    # lane 0: D21.5 payloads through noise
+    ids = Ids(0x4000)
+    plain = [BlockPlan(ids.take(), case.payload(0xB5)) for _ in range(8)]
+    for index, sigma in ((2, 3.2), (5, 3.6), (6, 3.6)):
+        plain[index].noise = sigma
+    lanes[0].tracks.append(TrackPlan(start, plain, sigma=2.5))
+
+    # lane 1: invalid code groups and disparity errors, every errored block flagged
+    lanes[1].threshold = 0x0000
+    ids = Ids(0x4100)
+    coded = blocks_for(case, ids, 8)
+    coded[1].raw = {40: INVALID[0]}
+    coded[2].raw = {70: INVALID[1], 71: INVALID[3]}
+    coded[3].flips = {20}
+    coded[4].flips = {30, 64, 100}
+    coded[5].raw = {127: INVALID[2]}
+    coded[6].flips = {1}
+    coded[7].raw = {90: INVALID[0]}
+    coded[7].flips = {110}
+    for block in coded:
+        for position in block.flips:
+            if position >= 3:
+                block.payload[position - 3] = 0x00
+    lanes[1].tracks.append(TrackPlan(start + 170, coded, sigma=1.0))
+
+    # lane 2: default thresholds, errored bytes 8 and burst 4
+    ids = Ids(0x4200)
+    near = blocks_for(case, ids, 7)
+    burst_at(case, near[0], 4)
+    burst_at(case, near[1], 5)
+    error_at(case, near[2], 8, spacing=3)
+    error_at(case, near[3], 9, spacing=3)
+    burst_at(case, near[4], 4, 10)
+    burst_at(case, near[4], 4, 60)
+    burst_at(case, near[5], 4, 20)
+    burst_at(case, near[5], 4, 30)
+    error_at(case, near[5], 1)
+    lanes[2].tracks.append(TrackPlan(start + 340, near, sigma=0.8))
+
+    # lane 3: errored bytes 20 and burst 10, and a block wrong in every payload byte
+    lanes[3].threshold = 0x0A14
+    ids = Ids(0x4300)
+    wide = blocks_for(case, ids, 7)
+    error_at(case, wide[0], 20, spacing=4)
+    error_at(case, wide[1], 21, spacing=4)
+    burst_at(case, wide[2], 10)
+    burst_at(case, wide[3], 11)
+    burst_at(case, wide[4], 125, 3)
+    lanes[3].tracks.append(TrackPlan(start + 510, wide, sigma=0.8))
+
+    def check(case):
+        v1 = verdicts_of(case, 1)
+        expect(all(v.flagged and v.errored >= 1 for v in v1[1:]), "noise: code errors flagged")
+        expect(not v1[0].flagged, "noise: clean block")
+        v2 = [(v.errored, v.burst, v.flagged) for v in verdicts_of(case, 2)]
+        expect(v2[:6] == [(4, 4, False), (5, 5, True), (8, 1, False), (9, 1, True),
+                          (8, 4, False), (9, 4, True)], "noise: lane 2 thresholds %s" % v2)
+        v3 = [(v.errored, v.burst, v.flagged) for v in verdicts_of(case, 3)]
+        expect(v3[:5] == [(20, 1, False), (21, 1, True), (10, 10, False), (11, 11, True),
+                          (125, 125, True)], "noise: lane 3 thresholds %s" % v3)
+
+    case.checks.append(check)
+    return case
+
+
+# rewrite buffer overflow and a full copy store
+
+def overflow():
+    case = Case("overflow", 15)
+    lanes = case.lanes
+
+    # lane 2 holds 64 copies with a dead head, so fmt_ready falls until they time out
+    lanes[2].distance = 0
+    ids = Ids(0x5200)
+    hoard = []
+    for index in range(66):
+        block = BlockPlan(ids.take(), case.payload(), on_tape=False, write_cycle=40 + 16 * index)
+        hoard.append(block)
+    lanes[2].tracks.append(TrackPlan(0, hoard, dead=True))
+
+    blocks = 20
+    start = 9400
+    for plan in lanes:
+        n = plan.number
+        plan.threshold = 0x0000
+        ids = Ids(0x5000 + 0x100 * n + 0x80)
+        track_blocks = blocks_for(case, ids, blocks)
+        for block in track_blocks:
+            error_at(case, block)
+        plan.tracks.append(TrackPlan(start + 160 * n, track_blocks, sigma=1.0))
+
+    def place(case):
+        ends = sorted(block.last_pair_cycle + 42 for plan in lanes
+                      for block in plan.tracks[-1].blocks)
+        case.window = (ends[9] + 80, ends[9 + 60] + 20)
+
+    case.prepare.append(place)
+
+    def check(case):
+        result = case.result
+        expect(result["overflow"] == 16, "overflow: %d no-data headers" % result["overflow"])
+        retired = verdicts_of(case, 2)[:66]
+        expect([v.copy.id for v in retired] == [b.id for b in hoard], "overflow: hoard order")
+        expect(all(v.retired for v in retired), "overflow: hoard timed out")
+        expect(result["max_headers"] >= 60, "overflow: header ring")
+        no_data = [v for _, v in result["sent"] if v.no_data]
+        expect(len(no_data) == 16, "overflow: no-data headers")
+
+    case.checks.append(check)
+    return case
+
+
+CASES = [workload, gaps, missed, noise, overflow]
+
+
+def main(names):
+    os.makedirs(ROOT, exist_ok=True)
+    for factory in CASES:
+        if names and factory.__name__ not in names:
+            continue
+        case = factory()
+        build.run_case(case)
+        build.write_case(case, ROOT)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
