@@ -130,7 +130,7 @@ On tape every byte is one code group of the standard 8b/10b code (IEEE 802.3 cla
 Byte 0 is K28.5 and every other byte is a data code group.
 A block is therefore 1,280 channel bits, and blocks of a track follow one another with no bits between them.
 
-A track is written as a preamble of at least 16 sample pairs, then its blocks, then a postamble of at least two sample pairs.
+A track is written as a preamble of at least 16 sample pairs, then its blocks, then a postamble of two to eight sample pairs.
 The preamble and postamble are data code groups that form no comma.
 Running disparity is continuous from the preamble through the postamble.
 
@@ -501,7 +501,7 @@ Lane N's registers sit at 0x100 (N + 1) plus the offset below.
      - 0
      - bits 15:0 blocks read whose ID matched no held copy, wrapping
 
-The equalizer has ``TAPS`` taps for each phase (5 in this release), and the cursor is the centre tap, ``(TAPS - 1) / 2``.
+The equalizer has ``TAPS`` taps for each phase (7 in this release), and the cursor is the centre tap, ``(TAPS - 1) / 2``.
 Bits of taps at or above ``TAPS`` read 0 and ignore writes.
 A coefficient is an 8-bit two's complement value in units of 1/64.
 A coefficient write takes effect within 4 cycles, and its order against samples already in the lane is free.

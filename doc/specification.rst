@@ -56,7 +56,7 @@ From the detectors' survivors onwards every stage advances every cycle.
      - 1
    * - ``equalizer``
      - ``TAPS``-tap FIR for each sample phase, rounding and saturation to 6 bits
-     - 1 of look-ahead, then 2
+     - 2 of look-ahead, then 2
    * - ``pr4_detector`` (two)
      - two-state Viterbi detector for each phase, branch metrics, add-compare-select, register-exchange survivors of 32 cycles
      - 1 + 1 + 32
@@ -93,7 +93,7 @@ The IDs of the head copy and the two copies after it are held in flops and refil
 
 The comparison reads the assigned copy one word ahead of the decoded bytes.
 A block takes 640 cycles and a copy word covers 40 of them, so the comparison uses under 4% of an SRAM's cycles.
-Forwarding reads one word every two cycles, writes from the down bus take at most 16 cycles of every 640, and the ports are never saturated.
+The up bus carries one beat every two cycles, because ``vf_ready`` is registered at the lane's pin, so forwarding a copy takes about 100 cycles. Writes from the down bus take at most 16 cycles of every 640, and the ports are never saturated.
 
 Top
 ---
@@ -141,8 +141,8 @@ The budget is:
      - cycles
    * - lane input register
      - 1
-   * - equalizer look-ahead to the post-cursor samples (one pair)
-     - 1
+   * - equalizer look-ahead to the post-cursor samples (two pairs with 7 taps)
+     - 2
    * - one ``adc_valid`` gap inside that look-ahead
      - 1
    * - equalizer
@@ -164,7 +164,7 @@ The budget is:
    * - three header beats of other lanes ahead of it
      - 3
    * - total
-     - 47
+     - 48
 
 The header's block ID comes from the tentative slot's flops, not from the SRAM.
 Copies retired by an ID match or by the time-out were never located on tape, and their headers are outside the bound.

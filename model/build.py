@@ -101,9 +101,9 @@ class Case:
 
 
 def coefficient_words(taps):
-    values = [tap & 0xFF for tap in taps]
+    values = [tap & 0xFF for tap in taps] + [0] * (8 - len(taps))
     low = values[0] | values[1] << 8 | values[2] << 16 | values[3] << 24
-    high = values[4]
+    high = values[4] | values[5] << 8 | values[6] << 16
     return low, high
 
 

@@ -160,10 +160,12 @@ def default_isi():
     return [{0: 64}, {0: 64}]
 
 
-def equalizer_for(isi, taps=5):
+def equalizer_for(isi, taps=None):
     """Least-squares inverse of the per-phase ISI on the given taps, in 1/64, cursor at the centre."""
     import numpy
 
+    if taps is None:
+        from .lane import TAPS as taps
     centre = (taps - 1) // 2
     result = []
     for phase in (0, 1):

@@ -1,6 +1,11 @@
+import pathlib
+import re
+
 from . import code8b10b as code
 
-TAPS = 5
+# the equalizer size is the package's
+PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "reschen_pkg.sv"
+TAPS = int(re.search(r"localparam\s+int\s+TAPS\s*=\s*(\d+)\s*;", PACKAGE.read_text()).group(1))
 CURSOR = (TAPS - 1) // 2
 DEPTH = 32
 MASK = (1 << DEPTH) - 1

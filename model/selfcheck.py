@@ -47,7 +47,8 @@ def detector_delay():
         if n == 5:
             adc.append((0, 0))
     adc.extend([(0, 0)] * 60)
-    equalizer = lane.Equalizer([[0, 0, 64, 0, 0], [0, 0, 64, 0, 0]])
+    identity = [64 if j == lane.CURSOR else 0 for j in range(lane.TAPS)]
+    equalizer = lane.Equalizer([identity, identity])
     detectors = (lane.Detector(), lane.Detector())
     held = None
     out = []

@@ -1,7 +1,7 @@
 package reschen_pkg;
 
   // equalizer size, set after the first synthesis
-  localparam int TAPS = 5;
+  localparam int TAPS = 7;
 
   localparam int SAMPLE_BITS = 6;
   localparam int COEF_BITS = 8;
