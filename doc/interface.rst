@@ -336,6 +336,8 @@ Every port of ``read_lane`` is registered inside the lane.
      - scan chains
 
 The down bus has no ready.
+The lane registers ``vf_ready`` at its pin, so ``vf_valid`` is high in at most every second cycle, and a beat that is refused is shown again, unchanged, two cycles later.
+This is the only exception to the rule that valid stays high until the beat transfers.
 The top sends a lane a copy beat only while the lane has room for the copy.
 
 .. list-table:: down-bus beats

@@ -95,6 +95,8 @@ module copy_store
 
   // block assignment
   logic                 assigned;
+  logic                 settled;
+  logic                 drop;
   logic                 start_pending;
   logic                 at_start;
   logic                 at_id;
@@ -272,7 +274,10 @@ module copy_store
 
   // assignment at block start waits for the verdict of a block that ended there and for a current write time
   assign start_assign = start_pending && !time_stale && head_present && due && queue_room;
-  assign finish = verdict_valid && assigned;
+
+  // a block end without a byte is a track end, and a block that it ends before byte 2 is dropped
+  assign drop = verdict_valid && !byte_valid && !settled;
+  assign finish = verdict_valid && assigned && !drop;
   assign expire = !assigned && !start_pending && !time_stale && !at_start && !at_id && head_present && expired;
 
   always_comb begin
@@ -290,12 +295,18 @@ module copy_store
       head_slot <= '0;
       logical_count <= '0;
       assigned <= 1'b0;
+      settled <= 1'b0;
       start_pending <= 1'b0;
     end else begin
       head_slot <= head_slot + (SLOT_BITS + 1)'(head_step);
       logical_count <= logical_count + (SLOT_BITS + 1)'(copy_complete) - (SLOT_BITS + 1)'(head_step);
       start_pending <= at_start || (start_pending && time_stale);
-      if (finish) begin
+      if (at_start) begin
+        settled <= 1'b0;
+      end else if (at_id) begin
+        settled <= 1'b1;
+      end
+      if (finish || drop) begin
         assigned <= 1'b0;
       end else if (id_match || start_assign) begin
         assigned <= 1'b1;
@@ -403,7 +414,8 @@ module copy_store
     end
   end
 
-  // forwarding, one copy at a time in copy order, each closed by its verdict
+  // forwarding, one copy at a time in copy order, each closed by its verdict. The head copy waits for
+  // byte 2 of its block, because an id match there can retire it and a dropped block must not forward it.
   assign forward_request = (forward_state == FORWARD_COPY) && !forward_full && !forward_busy && (forward_word != 5'd16);
   assign copy_offer = (forward_state == FORWARD_COPY) && forward_full;
   assign copy_beat = forward_high ? forward_buffer[63:32] : forward_buffer[31:0];
@@ -428,7 +440,7 @@ module copy_store
         FORWARD_IDLE: begin
           forward_word <= '0;
           forward_high <= 1'b0;
-          if ((release_slot != tail_slot) && (released || assigned)) begin
+          if ((release_slot != tail_slot) && (released || (assigned && settled))) begin
             forward_state <= FORWARD_COPY;
           end
         end

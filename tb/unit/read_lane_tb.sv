@@ -5,9 +5,14 @@ module read_lane_tb;
   import reschen_pkg::*;
 
   localparam int PREAMBLE_GROUPS = 4;
-  localparam int POSTAMBLE_BITS = 4;
   localparam int BLOCK_BITS = 1280;
-  localparam int LATENCY_BOUND = 43;
+  localparam int CURSOR = (TAPS - 1) / 2;
+
+  // an equalized sample waits for the pairs that hold its later taps
+  localparam int LOOKAHEAD_PAIRS = (CURSOR + 1) / 2;
+  localparam int LANE_LATENCY = 40 + LOOKAHEAD_PAIRS;
+  localparam int LATENCY_BOUND = LANE_LATENCY + 1;
+  localparam logic [31:0] CURSOR_VALUE = 32'd64 << (8 * CURSOR);
   localparam int WATCHDOG = 400000;
 
   localparam logic [7:0] COEF_EVEN_LO = 8'h00;
@@ -30,6 +35,8 @@ module read_lane_tb;
     bit          missed;
     bit          retired;
     int          last_pair;
+    int          delay;
+    bit          forward_after_id;
   } expected_t;
 
   int failures = 0;
@@ -165,8 +172,8 @@ module read_lane_tb;
     end
   endtask
 
-  task automatic add_postamble();
-    for (int i = 0; i < POSTAMBLE_BITS; i++) begin
+  task automatic add_postamble(input int pairs);
+    for (int i = 0; i < 2 * pairs; i++) begin
       track_bits.push_back(!i[0]);
     end
   endtask
@@ -205,12 +212,14 @@ module read_lane_tb;
     record.missed = missed;
     record.retired = retired;
     record.last_pair = last_pair;
+    record.delay = 0;
+    record.forward_after_id = !retired;
     return record;
   endfunction
 
   // sample driver, precoded, at most one empty cycle in 16
   longint pair_edge [$];
-  int     tracks_driven = 0;
+  bit     random_gaps = 1'b1;
 
   // forced_gaps lists pairs of the track that are followed by an empty cycle
   task automatic drive_track(input bit bits [$], input int forced_gaps [$]);
@@ -218,7 +227,7 @@ module read_lane_tb;
     int until_gap;
     previous[0] = 1'b0;
     previous[1] = 1'b0;
-    until_gap = $urandom_range(16, 40);
+    until_gap = random_gaps ? $urandom_range(16, 40) : -1;
     for (int n = 0; n < bits.size() / 2; n++) begin
       logic [5:0] sample [2];
       for (int phase = 0; phase < 2; phase++) begin
@@ -230,7 +239,7 @@ module read_lane_tb;
       if (until_gap == 0) begin
         @(posedge clk);
         adc_valid <= 1'b0;
-        until_gap = $urandom_range(16, 40);
+        until_gap = random_gaps ? $urandom_range(16, 40) : -1;
       end
       @(posedge clk);
       adc_valid <= 1'b1;
@@ -302,13 +311,27 @@ module read_lane_tb;
     end
   endtask
 
+  // empty cycles that delay a block's verdict, counted over the pairs after its last one
+  function automatic int gap_after(input int last_pair);
+    return int'(pair_edge[last_pair + LOOKAHEAD_PAIRS] - pair_edge[last_pair]) - LOOKAHEAD_PAIRS;
+  endfunction
+
+  // edge at which the verdict of a block ending in last_pair is first shown
+  task automatic wait_verdict_known(input int last_pair);
+    while (pair_edge.size() <= last_pair + LOOKAHEAD_PAIRS || base_latency < 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic longint verdict_edge(input int last_pair);
+    return pair_edge[last_pair] + 1 + base_latency + gap_after(last_pair);
+  endfunction
+
   // a read whose data is ready in the cycle that the verdict leaves the comparison
   task automatic read_before_verdict(input int last_pair);
     logic [31:0] value;
-    while (pair_edge.size() <= last_pair + 1 || base_latency < 0) begin
-      @(posedge clk);
-    end
-    wait_until(pair_edge[last_pair] + base_latency + pair_edge[last_pair + 1] - pair_edge[last_pair] - 1 - 4);
+    wait_verdict_known(last_pair);
+    wait_until(verdict_edge(last_pair) - 5);
     read_register(THRESHOLD, value);
     if (value !== 32'h0000_0408) begin
       fail($sformatf("THRESHOLD reads 0x%08h", value));
@@ -330,6 +353,61 @@ module read_lane_tb;
   // the head copy times out when its age exceeds distance plus 21 ticks, and its forwarding starts at once
   bit timeout_checked = 1'b0;
 
+  // block events at the comparison
+  bit     past_id = 1'b0;
+  longint first_start_edge = -1;
+  int     start_count = 0;
+  int     start_ages [$];
+  int     track_ends = 0;
+  int     end_reached;
+  bit     end_assigned;
+
+  function automatic int head_age();
+    return int'(12'(dut.u_store.tick - dut.u_store.write_time[dut.u_store.head_slot[5:0]]));
+  endfunction
+
+  always @(posedge clk) begin
+    if (dut.byte_valid && dut.byte_first) begin
+      past_id = 1'b0;
+      start_ages.push_back(head_age());
+      start_count++;
+      if (first_start_edge < 0) begin
+        first_start_edge = edge_count;
+      end
+    end
+    if (dut.byte_valid && dut.byte_id) begin
+      past_id = 1'b1;
+    end
+    if (dut.block_end && !dut.byte_valid) begin
+      track_ends++;
+      end_reached = int'(dut.block_reached);
+      end_assigned = dut.u_store.assigned;
+    end
+  end
+
+  // a refused beat is shown again before any other, and nothing is shown in reset
+  bit          refused = 1'b0;
+  logic [1:0]  refused_kind;
+  logic [31:0] refused_data;
+
+  always @(posedge clk) begin
+    if (!dut.lane_rst_n) begin
+      refused = 1'b0;
+      copy_beats.delete();
+      read_values.delete();
+      if (vf_valid) begin
+        fail("vf_valid high in reset");
+      end
+    end else if (vf_valid) begin
+      if (refused && (vf_kind !== refused_kind || vf_data !== refused_data)) begin
+        fail($sformatf("beat of kind %0d refused, then kind %0d shown", refused_kind, vf_kind));
+      end
+      refused = !vf_ready;
+      refused_kind = vf_kind;
+      refused_data = vf_data;
+    end
+  end
+
   always @(posedge clk) begin
     if (vf_valid && vf_ready) begin
       case (vf_kind)
@@ -339,6 +417,10 @@ module read_lane_tb;
             if (12'(dut.u_store.tick - dut.u_store.write_time[13]) != 12'd52) begin
               fail($sformatf("F forwarded at age %0d ticks, expected 52", 12'(dut.u_store.tick - dut.u_store.write_time[13])));
             end
+          end
+          // the forwarding of a copy waits for byte 2 of its block
+          if (copy_beats.size() == 0 && expected.size() != 0 && expected[0].forward_after_id && !past_id) begin
+            fail($sformatf("%s forwarded before byte 2 of its block", expected[0].name));
           end
           copy_beats.push_back(vf_data);
         end
@@ -388,28 +470,39 @@ module read_lane_tb;
     if (record.last_pair >= 0) begin
       int gap;
       latency = edge_count - 1 - pair_edge[record.last_pair];
-      gap = int'(pair_edge[record.last_pair + 1] - pair_edge[record.last_pair] - 1);
-      $display("%s: verdict 0x%05h, latency %0d cycles with %0d empty cycles after the last pair", record.name, beat[18:0], latency, gap);
-      if (latency > worst_latency) begin
-        worst_latency = int'(latency);
+      gap = gap_after(record.last_pair);
+      $display("%s: verdict 0x%05h, latency %0d cycles with %0d empty cycles after the last pair and %0d refused",
+               record.name, beat[18:0], latency, gap, record.delay);
+      if (latency - record.delay > worst_latency) begin
+        worst_latency = int'(latency) - record.delay;
       end
-      if (latency > LATENCY_BOUND) begin
-        fail($sformatf("%s: verdict latency %0d exceeds %0d", record.name, latency, LATENCY_BOUND));
+      if (latency - record.delay > LATENCY_BOUND) begin
+        fail($sformatf("%s: verdict latency %0d exceeds %0d", record.name, latency - record.delay, LATENCY_BOUND));
       end
       // every block of a lane sees the same pipeline, so a later verdict that is late was held back
       if (base_latency < 0) begin
-        base_latency = int'(latency) - gap;
-      end else if (latency != base_latency + gap) begin
-        fail($sformatf("%s: verdict latency %0d, expected %0d", record.name, latency, base_latency + gap));
+        base_latency = int'(latency) - gap - record.delay;
+        if (base_latency != LANE_LATENCY) begin
+          fail($sformatf("%s: lane latency %0d, expected %0d", record.name, base_latency, LANE_LATENCY));
+        end
+      end else if (latency != base_latency + gap + record.delay) begin
+        fail($sformatf("%s: verdict latency %0d, expected %0d", record.name, latency, base_latency + gap + record.delay));
       end
     end else begin
       $display("%s: verdict 0x%05h", record.name, beat[18:0]);
     end
   endtask
 
-  // random refusals on the up bus where enabled
+  // random refusals on the up bus where enabled, and refusals at the edges from refuse_first to refuse_last
+  longint refuse_first = -1;
+  longint refuse_last = -1;
+
   always @(posedge clk) begin
-    vf_ready <= ready_noise ? ($urandom_range(0, 3) != 0) : 1'b1;
+    if (edge_count + 1 >= refuse_first && edge_count + 1 <= refuse_last) begin
+      vf_ready <= 1'b0;
+    end else begin
+      vf_ready <= ready_noise ? ($urandom_range(0, 3) != 0) : 1'b1;
+    end
   end
 
   function automatic int last_pair_of(input int pairs_before, input int bits_before, input int block_number);
@@ -450,6 +543,217 @@ module read_lane_tb;
   longint start_edge;
   int     preamble_bits;
   logic [31:0] value;
+  expected_t   entry;
+
+  block_t h1_block;
+  block_t h2_block;
+  block_t h3_block;
+  block_t m_block;
+  block_t n_block;
+  block_t k1_block;
+  block_t k2_block;
+  block_t k3_block;
+  block_t l_block;
+  bit     track_four [$];
+  bit     track_five [$];
+  int     h1_last;
+  int     h2_last;
+  int     start_delay;
+  int     first_age;
+  int     ends_before;
+
+  // refuses the up bus around the edge at which a verdict is first shown
+  task automatic refuse_verdict(input int last_pair, input int lead, input int trail);
+    wait_verdict_known(last_pair);
+    refuse_first = verdict_edge(last_pair) - lead;
+    refuse_last = verdict_edge(last_pair) + trail;
+  endtask
+
+  // the track's first block starts at the comparison in the middle of the tick at which the newest copy
+  // reaches the given age, and the age seen at that start is returned
+  task automatic drive_aligned(input bit bits [$], input int age, output int seen);
+    int     written;
+    int     ticks;
+    longint target;
+    int     starts;
+    repeat (4) @(posedge clk);
+    written = int'(dut.u_store.write_time[6'(dut.u_store.tail_slot - 1'b1)]);
+    ticks = int'(12'(written + age - int'(dut.u_store.tick)));
+    target = edge_count + 64 * ticks + 32 - longint'(dut.u_store.prescale);
+    wait_until(target - start_delay - (preamble_bits + 9) / 2);
+    starts = start_count;
+    drive_track(bits, '{});
+    seen = (start_count > starts) ? start_ages[starts] : -1;
+  endtask
+
+  // track 4: H1, then a postamble of eight pairs whose first group the flywheel takes as byte 0 of a block
+  // while H2 is due. That block ends at the track end before byte 2 and is dropped. Track 5 holds H2,
+  // which is verified, and H3, which the track end cuts after byte 59. The up bus refuses the verdict beats
+  // of H1 and H2, and a read is answered next to H2's.
+  task automatic phantom_tracks();
+    send_copy(h1_block);
+    send_copy(h2_block);
+    start_edge = edge_count;
+    start_track();
+    add_block(h1_block, 1'b1, 128);
+    add_postamble(8);
+    track_four = track_bits;
+    start_track();
+    add_block(h2_block, 1'b1, 128);
+    add_block(h3_block, 1'b1, 60);
+    add_postamble(2);
+    track_five = track_bits;
+    pairs_before = pair_edge.size();
+    h1_last = last_pair_of(pairs_before, preamble_bits, 0);
+    h2_last = last_pair_of(pairs_before + track_four.size() / 2, preamble_bits, 0);
+    entry = expect_block("H1", h1_block, 0, 0, 1'b0, 1'b0, 1'b0, h1_last);
+    entry.delay = 4;
+    expected.push_back(entry);
+    entry = expect_block("H2", h2_block, 0, 0, 1'b0, 1'b0, 1'b0, h2_last);
+    entry.delay = 2;
+    expected.push_back(entry);
+    expected.push_back(expect_block("H3", h3_block, 68, 68, 1'b1, 1'b0, 1'b0, -1));
+    ends_before = track_ends;
+    fork
+      begin
+        wait_until(start_edge + 64 * 14);
+        send_copy(h3_block);
+        refuse_verdict(h1_last, 1, 2);
+        refuse_verdict(h2_last, 0, 0);
+        read_before_verdict(h2_last);
+      end
+      begin
+        wait_until(start_edge + 1330);
+        drive_track(track_four, '{});
+        if (track_ends != ends_before + 1 || end_reached != 1 || !end_assigned) begin
+          fail($sformatf("track 4 ended %0d blocks, the last after %0d bytes, assigned %0d", track_ends - ends_before,
+                         end_reached, end_assigned));
+        end
+        if (copy_beats.size() != 0 || expected.size() != 2) begin
+          fail($sformatf("after track 4, %0d copy beats and %0d verdicts outstanding", copy_beats.size(), expected.size()));
+        end
+        check_register(LANE_STATUS, {17'd0, 7'd2, 8'd0});
+        check_register(UNMATCHED, 32'd1);
+        wait_until(start_edge + 2400);
+        drive_track(track_five, '{});
+      end
+    join
+    wait_expected(2000);
+    check_register(LANE_STATUS, 32'd0);
+    check_register(UNMATCHED, 32'd1);
+  endtask
+
+  // tracks 6 and 7: the head copy is due from an age of exactly D - 10 ticks. M's block, with a damaged id,
+  // starts when M is 20 ticks old and is verified against M. N's block, damaged alike, starts when N is
+  // 19 ticks old and is unmatched, and N's intact block that follows is verified.
+  task automatic due_tracks();
+    random_gaps = 1'b0;
+    send_copy(m_block);
+    start_track();
+    tape = m_block;
+    tape[1] = 8'hEE;
+    tape[2] = 8'hEE;
+    add_block(tape, 1'b1, 128);
+    add_postamble(2);
+    pairs_before = pair_edge.size();
+    expected.push_back(expect_block("M", m_block, 2, 2, 1'b0, 1'b0, 1'b0, last_pair_of(pairs_before, preamble_bits, 0)));
+    drive_aligned(track_bits, 20, first_age);
+    if (first_age != 20) begin
+      fail($sformatf("M's block started at age %0d, expected 20", first_age));
+    end
+    wait_expected(2000);
+    check_register(UNMATCHED, 32'd1);
+
+    send_copy(n_block);
+    start_track();
+    tape = n_block;
+    tape[1] = 8'hEE;
+    tape[2] = 8'hEE;
+    add_block(tape, 1'b1, 128);
+    add_block(n_block, 1'b1, 128);
+    add_postamble(2);
+    pairs_before = pair_edge.size();
+    expected.push_back(expect_block("N", n_block, 0, 0, 1'b0, 1'b0, 1'b0, last_pair_of(pairs_before, preamble_bits, 1)));
+    drive_aligned(track_bits, 19, first_age);
+    if (first_age != 19) begin
+      fail($sformatf("N's block started at age %0d, expected 19", first_age));
+    end
+    wait_expected(2000);
+    check_register(UNMATCHED, 32'd2);
+    check_register(LANE_STATUS, 32'd0);
+    random_gaps = 1'b1;
+  endtask
+
+  // track 8: K1 is verified, and a channel reset during the forwarding of K2 clears the lane. K3's block,
+  // found after the reset, matches no copy. A register is read in the first cycle after the reset.
+  task automatic reset_track();
+    send_copy(k1_block);
+    send_copy(k2_block);
+    send_copy(k3_block);
+    start_edge = edge_count;
+    start_track();
+    add_block(k1_block, 1'b1, 128);
+    add_block(k2_block, 1'b1, 128);
+    add_block(k3_block, 1'b1, 128);
+    add_postamble(2);
+    pairs_before = pair_edge.size();
+    expected.push_back(expect_block("K1", k1_block, 0, 0, 1'b0, 1'b0, 1'b0, last_pair_of(pairs_before, preamble_bits, 0)));
+    fork
+      begin
+        wait_until(start_edge + 1330);
+        drive_track(track_bits, '{});
+      end
+      begin
+        while (expected.size() != 0 || copy_beats.size() < 8) begin
+          @(posedge clk);
+        end
+        rst_n <= 1'b0;
+        repeat (8) @(posedge clk);
+        rst_n <= 1'b1;
+        // driven on the falling edge, so the beat meets the first rising edge out of reset
+        @(negedge clk);
+        while (!dut.lane_rst_n) begin
+          @(negedge clk);
+        end
+        wc_valid <= 1'b1;
+        wc_kind <= WC_REGISTER;
+        wc_data <= {1'b0, 23'd0, DISTANCE, 32'hDEAD_BEEF};
+        @(negedge clk);
+        wc_valid <= 1'b0;
+        if (!dut.down_valid || dut.down_kind != WC_REGISTER) begin
+          fail("read beat not taken in the first cycle after the reset");
+        end
+        repeat (20) @(posedge clk);
+        if (read_values.size() != 1 || read_values[0] !== 32'd40) begin
+          fail($sformatf("%0d reads after the reset, first 0x%08h, expected the DISTANCE reset value", read_values.size(), read_values[0]));
+        end
+        read_values.delete();
+      end
+    join
+    check_register(UNMATCHED, 32'd1);
+    check_register(LANE_STATUS, 32'd0);
+    check_register(THRESHOLD, 32'h0000_0408);
+    check_register(COEF_EVEN_LO, CURSOR_VALUE);
+    if (copy_beats.size() != 0) begin
+      fail($sformatf("%0d copy beats after the reset", copy_beats.size()));
+    end
+  endtask
+
+  // track 9: L is verified at the reset distance of 40 ticks
+  task automatic reset_distance_track();
+    send_copy(l_block);
+    start_edge = edge_count;
+    start_track();
+    add_block(l_block, 1'b1, 128);
+    add_postamble(2);
+    pairs_before = pair_edge.size();
+    expected.push_back(expect_block("L", l_block, 0, 0, 1'b0, 1'b0, 1'b0, last_pair_of(pairs_before, preamble_bits, 0)));
+    wait_until(start_edge + 64 * 31);
+    drive_track(track_bits, '{});
+    wait_expected(2000);
+    check_register(UNMATCHED, 32'd1);
+    check_register(LANE_STATUS, 32'd0);
+  endtask
 
   initial begin
     preamble_bits = 10 * PREAMBLE_GROUPS;
@@ -469,6 +773,15 @@ module read_lane_tb;
     w_block = make_block(16'h0D04, 14);
     y_block = make_block(16'h0D05, 15);
     z_block = make_block(16'h0D06, 16);
+    h1_block = make_block(16'h0E01, 17);
+    h2_block = make_block(16'h0E02, 18);
+    h3_block = make_block(16'h0E03, 19);
+    m_block = make_block(16'h0F01, 20);
+    n_block = make_block(16'h0F02, 21);
+    k1_block = make_block(16'h1001, 22);
+    k2_block = make_block(16'h1002, 23);
+    k3_block = make_block(16'h1003, 24);
+    l_block = make_block(16'h1004, 25);
 
     // reset asserted while the clock runs
     repeat (5) @(posedge clk);
@@ -478,16 +791,16 @@ module read_lane_tb;
     repeat (10) @(posedge clk);
 
     // register reset values and write-read
-    check_register(COEF_EVEN_LO, 32'h0040_0000);
+    check_register(COEF_EVEN_LO, CURSOR_VALUE);
     check_register(COEF_EVEN_HI, 32'h0000_0000);
-    check_register(COEF_ODD_LO, 32'h0040_0000);
+    check_register(COEF_ODD_LO, CURSOR_VALUE);
     check_register(COEF_ODD_HI, 32'h0000_0000);
     check_register(THRESHOLD, 32'h0000_0408);
     check_register(DISTANCE, 32'd40);
     check_register(LANE_STATUS, 32'd0);
     check_register(UNMATCHED, 32'd0);
     write_register(COEF_EVEN_HI, 32'hFFFF_FFFF);
-    check_register(COEF_EVEN_HI, (TAPS > 4) ? 32'h0000_00FF : 32'h0);
+    check_register(COEF_EVEN_HI, (TAPS > 4) ? (32'hFFFF_FFFF >> (8 * (8 - TAPS))) : 32'h0);
     write_register(COEF_EVEN_HI, 32'h0);
     write_register(THRESHOLD, 32'hFFFF_0408);
     check_register(THRESHOLD, 32'h0000_0408);
@@ -512,7 +825,7 @@ module read_lane_tb;
     tape[2] = 8'hFF;
     add_block(tape, 1'b0, 128);
     add_block(e_block, 1'b1, 128);
-    add_postamble();
+    add_postamble(2);
     pairs_before = pair_edge.size();
     expected.push_back(expect_block("A", a_block, 0, 0, 1'b0, 1'b0, 1'b0, last_pair_of(pairs_before, preamble_bits, 0)));
     expected.push_back(expect_block("B", b_block, 6, 5, 1'b1, 1'b0, 1'b0, last_pair_of(pairs_before, preamble_bits, 1)));
@@ -546,6 +859,7 @@ module read_lane_tb;
     wait_expected(2000);
     check_register(LANE_STATUS, 32'd0);
     check_register(UNMATCHED, 32'd0);
+    start_delay = int'(first_start_edge - pair_edge[(preamble_bits + 9) / 2]);
 
     // track 2: T cut short at byte 40 by U's comma, U whose burst passes the threshold at its last byte,
     // then X with no copy
@@ -560,7 +874,7 @@ module read_lane_tb;
     end
     add_block(tape, 1'b1, 128);
     add_block(x_block, 1'b1, 128);
-    add_postamble();
+    add_postamble(2);
     pairs_before = pair_edge.size();
     expected.push_back(expect_block("T", t_block, 88, 88, 1'b1, 1'b0, 1'b0, -1));
     expected.push_back(expect_block("U", u_block, 5, 5, 1'b1, 1'b0, 1'b0, pairs_before + (preamble_bits + 400 + BLOCK_BITS - 1) / 2));
@@ -584,11 +898,14 @@ module read_lane_tb;
     add_block(r_block, 1'b1, 128);
     add_block(v_block, 1'b0, 128);
     add_block(z_block, 1'b1, 128);
-    add_postamble();
+    add_postamble(2);
     track_bits.push_back(1'b1);
     pairs_before = pair_edge.size();
     opening_bits = preamble_bits + 21;
-    expected.push_back(expect_block("Q", q_block, 126, 126, 1'b1, 1'b0, 1'b0, -1));
+    // Q is forwarded once R's comma has ended it
+    entry = expect_block("Q", q_block, 126, 126, 1'b1, 1'b0, 1'b0, -1);
+    entry.forward_after_id = 1'b0;
+    expected.push_back(entry);
     expected.push_back(expect_block("R", r_block, 0, 0, 1'b0, 1'b0, 1'b0, last_pair_of(pairs_before, opening_bits, 0)));
     expected.push_back(expect_block("V", v_block, 1, 1, 1'b0, 1'b0, 1'b0, last_pair_of(pairs_before, opening_bits, 1)));
     expected.push_back(expect_block("W", w_block, 0, 0, 1'b1, 1'b1, 1'b1, -1));
@@ -617,6 +934,11 @@ module read_lane_tb;
     end
     ready_noise = 1'b0;
     check_register(LANE_STATUS, 32'd0);
+
+    phantom_tracks();
+    due_tracks();
+    reset_track();
+    reset_distance_track();
 
     repeat (20) @(posedge clk);
     if (copy_beats.size() != 0) begin
