@@ -57,17 +57,17 @@
       "+test=chanreset",
       "+test=ahbreset",
       "+test=bridge",
-      "+test=resets"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/reschen_model.py",
+  "model": "model/top.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/read_lane/config.mk",
+    "config": "flow/lane/config.mk",
     "sdc": [
       "constraints/read_lane.func.sdc"
     ]

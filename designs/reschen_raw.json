@@ -68,13 +68,14 @@
       "+test=chanreset",
       "+test=ahbreset",
       "+test=bridge",
-      "+test=resets"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/reschen_model.py",
+  "model": "model/top.py",
   "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "read_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -1,0 +1,24 @@
+include = "signoff/read_lane.limits.toml"
+design = "designs/read_lane.json"
+
+[files]
+synth = "build/flow/read_lane/1_synth.v"
+odb = "build/flow/read_lane/6_final.odb"
+gds = "build/flow/read_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/read_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/read_lane.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"

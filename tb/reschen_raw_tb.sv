@@ -1,0 +1,2093 @@
+`timescale 1ns/1ps
+
+package write_channel_pkg;
+
+  // 5b/6b groups abcdei at negative running disparity
+  function automatic logic [5:0] group_6b(input logic [4:0] value);
+    case (value)
+      5'd0: return 6'b100111;
+      5'd1: return 6'b011101;
+      5'd2: return 6'b101101;
+      5'd3: return 6'b110001;
+      5'd4: return 6'b110101;
+      5'd5: return 6'b101001;
+      5'd6: return 6'b011001;
+      5'd7: return 6'b111000;
+      5'd8: return 6'b111001;
+      5'd9: return 6'b100101;
+      5'd10: return 6'b010101;
+      5'd11: return 6'b110100;
+      5'd12: return 6'b001101;
+      5'd13: return 6'b101100;
+      5'd14: return 6'b011100;
+      5'd15: return 6'b010111;
+      5'd16: return 6'b011011;
+      5'd17: return 6'b100011;
+      5'd18: return 6'b010011;
+      5'd19: return 6'b110010;
+      5'd20: return 6'b001011;
+      5'd21: return 6'b101010;
+      5'd22: return 6'b011010;
+      5'd23: return 6'b111010;
+      5'd24: return 6'b110011;
+      5'd25: return 6'b100110;
+      5'd26: return 6'b010110;
+      5'd27: return 6'b110110;
+      5'd28: return 6'b001110;
+      5'd29: return 6'b101110;
+      5'd30: return 6'b011110;
+      default: return 6'b101011;
+    endcase
+  endfunction
+
+  // 3b/4b groups fghj at negative running disparity
+  function automatic logic [3:0] group_4b(input logic [2:0] value, input logic [4:0] low, input logic positive);
+    case (value)
+      3'd0: return 4'b1011;
+      3'd1: return 4'b1001;
+      3'd2: return 4'b0101;
+      3'd3: return 4'b1100;
+      3'd4: return 4'b1101;
+      3'd5: return 4'b1010;
+      3'd6: return 4'b0110;
+      default: begin
+        // alternate D.x.7 avoids a run of five inside the group pair
+        if (!positive && (low == 5'd17 || low == 5'd18 || low == 5'd20))
+          return 4'b0111;
+        if (positive && (low == 5'd11 || low == 5'd13 || low == 5'd14))
+          return 4'b0111;
+        return 4'b1110;
+      end
+    endcase
+  endfunction
+
+  // one code group abcdeifghj, a in bit 9; control encodes K28.5 only
+  function automatic logic [9:0] encode_8b10b(input logic [7:0] value, input logic control, inout logic positive);
+    logic [5:0] six;
+    logic [3:0] four;
+
+    six = control ? 6'b001111 : group_6b(value[4:0]);
+    if ($countones(six) == 3) begin
+      if (!control && value[4:0] == 5'd7 && positive)
+        six = 6'b000111;
+    end else begin
+      if (positive)
+        six = ~six;
+      positive = ~positive;
+    end
+
+    four = control ? 4'b0101 : group_4b(value[7:5], value[4:0], positive);
+    if ($countones(four) == 2) begin
+      if (positive && (control || value[7:5] == 3'd3))
+        four = ~four;
+    end else begin
+      if (positive)
+        four = ~four;
+      positive = ~positive;
+    end
+
+    return {six, four};
+  endfunction
+
+  // ideal 1 - D^2 read sample of a precoded bit, p(k) = c(k) xor p(k-2)
+  function automatic int precoded_sample(input logic coded, inout logic [1:0] history);
+    logic precoded;
+    int sample;
+
+    precoded = coded ^ history[1];
+    sample = 16 * (int'(precoded) - int'(history[1]));
+    history = {history[0], precoded};
+    return sample;
+  endfunction
+
+endpackage
+
+module reschen_raw_tb;
+
+  import write_channel_pkg::*;
+
+  localparam int LANES = 4;
+  localparam int CASE_CYCLES = 1 << 20;
+  localparam int CASE_BEATS = 1 << 17;
+  localparam int CASE_HEADERS = 1 << 15;
+  localparam int CASE_WORDS = 1 << 19;
+  localparam int CASE_REGISTERS = 1024;
+  localparam int LATENCY_BOUND = 50;
+  localparam int AHB_WAIT_LIMIT = 256;
+  localparam real HCLK_PERIOD = 20.0;
+  localparam real HCLK_PHASE = 3.1;
+  localparam real HCLK_DRIVE = 2.0;
+
+  // block kinds on tape
+  localparam int CLEAN = 0;
+  localparam int CORRUPT = 1;
+  localparam int MISSED = 2;
+
+  // top registers
+  localparam logic [11:0] RW_STATUS = 12'h000;
+  localparam logic [11:0] RW_OVERFLOW = 12'h004;
+  localparam logic [11:0] FMT_DROPPED = 12'h008;
+  localparam logic [11:0] COPIES_HELD = 12'h00C;
+
+  // lane register offsets
+  localparam int COEF_EVEN_LO = 'h00;
+  localparam int COEF_EVEN_HI = 'h04;
+  localparam int COEF_ODD_LO = 'h08;
+  localparam int COEF_ODD_HI = 'h0C;
+  localparam int THRESHOLD = 'h10;
+  localparam int DISTANCE = 'h14;
+  localparam int LANE_STATUS = 'h18;
+  localparam int UNMATCHED = 'h1C;
+
+  // design ports
+  logic clk;
+  logic rst_n;
+  logic hclk;
+  logic hresetn;
+  logic [3:0] adc_valid;
+  logic [11:0] adc_data [LANES];
+  logic fmt_valid;
+  logic fmt_ready;
+  logic [63:0] fmt_data;
+  logic [15:0] fmt_id;
+  logic [1:0] fmt_head;
+  logic fmt_last;
+  logic rw_valid;
+  logic rw_ready;
+  logic [63:0] rw_data;
+  logic [15:0] rw_id;
+  logic [1:0] rw_head;
+  logic rw_header;
+  logic rw_last;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic [19:0] scan_out;
+
+  // single slave, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  reschen_raw dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .adc0_valid    (adc_valid[0]),
+    .adc0_data     (adc_data[0]),
+    .adc1_valid    (adc_valid[1]),
+    .adc1_data     (adc_data[1]),
+    .adc2_valid    (adc_valid[2]),
+    .adc2_data     (adc_data[2]),
+    .adc3_valid    (adc_valid[3]),
+    .adc3_data     (adc_data[3]),
+    .fmt_valid     (fmt_valid),
+    .fmt_ready     (fmt_ready),
+    .fmt_data      (fmt_data),
+    .fmt_id        (fmt_id),
+    .fmt_head      (fmt_head),
+    .fmt_last      (fmt_last),
+    .rw_valid      (rw_valid),
+    .rw_ready      (rw_ready),
+    .rw_data       (rw_data),
+    .rw_id         (rw_id),
+    .rw_head       (rw_head),
+    .rw_header     (rw_header),
+    .rw_last       (rw_last),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (20'd0),
+    .scan_out      (scan_out)
+  );
+
+  // run state
+  string test_name;
+  int errors;
+  int error_prints;
+  real clk_period;
+  real drive_delay;
+  longint watchdog_cycles;
+
+  logic run_incomplete;
+  int taps;
+
+  // random numbers of the bench's own, independent of the simulator's seed
+  logic [31:0] random_state;
+
+  // clocks and idle inputs
+  initial begin
+    clk = 1'b0;
+    hclk = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    adc_valid = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      adc_data[lane] = '0;
+    fmt_valid = 1'b0;
+    fmt_data = '0;
+    fmt_id = '0;
+    fmt_head = '0;
+    fmt_last = 1'b0;
+    rw_ready = 1'b1;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = '0;
+    clk_period = 8.695;
+    if ($value$plusargs("period_ns=%f", clk_period))
+      $display("clk period %0.3f ns", clk_period);
+    drive_delay = clk_period / 8.0;
+    fork
+      forever begin
+        #(clk_period / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(HCLK_PHASE);
+        forever begin
+          hclk = 1'b1;
+          #(HCLK_PERIOD / 2.0);
+          hclk = 1'b0;
+          #(HCLK_PERIOD / 2.0);
+        end
+      end
+    join_none
+  end
+
+  // Inputs are driven a little after each rising clk edge and outputs are sampled at the falling edge before
+  // the edge that takes them, so the bench never races the design on an edge.
+
+  longint cycle;
+  event tick;
+  logic monitor_on;
+  longint reset_low_edge;
+  longint reset_high_edge;
+  logic rst_n_previous;
+
+  logic sampled_fmt_ready;
+  logic sampled_rw_valid;
+  logic [63:0] sampled_rw_data;
+  logic [15:0] sampled_rw_id;
+  logic [1:0] sampled_rw_head;
+  logic sampled_rw_header;
+  logic sampled_rw_last;
+
+  // samples: per lane queue of {valid, data} with a block tag on the pair of a block's last bit
+  logic [12:0] sample_queue [LANES][$];
+  int sample_tag [LANES][$];
+
+  // case replay
+  logic replay_active;
+  longint replay_base;
+  int replay_length;
+  logic [52:0] case_adc [CASE_CYCLES];
+
+  // formatter
+  typedef struct packed {
+    longint earliest;
+    logic [15:0] id;
+    logic [1:0] head;
+    logic last;
+    logic [63:0] data;
+    int token;
+    int word;
+  } beat_t;
+
+  beat_t fmt_queue [$];
+  beat_t fmt_current;
+  logic fmt_current_valid;
+  int fmt_taken_total;
+  beat_t fmt_taken_last;
+  longint fmt_taken_cycle;
+  int block_beats_taken [int];
+  longint first_beat_after_reset;
+  event fmt_taken;
+
+  // rewrite stream
+  int rw_ready_mode;
+  longint rw_low_first;
+  longint rw_low_last;
+  logic rw_holding;
+  logic [84:0] rw_held;
+  longint rw_since;
+
+  initial begin
+    cycle = 0;
+    monitor_on = 1'b0;
+    reset_low_edge = -100;
+    reset_high_edge = -100;
+    rst_n_previous = 1'b1;
+    sampled_fmt_ready = 1'b0;
+    sampled_rw_valid = 1'b0;
+    sampled_rw_data = '0;
+    sampled_rw_id = '0;
+    sampled_rw_head = '0;
+    sampled_rw_header = 1'b0;
+    sampled_rw_last = 1'b0;
+    replay_active = 1'b0;
+    replay_base = 0;
+    replay_length = 0;
+    fmt_current = '0;
+    fmt_current_valid = 1'b0;
+    fmt_taken_total = 0;
+    fmt_taken_last = '0;
+    fmt_taken_cycle = 0;
+    first_beat_after_reset = -1;
+    rw_ready_mode = 0;
+    rw_low_first = -1;
+    rw_low_last = -1;
+    rw_holding = 1'b0;
+    rw_held = '0;
+    rw_since = 0;
+    forever begin
+      @(posedge clk);
+      cycle = cycle + 1;
+      bench::edge_checks();
+      if (cycle > watchdog_cycles) begin
+        bench::fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+        run_incomplete = 1'b1;
+        bench::finish_run();
+      end
+      #(drive_delay);
+      bench::drive_inputs();
+      -> tick;
+      @(negedge clk);
+      sampled_fmt_ready = fmt_ready;
+      sampled_rw_valid = rw_valid;
+      sampled_rw_data = rw_data;
+      sampled_rw_id = rw_id;
+      sampled_rw_head = rw_head;
+      sampled_rw_header = rw_header;
+      sampled_rw_last = rw_last;
+    end
+  end
+
+  // expected rewrite stream
+
+  // header word as in the case files: lane, {0, no data, retired, missed}, id, burst, errored
+  logic [63:0] token_header [int];
+  int token_data [int];
+  longint token_last_bit [int];
+  int expect_queue [LANES][$];
+  logic [63:0] data_pool [$];
+  int pending_data [$];
+  int pending_word;
+  int next_token;
+
+  int latency_count;
+  int latency_worst;
+  logic latency_on;
+  longint last_header_cycle [LANES];
+  int last_header_token [LANES];
+  longint track_end [LANES][$];
+  int header_gap_worst;
+  int header_gaps;
+  int headers_seen;
+  int data_beats_seen;
+
+  // expected counters
+
+  int verified_expected [LANES];
+  int flagged_expected [LANES];
+  int missed_expected [LANES];
+  int errored_expected [LANES];
+  int burst_expected [LANES];
+  int dropped_expected;
+  int threshold_errored [LANES];
+  int threshold_burst [LANES];
+
+  // AHB-Lite master
+
+  longint hcycle;
+  logic sampled_hreadyout;
+  logic sampled_hresp;
+  logic [31:0] sampled_hrdata;
+  logic sampled_hresetn;
+  logic ahb_busy;
+  int idle_violations;
+  int unwaited_accesses;
+  logic ahb_start_now;
+  logic [2:0] ahb_next_burst;
+  realtime ahb_address_time;
+  event ahb_address_taken;
+  int ahb_waits_worst;
+
+  initial begin
+    hcycle = 0;
+    sampled_hreadyout = 1'b1;
+    sampled_hresp = 1'b0;
+    sampled_hrdata = '0;
+    sampled_hresetn = 1'b0;
+    ahb_busy = 1'b0;
+    idle_violations = 0;
+    unwaited_accesses = 0;
+    ahb_start_now = 1'b0;
+    ahb_next_burst = 3'd0;
+    ahb_waits_worst = 0;
+    forever begin
+      @(negedge hclk);
+      sampled_hreadyout = ahb_hreadyout;
+      sampled_hresp = ahb_hresp;
+      sampled_hrdata = ahb_hrdata;
+      @(posedge hclk);
+      hcycle++;
+      sampled_hresetn = hresetn;
+      if (hcycle > 2 && !hresetn && !sampled_hreadyout)
+        bench::fail("ahb_hreadyout low while hresetn is low");
+      // an IDLE transfer gets a zero wait state OKAY response
+      if (hcycle > 2 && hresetn && !ahb_busy && monitor_on && (!sampled_hreadyout || sampled_hresp)) begin
+        if (idle_violations == 0)
+          bench::fail($sformatf("wait state or ERROR on an IDLE transfer: hreadyout %b hresp %b", sampled_hreadyout,
+                                sampled_hresp));
+        idle_violations++;
+      end
+    end
+  end
+
+  // blocks written by the bench
+  logic [7:0] tape_pool [$];
+  int token_tape [int];
+  logic token_comma [int];
+  logic [15:0] token_id [int];
+  int token_lane [int];
+  logic token_flagged [int];
+  int token_errored [int];
+  int token_burst [int];
+  logic token_missed [int];
+  logic [15:0] next_id;
+
+  // track writer state
+  logic track_disparity;
+  logic [1:0] track_history;
+  int track_sample_even;
+  logic track_half;
+  int track_since_gap;
+  logic track_gap_wanted;
+  logic track_gaps;
+  int track_noise;
+
+  // traffic on every lane: tracks of blocks, each copy written twelve ticks ahead of its block
+  int traffic_noise;
+  logic traffic_gaps;
+  int traffic_missed_percent;
+  logic traffic_coarse;
+
+  // case files, with a top bit that marks lines never read
+  logic [32:0] case_params [8];
+  logic [44:0] case_registers [CASE_REGISTERS];
+  logic [128:0] case_formatter [CASE_BEATS];
+  logic [64:0] case_headers [CASE_HEADERS];
+  logic [64:0] case_words [CASE_WORDS];
+  logic [64:0] case_latency [CASE_HEADERS];
+  logic [32:0] case_counters [26];
+
+  // register access kinds of the handshake sweep
+  localparam int LANE_READ = 0;
+  localparam int LANE_WRITE = 1;
+  localparam int TOP_READ = 2;
+  localparam int TOP_WRITE = 3;
+
+  // The procedures are static methods of a class because the simulator inlines a module's tasks at every call,
+  // which made the C++ of this bench too large to build in reasonable time. Methods are compiled once.
+  class bench;
+
+    static task automatic fail(input string message);
+      errors++;
+      if (error_prints < 40) begin
+        error_prints++;
+        if (replay_active)
+          $display("ERROR case cycle %0d (%0t): %s", cycle - replay_base, $time, message);
+        else
+          $display("ERROR cycle %0d (%0t): %s", cycle, $time, message);
+      end
+    endtask
+
+    static task automatic finish_run();
+      if (idle_violations > 0)
+        $display("ERROR %0d hclk cycles of wait states or ERROR on IDLE transfers", idle_violations);
+      if (unwaited_accesses > 0)
+        $display("ERROR %0d accesses completed without a wait state", unwaited_accesses);
+      if (latency_count > 0)
+        $display("FIGURE verify_latency %0d", latency_worst);
+      if (errors == 0 && !run_incomplete)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL with %0d errors", errors);
+      $finish;
+    endtask
+
+    static function automatic logic [31:0] random_next();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 17);
+      random_state = random_state ^ (random_state << 5);
+      return random_state;
+    endfunction
+
+    static function automatic int random_range(input int low, input int high);
+      return low + int'(random_next() % 32'(high - low + 1));
+    endfunction
+
+    static function automatic logic in_channel_reset(input longint edge_number);
+      if (reset_low_edge > reset_high_edge)
+        return edge_number >= reset_low_edge + 5;
+      return edge_number >= reset_low_edge + 5 && edge_number <= reset_high_edge + 4;
+    endfunction
+
+    static function automatic logic near_channel_reset(input longint edge_number);
+      if (reset_low_edge > reset_high_edge)
+        return 1'b1;
+      return edge_number <= reset_high_edge + 4;
+    endfunction
+
+    static task automatic edge_checks();
+      // channel reset edges, rst_n never changes at a clk edge
+      if (!rst_n && rst_n_previous)
+        reset_low_edge = cycle;
+      if (rst_n && !rst_n_previous)
+        reset_high_edge = cycle;
+      rst_n_previous = rst_n;
+      if (in_channel_reset(cycle))
+        monitor_on = 1'b1;
+      if (!monitor_on)
+        return;
+
+      if (in_channel_reset(cycle)) begin
+        if (sampled_fmt_ready)
+          fail("fmt_ready high while the channel reset is in effect");
+        if (sampled_rw_valid)
+          fail("rw_valid high while the channel reset is in effect");
+      end
+
+      // formatter beat
+      if (fmt_valid && sampled_fmt_ready) begin
+        fmt_current_valid = 1'b0;
+        fmt_taken_total++;
+        fmt_taken_last = fmt_current;
+        fmt_taken_cycle = cycle;
+        if (first_beat_after_reset < reset_high_edge)
+          first_beat_after_reset = cycle;
+        if (block_beats_taken.exists(fmt_current.token))
+          block_beats_taken[fmt_current.token]++;
+        else
+          block_beats_taken[fmt_current.token] = 1;
+        -> fmt_taken;
+      end
+
+      // rewrite beat
+      if (sampled_rw_valid) begin
+        if (rw_holding) begin
+          if ({sampled_rw_data, sampled_rw_id, sampled_rw_head, sampled_rw_header, sampled_rw_last} != rw_held)
+            fail("rewrite beat changed while rw_ready was low");
+        end else begin
+          rw_holding = 1'b1;
+          rw_held = {sampled_rw_data, sampled_rw_id, sampled_rw_head, sampled_rw_header, sampled_rw_last};
+          rw_since = cycle;
+        end
+        if (rw_ready) begin
+          take_rewrite_beat(cycle, rw_since);
+          rw_holding = 1'b0;
+        end
+      end else if (rw_holding) begin
+        if (!near_channel_reset(cycle))
+          fail("rw_valid fell before its beat was taken");
+        rw_holding = 1'b0;
+      end
+    endtask
+
+    static task automatic drive_inputs();
+      longint next;
+      logic [12:0] entry;
+      int tag;
+
+      next = cycle + 1;
+
+      // samples
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (replay_active && next >= replay_base && next < replay_base + replay_length) begin
+          entry = case_adc[next - replay_base][13 * lane +: 13];
+        end else if (sample_queue[lane].size() > 0) begin
+          entry = sample_queue[lane].pop_front();
+          tag = sample_tag[lane].pop_front();
+          if (tag >= 0)
+            token_last_bit[tag] = next;
+        end else begin
+          entry = {1'b0, 12'(random_next())};
+        end
+        adc_valid[lane] = entry[12];
+        adc_data[lane] = entry[11:0];
+      end
+
+      // formatter
+      if (!fmt_current_valid && fmt_queue.size() > 0 && fmt_queue[0].earliest <= next) begin
+        fmt_current = fmt_queue.pop_front();
+        fmt_current_valid = 1'b1;
+      end
+      fmt_valid = fmt_current_valid;
+      if (fmt_current_valid) begin
+        fmt_data = fmt_current.data;
+        fmt_id = fmt_current.id;
+        fmt_head = fmt_current.head;
+        fmt_last = fmt_current.last;
+      end
+
+      // rewrite ready
+      case (rw_ready_mode)
+        1: rw_ready = !(next >= rw_low_first && next <= rw_low_last);
+        2: rw_ready = 3'(random_next()) != 3'd0;
+        default: rw_ready = 1'b1;
+      endcase
+    endtask
+
+    static task automatic wait_clk(input int count);
+      repeat (count) @(tick);
+    endtask
+
+    static task automatic take_rewrite_beat(input longint at, input longint since);
+      int lane;
+      int token;
+      logic [63:0] expected;
+      logic [63:0] word;
+      longint latency;
+
+      if (sampled_rw_header) begin
+        headers_seen++;
+        lane = sampled_rw_head;
+        if (expect_queue[lane].size() == 0) begin
+          fail($sformatf("unexpected header: lane %0d id %h data %h last %b", lane, sampled_rw_id, sampled_rw_data, sampled_rw_last));
+          return;
+        end
+        token = expect_queue[lane].pop_front();
+        expected = token_header[token];
+        word = {45'd0, expected[58:56], expected[15:0]};
+        if (sampled_rw_id != expected[55:40] || sampled_rw_data != word || sampled_rw_last != expected[58])
+          fail($sformatf("header of lane %0d: expected id %h data %h last %b, seen id %h data %h last %b",
+                         lane, expected[55:40], word, expected[58], sampled_rw_id, sampled_rw_data, sampled_rw_last));
+        if (token_last_bit.exists(token) && latency_on) begin
+          latency = since - token_last_bit[token];
+          latency_count++;
+          if (int'(latency) > latency_worst)
+            latency_worst = int'(latency);
+          if (latency > LATENCY_BOUND || latency < 0)
+            fail($sformatf("verify latency %0d of lane %0d id %h (last bit at cycle %0d, header at %0d)",
+                           latency, lane, expected[55:40], token_last_bit[token] - (replay_active ? replay_base : 0),
+                           since - (replay_active ? replay_base : 0)));
+        end
+        if (!expected[58])
+          pending_data.push_back(token);
+
+        // block time from successive headers of blocks in one track
+        if (last_header_token[lane] >= 0 && token_last_bit.exists(token) && token_last_bit.exists(last_header_token[lane])
+            && !track_end_between(lane, token_last_bit[last_header_token[lane]], token_last_bit[token])) begin
+          header_gaps++;
+          if (int'(since - last_header_cycle[lane]) > header_gap_worst)
+            header_gap_worst = int'(since - last_header_cycle[lane]);
+        end
+        last_header_cycle[lane] = since;
+        last_header_token[lane] = token;
+      end else begin
+        data_beats_seen++;
+        if (pending_data.size() == 0) begin
+          fail($sformatf("unexpected data beat: head %0d id %h data %h", sampled_rw_head, sampled_rw_id, sampled_rw_data));
+          return;
+        end
+        token = pending_data[0];
+        expected = token_header[token];
+        word = data_pool[token_data[token] + pending_word];
+        if (sampled_rw_data != word || sampled_rw_id != expected[55:40] || sampled_rw_head != expected[61:60]
+            || sampled_rw_last != (pending_word == 15))
+          fail($sformatf("data beat %0d of lane %0d id %h: expected %h, seen head %0d id %h data %h last %b",
+                         pending_word, expected[61:60], expected[55:40], word, sampled_rw_head, sampled_rw_id,
+                         sampled_rw_data, sampled_rw_last));
+        pending_word++;
+        if (pending_word == 16) begin
+          pending_word = 0;
+          void'(pending_data.pop_front());
+        end
+      end
+    endtask
+
+    // a track ends with four cycles without a sample
+    static function automatic logic track_end_between(input int lane, input longint first, input longint last);
+      foreach (track_end[lane][i])
+        if (track_end[lane][i] > first && track_end[lane][i] <= last)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    static task automatic check_drained(input string where);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (expect_queue[lane].size() > 0)
+          fail($sformatf("%s: %0d headers of lane %0d never came, first id %h", where, expect_queue[lane].size(),
+                         lane, token_header[expect_queue[lane][0]][55:40]));
+      end
+      if (pending_data.size() > 0)
+        fail($sformatf("%s: data of %0d blocks never came, first id %h word %0d", where, pending_data.size(),
+                       token_header[pending_data[0]][55:40], pending_word));
+    endtask
+
+    // everything in flight is lost with a channel reset
+    static task automatic forget_channel();
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_queue[lane].delete();
+        sample_queue[lane].delete();
+        sample_tag[lane].delete();
+        counter_reset(lane);
+        last_header_cycle[lane] = -1;
+        last_header_token[lane] = -1;
+      end
+      pending_data.delete();
+      pending_word = 0;
+      dropped_expected = 0;
+      threshold_errored = '{default: 8};
+      threshold_burst = '{default: 4};
+    endtask
+
+    static task automatic counter_reset(input int lane);
+      verified_expected[lane] = 0;
+      flagged_expected[lane] = 0;
+      missed_expected[lane] = 0;
+      errored_expected[lane] = 0;
+      burst_expected[lane] = 0;
+    endtask
+
+    static function automatic logic [11:0] lane_register(input int lane, input int offset);
+      return 12'(32'h100 * (lane + 1) + offset);
+    endfunction
+
+    static function automatic logic [11:0] counter_register(input int lane, input int index);
+      return 12'(32'h040 + 32'h20 * lane + 4 * index);
+    endfunction
+
+    static task automatic check_counters(input string where);
+      logic [31:0] value;
+      for (int lane = 0; lane < LANES; lane++) begin
+        ahb_check(counter_register(lane, 0), verified_expected[lane], '1, $sformatf("%s VERIFIED %0d", where, lane));
+        ahb_check(counter_register(lane, 1), flagged_expected[lane], '1, $sformatf("%s FLAGGED %0d", where, lane));
+        ahb_check(counter_register(lane, 2), missed_expected[lane], '1, $sformatf("%s MISSED %0d", where, lane));
+        ahb_check(counter_register(lane, 3), errored_expected[lane], '1, $sformatf("%s ERRORED %0d", where, lane));
+        ahb_check(counter_register(lane, 4), burst_expected[lane], 32'hff, $sformatf("%s BURST %0d", where, lane));
+      end
+      ahb_check(RW_OVERFLOW, 0, '1, $sformatf("%s RW_OVERFLOW", where));
+      ahb_check(FMT_DROPPED, dropped_expected, '1, $sformatf("%s FMT_DROPPED", where));
+    endtask
+
+    static task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                                input logic [2:0] size, output logic [31:0] read_data, output logic error,
+                                output logic abandoned);
+      int waits;
+      logic first_error;
+
+      read_data = '0;
+      error = 1'b0;
+      abandoned = 1'b0;
+      if (ahb_start_now)
+        ahb_start_now = 1'b0;
+      else begin
+        @(posedge hclk);
+        #(HCLK_DRIVE);
+      end
+
+      // address phase
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = address;
+      ahb_hwrite = write;
+      ahb_hsize = size;
+      ahb_hburst = ahb_next_burst;
+      ahb_hprot = ahb_next_burst == 3'd0 ? 4'b0011 : 4'b1110;
+      ahb_next_burst = 3'd0;
+      waits = 0;
+      do begin
+        @(posedge hclk);
+        #(HCLK_DRIVE);
+        waits++;
+        if (waits > AHB_WAIT_LIMIT) begin
+          fail($sformatf("AHB address phase at %h never taken", address));
+          ahb_htrans = 2'b00;
+          abandoned = 1'b1;
+          return;
+        end
+      end while (!sampled_hresetn || !sampled_hreadyout);
+      ahb_address_time = $realtime;
+      -> ahb_address_taken;
+
+      // data phase
+      ahb_busy = 1'b1;
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = write ? write_data : random_next();
+      waits = 0;
+      first_error = 1'b0;
+      forever begin
+        @(posedge hclk);
+        #(HCLK_DRIVE);
+        if (!sampled_hresetn) begin
+          abandoned = 1'b1;
+          break;
+        end
+        if (sampled_hreadyout)
+          break;
+        if (first_error)
+          fail($sformatf("ERROR response to %h not completed in the cycle after its first", address));
+        first_error = sampled_hresp;
+        waits++;
+        if (waits > AHB_WAIT_LIMIT) begin
+          fail($sformatf("AHB access to %h hangs", address));
+          abandoned = 1'b1;
+          break;
+        end
+      end
+      ahb_busy = 1'b0;
+      if (waits > ahb_waits_worst)
+        ahb_waits_worst = waits;
+      if (waits == 0 && !abandoned) begin
+        if (unwaited_accesses == 0)
+          fail($sformatf("%s of %h completed without a wait state", write ? "write" : "read", address));
+        unwaited_accesses++;
+      end
+      if (!abandoned) begin
+        error = sampled_hresp;
+        read_data = sampled_hrdata;
+        if (error && !first_error)
+          fail($sformatf("ERROR response to %h without its first cycle", address));
+      end
+    endtask
+
+    static task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+      logic [31:0] read_data;
+      logic error;
+      logic abandoned;
+      ahb_transfer(1'b1, address, data, 3'd2, read_data, error, abandoned);
+      if (error || abandoned)
+        fail($sformatf("AHB write of %h to %h: %s", data, address, abandoned ? "abandoned" : "ERROR response"));
+    endtask
+
+    static task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+      logic error;
+      logic abandoned;
+      ahb_transfer(1'b0, address, '0, 3'd2, data, error, abandoned);
+      if (error || abandoned)
+        fail($sformatf("AHB read of %h: %s", address, abandoned ? "abandoned" : "ERROR response"));
+    endtask
+
+    static task automatic ahb_check(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                             input string what);
+      logic [31:0] data;
+      ahb_read(address, data);
+      if ((data & mask) != (expected & mask))
+        fail($sformatf("%s: register %h reads %h, expected %h", what, address, data & mask, expected & mask));
+    endtask
+
+    static task automatic ahb_expect_error(input logic write, input logic [11:0] address, input logic [2:0] size,
+                                    input string what);
+      logic [31:0] data;
+      logic error;
+      logic abandoned;
+      ahb_transfer(write, address, random_next(), size, data, error, abandoned);
+      if (!error || abandoned)
+        fail($sformatf("%s: %s of %h with size %0d completed without ERROR", what, write ? "write" : "read", address, size));
+    endtask
+
+    // lane registers written by the bench keep their expected flag rules
+    static task automatic set_threshold(input int lane, input int errored, input int burst);
+      ahb_write(lane_register(lane, THRESHOLD), {16'd0, 8'(burst), 8'(errored)});
+      threshold_errored[lane] = errored;
+      threshold_burst[lane] = burst;
+    endtask
+
+    // rst_n and hresetn low from time 0, released together
+    static task automatic start_resets(input logic shortest);
+      forget_channel();
+      if (shortest) begin
+        fork
+          begin
+            repeat (8)
+              @(tick);
+            rst_n = 1'b1;
+          end
+          begin
+            repeat (4)
+              @(posedge hclk);
+            #(HCLK_DRIVE);
+            hresetn = 1'b1;
+          end
+        join
+      end else begin
+        repeat (6)
+          @(posedge hclk);
+        #(HCLK_DRIVE);
+        hresetn = 1'b1;
+        @(tick);
+        rst_n = 1'b1;
+      end
+      @(tick);
+      if (!monitor_on)
+        fail("channel reset never took effect");
+      wait_clk(8);
+    endtask
+
+    // channel reset of the given length in clk cycles, asserted just after an edge
+    static task automatic channel_reset_assert();
+      rst_n = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        sample_queue[lane].delete();
+        sample_tag[lane].delete();
+      end
+    endtask
+
+    static task automatic channel_reset_release();
+      forget_channel();
+      rst_n = 1'b1;
+    endtask
+
+    static task automatic channel_reset(input int length);
+      @(tick);
+      channel_reset_assert();
+      wait_clk(length);
+      channel_reset_release();
+      wait_clk(6);
+    endtask
+
+    // returns in the first cycle after the channel reset has ended
+    static task automatic wait_reset_end();
+      while (reset_high_edge < reset_low_edge || cycle < reset_high_edge + 4)
+        @(tick);
+    endtask
+
+    // hresetn asserted between edges for the given number of hclk edges and released synchronously;
+    // returns at the release, so that the caller can start a transfer in the first cycle
+    static task automatic ahb_reset_pulse(input int length);
+      @(posedge hclk);
+      #5.0;
+      hresetn = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hsel = 1'b0;
+      repeat (length)
+        @(posedge hclk);
+      #(HCLK_DRIVE);
+      hresetn = 1'b1;
+    endtask
+
+    // a block, its copy and what its lane will make of it
+    static function automatic int make_block(input int lane, input int kind, input int corrupt, input logic adjacent,
+                                      input logic level_pattern);
+      int token;
+      logic [7:0] copy [128];
+      logic [7:0] tape [128];
+      logic [15:0] id;
+      int first;
+      int burst;
+      int errored;
+
+      token = next_token++;
+      id = next_id;
+      next_id = next_id + 16'd1;
+      if (next_id >= 16'hF000)
+        next_id = 16'h0100;
+      copy[0] = 8'hBC;
+      copy[1] = id[7:0];
+      copy[2] = id[15:8];
+      for (int b = 3; b < 128; b++)
+        copy[b] = level_pattern ? 8'hB5 : 8'(random_next());
+      tape = copy;
+      errored = 0;
+      burst = 0;
+      token_comma[token] = 1'b1;
+
+      if (kind == CORRUPT && corrupt > 0) begin
+        if (adjacent)
+          first = random_range(3, 128 - corrupt);
+        else
+          first = random_range(3, 128 - 2 * corrupt + 1);
+        for (int i = 0; i < corrupt; i++) begin
+          int position;
+          position = adjacent ? first + i : first + 2 * i;
+          tape[position] = copy[position] ^ 8'(random_range(1, 255));
+        end
+        errored = corrupt;
+        burst = adjacent ? corrupt : 1;
+      end
+
+      // neither comma nor a held ID
+      if (kind == MISSED) begin
+        tape[0] = 8'h00;
+        tape[1] = 8'(random_next());
+        tape[2] = 8'hF0 | 4'(random_next());
+        token_comma[token] = 1'b0;
+      end
+
+      token_lane[token] = lane;
+      token_id[token] = id;
+      token_missed[token] = kind == MISSED;
+      token_errored[token] = errored;
+      token_burst[token] = burst;
+      token_flagged[token] = kind == MISSED || errored > threshold_errored[lane] || burst > threshold_burst[lane];
+      token_header[token] = {4'(lane), 3'b000, kind == MISSED, id, 24'd0, 8'(burst), 8'(errored)};
+      token_data[token] = data_pool.size();
+      for (int w = 0; w < 16; w++)
+        data_pool.push_back({copy[8 * w + 7], copy[8 * w + 6], copy[8 * w + 5], copy[8 * w + 4],
+                             copy[8 * w + 3], copy[8 * w + 2], copy[8 * w + 1], copy[8 * w]});
+      token_tape[token] = tape_pool.size();
+      for (int b = 0; b < 128; b++)
+        tape_pool.push_back(tape[b]);
+      return token;
+    endfunction
+
+    // the 16 formatter beats of a block's copy
+    static task automatic queue_copy(input int token, input longint earliest);
+      for (int w = 0; w < 16; w++) begin
+        beat_t beat;
+        beat.earliest = earliest;
+        beat.id = token_id[token];
+        beat.head = 2'(token_lane[token]);
+        beat.last = w == 15;
+        beat.data = data_pool[token_data[token] + w];
+        beat.token = token;
+        beat.word = w;
+        fmt_queue.push_back(beat);
+      end
+    endtask
+
+    // the edge at which a sample appended now is driven; valid right after a tick
+    static function automatic longint sample_end_cycle(input int lane);
+      return cycle + 2 + longint'(sample_queue[lane].size());
+    endfunction
+
+    static task automatic push_idle(input int lane, input int count);
+      for (int i = 0; i < count; i++) begin
+        sample_queue[lane].push_back({1'b0, 12'(random_next())});
+        sample_tag[lane].push_back(-1);
+      end
+    endtask
+
+    static function automatic logic [5:0] noisy(input int sample);
+      int value;
+      value = sample;
+      if (track_noise > 0)
+        value = value + random_range(-track_noise, track_noise);
+      if (value > 31)
+        value = 31;
+      if (value < -32)
+        value = -32;
+      return 6'(value);
+    endfunction
+
+    static task automatic push_group(input int lane, input logic [9:0] group, input int tag);
+      int sample;
+      for (int b = 9; b >= 0; b--) begin
+        sample = precoded_sample(group[b], track_history);
+        if (!track_half) begin
+          track_sample_even = sample;
+          track_half = 1'b1;
+        end else begin
+          track_half = 1'b0;
+          if (track_gaps && track_since_gap >= 15 && (track_gap_wanted || 4'(random_next()) == 4'd0)) begin
+            push_idle(lane, 1);
+            track_since_gap = 0;
+            track_gap_wanted = 1'b0;
+          end
+          sample_queue[lane].push_back({1'b1, noisy(sample), noisy(track_sample_even)});
+          sample_tag[lane].push_back(b == 0 ? tag : -1);
+          track_since_gap++;
+        end
+      end
+    endtask
+
+    // one track: preamble, blocks, postamble, then idle; returns each block's start edge
+    static task automatic write_track(input int lane, input int tokens [$], input int preamble, input int postamble,
+                               input logic timed, output longint starts [$]);
+      logic [9:0] group;
+      int base;
+      starts.delete();
+      track_disparity = 1'b0;
+      track_history = 2'b00;
+      track_half = 1'b0;
+      track_since_gap = 0;
+      track_gap_wanted = 1'b0;
+
+      for (int g = 0; g < preamble; g++) begin
+        group = encode_8b10b(8'(random_next()), 1'b0, track_disparity);
+        push_group(lane, group, -1);
+      end
+
+      foreach (tokens[t]) begin
+        int token;
+        token = tokens[t];
+        base = token_tape[token];
+        starts.push_back(sample_end_cycle(lane));
+        for (int b = 0; b < 128; b++) begin
+          group = encode_8b10b(tape_pool[base + b], b == 0 && token_comma[token], track_disparity);
+          push_group(lane, group, b == 127 && timed ? token : -1);
+        end
+        track_gap_wanted = 1'b1;
+        expect_verdict(token);
+      end
+
+      for (int g = 0; g < postamble; g++) begin
+        group = encode_8b10b(8'(random_next()), 1'b0, track_disparity);
+        push_group(lane, group, -1);
+      end
+      push_idle(lane, 20);
+    endtask
+
+    static task automatic expect_verdict(input int token);
+      int lane;
+      lane = token_lane[token];
+      verified_expected[lane]++;
+      if (token_flagged[token]) begin
+        flagged_expected[lane]++;
+        expect_queue[lane].push_back(token);
+      end
+      if (token_missed[token])
+        missed_expected[lane]++;
+      errored_expected[lane] += token_errored[token];
+      if (token_burst[token] > burst_expected[lane])
+        burst_expected[lane] = token_burst[token];
+    endtask
+
+    static function automatic int traffic_block(input int lane, input int position);
+      int choice;
+      int corrupt;
+      choice = random_range(0, 99);
+      if (position > 0 && choice < traffic_missed_percent)
+        return make_block(lane, MISSED, 0, 1'b0, 1'b0);
+      if (choice < 50)
+        return make_block(lane, CLEAN, 0, 1'b0, random_range(0, 9) == 0);
+      corrupt = traffic_coarse ? random_range(3, 10) : random_range(1, 10);
+      return make_block(lane, CORRUPT, corrupt, random_range(0, 1) == 1, random_range(0, 9) == 0);
+    endfunction
+
+    static task automatic start_traffic(input int lane_mask, input int tracks, input int blocks);
+      longint write_cycle [$];
+      int write_token [$];
+      int tokens [$];
+      longint starts [$];
+
+      @(tick);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!lane_mask[lane])
+          continue;
+        for (int track = 0; track < tracks; track++) begin
+          tokens.delete();
+          for (int b = 0; b < blocks; b++)
+            tokens.push_back(traffic_block(lane, b));
+          push_idle(lane, 900 + random_range(0, 40));
+          track_gaps = traffic_gaps;
+          track_noise = traffic_noise;
+          write_track(lane, tokens, random_range(4, 6), random_range(1, 2), 1'b1, starts);
+          foreach (tokens[i]) begin
+            int position;
+            position = write_cycle.size();
+            for (int j = 0; j < write_cycle.size(); j++) begin
+              if (write_cycle[j] > starts[i] - 768) begin
+                position = j;
+                break;
+              end
+            end
+            write_cycle.insert(position, starts[i] - 768);
+            write_token.insert(position, tokens[i]);
+          end
+        end
+      end
+      foreach (write_token[i])
+        queue_copy(write_token[i], write_cycle[i]);
+    endtask
+
+    static task automatic wait_traffic(input int drain);
+      logic busy;
+      do begin
+        @(tick);
+        busy = fmt_queue.size() > 0 || fmt_current_valid;
+        for (int lane = 0; lane < LANES; lane++)
+          busy = busy || sample_queue[lane].size() > 0;
+      end while (busy);
+      wait_clk(drain);
+    endtask
+
+    static task automatic run_traffic(input string where, input int lane_mask, input int tracks, input int blocks);
+      start_traffic(lane_mask, tracks, blocks);
+      wait_traffic(200);
+      check_drained(where);
+      check_counters(where);
+    endtask
+
+    static task automatic program_lanes(input int errored, input int burst, input int distance);
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_threshold(lane, errored, burst);
+        ahb_write(lane_register(lane, DISTANCE), distance);
+      end
+    endtask
+
+    static function automatic logic case_file(input string path);
+      int handle;
+      handle = $fopen(path, "r");
+      if (handle == 0)
+        return 1'b0;
+      $fclose(handle);
+      return 1'b1;
+    endfunction
+
+    static task automatic run_replay(input string name);
+      string folder;
+      int run_length;
+      int beats;
+      int headers;
+      int latencies;
+      int registers;
+      int words;
+      int header_tokens [$];
+      logic [31:0] value;
+      logic [11:0] address;
+      logic missing;
+
+      folder = {"tests/cases/", name, "/"};
+      missing = 1'b0;
+      foreach (case_params[i])
+        case_params[i] = {1'b1, 32'd0};
+      foreach (case_counters[i])
+        case_counters[i] = {1'b1, 32'd0};
+      for (int i = 0; i < CASE_REGISTERS; i++)
+        case_registers[i] = {1'b1, 44'd0};
+      for (int i = 0; i < CASE_BEATS; i++)
+        case_formatter[i] = {1'b1, 128'd0};
+      for (int i = 0; i < CASE_HEADERS; i++) begin
+        case_headers[i] = {1'b1, 64'd0};
+        case_latency[i] = {1'b1, 64'd0};
+      end
+      for (int i = 0; i < CASE_WORDS; i++)
+        case_words[i] = {1'b1, 64'd0};
+      for (int i = 0; i < CASE_CYCLES; i++)
+        case_adc[i] = {1'b1, 52'd0};
+
+      if (!case_file({folder, "params.hex"}) || !case_file({folder, "regs.hex"}) || !case_file({folder, "adc.hex"})
+          || !case_file({folder, "fmt.hex"}) || !case_file({folder, "expect_header.hex"})
+          || !case_file({folder, "expect_data.hex"}) || !case_file({folder, "expect_latency.hex"})
+          || !case_file({folder, "expect_counters.hex"})) begin
+        fail($sformatf("case %s is missing or incomplete in tests/cases", name));
+        run_incomplete = 1'b1;
+        return;
+      end
+
+      $readmemh({folder, "params.hex"}, case_params);
+      for (int i = 0; i < 7; i++)
+        if (case_params[i][32]) begin
+          fail($sformatf("params.hex of case %s has no line %0d", name, i));
+          run_incomplete = 1'b1;
+          return;
+        end
+      run_length = case_params[0][31:0];
+      beats = case_params[3][31:0];
+      headers = case_params[4][31:0];
+      latencies = case_params[5][31:0];
+      registers = case_params[6][31:0];
+      if (run_length > CASE_CYCLES || beats > CASE_BEATS || headers > CASE_HEADERS || latencies > CASE_HEADERS
+          || registers > CASE_REGISTERS) begin
+        fail($sformatf("case %s is larger than the bench's memories", name));
+        run_incomplete = 1'b1;
+        return;
+      end
+      if (registers > 0)
+        $readmemh({folder, "regs.hex"}, case_registers, 0, registers - 1);
+      $readmemh({folder, "adc.hex"}, case_adc, 0, run_length - 1);
+      if (beats > 0)
+        $readmemh({folder, "fmt.hex"}, case_formatter, 0, beats - 1);
+      if (headers > 0)
+        $readmemh({folder, "expect_header.hex"}, case_headers, 0, headers - 1);
+      if (latencies > 0)
+        $readmemh({folder, "expect_latency.hex"}, case_latency, 0, latencies - 1);
+      $readmemh({folder, "expect_counters.hex"}, case_counters);
+      words = 0;
+      for (int i = 0; i < headers; i++)
+        if (!case_headers[i][58])
+          words += 16;
+      if (words > CASE_WORDS) begin
+        fail($sformatf("case %s has more data words than the bench holds", name));
+        run_incomplete = 1'b1;
+        return;
+      end
+      if (words > 0)
+        $readmemh({folder, "expect_data.hex"}, case_words, 0, words - 1);
+
+      // every line counted in params must have been read
+      missing = run_length > 0 && case_adc[run_length - 1][52];
+      missing = missing || (registers > 0 && case_registers[registers - 1][44]);
+      missing = missing || (beats > 0 && case_formatter[beats - 1][128]);
+      missing = missing || (headers > 0 && case_headers[headers - 1][64]);
+      missing = missing || (latencies > 0 && case_latency[latencies - 1][64]);
+      missing = missing || (words > 0 && case_words[words - 1][64]);
+      missing = missing || case_counters[25][32];
+      if (missing) begin
+        fail($sformatf("case %s has fewer lines than params.hex states", name));
+        run_incomplete = 1'b1;
+        return;
+      end
+      $display("case %s: %0d cycles, %0d formatter beats, %0d headers, %0d latency lines, %0d register writes",
+               name, run_length, beats, headers, latencies, registers);
+      watchdog_cycles = 2048 + 200 + longint'(run_length) + 2000 + 20000;
+      start_resets(1'b0);
+      replay_base = reset_high_edge + 2048;
+
+      // expected stream
+      words = 0;
+      for (int i = 0; i < headers; i++) begin
+        int token;
+        int lane;
+        token = next_token++;
+        lane = int'(case_headers[i][63:60]);
+        if (lane >= LANES) begin
+          fail($sformatf("expect_header line %0d names lane %0d", i, lane));
+          continue;
+        end
+        token_header[token] = case_headers[i][63:0];
+        if (!case_headers[i][58]) begin
+          token_data[token] = data_pool.size();
+          for (int w = 0; w < 16; w++)
+            data_pool.push_back(case_words[words + w][63:0]);
+          words += 16;
+        end
+        expect_queue[lane].push_back(token);
+        header_tokens.push_back(token);
+      end
+
+      // latency lines match the first unmatched header of their lane and ID
+      for (int i = 0; i < latencies; i++) begin
+        logic found;
+        found = 1'b0;
+        foreach (header_tokens[h]) begin
+          int token;
+          token = header_tokens[h];
+          if (token_header[token][63:60] == case_latency[i][63:60] && token_header[token][55:40] == case_latency[i][55:40]
+              && !token_last_bit.exists(token)) begin
+            token_last_bit[token] = longint'(case_latency[i][31:0]);
+            found = 1'b1;
+            break;
+          end
+        end
+        if (!found)
+          fail($sformatf("expect_latency line %0d (lane %0d id %h) has no expected header", i, case_latency[i][63:60],
+                         case_latency[i][55:40]));
+      end
+
+      foreach (header_tokens[h])
+        if (token_last_bit.exists(header_tokens[h]))
+          token_last_bit[header_tokens[h]] += replay_base;
+      for (int lane = 0; lane < LANES; lane++) begin
+        int empty;
+        empty = 0;
+        for (int c = 0; c < run_length; c++) begin
+          empty = case_adc[c][13 * lane + 12] ? 0 : empty + 1;
+          if (empty == 4)
+            track_end[lane].push_back(replay_base + c);
+        end
+      end
+
+      for (int i = 0; i < registers; i++)
+        ahb_write(case_registers[i][43:32], case_registers[i][31:0]);
+      if (cycle >= replay_base - 1) begin
+        fail($sformatf("register writes of case %s end at cycle %0d, after cycle 0", name, cycle - replay_base));
+        run_incomplete = 1'b1;
+        return;
+      end
+
+      for (int i = 0; i < beats; i++) begin
+        beat_t beat;
+        beat.earliest = replay_base + longint'(case_formatter[i][127:96]);
+        beat.id = case_formatter[i][95:80];
+        beat.head = case_formatter[i][77:76];
+        beat.last = case_formatter[i][72];
+        beat.data = case_formatter[i][63:0];
+        beat.token = -1;
+        beat.word = i;
+        fmt_queue.push_back(beat);
+      end
+      if (case_params[1][31:0] != 32'hffffffff) begin
+        rw_low_first = replay_base + longint'(case_params[1][31:0]);
+        rw_low_last = replay_base + longint'(case_params[2][31:0]);
+      end
+      rw_ready_mode = 1;
+      replay_length = run_length;
+      replay_active = 1'b1;
+
+      while (cycle < replay_base + run_length + 2000)
+        @(tick);
+      if (fmt_queue.size() > 0 || fmt_current_valid)
+        fail($sformatf("%0d formatter beats were never taken", fmt_queue.size() + int'(fmt_current_valid)));
+      check_drained(name);
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int index = 0; index < 6; index++) begin
+          address = index == 5 ? lane_register(lane, UNMATCHED) : counter_register(lane, index);
+          ahb_check(address, case_counters[6 * lane + index][31:0], '1,
+                    $sformatf("lane %0d %s", lane, index == 0 ? "VERIFIED" : index == 1 ? "FLAGGED" : index == 2 ? "MISSED"
+                              : index == 3 ? "ERRORED" : index == 4 ? "BURST" : "UNMATCHED"));
+        end
+      end
+      ahb_check(RW_OVERFLOW, case_counters[24][31:0], '1, "RW_OVERFLOW");
+      ahb_check(FMT_DROPPED, case_counters[25][31:0], '1, "FMT_DROPPED");
+      $display("case %s: %0d headers and %0d data beats seen", name, headers_seen, data_beats_seen);
+      if (name == "workload") begin
+        if (header_gaps == 0)
+          fail("no two successive headers of one track were seen, so the block time was not measured");
+        else
+          $display("FIGURE block_cycles %0d", header_gap_worst);
+      end
+    endtask
+
+    // The tap count is found from the coefficient registers rather than from the RTL package, because a
+    // gate-level run of the bench has no package.
+    static task automatic find_taps();
+      logic [31:0] saved [2];
+      logic [31:0] ones [2];
+      ahb_read(lane_register(0, COEF_EVEN_LO), saved[0]);
+      ahb_read(lane_register(0, COEF_EVEN_HI), saved[1]);
+      ahb_write(lane_register(0, COEF_EVEN_LO), '1);
+      ahb_write(lane_register(0, COEF_EVEN_HI), '1);
+      ahb_read(lane_register(0, COEF_EVEN_LO), ones[0]);
+      ahb_read(lane_register(0, COEF_EVEN_HI), ones[1]);
+      ahb_write(lane_register(0, COEF_EVEN_LO), saved[0]);
+      ahb_write(lane_register(0, COEF_EVEN_HI), saved[1]);
+      taps = 0;
+      for (int j = 0; j < 7; j++)
+        if (ones[j / 4][8 * (j % 4) +: 8] == 8'hff)
+          taps = j + 1;
+      $display("equalizer taps found: %0d", taps);
+      if (taps < 3 || taps > 7)
+        fail($sformatf("coefficient registers read %h %h after writing ones: no tap count of 3 to 7", ones[0], ones[1]));
+    endtask
+
+    static function automatic logic [31:0] cursor_word(input logic high);
+      int cursor;
+      cursor = (taps - 1) / 2;
+      if (high)
+        return cursor >= 4 ? 32'(64) << (8 * (cursor - 4)) : 32'd0;
+      return cursor < 4 ? 32'(64) << (8 * cursor) : 32'd0;
+    endfunction
+
+    // taps at or above the tap count read 0
+    static function automatic logic [31:0] tap_mask(input logic high);
+      logic [31:0] mask;
+      mask = '0;
+      for (int j = 0; j < 4; j++)
+        if ((high ? j + 4 : j) < taps)
+          mask[8 * j +: 8] = 8'hff;
+      return mask;
+    endfunction
+
+    static task automatic check_reset_values(input string where, input int dropped = 0);
+      dropped_expected = dropped;
+      if (taps == 0)
+        find_taps();
+      ahb_check(RW_STATUS, 0, 32'h01ff003f, {where, " RW_STATUS"});
+      ahb_check(RW_OVERFLOW, 0, '1, {where, " RW_OVERFLOW"});
+      ahb_check(FMT_DROPPED, dropped, '1, {where, " FMT_DROPPED"});
+      ahb_check(COPIES_HELD, 0, 32'h7f7f7f7f, {where, " COPIES_HELD"});
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int index = 0; index < 5; index++)
+          ahb_check(counter_register(lane, index), 0, '1, $sformatf("%s counter %0d of lane %0d", where, index, lane));
+        ahb_check(lane_register(lane, COEF_EVEN_LO), cursor_word(1'b0), '1, $sformatf("%s COEF_EVEN_LO %0d", where, lane));
+        ahb_check(lane_register(lane, COEF_EVEN_HI), cursor_word(1'b1), 32'h00ffffff, $sformatf("%s COEF_EVEN_HI %0d", where, lane));
+        ahb_check(lane_register(lane, COEF_ODD_LO), cursor_word(1'b0), '1, $sformatf("%s COEF_ODD_LO %0d", where, lane));
+        ahb_check(lane_register(lane, COEF_ODD_HI), cursor_word(1'b1), 32'h00ffffff, $sformatf("%s COEF_ODD_HI %0d", where, lane));
+        ahb_check(lane_register(lane, THRESHOLD), 32'h0408, '1, $sformatf("%s THRESHOLD %0d", where, lane));
+        ahb_check(lane_register(lane, DISTANCE), 40, 32'h0fff, $sformatf("%s DISTANCE %0d", where, lane));
+        ahb_check(lane_register(lane, LANE_STATUS), 0, 32'h7f01, $sformatf("%s LANE_STATUS %0d", where, lane));
+        ahb_check(lane_register(lane, UNMATCHED), 0, 32'hffff, $sformatf("%s UNMATCHED %0d", where, lane));
+      end
+    endtask
+
+    static task automatic check_lane_counters(input int lane, input string where);
+      ahb_check(counter_register(lane, 0), verified_expected[lane], '1, $sformatf("%s VERIFIED %0d", where, lane));
+      ahb_check(counter_register(lane, 1), flagged_expected[lane], '1, $sformatf("%s FLAGGED %0d", where, lane));
+      ahb_check(counter_register(lane, 3), errored_expected[lane], '1, $sformatf("%s ERRORED %0d", where, lane));
+      ahb_check(counter_register(lane, 4), burst_expected[lane], 32'hff, $sformatf("%s BURST %0d", where, lane));
+    endtask
+
+    // formatter beats taken after the reset, waiting at most the given cycles
+    static task automatic wait_block_taken(input int token, input int limit, input string where);
+      longint deadline;
+      deadline = cycle + limit;
+      while ((!block_beats_taken.exists(token) || block_beats_taken[token] < 16) && cycle < deadline)
+        @(tick);
+      if (!block_beats_taken.exists(token) || block_beats_taken[token] < 16)
+        fail($sformatf("%s: block %h not taken by the formatter stream", where, token_id[token]));
+    endtask
+
+    // the first access of each port after a channel reset: a whole block offered throughout the reset,
+    // and a threshold write in the first hclk cycle, on which the block's flag depends
+    static task automatic after_channel_reset(input int lane, input int follower, input int cut_taken, input string where);
+      longint first_beat;
+      logic [31:0] data;
+      logic error;
+      logic abandoned;
+      int tokens [$];
+      longint starts [$];
+
+      wait_reset_end();
+      ahb_start_now = 1'b1;
+      ahb_transfer(1'b1, lane_register(lane, THRESHOLD), 32'h0803, 3'd2, data, error, abandoned);
+      if (error || abandoned)
+        fail($sformatf("%s: threshold write in the first cycle after the reset: %s", where, abandoned ? "abandoned" : "ERROR"));
+      threshold_errored[lane] = 3;
+      threshold_burst[lane] = 8;
+
+      wait_block_taken(follower, 400, where);
+      first_beat = first_beat_after_reset - reset_high_edge - 4;
+      if (first_beat > 16)
+        fail($sformatf("%s: first formatter beat after the reset taken %0d cycles after it ended", where, first_beat));
+      wait_clk(20);
+      dropped_expected = cut_taken < 16 ? 1 : 0;
+      ahb_check(FMT_DROPPED, dropped_expected, '1, {where, " FMT_DROPPED"});
+      ahb_check(COPIES_HELD, 32'd1 << (8 * lane), 32'h7f7f7f7f, {where, " COPIES_HELD"});
+      ahb_check(lane_register(lane, THRESHOLD), 32'h0803, 32'hffff, {where, " THRESHOLD"});
+
+      @(tick);
+      tokens.push_back(follower);
+      push_idle(lane, 16);
+      track_gaps = 1'b0;
+      track_noise = 2;
+      write_track(lane, tokens, 4, 1, 1'b1, starts);
+      wait_traffic(150);
+      check_drained(where);
+      check_lane_counters(lane, where);
+    endtask
+
+    // rst_n at each beat of a copy: the cut block is dropped, the next one is kept
+    static task automatic cut_block_sweep();
+      for (int beat = 0; beat < 16; beat++) begin
+        int lane;
+        int cut;
+        int follower;
+        int taken;
+
+        lane = beat % LANES;
+        cut = make_block(lane, CLEAN, 0, 1'b0, 1'b0);
+        threshold_errored[lane] = 3;
+        threshold_burst[lane] = 8;
+        follower = make_block(lane, CORRUPT, 6, 1'b0, 1'b0);
+
+        @(tick);
+        queue_copy(cut, cycle);
+        do
+          @(fmt_taken);
+        while (fmt_taken_last.token != cut || fmt_taken_last.word != beat);
+        @(tick);
+        channel_reset_assert();
+        queue_copy(follower, cycle);
+        wait_clk(8);
+        taken = block_beats_taken[cut];
+        channel_reset_release();
+        $display("rst_n at beat %0d of a copy: %0d beats taken before the reset", beat, taken);
+        after_channel_reset(lane, follower, taken, $sformatf("reset at beat %0d", beat));
+      end
+    endtask
+
+    // rst_n just after a formatter beat that is not a block's last; the formatter keeps only that block's rest,
+    // which a channel reset cuts into a short block
+    static task automatic channel_reset_in_copy(output int cut);
+      beat_t rest [$];
+      do
+        @(fmt_taken);
+      while (fmt_taken_last.word == 15 || fmt_taken_last.token < 0);
+      @(tick);
+      cut = fmt_taken_last.token;
+      channel_reset_assert();
+      foreach (fmt_queue[i])
+        if (fmt_queue[i].token == cut)
+          rest.push_back(fmt_queue[i]);
+      fmt_queue = rest;
+    endtask
+
+    // channel reset alone in mid-traffic, with accesses answered during it
+    static task automatic mid_traffic_channel_reset();
+      int cut;
+      int taken;
+      int follower;
+
+      program_lanes(2, 1, 12);
+      traffic_noise = 3;
+      traffic_gaps = 1'b1;
+      traffic_missed_percent = 10;
+      start_traffic(4'hf, 2, 3);
+      wait_clk(1300);
+      channel_reset_in_copy(cut);
+      wait_clk(10);
+
+      ahb_expect_error(1'b0, counter_register(0, 0), 3'd2, "top register read during the channel reset");
+      ahb_expect_error(1'b0, lane_register(1, THRESHOLD), 3'd2, "lane register read during the channel reset");
+      ahb_expect_error(1'b1, lane_register(2, DISTANCE), 3'd2, "lane register write during the channel reset");
+      ahb_expect_error(1'b1, FMT_DROPPED, 3'd2, "read-only write during the channel reset");
+      ahb_expect_error(1'b0, COPIES_HELD, 3'd2, "top register read during the channel reset");
+      if (rst_n)
+        fail("bench: channel reset released before its accesses ended");
+
+      taken = block_beats_taken[cut];
+      threshold_errored[1] = 3;
+      threshold_burst[1] = 8;
+      follower = make_block(1, CORRUPT, 6, 1'b0, 1'b0);
+      @(tick);
+      queue_copy(follower, cycle);
+      channel_reset_release();
+      $display("channel reset in mid-traffic: %0d beats of the cut copy taken before it", taken);
+      after_channel_reset(1, follower, taken, "mid-traffic channel reset");
+
+      program_lanes(2, 1, 12);
+      run_traffic("traffic after the channel reset", 4'hf, 1, 3);
+    endtask
+
+    static task automatic run_chanreset();
+      watchdog_cycles = 200000;
+      start_resets(1'b0);
+      cut_block_sweep();
+      mid_traffic_channel_reset();
+    endtask
+
+    // hresetn alone while the channel runs
+    static task automatic run_ahbreset();
+      logic [31:0] written [LANES];
+
+      watchdog_cycles = 200000;
+      start_resets(1'b0);
+      program_lanes(2, 1, 12);
+      for (int lane = 0; lane < LANES; lane++)
+        written[lane] = 32'h0102;
+      traffic_noise = 2;
+      traffic_gaps = 1'b1;
+      traffic_missed_percent = 8;
+      traffic_coarse = 1'b1;
+      start_traffic(4'hf, 3, 3);
+
+      fork
+        wait_traffic(200);
+        for (int pulse = 0; pulse < 8; pulse++) begin
+          int lane;
+          logic [31:0] data;
+          logic error;
+          logic abandoned;
+          logic [31:0] value;
+
+          lane = pulse % LANES;
+          wait_clk(random_range(300, 900));
+
+          // an access in flight is abandoned; an odd pulse cuts a write of the value already held
+          fork
+            if (pulse % 2 == 0)
+              ahb_transfer(1'b0, counter_register(lane, 0), '0, 3'd2, data, error, abandoned);
+            else
+              ahb_transfer(1'b1, lane_register(lane, THRESHOLD), written[lane], 3'd2, data, error, abandoned);
+            begin
+              @(ahb_address_taken);
+              repeat (pulse % 3)
+                @(posedge hclk);
+              ahb_reset_pulse(4);
+            end
+          join
+
+          // first cycle after the release
+          ahb_start_now = 1'b1;
+          if (pulse % 2 == 0) begin
+            value = {16'd0, 8'(random_range(0, 8)), 8'(random_range(0, 2))};
+            ahb_transfer(1'b1, lane_register(lane, THRESHOLD), value, 3'd2, data, error, abandoned);
+            if (error || abandoned)
+              fail($sformatf("write in the first cycle after hresetn: %s", abandoned ? "abandoned" : "ERROR"));
+            else
+              written[lane] = value;
+            ahb_check(lane_register(lane, THRESHOLD), written[lane], 32'hffff, "threshold written after hresetn");
+          end else begin
+            ahb_transfer(1'b0, lane_register(lane, THRESHOLD), '0, 3'd2, data, error, abandoned);
+            if (error || abandoned)
+              fail($sformatf("read in the first cycle after hresetn: %s", abandoned ? "abandoned" : "ERROR"));
+            else if (data[15:0] != written[lane][15:0])
+              fail($sformatf("read in the first cycle after hresetn: THRESHOLD %0d reads %h, expected %h", lane, data,
+                             written[lane]));
+          end
+        end
+      join
+      check_drained("traffic through AHB resets");
+      check_counters("traffic through AHB resets");
+    endtask
+
+    static task automatic handshake_setup(input int kind);
+      int token;
+      if (kind == LANE_READ || kind == LANE_WRITE) begin
+        ahb_write(lane_register(1, THRESHOLD), 32'h0a0b);
+      end else begin
+        token = make_block(1, CLEAN, 0, 1'b0, 1'b0);
+        @(tick);
+        queue_copy(token, cycle);
+        wait_block_taken(token, 200, "handshake set-up");
+        wait_clk(10);
+      end
+    endtask
+
+    static task automatic handshake_access(input int kind, output logic [31:0] data, output logic error, output logic abandoned);
+      case (kind)
+        LANE_READ: ahb_transfer(1'b0, lane_register(1, THRESHOLD), '0, 3'd2, data, error, abandoned);
+        LANE_WRITE: ahb_transfer(1'b1, lane_register(1, THRESHOLD), 32'h0c0d, 3'd2, data, error, abandoned);
+        TOP_READ: ahb_transfer(1'b0, COPIES_HELD, '0, 3'd2, data, error, abandoned);
+        default: ahb_transfer(1'b1, COPIES_HELD, '1, 3'd2, data, error, abandoned);
+      endcase
+    endtask
+
+    // rst_n asserted in each clk cycle of a register handshake in turn
+    static task automatic handshake_sweep(input int kind);
+      string name;
+      realtime start;
+      int length;
+      int okay;
+      int erred;
+      logic [31:0] data;
+      logic error;
+      logic abandoned;
+
+      name = kind == LANE_READ ? "lane register read" : kind == LANE_WRITE ? "lane register write"
+             : kind == TOP_READ ? "top register read" : "top register write";
+      handshake_setup(kind);
+      fork
+        handshake_access(kind, data, error, abandoned);
+        begin
+          @(ahb_address_taken);
+          start = $realtime;
+        end
+      join
+      // at least the two crossings of the bridge, however short the undisturbed access
+      length = int'(($realtime - start) / clk_period) + 3;
+      if (length < 16)
+        length = 16;
+      if (error || abandoned)
+        fail($sformatf("undisturbed %s failed", name));
+      channel_reset(8);
+
+      okay = 0;
+      erred = 0;
+      for (int offset = 0; offset <= length; offset++) begin
+        handshake_setup(kind);
+        fork
+          handshake_access(kind, data, error, abandoned);
+          begin
+            @(ahb_address_taken);
+            @(tick);
+            wait_clk(offset);
+            channel_reset_assert();
+            wait_clk(8);
+            channel_reset_release();
+          end
+        join
+        if (abandoned)
+          fail($sformatf("%s with rst_n at cycle %0d abandoned", name, offset));
+        else if (error)
+          erred++;
+        else begin
+          okay++;
+          if (kind == LANE_READ && data[15:0] != 16'h0a0b)
+            fail($sformatf("%s with rst_n at cycle %0d: OKAY with %h", name, offset, data));
+          if (kind == TOP_READ && (data & 32'h7f7f7f7f) != 32'h0100)
+            fail($sformatf("%s with rst_n at cycle %0d: OKAY with %h", name, offset, data));
+        end
+        wait_reset_end();
+        wait_clk(4);
+        if (kind == LANE_READ || kind == LANE_WRITE)
+          ahb_check(lane_register(1, THRESHOLD), 32'h0408, '1, $sformatf("%s, next access after rst_n at cycle %0d", name, offset));
+        else
+          ahb_check(COPIES_HELD, 0, 32'h7f7f7f7f, $sformatf("%s, next access after rst_n at cycle %0d", name, offset));
+      end
+      $display("%s: %0d cycles swept, %0d OKAY and %0d ERROR responses", name, length + 1, okay, erred);
+    endtask
+
+    static task automatic run_bridge();
+      logic [11:0] read_only [$];
+      logic [31:0] value;
+      logic [31:0] data;
+
+      watchdog_cycles = 200000;
+      start_resets(1'b0);
+      find_taps();
+      program_lanes(2, 1, 12);
+      traffic_noise = 1;
+      run_traffic("traffic before the register checks", 4'hf, 1, 2);
+
+      // read-only registers ignore writes
+      read_only.push_back(RW_STATUS);
+      read_only.push_back(RW_OVERFLOW);
+      read_only.push_back(FMT_DROPPED);
+      read_only.push_back(COPIES_HELD);
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int index = 0; index < 5; index++)
+          read_only.push_back(counter_register(lane, index));
+        read_only.push_back(lane_register(lane, LANE_STATUS));
+        read_only.push_back(lane_register(lane, UNMATCHED));
+      end
+      foreach (read_only[i]) begin
+        ahb_read(read_only[i], value);
+        ahb_write(read_only[i], ~value);
+        ahb_check(read_only[i], value, '1, "read-only register after a write");
+      end
+
+      // read-write registers, each lane its own
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [31:0] coefficients [4];
+        for (int i = 0; i < 4; i++) begin
+          coefficients[i] = random_next();
+          ahb_write(lane_register(lane, 4 * i), coefficients[i]);
+        end
+        ahb_write(lane_register(lane, THRESHOLD), 32'h0000_0500 + lane);
+        ahb_write(lane_register(lane, DISTANCE), 32'h0000_0100 + lane);
+        for (int i = 0; i < 4; i++)
+          ahb_check(lane_register(lane, 4 * i), coefficients[i] & tap_mask(i % 2 == 1), i % 2 == 1 ? 32'h00ffffff : '1,
+                    $sformatf("coefficient register %0d of lane %0d", i, lane));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        ahb_check(lane_register(lane, THRESHOLD), 32'h0000_0500 + lane, 32'hffff, $sformatf("THRESHOLD %0d", lane));
+        ahb_check(lane_register(lane, DISTANCE), 32'h0000_0100 + lane, 32'h0fff, $sformatf("DISTANCE %0d", lane));
+        ahb_write(lane_register(lane, COEF_EVEN_LO), cursor_word(1'b0));
+        ahb_write(lane_register(lane, COEF_EVEN_HI), cursor_word(1'b1));
+        ahb_write(lane_register(lane, COEF_ODD_LO), cursor_word(1'b0));
+        ahb_write(lane_register(lane, COEF_ODD_HI), cursor_word(1'b1));
+      end
+
+      // ERROR responses: size, alignment, unmapped addresses
+      for (int i = 0; i < 3; i++) begin
+        logic [2:0] size;
+        size = i == 0 ? 3'd0 : i == 1 ? 3'd1 : 3'd3;
+        ahb_expect_error(1'b0, counter_register(0, 0), size, "read of wrong size");
+        ahb_expect_error(1'b1, lane_register(2, THRESHOLD), size, "write of wrong size");
+      end
+      ahb_check(lane_register(2, THRESHOLD), 32'h0000_0502, 32'hffff, "THRESHOLD after writes of wrong size");
+      for (int i = 0; i < 5; i++) begin
+        logic [11:0] address;
+        address = i == 0 ? 12'h041 : i == 1 ? 12'h042 : i == 2 ? 12'h043 : i == 3 ? 12'h112 : 12'h301;
+        ahb_expect_error(1'b0, address, 3'd2, "misaligned read");
+        ahb_expect_error(1'b1, address, 3'd2, "misaligned write");
+      end
+      ahb_check(lane_register(0, THRESHOLD), 32'h0000_0500, 32'hffff, "THRESHOLD after misaligned writes");
+      for (int i = 0; i < 10; i++) begin
+        logic [11:0] address;
+        case (i)
+          0: address = 12'h010;
+          1: address = 12'h03c;
+          2: address = 12'h054;
+          3: address = 12'h05c;
+          4: address = 12'h0c0;
+          5: address = 12'h0fc;
+          6: address = 12'h120;
+          7: address = 12'h1fc;
+          8: address = 12'h500;
+          default: address = 12'hffc;
+        endcase
+        ahb_expect_error(1'b0, address, 3'd2, "unmapped read");
+        ahb_expect_error(1'b1, address, 3'd2, "unmapped write");
+      end
+
+      // a one-beat INCR burst is a single transfer
+      ahb_next_burst = 3'd1;
+      ahb_write(lane_register(3, THRESHOLD), 32'h0000_0603);
+      ahb_next_burst = 3'd1;
+      ahb_read(lane_register(3, THRESHOLD), data);
+      if (data[15:0] != 16'h0603)
+        fail($sformatf("THRESHOLD 3 reads %h after a one-beat INCR write of 0603", data));
+
+      channel_reset(8);
+      handshake_sweep(LANE_READ);
+      handshake_sweep(LANE_WRITE);
+      handshake_sweep(TOP_READ);
+      handshake_sweep(TOP_WRITE);
+
+      program_lanes(2, 1, 12);
+      run_traffic("traffic after the handshake sweeps", 4'hf, 1, 2);
+    endtask
+
+    // malformed copies on lane 2 among good ones
+    static task automatic drop_rules();
+      int good [$];
+      int bad;
+      logic [31:0] held;
+      longint starts [$];
+
+      set_threshold(2, 2, 1);
+      ahb_write(lane_register(2, DISTANCE), 100);
+      for (int i = 0; i < 4; i++)
+        good.push_back(make_block(2, CORRUPT, 4, 1'b1, 1'b0));
+
+      @(tick);
+      queue_copy(good[0], cycle);
+
+      // ID in the first word differs from fmt_id
+      bad = make_block(2, CLEAN, 0, 1'b0, 1'b0);
+      queue_copy(bad, cycle);
+      fmt_queue[fmt_queue.size() - 16].data[23:8] = ~token_id[bad];
+      queue_copy(good[1], cycle);
+
+      // fmt_last on the tenth beat
+      bad = make_block(2, CLEAN, 0, 1'b0, 1'b0);
+      queue_copy(bad, cycle);
+      for (int i = 0; i < 6; i++)
+        void'(fmt_queue.pop_back());
+      fmt_queue[fmt_queue.size() - 1].last = 1'b1;
+      queue_copy(good[2], cycle);
+
+      // no fmt_last on the 16th beat, the block ends four beats later
+      bad = make_block(2, CLEAN, 0, 1'b0, 1'b0);
+      queue_copy(bad, cycle);
+      fmt_queue[fmt_queue.size() - 1].last = 1'b0;
+      queue_copy(bad, cycle);
+      for (int i = 0; i < 12; i++)
+        void'(fmt_queue.pop_back());
+      fmt_queue[fmt_queue.size() - 1].last = 1'b1;
+      queue_copy(good[3], cycle);
+
+      wait_block_taken(good[3], 400, "drop rules");
+      wait_clk(20);
+      dropped_expected += 3;
+      ahb_check(FMT_DROPPED, dropped_expected, '1, "FMT_DROPPED after the drop rules");
+      ahb_read(COPIES_HELD, held);
+      if (held[22:16] != 7'd4)
+        fail($sformatf("lane 2 holds %0d copies after the drop rules, expected 4", held[22:16]));
+
+      // the good copies are verified, with back-pressure on the rewrite stream
+      rw_ready_mode = 2;
+      latency_on = 1'b0;
+      @(tick);
+      push_idle(2, 16);
+      track_gaps = 1'b1;
+      track_noise = 2;
+      write_track(2, good, 4, 2, 1'b0, starts);
+      wait_traffic(400);
+      rw_ready_mode = 0;
+      latency_on = 1'b1;
+      check_drained("drop rules");
+      check_counters("drop rules");
+    endtask
+
+    static task automatic run_resets();
+      int cut;
+      int taken;
+      logic [31:0] data;
+      logic error;
+      logic abandoned;
+
+      watchdog_cycles = 200000;
+      start_resets(1'b1);
+      check_reset_values("after both resets");
+      program_lanes(2, 1, 12);
+      traffic_noise = 1;
+      traffic_gaps = 1'b1;
+      traffic_missed_percent = 10;
+      run_traffic("first blocks after both resets", 4'hf, 1, 2);
+
+      // channel reset alone at its minimum length
+      ahb_write(lane_register(3, COEF_ODD_HI), 32'h0000_0011);
+      ahb_write(lane_register(3, COEF_EVEN_LO), 32'h0102_0304);
+      channel_reset(8);
+      wait_reset_end();
+      check_reset_values("after the channel reset alone");
+      program_lanes(2, 1, 12);
+      run_traffic("first blocks after the channel reset alone", 4'hf, 1, 2);
+
+      // AHB reset alone at its minimum length keeps registers and counters
+      ahb_reset_pulse(4);
+      ahb_start_now = 1'b1;
+      ahb_transfer(1'b0, lane_register(0, THRESHOLD), '0, 3'd2, data, error, abandoned);
+      if (error || abandoned || data[15:0] != 16'h0102)
+        fail($sformatf("THRESHOLD 0 read in the first cycle after hresetn: %s %h", error ? "ERROR" : "OKAY", data));
+      check_counters("after the AHB reset alone");
+
+      drop_rules();
+
+      // both resets together in mid-traffic at their minimum lengths
+      program_lanes(2, 1, 12);
+      start_traffic(4'hf, 1, 3);
+      wait_clk(700);
+      channel_reset_in_copy(cut);
+      fork
+        ahb_reset_pulse(4);
+        begin
+          wait_clk(8);
+          taken = block_beats_taken[cut];
+          channel_reset_release();
+        end
+      join
+      wait_traffic(50);
+      wait_reset_end();
+      check_reset_values("after both resets in mid-traffic", taken < 16 ? 1 : 0);
+      program_lanes(2, 1, 12);
+      run_traffic("first blocks after both resets in mid-traffic", 4'hf, 1, 2);
+    endtask
+  endclass
+
+  // run selection
+
+  initial begin
+    int seed;
+    errors = 0;
+    error_prints = 0;
+    run_incomplete = 1'b0;
+    latency_count = 0;
+    latency_worst = 0;
+    latency_on = 1'b1;
+    header_gap_worst = 0;
+    header_gaps = 0;
+    headers_seen = 0;
+    data_beats_seen = 0;
+    next_token = 0;
+    taps = 0;
+    next_id = 16'h0100;
+    pending_word = 0;
+    dropped_expected = 0;
+    watchdog_cycles = 400000;
+    for (int lane = 0; lane < LANES; lane++) begin
+      last_header_cycle[lane] = -1;
+      last_header_token[lane] = -1;
+      threshold_errored[lane] = 8;
+      threshold_burst[lane] = 4;
+    end
+    traffic_noise = 0;
+    traffic_gaps = 1'b0;
+    traffic_missed_percent = 0;
+    traffic_coarse = 1'b0;
+    track_noise = 0;
+    track_gaps = 1'b0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E3779B9 ^ 32'(seed);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("run %s, seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload", "gaps", "missed", "noise", "overflow": bench::run_replay(test_name);
+      "chanreset": bench::run_chanreset();
+      "ahbreset": bench::run_ahbreset();
+      "bridge": bench::run_bridge();
+      "resets": bench::run_resets();
+      default: begin
+        bench::fail($sformatf("no run named %s", test_name));
+        run_incomplete = 1'b1;
+      end
+    endcase
+    bench::finish_run();
+  end
+
+endmodule
