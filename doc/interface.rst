@@ -218,6 +218,7 @@ A header beat can be sent between two data beats of another block.
 Blocks with data send their data in the order of their headers, and never before their own header.
 
 ``rw_valid`` is low while the channel reset is in effect.
+A channel reset can cut the rewrite stream between two data beats of a block, which then ends without ``rw_last``, and the formatter must discard that block.
 
 Verify latency
 ~~~~~~~~~~~~~~
@@ -270,7 +271,9 @@ The ID is compared with the IDs of the head copy and the two copies after it:
 - an ID equal to the second or third copy's retires the copies ahead of it as missed and assigns the block to the matching copy,
 - any other ID leaves a block that is assigned to the head copy where it is, and otherwise the block is unmatched and counted in ``UNMATCHED``.
 
-At its last byte, the block's assigned copy gets its verdict and leaves the copy store.
+At its last byte, the block's assigned copy gets its verdict.
+A copy leaves the head position and the ID comparison as soon as its verdict is decided, and is forwarded after that if it was not yet, so no later block can be assigned to it.
+It still counts as held, for the 64-copy limit, for the header capacity and in ``COPIES_HELD``, until the top takes its verdict beat.
 
 A block that the end of a track ends before its byte 2 was never on tape (the flywheel predicted it after the track's last block), so it is dropped: its copy, if one was assigned, stays held as the head copy, is not forwarded and gets no verdict.
 
