@@ -43,7 +43,6 @@ module write_distributor
 
   logic        request_slot;
   logic        register_take;
-  logic        take;
 
   logic        first;
   logic        drop;
@@ -57,15 +56,15 @@ module write_distributor
 
   logic [3:0]  position_next;
   logic        discard_next;
-  logic        hold_valid_next;
-  logic        hold_first_next;
+  logic        hold_stays;
+  logic        next_first;
   logic        request_slot_next;
 
-  // formatter beat, with its ID check
-  assign take = fmt_valid & fmt_ready;
-
+  // formatter beat, with its ID check. The ports are read only inside clocked blocks, because the testbench
+  // drives them from class methods and the simulator does not re-evaluate continuous logic on those writes.
+  // fmt_ready high means the hold is empty or drains in this cycle, so it may load whatever the port carries.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (fmt_ready) begin
       hold_data <= fmt_data;
       hold_id_match <= fmt_data[23:8] == fmt_id;
       hold_head <= fmt_head;
@@ -147,8 +146,8 @@ module write_distributor
   end
 
   // ready one cycle ahead, so a held first beat or a register beat stops the stream
-  assign hold_valid_next = take | (hold_valid & !drain);
-  assign hold_first_next = take ? (drain ? (position_next == 4'd0) & !discard_next : (position == 4'd0) & !discard) : first;
+  assign hold_stays = hold_valid & !drain;
+  assign next_first = drain ? (position_next == 4'd0) & !discard_next : (position == 4'd0) & !discard;
   assign request_slot_next = lane_request_valid & !request_slot;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -157,8 +156,12 @@ module write_distributor
       fmt_ready <= 1'b0;
       request_slot <= 1'b0;
     end else begin
-      hold_valid <= hold_valid_next;
-      fmt_ready <= (!hold_valid_next | (!hold_first_next & !request_slot_next)) & !register_take;
+      hold_valid <= (fmt_valid & fmt_ready) | hold_stays;
+      if (fmt_valid && fmt_ready) begin
+        fmt_ready <= !next_first & !request_slot_next & !register_take;
+      end else begin
+        fmt_ready <= (!hold_stays | (!first & !request_slot_next)) & !register_take;
+      end
       request_slot <= request_slot_next;
     end
   end
