@@ -35,6 +35,7 @@ module lane_regs
 
   logic        access;
   logic        write;
+  logic        clear;
   logic        read;
   logic [7:0]  offset;
   logic        even_low_clk;
@@ -53,17 +54,21 @@ module lane_regs
   assign read = access && !wc_data[63];
   assign offset = wc_data[39:32];
 
+  // The gates are open while the reset is in effect, so the reset values load on clock edges too. A
+  // simulation that starts with the reset already low has no reset edge to load them.
+  assign clear = !rst_n;
+
   // coefficients, taps 0 to 3 in the low word and 4 to 6 in the high word
   clock_gate u_even_low_gate (
     .clk         (clk),
-    .enable      (write && (offset == COEF_EVEN_LO)),
+    .enable      (clear || (write && offset == COEF_EVEN_LO)),
     .test_enable (scan_en),
     .gated_clk   (even_low_clk)
   );
 
   clock_gate u_odd_low_gate (
     .clk         (clk),
-    .enable      (write && (offset == COEF_ODD_LO)),
+    .enable      (clear || (write && offset == COEF_ODD_LO)),
     .test_enable (scan_en),
     .gated_clk   (odd_low_clk)
   );
@@ -71,14 +76,14 @@ module lane_regs
   if (TAPS > 4) begin : g_high_gates
     clock_gate u_even_high_gate (
       .clk         (clk),
-      .enable      (write && (offset == COEF_EVEN_HI)),
+      .enable      (clear || (write && offset == COEF_EVEN_HI)),
       .test_enable (scan_en),
       .gated_clk   (even_high_clk)
     );
 
     clock_gate u_odd_high_gate (
       .clk         (clk),
-      .enable      (write && (offset == COEF_ODD_HI)),
+      .enable      (clear || (write && offset == COEF_ODD_HI)),
       .test_enable (scan_en),
       .gated_clk   (odd_high_clk)
     );
@@ -127,7 +132,7 @@ module lane_regs
   // thresholds and distance
   clock_gate u_threshold_gate (
     .clk         (clk),
-    .enable      (write && (offset == THRESHOLD)),
+    .enable      (clear || (write && offset == THRESHOLD)),
     .test_enable (scan_en),
     .gated_clk   (threshold_clk)
   );
@@ -144,7 +149,7 @@ module lane_regs
 
   clock_gate u_distance_gate (
     .clk         (clk),
-    .enable      (write && (offset == DISTANCE)),
+    .enable      (clear || (write && offset == DISTANCE)),
     .test_enable (scan_en),
     .gated_clk   (distance_clk)
   );

@@ -317,6 +317,9 @@ module ahb_bridge_tb;
     completed++;
     last_error = error;
     last_data = data;
+    if (t.select && cycles < 2) begin
+      fail($sformatf("%s %h completed without a wait state", t.write ? "write" : "read", t.address));
+    end
     if (!t.select || !t.check) begin
       return;
     end
@@ -391,6 +394,9 @@ module ahb_bridge_tb;
         end
         data_busy = 1'b0;
       end else if (ahb_hready) begin
+        if ((!data_busy || !data_phase.select) && ahb_hresp) begin
+          fail("ERROR on an IDLE transfer");
+        end
         if (data_busy) begin
           complete(data_phase, ahb_hresp, ahb_hrdata, int'(hclk_count - data_start));
         end
@@ -401,6 +407,8 @@ module ahb_bridge_tb;
         if (data_busy) begin
           address_taken_time = hclk_count;
         end
+      end else if (!data_busy || !data_phase.select) begin
+        fail("wait state on an IDLE transfer");
       end
       #1;
       if (!hresetn) begin
