@@ -59,9 +59,10 @@ module equalizer
   endfunction
 
   // delay line, holds through gaps
+  // the gate also opens in reset, so that a reset held from power-up clears the line in simulation
   clock_gate u_delay_gate (
     .clk         (clk),
-    .enable      (sample_valid),
+    .enable      (sample_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (delay_clk)
   );
