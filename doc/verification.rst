@@ -15,6 +15,12 @@ Inputs of the ``clk`` domain are driven one eighth of a period after a rising ed
 The AHB master drives 2 ns after a rising edge of ``hclk`` and samples at its falling edge.
 A cycle number is the count of rising ``clk`` edges, and a beat belongs to the edge that takes it.
 
+Every design input is written by a process of the module and never inside a method of the class ``bench``.
+The methods set the record ``requested`` and trigger the event ``inputs_changed``, and the module copies the record to the ports in the same time step.
+The inputs of the ``clk`` domain are copied right after ``drive_inputs`` has filled the record.
+This is needed because Verilator 5.046 does not treat a write made inside a class method as a change that wakes the design.
+Design logic that reads such an input was evaluated with the clocked logic at the next edge, so it used the input one cycle late, and a module task called from a method behaves the same because it is inlined there.
+
 Parts of the testbench
 ----------------------
 
@@ -86,11 +92,11 @@ A track is taken to end at the fourth consecutive cycle without a sample, as the
 Building and running
 --------------------
 
-``tb/run_bench.sh`` builds the testbench into ``build/bench`` with ``verilator --binary --timing -O3`` on four build jobs, runs every run from the repository root with ``+period_ns=8.695`` appended, prints each run's time, verdict and figures, and exits with the number of failed runs.
+``tb/run_bench.sh`` builds the testbench into the directory given as its argument (``build/bench`` when none is given) with ``verilator --binary --timing -O3`` on four build jobs, runs every run from the repository root with ``+period_ns=8.695`` appended, prints each run's time, verdict and figures, and exits with the number of failed runs.
 It compiles ``rtl/reschen_pkg.sv`` first, the other RTL files, and the PDK's behavioural SRAM model with ``FUNCTIONAL`` defined.
-The PDK's model of ``sg13g2_slgcp_1`` is built from a UDP that Verilator does not accept, so the script writes a behavioural model of the same cell (a latch open while the clock is low, then an AND) into ``build/bench``.
+The PDK's model of ``sg13g2_slgcp_1`` is built from a UDP that Verilator does not accept, so the script writes a behavioural model of the same cell (a latch open while the clock is low, then an AND) into that directory.
 The sign-off tool brings its own cell models.
-All nine runs together take about 7 s of simulation on one core.
+All nine runs together take about 6 s of simulation on one core.
 
 Not checked
 -----------

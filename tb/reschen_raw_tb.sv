@@ -176,6 +176,58 @@ module reschen_raw_tb;
   // single slave, so the bus ready is the slave's own
   assign ahb_hready = ahb_hreadyout;
 
+  // Design inputs are written by module processes alone. Class methods set requested and trigger inputs_changed,
+  // because Verilator updates design logic that reads a variable written inside a method only at the next clock
+  // edge. A module task called from a method is inlined into it and has the same fault.
+  typedef struct packed {
+    logic rst_n;
+    logic hresetn;
+    logic [LANES-1:0] adc_valid;
+    logic [LANES-1:0][11:0] adc_data;
+    logic fmt_valid;
+    logic [63:0] fmt_data;
+    logic [15:0] fmt_id;
+    logic [1:0] fmt_head;
+    logic fmt_last;
+    logic rw_ready;
+    logic ahb_hsel;
+    logic [11:0] ahb_haddr;
+    logic [1:0] ahb_htrans;
+    logic ahb_hwrite;
+    logic [2:0] ahb_hsize;
+    logic [2:0] ahb_hburst;
+    logic [3:0] ahb_hprot;
+    logic [31:0] ahb_hwdata;
+  } inputs_t;
+
+  inputs_t requested;
+  event inputs_changed;
+
+  task automatic apply_inputs();
+    rst_n = requested.rst_n;
+    hresetn = requested.hresetn;
+    adc_valid = requested.adc_valid;
+    for (int lane = 0; lane < LANES; lane++)
+      adc_data[lane] = requested.adc_data[lane];
+    fmt_valid = requested.fmt_valid;
+    fmt_data = requested.fmt_data;
+    fmt_id = requested.fmt_id;
+    fmt_head = requested.fmt_head;
+    fmt_last = requested.fmt_last;
+    rw_ready = requested.rw_ready;
+    ahb_hsel = requested.ahb_hsel;
+    ahb_haddr = requested.ahb_haddr;
+    ahb_htrans = requested.ahb_htrans;
+    ahb_hwrite = requested.ahb_hwrite;
+    ahb_hsize = requested.ahb_hsize;
+    ahb_hburst = requested.ahb_hburst;
+    ahb_hprot = requested.ahb_hprot;
+    ahb_hwdata = requested.ahb_hwdata;
+  endtask
+
+  always @(inputs_changed)
+    apply_inputs();
+
   reschen_raw dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -238,25 +290,13 @@ module reschen_raw_tb;
   initial begin
     clk = 1'b0;
     hclk = 1'b0;
-    rst_n = 1'b0;
-    hresetn = 1'b0;
-    adc_valid = '0;
-    for (int lane = 0; lane < LANES; lane++)
-      adc_data[lane] = '0;
-    fmt_valid = 1'b0;
-    fmt_data = '0;
-    fmt_id = '0;
-    fmt_head = '0;
-    fmt_last = 1'b0;
-    rw_ready = 1'b1;
-    ahb_hsel = 1'b0;
-    ahb_haddr = '0;
-    ahb_htrans = 2'b00;
-    ahb_hwrite = 1'b0;
-    ahb_hsize = 3'd2;
-    ahb_hburst = 3'd0;
-    ahb_hprot = 4'b0011;
-    ahb_hwdata = '0;
+    requested = '0;
+    requested.rw_ready = 1'b1;
+    requested.ahb_htrans = 2'b00;
+    requested.ahb_hsize = 3'd2;
+    requested.ahb_hburst = 3'd0;
+    requested.ahb_hprot = 4'b0011;
+    apply_inputs();
     clk_period = 8.695;
     if ($value$plusargs("period_ns=%f", clk_period))
       $display("clk period %0.3f ns", clk_period);
@@ -374,6 +414,7 @@ module reschen_raw_tb;
       end
       #(drive_delay);
       bench::drive_inputs();
+      apply_inputs();
       -> tick;
       @(negedge clk);
       sampled_fmt_ready = fmt_ready;
@@ -637,8 +678,8 @@ module reschen_raw_tb;
         end else begin
           entry = {1'b0, 12'(random_next())};
         end
-        adc_valid[lane] = entry[12];
-        adc_data[lane] = entry[11:0];
+        requested.adc_valid[lane] = entry[12];
+        requested.adc_data[lane] = entry[11:0];
       end
 
       // formatter
@@ -646,20 +687,24 @@ module reschen_raw_tb;
         fmt_current = fmt_queue.pop_front();
         fmt_current_valid = 1'b1;
       end
-      fmt_valid = fmt_current_valid;
+      requested.fmt_valid = fmt_current_valid;
       if (fmt_current_valid) begin
-        fmt_data = fmt_current.data;
-        fmt_id = fmt_current.id;
-        fmt_head = fmt_current.head;
-        fmt_last = fmt_current.last;
+        requested.fmt_data = fmt_current.data;
+        requested.fmt_id = fmt_current.id;
+        requested.fmt_head = fmt_current.head;
+        requested.fmt_last = fmt_current.last;
       end
 
       // rewrite ready
       case (rw_ready_mode)
-        1: rw_ready = !(next >= rw_low_first && next <= rw_low_last);
-        2: rw_ready = 3'(random_next()) != 3'd0;
-        default: rw_ready = 1'b1;
+        1: requested.rw_ready = !(next >= rw_low_first && next <= rw_low_last);
+        2: requested.rw_ready = 3'(random_next()) != 3'd0;
+        default: requested.rw_ready = 1'b1;
       endcase
+    endtask
+
+    static task automatic request_inputs();
+      -> inputs_changed;
     endtask
 
     static task automatic wait_clk(input int count);
@@ -812,13 +857,14 @@ module reschen_raw_tb;
       end
 
       // address phase
-      ahb_hsel = 1'b1;
-      ahb_htrans = 2'b10;
-      ahb_haddr = address;
-      ahb_hwrite = write;
-      ahb_hsize = size;
-      ahb_hburst = ahb_next_burst;
-      ahb_hprot = ahb_next_burst == 3'd0 ? 4'b0011 : 4'b1110;
+      requested.ahb_hsel = 1'b1;
+      requested.ahb_htrans = 2'b10;
+      requested.ahb_haddr = address;
+      requested.ahb_hwrite = write;
+      requested.ahb_hsize = size;
+      requested.ahb_hburst = ahb_next_burst;
+      requested.ahb_hprot = ahb_next_burst == 3'd0 ? 4'b0011 : 4'b1110;
+      request_inputs();
       ahb_next_burst = 3'd0;
       waits = 0;
       do begin
@@ -827,7 +873,8 @@ module reschen_raw_tb;
         waits++;
         if (waits > AHB_WAIT_LIMIT) begin
           fail($sformatf("AHB address phase at %h never taken", address));
-          ahb_htrans = 2'b00;
+          requested.ahb_htrans = 2'b00;
+          request_inputs();
           abandoned = 1'b1;
           return;
         end
@@ -837,9 +884,10 @@ module reschen_raw_tb;
 
       // data phase
       ahb_busy = 1'b1;
-      ahb_hsel = 1'b0;
-      ahb_htrans = 2'b00;
-      ahb_hwdata = write ? write_data : random_next();
+      requested.ahb_hsel = 1'b0;
+      requested.ahb_htrans = 2'b00;
+      requested.ahb_hwdata = write ? write_data : random_next();
+      request_inputs();
       waits = 0;
       first_error = 1'b0;
       forever begin
@@ -927,22 +975,26 @@ module reschen_raw_tb;
           begin
             repeat (8)
               @(tick);
-            rst_n = 1'b1;
+            requested.rst_n = 1'b1;
+            request_inputs();
           end
           begin
             repeat (4)
               @(posedge hclk);
             #(HCLK_DRIVE);
-            hresetn = 1'b1;
+            requested.hresetn = 1'b1;
+            request_inputs();
           end
         join
       end else begin
         repeat (6)
           @(posedge hclk);
         #(HCLK_DRIVE);
-        hresetn = 1'b1;
+        requested.hresetn = 1'b1;
+        request_inputs();
         @(tick);
-        rst_n = 1'b1;
+        requested.rst_n = 1'b1;
+        request_inputs();
       end
       @(tick);
       if (!monitor_on)
@@ -952,7 +1004,8 @@ module reschen_raw_tb;
 
     // channel reset of the given length in clk cycles, asserted just after an edge
     static task automatic channel_reset_assert();
-      rst_n = 1'b0;
+      requested.rst_n = 1'b0;
+      request_inputs();
       for (int lane = 0; lane < LANES; lane++) begin
         sample_queue[lane].delete();
         sample_tag[lane].delete();
@@ -961,7 +1014,8 @@ module reschen_raw_tb;
 
     static task automatic channel_reset_release();
       forget_channel();
-      rst_n = 1'b1;
+      requested.rst_n = 1'b1;
+      request_inputs();
     endtask
 
     static task automatic channel_reset(input int length);
@@ -983,13 +1037,15 @@ module reschen_raw_tb;
     static task automatic ahb_reset_pulse(input int length);
       @(posedge hclk);
       #5.0;
-      hresetn = 1'b0;
-      ahb_htrans = 2'b00;
-      ahb_hsel = 1'b0;
+      requested.hresetn = 1'b0;
+      requested.ahb_htrans = 2'b00;
+      requested.ahb_hsel = 1'b0;
+      request_inputs();
       repeat (length)
         @(posedge hclk);
       #(HCLK_DRIVE);
-      hresetn = 1'b1;
+      requested.hresetn = 1'b1;
+      request_inputs();
     endtask
 
     // a block, its copy and what its lane will make of it
@@ -1596,7 +1652,8 @@ module reschen_raw_tb;
         while (fmt_taken_last.token != cut || fmt_taken_last.word != beat);
         @(tick);
         channel_reset_assert();
-        queue_copy(follower, cycle);
+        // the follower is offered once the reset is in effect, so that none of its beats is taken before it
+        queue_copy(follower, cycle + 6);
         wait_clk(8);
         taken = block_beats_taken[cut];
         channel_reset_release();

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${1:-build/bench}
 mkdir -p $out
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period=8.695
