@@ -67,7 +67,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/lane/config.mk",
+    "config": "flow/read_lane/config.mk",
     "sdc": [
       "constraints/read_lane.func.sdc"
     ]
