@@ -16,6 +16,7 @@ module lane_counters (
 );
 
   logic [31:0]      overflow;
+  logic [2:0]       overflow_step;
   logic [31:0]      dropped;
   logic [3:0][31:0] verified;
   logic [3:0][31:0] flagged;
@@ -29,9 +30,12 @@ module lane_counters (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       overflow <= 32'd0;
+      overflow_step <= 3'd0;
       dropped <= 32'd0;
     end else begin
-      overflow <= overflow + 32'(overflow_count);
+      // the no-data decision arrives late in the cycle, so the count follows a cycle later
+      overflow_step <= overflow_count;
+      overflow <= overflow + 32'(overflow_step);
       dropped <= dropped + 32'(block_dropped);
     end
   end

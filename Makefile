@@ -1,0 +1,52 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+
+SIGNOFF_OUT := build/signoff_runs
+
+.PHONY: help
+help:
+	@echo "make ci        checks of every landing (README)"
+	@echo "make bench     the top-level testbench in Verilator"
+	@echo "make cases     regenerate tests/cases from the reference model"
+	@echo "make model     the Murphi models of the rewrite protocol"
+	@echo "make signoff   every level from a clean checkout, then the sign-off command"
+
+# reference model and cases
+.PHONY: cases check-cases model-selfcheck
+cases:
+	python3 model/generate_cases.py
+
+check-cases: cases
+	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)"
+
+model-selfcheck:
+	python3 model/selfcheck.py
+	! python3 model/selfcheck.py --wrong > /dev/null
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	bash murphi/run.sh build/murphi
+
+# testbench
+.PHONY: bench
+bench:
+	bash tb/run_bench.sh
+
+# sign-off command, one folder a run
+.PHONY: signoff-function signoff-early
+signoff-function:
+	signoff run signoff/read_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/read_lane.function
+	signoff run signoff/reschen_raw.toml --only lock,design,bench --out $(SIGNOFF_OUT)/reschen_raw.function
+
+signoff-early: lane-place top-synth
+	signoff run signoff/read_lane.toml --early build/flow/read_lane/placed.odb --out $(SIGNOFF_OUT)/read_lane.early
+	signoff run signoff/reschen_raw.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/reschen_raw.early
+
+# every landing
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
