@@ -1,0 +1,446 @@
+Implementation
+==============
+
+Reschen-RAW is built at two levels on IHP SG13G2.
+The lane, ``read_lane``, is hardened once and placed four times in the top, ``reschen_raw``, as a hard macro with its own abstract and timing view.
+Both levels are synthesized by OpenROAD-flow-scripts and then floorplanned, scanned, given a power grid and placed by the team's own OpenROAD scripts in ``flow/scripts``.
+Every stage reads a long-life copy of the kit's platform and the constraints in ``constraints``, and writes its database to ``build/flow/LEVEL``.
+This manual covers the flow up to detailed placement.
+
+Long-life platform
+------------------
+
+``flow/platform/make_platform.py`` copies the kit's platform to ``build/platform/ihp-sg13g2-longlife`` at build time and changes only the copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file of the copy
+     - change
+   * - standard-cell and 512x64 SRAM Liberty, all corners
+     - every ``max_transition`` at most 0.9 ns, and 0.5 ns on pins marked ``clock``
+   * - 512x64 SRAM Liberty
+     - the output load limit ``6.4e-14`` becomes 0.064 pF
+   * - technology LEF
+     - non-default rule ``CLOCK_TRUNK``: Metal4 and Metal5 at 0.40 um width and 0.42 um spacing
+   * - ``make_tracks.tcl``
+     - Metal1 to Metal5 tracks at 0.48 um in x and 0.42 um in y
+   * - ``fastroute.tcl``
+     - global-route adjustments of 0.65 (Metal2), 0.5 (Metal3) and 0.15 above, and clock nets above the leaf level on Metal4 and Metal5 only
+
+The SRAM views state their output load limit in farads against a picofarad unit, which stops the resizer.
+The copy takes the top of the view's own load tables instead.
+Note that the kit's unchanged view still carries the old figure wherever a tool reads the kit directly.
+
+The trunk rule is twice the minimum width and spacing of Metal4 and Metal5.
+``set_routing_layers -clock Metal4-Metal5`` applies to clock nets that do not drive registers directly, so leaf nets keep the signal layers.
+The rule is assigned to the trunk nets when the clock tree is built, which is a later stage than this manual covers.
+
+The script also writes ``build/platform/longlife.sdc``, which every mode's SDC sources right after its clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - derate
+     - early
+     - late
+   * - cell delay, data
+     - 0.95
+     - 1.11
+   * - cell delay, clock path
+     - 0.92
+     - 1.14
+   * - net delay
+     - 0.95
+     - 1.05
+
+The late cell derate of 1.11 is the 5% on-chip variation plus the 6% ageing derate for setup, and the clock path adds 3% early and late for hold.
+The fragment also sets the transition limits, 0.9 ns on the design and 0.5 ns on every clock path.
+
+Constraints
+-----------
+
+There is one SDC per level and mode, arranged by clock and then by interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``hclk``
+     - ``scan_en``, ``test_mode``
+   * - ``func``
+     - 8.695 ns
+     - 20 ns
+     - 0, 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - 1, 1
+
+Setup uncertainty is 0.26 ns on ``clk`` and 0.6 ns on ``hclk``, and hold uncertainty 0.05 ns on both.
+Every input is driven by ``sg13g2_buf_4`` and every output carries 20 fF.
+Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``), so they follow the tree once it is built.
+
+.. list-table:: top budgets in ``func``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input
+     - output
+   * - ``adcN_valid``, ``adcN_data``
+     - ``clk``
+     - 4.4 ns
+     -
+   * - ``fmt_*``, ``rw_*``
+     - ``clk``
+     - 3.5 ns
+     - 3.5 ns
+   * - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 8.0 ns
+     - 9.0 ns
+   * - ``scan_in``, ``scan_out`` 0 to 18
+     - ``clk``
+     - 3.5 ns
+     - 3.5 ns
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``hclk``
+     - 3.5 ns
+     - 3.5 ns
+
+Every lane port is registered at the pin, so the lane's own part of a port path is one buffer, the wire to the port register and its setup time on the input side, and a clock-to-output and one buffer on the output side.
+At the slow corner with the aged derates that is about 0.6 ns for an input and 0.9 to 1.0 ns for an output.
+The lane is given 2.2 ns beside the 0.26 ns uncertainty, twice its need, and the top the remaining 6.5 ns (8.695 - 0.26 - 2.2 rounded up to the nearest budget the lane meets).
+The lane's SDC therefore sets 6.5 ns on every input and output in ``func``, ``rst_n`` included, because the top drives it from its own reset synchronizer.
+In ``shift`` every port of either level has 16 ns, which leaves the tester and the neighbouring level 24 ns of the 40 ns cycle.
+
+The exceptions are few and each has its reason written above it in the SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - mode
+     - reason
+   * - ``set_max_delay 8.695 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n``
+     - ``func``
+     - asynchronous reset into the first stage of the reset synchronizers
+   * - the same pair between ``hclk`` and ``clk``, both ways
+     - ``func``
+     - every such path is in ``register_bridge``, where a ``sync_2ff`` carries each flag and the data is held for at least two cycles of the receiving clock
+   * - the same pair at 40 ns
+     - ``shift``
+     - the crossings above, and ``hresetn`` through the bypass of the bridge's ``clk``-side reset synchronizer, with both resets held while shifting
+
+There are no clock groups and no full false paths.
+``rst_n`` also carries an input delay of 0 ns in ``clk`` so that the bound has a start point and ``check_setup`` stays clean.
+
+Synthesis
+---------
+
+Each level is synthesized by OpenROAD-flow-scripts with the settings of ``flow/LEVEL/config.mk``: the Yosys ``read_slang`` front end on ``rtl/*.sv`` with the package first, ``SYNTH_HIERARCHICAL = 1``, ``ABC_AREA = 1`` and mapping against the slow corner at 8.695 ns.
+The first floorplan stage removes ABC's buffers (``REMOVE_ABC_BUFFERS = 1``) and gives every tie-off its own tie cell.
+At the top the lane is a black box with the lane's abstract LEF and Liberty view.
+
+Lane floorplan
+--------------
+
+The lane is near square for die cost and is sized from its synthesized netlist, with every flop counted at the area of its scan twin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, scan area
+     - 255,056 um2
+   * - two SRAMs (784.48 x 191.34 um)
+     - 300,205 um2
+   * - core at 56%
+     - (255,056 + 300,205) / 0.56 = 991,538 um2
+   * - core width, the square root rounded up to the 0.48 um site
+     - 994.56 um
+   * - core height, rounded up to the 3.78 um row
+     - 997.92 um (the height of a square, since the area needs slightly less)
+   * - margins, die to core
+     - 4.80 um in x, 7.56 um (two rows) in y
+   * - die
+     - 1004.16 x 1013.04 um
+   * - east corridor, core width less SRAM and keep-out
+     - 994.56 - 784.48 - 10 = 200.08 um
+
+The width rule keeps the corridor between 150 um and 200 um, so a larger netlist makes the lane taller, up to 1.2 times its width, and a smaller one narrows the corridor first.
+With the current RTL (about 15,000 cells before placement) the lane is smaller than the 1,000 x 1,200 um of the plan, and the top shrinks with it.
+
+The SRAM whose instance name sorts first lies along the south edge, mirrored (``MX``) so that its pins face north, and the other along the north edge (``R0``) with its pins facing south.
+Both are flush with the core's west edge.
+Rows are cut at the SRAMs with a 10 um keep-out on every side, which leaves room at the pin edge for the read registers and for pin access.
+The 64 read registers of each ``sram_512x64`` (``read_data``, found from the nets of ``A_DOUT``) are moved to the first row past the keep-out, under their own pins, after global placement, and legalized from there.
+
+.. list-table:: lane pins
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position
+   * - ``adc_valid``, ``adc_data``
+     - south
+     - Metal4
+     - spread over the corridor
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``wc_*``, ``vf_*``
+     - north
+     - Metal4
+     - spread over the corridor in this order, buses by bit
+   * - ``clk``
+     - east
+     - Metal3
+     - mid-height
+
+Lane power grid
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch
+   * - Metal1
+     - rails on every row
+     - 0.44 um
+     - 3.78 um
+   * - Metal5
+     - straps across each SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins
+     - 2.0 um
+     - 20 um
+   * - TopMetal1
+     - vertical straps, the lane's supply pins
+     - 2.2 um
+     - 75.6 um, ``VSS`` and ``VDD`` 37.8 um apart
+
+The Metal5 straps lie only over the SRAMs, and there is no Metal4 strap anywhere, so the double-width clock trunks have both layers to themselves over the logic band.
+The rails reach TopMetal1 through stacked vias, which stand in columns under the TopMetal1 straps and leave 33 um of Metal4 free between a ``VSS`` and a ``VDD`` column for the vertical trunks.
+A VDD and VSS pair every 75.6 um also leaves the top 27 free TopMetal1 tracks per pitch for its signals over the lane.
+
+Top floorplan
+-------------
+
+The top is built around the lane cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - core width, two lanes and the centre channel
+     - 2 x 1004.16 + 34.56 = 2042.88 um
+   * - die width, with 4.80 um margins
+     - 2052.48 um
+   * - die height, 1.6 times the width, in whole rows
+     - 3284.82 um
+   * - channels, 35 um at most, on the site and row grids
+     - 34.56 um between the columns, 34.02 um between the rows
+   * - south lanes above the core edge, two rows
+     - 7.56 um, 15.12 um from the die's south edge
+   * - north strip, north lanes to the die's north edge
+     - about 1,200 um
+
+``u_lane0`` and ``u_lane2`` form the west column (``R0``) and ``u_lane1`` and ``u_lane3`` the east column (``MY``), so that every corridor and every lane clock pin faces the centre channel.
+The two SRAMs of ``rewrite_buffer`` lie side by side along the north edge from the west corner, ``R0`` with their pins facing south, 20 um apart.
+They keep a 10 um keep-out, and the lanes a 2 um keep-out, both as placement blockages, because the rows are cut at the macros themselves so that the two south rows survive.
+The 1.6:1 outline leaves the strip sparsely used (the top's own cells fill about 15% of its rows), since the lanes came out smaller than planned while the outline ratio is a target of the specification.
+
+.. list-table:: top pins
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - position
+   * - ``fmt_*``, ``rw_*``
+     - west, Metal3
+     - between the strip's south end and the SRAMs
+   * - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``ahb_*``
+     - north, Metal4
+     - east of the SRAMs, in this order
+   * - ``adc0_*``
+     - south, Metal4
+     - under ``u_lane0``'s corridor
+   * - ``adc1_*``
+     - south, Metal4
+     - under ``u_lane1``'s corridor
+   * - ``adc2_*``, ``adc3_*``
+     - south, Metal4
+     - at the foot of the centre channel, from where they rise to the north lanes
+
+The lane abstract obstructs Metal1 to Metal5 over the whole lane (Metal3 and Metal4 leave a 1 um band at the edges for pin access) and nothing on TopMetal1 but its straps, which are its pins.
+The top can therefore route over the lanes on TopMetal1 between those straps.
+
+Top power grid
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch
+   * - Metal1
+     - rails on the top's rows
+     - 0.44 um
+     - 3.78 um
+   * - TopMetal1
+     - vertical straps outside the lanes, and one pair up the centre channel
+     - 2.2 um
+     - 75.6 um
+   * - TopMetal2
+     - horizontal straps, power only, the top's supply pins
+     - 4.0 um
+     - 75.6 um
+   * - Metal5
+     - straps across each SRAM's Metal4 supply pins
+     - 2.0 um
+     - 20 um
+
+Each lane is joined from TopMetal2 by a macro grid that holds only ``add_pdn_connect`` between TopMetal2 and the lane's TopMetal1 pins.
+pdngen draws the core's TopMetal1 straps across the whole core, so the grid script cuts them at the lanes and removes their vias there, leaving the lanes' TopMetal1 to their own straps and the top's signals.
+Because the straps stop at the lanes, the rows between the lane rows and the north strip would otherwise hang on TopMetal2 alone, which ``check_power_grid`` does not accept as one piece, so a ``VDD`` and ``VSS`` pair runs the full height of the centre channel and ties every part of the grid together in metal.
+
+Scan
+----
+
+``scan_replace`` swaps every flop for its scan twin right after the floorplan, before the grid exists, because it fails on IHP once the grid is built.
+After global placement the chains are stitched by location: the flops of one clock domain are sorted south to north into equal bands, one band a chain, and each band is walked as a serpentine in 20 um strips.
+A synchronizer's first stage is always followed in its chain by its own second stage, so its output reaches no other register.
+Each ``scan_in`` and ``scan_out`` port gets a ``sg13g2_buf_4`` beside its pin, and the tie cell that held ``scan_out`` low in the RTL is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - registers
+   * - ``read_lane``
+     - ``scan_in[3:0]`` to ``scan_out[3:0]``, all ``clk``
+     - 539, 539, 539, 538
+   * - ``reschen_raw``
+     - lane N on bits 4N+3 to 4N, 16 to 18 the top's ``clk`` registers, 19 its ``hclk`` registers
+     - 1001, 1001, 1001 and 81 in the top
+
+Placement
+---------
+
+Ports are buffered first (``buffer_ports``, with ``sg13g2_buf_4``), then global placement runs timing-driven with a density of the rows' own fill plus 0.10, but never below 0.55, because spreading a thin design over empty rows only lengthens its wires.
+After the chains are stitched, the resizer repairs slew, capacitance and fanout with ``scan_en`` and ``test_mode`` free of case analysis, so that the scan enable and reset bypass nets are buffered too.
+Held at 0 by case analysis, ``scan_en`` was left unbuffered on more than 2,000 pins with a 35 ns slew.
+Timing repair then only sizes gates and swaps pins (``-sequence "sizeup,swap"``), and detailed placement legalizes every cell.
+With buffering allowed, the resizer strung 93 buffers along the top's worst paths and left them worse after legalization (an earlier RTL of ``lane_counters``):
+
+.. list-table:: top, detailed placement
+   :header-rows: 1
+
+   * - timing repair
+     - WNS
+     - TNS
+   * - none
+     - -0.517 ns
+     - -3.56 ns
+   * - default sequence, with buffering
+     - -0.855 ns
+     - -6.19 ns
+   * - sizing and pin swaps only
+     - -0.409 ns
+     - -2.30 ns
+Timing is reported at ``slow_1p08V_125C`` alone, with the aged derates, uncertainty and ideal clocks, after global and after detailed placement (``build/flow/LEVEL/*.timing.rpt``).
+
+Until the lane is routed the top reads the lane's timing views from the placed lane, one corner a session, so that no view takes another corner's clock-to-output.
+That view would otherwise give ``clk`` the load of every register (3.7 pF) and the delay of an unbuffered net (4.0 to 5.5 ns), so ``flow/scripts/ideal_clock_view.py`` gives ``clk`` in every view the input load of one ``sg13g2_buf_8`` and no insertion delay, to match the ideal clocks of the top's placement.
+
+Flow
+----
+
+``flow/flow.mk`` is included by the project's Makefile and can also be run alone with ``make -f flow/flow.mk TARGET``.
+Every step depends on its inputs, so a target rebuilds only what changed.
+Every run uses at most 8 threads (``FLOW_CORES``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``platform``
+     - the long-life platform and ``longlife.sdc``
+   * - ``lane-synth``, ``top-synth``
+     - ``build/flow/LEVEL/orfs/results/ihp-sg13g2/LEVEL/base/1_2_yosys.v``
+   * - ``lane-floorplan``, ``top-floorplan``
+     - ``floorplan.odb`` and ``scan.odb``
+   * - ``lane-grid``, ``top-grid``
+     - ``grid.odb``
+   * - ``lane-global-place``, ``top-global-place``
+     - ``global_place.odb``, chains stitched
+   * - ``lane-place``, ``top-place``
+     - ``placed.odb``
+   * - ``lane-views``
+     - the lane's abstract LEF and its Liberty views at the slow, typical and fast corners, each written in a session of its own
+   * - ``lane-check``, ``top-check``
+     - the floorplan check on the placed level (the top's also runs the CI checks)
+   * - ``lane-image``, ``top-image``
+     - ``build/flow/read_lane.png``, ``build/flow/reschen_raw.png``
+   * - ``lane-ci``
+     - the lane from a clean checkout through global placement, with the checks below
+   * - ``lane-check-fails``
+     - the floorplan check on a wrong setting, which must fail
+
+Every stage fails on a constraint name that matches nothing (its log is searched for OpenSTA's "not found" warnings).
+``flow/scripts/integrity.tcl`` fails on a name in either mode's SDC that matches nothing, on anything ``check_setup`` lists (unconstrained endpoints, unclocked registers, missing input delays, loops), on a macro outside the core, off the manufacturing grid, not fixed or overlapping another, and on a supply pin that is not on a supply net or a supply net that ``check_power_grid`` finds in pieces once the cells are legal.
+
+``scripts/check_floorplan.tcl`` holds a placed or globally placed level to its targets: utilization within 4 points of 56% (lane only), the outline ratio, every macro keep-out, SRAM orientation and the west edge, the lane cluster's orientations, channels and south clearance, the edge of every port group, the lane's pins over its corridor and ``clk`` at mid-height, signal pins and wires up to ``MAX_ROUTING_LAYER`` which must equal the level's limit (Metal5 in the lane, TopMetal1 at the top), supply pins on TopMetal1 (lane) or TopMetal2 (top), every register a scan flop, and every chain from its ``scan_in`` to its ``scan_out`` through all scan flops.
+``lane-check-fails`` runs it with ``MAX_ROUTING_LAYER=TopMetal1`` and passes only when the check fails with "signals may reach TopMetal1".
+
+Results after placement
+-----------------------
+
+All figures are at ``slow_1p08V_125C`` with ideal clocks, scan flops, clock gates, 5% OCV, the aged derates and uncertainty.
+The SRAM and the lane at the top are timed by their own Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - utilization
+     - WNS, global
+     - WNS, detailed
+     - TNS, detailed
+   * - ``read_lane``
+     - 17,162
+     - 57.7%
+     - -0.303 ns
+     - +0.562 ns
+     - 0
+   * - ``reschen_raw``
+     - 23,335
+     - 71.0% (lanes as macros)
+     - -0.066 ns
+     - +0.042 ns
+     - 0
+
+The lane's global-placement miss is ``scan_out[0]``, whose last register sits far from its new port buffer until the resizer repairs the wire.
+After detailed placement the lane's worst endpoint is ``scan_out[0]`` (+0.56 ns against its 6.5 ns budget), its worst register path runs inside ``u_equalizer`` from ``history`` to ``early_sum_odd`` (7.1 ns over 31 cells, +0.90 ns), and the SRAM read path into ``read_data`` keeps +0.96 ns.
+The top's worst endpoint is the first stage of the ``clk``-side reset synchronizer in ``u_register_bridge`` (+0.04 ns), because the 8.695 ns bound between the clocks includes ``hresetn``'s 8 ns input delay.
+Its worst register path runs from a lane's ``vf_valid`` (1.0 ns in the lane's view) through ``u_rewrite_buffer`` (2.0 ns) into ``u_rewrite_output`` (``ring_mode``, 4.6 ns, +0.17 ns).
+With the earlier ``lane_counters`` the same start ran through about 3.4 ns of ``u_rewrite_buffer`` into the 32-bit overflow counter and missed by 0.41 ns.
+
+Not covered yet
+---------------
+
+Clock tree synthesis, routing, hold repair and the trunk report are later stages.
+The lane's timing views at the top rest on the placed lane with an ideal clock and are estimates until the routed lane's views replace them.
+Static IR drop was not analyzed.
+``signoff run --early`` on both placed databases passes its lock, exceptions and constrained checks.
+Its sdc check fails on the ports for which the sign-off configuration states no budget yet: every lane port, the top's scan ports and ``hresetn``, and every port in ``shift``.
+``lane-ci`` took 70 s from a clean checkout on 8 threads.

@@ -1,0 +1,133 @@
+# Implementation flow, included by the project's Makefile.
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_REPO := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD := $(FLOW_REPO)/build/flow
+LONGLIFE := $(FLOW_REPO)/build/platform/ihp-sg13g2-longlife
+FLOW_CORES ?= 8
+FLOW_RTL := $(wildcard $(FLOW_REPO)/rtl/*.sv)
+
+ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)/orfs \
+  NUM_CORES=$(FLOW_CORES) YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad)
+FLOW_STAGE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk FLOW_DIR=$(FLOW_DIR) \
+  NUM_CORES=$(FLOW_CORES) LEVEL=$(1) SCRIPT=$(2) LOG=$(3)
+
+# long-life platform
+.PHONY: platform
+platform: $(LONGLIFE)/config.mk
+
+$(LONGLIFE)/config.mk: $(FLOW_DIR)/platform/make_platform.py
+	python3 $< $(FLOW_HOME)/platforms/ihp-sg13g2 $(LONGLIFE) $(FLOW_REPO)/build/platform/longlife.sdc
+
+# read_lane
+LANE_BUILD := $(FLOW_BUILD)/read_lane
+LANE_NETLIST := $(LANE_BUILD)/orfs/results/ihp-sg13g2/read_lane/base/1_2_yosys.v
+LANE_SDC := $(FLOW_REPO)/constraints/read_lane.func.sdc $(FLOW_REPO)/constraints/read_lane.shift.sdc
+LANE_CONFIG := $(FLOW_DIR)/read_lane/config.mk $(LONGLIFE)/config.mk
+
+.PHONY: lane-synth lane-floorplan lane-grid lane-global-place lane-place lane-check lane-image lane-ci
+lane-synth: $(LANE_NETLIST)
+lane-floorplan: $(LANE_BUILD)/scan.odb
+lane-grid: $(LANE_BUILD)/grid.odb
+lane-global-place: $(LANE_BUILD)/global_place.odb
+lane-place: $(LANE_BUILD)/placed.odb
+
+$(LANE_NETLIST): $(FLOW_RTL) $(LANE_CONFIG) $(LANE_SDC)
+	$(call ORFS_SYNTH,read_lane) $@
+	cp $@ $(LANE_BUILD)/1_synth.v
+
+$(LANE_BUILD)/floorplan.odb: $(LANE_NETLIST) $(FLOW_DIR)/scripts/lane_floorplan.tcl $(FLOW_DIR)/scripts/load.tcl
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_floorplan.tcl,floorplan)
+
+$(LANE_BUILD)/scan.odb: $(LANE_BUILD)/floorplan.odb $(FLOW_DIR)/scripts/scan_replace.tcl
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/scan_replace.tcl,scan)
+
+$(LANE_BUILD)/grid.odb: $(LANE_BUILD)/scan.odb $(FLOW_DIR)/scripts/lane_grid.tcl
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_grid.tcl,grid)
+
+$(LANE_BUILD)/global_place.odb: $(LANE_BUILD)/grid.odb $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/report.tcl
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/global_place.tcl,global_place)
+
+$(LANE_BUILD)/placed.odb: $(LANE_BUILD)/global_place.odb $(FLOW_DIR)/scripts/detail_place.tcl
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/detail_place.tcl,detail_place)
+
+lane-check: $(LANE_BUILD)/placed.odb
+	$(call FLOW_STAGE,read_lane,$(FLOW_REPO)/scripts/check_floorplan.tcl,check_floorplan) CHECK_STAGE=placed
+
+lane-image: $(LANE_BUILD)/placed.odb
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/write_def.tcl,image) IMAGE_STAGE=placed
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/image.py $(LANE_BUILD)/placed.def $(FLOW_BUILD)/read_lane.png \
+	  $(LONGLIFE)/sg13g2.lyp $(LONGLIFE)/lef/sg13g2_tech.lef $(LONGLIFE)/lef/sg13g2_stdcell.lef \
+	  $(LONGLIFE)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+# CI: the lane from a clean checkout through global placement, then its
+# constraints, macros and supplies in both modes, and the floorplan targets
+lane-ci: $(LANE_BUILD)/global_place.odb
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/integrity.tcl,integrity_func) CHECK_STAGE=global_place
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/integrity.tcl,integrity_shift) CHECK_STAGE=global_place \
+	  SDC_FILE=$(FLOW_REPO)/constraints/read_lane.shift.sdc
+	$(call FLOW_STAGE,read_lane,$(FLOW_REPO)/scripts/check_floorplan.tcl,check_floorplan) CHECK_STAGE=global_place
+
+# the floorplan check must fail when the lane's signals may use TopMetal1
+.PHONY: lane-check-fails
+lane-check-fails: $(LANE_BUILD)/placed.odb
+	! $(call FLOW_STAGE,read_lane,$(FLOW_REPO)/scripts/check_floorplan.tcl,check_fails) \
+	  CHECK_STAGE=placed MAX_ROUTING_LAYER=TopMetal1
+	grep -q 'check: signals may reach TopMetal1' $(LANE_BUILD)/check_fails.log
+
+# lane views for the top, from the placed lane until it is routed
+LANE_VIEWS := $(LANE_BUILD)/read_lane.lef $(foreach corner,slow typ fast,$(LANE_BUILD)/read_lane_$(corner).lib)
+.PHONY: lane-views
+lane-views: $(LANE_VIEWS)
+
+$(LANE_VIEWS) &: $(LANE_BUILD)/placed.odb $(FLOW_DIR)/scripts/lane_views.tcl \
+  $(FLOW_DIR)/scripts/lane_abstract.py $(FLOW_DIR)/scripts/ideal_clock_view.py
+	for corner in slow typ fast; do \
+	  $(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_views.tcl,views_$$corner) VIEW_STAGE=placed FLOW_CORNER=$$corner || exit 1; \
+	  python3 $(FLOW_DIR)/scripts/ideal_clock_view.py $(LANE_BUILD)/read_lane_$$corner.raw.lib $(LANE_BUILD)/read_lane_$$corner.lib || exit 1; \
+	done
+	python3 $(FLOW_DIR)/scripts/lane_abstract.py $(LANE_BUILD)/read_lane.raw.lef $(LANE_BUILD)/read_lane.lef
+
+# reschen_raw, on the lane's views
+TOP_BUILD := $(FLOW_BUILD)/reschen_raw
+TOP_NETLIST := $(TOP_BUILD)/orfs/results/ihp-sg13g2/reschen_raw/base/1_2_yosys.v
+TOP_SDC := $(FLOW_REPO)/constraints/reschen_raw.func.sdc $(FLOW_REPO)/constraints/reschen_raw.shift.sdc
+TOP_CONFIG := $(FLOW_DIR)/reschen_raw/config.mk $(LONGLIFE)/config.mk
+
+.PHONY: top-synth top-floorplan top-grid top-global-place top-place top-check top-image
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_BUILD)/scan.odb
+top-grid: $(TOP_BUILD)/grid.odb
+top-global-place: $(TOP_BUILD)/global_place.odb
+top-place: $(TOP_BUILD)/placed.odb
+
+$(TOP_NETLIST): $(FLOW_RTL) $(TOP_CONFIG) $(TOP_SDC) $(LANE_VIEWS)
+	$(call ORFS_SYNTH,reschen_raw) $@
+	cp $@ $(TOP_BUILD)/1_synth.v
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(FLOW_DIR)/scripts/top_floorplan.tcl $(FLOW_DIR)/scripts/load.tcl
+	$(call FLOW_STAGE,reschen_raw,$(FLOW_DIR)/scripts/top_floorplan.tcl,floorplan)
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/floorplan.odb $(FLOW_DIR)/scripts/scan_replace.tcl
+	$(call FLOW_STAGE,reschen_raw,$(FLOW_DIR)/scripts/scan_replace.tcl,scan)
+
+$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/scan.odb $(FLOW_DIR)/scripts/top_grid.tcl
+	$(call FLOW_STAGE,reschen_raw,$(FLOW_DIR)/scripts/top_grid.tcl,grid)
+
+$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/grid.odb $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/report.tcl
+	$(call FLOW_STAGE,reschen_raw,$(FLOW_DIR)/scripts/global_place.tcl,global_place)
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/global_place.odb $(FLOW_DIR)/scripts/detail_place.tcl
+	$(call FLOW_STAGE,reschen_raw,$(FLOW_DIR)/scripts/detail_place.tcl,detail_place)
+
+top-check: $(TOP_BUILD)/placed.odb
+	$(call FLOW_STAGE,reschen_raw,$(FLOW_DIR)/scripts/integrity.tcl,integrity_func) CHECK_STAGE=placed
+	$(call FLOW_STAGE,reschen_raw,$(FLOW_DIR)/scripts/integrity.tcl,integrity_shift) CHECK_STAGE=placed \
+	  SDC_FILE=$(FLOW_REPO)/constraints/reschen_raw.shift.sdc
+	$(call FLOW_STAGE,reschen_raw,$(FLOW_REPO)/scripts/check_floorplan.tcl,check_floorplan) CHECK_STAGE=placed
+
+top-image: $(TOP_BUILD)/placed.odb
+	$(call FLOW_STAGE,reschen_raw,$(FLOW_DIR)/scripts/write_def.tcl,image) IMAGE_STAGE=placed
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/image.py $(TOP_BUILD)/placed.def $(FLOW_BUILD)/reschen_raw.png \
+	  $(LONGLIFE)/sg13g2.lyp $(LONGLIFE)/lef/sg13g2_tech.lef $(LONGLIFE)/lef/sg13g2_stdcell.lef \
+	  $(LONGLIFE)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(LANE_BUILD)/read_lane.lef

@@ -1,0 +1,148 @@
+# Scan chains are stitched after global placement, each in a serpentine
+# through its own band of the core. A synchronizer's first stage is always
+# followed by its second, so that its output reaches no other register.
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  return $bterm
+}
+
+# A scan port gets its own buffer beside the pin. The output first loses the
+# tie cell and port buffer that it had while the chain was open.
+proc port_buffer {name} {
+  set block [ord::get_db_block]
+  set bterm [port_net $name]
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${name}_buffer"]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [dbu 10])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [dbu 4])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inside [odb::dbNet_create $block "${name}_buffered"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+      $bterm connect $net
+    }
+    [iterm_of $buffer A] connect $net
+    [iterm_of $buffer X] connect $inside
+  } else {
+    $bterm disconnect
+    remove_drivers $net
+    $bterm connect $inside
+    [iterm_of $buffer X] connect $inside
+  }
+  return $buffer
+}
+
+proc remove_drivers {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set input [$driver findITerm A]
+    set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+proc iterm_of {inst pin} {
+  return [$inst findITerm $pin]
+}
+
+proc serpentine {flops strip} {
+  set rows {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend rows [list [expr {$y / $strip}] $x $inst]
+  }
+  set ordered {}
+  set current -1
+  set row {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {
+    lassign $entry band x inst
+    if {$band != $current} {
+      if {[llength $row]} {
+        lappend ordered [expr {$current % 2 ? [lreverse $row] : $row}]
+      }
+      set current $band
+      set row {}
+    }
+    lappend row $inst
+  }
+  lappend ordered [expr {$current % 2 ? [lreverse $row] : $row}]
+  return [concat {*}$ordered]
+}
+
+proc second_stage {inst} {
+  if {![string match {*stage1*} [$inst getName]]} {
+    return ""
+  }
+  foreach iterm [[[iterm_of $inst Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc pair_synchronizers {chain} {
+  set seconds {}
+  foreach inst $chain {
+    set second [second_stage $inst]
+    if {$second ne ""} {
+      dict set seconds $second $inst
+    }
+  }
+  set ordered {}
+  foreach inst $chain {
+    if {[dict exists $seconds $inst]} {
+      continue
+    }
+    lappend ordered $inst
+    set second [second_stage $inst]
+    if {$second ne ""} {
+      lappend ordered $second
+    }
+  }
+  return $ordered
+}
+
+proc stitch_chains {flops chains} {
+  set block [ord::get_db_block]
+  set enable [[port_net scan_en] getNet]
+  foreach inst $flops {
+    [iterm_of $inst SCE] connect $enable
+  }
+
+  # equal bands from south to north
+  set count [llength $chains]
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+  }}} $flops]
+  set size [expr {int(ceil([llength $sorted] / double($count)))}]
+  set strip [ord::microns_to_dbu 20]
+
+  set index 0
+  foreach ports $chains {
+    lassign $ports scan_in scan_out
+    set members [lrange $sorted [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    set chain [pair_synchronizers [serpentine $members $strip]]
+    incr index
+
+    set first [port_buffer $scan_in]
+    set previous [[iterm_of $first X] getNet]
+    foreach inst $chain {
+      [iterm_of $inst SCD] connect $previous
+      set previous [[iterm_of $inst Q] getNet]
+    }
+    set last [port_buffer $scan_out]
+    [iterm_of $last A] connect $previous
+    puts "scan: $scan_in to $scan_out through [llength $chain] registers"
+  }
+}

@@ -1,0 +1,104 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+load_stage scan
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, TopMetal1 straps for the top's own rows, TopMetal2 for power only
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $::env(STRAP_PITCH) \
+  -offset $::env(STRAP_OFFSET)
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch $::env(STRAP_PITCH) \
+  -offset $::env(STRAP_OFFSET)
+
+# a pair up the centre channel ties the rows between the lanes and the strip
+# in the north to the rest, since the straps stop at the lanes
+set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [find_insts read_lane]]
+set channel_left [[[lindex $lanes 0] getBBox] xMax]
+set channel_right [[[lindex $lanes 1] getBBox] xMin]
+set core_left [[[ord::get_db_block] getCoreArea] xMin]
+set pair_offset [expr {[microns [expr {($channel_left + $channel_right) / 2 - $core_left}]] + 7.0}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 5.4 -pitch 200.0 \
+  -offset $pair_offset -number_of_straps 1
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# lanes: TopMetal2 onto their TopMetal1 supply pins, nothing else over them
+define_pdn_grid -name lane -macro -cells read_lane -grid_over_boundary -voltage_domains CORE
+add_pdn_connect -grid lane -layers {TopMetal1 TopMetal2}
+
+# memories: Metal5 straps across their Metal4 supply pins
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist \
+  -grid_over_boundary -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 6.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# The top's TopMetal1 straps stop at the lanes, whose TopMetal1 carries their
+# own straps and the top's signals between them. pdngen draws the straps over
+# the whole core, so the pieces over the lanes and their vias are cut away.
+set block [ord::get_db_block]
+set lanes [lmap lane $lanes {$lane getBBox}]
+proc over {box area} {
+  expr {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] &&
+        [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]}
+}
+set cut 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    set straps {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box getDY] > [$box getDX]} {
+        lappend straps $box
+      }
+    }
+    foreach box $straps {
+      set pieces [list [list [$box yMin] [$box yMax]]]
+      set hit 0
+      foreach lane $lanes {
+        if {![over $box $lane]} {
+          continue
+        }
+        set hit 1
+        set kept {}
+        foreach piece $pieces {
+          lassign $piece low high
+          if {$low < [$lane yMin]} { lappend kept [list $low [expr {min($high, [$lane yMin])}]] }
+          if {$high > [$lane yMax]} { lappend kept [list [expr {max($low, [$lane yMax])}] $high] }
+        }
+        set pieces $kept
+      }
+      if {!$hit} {
+        continue
+      }
+      foreach piece $pieces {
+        lassign $piece low high
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $low [$box xMax] $high [$box getWireShapeType]
+      }
+      foreach via [$swire getWires] {
+        if {[$via isVia] && [$via xMin] >= [$box xMin] && [$via xMax] <= [$box xMax]} {
+          foreach lane $lanes {
+            if {[over $via $lane] && [$via yMin] >= [$box yMin] && [$via yMax] <= [$box yMax]} {
+              odb::dbSBox_destroy $via
+              break
+            }
+          }
+        }
+      }
+      odb::dbSBox_destroy $box
+      incr cut
+    }
+  }
+}
+puts "grid: $cut TopMetal1 straps cut at the lanes"
+
+save_stage grid
