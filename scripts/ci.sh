@@ -39,7 +39,7 @@ step lane-global-place make --no-print-directory lane-ci
 step lane-check-fails make --no-print-directory lane-check-fails
 step lane-early signoff_step build/ci/lane-early signoff/read_lane.toml --early build/flow/read_lane/global_place.odb --out build/signoff_runs/read_lane.early
 step top-synth make --no-print-directory top-synth
-step top-early signoff_step build/ci/top-early signoff/reschen_raw.toml --early build/flow/reschen_raw/synth.v --out build/signoff_runs/reschen_raw.early
+step top-early signoff_step build/ci/top-early signoff/reschen_raw.toml --early build/flow/reschen_raw/1_synth.v --out build/signoff_runs/reschen_raw.early
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

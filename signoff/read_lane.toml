@@ -22,3 +22,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# port budgets of the partition, derived in the implementation chapter
+[[timing.port]]
+name = ["adc_valid", "adc_data*", "wc_valid", "wc_kind*", "wc_data*", "vf_ready", "rst_n", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["vf_valid", "vf_kind*", "vf_data*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["adc_valid", "adc_data*", "wc_valid", "wc_kind*", "wc_data*", "vf_ready", "rst_n", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["vf_valid", "vf_kind*", "vf_data*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 16.0]

@@ -29,3 +29,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# budgets the specification leaves to the project, derived in the implementation chapter
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["adc*", "fmt_*", "rw_ready", "ahb_h*", "hresetn", "rst_n", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["fmt_ready", "rw_valid", "rw_data*", "rw_id*", "rw_head*", "rw_header", "rw_last", "ahb_hreadyout", "ahb_hrdata*", "ahb_hresp", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 16.0]
