@@ -25,15 +25,15 @@ Every SRAM is ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (512 words of 64 bits, 784.48 
      - SRAMs
      - outline
    * - ``read_lane``
-     - 17,000
+     - 15,500
      - 2
-     - about 1,000 um wide and 1,200 um high
+     - about 1,000 um square
    * - ``reschen_raw`` (own logic)
-     - 14,000
+     - 18,500
      - 2
      - about 2,080 um wide and 3,330 um high
    * - total
-     - 82,000
+     - 80,500
      - 10
      -
 
@@ -125,7 +125,10 @@ The other 256 words form a ring of waiting headers, one header a word, behind a 
 Every flagged block needs a header entry, and a copy held in a lane can still be flagged, so the distributor holds ``fmt_ready`` low while the copies held in all lanes plus the waiting headers reach 264.
 With ``rw_ready`` high the headers never wait and the bound does not limit the formatter, because the lanes hold at most 256 copies.
 
-When no data slot is free at a copy's first beat, the copy is not kept, and a flagged verdict for it gives a header with the no-data bit set.
+A flagged verdict keeps its copy while fewer than 44 blocks are held with data, decided in lane order when verdicts arrive together.
+Otherwise the copy is not kept, and the header carries the no-data bit and counts in ``RW_OVERFLOW``.
+Each lane always owns one tentative area, and gets a new one within four cycles of a flagged verdict.
+Once headers wait in the ring after a stall of ``rw_ready``, new headers queue behind them until the ring is empty, so the verify bound holds while no header waits.
 
 Verify latency
 --------------
@@ -238,7 +241,10 @@ Size
 ----
 
 ``TAPS`` is the equalizer's tap count and the main area lever, a package constant that may be 3 to 7.
-It is set once after the first synthesis to come nearest 17,000 lane cells.
+It was set once after the first synthesis to come nearest the planned 17,000 lane cells.
+At 5 taps the first synthesis gave 9,586 lane cells, and 7 taps, the largest accepted, gives 15,492.
+The planned sizes in the table above are therefore the synthesized ones: about 15,500 cells for a lane, and about 18,500 for the top's own logic, which grew with the header queue that keeps every flagged block reportable.
+No function was cut and none added to reach a size.
 
 Power grid
 ----------
