@@ -68,7 +68,10 @@
       "+test=chanreset",
       "+test=ahbreset",
       "+test=bridge",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=equalizer",
+      "+test=framing",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

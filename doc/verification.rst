@@ -38,8 +38,14 @@ Write channel model
    Builds tracks for the directed runs: a preamble of four to six data code groups, blocks, a postamble of one or two groups, and at least 20 idle cycles.
    It encodes 8b/10b with running disparity (K28.5 on byte 0), precodes each track from ``p(-1) = p(-2) = 0``, and drives the ideal samples ``16 (p(k) - p(k-2))``.
    Optional uniform noise of a few units comes from the bench's own seeded generator, and gaps are placed at most once in 16 cycles, often right after a block's last sample pair.
-   A block can be clean, carry substituted payload bytes (valid code groups, so the errored bytes and the longest burst are known exactly), or be missed (neither comma nor a held ID), and a payload of 0xB5 gives the D21.5 pattern.
+   A block can be clean, carry substituted payload bytes (valid code groups, so the errored bytes and the longest burst are known exactly), carry a single substituted byte at byte 127, or be missed (neither comma nor a held ID), and a payload of 0xB5 gives the D21.5 pattern.
    Each copy is written on the formatter stream twelve ticks before its block reaches the samples, with ``DISTANCE`` at 12.
+   For the ``framing`` run a block can also end its track three sample pairs into byte ``m``, so that it reached ``m`` bytes and reports ``128 - m`` errored bytes in one burst, or hold a hole of two or three cycles without a sample at byte 60, and a postamble can be cut to 8 sample pairs.
+   A copy can also be written with no block on tape, so that it times out and returns as a missed and retired header with its data.
+
+Register reads among traffic
+   Reads of ``THRESHOLD`` and ``DISTANCE`` rotate over the lanes, or stay on one lane, for as long as a phase of traffic lasts, and each must return the value last written.
+   They meet the lanes' copy and verdict beats on the up bus, and a read that is lost there shows as an access that hangs.
 
 Rewrite stream checks
    Every header must be the next expected one of its lane, with its ID, flags, errored bytes and burst, and ``rw_last`` set exactly when the no-data bit is.
@@ -50,6 +56,7 @@ Rewrite stream checks
 
 Channel reset checks
    From the fifth edge after the first one at which ``rst_n`` is low, to the fourth edge after the first one at which it is high again, ``fmt_ready`` and ``rw_valid`` must be low.
+   With ``test_mode`` at 1 the reset follows ``rst_n`` without the synchronizers, so the window runs from the first edge at which ``rst_n`` is low to the first edge at which it is high, and ``fmt_ready`` must be high again in the second cycle after that edge.
    Everything in flight is forgotten at the release.
 
 Runs
@@ -67,11 +74,17 @@ Runs
    * - ``chanreset``
      - ``rst_n`` for 8 cycles just after each of the 16 beats of a copy in turn: the short block that remains is dropped and counted, the next whole block is stored and verified, and the first formatter beat and an AHB write in the first cycle after the reset are taken (the write sets a threshold on which that block's flag depends). Then a channel reset in mid-traffic, held while a top read, a lane read, a lane write and a read-only write each get ERROR, followed by the same first-cycle accesses and verified traffic.
    * - ``ahbreset``
-     - eight ``hresetn`` pulses of 4 ``hclk`` cycles during traffic on all lanes, each cutting an access in flight (a read, or a write of the value already held). A write or a read is made in the first cycle after each release and must complete correctly, and every header and counter of the traffic must be as if no AHB reset had happened.
+     - sixteen ``hresetn`` pulses of 4 ``hclk`` cycles during traffic on all lanes, each cutting an access in flight (a read, or a write of the value already held). The first eight fall 0 to 2 ``hclk`` cycles into the data phase, the other eight 3 ns after the edge that took the address, before the request can have left the slave. A write or a read is made in the first cycle after each release and must complete correctly, and every header and counter of the traffic must be as if no AHB reset had happened.
    * - ``bridge``
      - read-only registers ignore writes, read-write registers keep their own value in each lane with taps at or above the tap count reading 0, ERROR for sizes 0, 1 and 3, for misaligned and for unmapped addresses, a one-beat INCR burst. Then ``rst_n`` for 8 cycles starting at each ``clk`` cycle in turn of a lane register read, a lane register write, a top register read and a top register write, each giving ERROR or a correct OKAY without hanging, and the next access reading the reset value.
    * - ``resets``
      - both resets together at their minimum lengths from a random start, the reset value of every register, verified traffic, then ``rst_n`` alone and ``hresetn`` alone at their minimum lengths (registers and counters kept through ``hresetn``, with a read in its first cycle), the three drop rules on lane 2 with ``FMT_DROPPED`` and ``COPIES_HELD`` and random back-pressure on ``rw_ready``, and both resets together in mid-traffic
+   * - ``equalizer``
+     - traffic on all lanes with one coefficient set after another, each a single tap on both phases (every tap position in turn, gains of 127, -128, 96, 64, -96, 48 and -64), which moves or scales the ideal samples and leaves every verdict known. Register reads run among half of the sets. Then 20 copies of each lane in turn time out with register reads of that lane among their copy and verdict beats.
+   * - ``framing``
+     - two rounds on all lanes of a track whose last block is cut after byte 2 (reached 50, 37, 100 and 68, then 90, 19, 120 and 77 bytes), a track whose predicted block after the last one gets only byte 0 while the next track's first copy is already due (the block is dropped and the copy stays for its own block), holes of two and three cycles inside blocks, and errors in byte 127 alone that stay under the thresholds of 2 and 1
+   * - ``testmode``
+     - ``test_mode`` at 1 and ``scan_en`` at 0 throughout: both resets, the reset value of every register, verified traffic, three ``rst_n`` pulses of 8 to 10 cycles with ``fmt_ready`` following the pin, ERROR for a lane read, a lane write and a top read during ``rst_n``, then on every lane a read started at each of 24 cycles around the release of ``rst_n`` (ERROR, or OKAY with the value before or after the reset, never a hang), the lane read sweep of ``bridge`` on lane 2, and verified traffic
 
 The run ``resets`` is given ``+verilator+rand+reset+2`` with a seed, so that every variable of the design starts at a random value.
 The tap count is found by writing ones to the coefficient registers and reading them back, because a gate-level run has no RTL package.
@@ -96,11 +109,11 @@ Building and running
 It compiles ``rtl/reschen_pkg.sv`` first, the other RTL files, and the PDK's behavioural SRAM model with ``FUNCTIONAL`` defined.
 The PDK's model of ``sg13g2_slgcp_1`` is built from a UDP that Verilator does not accept, so the script writes a behavioural model of the same cell (a latch open while the clock is low, then an AND) into that directory.
 The sign-off tool brings its own cell models.
-All nine runs together take about 6 s of simulation on one core.
+All twelve runs together take about 8 s of simulation on one core.
 
 Not checked
 -----------
 
 The testbench does not look inside the design, so the verdict order of different lanes in one cycle, the down and up buses and the SRAM order of requests are seen only through their effect on the rewrite stream and the counters.
 The directed runs do not check ``UNMATCHED``, because a block that the flywheel predicts after the last block of a track may or may not count there.
-Scan shift is not exercised, and ``scan_en`` and ``test_mode`` are held at 0.
+Scan shift is not exercised, and ``scan_en`` is held at 0. ``test_mode`` is 1 only in the run ``testmode``.

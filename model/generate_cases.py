@@ -5,6 +5,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import build  # noqa: E402
+from model import code8b10b as code  # noqa: E402
 from model.build import BlockPlan, Case, TrackPlan  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -193,7 +194,26 @@ def missed():
     junk_id = BlockPlan(ids.take(), case.payload(), on_tape=False, copy="drop_id")
     second.extend([junk_late, junk_id])
 
+    # every lane: a copy whose block never reached the tape, retired by a second-copy match
+    absent = []
+    after = [lanes[0].tracks[-1], lanes[1].tracks[-1], None, lanes[3].tracks[-1]]
+    for plan in lanes:
+        n = plan.number
+        ids = Ids(0x3380 + 0x100 * n)
+        blocks = blocks_for(case, ids, 4)
+        blocks[1].on_tape = False
+        tail_error(blocks[3])
+        # lane 2 waits until its orphan copy has timed out, so that no block can retire it by an ID match
+        if after[n] is None:
+            start = 11000
+        else:
+            start = track_end_cycle(after[n]) + INTERTRACK
+        plan.tracks.append(TrackPlan(start, blocks, sigma=1.0))
+        absent.append(blocks)
+
     def place(case):
+        for n, blocks in enumerate(absent):
+            blocks[1].write_cycle = blocks[2].start_cycle - case.default_age(n) - 320
         track = lost_track
         last = [block for block in track.blocks if block.on_tape][-1]
         phantom = last.start_cycle + 640
@@ -205,18 +225,18 @@ def missed():
     case.prepare.append(place)
 
     def check(case):
-        v0 = {v.copy.id: v for v in verdicts_of(case, 0)}
+        v0 = {v.copy.id: v for v in verdicts_of(case, 0)[:10]}
         expect(len(v0) == 10, "missed: lane 0 verdicts")
         for index in (3, 6, 7):
             v = v0[first[index].id]
             expect(v.missed and not v.retired and v.flagged, "missed: lane 0 block %d missed" % index)
         for index in (0, 1, 2, 4, 5, 8, 9):
             expect(not v0[first[index].id].flagged, "missed: lane 0 block %d clean" % index)
-        v1 = verdicts_of(case, 1)
+        v1 = verdicts_of(case, 1)[:10]
         expect([v.copy.id for v in v1] == [b.id for b in dead + late], "missed: lane 1 order")
         expect(all(v.retired for v in v1[:6]), "missed: dead head copies time out")
         expect(all(not v.flagged for v in v1[6:]), "missed: late block read healthy")
-        v2 = verdicts_of(case, 2)
+        v2 = verdicts_of(case, 2)[:len(lost)]
         expect([v.copy.id for v in v2] == [b.id for b in lost], "missed: lane 2 order")
         expect(v2[0].retired and v2[1].retired, "missed: lost copies retired by the ID match")
         expect(all(not v.flagged for v in v2[2:7]), "missed: lane 2 blocks clean")
@@ -227,6 +247,13 @@ def missed():
         expect(second[2].id not in v3, "missed: dropped copy has no verdict")
         expect(case.result["lanes"][3].unmatched == 1, "missed: one unmatched block")
         expect(case.result["dropped"] == 3, "missed: three formatter blocks dropped")
+        for n, blocks in enumerate(absent):
+            verdicts = {v.copy.id: v for v in verdicts_of(case, n)}
+            gone = verdicts[blocks[1].id]
+            expect(gone.retired and gone.missed, "missed: lane %d absent block retired" % n)
+            expect(not verdicts[blocks[2].id].flagged, "missed: lane %d second-copy match" % n)
+            tail = verdicts[blocks[3].id]
+            expect((tail.errored, tail.burst) == (1, 1), "missed: lane %d last-byte error" % n)
 
     case.checks.append(check)
     return case
@@ -240,6 +267,19 @@ def burst_at(case, block, length, first=None):
     for position in range(first, first + length):
         block.values[position] = block.payload[position - 3] ^ 0x10
     return block
+
+
+CONTROL_GROUPS = {20: 0x1C, 40: 0x5C, 60: 0xF7, 80: 0xFB, 100: 0xFD, 110: 0xFE, 120: 0xDC}
+
+
+def tail_error(block):
+    block.values[127] = block.payload[124] ^ 0x01
+    return block
+
+
+def track_end_cycle(track):
+    gaps = track.gap_phase is not None
+    return track.start + track_cycles(len(track.blocks), gaps) + 10 * (track.preamble - 5)
 
 
 def noise():
@@ -297,9 +337,33 @@ def noise():
     burst_at(case, wide[4], 125, 3)
     lanes[3].tracks.append(TrackPlan(start + 510, wide, sigma=0.8))
 
+    # every lane: disparity errors in either column, control groups in data bytes and in the ID,
+    # an error in the last byte only, and ID bytes that name the next copy behind a code error
+    coded_tracks = []
+    # the ID high bytes have an unbalanced 6b sub-block, so that their other column is a different group
+    flip_high = [0x40, 0x41, 0x42, 0x44]
+    for plan in lanes:
+        n = plan.number
+        ids = Ids(flip_high[n] << 8 | 0x80 | 0x10 * n)
+        blocks = blocks_for(case, ids, 4)
+        ids = Ids(0x1C80 | 0x10 * n)
+        blocks += blocks_for(case, ids, 4)
+        blocks[1].flips = set(case.random.sample(range(3, 128), 6))
+        blocks[1].values = {position: 0x00 for position in sorted(blocks[1].flips)[:3]}
+        blocks[2].values = {1: blocks[3].id & 0xFF}
+        blocks[2].flips = {2}
+        tail_error(blocks[4])
+        blocks[5].raw = {position: code.CONTROL[value] for position, value in CONTROL_GROUPS.items()}
+        blocks[6].values = {1: blocks[7].id & 0xFF}
+        blocks[6].raw = {2: code.CONTROL[0x1C]}
+        previous = plan.tracks[-1]
+        track = TrackPlan(track_end_cycle(previous) + INTERTRACK, blocks, sigma=0.8)
+        plan.tracks.append(track)
+        coded_tracks.append(blocks)
+
     def check(case):
         v1 = verdicts_of(case, 1)
-        expect(all(v.flagged and v.errored >= 1 for v in v1[1:]), "noise: code errors flagged")
+        expect(all(v.flagged and v.errored >= 1 for v in v1[1:8]), "noise: code errors flagged")
         expect(not v1[0].flagged, "noise: clean block")
         v2 = [(v.errored, v.burst, v.flagged) for v in verdicts_of(case, 2)]
         expect(v2[:6] == [(4, 4, False), (5, 5, True), (8, 1, False), (9, 1, True),
@@ -307,6 +371,17 @@ def noise():
         v3 = [(v.errored, v.burst, v.flagged) for v in verdicts_of(case, 3)]
         expect(v3[:5] == [(20, 1, False), (21, 1, True), (10, 10, False), (11, 11, True),
                           (125, 125, True)], "noise: lane 3 thresholds %s" % v3)
+        for n, blocks in enumerate(coded_tracks):
+            verdicts = {v.copy.id: v for v in verdicts_of(case, n)}
+            expect(len(verdicts) == len(verdicts_of(case, n)), "noise: lane %d copy IDs" % n)
+            expect(all(block.id in verdicts and not verdicts[block.id].retired for block in blocks),
+                   "noise: lane %d coded track verified in place" % n)
+            expect(verdicts[blocks[1].id].errored >= 3, "noise: lane %d disparity errors" % n)
+            expect(verdicts[blocks[2].id].errored >= 2 and verdicts[blocks[6].id].errored >= 2,
+                   "noise: lane %d code errors in the ID stay with the head copy" % n)
+            expect((verdicts[blocks[4].id].errored, verdicts[blocks[4].id].burst) == (1, 1),
+                   "noise: lane %d last-byte error" % n)
+            expect(verdicts[blocks[5].id].errored >= len(CONTROL_GROUPS), "noise: lane %d control groups" % n)
 
     case.checks.append(check)
     return case

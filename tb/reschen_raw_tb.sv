@@ -122,6 +122,7 @@ module reschen_raw_tb;
   localparam int CLEAN = 0;
   localparam int CORRUPT = 1;
   localparam int MISSED = 2;
+  localparam int TAIL = 3;
 
   // top registers
   localparam logic [11:0] RW_STATUS = 12'h000;
@@ -172,6 +173,7 @@ module reschen_raw_tb;
   logic [31:0] ahb_hrdata;
   logic ahb_hresp;
   logic [19:0] scan_out;
+  logic test_mode;
 
   // single slave, so the bus ready is the slave's own
   assign ahb_hready = ahb_hreadyout;
@@ -198,6 +200,7 @@ module reschen_raw_tb;
     logic [2:0] ahb_hburst;
     logic [3:0] ahb_hprot;
     logic [31:0] ahb_hwdata;
+    logic test_mode;
   } inputs_t;
 
   inputs_t requested;
@@ -223,6 +226,7 @@ module reschen_raw_tb;
     ahb_hburst = requested.ahb_hburst;
     ahb_hprot = requested.ahb_hprot;
     ahb_hwdata = requested.ahb_hwdata;
+    test_mode = requested.test_mode;
   endtask
 
   always @(inputs_changed)
@@ -267,7 +271,7 @@ module reschen_raw_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (20'd0),
     .scan_out      (scan_out)
   );
@@ -519,6 +523,8 @@ module reschen_raw_tb;
   int token_errored [int];
   int token_burst [int];
   logic token_missed [int];
+  int token_cut [int];
+  int token_hole [int];
   logic [15:0] next_id;
 
   // track writer state
@@ -530,6 +536,7 @@ module reschen_raw_tb;
   logic track_gap_wanted;
   logic track_gaps;
   int track_noise;
+  int track_tail_pairs;
 
   // traffic on every lane: tracks of blocks, each copy written twelve ticks ahead of its block
   int traffic_noise;
@@ -551,6 +558,13 @@ module reschen_raw_tb;
   localparam int LANE_WRITE = 1;
   localparam int TOP_READ = 2;
   localparam int TOP_WRITE = 3;
+  int sweep_lane;
+
+  // background lane register reads
+  logic hammer_on;
+  logic hammer_done;
+  int hammer_reads;
+  int hammer_lane;
 
   // The procedures are static methods of a class because the simulator inlines a module's tasks at every call,
   // which made the C++ of this bench too large to build in reasonable time. Methods are compiled once.
@@ -592,16 +606,21 @@ module reschen_raw_tb;
       return low + int'(random_next() % 32'(high - low + 1));
     endfunction
 
+    // in test mode the reset follows rst_n at once and ends at the first edge with rst_n high
     static function automatic logic in_channel_reset(input longint edge_number);
+      int entry;
+      int release_edges;
+      entry = requested.test_mode ? 0 : 5;
+      release_edges = requested.test_mode ? 0 : 4;
       if (reset_low_edge > reset_high_edge)
-        return edge_number >= reset_low_edge + 5;
-      return edge_number >= reset_low_edge + 5 && edge_number <= reset_high_edge + 4;
+        return edge_number >= reset_low_edge + entry;
+      return edge_number >= reset_low_edge + entry && edge_number <= reset_high_edge + release_edges;
     endfunction
 
     static function automatic logic near_channel_reset(input longint edge_number);
       if (reset_low_edge > reset_high_edge)
         return 1'b1;
-      return edge_number <= reset_high_edge + 4;
+      return edge_number <= reset_high_edge + (requested.test_mode ? 0 : 4);
     endfunction
 
     static task automatic edge_checks();
@@ -1028,15 +1047,18 @@ module reschen_raw_tb;
 
     // returns in the first cycle after the channel reset has ended
     static task automatic wait_reset_end();
-      while (reset_high_edge < reset_low_edge || cycle < reset_high_edge + 4)
+      while (reset_high_edge < reset_low_edge || cycle < reset_high_edge + (requested.test_mode ? 0 : 4))
         @(tick);
     endtask
 
     // hresetn asserted between edges for the given number of hclk edges and released synchronously;
     // returns at the release, so that the caller can start a transfer in the first cycle
-    static task automatic ahb_reset_pulse(input int length);
-      @(posedge hclk);
-      #5.0;
+    static task automatic ahb_reset_pulse(input int length, input logic at_once = 1'b0);
+      if (!at_once) begin
+        @(posedge hclk);
+        #5.0;
+      end else
+        #3.0;
       requested.hresetn = 1'b0;
       requested.ahb_htrans = 2'b00;
       requested.ahb_hsel = 1'b0;
@@ -1086,6 +1108,12 @@ module reschen_raw_tb;
         end
         errored = corrupt;
         burst = adjacent ? corrupt : 1;
+      end
+
+      if (kind == TAIL) begin
+        tape[127] = copy[127] ^ 8'(random_range(1, 255));
+        errored = 1;
+        burst = 1;
       end
 
       // neither comma nor a held ID
@@ -1152,9 +1180,9 @@ module reschen_raw_tb;
       return 6'(value);
     endfunction
 
-    static task automatic push_group(input int lane, input logic [9:0] group, input int tag);
+    static task automatic push_group(input int lane, input logic [9:0] group, input int tag, input int bits = 10);
       int sample;
-      for (int b = 9; b >= 0; b--) begin
+      for (int b = 9; b >= 10 - bits; b--) begin
         sample = precoded_sample(group[b], track_history);
         if (!track_half) begin
           track_sample_even = sample;
@@ -1197,15 +1225,30 @@ module reschen_raw_tb;
         starts.push_back(sample_end_cycle(lane));
         for (int b = 0; b < 128; b++) begin
           group = encode_8b10b(tape_pool[base + b], b == 0 && token_comma[token], track_disparity);
+          if (token_hole.exists(token) && b == 60)
+            push_idle(lane, token_hole[token]);
+          // A cut block ends the track three pairs into its byte, so that the byte is incomplete
+          // whether or not the equalizer's look-ahead pairs are flushed at the track end.
+          if (token_cut.exists(token) && b == token_cut[token]) begin
+            push_group(lane, group, -1, 6);
+            break;
+          end
           push_group(lane, group, b == 127 && timed ? token : -1);
         end
         track_gap_wanted = 1'b1;
         expect_verdict(token);
+        if (token_cut.exists(token)) begin
+          push_idle(lane, 20);
+          return;
+        end
       end
 
       for (int g = 0; g < postamble; g++) begin
         group = encode_8b10b(8'(random_next()), 1'b0, track_disparity);
-        push_group(lane, group, -1);
+        if (track_tail_pairs > 0)
+          push_group(lane, group, -1, 2 * track_tail_pairs - 10 * g < 10 ? 2 * track_tail_pairs - 10 * g : 10);
+        else
+          push_group(lane, group, -1);
       end
       push_idle(lane, 20);
     endtask
@@ -1231,8 +1274,10 @@ module reschen_raw_tb;
       choice = random_range(0, 99);
       if (position > 0 && choice < traffic_missed_percent)
         return make_block(lane, MISSED, 0, 1'b0, 1'b0);
-      if (choice < 50)
+      if (choice < 44 || (choice < 50 && traffic_coarse))
         return make_block(lane, CLEAN, 0, 1'b0, random_range(0, 9) == 0);
+      if (choice < 50)
+        return make_block(lane, TAIL, 0, 1'b0, 1'b0);
       corrupt = traffic_coarse ? random_range(3, 10) : random_range(1, 10);
       return make_block(lane, CORRUPT, corrupt, random_range(0, 1) == 1, random_range(0, 9) == 0);
     endfunction
@@ -1611,7 +1656,7 @@ module reschen_raw_tb;
       threshold_burst[lane] = 8;
 
       wait_block_taken(follower, 400, where);
-      first_beat = first_beat_after_reset - reset_high_edge - 4;
+      first_beat = first_beat_after_reset - reset_high_edge - (requested.test_mode ? 0 : 4);
       if (first_beat > 16)
         fail($sformatf("%s: first formatter beat after the reset taken %0d cycles after it ended", where, first_beat));
       wait_clk(20);
@@ -1739,7 +1784,7 @@ module reschen_raw_tb;
 
       fork
         wait_traffic(200);
-        for (int pulse = 0; pulse < 8; pulse++) begin
+        for (int pulse = 0; pulse < 16; pulse++) begin
           int lane;
           logic [31:0] data;
           logic error;
@@ -1749,23 +1794,41 @@ module reschen_raw_tb;
           lane = pulse % LANES;
           wait_clk(random_range(300, 900));
 
-          // an access in flight is abandoned; an odd pulse cuts a write of the value already held
+          // An access in flight is abandoned. An odd pulse cuts a write of the value already held, except from
+          // pulse 8 on, where the write is cut before it can have left the slave and must not take effect.
+          value = written[lane];
+          if (pulse >= 8)
+            value[7:0] = 8'((value[7:0] + 1) % 3);
           fork
             if (pulse % 2 == 0)
               ahb_transfer(1'b0, counter_register(lane, 0), '0, 3'd2, data, error, abandoned);
             else
-              ahb_transfer(1'b1, lane_register(lane, THRESHOLD), written[lane], 3'd2, data, error, abandoned);
+              ahb_transfer(1'b1, lane_register(lane, THRESHOLD), value, 3'd2, data, error, abandoned);
+            // from pulse 8 on, hresetn falls in the first cycle of the data phase, before the request can
+            // have left the slave
             begin
               @(ahb_address_taken);
-              repeat (pulse % 3)
-                @(posedge hclk);
-              ahb_reset_pulse(4);
+              if (pulse < 8)
+                repeat (pulse % 3)
+                  @(posedge hclk);
+              ahb_reset_pulse(4, pulse >= 8);
             end
           join
 
-          // first cycle after the release
-          ahb_start_now = 1'b1;
-          if (pulse % 2 == 0) begin
+          // first cycle after the release, or ten idle cycles later for the last four pulses
+          if (pulse >= 12)
+            repeat (10)
+              @(posedge hclk);
+          else
+            ahb_start_now = 1'b1;
+          if (pulse % 2 == 1 && pulse >= 8 && pulse < 12) begin
+            ahb_transfer(1'b0, lane_register(lane, DISTANCE), '0, 3'd2, data, error, abandoned);
+            if (error || abandoned)
+              fail($sformatf("read in the first cycle after hresetn: %s", abandoned ? "abandoned" : "ERROR"));
+            else if (data[11:0] != 12'd12)
+              fail($sformatf("read in the first cycle after hresetn: DISTANCE %0d reads %h, expected 12", lane, data));
+            ahb_check(lane_register(lane, THRESHOLD), written[lane], 32'hffff, "threshold after a write cut by hresetn");
+          end else if (pulse % 2 == 0) begin
             value = {16'd0, 8'(random_range(0, 8)), 8'(random_range(0, 2))};
             ahb_transfer(1'b1, lane_register(lane, THRESHOLD), value, 3'd2, data, error, abandoned);
             if (error || abandoned)
@@ -1790,7 +1853,7 @@ module reschen_raw_tb;
     static task automatic handshake_setup(input int kind);
       int token;
       if (kind == LANE_READ || kind == LANE_WRITE) begin
-        ahb_write(lane_register(1, THRESHOLD), 32'h0a0b);
+        ahb_write(lane_register(sweep_lane, THRESHOLD), 32'h0a0b);
       end else begin
         token = make_block(1, CLEAN, 0, 1'b0, 1'b0);
         @(tick);
@@ -1802,8 +1865,8 @@ module reschen_raw_tb;
 
     static task automatic handshake_access(input int kind, output logic [31:0] data, output logic error, output logic abandoned);
       case (kind)
-        LANE_READ: ahb_transfer(1'b0, lane_register(1, THRESHOLD), '0, 3'd2, data, error, abandoned);
-        LANE_WRITE: ahb_transfer(1'b1, lane_register(1, THRESHOLD), 32'h0c0d, 3'd2, data, error, abandoned);
+        LANE_READ: ahb_transfer(1'b0, lane_register(sweep_lane, THRESHOLD), '0, 3'd2, data, error, abandoned);
+        LANE_WRITE: ahb_transfer(1'b1, lane_register(sweep_lane, THRESHOLD), 32'h0c0d, 3'd2, data, error, abandoned);
         TOP_READ: ahb_transfer(1'b0, COPIES_HELD, '0, 3'd2, data, error, abandoned);
         default: ahb_transfer(1'b1, COPIES_HELD, '1, 3'd2, data, error, abandoned);
       endcase
@@ -1820,7 +1883,8 @@ module reschen_raw_tb;
       logic error;
       logic abandoned;
 
-      name = kind == LANE_READ ? "lane register read" : kind == LANE_WRITE ? "lane register write"
+      name = kind == LANE_READ ? $sformatf("lane %0d register read", sweep_lane)
+             : kind == LANE_WRITE ? $sformatf("lane %0d register write", sweep_lane)
              : kind == TOP_READ ? "top register read" : "top register write";
       handshake_setup(kind);
       fork
@@ -1867,7 +1931,7 @@ module reschen_raw_tb;
         wait_reset_end();
         wait_clk(4);
         if (kind == LANE_READ || kind == LANE_WRITE)
-          ahb_check(lane_register(1, THRESHOLD), 32'h0408, '1, $sformatf("%s, next access after rst_n at cycle %0d", name, offset));
+          ahb_check(lane_register(sweep_lane, THRESHOLD), 32'h0408, '1, $sformatf("%s, next access after rst_n at cycle %0d", name, offset));
         else
           ahb_check(COPIES_HELD, 0, 32'h7f7f7f7f, $sformatf("%s, next access after rst_n at cycle %0d", name, offset));
       end
@@ -2038,6 +2102,286 @@ module reschen_raw_tb;
       check_counters("drop rules");
     endtask
 
+    // a block cut short by the end of its track, after byte 2
+    static function automatic int cut_block(input int lane, input int reached);
+      int token;
+      token = make_block(lane, CLEAN, 0, 1'b0, 1'b0);
+      token_cut[token] = reached;
+      token_errored[token] = 128 - reached;
+      token_burst[token] = 128 - reached;
+      token_flagged[token] = 128 - reached > threshold_errored[lane] || 128 - reached > threshold_burst[lane];
+      token_header[token][15:0] = {8'(128 - reached), 8'(128 - reached)};
+      return token;
+    endfunction
+
+    // a copy whose block is never read, so that it times out
+    static function automatic int lost_block(input int lane);
+      int token;
+      token = make_block(lane, CLEAN, 0, 1'b0, 1'b0);
+      token_missed[token] = 1'b1;
+      token_flagged[token] = 1'b1;
+      token_header[token][57:56] = 2'b11;
+      return token;
+    endfunction
+
+    static task automatic insert_copy(inout longint write_cycle [$], inout int write_token [$], input longint at,
+                                      input int token);
+      int position;
+      position = write_cycle.size();
+      for (int j = 0; j < write_cycle.size(); j++) begin
+        if (write_cycle[j] > at) begin
+          position = j;
+          break;
+        end
+      end
+      write_cycle.insert(position, at);
+      write_token.insert(position, token);
+    endtask
+
+    // lane register reads with known values until hammer_on falls
+    static task automatic read_hammer();
+      int lane;
+      hammer_done = 1'b0;
+      hammer_reads = 0;
+      lane = hammer_lane >= 0 ? hammer_lane : 0;
+      while (hammer_on) begin
+        if (hammer_reads % 2 == 0)
+          ahb_check(lane_register(lane, THRESHOLD), {16'd0, 8'(threshold_burst[lane]), 8'(threshold_errored[lane])},
+                    32'hffff, $sformatf("THRESHOLD %0d read among verdict and copy beats", lane));
+        else
+          ahb_check(lane_register(lane, DISTANCE), 12, 32'h0fff,
+                    $sformatf("DISTANCE %0d read among verdict and copy beats", lane));
+        hammer_reads++;
+        lane = hammer_lane >= 0 ? hammer_lane : (lane + 1) % LANES;
+      end
+      hammer_done = 1'b1;
+    endtask
+
+    static task automatic traffic_with_reads(input int drain);
+      hammer_on = 1'b1;
+      fork
+        read_hammer();
+        begin
+          longint deadline;
+          wait_traffic(drain);
+          deadline = cycle + 20000;
+          while (cycle < deadline && (pending_data.size() > 0 || expect_queue[0].size() > 0 || expect_queue[1].size() > 0
+                                      || expect_queue[2].size() > 0 || expect_queue[3].size() > 0))
+            @(tick);
+          wait_clk(100);
+          hammer_on = 1'b0;
+        end
+      join
+      $display("%0d lane register reads among the traffic", hammer_reads);
+    endtask
+
+    static task automatic program_coefficients(input int lane, input int tap, input int gain);
+      logic [63:0] even;
+      even = '0;
+      even[8 * tap +: 8] = 8'(gain);
+      ahb_write(lane_register(lane, COEF_EVEN_LO), even[31:0]);
+      ahb_write(lane_register(lane, COEF_EVEN_HI), even[63:32]);
+      ahb_write(lane_register(lane, COEF_ODD_LO), even[31:0]);
+      ahb_write(lane_register(lane, COEF_ODD_HI), even[63:32]);
+    endtask
+
+    // A single tap on both phases only moves or scales the ideal samples, so the detectors still see a clean
+    // 1 - D channel and every verdict stays known. Each tap is used alone with large gains of either sign.
+    static task automatic run_equalizer();
+      int gains [7] = '{127, -128, 96, 64, -96, 48, -64};
+
+      watchdog_cycles = 300000;
+      start_resets(1'b0);
+      find_taps();
+      program_lanes(2, 1, 12);
+      traffic_noise = 2;
+      traffic_gaps = 1'b1;
+      traffic_missed_percent = 10;
+      for (int set = 0; set < taps; set++) begin
+        for (int lane = 0; lane < LANES; lane++)
+          program_coefficients(lane, (set + 2 * lane) % taps, gains[(set + lane) % 7]);
+        start_traffic(4'hf, 1, 2);
+        if (set % 2 == 0)
+          traffic_with_reads(200);
+        else
+          wait_traffic(200);
+        check_drained($sformatf("coefficient set %0d", set));
+        check_counters($sformatf("coefficient set %0d", set));
+      end
+
+      // Copies of one lane time out one after another while that lane's registers are read around their copy
+      // and verdict beats. Twenty copies fit the rewrite buffer's data slots.
+      for (int lane = 0; lane < LANES; lane++) begin
+        @(tick);
+        for (int i = 0; i < 20; i++) begin
+          int token;
+          token = lost_block(lane);
+          queue_copy(token, cycle);
+          expect_verdict(token);
+        end
+        wait_clk(2100);
+        hammer_lane = lane;
+        traffic_with_reads(100);
+        hammer_lane = -1;
+        check_drained($sformatf("copies of lane %0d timed out", lane));
+      end
+      check_counters("copies timed out");
+    endtask
+
+    // early block ends: a track cut after byte 2, a predicted block cut before byte 2 while the next copy is
+    // due, and holes of two and three cycles that do not end a track
+    static task automatic run_framing();
+      int cuts [2][LANES] = '{'{50, 37, 100, 68}, '{90, 19, 120, 77}};
+
+      watchdog_cycles = 300000;
+      start_resets(1'b0);
+      program_lanes(2, 1, 12);
+      traffic_noise = 2;
+      for (int round = 0; round < 2; round++) begin
+        longint write_cycle [$];
+        int write_token [$];
+
+        @(tick);
+        for (int lane = 0; lane < LANES; lane++) begin
+          int tokens [$];
+          longint starts [$];
+
+          track_gaps = 1'b0;
+          track_noise = traffic_noise;
+          push_idle(lane, 900 + 100 * lane);
+
+          // cut after byte 2
+          tokens = {make_block(lane, CLEAN, 0, 1'b0, 1'b0), make_block(lane, TAIL, 0, 1'b0, 1'b0),
+                    cut_block(lane, cuts[round][lane])};
+          token_hole[tokens[0]] = 2 + round;
+          write_track(lane, tokens, 4, 1, 1'b1, starts);
+          foreach (tokens[i])
+            insert_copy(write_cycle, write_token, starts[i] - 768, tokens[i]);
+          push_idle(lane, 300);
+
+          // the predicted block after the last one gets byte 0 only
+          tokens = {make_block(lane, CORRUPT, 5, 1'b1, 1'b0), make_block(lane, CLEAN, 0, 1'b0, 1'b0)};
+          token_hole[tokens[1]] = 3 - round;
+          track_tail_pairs = 8;
+          write_track(lane, tokens, 5, 2, 1'b1, starts);
+          track_tail_pairs = 0;
+          foreach (tokens[i])
+            insert_copy(write_cycle, write_token, starts[i] - 768, tokens[i]);
+
+          // the next track follows closely, so its first copy is due while that block is cut
+          tokens = {make_block(lane, CLEAN, 0, 1'b0, 1'b0), make_block(lane, TAIL, 0, 1'b0, 1'b0)};
+          write_track(lane, tokens, 4, 1, 1'b1, starts);
+          foreach (tokens[i])
+            insert_copy(write_cycle, write_token, starts[i] - 768, tokens[i]);
+        end
+        foreach (write_token[i])
+          queue_copy(write_token[i], write_cycle[i]);
+        wait_traffic(300);
+        check_drained($sformatf("early ends, round %0d", round));
+        check_counters($sformatf("early ends, round %0d", round));
+      end
+    endtask
+
+    // test mode: rst_n reaches every flop without the synchronizers
+    static task automatic release_sweep(input int lane);
+      int okay;
+      int erred;
+      for (int offset = 0; offset < 24; offset++) begin
+        logic [31:0] data;
+        logic error;
+        logic abandoned;
+        ahb_write(lane_register(lane, THRESHOLD), 32'h0a0b);
+        fork
+          begin
+            @(tick);
+            wait_clk(12);
+            channel_reset_assert();
+            wait_clk(8);
+            channel_reset_release();
+          end
+          begin
+            @(tick);
+            wait_clk(offset);
+            ahb_transfer(1'b0, lane_register(lane, THRESHOLD), '0, 3'd2, data, error, abandoned);
+          end
+        join
+        if (abandoned)
+          fail($sformatf("lane %0d read started %0d cycles before rst_n ends abandoned", lane, 20 - offset));
+        else if (error)
+          erred++;
+        else begin
+          okay++;
+          if (data[15:0] != 16'h0408 && data[15:0] != 16'h0a0b)
+            fail($sformatf("lane %0d read started %0d cycles before rst_n ends: OKAY with %h", lane, 20 - offset, data));
+        end
+        wait_reset_end();
+        wait_clk(4);
+      end
+      $display("lane %0d reads across the release of rst_n: %0d OKAY and %0d ERROR responses", lane, okay, erred);
+    endtask
+
+    static task automatic run_testmode();
+      longint low;
+      longint high;
+
+      watchdog_cycles = 300000;
+      requested.test_mode = 1'b1;
+      request_inputs();
+      start_resets(1'b0);
+      check_reset_values("after both resets in test mode");
+      program_lanes(2, 1, 12);
+      traffic_noise = 1;
+      traffic_gaps = 1'b1;
+      traffic_missed_percent = 10;
+      run_traffic("traffic in test mode", 4'hf, 1, 3);
+
+      // fmt_ready follows rst_n within the cycle, both ways
+      for (int length = 8; length <= 10; length++) begin
+        wait_clk(10);
+        if (!sampled_fmt_ready)
+          fail("fmt_ready low before rst_n in test mode");
+        @(tick);
+        channel_reset_assert();
+        low = cycle;
+        wait_clk(length);
+        channel_reset_release();
+        high = cycle;
+        wait_clk(1);
+        if (reset_low_edge != low + 1 || reset_high_edge != high + 1)
+          fail("bench: rst_n edges not where they were driven");
+        wait_clk(2);
+        if (!sampled_fmt_ready)
+          fail($sformatf("fmt_ready still low in the second cycle after a %0d-cycle rst_n pulse in test mode", length));
+      end
+      ahb_check(lane_register(2, THRESHOLD), 32'h0408, '1, "THRESHOLD 2 after short rst_n pulses in test mode");
+
+      // accesses during the reset, and lane reads that meet its release
+      fork
+        begin
+          @(tick);
+          channel_reset_assert();
+          wait_clk(200);
+          channel_reset_release();
+        end
+        begin
+          wait_clk(3);
+          ahb_expect_error(1'b0, lane_register(0, THRESHOLD), 3'd2, "lane register read during rst_n in test mode");
+          ahb_expect_error(1'b1, lane_register(3, DISTANCE), 3'd2, "lane register write during rst_n in test mode");
+          ahb_expect_error(1'b0, COPIES_HELD, 3'd2, "top register read during rst_n in test mode");
+          if (rst_n)
+            fail("bench: rst_n released before its accesses ended");
+        end
+      join
+      wait_reset_end();
+      for (int lane = 0; lane < LANES; lane++)
+        release_sweep(lane);
+      sweep_lane = 2;
+      handshake_sweep(LANE_READ);
+
+      program_lanes(2, 1, 12);
+      run_traffic("traffic after the sweeps in test mode", 4'hf, 1, 2);
+    endtask
+
     static task automatic run_resets();
       int cut;
       int taken;
@@ -2125,6 +2469,12 @@ module reschen_raw_tb;
     traffic_missed_percent = 0;
     traffic_coarse = 1'b0;
     track_noise = 0;
+    track_tail_pairs = 0;
+    sweep_lane = 1;
+    hammer_on = 1'b0;
+    hammer_done = 1'b1;
+    hammer_reads = 0;
+    hammer_lane = -1;
     track_gaps = 1'b0;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -2139,6 +2489,9 @@ module reschen_raw_tb;
       "ahbreset": bench::run_ahbreset();
       "bridge": bench::run_bridge();
       "resets": bench::run_resets();
+      "equalizer": bench::run_equalizer();
+      "framing": bench::run_framing();
+      "testmode": bench::run_testmode();
       default: begin
         bench::fail($sformatf("no run named %s", test_name));
         run_incomplete = 1'b1;

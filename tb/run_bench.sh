@@ -43,6 +43,9 @@ runs=(
   "+test=ahbreset"
   "+test=bridge"
   "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+  "+test=equalizer"
+  "+test=framing"
+  "+test=testmode"
 )
 
 failed=0
