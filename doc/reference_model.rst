@@ -135,11 +135,11 @@ Cases
      - 14,100
      - gaps at the maximum density, a gap right after the last pair of 24 flagged blocks (the last block of every track among them), and the last track of every lane ending in the same cycle, with four headers in one cycle
    * - ``missed``
-     - 12,300
-     - a missed block (comma and ID destroyed), a two-block dropout, a dead head for a track whose six copies time out, a block read at age ``D + 16`` after its copy waited unassigned from ``D - 2`` with dense gaps, two copies retired by a third-copy match at the first sync, a copy with no block that times out, an invalid and a wrong ID byte, a block whose copy the formatter dropped (``UNMATCHED`` 1), and the three drop rules
+     - 15,900
+     - a missed block (comma and ID destroyed), a two-block dropout, a dead head for a track whose six copies time out, a block read at age ``D + 16`` after its copy waited unassigned from ``D - 2`` with dense gaps, two copies retired by a third-copy match at the first sync, a copy with no block that times out, an invalid and a wrong ID byte, a block whose copy the formatter dropped (``UNMATCHED`` 1), and the three drop rules, then a track on every lane in which one copy has no block on tape and is retired by a second-copy match, with an error in a last byte
    * - ``noise``
-     - 7,900
-     - D21.5 payloads with noise, invalid code groups, disparity errors (also in an ID byte), blocks at and one above the default thresholds (8 and 4) and at and one above 20 and 10, and a block with every payload byte errored
+     - 13,400
+     - D21.5 payloads with noise, invalid code groups, disparity errors (also in an ID byte), blocks at and one above the default thresholds (8 and 4) and at and one above 20 and 10, and a block with every payload byte errored, then a second track on every lane with disparity errors in both columns, control groups in data bytes, ID bytes naming the next copy behind a disparity error and behind a K28.0, and an error in a last byte
    * - ``overflow``
      - 23,200
      - a lane with ``DISTANCE`` 0 and no tape receives 66 copies, so ``fmt_ready`` falls at the 65th and every copy times out, then ``rw_ready`` is held low while 60 flagged blocks are verified, giving 44 blocks with data, 16 no-data headers and 60 waiting headers
@@ -153,7 +153,7 @@ Readings of the contract
 Where the Interface document leaves a choice that matters bit for bit, the model takes the reading below.
 The cases are kept clear of every choice that the robustness runs can vary.
 
-- A block started by the flywheel right after the last block of a track is ended by the track end. It would take a due head copy and give it a missed verdict, so no case has a head copy due at a track end.
+- A block started by the flywheel right after the last block of a track is ended by the track end before its byte 2 and is dropped, as the interface states. The model predates that rule, so no case has a head copy due at a track end, and the testbench's ``framing`` run covers the rule.
 - An unassigned block whose ID bytes are not valid data groups is counted in ``UNMATCHED``. No case has one.
 - A block ended early gets its verdict with the bytes it did not reach counted as errored.
 - A formatter block whose 16th beat lacks ``fmt_last`` is counted once in ``FMT_DROPPED``, together with the beats that it swallows.
