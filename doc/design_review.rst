@@ -92,3 +92,33 @@ Second review
      - serious
      - The time-out is the distance plus two block times and one tick, and it is suspended while a block is assigned to the head copy.
      - ``missed``: a healthy block read with gaps at the maximum density
+
+Later findings
+--------------
+
+Found while the specification, the reference model and the protocol models were written and run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1. After a track's last block the flywheel predicts one more block. With the next copy due, that copy was assigned to it and given a missed verdict at the track end, and the real block in the next track was then unmatched.
+     - serious
+     - A block that a track end cuts before its byte 2 is dropped and its copy stays the head copy. Forwarding begins at byte 2, so nothing was sent for it. The postamble is limited to eight pairs.
+     - ``framing``: a predicted block that reaches only byte 0 while the next copy is due
+   * - F2. A copy that timed out, or had its verdict decided, stayed the head copy while it was forwarded, so a new block could be assigned to it and give it a second verdict (message model).
+     - serious
+     - A copy leaves the head position and the ID comparison as soon as its verdict is decided.
+     - the message model; ``missed`` and ``framing``
+   * - F3. Counting a copy out of a lane at its last byte let the formatter add blocks while verdict beats were on their way, so the header capacity could be exceeded by up to 12 (message model).
+     - serious
+     - A copy counts as held, for the 64-copy limit, the header capacity and ``COPIES_HELD``, until the top takes its verdict beat.
+     - the message model; ``overflow``
+   * - F4. The lane's gated coefficient, threshold and distance registers took their reset values only on a falling reset edge, so a reset held low from power-up left them at 0 in simulation.
+     - minor
+     - Their clock gates, and the equalizer's, open while the reset is in effect.
+     - ``bridge``, ``ahbreset`` and ``chanreset``, which hold ``rst_n`` low from the start
