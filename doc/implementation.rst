@@ -5,7 +5,7 @@ Reschen-RAW is built at two levels on IHP SG13G2.
 The lane, ``read_lane``, is hardened once and placed four times in the top, ``reschen_raw``, as a hard macro with its own abstract and timing view.
 Both levels are synthesized by OpenROAD-flow-scripts and then floorplanned, scanned, given a power grid and placed by the team's own OpenROAD scripts in ``flow/scripts``.
 Every stage reads a long-life copy of the kit's platform and the constraints in ``constraints``, and writes its database to ``build/flow/LEVEL``.
-This manual covers the flow up to detailed placement.
+This manual covers the lane from synthesis to GDS and the top up to detailed placement.
 
 Long-life platform
 ------------------
@@ -435,12 +435,235 @@ The top's worst endpoint is the first stage of the ``clk``-side reset synchroniz
 Its worst register path runs from a lane's ``vf_valid`` (1.0 ns in the lane's view) through ``u_rewrite_buffer`` (2.0 ns) into ``u_rewrite_output`` (``ring_mode``, 4.6 ns, +0.17 ns).
 With the earlier ``lane_counters`` the same start ran through about 3.4 ns of ``u_rewrite_buffer`` into the 32-bit overflow counter and missed by 0.41 ns.
 
+Lane clock tree and routing
+---------------------------
+
+The placed lane is taken to a routed database and GDS by five more stages, each a script of its own in ``flow/scripts`` and a database of its own in ``build/flow/read_lane``.
+Timing repair from the clock tree on loads ``slow_1p08V_125C`` and ``fast_1p32V_m40C`` (the SRAM's ``fast_1p32V_m55C``) in one session through ``flow/scripts/load_corners.tcl``, with a setup margin and a hold margin of 0.05 ns each.
+That file reads the platform's wire and layer values once for each corner, because without ``-corner`` they reach only one of them and estimates on global routes crash in the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - database
+   * - clock tree, SRAM branches, trunk rule, repair in ``func``
+     - ``lane_cts.tcl``
+     - ``clock_tree.odb``
+   * - hold repair in ``shift``
+     - ``lane_hold.tcl``
+     - ``cts.odb``
+   * - global route, repair, antennas
+     - ``lane_global_route.tcl``
+     - ``global_route.odb``
+   * - fill, detailed route, antenna rounds
+     - ``lane_detail_route.tcl``
+     - ``detail_route.odb``
+   * - final database, DEF, netlist, extraction
+     - ``lane_finish.tcl``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with sink clusters of at most 8 (``CTS_CLUSTER_SIZE``) within 60 um and a buffer every 100 um (``CTS_BUF_DISTANCE``), so every level keeps the kit's fanout limit of 8.
+The 71 clock gates form a tree of their own under ``clk``, which the builder balances against the 1,203 ungated registers, and the registers behind each gate get a subtree under the gate.
+The built tree has 548 buffers, 13 delay buffers that balance its branches and 147 dummy loads (``clkload*``), which the builder adds for the same purpose.
+
+The two SRAM clock pins are taken off ``clk`` before the tree is built, because the builder would otherwise balance them to the register leaves.
+Once the tree stands, each SRAM gets an ``sg13g2_buf_4`` under its clock pin, fed from the nearest ungated tree net whose driver is within 80 ps of the mean register arrival less ``SRAM_CLOCK_ADVANCE`` (0.7 ns) and ``SRAM_CLOCK_BUFFER_DELAY`` (0.15 ns).
+The branch thus leaves the register tree at a buffer output, ahead of the last buffer levels, and carries no clock gate.
+
+.. list-table:: SRAM clock at the slow corner, after the tree
+   :header-rows: 1
+
+   * - SRAM
+     - fed from
+     - clock arrival
+     - ahead of the mean register arrival (1.594 ns)
+   * - ``g_bank[0]`` (south)
+     - ``clknet_2_0_0_clk``, 355 um away
+     - 0.902 ns
+     - 0.692 ns
+   * - ``g_bank[1]`` (north)
+     - ``clknet_1_1_0_clk``, 329 um away
+     - 0.914 ns
+     - 0.680 ns
+
+After the tree the script sets ``::clock_tree_built``, reads the SDC again so that the port budgets follow the tree, repairs setup by sizing and pin swaps and then hold at both corners, and legalizes.
+Hold in ``shift`` is repaired in a session of its own on the shift SDC, because OpenSTA can't replace an input delay that has a reference pin, which a second mode in the same session would need.
+
+With the advance, every SRAM input met hold without a delay cell of its own.
+The smallest slack over both corners is +0.06 ns on ``g_bank[1]`` ``A_DIN[55]`` after the tree and +0.07 ns on ``A_DIN[37]`` after routing, against library hold times of 0.6 to 0.85 ns at the slews seen there.
+The plan's budget of one delay cell on each of the 76 switching inputs was therefore not spent, and the flow would add such cells only where a slack falls under the margin.
+Every input is listed in ``build/flow/read_lane/6_final.func.sram_hold.rpt``.
+
+Trunk rule
+~~~~~~~~~~
+
+A trunk is every clock net whose loads are all clock buffers (antenna diodes aside), which is every net above the leaf level, the gated subtrees included.
+The tree is built with ``-apply_ndr none``, and ``CLOCK_TRUNK`` is then set on the 234 trunk nets.
+The platform's rule names only Metal4 and Metal5, and parasitic estimates on global routes crash on a trunk's pin stubs below them (a segmentation fault in ``layerRC``), so the script adds Metal1 to Metal3 to the rule in the database at their minimum width and spacing.
+The global router keeps clock nets above the leaf level on Metal4 and Metal5 (``fastroute.tcl``), and the detailed router follows its guides.
+
+``flow/scripts/trunk_report.tcl`` lists every wire segment of every trunk with its layer, width, length and position in ``build/flow/read_lane/6_final.trunks.rpt``.
+It fails on a segment on any other layer than ``TRUNK_LAYERS`` (Metal4 and Metal5) or narrower than twice the layer's minimum width.
+Clock pins of the cells are on Metal1, so a segment below Metal4 that lies within ``TRUNK_PIN_ESCAPE`` (20 um) of one of the net's own pins is counted as a pin escape instead, and any other fails.
+
+.. list-table:: trunk report of the routed lane
+   :header-rows: 1
+
+   * - layer
+     - segments
+     - length
+     - narrowest
+   * - Metal4
+     - 495
+     - 10,902 um
+     - 0.40 um
+   * - Metal5
+     - 344
+     - 9,936 um
+     - 0.40 um
+   * - Metal3, pin escapes
+     - 311
+     - 1,291 um
+     - 0.20 um
+   * - Metal2, pin escapes
+     - 270
+     - 525 um
+     - 0.20 um
+
+The escapes are 8% of the trunk length, the longest 16 um on Metal3 beside a clock gate's output.
+``lane-trunks-fails`` adds a 20 um Metal4 segment at the single width of 0.20 um to ``clk`` in a copy of the final database and passes only when the report fails on it with "clk has a 0.20 um segment on Metal4".
+
+Routing
+~~~~~~~
+
+Global routing uses the adjustments of ``fastroute.tcl`` (0.65 on Metal2, 0.5 on Metal3, 0.15 above) and ends without overflow, Metal2 at 57% and Metal3 at 43% of their derated capacity, Metal4 at 19% and Metal5 at 5%.
+Setup is then repaired by sizing, hold with buffers, and the changed nets are routed again.
+``repair_antennas`` with ``sg13g2_antennanp`` and a ratio margin of 30% places 52 diodes, after which ``check_antennas`` finds nothing.
+
+Fill (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells) is placed before detailed routing.
+The router then leaves no violation, but 10 nets over the antenna limit, so each round takes the fill out, adds diodes and routes again.
+Two rounds (14 and 6 diodes) cleared them.
+
+``lane_finish.tcl`` writes the final database, DEF and netlist before extraction, which would drop the router's patches.
+The SPEF reader misses top-level instances whose names carry an index before their end (``scan_in[0]_buffer``), so the eight scan port buffers are renamed (``scan_in_0_buffer``) first.
+Extraction uses the platform's ``rcx_patterns.rules``, one nominal corner for both timing corners.
+``lane_timing.tcl`` reports each mode at both corners on the extracted parasitics.
+
+The GDS is streamed with KLayout's ``def2stream.py`` from ``build/flow/read_lane/stream``, because KLayout reads every LEF in the DEF's folder and the lane's own abstract there has the design's name.
+Pins are on datatype 2 and their labels on datatype 25, as the kit's map gives them, and the kit's DRC deck reads them as they are.
+
+Routed lane views
+~~~~~~~~~~~~~~~~~
+
+``lane-routed-views`` writes ``read_lane_routed_CORNER.lib`` for the slow, typical and fast corner, each in a session that has that corner alone and the extracted parasitics, and ``read_lane_routed.lef`` through ``lane_abstract.py``.
+The views carry the lane's real clock insertion, so ``ideal_clock_view.py`` is not applied to them.
+``write_timing_model`` counts the clock port's driving cell into every arc, so the session keeps the SDC's driving cell off ``clk``.
+The top still reads the placed views until it is switched to these.
+
+Results after routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Timing is on estimated parasitics up to global routing and on extracted ones after, at 5% OCV, the aged derates and uncertainty, with propagated clocks.
+The ``shift`` mode has the same hold slack as ``func`` at every stage and at least 17.9 ns of setup slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS slow
+     - setup WNS fast
+     - hold WNS slow
+     - hold WNS fast
+     - cells
+     - utilization
+   * - detailed placement, ideal clocks
+     - +0.562 ns
+     - +1.273 ns
+     - -0.261 ns
+     - -0.104 ns
+     - 17,162
+     - 57.7%
+   * - clock tree, before repair
+     - +0.513 ns
+     - +1.254 ns
+     - -0.001 ns
+     - -0.066 ns
+     -
+     -
+   * - clock tree, repaired (``func``)
+     - +0.219 ns
+     - +1.207 ns
+     - +0.143 ns
+     - +0.050 ns
+     - 18,009
+     - 59.4%
+   * - global route
+     - -0.081 ns
+     - +1.222 ns
+     - +0.052 ns
+     - -0.009 ns
+     -
+     -
+   * - global route, repaired
+     - +0.008 ns
+     - +1.222 ns
+     - +0.149 ns
+     - +0.050 ns
+     - 18,081
+     - 59.5%
+   * - routed, extracted
+     - +0.281 ns
+     - +1.242 ns
+     - +0.139 ns
+     - +0.034 ns
+     - 18,101
+     - 59.5%
+
+TNS is 0 at every stage from the repaired clock tree on.
+Cells count everything but fill and the SRAMs, and the standard cells take 290,533 um2 after routing.
+Utilization counts cells and SRAMs over the core.
+The 939 cells added by the flow are the tree's 708 cells, the 2 SRAM clock buffers, 152 hold delay cells, 72 antenna diodes and 5 buffers of timing repair.
+In the views' single-corner sessions the typical corner has +0.913 ns of setup and +0.083 ns of hold slack.
+
+The stages from the clock tree to the GDS took about 9 minutes on 8 threads, of which detailed routing took 6.5 (217 s for the first pass and two antenna rounds of about 80 s each).
+
+``signoff run signoff/read_lane.toml`` on ``1_synth.v``, ``6_final.odb`` and ``6_final.gds`` passed every check of the lane itself, with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow
+     - +0.290 ns
+   * - hold slack, fast
+     - +0.034 ns
+   * - clock latency, skew
+     - 1.48 ns, 0.39 ns
+   * - port skew
+     - 0.22 ns
+   * - clock slew at typical
+     - 79 ps
+   * - router violations, DRC markers
+     - 0, 0
+   * - static IR drop
+     - 0.08%
+   * - power
+     - 14.8 mW
+
+Its verdict was still FAIL, because every row of the lane in ``signoff/pending`` now stands over a check that passes, and the run was not recorded.
+
 Not covered yet
 ---------------
 
-Clock tree synthesis, routing, hold repair and the trunk report are later stages.
-The lane's timing views at the top rest on the placed lane with an ideal clock and are estimates until the routed lane's views replace them.
-Static IR drop was not analyzed.
+The top's clock tree and routing are later stages.
+The top still reads the lane's views from the placed lane with an ideal clock, which are estimates until the routed lane's views replace them.
+Static IR drop of the top was not analyzed.
 ``signoff run --early`` on both placed databases passes its lock, exceptions and constrained checks.
 Its sdc check fails on the ports for which the sign-off configuration states no budget yet: every lane port, the top's scan ports and ``hresetn``, and every port in ``shift``.
 ``lane-ci`` took 70 s from a clean checkout on 8 threads.

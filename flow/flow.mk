@@ -131,3 +131,70 @@ top-image: $(TOP_BUILD)/placed.odb
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/image.py $(TOP_BUILD)/placed.def $(FLOW_BUILD)/reschen_raw.png \
 	  $(LONGLIFE)/sg13g2.lyp $(LONGLIFE)/lef/sg13g2_tech.lef $(LONGLIFE)/lef/sg13g2_stdcell.lef \
 	  $(LONGLIFE)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(LANE_BUILD)/read_lane.lef
+
+# read_lane, clock tree to GDS
+LANE_KIT_LEFS := $(LONGLIFE)/lef/sg13g2_tech.lef $(LONGLIFE)/lef/sg13g2_stdcell.lef \
+  $(LONGLIFE)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+LANE_KIT_GDS := $(LONGLIFE)/gds/sg13g2_stdcell.gds $(LONGLIFE)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+# the SRAM's layout leaves these cells of its bit array empty
+LANE_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+LANE_FINAL := $(foreach file,odb def v spef,$(LANE_BUILD)/6_final.$(file))
+
+.PHONY: lane-cts lane-global-route lane-route lane-final lane-gds lane-trunks lane-trunks-fails lane-routed-views
+lane-cts: $(LANE_BUILD)/cts.odb
+lane-global-route: $(LANE_BUILD)/global_route.odb
+lane-route: $(LANE_BUILD)/detail_route.odb
+lane-final: $(LANE_FINAL)
+lane-gds: $(LANE_BUILD)/6_final.gds
+
+$(LANE_BUILD)/clock_tree.odb: $(LANE_BUILD)/placed.odb $(FLOW_DIR)/scripts/lane_cts.tcl $(FLOW_DIR)/scripts/load_corners.tcl
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_cts.tcl,clock_tree)
+
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/clock_tree.odb $(FLOW_DIR)/scripts/lane_hold.tcl
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_hold.tcl,cts_shift) \
+	  SDC_FILE=$(FLOW_REPO)/constraints/read_lane.shift.sdc
+
+$(LANE_BUILD)/global_route.odb: $(LANE_BUILD)/cts.odb $(FLOW_DIR)/scripts/lane_global_route.tcl
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_global_route.tcl,global_route)
+
+$(LANE_BUILD)/detail_route.odb: $(LANE_BUILD)/global_route.odb $(FLOW_DIR)/scripts/lane_detail_route.tcl
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_detail_route.tcl,detail_route)
+
+$(LANE_FINAL) &: $(LANE_BUILD)/detail_route.odb $(FLOW_DIR)/scripts/lane_finish.tcl $(FLOW_DIR)/scripts/lane_timing.tcl
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_finish.tcl,finish)
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_timing.tcl,final_func)
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_timing.tcl,final_shift) \
+	  SDC_FILE=$(FLOW_REPO)/constraints/read_lane.shift.sdc
+
+# KLayout finds the LEFs relative to the DEF's folder, and would also read
+# the lane's own abstract there, so the DEF is streamed from a folder of its own
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.def
+	mkdir -p $(LANE_BUILD)/stream
+	cp $< $(LANE_BUILD)/stream/6_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LONGLIFE)/sg13g2.lyt \
+	  --output $(LANE_BUILD)/stream/klayout.lyt --lef-files $(LANE_KIT_LEFS) \
+	  --reference-dir $(LANE_BUILD)/stream --map-files $(LONGLIFE)/sg13g2.map
+	cd $(LANE_BUILD)/stream && GDS_ALLOW_EMPTY='$(LANE_GDS_EMPTY)' klayout -zz -rd design_name=read_lane \
+	  -rd in_def=6_final.def -rd in_files="$(LANE_KIT_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=klayout.lyt -rd layer_map=$(LONGLIFE)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_BUILD)/gds.log 2>&1 || (rm -f $@; exit 1)
+
+# trunk report on the routed lane
+lane-trunks: $(LANE_BUILD)/6_final.odb
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/trunk_report.tcl,trunks) TRUNK_STAGE=6_final
+
+# routed lane views for the top, one corner a session
+LANE_ROUTED_VIEWS := $(LANE_BUILD)/read_lane_routed.lef $(foreach corner,slow typ fast,$(LANE_BUILD)/read_lane_routed_$(corner).lib)
+lane-routed-views: $(LANE_ROUTED_VIEWS)
+
+$(LANE_ROUTED_VIEWS) &: $(LANE_FINAL) $(FLOW_DIR)/scripts/lane_routed_views.tcl $(FLOW_DIR)/scripts/lane_abstract.py
+	for corner in slow typ fast; do \
+	  $(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_routed_views.tcl,views_routed_$$corner) FLOW_CORNER=$$corner || exit 1; \
+	done
+	python3 $(FLOW_DIR)/scripts/lane_abstract.py $(LANE_BUILD)/read_lane_routed.raw.lef $(LANE_BUILD)/read_lane_routed.lef
+
+# the trunk report must fail on a trunk segment at single width
+lane-trunks-fails: $(LANE_BUILD)/6_final.odb
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/trunk_bad_input.tcl,trunks_bad_input)
+	! $(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/trunk_report.tcl,trunks_bad) TRUNK_STAGE=trunks_bad
+	grep -q 'trunks: clk has a 0.20 um segment on Metal4' $(LANE_BUILD)/trunks_bad.log

@@ -55,3 +55,17 @@ export PIN_SIDES = {adc_* south} {clk east} {rst_n north} {scan_* north} {test_m
 export LANE_HALO = 0
 export CHANNEL_WIDTH = 35
 export SOUTH_CLEARANCE = 10
+
+# clock tree, the kit's fanout limit of 8 on every level
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SRAM_CLOCK_ADVANCE = 0.7
+export SRAM_CLOCK_BUFFER_DELAY = 0.15
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export LANE_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export TRUNK_LAYERS = Metal4 Metal5
+export TRUNK_PIN_ESCAPE = 20
