@@ -68,3 +68,13 @@ Hold, overflow and DRC are not measured before routing.
      - not run
      - 374,367
      - :doc:`trial_placement`
+   * - R1
+     - ``read_lane``
+     - routed, GDS, whole sign-off run
+     - +0.290
+     - 0
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 290,533
+     - :doc:`lane_routed`

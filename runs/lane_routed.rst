@@ -1,0 +1,76 @@
+Routed lane
+===========
+
+``read_lane`` was taken from its placed database through the clock tree, routing, fill and GDS (``make lane-final lane-gds``, 8 threads), and then through the whole sign-off run on ``1_synth.v``, ``6_final.odb`` and ``6_final.gds``.
+Timing below is with 5% on-chip variation, the aged derates and extracted parasitics after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS slow / fast (ns)
+     - hold WNS slow / fast (ns)
+     - cells
+     - utilization
+   * - placed, ideal clocks
+     - +0.562 / +1.273
+     - -0.261 / -0.104
+     - 17,162
+     - 57.7%
+   * - clock tree, repaired
+     - +0.219 / +1.207
+     - +0.143 / +0.050
+     - 18,009
+     - 59.4%
+   * - global route, repaired
+     - +0.008 / +1.222
+     - +0.149 / +0.050
+     - 18,081
+     - 59.5%
+   * - routed, extracted
+     - +0.281 / +1.242
+     - +0.139 / +0.034
+     - 18,101
+     - 59.5%
+   * - sign-off (slow / typical / fast)
+     - +0.290 / +0.924 / +1.261
+     - +0.156 / +0.082 / +0.034
+     -
+     -
+
+Global routing ended with no overflow (Metal2 57%, Metal3 43%, Metal4 19%, Metal5 5% used), and detailed routing with no violation after two antenna rounds (14 diodes, then 6).
+
+Clock tree
+----------
+
+The SRAM clock pins are taken off ``clk`` before the tree is built, and each SRAM is then fed by its own buffer from the tree net that puts it about 0.7 ns ahead of the registers:
+
+::
+
+   cts: u_store/g_bank\[0\].u_sram/u_macro clock at 0.902 ns slow, 0.692 ns ahead of the registers
+   cts: u_store/g_bank\[1\].u_sram/u_macro clock at 0.914 ns slow, 0.680 ns ahead of the registers
+   cts: CLOCK_TRUNK on 234 nets
+   [INFO RSZ-0032] Inserted 132 hold buffers.
+
+Every one of the 76 switching inputs of each SRAM meets hold without its own delay cell, the worst at +0.07 ns (``g_bank[1]`` ``A_DIN[37]``).
+The library's hold times at these slews are 0.6 to 0.85 ns rather than the 1.15 to 1.25 ns that the review's R9 budgeted, so the delay-cell budget was not spent.
+
+The first global route stopped with ``Signal 11 ... est::MakeWireParasitics::layerRC``, because the trunk rule named only Metal4 and Metal5.
+The clock tree stage now adds Metal1 to Metal3 to the rule at their minimum width, so that the short pin escapes have a rule.
+
+Trunks
+------
+
+``make lane-trunks`` reports ``trunks: 234 nets, 1420 segments, 2800 vias``: 495 segments on Metal4 (10,902 um) and 344 on Metal5 (9,936 um), all at least 0.40 um wide.
+581 short segments on Metal2 and Metal3 (1,816 um, about 8% of the trunk length, the longest 16 um) are pin escapes within 20 um of a pin of their own net, since every clock pin is on Metal1.
+The report fails on a lower-layer segment farther from a pin, and on a database with one 0.20 um Metal4 segment added to ``clk`` (``make lane-trunks-fails``).
+Whether the pin escapes meet the requirement that trunks above the leaf level lie on Metal4 and Metal5 is listed as an open question in the closing of this run.
+
+Sign-off
+--------
+
+The whole run passed every check of the lane.
+Its figures include a clock latency of 1.48 ns, a skew of 0.39 ns, a port skew of 0.22 ns and a static drop of 0.08% with the supplies fed over the lane's TopMetal1 pins.
+The run that writes ``runs/signoff.csv`` is ``signoff run signoff/read_lane.toml --record``.
+
+Not run: the top on the routed lane's views.

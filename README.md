@@ -5,9 +5,9 @@ Each of four read lanes equalizes its read head's samples, detects them with two
 The top distributes the written copies, returns every flagged block for rewrite, and carries an AHB-Lite slave for thresholds and counters.
 It is implemented on IHP SG13G2 at 115 MHz under a 15-year long-life library grade, as four hardened `read_lane` partitions and the `reschen_raw` top.
 
-<img src="runs/top_placed.png" width="240" alt="placed top with the four lanes in the south">
+<img src="runs/top_placed.png" width="200" alt="placed top with the four lanes in the south"> <img src="runs/lane_routed.png" width="200" alt="routed lane with its two SRAMs">
 
-The design is **not signed off**. Both levels are placed at full size. Clock trees, routing, GDS and the full sign-off run are the next work, and every open item is listed in `signoff/pending`.
+The design is **not signed off**. The `read_lane` partition is routed and passes every check of its whole sign-off run (run R1). The top is placed at full size on the placed lane's views, and its clock tree, routing, GDS and sign-off run are the next work. Every open item is listed in `signoff/pending`.
 
 ## Targets
 
@@ -15,16 +15,16 @@ Figures are from commit `6c05f03`, and each names its run (records in `runs/`, b
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channel clock | 115 MHz (8.695 ns) at slow_1p08V_125C with aged derates | lane +0.562 ns, top +0.042 ns after placement, ideal clocks | P1, P3 |
+| channel clock | 115 MHz (8.695 ns) at slow_1p08V_125C with aged derates | lane +0.290 ns routed and extracted; top +0.042 ns after placement, ideal clocks | R1, P3 |
 | AHB clock | 50 MHz, asynchronous | met after placement (worst hclk path +9.0 ns) | P3 |
-| hold, fast corner | no violation | not measured, no clock tree yet | |
+| hold, slow and fast corners | no violation | lane +0.156 / +0.034 ns; top not measured | R1 |
 | throughput | one block per 640 cycles per lane | 640 cycles between verdicts | bench `workload` |
 | verify latency | at most 50 cycles | 48 cycles worst over twelve runs | bench `gaps` |
 | partition utilization | 56% near square | 55.9% at floorplan, 57.7% placed, 994.56 x 997.92 um core | P1 |
 | top outline | near 1.6:1, channels at most 35 um | 2,052.48 x 3,284.82 um, channels 34.56 and 34.02 um | P3 |
-| transition limits | 0.9 ns data, 0.5 ns clock | in the platform copy and the SDC, not yet measured after routing | |
-| clock trunks | Metal4 and Metal5 at double width | rule defined, no tree built yet | |
-| static IR drop | 3% per rail, 1.5% in each level | not measured | |
+| transition limits | 0.9 ns data, 0.5 ns clock | lane meets them in the electrical check; top not routed | R1 |
+| clock trunks | Metal4 and Metal5 at double width | lane: 839 trunk segments on Metal4 and Metal5 at 0.40 um or more, 581 pin escapes on Metal2 and Metal3 within 20 um of a pin | R1 |
+| static IR drop | 3% per rail, 1.5% in each level | lane 0.08%; top not measured | R1 |
 | lane size | about 17,000 cells with TAPS 3 to 7 | 15,492 cells at TAPS 7 | S2 |
 | mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 19 of 20 at both levels | sign-off `mutants` in CI |
 
@@ -50,5 +50,6 @@ The protocol models need the Debian package `rumur`.
 | `make model` | the Murphi models of the rewrite protocol (outside CI) |
 | `make lane-place`, `make top-place` | each level through detailed placement, a database after every stage |
 | `make lane-views` | the lane's abstract and one-corner timing views for the top |
+| `make lane-final lane-gds lane-trunks` | the lane's clock tree, routing, final database, GDS and trunk report |
 
 `build/` may be a link to a cache outside the checkout. Every result is rebuilt from committed files.
