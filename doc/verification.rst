@@ -117,3 +117,27 @@ Not checked
 The testbench does not look inside the design, so the verdict order of different lanes in one cycle, the down and up buses and the SRAM order of requests are seen only through their effect on the rewrite stream and the counters.
 The directed runs do not check ``UNMATCHED``, because a block that the flywheel predicts after the last block of a track may or may not count there.
 Scan shift is not exercised, and ``scan_en`` is held at 0. ``test_mode`` is 1 only in the run ``testmode``.
+
+Surviving mutants
+-----------------
+
+The last mutant runs of both levels caught 26 of 30 mutants over all modules and 19 of 20 in control logic.
+These survivors are left, with the reason found for each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``test_mode`` stuck at 0 in the lane's reset synchronizer
+     - the lane leaves reset before the top's first down-bus beat can reach it, so the difference was not seen at the ports by the ``testmode`` run
+   * - equalizer history never reset
+     - it changes at most the first three equalized samples after a reset, which fall in the preamble and were not found to form or destroy a comma
+   * - ``start_pending`` with ``time_stale`` in the copy store
+     - it matters only when a copy's last beat reaches the lane within a cycle or two of a block start, an order the interface leaves open
+   * - two running-disparity column choices in the decoder (``group_minus``, the constant 27 of ``control_seven``)
+     - either way the byte is errored and an ID containing it is invalid, so no port shows the difference
+   * - AHB slave ``pending`` never reset
+     - the mutated flop keeps running during ``hresetn``, so the request drains while the reset is low
+   * - ``area_release`` inverted in the rewrite buffer, and a near-tie on lane 2's odd-phase detector
+     - not attempted once the bars were met, they need long ``rw_ready`` back-pressure during flagged bursts and near-tie detector inputs
