@@ -2,6 +2,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include checks/simulation.mk
+include checks/physical.mk
 
 SIGNOFF_OUT := build/signoff_runs
 
@@ -50,3 +52,9 @@ signoff-early: lane-place top-synth
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# every level from a clean checkout to GDS, the sign-off command at each
+# level and the project's own checks; hours, so outside CI
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

@@ -77,3 +77,9 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # the synchronizer takes care of hold between clk and hclk, for the reason above
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# The AHB reset is data to the channel side's reset synchronizer. Its
+# arrival counts from the hclk edge through the fabric's 8.0 ns and the hclk
+# tree, which alone leave less than the one-period bound, so this crossing
+# gets two clk periods: one for the fabric and the tree, one for the wire.
+set_max_delay 17.39 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]

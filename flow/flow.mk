@@ -6,6 +6,19 @@ LONGLIFE := $(FLOW_REPO)/build/platform/ihp-sg13g2-longlife
 FLOW_CORES ?= 8
 FLOW_RTL := $(wildcard $(FLOW_REPO)/rtl/*.sv)
 
+# A stage follows its sources' content, not their dates, so that a fresh
+# checkout reuses a build folder that it gets back. A stamp is rewritten only
+# when its file's hash changes, and a new stamp is dated back to let a build
+# made before the stamps stand.
+STAMPS := $(FLOW_REPO)/build/stamps
+stamp = $(patsubst $(FLOW_REPO)/%,$(STAMPS)/%.sha,$(1))
+
+$(STAMPS)/%.sha: $(FLOW_REPO)/%
+	@mkdir -p $(@D)
+	@sha256sum < $< > $@.new
+	@if [ ! -f $@ ]; then mv $@.new $@; touch -d @1 $@; \
+	 elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)/orfs \
   NUM_CORES=$(FLOW_CORES) YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad)
@@ -16,14 +29,14 @@ FLOW_STAGE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk FLOW_DIR=$(FLO
 .PHONY: platform
 platform: $(LONGLIFE)/config.mk
 
-$(LONGLIFE)/config.mk: $(FLOW_DIR)/platform/make_platform.py
-	python3 $< $(FLOW_HOME)/platforms/ihp-sg13g2 $(LONGLIFE) $(FLOW_REPO)/build/platform/longlife.sdc
+$(LONGLIFE)/config.mk: $(call stamp,$(FLOW_DIR)/platform/make_platform.py)
+	python3 $(FLOW_DIR)/platform/make_platform.py $(FLOW_HOME)/platforms/ihp-sg13g2 $(LONGLIFE) $(FLOW_REPO)/build/platform/longlife.sdc
 
 # read_lane
 LANE_BUILD := $(FLOW_BUILD)/read_lane
 LANE_NETLIST := $(LANE_BUILD)/orfs/results/ihp-sg13g2/read_lane/base/1_2_yosys.v
 LANE_SDC := $(FLOW_REPO)/constraints/read_lane.func.sdc $(FLOW_REPO)/constraints/read_lane.shift.sdc
-LANE_CONFIG := $(FLOW_DIR)/read_lane/config.mk $(LONGLIFE)/config.mk
+LANE_CONFIG := $(call stamp,$(FLOW_DIR)/read_lane/config.mk $(LANE_SDC)) $(LONGLIFE)/config.mk
 
 .PHONY: lane-synth lane-floorplan lane-grid lane-global-place lane-place lane-check lane-image lane-ci
 lane-synth: $(LANE_NETLIST)
@@ -32,23 +45,23 @@ lane-grid: $(LANE_BUILD)/grid.odb
 lane-global-place: $(LANE_BUILD)/global_place.odb
 lane-place: $(LANE_BUILD)/placed.odb
 
-$(LANE_NETLIST): $(FLOW_RTL) $(LANE_CONFIG) $(LANE_SDC)
+$(LANE_NETLIST): $(call stamp,$(FLOW_RTL)) $(LANE_CONFIG)
 	$(call ORFS_SYNTH,read_lane) $@
 	cp $@ $(LANE_BUILD)/1_synth.v
 
-$(LANE_BUILD)/floorplan.odb: $(LANE_NETLIST) $(FLOW_DIR)/scripts/lane_floorplan.tcl $(FLOW_DIR)/scripts/load.tcl
+$(LANE_BUILD)/floorplan.odb: $(LANE_NETLIST) $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/lane_floorplan.tcl) $(call stamp,$(FLOW_DIR)/scripts/load.tcl)
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_floorplan.tcl,floorplan)
 
-$(LANE_BUILD)/scan.odb: $(LANE_BUILD)/floorplan.odb $(FLOW_DIR)/scripts/scan_replace.tcl
+$(LANE_BUILD)/scan.odb: $(LANE_BUILD)/floorplan.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/scan_replace.tcl)
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/scan_replace.tcl,scan)
 
-$(LANE_BUILD)/grid.odb: $(LANE_BUILD)/scan.odb $(FLOW_DIR)/scripts/lane_grid.tcl
+$(LANE_BUILD)/grid.odb: $(LANE_BUILD)/scan.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/lane_grid.tcl)
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_grid.tcl,grid)
 
-$(LANE_BUILD)/global_place.odb: $(LANE_BUILD)/grid.odb $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/report.tcl
+$(LANE_BUILD)/global_place.odb: $(LANE_BUILD)/grid.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/global_place.tcl) $(call stamp,$(FLOW_DIR)/scripts/scan_stitch.tcl) $(call stamp,$(FLOW_DIR)/scripts/report.tcl)
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/global_place.tcl,global_place)
 
-$(LANE_BUILD)/placed.odb: $(LANE_BUILD)/global_place.odb $(FLOW_DIR)/scripts/detail_place.tcl
+$(LANE_BUILD)/placed.odb: $(LANE_BUILD)/global_place.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/detail_place.tcl)
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/detail_place.tcl,detail_place)
 
 lane-check: $(LANE_BUILD)/placed.odb
@@ -80,8 +93,8 @@ LANE_VIEWS := $(LANE_BUILD)/read_lane.lef $(foreach corner,slow typ fast,$(LANE_
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)
 
-$(LANE_VIEWS) &: $(LANE_BUILD)/placed.odb $(FLOW_DIR)/scripts/lane_views.tcl \
-  $(FLOW_DIR)/scripts/lane_abstract.py $(FLOW_DIR)/scripts/ideal_clock_view.py
+$(LANE_VIEWS) &: $(LANE_BUILD)/placed.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/lane_views.tcl) \
+  $(call stamp,$(FLOW_DIR)/scripts/lane_abstract.py) $(call stamp,$(FLOW_DIR)/scripts/ideal_clock_view.py)
 	for corner in slow typ fast; do \
 	  $(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_views.tcl,views_$$corner) VIEW_STAGE=placed FLOW_CORNER=$$corner || exit 1; \
 	  python3 $(FLOW_DIR)/scripts/ideal_clock_view.py $(LANE_BUILD)/read_lane_$$corner.raw.lib $(LANE_BUILD)/read_lane_$$corner.lib || exit 1; \
@@ -92,7 +105,7 @@ $(LANE_VIEWS) &: $(LANE_BUILD)/placed.odb $(FLOW_DIR)/scripts/lane_views.tcl \
 TOP_BUILD := $(FLOW_BUILD)/reschen_raw
 TOP_NETLIST := $(TOP_BUILD)/orfs/results/ihp-sg13g2/reschen_raw/base/1_2_yosys.v
 TOP_SDC := $(FLOW_REPO)/constraints/reschen_raw.func.sdc $(FLOW_REPO)/constraints/reschen_raw.shift.sdc
-TOP_CONFIG := $(FLOW_DIR)/reschen_raw/config.mk $(LONGLIFE)/config.mk
+TOP_CONFIG := $(call stamp,$(FLOW_DIR)/reschen_raw/config.mk $(TOP_SDC)) $(LONGLIFE)/config.mk
 
 .PHONY: top-synth top-floorplan top-grid top-global-place top-place top-check top-image
 top-synth: $(TOP_NETLIST)
@@ -101,23 +114,23 @@ top-grid: $(TOP_BUILD)/grid.odb
 top-global-place: $(TOP_BUILD)/global_place.odb
 top-place: $(TOP_BUILD)/placed.odb
 
-$(TOP_NETLIST): $(FLOW_RTL) $(TOP_CONFIG) $(TOP_SDC) $(LANE_VIEWS)
+$(TOP_NETLIST): $(call stamp,$(FLOW_RTL)) $(TOP_CONFIG) $(LANE_VIEWS)
 	$(call ORFS_SYNTH,reschen_raw) $@
 	cp $@ $(TOP_BUILD)/1_synth.v
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(FLOW_DIR)/scripts/top_floorplan.tcl $(FLOW_DIR)/scripts/load.tcl
+$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/top_floorplan.tcl) $(call stamp,$(FLOW_DIR)/scripts/load.tcl)
 	$(call FLOW_STAGE,reschen_raw,$(FLOW_DIR)/scripts/top_floorplan.tcl,floorplan)
 
-$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/floorplan.odb $(FLOW_DIR)/scripts/scan_replace.tcl
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/scan_replace.tcl)
 	$(call FLOW_STAGE,reschen_raw,$(FLOW_DIR)/scripts/scan_replace.tcl,scan)
 
-$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/scan.odb $(FLOW_DIR)/scripts/top_grid.tcl
+$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/scan.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/top_grid.tcl)
 	$(call FLOW_STAGE,reschen_raw,$(FLOW_DIR)/scripts/top_grid.tcl,grid)
 
-$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/grid.odb $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/report.tcl
+$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/grid.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/global_place.tcl) $(call stamp,$(FLOW_DIR)/scripts/scan_stitch.tcl) $(call stamp,$(FLOW_DIR)/scripts/report.tcl)
 	$(call FLOW_STAGE,reschen_raw,$(FLOW_DIR)/scripts/global_place.tcl,global_place)
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/global_place.odb $(FLOW_DIR)/scripts/detail_place.tcl
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/global_place.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/detail_place.tcl)
 	$(call FLOW_STAGE,reschen_raw,$(FLOW_DIR)/scripts/detail_place.tcl,detail_place)
 
 top-check: $(TOP_BUILD)/placed.odb
@@ -147,23 +160,23 @@ lane-route: $(LANE_BUILD)/detail_route.odb
 lane-final: $(LANE_FINAL)
 lane-gds: $(LANE_BUILD)/6_final.gds
 
-$(LANE_BUILD)/clock_tree.odb: $(LANE_BUILD)/placed.odb $(FLOW_DIR)/scripts/lane_cts.tcl $(FLOW_DIR)/scripts/load_corners.tcl
+$(LANE_BUILD)/clock_tree.odb: $(LANE_BUILD)/placed.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/lane_cts.tcl) $(call stamp,$(FLOW_DIR)/scripts/load_corners.tcl)
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_cts.tcl,clock_tree)
 
-$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/clock_tree.odb $(FLOW_DIR)/scripts/lane_hold.tcl
-	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_hold.tcl,cts_shift) \
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/clock_tree.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/hold_shift.tcl)
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/hold_shift.tcl,cts_shift) \
 	  SDC_FILE=$(FLOW_REPO)/constraints/read_lane.shift.sdc
 
-$(LANE_BUILD)/global_route.odb: $(LANE_BUILD)/cts.odb $(FLOW_DIR)/scripts/lane_global_route.tcl
-	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_global_route.tcl,global_route)
+$(LANE_BUILD)/global_route.odb: $(LANE_BUILD)/cts.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/global_route.tcl)
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/global_route.tcl,global_route)
 
-$(LANE_BUILD)/detail_route.odb: $(LANE_BUILD)/global_route.odb $(FLOW_DIR)/scripts/lane_detail_route.tcl
-	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_detail_route.tcl,detail_route)
+$(LANE_BUILD)/detail_route.odb: $(LANE_BUILD)/global_route.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/detail_route.tcl)
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/detail_route.tcl,detail_route)
 
-$(LANE_FINAL) &: $(LANE_BUILD)/detail_route.odb $(FLOW_DIR)/scripts/lane_finish.tcl $(FLOW_DIR)/scripts/lane_timing.tcl
-	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_finish.tcl,finish)
-	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_timing.tcl,final_func)
-	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_timing.tcl,final_shift) \
+$(LANE_FINAL) &: $(LANE_BUILD)/detail_route.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/finish.tcl) $(call stamp,$(FLOW_DIR)/scripts/final_timing.tcl)
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/finish.tcl,finish)
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/final_timing.tcl,final_func)
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/final_timing.tcl,final_shift) \
 	  SDC_FILE=$(FLOW_REPO)/constraints/read_lane.shift.sdc
 
 # KLayout finds the LEFs relative to the DEF's folder, and would also read
@@ -187,9 +200,9 @@ lane-trunks: $(LANE_BUILD)/6_final.odb
 LANE_ROUTED_VIEWS := $(LANE_BUILD)/read_lane_routed.lef $(foreach corner,slow typ fast,$(LANE_BUILD)/read_lane_routed_$(corner).lib)
 lane-routed-views: $(LANE_ROUTED_VIEWS)
 
-$(LANE_ROUTED_VIEWS) &: $(LANE_FINAL) $(FLOW_DIR)/scripts/lane_routed_views.tcl $(FLOW_DIR)/scripts/lane_abstract.py
+$(LANE_ROUTED_VIEWS) &: $(LANE_FINAL) $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/routed_views.tcl) $(call stamp,$(FLOW_DIR)/scripts/lane_abstract.py)
 	for corner in slow typ fast; do \
-	  $(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_routed_views.tcl,views_routed_$$corner) FLOW_CORNER=$$corner || exit 1; \
+	  $(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/routed_views.tcl,views_routed_$$corner) FLOW_CORNER=$$corner || exit 1; \
 	done
 	python3 $(FLOW_DIR)/scripts/lane_abstract.py $(LANE_BUILD)/read_lane_routed.raw.lef $(LANE_BUILD)/read_lane_routed.lef
 
@@ -198,3 +211,78 @@ lane-trunks-fails: $(LANE_BUILD)/6_final.odb
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/trunk_bad_input.tcl,trunks_bad_input)
 	! $(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/trunk_report.tcl,trunks_bad) TRUNK_STAGE=trunks_bad
 	grep -q 'trunks: clk has a 0.20 um segment on Metal4' $(LANE_BUILD)/trunks_bad.log
+
+# reschen_raw, clock tree to GDS on the routed lane's views
+TOP_FINAL := $(foreach file,odb def v spef,$(TOP_BUILD)/6_final.$(file))
+TOP_ROUTED = $(call FLOW_STAGE,reschen_raw,$(1),$(2)) LANE_VIEW=routed
+LANE_INSERTION = $$(sed -n 's/^timing routed slow: mean register arrival \([0-9.]*\) ns\( on clk\)\{0,1\}$$/\1/p' $(LANE_BUILD)/views_routed_slow.log)
+
+.PHONY: top-cts top-global-route top-route top-final top-gds top-trunks
+top-cts: $(TOP_BUILD)/cts.odb
+top-global-route: $(TOP_BUILD)/global_route.odb
+top-route: $(TOP_BUILD)/detail_route.odb
+top-final: $(TOP_FINAL)
+top-gds: $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/clock_tree.odb: $(TOP_BUILD)/placed.odb $(TOP_CONFIG) $(LANE_ROUTED_VIEWS) $(call stamp,$(FLOW_DIR)/scripts/top_cts.tcl) \
+  $(call stamp,$(FLOW_DIR)/scripts/load_corners.tcl)
+	insertion=$(LANE_INSERTION); test -n "$$insertion" && \
+	  $(call TOP_ROUTED,$(FLOW_DIR)/scripts/top_cts.tcl,clock_tree) LANE_INSERTION=$$insertion
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/clock_tree.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/hold_shift.tcl)
+	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/hold_shift.tcl,cts_shift) \
+	  SDC_FILE=$(FLOW_REPO)/constraints/reschen_raw.shift.sdc
+
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/global_route.tcl)
+	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/global_route.tcl,global_route)
+
+$(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/global_route.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/detail_route.tcl)
+	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/detail_route.tcl,detail_route)
+
+$(TOP_FINAL) &: $(TOP_BUILD)/detail_route.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/finish.tcl) $(call stamp,$(FLOW_DIR)/scripts/final_timing.tcl)
+	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/finish.tcl,finish)
+	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/final_timing.tcl,final_func)
+	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/final_timing.tcl,final_shift) \
+	  SDC_FILE=$(FLOW_REPO)/constraints/reschen_raw.shift.sdc
+
+TOP_GDS_INPUTS := $(LANE_KIT_GDS) $(LANE_BUILD)/6_final.gds
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(LANE_BUILD)/6_final.gds
+	mkdir -p $(TOP_BUILD)/stream
+	cp $< $(TOP_BUILD)/stream/6_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LONGLIFE)/sg13g2.lyt \
+	  --output $(TOP_BUILD)/stream/klayout.lyt --lef-files $(LANE_KIT_LEFS) $(LANE_BUILD)/read_lane.lef \
+	  --reference-dir $(TOP_BUILD)/stream --map-files $(LONGLIFE)/sg13g2.map
+	cd $(TOP_BUILD)/stream && GDS_ALLOW_EMPTY='$(LANE_GDS_EMPTY)' klayout -zz -rd design_name=reschen_raw \
+	  -rd in_def=6_final.def -rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=klayout.lyt -rd layer_map=$(LONGLIFE)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1 || (rm -f $@; exit 1)
+
+top-trunks: $(TOP_BUILD)/6_final.odb
+	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/trunk_report.tcl,trunks) TRUNK_STAGE=6_final
+
+# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
+# SPEF and SDC
+HANDOFF := $(FLOW_REPO)/build/handoff
+TOP_ROUTED_VIEWS := $(TOP_BUILD)/reschen_raw_routed.raw.lef $(foreach corner,slow typ fast,$(TOP_BUILD)/reschen_raw_routed_$(corner).lib)
+.PHONY: handoff
+handoff: $(LANE_BUILD)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP_BUILD)/6_final.gds $(TOP_ROUTED_VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/read_lane $(HANDOFF)/reschen_raw
+	cp $(LANE_BUILD)/6_final.gds $(HANDOFF)/read_lane/read_lane.gds
+	cp $(LANE_BUILD)/read_lane_routed.lef $(HANDOFF)/read_lane/read_lane.lef
+	for corner in slow typ fast; do cp $(LANE_BUILD)/read_lane_routed_$$corner.lib $(HANDOFF)/read_lane/read_lane_$$corner.lib; done
+	cp $(LANE_BUILD)/6_final.v $(HANDOFF)/read_lane/read_lane.v
+	cp $(LANE_BUILD)/6_final.spef $(HANDOFF)/read_lane/read_lane.spef
+	cp $(LANE_SDC) $(HANDOFF)/read_lane/
+	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/reschen_raw/reschen_raw.gds
+	cp $(TOP_BUILD)/reschen_raw_routed.raw.lef $(HANDOFF)/reschen_raw/reschen_raw.lef
+	for corner in slow typ fast; do cp $(TOP_BUILD)/reschen_raw_routed_$$corner.lib $(HANDOFF)/reschen_raw/reschen_raw_$$corner.lib; done
+	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/reschen_raw/reschen_raw.v
+	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/reschen_raw/reschen_raw.spef
+	cp $(TOP_SDC) $(HANDOFF)/reschen_raw/
+	cp build/platform/longlife.sdc $(HANDOFF)/
+
+$(TOP_ROUTED_VIEWS) &: $(TOP_FINAL) $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/routed_views.tcl)
+	for corner in slow typ fast; do \
+	  $(call TOP_ROUTED,$(FLOW_DIR)/scripts/routed_views.tcl,views_routed_$$corner) FLOW_CORNER=$$corner || exit 1; \
+	done

@@ -2,6 +2,14 @@ include = "signoff/reschen_raw.limits.toml"
 design = "designs/reschen_raw.json"
 patience = 4
 
+# the routed lane's views; CI's early run, which has only the placed lane,
+# names the placed lane's views by -D
+[vars]
+lane_lef = "build/flow/read_lane/read_lane_routed.lef"
+lane_slow = "build/flow/read_lane/read_lane_routed_slow.lib"
+lane_typical = "build/flow/read_lane/read_lane_routed_typ.lib"
+lane_fast = "build/flow/read_lane/read_lane_routed_fast.lib"
+
 [files]
 synth = "build/flow/reschen_raw/1_synth.v"
 odb = "build/flow/reschen_raw/6_final.odb"
@@ -20,9 +28,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "read_lane"
-lef = "build/flow/read_lane/read_lane.lef"
+lef = "$lane_lef"
 gds = "build/flow/read_lane/6_final.gds"
-lib = { slow = "build/flow/read_lane/read_lane_slow.lib", typical = "build/flow/read_lane/read_lane_typ.lib", fast = "build/flow/read_lane/read_lane_fast.lib" }
+lib = { slow = "$lane_slow", typical = "$lane_typical", fast = "$lane_fast" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -5,6 +5,7 @@ usage: make_platform.py KIT_PLATFORM OUTPUT_DIR SDC_FRAGMENT
 """
 
 import pathlib
+import os
 import re
 import shutil
 import sys
@@ -157,6 +158,10 @@ def main():
     (fastroute).write_text(ROUTING)
 
     fragment.write_text(FRAGMENT.format(data=DATA_SLEW_NS, clock=CLOCK_SLEW_NS))
+
+    # copytree keeps the kit's 1970 time stamps; make judges the platform by
+    # its config.mk, so that file is stamped now
+    os.utime(output / "config.mk")
 
 
 if __name__ == "__main__":

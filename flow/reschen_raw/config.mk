@@ -14,8 +14,14 @@ export SYNTH_HDL_FRONTEND = slang
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 LANE = $(REPO_DIR)/build/flow/read_lane
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(LANE)/read_lane.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(LANE)/read_lane_slow.lib
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# Synthesis and placement time the lanes by the placed lane's view, whose
+# clock is ideal like the top's, and the clock tree onwards by the routed
+# lane's view with its insertion delay.
+LANE_VIEW ?= placed
+LANE_LIB = $(LANE)/read_lane$(if $(filter routed,$(LANE_VIEW)),_routed)_slow.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(LANE_LIB)
 
 # synthesis maps against the slow corner
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
@@ -31,6 +37,7 @@ export SOUTH_GAP = 7.56
 export ASPECT = 1.6
 export MACRO_HALO = 10
 export LANE_HALO = 2
+export CLOCK_WINDOW = 12
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
@@ -54,3 +61,28 @@ export SOUTH_CLEARANCE = 10
 export SIGNAL_TOP_LAYER = TopMetal1
 export SUPPLY_PIN_LAYER = TopMetal2
 export PIN_SIDES = {adc* south} {fmt_* west} {rw_* west} {ahb_* north} {clk north} {rst_n north} {hclk north} {hresetn north} {scan_* north} {test_mode north}
+
+# clock tree, the kit's fanout limit of 8 on every level
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 250
+export SRAM_CLOCK_ADVANCE = 0.7
+export SRAM_CLOCK_BUFFER_DELAY = 0.15
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
+# lane trunk and the register tree's delay at its root
+export TRUNK_BUFFER = sg13g2_buf_16
+export TRUNK_BUF_DISTANCE = 500
+export ROOT_DELAY_BUFFER = sg13g2_buf_2
+export ROOT_CHAIN_LIMIT = 60
+export LANE_BALANCE_TOLERANCE = 0.05
+
+# routing, with the layer over the top one closed in global routing. The
+# strip's rows are sparse and the channels hold few cells, so Metal2 and
+# Metal3 keep more tracks than the lane's pin access leaves them.
+export ROUTING_CEILING = TopMetal2
+export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.3
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export TRUNK_LAYERS = Metal4 Metal5
+export TRUNK_PIN_ESCAPE = 20

@@ -13,7 +13,7 @@ foreach {corner cell_corner sram_corner} {
 } {
   read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$cell_corner.lib
   foreach lib $::env(ADDITIONAL_LIBS) {
-    read_liberty -corner $corner [string map [list slow_1p08V_125C $sram_corner] $lib]
+    read_liberty -corner $corner [string map [list slow_1p08V_125C $sram_corner _slow.lib _$corner.lib] $lib]
   }
 }
 

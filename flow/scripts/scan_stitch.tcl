@@ -113,6 +113,45 @@ proc pair_synchronizers {chain} {
   return $ordered
 }
 
+proc has_reset {inst} {
+  set net [[iterm_of $inst RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc follows_first_stage {inst} {
+  set net [[iterm_of $inst D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match {*stage1*} [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A chain ends on a register with a reset, so that its scan output is known
+# after reset in functional mode. The last such register that is no
+# synchronizer stage moves to the end.
+proc end_on_reset {chain} {
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $chain $index]
+    if {[has_reset $inst] && ![string match {*stage1*} [$inst getName]] && ![follows_first_stage $inst]} {
+      return [concat [lreplace $chain $index $index] [list $inst]]
+    }
+  }
+  error "scan: no register with a reset to end the chain on"
+}
+
 proc stitch_chains {flops chains} {
   set block [ord::get_db_block]
   set enable [[port_net scan_en] getNet]
@@ -132,7 +171,7 @@ proc stitch_chains {flops chains} {
   foreach ports $chains {
     lassign $ports scan_in scan_out
     set members [lrange $sorted [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
-    set chain [pair_synchronizers [serpentine $members $strip]]
+    set chain [end_on_reset [pair_synchronizers [serpentine $members $strip]]]
     incr index
 
     set first [port_buffer $scan_in]

@@ -80,6 +80,19 @@ foreach macro [concat $lanes $srams] {
     [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]
 }
 
+# The south lanes' buses cross over the north lanes on TopMetal1, since the
+# centre channel between the north lanes has fewer tracks than the buses
+# have bits. Repeaters placed in that channel would pull the buses into it,
+# so it takes no cells but in a window at the lanes' clock pins, where the
+# clock trunk and the lanes' clock buffers stand.
+lassign $lanes lane0 lane1 lane2 lane3
+set window_y [lindex [[$lane2 findITerm clk] getAvgXY] 2]
+set window [dbu $::env(CLOCK_WINDOW)]
+set channel_left [[$lane2 getBBox] xMax]
+set channel_right [[$lane3 getBBox] xMin]
+odb::dbBlockage_create $block $channel_left [[$lane2 getBBox] yMin] $channel_right [expr {$window_y - $window}]
+odb::dbBlockage_create $block $channel_left [expr {$window_y + $window}] $channel_right [[$lane2 getBBox] yMax]
+
 proc port_bits {name} {
   set bits {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -139,7 +152,6 @@ spread_pins [group_bits {clk rst_n hclk hresetn scan_en test_mode scan_in scan_o
 
 # samples: the south lanes' below their corridors, the north lanes' up the
 # centre channel
-lassign $lanes lane0 lane1 lane2 lane3
 set corridor [dbu [expr {$lane_width - [microns [[[lindex $srams 0] getMaster] getWidth]] - $::env(MACRO_HALO)}]]
 spread_pins [group_bits {adc0_valid adc0_data}] south \
   [expr {[[$lane0 getBBox] xMax] - $corridor}] [[$lane0 getBBox] xMax] Metal4

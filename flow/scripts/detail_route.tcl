@@ -5,13 +5,14 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 
 # Fill goes in ahead of the router, which then routes around it clean.
 # Decap cells are left out because they break M1.b.
-filler_placement $::env(LANE_FILL_CELLS)
+filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
 # detailed route
 set start [clock seconds]
-set route_args [list -output_drc $::env(STAGE_DIR)/detail_route.drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(STAGE_DIR)/detail_route.drc.rpt -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 detailed_route {*}$route_args
 puts "route: detailed route in [expr {[clock seconds] - $start}] s"
 
@@ -21,7 +22,7 @@ while {[check_antennas -report_file $::env(STAGE_DIR)/detail_route.antenna.rpt] 
   remove_fillers
   repair_antennas sg13g2_antennanp -ratio_margin 30
   check_placement -verbose
-  filler_placement $::env(LANE_FILL_CELLS)
+  filler_placement $::env(FILL_CELLS)
   global_connect
   detailed_route {*}$route_args
   incr round
