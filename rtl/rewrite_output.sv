@@ -141,7 +141,7 @@ module rewrite_output (
     end else if (output_free) begin
       rw_valid <= send_header | send_data;
       rw_header <= send_header;
-      rw_last <= send_header ? header_entry[18] : staged_word_last[staged_first];
+      rw_last <= send_header ? header_entry[18] : send_data & staged_word_last[staged_first];
     end
   end
 
