@@ -38,6 +38,15 @@ model:
 bench:
 	bash tb/run_bench.sh
 
+# the bench must fail when it expects the old rule that a block arriving
+# behind two waiting verdicts is assigned
+.PHONY: bench-fails
+bench-fails:
+	bash tb/run_bench.sh build/bench_fails > /dev/null
+	-build/bench_fails/obj/Vreschen_raw_tb +test=equalizer +expect_assigned +period_ns=8.695 \
+	  > build/bench_fails/expect_assigned.log 2>&1
+	grep -q 'BENCH FAIL' build/bench_fails/expect_assigned.log
+
 # sign-off command, one folder a run
 .PHONY: signoff-function signoff-early
 signoff-function:

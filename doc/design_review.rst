@@ -96,7 +96,7 @@ Second review
 Later findings
 --------------
 
-Found while the specification, the reference model and the protocol models were written and run.
+Found while the specification, the reference model and the protocol models were written and run, and (F5) by trial runs of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,7 @@ Found while the specification, the reference model and the protocol models were 
      - minor
      - Their clock gates, and the equalizer's, open while the reset is in effect.
      - ``bridge``, ``ahbreset`` and ``chanreset``, which hold ``rst_n`` low from the start
+   * - F5. Twenty copies of a lane timed out together, and two blocks read right after them had their verdicts wait for the forwarding of those copies. A third block, whose ID matched the head copy, was left unassigned, and its copy timed out and returned as a missed, retired header with its data, although the interface assigned such a block to the head copy. A flagged block in the same place had its header 894 to 930 cycles after its last sample pair.
+     - minor
+     - No RTL change. The block is rewritten and never lost. The interface states that a lane holds at most two waiting verdicts, that a block arriving while two wait is unmatched and its copy returns retired, outside the verify bound, and that the bound is guaranteed only while at most three copies wait ahead of a block's own at its byte 2. The specification derives that limit from the forwarding time.
+     - ``equalizer``: on every lane a third block behind two waiting verdicts must return as a missed, retired header with its copy's data, and ``UNMATCHED`` must count it. No run places a flagged block behind more than three waiting copies.

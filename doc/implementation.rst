@@ -667,3 +667,171 @@ Static IR drop of the top was not analyzed.
 ``signoff run --early`` on both placed databases passes its lock, exceptions and constrained checks.
 Its sdc check fails on the ports for which the sign-off configuration states no budget yet: every lane port, the top's scan ports and ``hresetn``, and every port in ``shift``.
 ``lane-ci`` took 70 s from a clean checkout on 8 threads.
+
+Flat timing and level checks
+----------------------------
+
+The sign-off command times each level on its own, with the lane at the top as its Liberty view, and does not measure utilization, the top's channels or the clock arrival between the levels.
+Two checks of the project cover them, both in ``checks/physical.mk``, with their reports in ``build/checks/physical/routed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reads
+     - fails on
+   * - ``flat-timing``
+     - both levels' ``6_final.v`` and ``6_final.spef``, the routed lane views ``read_lane_routed_slow.lib`` and ``read_lane_routed_fast.lib``, the platform's Liberty and both modes' SDC
+     - negative setup or hold slack, recovery and removal included, a missing netlist or SPEF, more than 10 nets with loads but no parasitics, a warning while reading a SPEF, anything that ``check_setup`` lists
+   * - ``level-checks``
+     - both levels' ``6_final.odb`` and the clock arrivals of the ``func`` timing sessions
+     - a missed bar in the table below or a missing input
+   * - ``flat-timing-fails``, ``level-checks-fails``
+     - the same inputs, made wrong on purpose
+     - passes only when the check fails with the expected message
+   * - ``physical-estimate``
+     - an earlier stage of the top (``TOP_STAGE``, default ``cts``) with parasitics estimated from placement
+     - runs both checks into ``build/checks/physical/TOP_STAGE``
+
+Flat timing
+~~~~~~~~~~~
+
+OpenSTA (``sta``) reads the lane's netlist and the top's, links ``reschen_raw`` with ``u_lane0`` to ``u_lane3`` as hierarchical instances, and reads the top's SPEF and then the lane's SPEF once for each instance with ``read_spef -path``.
+The order matters, because reading the top's SPEF replaces the parasitics of every net that it names, and each lane's SPEF then adds its side of the nets that cross its boundary.
+The mode's SDC is read from the project's root with ``::clock_tree_built`` set, clocks are propagated, and the analysis is on-chip variation with recovery, removal and clock-gating checks, as the sign-off command times them.
+The SDC brings the 5% derates, the aged derates and the transition limits through ``longlife.sdc``.
+Each mode and corner is a session of its own, as in the sign-off command.
+
+Two hierarchical sessions are run beside each flat one, on the same SPEF files, so that the report compares like with like.
+The top is timed with the lane as ``read_lane_routed_CORNER.lib``, and the lane alone with its own SDC, without a driving cell on ``clk`` and with a zero slew there, the conditions under which its view was written.
+The report ``flat_timing.rpt`` gives setup and hold WNS and TNS of all three at each mode and corner, and the worst setup and hold slack into and out of each lane (flat, top on the view, lane at its ports), with the start and end of each flat path.
+Each session's paths, unannotated nets and ``check_setup`` listing are in ``VIEW.MODE.CORNER.rpt`` beside it.
+
+Two differences from the sign-off command are expected.
+The flow's SPEF is one nominal extraction for both corners, while the sign-off command extracts the slow corner with maximum and the fast one with minimum RC.
+In the flat sessions ``at_mean_arrival`` averages the lanes' registers with the top's, so the register that the top's port budgets count from can differ from the one that the top alone picks.
+When the registers of both levels are balanced, as the level check requires, the two agree within the skew between the levels.
+
+Level checks
+~~~~~~~~~~~~
+
+``checks/levels/levels.tcl`` reads both databases with ``odb`` and the clock arrivals that the ``func`` sessions write at each corner.
+Utilization counts standard cells, antenna diodes and macros over the core and leaves out fill.
+The channels are found from the placed lanes and SRAMs, sorted into columns and rows by their centres.
+A clock arrival is taken midway between the early and the late arrival of the rising edge at a register's clock pin, as the port budgets count it, and averaged over the registers of a level, macros left out.
+The top's arrival at each lane's ``clk`` pin comes from the session with the lane's view, and the lane's own insertion delay from the lane timed alone as its view was written.
+Their sum is the arrival that the hierarchical flow expects at the lane's registers.
+It is compared with the arrival that the flat session measures there, which shows how far the view is from the routed lane, and with the top's registers, which is the skew between the levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bar
+     - source
+   * - ``read_lane`` utilization
+     - 56%, within 4 points
+     - the specification's partition utilization, with the tolerance of the floorplan check
+   * - ``reschen_raw`` utilization
+     - reported only
+     - the specification sets no utilization for the top, whose outline follows the lane cluster and the 1.6:1 ratio
+   * - channels between the lanes
+     - more than 0 and at most 35 um
+     - the specification's channel width between partitions
+   * - lanes to the core's west, east and south edges, SRAMs to its north and west edges, and between the SRAMs
+     - at most 35 um
+     - the same channel width, since the floorplan puts these blocks flush with the edge or 20 um apart
+   * - south lanes to the die's south edge
+     - at least 10 um
+     - two rows for the sample ports' buffers, as the floorplan check holds it
+   * - each lane's registers against the top's registers
+     - within 0.26 ns
+     - the specification gives no number, so the check holds the offset to the setup uncertainty, the only clock allowance that the specification states
+   * - the sum at each lane against its registers timed flat
+     - within 0.05 ns
+     - the hold uncertainty, because an error of the view beyond it would make the top's hierarchical hold slack unreliable
+
+The shift mode has the same clock tree and is not checked again.
+
+Checks on bad inputs
+~~~~~~~~~~~~~~~~~~~~
+
+``flat-timing-fails`` runs the flat check with the top's SPEF pointed at a file that does not exist and expects "top SPEF ... is missing" in the report.
+It then gives ``u_lane3`` a copy of the lane's SPEF cut after its first net and expects "nets with loads have no parasitics" from the ``func`` session at the slow corner.
+``level-checks-fails`` moves ``u_lane1`` and ``u_lane3`` 20 um east in a copy of the top's database and expects the centre channel to be reported wider than 35 um.
+It then adds 0.4 ns to the flat arrival of ``u_lane2``'s registers in a copy of the figures and expects the view check to fail for ``u_lane2``.
+
+Results
+~~~~~~~
+
+The top is not routed yet, so neither check has run on its final database.
+``make physical-estimate TOP_STAGE=cts`` ran both checks on the top's ``cts.odb`` (clock tree built on the routed lane's views, parasitics estimated from placement) and the routed lane of the same build.
+Its figures for the top and across the boundaries are estimates.
+
+.. list-table:: flat timing on the top's clock tree database, ``func``
+   :header-rows: 1
+
+   * - corner
+     - session
+     - setup WNS
+     - hold WNS
+   * - slow
+     - flat
+     - -0.056 ns
+     - +0.086 ns
+   * - slow
+     - top on the lane's view
+     - -0.007 ns
+     - +0.124 ns
+   * - slow
+     - lane alone
+     - +0.348 ns
+     - +0.158 ns
+   * - fast
+     - flat
+     - +2.728 ns
+     - +0.034 ns
+   * - fast
+     - top on the lane's view
+     - +2.822 ns
+     - +0.051 ns
+   * - fast
+     - lane alone
+     - +1.258 ns
+     - +0.034 ns
+
+The worst flat setup path is a recovery check inside the top, from the channel reset synchronizer to ``u_lane_counters``, which the top on the lane's view puts at -0.007 ns.
+Out of the lanes the flat slack is within 0.05 ns of the hierarchical one, except setup at the fast corner, where it is 0.08 to 0.09 ns higher.
+Into the lanes it is lower at the slow corner, by 0.13 to 0.32 ns for setup and 0.19 to 0.27 ns for hold, and by up to 0.18 ns for setup and 0.05 ns for hold at the fast corner.
+At the slow corner the worst paths into the lanes start at the top's ``adc`` and ``scan_in`` ports.
+For ``adc0_data[5]`` the lane's view gives a hold time of 0.239 ns at the pin, while flat the lane's late clock insertion (1.406 ns), its input path (0.707 ns) and the register's hold time (-0.227 ns) require 0.472 ns.
+The difference is close to the spread between the early and the late insertion of that register in the lane alone (1.120 and 1.381 ns), which the view's arcs do not carry, so the top timed on the view is optimistic at the lane inputs.
+Every such path still has positive flat slack in this run (hold at least +0.071 ns, at the fast corner).
+In ``shift`` setup keeps at least 14.0 ns and hold is as in ``func``.
+Every net with a load among the 247,573 instances is annotated, no SPEF warning is given and ``check_setup`` lists nothing.
+
+.. list-table:: level checks on the same run
+   :header-rows: 1
+
+   * - quantity
+     - slow
+     - fast
+   * - top's arrival at the lane ``clk`` pins
+     - 1.810 to 1.812 ns
+     - 1.045 to 1.047 ns
+   * - lane insertion delay, as its view gives it
+     - 1.291 ns
+     - 0.582 ns
+   * - sum, and its difference from the lanes' registers timed flat
+     - 3.101 to 3.103 ns, -0.023 to -0.022 ns
+     - 1.627 to 1.629 ns, -0.005 to -0.004 ns
+   * - top's registers, and the skew of the lanes against them
+     - 3.183 ns, -0.082 to -0.080 ns
+     - 1.508 ns, +0.119 to +0.121 ns
+
+``read_lane`` is at 59.5% (290,533 um2 of cells and 300,205 um2 of SRAMs over 992,491 um2), and the top's clock tree database at 71.3%, 17.1% for its own cells over the core outside the lanes and SRAMs.
+The channels are 34.56 um between the columns and 34.02 um between the rows, every lane and SRAM is flush with its core edges, the SRAMs are 20.00 um apart, and the south lanes are 15.12 um from the die's south edge.
+Both checks on bad inputs passed on the same inputs.
+A flat session took about 50 s on one thread, and the whole run, with four sessions at a time, 84 s.
+
+Once the top is routed, ``make -k flat-timing level-checks flat-timing-fails level-checks-fails`` runs both checks on ``6_final`` and both again on bad inputs.

@@ -227,6 +227,12 @@ The verify latency of a flagged block is the number of ``clk`` cycles from the c
 With ``rw_ready`` held high, it is at most 50 cycles for every flagged block that the lane located or predicted on tape, read or missed, with ``adcN_valid`` gaps at the density above and for the last block of a track.
 Blocks whose header has the retired bit set are outside this bound, and their header follows their retirement as soon as their copy has been forwarded.
 
+A verdict leaves its lane only after its copy and every copy ahead of it have been forwarded (see Verdicts).
+The bound is therefore guaranteed only for a block at whose byte 2 at most three copies ahead of its own are still waiting to be forwarded in its lane.
+A copy whose forwarding has begun counts as waiting, and so do the copies that the block's own ID match retires.
+Time-outs can retire copies much faster than a lane forwards them.
+When copies written close together all time out, for example those of a run of lost blocks, more copies can wait, and the headers of the blocks behind them come later than the bound.
+
 Block verification
 ------------------
 
@@ -283,6 +289,12 @@ A block is flagged when it is missed, when its errored bytes exceed the errored-
 
 A copy retired by an ID match or by the time-out gets a missed verdict with the retired bit set.
 Retirements are issued one copy at a time, in copy order.
+
+A decided verdict waits in its lane until the block's copy and every copy ahead of it have been forwarded, and a lane holds at most two waiting verdicts.
+While two verdicts wait, a block is not assigned.
+At its start it is not assigned to the head copy, and if two verdicts still wait at its byte 2, an ID match there neither assigns it nor retires copies, so the block is unmatched, counted in ``UNMATCHED`` and gets no verdict.
+The copy that the block should have taken stays held until it is retired, by the time-out or by the ID match of a later block, so it returns as a missed and retired header, with its data when the rewrite buffer has a slot, and the block is rewritten.
+Such a block is outside the verify bound, as every retired copy is.
 
 Lane and top
 ------------
@@ -578,6 +590,8 @@ Where requests meet
      - verdict first, then copy, then read data, with a copy always complete before its own verdict
    * - verdicts of several lanes in one cycle
      - headers in lane order, lane 0 first
+   * - a block's start or byte 2 while two verdicts of its lane wait for forwarding
+     - the block is not assigned, and its copy returns later as retired
    * - header and data beat ready in one cycle
      - the header goes first
    * - copy store write and comparison or forwarding read on one SRAM

@@ -93,7 +93,17 @@ The IDs of the head copy and the two copies after it are held in flops and refil
 
 The comparison reads the assigned copy one word ahead of the decoded bytes.
 A block takes 640 cycles and a copy word covers 40 of them, so the comparison uses under 4% of an SRAM's cycles.
-The up bus carries one beat every two cycles, because ``vf_ready`` is registered at the lane's pin, so forwarding a copy takes about 100 cycles. Writes from the down bus take at most 16 cycles of every 640, and the ports are never saturated.
+Writes from the down bus take at most 16 cycles of every 640, and the ports are never saturated.
+
+Forwarding reads one copy word at a time and sends it as two up-bus beats.
+The read data is in the wrapper register two cycles after the request, and the lane sends a beat at most every second cycle because ``vf_ready`` is registered at its pin, so a word takes 6 cycles.
+With the verdict beat and one cycle to start the next copy, a retired copy is forwarded in 99 cycles when nothing else uses the SRAMs.
+A forwarding read waits one cycle for a copy write, a comparison read or (in SRAM 0) an ID refill read in the same cycle on its SRAM.
+Two copy writes to one SRAM are at least two cycles apart, so each word and each read that delays it can meet at most one write.
+
+Decided verdicts wait in a queue until their own copy and every copy ahead of it have been forwarded.
+A verdict that meets the verify bound leaves in the cycle after it is decided, so the queue fills only behind copies that are forwarded too late for the bound.
+A block that arrives while it is full is left unassigned, and the rules are in the interface chapter.
 
 Top
 ---
@@ -171,6 +181,13 @@ The budget is:
 
 The header's block ID comes from the tentative slot's flops, not from the SRAM.
 Copies retired by an ID match or by the time-out were never located on tape, and their headers are outside the bound.
+
+The budget assumes that the block's copy has been forwarded when its verdict is decided, which limits the copies that may wait ahead of it.
+Forwarding of the block's copy can begin at byte 2, and its last byte follows at least 625 cycles later.
+The head copy does not move in between, so at most three ID refill reads and 16 comparison reads use the lane's SRAMs.
+Four copies, the block's own and three ahead of it, then take at most 498 cycles: 4 x 99 for the copies, one cycle for each of the 19 reads, and one cycle of a copy write for each of the 64 words and each of the 19 reads.
+A register read beat can hold back a copy beat by one cycle, and the register bridge, whose handshake crosses between the clocks four times for every access, passes at most one read in 20 cycles, so reads add at most 32 cycles and the total stays under 530.
+The interface chapter therefore guarantees the bound only while at most three copies wait ahead of the block's own at its byte 2.
 
 Memories
 --------

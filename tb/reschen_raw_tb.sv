@@ -113,6 +113,10 @@ module reschen_raw_tb;
   localparam int CASE_WORDS = 1 << 19;
   localparam int CASE_REGISTERS = 1024;
   localparam int LATENCY_BOUND = 50;
+  localparam int SWEEP_BLOCKS = 16;
+  localparam int SWEEP_FIRST = 25;
+  localparam int SWEEP_OFFSETS = 6;
+  localparam int SWEEP_STAGGER = 157;
   localparam int AHB_WAIT_LIMIT = 256;
   localparam real HCLK_PERIOD = 20.0;
   localparam real HCLK_PHASE = 3.1;
@@ -750,7 +754,8 @@ module reschen_raw_tb;
         if (sampled_rw_id != expected[55:40] || sampled_rw_data != word || sampled_rw_last != expected[58])
           fail($sformatf("header of lane %0d: expected id %h data %h last %b, seen id %h data %h last %b",
                          lane, expected[55:40], word, expected[58], sampled_rw_id, sampled_rw_data, sampled_rw_last));
-        if (token_last_bit.exists(token) && latency_on) begin
+        // retired copies have no latency bound
+        if (token_last_bit.exists(token) && latency_on && !expected[57]) begin
           latency = since - token_last_bit[token];
           latency_count++;
           if (int'(latency) > latency_worst)
@@ -2038,6 +2043,49 @@ module reschen_raw_tb;
 
       program_lanes(2, 1, 12);
       run_traffic("traffic after the handshake sweeps", 4'hf, 1, 2);
+      verdict_read_sweep();
+    endtask
+
+    // Every block of these tracks is flagged, and a read of its lane's THRESHOLD starts 25 to 30 cycles after
+    // the block's last sample pair. The read beat then reaches the lane within a few cycles of the verdict
+    // beat, which must still go first. The lanes are 157 cycles apart so that each meets other hclk phases.
+    static task automatic verdict_read_sweep();
+      int tokens [LANES][$];
+      longint write_cycle [$];
+      int write_token [$];
+
+      program_lanes(0, 0, 12);
+      @(tick);
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint starts [$];
+        for (int b = 0; b < SWEEP_BLOCKS; b++)
+          tokens[lane].push_back(make_block(lane, TAIL, 0, 1'b0, 1'b0));
+        push_idle(lane, 900 + SWEEP_STAGGER * lane);
+        track_gaps = 1'b0;
+        track_noise = 1;
+        write_track(lane, tokens[lane], 4, 1, 1'b1, starts);
+        foreach (tokens[lane][i])
+          insert_copy(write_cycle, write_token, starts[i] - 768, tokens[lane][i]);
+      end
+      foreach (write_token[i])
+        queue_copy(write_token[i], write_cycle[i]);
+
+      for (int b = 0; b < SWEEP_BLOCKS; b++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          int token;
+          token = tokens[lane][b];
+          while (!token_last_bit.exists(token) || cycle < token_last_bit[token] + SWEEP_FIRST + b % SWEEP_OFFSETS)
+            @(tick);
+          if (cycle > token_last_bit[token] + SWEEP_FIRST + b % SWEEP_OFFSETS)
+            fail($sformatf("read of lane %0d for block %0d started %0d cycles late", lane, b,
+                           cycle - token_last_bit[token] - SWEEP_FIRST - b % SWEEP_OFFSETS));
+          ahb_check(lane_register(lane, THRESHOLD), 0, 32'hffff,
+                    $sformatf("THRESHOLD %0d read against the verdict of block %0d", lane, b));
+        end
+      end
+      wait_traffic(200);
+      check_drained("reads against verdict beats");
+      check_counters("reads against verdict beats");
     endtask
 
     // malformed copies on lane 2 among good ones
@@ -2114,13 +2162,21 @@ module reschen_raw_tb;
       return token;
     endfunction
 
+    // a retired copy returns as missed and retired, whatever its block held
+    static function automatic void expect_retired(input int token);
+      token_missed[token] = 1'b1;
+      token_flagged[token] = 1'b1;
+      token_errored[token] = 0;
+      token_burst[token] = 0;
+      token_header[token][57:56] = 2'b11;
+      token_header[token][15:0] = '0;
+    endfunction
+
     // a copy whose block is never read, so that it times out
     static function automatic int lost_block(input int lane);
       int token;
       token = make_block(lane, CLEAN, 0, 1'b0, 1'b0);
-      token_missed[token] = 1'b1;
-      token_flagged[token] = 1'b1;
-      token_header[token][57:56] = 2'b11;
+      expect_retired(token);
       return token;
     endfunction
 
@@ -2211,7 +2267,19 @@ module reschen_raw_tb;
 
       // Copies of one lane time out one after another while that lane's registers are read around their copy
       // and verdict beats. Twenty copies fit the rewrite buffer's data slots.
+      // A track of three blocks follows the last time-out. The first two verdicts wait for the forwarding of
+      // the retired copies, so the third block is not assigned and its copy returns retired. The first two
+      // stay under the thresholds because their headers come far beyond the verify bound.
+      // +expect_assigned expects the third block's own verdict instead, and the run must then fail.
+      // A track's first bits can form a comma with the bits before them. The long preamble and the late first
+      // copy keep such a block from taking a due copy, so it can only count in UNMATCHED.
       for (int lane = 0; lane < LANES; lane++) begin
+        int tokens [$];
+        longint starts [$];
+        logic [31:0] unmatched_before;
+        logic [31:0] unmatched_after;
+
+        ahb_read(lane_register(lane, UNMATCHED), unmatched_before);
         @(tick);
         for (int i = 0; i < 20; i++) begin
           int token;
@@ -2219,11 +2287,28 @@ module reschen_raw_tb;
           queue_copy(token, cycle);
           expect_verdict(token);
         end
+
+        tokens = {make_block(lane, CLEAN, 0, 1'b0, 1'b0), make_block(lane, TAIL, 0, 1'b0, 1'b0),
+                  make_block(lane, CORRUPT, 5, 1'b1, 1'b0)};
+        if (!$test$plusargs("expect_assigned"))
+          expect_retired(tokens[2]);
+        push_idle(lane, 2575);
+        track_gaps = traffic_gaps;
+        track_noise = traffic_noise;
+        write_track(lane, tokens, 24, 2, 1'b1, starts);
+        queue_copy(tokens[0], starts[0] - 130);
+        queue_copy(tokens[1], starts[1] - 768);
+        queue_copy(tokens[2], starts[2] - 768);
+
         wait_clk(2100);
         hammer_lane = lane;
         traffic_with_reads(100);
         hammer_lane = -1;
         check_drained($sformatf("copies of lane %0d timed out", lane));
+
+        ahb_read(lane_register(lane, UNMATCHED), unmatched_after);
+        if (unmatched_after[15:0] == unmatched_before[15:0])
+          fail($sformatf("UNMATCHED %0d stayed at %0d across the block left unassigned", lane, unmatched_after[15:0]));
       end
       check_counters("copies timed out");
     endtask
