@@ -452,16 +452,16 @@ That file reads the platform's wire and layer values once for each corner, becau
      - ``lane_cts.tcl``
      - ``clock_tree.odb``
    * - hold repair in ``shift``
-     - ``lane_hold.tcl``
+     - ``hold_shift.tcl``
      - ``cts.odb``
    * - global route, repair, antennas
-     - ``lane_global_route.tcl``
+     - ``global_route.tcl``
      - ``global_route.odb``
    * - fill, detailed route, antenna rounds
-     - ``lane_detail_route.tcl``
+     - ``detail_route.tcl``
      - ``detail_route.odb``
    * - final database, DEF, netlist, extraction
-     - ``lane_finish.tcl``
+     - ``finish.tcl``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``
 
 Clock tree
@@ -549,10 +549,10 @@ Fill (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells) is placed before d
 The router then leaves no violation, but 10 nets over the antenna limit, so each round takes the fill out, adds diodes and routes again.
 Two rounds (14 and 6 diodes) cleared them.
 
-``lane_finish.tcl`` writes the final database, DEF and netlist before extraction, which would drop the router's patches.
+``finish.tcl`` writes the final database, DEF and netlist before extraction, which would drop the router's patches.
 The SPEF reader misses top-level instances whose names carry an index before their end (``scan_in[0]_buffer``), so the eight scan port buffers are renamed (``scan_in_0_buffer``) first.
 Extraction uses the platform's ``rcx_patterns.rules``, one nominal corner for both timing corners.
-``lane_timing.tcl`` reports each mode at both corners on the extracted parasitics.
+``final_timing.tcl`` reports each mode at both corners on the extracted parasitics.
 
 The GDS is streamed with KLayout's ``def2stream.py`` from ``build/flow/read_lane/stream``, because KLayout reads every LEF in the DEF's folder and the lane's own abstract there has the design's name.
 Pins are on datatype 2 and their labels on datatype 25, as the kit's map gives them, and the kit's DRC deck reads them as they are.

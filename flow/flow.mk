@@ -233,7 +233,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/clock_tree.odb $(TOP_CONFIG) $(call stamp,$(F
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/hold_shift.tcl,cts_shift) \
 	  SDC_FILE=$(FLOW_REPO)/constraints/reschen_raw.shift.sdc
 
-$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/global_route.tcl)
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/reschen_raw/route.mk) $(call stamp,$(FLOW_DIR)/scripts/global_route.tcl)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/global_route.tcl,global_route)
 
 $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/global_route.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/detail_route.tcl)

@@ -3,6 +3,7 @@ SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 
 include $(FLOW_DIR)/$(LEVEL)/config.mk
+-include $(FLOW_DIR)/$(LEVEL)/route.mk
 export FLOW_DIR
 export STAGE_DIR = $(REPO_DIR)/build/flow/$(DESIGN_NAME)
 export NETLIST = $(STAGE_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_NAME)/base/1_2_yosys.v

@@ -78,11 +78,7 @@ export ROOT_DELAY_BUFFER = sg13g2_buf_2
 export ROOT_CHAIN_LIMIT = 60
 export LANE_BALANCE_TOLERANCE = 0.05
 
-# routing, with the layer over the top one closed in global routing. The
-# strip's rows are sparse and the channels hold few cells, so Metal2 and
-# Metal3 keep more tracks than the lane's pin access leaves them.
-export ROUTING_CEILING = TopMetal2
-export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.3
+# routing; the global router's settings are in route.mk
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export TRUNK_LAYERS = Metal4 Metal5
 export TRUNK_PIN_ESCAPE = 20

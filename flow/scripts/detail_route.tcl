@@ -11,8 +11,7 @@ global_connect
 
 # detailed route
 set start [clock seconds]
-set route_args [list -output_drc $::env(STAGE_DIR)/detail_route.drc.rpt -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+set route_args [list -output_drc $::env(STAGE_DIR)/detail_route.drc.rpt -verbose 1]
 detailed_route {*}$route_args
 puts "route: detailed route in [expr {[clock seconds] - $start}] s"
 

@@ -8,6 +8,15 @@ set block [ord::get_db_block]
 # layer down is obstructed, which would shut TopMetal1 over the lanes. It is
 # given one layer more at no capacity, so that TopMetal1 stays open there and
 # no signal reaches the layer above.
+# TopMetal1 wires stand at their width and spacing apart. On the platform's
+# closer tracks the global router also takes TopMetal1 for a fat-via layer
+# and halves its tracks over the lanes.
+if {[info exists ::env(TOPMETAL1_PITCH)]} {
+  set layer [[[ord::get_db] getTech] findLayer TopMetal1]
+  odb::dbTrackGrid_destroy [$block findTrackGrid $layer]
+  set pitch $::env(TOPMETAL1_PITCH)
+  make_tracks TopMetal1 -x_offset [expr {$pitch / 2}] -x_pitch $pitch -y_offset [expr {$pitch / 2}] -y_pitch $pitch
+}
 if {[info exists ::env(ROUTING_ADJUSTMENTS)]} {
   foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -66,8 +75,10 @@ if {$diodes} {
 # global route
 set start [clock seconds]
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $::env(STAGE_DIR)/global_route.congestion.rpt \
-  -verbose
+set iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 30}]
+set congestion $::env(STAGE_DIR)/global_route.congestion.rpt
+
+global_route -congestion_iterations $iterations -congestion_report_file $congestion -verbose
 puts "route: global route in [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_corners global_route

@@ -1,0 +1,13 @@
+# global routing
+
+# The global router closes its top routing layer over a block whose next
+# layer down is obstructed, so TopMetal2 is given to it at no capacity.
+export ROUTING_CEILING = TopMetal2
+
+# TopMetal1 tracks at its width and spacing
+export TOPMETAL1_PITCH = 3.28
+
+# The strip's rows are sparse and the channels hold few cells, so every
+# layer keeps its full tracks, which the lane's pin access does not allow.
+export ROUTING_ADJUSTMENTS = Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0
+export CONGESTION_ITERATIONS = 100
