@@ -126,3 +126,15 @@ Found while the specification, the reference model and the protocol models were 
      - minor
      - No RTL change. The block is rewritten and never lost. The interface states that a lane holds at most two waiting verdicts, that a block arriving while two wait is unmatched and its copy returns retired, outside the verify bound, and that the bound is guaranteed only while at most three copies wait ahead of a block's own at its byte 2. The specification derives that limit from the forwarding time.
      - ``equalizer``: on every lane a third block behind two waiting verdicts must return as a missed, retired header with its copy's data, and ``UNMATCHED`` must count it. No run places a flagged block behind more than three waiting copies.
+   * - F6. ``rw_last`` was unknown after reset, because the staged last flags behind it have no reset and reached it in idle cycles (four-state reset simulation).
+     - minor
+     - ``rw_last`` follows the staged flag only with a data beat and is low otherwise.
+     - ``make reset-xcheck`` on the RTL, the synthesized and the routed netlists
+   * - F7. The top's scan chains ended on registers without a reset, so ``scan_out[19:16]`` were unknown after reset in functional mode (four-state reset simulation of the placed top).
+     - minor
+     - The stitching ends every chain on a register with a reset that is no synchronizer stage.
+     - ``make reset-xcheck``, ``make scan-shift``
+   * - F8. A lane's first decoded bits in a track follow from the end of the previous track and can form a false comma. With a copy due, the false block takes that copy and flags it with 127 errored bytes, so the copy is rewritten without need and the real block is unmatched. The ``equalizer`` run fails so for 9 of 30 seeds other than its own.
+     - minor, open
+     - None yet. The block is rewritten, never lost.
+     - not covered; the twelve runs pass with their fixed seeds, and the seeds that fail are listed in the verification chapter

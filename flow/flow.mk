@@ -233,11 +233,17 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/clock_tree.odb $(TOP_CONFIG) $(call stamp,$(F
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/hold_shift.tcl,cts_shift) \
 	  SDC_FILE=$(FLOW_REPO)/constraints/reschen_raw.shift.sdc
 
-$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/reschen_raw/route.mk) $(call stamp,$(FLOW_DIR)/scripts/global_route.tcl)
+# the top's design rules are repaired again on the global routes
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/reschen_raw/route.mk) $(call stamp,$(FLOW_DIR)/scripts/global_route.tcl) \
+  $(call stamp,$(FLOW_DIR)/scripts/top_route_repair.tcl $(FLOW_DIR)/scripts/lane_edge_obstructions.tcl)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/global_route.tcl,global_route)
+	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/top_route_repair.tcl,top_route_repair)
 
-$(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/global_route.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/detail_route.tcl)
+# the top's last router violations are rerouted afresh, as a stage of its own
+$(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/global_route.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/detail_route.tcl) \
+  $(call stamp,$(FLOW_DIR)/scripts/route_repair.tcl)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/detail_route.tcl,detail_route)
+	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/route_repair.tcl,route_repair)
 
 $(TOP_FINAL) &: $(TOP_BUILD)/detail_route.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/finish.tcl) $(call stamp,$(FLOW_DIR)/scripts/final_timing.tcl)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/finish.tcl,finish)
@@ -286,3 +292,9 @@ $(TOP_ROUTED_VIEWS) &: $(TOP_FINAL) $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scrip
 	for corner in slow typ fast; do \
 	  $(call TOP_ROUTED,$(FLOW_DIR)/scripts/routed_views.tcl,views_routed_$$corner) FLOW_CORNER=$$corner || exit 1; \
 	done
+
+# pictures of the routed levels, from their GDS
+.PHONY: routed-images
+routed-images: $(LANE_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/image.py $(LANE_BUILD)/6_final.gds $(FLOW_BUILD)/read_lane_routed.png $(LONGLIFE)/sg13g2.lyp
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/image.py $(TOP_BUILD)/6_final.gds $(FLOW_BUILD)/reschen_raw_routed.png $(LONGLIFE)/sg13g2.lyp

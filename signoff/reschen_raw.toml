@@ -32,6 +32,41 @@ lef = "$lane_lef"
 gds = "build/flow/read_lane/6_final.gds"
 lib = { slow = "$lane_slow", typical = "$lane_typical", fast = "$lane_fast" }
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts are taken as single transfers, the protection signals are ignored, and a sequential transfer is taken like a non-sequential one"
+
+# clock-domain crossings, all in register_bridge and at the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.acknowledge", "u_register_bridge.request"]
+reason = "the bridge's request and acknowledge, each through a two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_register_bridge.u_reset_sync.u_sync.stage1"]
+modes = ["func"]
+reason = "the AHB reset enters the clk side through a reset synchronizer, on assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_lane_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the channel reset enters through a reset synchronizer, on assertion and release"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_write", "u_ahb_slave.request_address", "u_register_bridge.held_data"]
+reason = "held by the hclk side while the request is high; the clk side takes them after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.response_error", "u_register_bridge.response_data"]
+reason = "held by the clk side until the request falls; the hclk side takes them after the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -16,7 +16,10 @@ options.lefdef_config.read_lef_with_def = False
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.load_layout(def_file, options, True)
+if def_file.endswith(".gds"):
+    view.load_layout(def_file, True)
+else:
+    view.load_layout(def_file, options, True)
 view.load_layer_props(layer_file)
 view.max_hier()
 view.zoom_fit()

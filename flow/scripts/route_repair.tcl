@@ -1,0 +1,103 @@
+source $::env(FLOW_DIR)/scripts/load_corners.tcl
+set ::clock_tree_built 1
+load_stage detail_route
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set block [ord::get_db_block]
+
+# The followpin rails of the rows beside a lane lie on the row edge that
+# the lane stands on, so half their width is inside the lane's outline and
+# touches its obstruction. That half is cut away.
+set lanes [lmap lane [find_insts read_lane] {$lane getBBox}]
+set trimmed 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1" || [$box getDX] < [$box getDY]} {
+        continue
+      }
+      foreach lane $lanes {
+        if {[$box xMin] >= [$lane xMax] || [$box xMax] <= [$lane xMin] ||
+            [$box yMin] >= [$lane yMax] || [$box yMax] <= [$lane yMin]} {
+          continue
+        }
+        set low [$box yMin]
+        set high [$box yMax]
+        if {$low < [$lane yMin]} {
+          set high [$lane yMin]
+        } else {
+          set low [$lane yMax]
+        }
+        if {$high <= $low} {
+          error "route: a rail at [microns [$box yMin]] um lies inside [$lane xMin]"
+        }
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $low [$box xMax] $high [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr trimmed
+        break
+      }
+    }
+  }
+}
+puts "route: $trimmed rails cut back to the lanes' edges"
+
+# nets in the router's last violations
+set report $::env(STAGE_DIR)/detail_route.drc.rpt
+set nets {}
+set file [open $report]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+  dict set nets $name 1
+}
+close $file
+if {![dict size $nets]} {
+  puts "route: no violation left to repair"
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  save_stage detail_route
+  exit
+}
+puts "route: rerouting [dict size $nets] nets of the last violations: [dict keys $nets]"
+
+# Their wires are taken away and the router starts them afresh in their
+# guides, which it did not do from the state that its last passes left.
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "route: no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set route_args [list -output_drc $::env(STAGE_DIR)/route_repair.drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# antennas of the rerouted nets, as in the route stage
+set round 0
+while {[check_antennas -report_file $::env(STAGE_DIR)/route_repair.antenna.rpt] && $round < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  check_placement -verbose
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route {*}$route_args
+  incr round
+}
+check_placement -verbose
+if {[check_antennas -report_file $::env(STAGE_DIR)/route_repair.antenna.rpt]} {
+  error "route: antenna violations remain after $round rounds of repair"
+}
+
+set file [open $::env(STAGE_DIR)/route_repair.drc.rpt]
+set left [regexp -all {violation type} [read $file]]
+close $file
+if {$left} {
+  error "route: $left violations remain after the repair"
+}
+file copy -force $::env(STAGE_DIR)/route_repair.drc.rpt $report
+
+# the obstructions of the lanes' edge bands served the router alone
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+save_stage detail_route
