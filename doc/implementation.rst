@@ -563,7 +563,7 @@ Routed lane views
 ``lane-routed-views`` writes ``read_lane_routed_CORNER.lib`` for the slow, typical and fast corner, each in a session that has that corner alone and the extracted parasitics, and ``read_lane_routed.lef`` through ``lane_abstract.py``.
 The views carry the lane's real clock insertion, so ``ideal_clock_view.py`` is not applied to them.
 ``write_timing_model`` counts the clock port's driving cell into every arc, so the session keeps the SDC's driving cell off ``clk``.
-The top still reads the placed views until it is switched to these.
+The top's clock tree and the stages after it read these views.
 
 Results after routing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -658,15 +658,78 @@ The stages from the clock tree to the GDS took about 9 minutes on 8 threads, of 
 
 Its verdict was still FAIL, because every row of the lane in ``signoff/pending`` now stands over a check that passes, and the run was not recorded.
 
-Not covered yet
----------------
+Top clock tree and routing
+--------------------------
 
-The top's clock tree and routing are later stages.
-The top still reads the lane's views from the placed lane with an ideal clock, which are estimates until the routed lane's views replace them.
-Static IR drop of the top was not analyzed.
-``signoff run --early`` on both placed databases passes its lock, exceptions and constrained checks.
-Its sdc check fails on the ports for which the sign-off configuration states no budget yet: every lane port, the top's scan ports and ``hresetn``, and every port in ``shift``.
-``lane-ci`` took 70 s from a clean checkout on 8 threads.
+The placed top goes through the same stages as the lane, with ``top_cts.tcl`` for its clock tree.
+Synthesis and placement read the placed lane's views, whose clock is ideal like the top's own before its tree.
+From the clock tree on, the stages read the routed lane's views, which carry the lane's insertion delay (``LANE_VIEW=routed``).
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` reaches three kinds of sinks at the top: the top's own registers and clock gates, the two SRAMs of ``rewrite_buffer``, and the four lanes' ``clk`` pins, behind which the lanes' registers lie 1.289 ns at the slow corner (mean register arrival of the routed lane, from its view session).
+The SRAM and lane pins are taken off ``clk`` before the tree is built, and the builder then builds the trees of the top's registers in ``clk`` and ``hclk`` as in the lane, with a buffer every 250 um.
+At the lane's 100 um the register tree of the 2 mm wide strip took 2.28 ns, and at 250 um it takes 1.754 ns.
+
+The lanes get a trunk of ``sg13g2_buf_16`` of their own.
+It runs from the ``clk`` pin south through the strip and west along its south edge to the centre channel, with buffers at most 500 um apart (``TRUNK_BUF_DISTANCE``), then down the channel to a buffer in the window that the floorplan leaves there at the north lanes' clock pins and to a buffer at the crossing of the channels.
+The crossing buffer drives one buffer beside each lane's clock pin, so the four lanes are clocked within 2 ps of each other.
+The register tree is then delayed at its root by a chain of ``sg13g2_buf_2`` until its mean arrival meets the lanes' registers within 0.05 ns (``LANE_BALANCE_TOLERANCE``).
+Buffers track the lanes' own buffers across the corners better than delay cells would.
+
+.. list-table:: clock arrival at the slow corner, after the tree, estimated from placement
+   :header-rows: 1
+
+   * - sinks
+     - arrival
+   * - the top's registers, tree alone
+     - 1.754 ns
+   * - lane clock pins
+     - 1.811 to 1.813 ns
+   * - lane registers, pin and 1.289 ns
+     - 3.108 ns
+   * - the top's registers, behind 13 chain buffers
+     - 3.133 ns
+   * - SRAM clock pins
+     - 2.624 and 2.608 ns, 0.508 and 0.524 ns ahead of the registers
+
+The SRAMs are fed as in the lane, but from a tree net up to 0.3 ns earlier than the wanted arrival, since the top's tree has few levels near the memories.
+The nearest such nets are the tree's first level, 764 um and 667 um away, and the advance is 0.51 ns instead of 0.7 ns.
+Every SRAM input met hold at both corners after the tree.
+``CLOCK_TRUNK`` is set on the 134 trunk nets, the lane trunk and the root chain among them.
+
+Centre channel and TopMetal1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The south lanes' pins, about 115 for each lane within 200 um of the centre channel on its north edge, are reached from the strip over the north lanes on TopMetal1 and down into the channel between the rows of lanes.
+The first global route put the repeaters that placement had added on those nets into the centre channel between the north lanes, the only rows on their way, and overflowed there by about 12,000 units.
+The floorplan therefore keeps the centre channel between the north lanes free of cells, but for a 24 um window at the north lanes' clock pins.
+
+The global router then still found no capacity over the lanes.
+It closes its top routing layer over a block whose next layer down is obstructed, so with TopMetal1 as the top layer it shut TopMetal1 over the whole lane.
+``global_route.tcl`` therefore gives the router TopMetal2 as one more layer at no capacity (``ROUTING_CEILING``), so that no signal reaches it.
+With TopMetal2 in range, the router takes TopMetal1 for a fat-via layer, because the platform's TopMetal1 tracks are 2.28 um apart while a TopVia2 pad is 1.9 um wide, and halves its capacity over the lanes.
+TopMetal1 wires stand at their width and spacing of 1.64 um, so the stage makes its tracks 3.28 um apart (``TOPMETAL1_PITCH``), which is both the layer's real pitch and clear of that rule.
+The top's strip is sparse (about 17% of its rows hold cells) and its channels hold few cells, so every layer keeps its full tracks there (``route.mk``), where the lane keeps the platform's adjustments for its pin access.
+
+The seven global routes that led there are in the run record :doc:`../runs/top_routed`.
+The final route stage ends without overflow, with Metal2 at 18.6% of its capacity, Metal3 at 15.2% and TopMetal1 at 1.1%.
+
+Repairs on the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nets between the strip and the south lanes whose pins lie beside the crossing of the channels found it full and were routed round the south lanes, up to 5.9 mm long, with slews up to 6.2 ns at the pins of ``u_lane0``.
+Placement had buffered them for their shorter estimate.
+``top_route_repair.tcl`` therefore repairs slew and load again on the global routes with the clock buffers held in place, and routes globally again.
+A buffer that splits a wire over a lane lands where no row is, so the legalizer is given a reach of 1,200 um across and 600 um along the rows, and a repair that stops on such a buffer is legalized and run again.
+The new route may leave up to ``ROUTE_REPAIR_OVERFLOW`` (4) units of overflow where nets jog from TopMetal1 over a lane into the window of the centre channel, which the detailed router clears.
+The stage then repairs setup and hold on the new routes and places the antenna diodes.
+
+The lane's abstract leaves a 1 um band of Metal3 and Metal4 open along its edges for pin access, but the lane's own wires reach into it beside the pins, and a top wire touched one there (sign-off ``lvs``, macro edge).
+``lane_edge_obstructions.tcl`` closes the band with routing obstructions, 544 in all, except at the pins themselves.
+
+After detailed routing, ``route_repair.tcl`` cuts back the half of the followpin rails that lies inside a lane's outline, because the rows beside a lane end on its edge, reroutes afresh the nets of any violation that the router left, repairs their antennas and removes the obstructions.
 
 Flat timing and level checks
 ----------------------------

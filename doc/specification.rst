@@ -9,6 +9,9 @@ The top distributes the written copies to the lanes, keeps the flagged blocks an
 The design is implemented on IHP SG13G2 at 115 MHz under a long-life library grade for 15 years of continuous duty.
 Ports, bus beats, registers and reset behaviour are specified in the interface chapter, which this chapter does not repeat.
 
+The RTL is frozen at commit ``9af2420``, after the first full pass of both levels through routing and sign-off.
+A later RTL change needs a reason from a report, a review or a failing test, given in its commit and its run record.
+
 Levels
 ------
 

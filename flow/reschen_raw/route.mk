@@ -11,3 +11,6 @@ export TOPMETAL1_PITCH = 3.28
 # layer keeps its full tracks, which the lane's pin access does not allow.
 export ROUTING_ADJUSTMENTS = Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0
 export CONGESTION_ITERATIONS = 100
+
+# overflow left to the detailed router after the design repair on global routes
+export ROUTE_REPAIR_OVERFLOW = 4

@@ -29,19 +29,49 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-global_route -start_incremental
-# Buffers that split a long wire would land over a lane, where no row is,
-# so only the slew and load repairs buffer, beside drivers and loads.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 10000
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
-
-# Buffers on wires over a lane are placed in its middle, up to 500 um from
-# the nearest row.
+# A buffer on a wire over a lane lands where no row is, up to 500 um from
+# the nearest one, beyond the legalizer's usual reach. The legalizer is
+# given that reach first, and a repair that stops on such a buffer is
+# legalized and run again.
+detailed_placement -max_displacement {1200 600}
+set pass 0
+while {[catch {repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 10000} message]} {
+  incr pass
+  puts "route: repair_design stopped on an unplaced buffer ($message), pass $pass"
+  if {$pass == 4} {
+    error "route: repair_design stopped $pass times"
+  }
+  detailed_placement -max_displacement {1200 600}
+}
 detailed_placement -max_displacement {1200 600}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+
+# A new global route with the route stage's settings, then timing repair on
+# it. The new buffers leave a unit or two of overflow where nets jog from
+# TopMetal1 over a lane into the centre channel's window, which the detailed
+# router clears, so up to ROUTE_REPAIR_OVERFLOW units pass here.
+set congestion $::env(STAGE_DIR)/top_route_repair.congestion.rpt
+global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -congestion_report_file $congestion \
+  -verbose -allow_congestion
+set overflow 0
+set file [open $congestion]
+foreach {match units} [regexp -all -inline {overflow:(\d+)} [read $file]] {
+  incr overflow $units
+}
+close $file
+puts "route: global route overflow $overflow after the repair"
+if {$overflow > $::env(ROUTE_REPAIR_OVERFLOW)} {
+  error "route: global route overflow $overflow is more than $::env(ROUTE_REPAIR_OVERFLOW)"
+}
+estimate_parasitics -global_routing
+report_corners global_route_repaired_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
+global_route -start_incremental
+detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/top_route_repair.congestion.rpt
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
@@ -50,7 +80,7 @@ global_connect
 check_antennas
 
 estimate_parasitics -global_routing
-report_corners global_route_repaired_design
+report_corners global_route_repaired_timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/top_route_repair.after.rpt
 report_design_area
 source $::env(FLOW_DIR)/scripts/lane_edge_obstructions.tcl
