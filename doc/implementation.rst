@@ -731,6 +731,50 @@ The lane's abstract leaves a 1 um band of Metal3 and Metal4 open along its edges
 
 After detailed routing, ``route_repair.tcl`` cuts back the half of the followpin rails that lies inside a lane's outline, because the rows beside a lane end on its edge, reroutes afresh the nets of any violation that the router left, repairs their antennas and removes the obstructions.
 
+Results
+~~~~~~~
+
+The top was taken through detailed routing, fill, extraction and GDS once before the design repair and the edge-band obstructions existed (run T0 in the run record :doc:`../runs/top_routed`).
+Its whole sign-off run found the misses listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T0, routed and extracted
+     - T1, global routes after the design repair
+   * - setup WNS, slow
+     - -1.057 ns (``u_lane0/rst_n``)
+     - +0.031 ns
+   * - hold WNS, fast
+     - +0.028 ns
+     - +0.073 ns
+   * - pins over the slew or load limit at slow
+     - 407
+     - 45
+   * - router violations
+     - 3
+     - not routed
+   * - DRC markers
+     - 8,283
+     - not routed
+   * - clock latency, skew
+     - 2.80 ns, 0.22 ns
+     -
+   * - static IR drop
+     - 0.12%
+     -
+
+The routed die outline is 2,052.48 x 3,284.82 um with a core of 2,042.88 x 3,269.70 um.
+The detailed route of T1 did not finish, so the repaired top has no final database yet.
+
+Not covered yet
+~~~~~~~~~~~~~~~
+
+The causes of the DRC markers of T0 (M1.b at an SRAM edge in the strip, M4.b beside lane pins, metal1_pin_Offgrid inside the mirrored lane) were not found.
+The kit's strict antenna deck, which counts the lane inputs that the sign-off command leaves out, was not run.
+``make signoff`` and ``make handoff`` were not run from a clean checkout; their stages ran one by one in the build folder.
+
 Flat timing and level checks
 ----------------------------
 

@@ -276,11 +276,11 @@ A missing netlist fails the target, and no target of these checks starts the flo
      - 2,104
      - 217 s
      - pass
-   * - ``make scan-shift-top``, routed top
-     - not run, the routed top did not exist yet
-     -
-     -
-     -
+   * - ``make scan-shift-top``, routed top of run T0 with the routed lane of R2
+     - as on the placed top
+     - 2,104
+     - about 4 min
+     - pass
 
 ``make scan-shift-fails`` writes five faulty copies of the routed lane netlist, each with one fault in chain 1, and expects each to fail with its own message.
 ``cut``, ``swap`` and ``ports`` are found by the trace, ``enable`` and ``clock`` only by the simulation.
@@ -402,15 +402,22 @@ A run passes with ``XCHECK PASS`` and fails with one ``XCHECK FAIL`` line for ea
    * - ``checks/reset_xcheck/run.sh`` on the top after its clock tree with the routed lane
      - 21 s
      - fail: as on the placed top
-   * - ``make reset-xcheck-routed``
-     - not run, the routed top did not exist yet
-     -
+   * - ``make reset-xcheck`` on the RTL and the synthesized netlists, after the fix of ``rw_last``
+     - 2 s and 14 s
+     - pass
+   * - ``make reset-xcheck-routed``, routed top of run T0 with the routed lane of R2
+     - 15 s
+     - fail: ``scan_out[3]``, ``[7]``, ``[11]`` and ``[15]`` unknown after reset
 
-Both misses stand open.
+The two misses of the first runs were fixed (review rows F6 and F7), and a third stands open.
 ``rw_last`` is loaded with ``staged_word_last[staged_first]`` in every cycle that sends no header, and ``staged_word_last`` in ``rewrite_output`` has no reset and is written only when read data arrives, so ``rw_last`` stays unknown while ``rw_valid`` is low until the first data beat has been staged.
 A copy of the RTL in which that term is ANDed with ``send_data`` passed the run.
 The top's chains end on registers without reset (``u_rewrite_output/order_head[25]``, ``u_rewrite_output/prefetch[22]``, ``u_rewrite_buffer/u_bank1/read_data[28]`` and ``u_ahb_slave/request_write`` in the placed top), so ``scan_out[19:16]`` is unknown in functional mode.
 The lanes' ``scan_out`` stayed known in the run with the routed lane.
+``rw_last`` now follows the staged flag only with a data beat, and the stitching ends every chain on a register with a reset, after which the top's own chains are known after reset.
+In the lane routed again with that stitching, the last register of chain 3 is unknown after reset, so ``scan_out[3]``, ``[7]``, ``[11]`` and ``[15]`` of the routed top are unknown in functional mode.
+Its cause was not traced; the stitching's test of a reset reads only the cell next to ``RESET_B``, which a buffered tie cell would pass.
+The miss is listed in ``signoff/pending`` under ``reset_xcheck``.
 
 ``make reset-xcheck-fails`` copies the RTL into the build folder, deletes the reset of the header queue count ``queue_count`` in ``rewrite_output``, and expects the run to fail with ``rw_valid`` unknown.
 It did, with ``rw_valid``, ``rw_header``, ``rw_last`` and ``vf_ready`` unknown from the first cycle after the channel reset, in 2 s.

@@ -78,3 +78,43 @@ Hold, overflow and DRC are not measured before routing.
      - 0
      - 290,533
      - :doc:`lane_routed`
+   * - R2
+     - ``read_lane``
+     - routed again with the chains ending on registers with a reset, GDS, whole sign-off run
+     - +0.269
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 290,516
+     - :doc:`lane_routed`
+   * - G1 to G7
+     - ``reschen_raw``
+     - global route, seven routes to no overflow
+     - -0.080 after repair (G7)
+     - -3.91
+     - +0.074 (fast)
+     - 14,011 to 0
+     - not run
+     - 
+     - :doc:`top_routed`
+   * - T0
+     - ``reschen_raw``
+     - detailed route (3 violations left), GDS, whole sign-off run
+     - -1.057
+     - 
+     - +0.028 (fast)
+     - 0 before detailed routing
+     - 8,283 markers
+     - 399,609
+     - :doc:`top_routed`
+   * - T1
+     - ``reschen_raw``
+     - design repair on the global routes of T0; detailed route stopped unfinished
+     - +0.031 at global route
+     - 0
+     - +0.073 (fast)
+     - 2 before detailed routing
+     - not run
+     - 
+     - :doc:`top_routed`

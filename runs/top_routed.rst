@@ -85,8 +85,114 @@ The final route has Metal2 at 18.6% of its capacity, Metal3 at 15.2% and TopMeta
 Repair on the global routes took setup at the slow corner from -2.873 ns to -0.080 ns (TNS -3.91 ns), the worst endpoints in ``rewrite_output``'s order queue.
 Hold stayed at +0.131 ns slow and +0.074 ns fast.
 
-Detailed route
---------------
+Detailed route and run T0
+-------------------------
 
-The first pass took 1,389 s and left no violation after six stubborn-tile iterations (11,966, 10,308, 363, 45 and then 0).
-It left 50 nets over the antenna limit, which the first round of repair mended with 78 diodes.
+The first pass took 1,389 s and ended without violation after six stubborn-tile iterations (11,966, 10,308, 363, 45 and then 0).
+Two rounds of antenna repair (78 diodes, then none) left 6 violations, on the net ``net11806`` beside ``u_lane3``'s west edge.
+After fill and extraction (``make top-final top-gds``), the top was timed at -0.341 ns of setup at the slow corner and +0.033 ns of hold at the fast one.
+
+Run T0 is the whole sign-off run on that database: ``signoff run`` on a copy of ``signoff/reschen_raw.toml`` whose ``[files]`` name copies of ``1_synth.v``, ``6_final.odb`` and ``6_final.gds`` (``build/trial_top``), so that later stages could not change them under the run.
+It took 95 minutes, 93 of them in the DRC decks.
+Every check ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result in T0
+   * - lock, design, size, bench, coverage, mutants
+     - pass
+   * - placement, grid, antenna, power, ir, corners, parasitics, clocks, sdc, constrained, exceptions, equiv, rtl, gatesim, macros, goals
+     - pass, but each failed on its stale row in ``signoff/pending``, since removed
+   * - structure
+     - 8 unread AHB inputs not listed
+   * - crossings
+     - 81 crossings without an entry
+   * - electrical
+     - 387 pins over 0.9 ns slew at slow, worst ``u_lane0/rst_n`` 6.22 ns; 20 over the load limit, worst 1,439 fF
+   * - slack
+     - setup -1.057 ns at slow (``u_lane_reset`` to ``u_lane0/rst_n``), 177 endpoints; hold +0.028 ns at fast
+   * - routing
+     - 3 router violations; the followpin rails beside the lanes reach 0.22 um into their outlines
+   * - lvs
+     - a top wire touches the lane's inner Metal3 in its edge band, and the short of the 3 router violations
+   * - drc
+     - 86 M1.b, 5 M4.b, 8,192 metal1_pin_Offgrid (the deck's cap)
+   * - levels, record
+     - the lane GDS was newer than its last run; no recorded whole run
+
+::
+
+   fail slew/func/slow_1p08V_125C: 387 pins over; worst u_lane0/rst_n 6.221 ns (at most 0.9)
+   fail setup/func/slow_1p08V_125C: -1.0569 ns (at least 0), u_lane_reset/u_sync/data_out$_DFF_PN0_/Q to u_lane0/rst_n; 177 of 6671 endpoints miss
+   fail rule/M1.b: 86 of '5.16. M1.b: Min. Metal1 space or notch: 0.18um.' at (809.31, 3133.42) in reschen_raw
+   fail rule/metal1_pin_Offgrid: 8192 of '3.1 metal1_pin_Offgrid' at (1979.00, 1909.92) in reschen_raw
+
+Its figures: die 2,052.48 x 3,284.82 um, core 2,042.88 x 3,269.70 um, 25,410 placed cells at the top, cell area 399,609 um2 (71.4% with the lanes and SRAMs), clock latency 2.80 ns, skew 0.22 ns, port skew 0.15 ns, clock slew 75 ps, static IR drop 0.12%, power 24.7 mW.
+
+The slew and setup misses come from nets that the global router sent round the south lanes, up to 5.9 mm, because the crossing of the channels was full:
+
+::
+
+   - net11480 ( block_diode_14 A ) ( u_lane0 rst_n ) ( place11481 X ) + USE SIGNAL
+     NEW Metal4 ( 3360 13440 ) ( * 1030680 )
+     NEW Metal5 ( 3360 13440 ) ( 2048160 * )
+     NEW Metal4 ( 2048160 13440 ) ( * 1035300 )
+
+77 nets are longer than 1.5 mm.
+The M1.b markers lie at the west edge of the second SRAM in the strip, where the rows meet it, and the M4.b markers beside lane pins on the lanes' north edges.
+The metal1_pin_Offgrid markers lie inside ``u_lane3``, the lane placed ``MY``, and the lane's own run, on the same lane GDS unmirrored, has none; their cause was not found.
+
+Own checks on T0
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scan-shift-top``
+     - pass: 20 chains, 16 through the lanes (538 and 539 registers), 3 of 1,002 and one of 81 in the top, 2,104 shift cycles at 40 ns
+   * - ``reset-xcheck-routed``
+     - fail: ``scan_out[3]``, ``[7]``, ``[11]`` and ``[15]`` unknown after reset with ``scan_en`` low; the last register of each lane's chain 3 takes no reset value, cause not traced
+   * - ``flat-timing``
+     - fail: setup -1.615 ns flat at slow into ``u_lane0`` (-0.341 ns on the lane's view), hold +0.039 ns flat at fast
+   * - ``level-checks``
+     - pass: lane utilization 59.5%, channels 34.56 and 34.02 um, each lane's registers within the bar of the top's
+   * - ``top-trunks``
+     - fail: 3 segments of ``lane_trunk_5_clk`` on Metal3 in the centre channel (x 1028 um, y 1,323 to 1,376 um), away from any pin; 1,305 segments in all on 134 nets, 333 pin escapes
+
+Design repair (T1)
+------------------
+
+``top_route_repair.tcl`` repaired slew and load on the global routes of T0, with the clock buffers held in place, and routed globally again.
+Its buffers on wires over a lane land up to 500 um from a row, beyond the legalizer's usual reach (``DPL-0036`` on ``wire13424``), so the stage gives the legalizer a reach of 1,200 um and runs ``repair_design`` again when it stops; it stopped three times.
+``repair_design -pre_placement`` crashed in ``EstimateParasitics::ensureWireParasitic`` and is not used.
+The new route left 2 units of overflow at the window of the centre channel, where nets jog from TopMetal1 over a lane into the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - on the global routes
+     - before the repair
+     - after
+   * - pins over the slew or load limit
+     - 246
+     - 45
+   * - setup WNS at slow
+     - -0.080 ns
+     - +0.031 ns
+   * - hold WNS at fast
+     - +0.074 ns
+     - +0.073 ns
+
+The detailed route of T1 took 1,822 s for its first pass and left 2 violations and 59 nets over the antenna limit.
+After the first antenna round (95 diodes) the router went from 1,843 to 39 violations, then ran on one thread for over an hour in a guides-tiles iteration, and had not finished when the session had to land.
+T1 has no final database, GDS or sign-off run.
+
+Not checked
+-----------
+
+The strict antenna deck of the kit, which counts the lanes' inputs that the sign-off command leaves out, was not run.
+Flat timing and the level checks read the flow's one nominal SPEF, where the sign-off command extracts each corner.

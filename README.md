@@ -5,38 +5,40 @@ Each of four read lanes equalizes its read head's samples, detects them with two
 The top distributes the written copies, returns every flagged block for rewrite, and carries an AHB-Lite slave for thresholds and counters.
 It is implemented on IHP SG13G2 at 115 MHz under a 15-year long-life library grade, as four hardened `read_lane` partitions and the `reschen_raw` top.
 
-<img src="runs/top_placed.png" width="200" alt="placed top with the four lanes in the south"> <img src="runs/lane_routed.png" width="200" alt="routed lane with its two SRAMs">
+<img src="runs/top_routed.png" width="200" alt="routed top with the four lanes in the south"> <img src="runs/lane_routed.png" width="200" alt="routed lane with its two SRAMs">
 
-The design is **not signed off**. The `read_lane` partition is routed and passes every check of its whole sign-off run (run R1). The top is placed at full size on the placed lane's views, and its clock tree, routing, GDS and sign-off run are the next work. Every open item is listed in `signoff/pending`.
+The design is **not signed off**. `read_lane` is routed and passes every check of its whole sign-off run (run R2). The top is routed to GDS on the routed lane's views and has had one whole sign-off run (run T0), whose misses are listed in `signoff/pending`: transition and setup misses on nets routed round the south lanes, three router violations, DRC markers, and the configuration's missing crossing and unread-input entries. A design repair on the global routes (run T1) clears most of the transition misses but its detailed route has not finished yet. The RTL is frozen at commit `9af2420`; a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
 
 ## Targets
 
-Figures are from commit `6c05f03`, and each names its run (records in `runs/`, bench runs by `+test=` name).
+Each figure names its run (records in `runs/`, bench runs by `+test=` name).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channel clock | 115 MHz (8.695 ns) at slow_1p08V_125C with aged derates | lane +0.290 ns routed and extracted; top +0.042 ns after placement, ideal clocks | R1, P3 |
-| AHB clock | 50 MHz, asynchronous | met after placement (worst hclk path +9.0 ns) | P3 |
-| hold, slow and fast corners | no violation | lane +0.156 / +0.034 ns; top not measured | R1 |
+| channel clock | 115 MHz (8.695 ns) at slow_1p08V_125C with aged derates | lane +0.269 ns; top -1.057 ns routed and extracted (u_lane0/rst_n), +0.031 ns on the global routes after the design repair | R2, T0, T1 |
+| AHB clock | 50 MHz, asynchronous | met, every hclk path of the top | T0 |
+| hold, slow and fast corners | no violation | lane +0.148 / +0.035 ns; top +0.163 / +0.028 ns | R2, T0 |
 | throughput | one block per 640 cycles per lane | 640 cycles between verdicts | bench `workload` |
 | verify latency | at most 50 cycles | 48 cycles worst over twelve runs | bench `gaps` |
-| partition utilization | 56% near square | 55.9% at floorplan, 57.7% placed, 994.56 x 997.92 um core | P1 |
-| top outline | near 1.6:1, channels at most 35 um | 2,052.48 x 3,284.82 um, channels 34.56 and 34.02 um | P3 |
-| transition limits | 0.9 ns data, 0.5 ns clock | lane meets them in the electrical check; top not routed | R1 |
-| clock trunks | Metal4 and Metal5 at double width | lane: 839 trunk segments on Metal4 and Metal5 at 0.40 um or more, 581 pin escapes on Metal2 and Metal3 within 20 um of a pin | R1 |
-| static IR drop | 3% per rail, 1.5% in each level | lane 0.08%; top not measured | R1 |
-| lane size | about 17,000 cells with TAPS 3 to 7 | 15,492 cells at TAPS 7 | S2 |
+| partition utilization | 56% near square | 59.5% routed, 994.56 x 997.92 um core | R2 |
+| top outline | near 1.6:1, channels at most 35 um | 2,052.48 x 3,284.82 um, channels 34.56 and 34.02 um | T0 |
+| transition limits | 0.9 ns data, 0.5 ns clock | lane met; top 387 pins over 0.9 ns at slow, clock slew 75 ps | R2, T0 |
+| clock trunks | Metal4 and Metal5 at double width | lane: trunk segments on Metal4 and Metal5 at 0.40 um or more, 581 pin escapes on Metal2 and Metal3 within 20 um of a pin; top: 969 segments on Metal4 and Metal5 at 0.40 um or more, 333 pin escapes, and 3 Metal3 segments of the lane trunk away from any pin | R1, T0 |
+| static IR drop | 3% per rail, 1.5% in each level | lane 0.08%; top 0.12% | R2, T0 |
+| lane size | about 17,000 cells with TAPS 3 to 7 | 15,368 cells at TAPS 7 | R2 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` in CI |
 | mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 19 of 20 at both levels | sign-off `mutants` in CI |
 
 ## Layout
 
 `read_lane` has one SRAM along its north edge and one mirrored along its south edge, both flush with the west edge, with the logic between them in data-flow order and a 200 um corridor on the east side.
 The top places the four lanes in a 2x2 cluster in the south with 35 um channels and its own logic and two SRAMs in a strip across the north.
-The documents in `doc/` describe the design: `specification.rst`, `interface.rst` (ports, buses, registers, resets), `implementation.rst` (floorplan, grid, clocking, flow), `integration.rst`, `verification.rst`, `reference_model.rst`, `protocol_model.rst` and `design_review.rst`.
+The south lanes' buses cross over the north lanes on TopMetal1, and the centre channel between the north lanes holds no cells but the clock buffers at the lanes' clock pins.
+The documents in `doc/` describe the design: `specification.rst`, `interface.rst` (ports, buses, registers, resets), `implementation.rst` (floorplan, grid, clocking, flow, own checks), `integration.rst`, `verification.rst`, `reference_model.rst`, `protocol_model.rst` and `design_review.rst`.
 
 ## Tools
 
-The project needs the machine's EDA tools on `PATH` (Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, KLayout), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with NumPy, and the sign-off command `signoff`.
+The project needs the machine's EDA tools on `PATH` (Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with NumPy, and the sign-off command `signoff`.
 Only `SIGNOFF PASS` from `signoff` counts as signed off.
 The protocol models need the Debian package `rumur`.
 
@@ -44,12 +46,17 @@ The protocol models need the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of every landing, as `.ci/run` calls it (about 7 minutes from a clean checkout): the model's self-check, the cases regenerated and compared, `signoff run --only lock,design,bench,mutants` at both levels, the lane through global placement with its constraint, macro and supply checks, the floorplan check and its bad-input test, the top's synthesis, and `signoff run --early` at both levels |
-| `make bench` | all testbench runs in Verilator |
+| `make ci` | the test command of every landing, as `.ci/run` calls it (about 7 minutes from a clean checkout): the model's self-check, the cases regenerated and compared, the bench's bad-input test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement with its constraint, macro and supply checks, the floorplan check and its bad-input test, the top's synthesis, and `signoff run --early` at both levels |
+| `make signoff` | both levels from a clean checkout to GDS, the hand-off views, `signoff run` at each level and the project's own checks; hours, outside CI; only SIGNOFF PASS at both levels and every own check passing counts |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make bench`, `make bench-fails` | all testbench runs in Verilator, and the bench failing on a wrong expectation |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the rewrite protocol (outside CI) |
-| `make lane-place`, `make top-place` | each level through detailed placement, a database after every stage |
-| `make lane-views` | the lane's abstract and one-corner timing views for the top |
-| `make lane-final lane-gds lane-trunks` | the lane's clock tree, routing, final database, GDS and trunk report |
+| `make lane-final lane-gds lane-routed-views` | the lane's clock tree, routing, final database, GDS and its views for the top |
+| `make top-final top-gds` | the top's clock tree, routing, final database and GDS |
+| `make lane-trunks top-trunks` | the trunk report of each level, which fails on a trunk segment off Metal4 and Metal5 or under double width (`lane-trunks-fails` shows it failing) |
+| `make scan-shift`, `make reset-xcheck` | the scan shift simulation through every chain and the four-state reset simulation (`-fails` targets show each failing) |
+| `make flat-timing`, `make level-checks` | flat timing across the hierarchy in sta, and utilization, channels and clock arrival between the levels (`-fails` targets show each failing) |
+| `make routed-images` | pictures of both routed levels from their GDS |
 
-`build/` may be a link to a cache outside the checkout. Every result is rebuilt from committed files.
+`build/` may be a link to a cache outside the checkout. Every result is rebuilt from committed files, and a stage reruns when the content of its scripts, settings or constraints changes.
