@@ -415,8 +415,9 @@ A copy of the RTL in which that term is ANDed with ``send_data`` passed the run.
 The top's chains end on registers without reset (``u_rewrite_output/order_head[25]``, ``u_rewrite_output/prefetch[22]``, ``u_rewrite_buffer/u_bank1/read_data[28]`` and ``u_ahb_slave/request_write`` in the placed top), so ``scan_out[19:16]`` is unknown in functional mode.
 The lanes' ``scan_out`` stayed known in the run with the routed lane.
 ``rw_last`` now follows the staged flag only with a data beat, and the stitching ends every chain on a register with a reset, after which the top's own chains are known after reset.
-In the lane routed again with that stitching, the last register of chain 3 is unknown after reset, so ``scan_out[3]``, ``[7]``, ``[11]`` and ``[15]`` of the routed top are unknown in functional mode.
-Its cause was not traced; the stitching's test of a reset reads only the cell next to ``RESET_B``, which a buffered tie cell would pass.
+In the lane routed again with that stitching, chain 3 ends on ``down_data[16]``, which is reset to 0 but loads the down bus in every cycle, and the top's write-copy registers behind that bus have no reset.
+So once the reset is released, ``scan_out[3]``, ``[7]``, ``[11]`` and ``[15]`` of the routed top are unknown in functional mode.
+The stitching should end a chain on a register that keeps its value while idle.
 The miss is listed in ``signoff/pending`` under ``reset_xcheck``.
 
 ``make reset-xcheck-fails`` copies the RTL into the build folder, deletes the reset of the header queue count ``queue_count`` in ``rewrite_output``, and expects the run to fail with ``rw_valid`` unknown.

@@ -155,7 +155,7 @@ Own checks on T0
    * - ``scan-shift-top``
      - pass: 20 chains, 16 through the lanes (538 and 539 registers), 3 of 1,002 and one of 81 in the top, 2,104 shift cycles at 40 ns
    * - ``reset-xcheck-routed``
-     - fail: ``scan_out[3]``, ``[7]``, ``[11]`` and ``[15]`` unknown after reset with ``scan_en`` low; the last register of each lane's chain 3 takes no reset value, cause not traced
+     - fail: ``scan_out[3]``, ``[7]``, ``[11]`` and ``[15]`` unknown after reset with ``scan_en`` low; the last register of each lane's chain 3 (``down_data[16]``) loads the down bus in every cycle and takes the unknown value of the top's write-copy registers, which have no reset
    * - ``flat-timing``
      - fail: setup -1.615 ns flat at slow into ``u_lane0`` (-0.341 ns on the lane's view), hold +0.039 ns flat at fast
    * - ``level-checks``
