@@ -7,14 +7,16 @@ PHYSICAL_PLATFORM := build/platform/ihp-sg13g2-longlife
 TIMING_RUN ?= routed
 TIMING_DIR := $(PHYSICAL_BUILD)/$(TIMING_RUN)
 TOP_NETLIST_FINAL ?= build/flow/reschen_raw/6_final.v
-TOP_SPEF_FINAL ?= build/flow/reschen_raw/6_final.spef
+TOP_SPEF_FINAL ?= build/flow/reschen_raw/6_final_CORNER.spef
 TOP_DB_FINAL ?= build/flow/reschen_raw/6_final.odb
 LANE_NETLIST_FINAL ?= build/flow/read_lane/6_final.v
-LANE_SPEF_FINAL ?= build/flow/read_lane/6_final.spef
+LANE_SPEF_FINAL ?= build/flow/read_lane/6_final_CORNER.spef
 LANE_DB_FINAL ?= build/flow/read_lane/6_final.odb
 LANE_VIEW_FINAL ?= build/flow/read_lane/read_lane_routed_CORNER.lib
-TIMING_INPUTS := $(TOP_NETLIST_FINAL) $(TOP_SPEF_FINAL) $(LANE_NETLIST_FINAL) $(LANE_SPEF_FINAL) \
-  $(foreach corner,slow fast,$(subst CORNER,$(corner),$(LANE_VIEW_FINAL))) \
+# each corner's parasitics as sign-off takes them (max RC at slow, min RC at
+# fast); CORNER in a path stands for the corner
+TIMING_INPUTS := $(TOP_NETLIST_FINAL) $(LANE_NETLIST_FINAL) \
+  $(foreach corner,slow fast,$(subst CORNER,$(corner),$(LANE_VIEW_FINAL) $(TOP_SPEF_FINAL) $(LANE_SPEF_FINAL))) \
   $(wildcard constraints/*.sdc) build/platform/longlife.sdc checks/flat_timing/session.tcl
 
 # bars: the specification's, and where it gives no number, the derivation
@@ -65,7 +67,7 @@ flat-timing-fails:
 	  > $(FAILS)/no_spef.log 2>&1
 	grep -q 'flat-timing: FAIL no flat timing in func at slow: timing: .*top SPEF $(FAILS)/absent.spef is missing' \
 	  $(FAILS)/no_spef.log
-	awk '/^\*D_NET/ { nets++ } nets < 2' $(LANE_SPEF_FINAL) > $(FAILS)/empty_lane.spef
+	awk '/^\*D_NET/ { nets++ } nets < 2' $(subst CORNER,slow,$(LANE_SPEF_FINAL)) > $(FAILS)/empty_lane.spef
 	$(MAKE) --no-print-directory TIMING_RUN=fails/empty_lane LANE_SPEF_OVERRIDE='u_lane3 $(FAILS)/empty_lane.spef' \
 	  $(FAILS)/empty_lane/flat.func.slow.figures
 	! $(MAKE) --no-print-directory TIMING_RUN=fails/empty_lane flat-timing-summary > $(FAILS)/empty_lane.log 2>&1

@@ -151,7 +151,7 @@ LANE_KIT_LEFS := $(LONGLIFE)/lef/sg13g2_tech.lef $(LONGLIFE)/lef/sg13g2_stdcell.
 LANE_KIT_GDS := $(LONGLIFE)/gds/sg13g2_stdcell.gds $(LONGLIFE)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 # the SRAM's layout leaves these cells of its bit array empty
 LANE_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-LANE_FINAL := $(foreach file,odb def v spef,$(LANE_BUILD)/6_final.$(file))
+LANE_FINAL := $(foreach file,odb def v spef,$(LANE_BUILD)/6_final.$(file)) $(foreach corner,slow fast,$(LANE_BUILD)/6_final_$(corner).spef)
 
 .PHONY: lane-cts lane-global-route lane-route lane-final lane-gds lane-trunks lane-trunks-fails lane-routed-views
 lane-cts: $(LANE_BUILD)/cts.odb
@@ -173,8 +173,10 @@ $(LANE_BUILD)/global_route.odb: $(LANE_BUILD)/cts.odb $(LANE_CONFIG) $(call stam
 $(LANE_BUILD)/detail_route.odb: $(LANE_BUILD)/global_route.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/detail_route.tcl)
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/detail_route.tcl,detail_route)
 
-$(LANE_FINAL) &: $(LANE_BUILD)/detail_route.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/finish.tcl) $(call stamp,$(FLOW_DIR)/scripts/final_timing.tcl)
+$(LANE_FINAL) &: $(LANE_BUILD)/detail_route.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/finish.tcl) $(call stamp,$(FLOW_DIR)/scripts/final_timing.tcl) \
+  $(call stamp,$(FLOW_DIR)/scripts/corner_spef.tcl)
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/finish.tcl,finish)
+	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/corner_spef.tcl,corner_spef)
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/final_timing.tcl,final_func)
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/final_timing.tcl,final_shift) \
 	  SDC_FILE=$(FLOW_REPO)/constraints/read_lane.shift.sdc
@@ -213,7 +215,7 @@ lane-trunks-fails: $(LANE_BUILD)/6_final.odb
 	grep -q 'trunks: clk has a 0.20 um segment on Metal4' $(LANE_BUILD)/trunks_bad.log
 
 # reschen_raw, clock tree to GDS on the routed lane's views
-TOP_FINAL := $(foreach file,odb def v spef,$(TOP_BUILD)/6_final.$(file))
+TOP_FINAL := $(foreach file,odb def v spef,$(TOP_BUILD)/6_final.$(file)) $(foreach corner,slow fast,$(TOP_BUILD)/6_final_$(corner).spef)
 TOP_ROUTED = $(call FLOW_STAGE,reschen_raw,$(1),$(2)) LANE_VIEW=routed
 LANE_INSERTION = $$(sed -n 's/^timing routed slow: mean register arrival \([0-9.]*\) ns\( on clk\)\{0,1\}$$/\1/p' $(LANE_BUILD)/views_routed_slow.log)
 
@@ -245,8 +247,10 @@ $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/global_route.odb $(TOP_CONFIG) $(cal
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/detail_route.tcl,detail_route)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/route_repair.tcl,route_repair)
 
-$(TOP_FINAL) &: $(TOP_BUILD)/detail_route.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/finish.tcl) $(call stamp,$(FLOW_DIR)/scripts/final_timing.tcl)
+$(TOP_FINAL) &: $(TOP_BUILD)/detail_route.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/finish.tcl) $(call stamp,$(FLOW_DIR)/scripts/final_timing.tcl) \
+  $(call stamp,$(FLOW_DIR)/scripts/corner_spef.tcl)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/finish.tcl,finish)
+	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/corner_spef.tcl,corner_spef)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/final_timing.tcl,final_func)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/final_timing.tcl,final_shift) \
 	  SDC_FILE=$(FLOW_REPO)/constraints/reschen_raw.shift.sdc
@@ -289,13 +293,15 @@ handoff: $(LANE_BUILD)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP_BUILD)/6_final.gds
 	cp $(LANE_BUILD)/read_lane_routed.lef $(HANDOFF)/read_lane/read_lane.lef
 	for corner in slow typ fast; do cp $(LANE_BUILD)/read_lane_routed_$$corner.lib $(HANDOFF)/read_lane/read_lane_$$corner.lib; done
 	cp $(LANE_BUILD)/6_final.v $(HANDOFF)/read_lane/read_lane.v
-	cp $(LANE_BUILD)/6_final.spef $(HANDOFF)/read_lane/read_lane.spef
+	cp $(LANE_BUILD)/6_final.spef $(HANDOFF)/read_lane/read_lane_typ.spef
+	for corner in slow fast; do cp $(LANE_BUILD)/6_final_$$corner.spef $(HANDOFF)/read_lane/read_lane_$$corner.spef; done
 	cp $(LANE_SDC) $(HANDOFF)/read_lane/
 	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/reschen_raw/reschen_raw.gds
 	cp $(TOP_BUILD)/reschen_raw_routed.raw.lef $(HANDOFF)/reschen_raw/reschen_raw.lef
 	for corner in slow typ fast; do cp $(TOP_BUILD)/reschen_raw_routed_$$corner.lib $(HANDOFF)/reschen_raw/reschen_raw_$$corner.lib; done
 	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/reschen_raw/reschen_raw.v
-	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/reschen_raw/reschen_raw.spef
+	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/reschen_raw/reschen_raw_typ.spef
+	for corner in slow fast; do cp $(TOP_BUILD)/6_final_$$corner.spef $(HANDOFF)/reschen_raw/reschen_raw_$$corner.spef; done
 	cp $(TOP_SDC) $(HANDOFF)/reschen_raw/
 	cp build/platform/longlife.sdc $(HANDOFF)/
 

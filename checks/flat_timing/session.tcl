@@ -31,21 +31,21 @@ switch $view {
   flat {
     set design reschen_raw
     set netlists [list [need "lane netlist" $::env(LANE_NETLIST)] [need "top netlist" $::env(TOP_NETLIST)]]
-    set spef [need "top SPEF" $::env(TOP_SPEF)]
-    set lane_spef [need "lane SPEF" $::env(LANE_SPEF)]
+    set spef [need "top SPEF" [string map [list CORNER $corner] $::env(TOP_SPEF)]]
+    set lane_spef [need "lane SPEF" [string map [list CORNER $corner] $::env(LANE_SPEF)]]
     set sdc constraints/reschen_raw.$mode.sdc
   }
   top {
     set design reschen_raw
     lappend libs [need "lane timing view" [string map [list CORNER $corner] $::env(LANE_VIEW)]]
     set netlists [list [need "top netlist" $::env(TOP_NETLIST)]]
-    set spef [need "top SPEF" $::env(TOP_SPEF)]
+    set spef [need "top SPEF" [string map [list CORNER $corner] $::env(TOP_SPEF)]]
     set sdc constraints/reschen_raw.$mode.sdc
   }
   lane {
     set design read_lane
     set netlists [list [need "lane netlist" $::env(LANE_NETLIST)]]
-    set spef [need "lane SPEF" $::env(LANE_SPEF)]
+    set spef [need "lane SPEF" [string map [list CORNER $corner] $::env(LANE_SPEF)]]
     set sdc constraints/read_lane.$mode.sdc
   }
 }

@@ -38,6 +38,10 @@ export ASPECT = 1.6
 export MACRO_HALO = 10
 export LANE_HALO = 2
 export CLOCK_WINDOW = 12
+# cell-free rows at the centre channel's mouths (top_floorplan.tcl)
+export MOUTH_MARGIN = 10
+export MOUTH_DEPTH = 18.9
+export CROSSING_DEPTH = 7.56
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
@@ -68,7 +72,8 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 250
 export SRAM_CLOCK_ADVANCE = 0.7
 export SRAM_CLOCK_BUFFER_DELAY = 0.15
-export SETUP_SLACK_MARGIN = 0.05
+# run T1 lost 0.023 ns of setup from the global routes to the final extraction
+export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
 
 # lane trunk and the register tree's delay at its root

@@ -12,15 +12,25 @@ export TOPMETAL1_PITCH = 3.28
 export ROUTING_ADJUSTMENTS = Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0
 export CONGESTION_ITERATIONS = 100
 
+# antenna repair on the global routes with diodes alone (global_route.tcl)
+export GLOBAL_ANTENNA_ARGS = -diode_only
+
 # overflow left to the detailed router after the design repair on global routes
 export ROUTE_REPAIR_OVERFLOW = 4
+
+# slew margin (%) of the design repair on global routes: in run T1, at 20,
+# 159 pins were over the limit at sign-off's slow corner (maximum RC) and 38
+# at typical, on nets that detailed routing drew longer than their global
+# routes and that carry the antenna diodes added after the repair
+export ROUTE_REPAIR_SLEW_MARGIN = 35
 
 # detailed routing: the router's 7th iteration (its first over the guides'
 # tiles) ran for over an hour on one thread in an earlier try of run T1;
 # -droute_end_iter 7 ends the route after that iteration (19 minutes on one
 # thread, 64 violations before and after); -droute_end_iter 5 ran iterations
 # 0 to 5 only
-export DROUTE_END_ITER = 7
+# Run T2 stops after iteration 6, since the 7th changed nothing in T1.
+export DROUTE_END_ITER = 6
 
 # The repair stages on the routed database (route_repair.tcl,
 # hotspot_eco.tcl) met the guides' tiles from iteration 5 on, 15 minutes

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/scripts/load_corners.tcl
 set ::clock_tree_built 1
 load_stage 6_final
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(STAGE_DIR)/6_final.spef
+  read_spef -corner $corner $::env(STAGE_DIR)/6_final_$corner.spef
 }
 set mode [lindex [split [file tail $::env(SDC_FILE)] .] 1]
 report_corners final_$mode

@@ -82,6 +82,7 @@ global_route -congestion_iterations $iterations -congestion_report_file $congest
 puts "route: global route in [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_corners global_route
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $::env(STAGE_DIR)/global_route.before_repair.rpt
 
 # setup and hold on the global routes, repaired only where they miss
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap"
@@ -91,7 +92,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/global_route.repair_congestion.rpt
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# GLOBAL_ANTENNA_ARGS: the top repairs with diodes alone, since in run T2
+# the parasitic estimate after the repair crashed (signal 11 in
+# MakeWireParasitics::layerRC) on the global routes that the jumpers changed
+set antenna_args [expr {[info exists ::env(GLOBAL_ANTENNA_ARGS)] ? $::env(GLOBAL_ANTENNA_ARGS) : {}}]
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 {*}$antenna_args
 check_placement -verbose
 global_connect
 check_antennas

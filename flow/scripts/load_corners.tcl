@@ -20,11 +20,25 @@ foreach {corner cell_corner sram_corner} {
 # Without -corner the platform's wire and layer values reach only one
 # corner, and estimates on global routes then crash in the other, so the
 # file is read once a corner with the corner added to each command.
+# Sign-off times the slow corner with maximum RC and the fast one with
+# minimum RC, about 12% of capacitance either side of nominal (run T1: wire
+# capacitance 379 pF at slow, 339 pF at typical, 298 pF at fast; the flow's
+# extraction of T1 scaled by 1.12 in capacitance alone gave sign-off's setup
+# at slow exactly). Every estimate and repair from the clock tree on takes
+# the same factors, and corner_spef.tcl writes the final extraction so.
+set ::rc_capacitance_factor {slow 1.12 fast 0.88}
 proc read_rc {} {
   foreach corner {slow fast} {
+    set factor [dict get $::rc_capacitance_factor $corner]
     foreach command {set_layer_rc set_wire_rc} {
       rename ::$command ::corner_$command
-      proc ::$command {args} "::corner_$command {*}\$args -corner $corner"
+      proc ::$command {args} "
+        set at \[lsearch -exact \$args -capacitance\]
+        if {\$at >= 0} {
+          lset args \[expr {\$at + 1}\] \[expr {\[lindex \$args \[expr {\$at + 1}\]\] * $factor}\]
+        }
+        ::corner_$command {*}\$args -corner $corner
+      "
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
     foreach command {set_layer_rc set_wire_rc} {

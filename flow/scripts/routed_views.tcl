@@ -17,7 +17,8 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_input_transition 0.0 [get_ports -quiet $clock_ports]
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(STAGE_DIR)/6_final.spef
+# the corner's extraction (corner_spef.tcl), nominal at typical
+read_spef $::env(STAGE_DIR)/6_final[expr {$corner eq "typ" ? "" : "_$corner"}].spef
 
 puts [format "timing routed %s: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, TNS %.2f ns" $corner \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]

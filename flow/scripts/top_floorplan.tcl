@@ -93,6 +93,23 @@ set channel_right [[$lane3 getBBox] xMin]
 odb::dbBlockage_create $block $channel_left [[$lane2 getBBox] yMin] $channel_right [expr {$window_y - $window}]
 odb::dbBlockage_create $block $channel_left [expr {$window_y + $window}] $channel_right [[$lane2 getBBox] yMax]
 
+# About 110 of the top's nets run through the centre channel on Metal2 and
+# Metal4 and fan out into the strip at the north lanes' north edge, and
+# some of them into the crossing of the channels. With cells in the first
+# rows at those two mouths, the detailed router left its violations there
+# (run T1: 60 at the north mouth, 10 at the crossing). The rows within
+# MOUTH_MARGIN of the channel's sides take no cells for MOUTH_DEPTH above
+# the north lanes and for CROSSING_DEPTH below them.
+set margin_x [dbu $::env(MOUTH_MARGIN)]
+set lanes_top [[$lane2 getBBox] yMax]
+set lanes_bottom [[$lane2 getBBox] yMin]
+odb::dbBlockage_create $block [expr {$channel_left - $margin_x}] $lanes_top \
+  [expr {$channel_right + $margin_x}] [expr {$lanes_top + [dbu $::env(MOUTH_DEPTH)]}]
+odb::dbBlockage_create $block [expr {$channel_left - $margin_x}] [expr {$lanes_bottom - [dbu $::env(CROSSING_DEPTH)]}] \
+  [expr {$channel_right + $margin_x}] $lanes_bottom
+puts [format "floorplan: no cells within %.2f um of the centre channel for %.2f um above the north lanes and %.2f um below them" \
+  $::env(MOUTH_MARGIN) $::env(MOUTH_DEPTH) $::env(CROSSING_DEPTH)]
+
 proc port_bits {name} {
   set bits {}
   foreach bterm [[ord::get_db_block] getBTerms] {

@@ -62,7 +62,7 @@ if {[info exists ::env(CHANNEL_KEEPOUT)]} {
 # legalized and run again.
 detailed_placement -max_displacement {1200 600}
 set pass 0
-while {[catch {repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 10000} message]} {
+while {[catch {repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin 20 -max_wire_length 10000} message]} {
   incr pass
   puts "route: repair_design stopped on an unplaced buffer ($message), pass $pass"
   if {$pass == 4} {
@@ -104,7 +104,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/top_route_repair.congestion.rpt
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 {*}$::env(GLOBAL_ANTENNA_ARGS)
 check_placement -verbose
 global_connect
 check_antennas
