@@ -276,6 +276,9 @@ The 1.6:1 outline leaves the strip sparsely used (the top's own cells fill about
      - south, Metal4
      - at the foot of the centre channel, from where they rise to the north lanes
 
+About 110 of the top's nets run through the centre channel between the north lanes on Metal2 and Metal4 and fan out into the strip at the north lanes' north edge, and some of them into the crossing of the channels.
+Rows within 10 um of the channel's sides (``MOUTH_MARGIN``) take no cells for 18.9 um above the north lanes (``MOUTH_DEPTH``, five rows) and 7.56 um below them (``CROSSING_DEPTH``), as placement blockages: in run T1 the detailed router left 60 violations at the north mouth, among the first rows' cells and seven buffers of the design repair, and 10 at the crossing; in run T2, with the blockages, none was left at either place.
+
 The lane abstract obstructs Metal1 to Metal5 over the whole lane (Metal3 and Metal4 leave a 1 um band at the edges for pin access) and nothing on TopMetal1 but its straps, which are its pins.
 The top can therefore route over the lanes on TopMetal1 between those straps.
 
@@ -309,6 +312,8 @@ Top power grid
 Each lane is joined from TopMetal2 by a macro grid that holds only ``add_pdn_connect`` between TopMetal2 and the lane's TopMetal1 pins.
 pdngen draws the core's TopMetal1 straps across the whole core, so the grid script cuts them at the lanes and removes their vias there, leaving the lanes' TopMetal1 to their own straps and the top's signals.
 Because the straps stop at the lanes, the rows between the lane rows and the north strip would otherwise hang on TopMetal2 alone, which ``check_power_grid`` does not accept as one piece, so a ``VDD`` and ``VSS`` pair runs the full height of the centre channel and ties every part of the grid together in metal.
+The pair stands in the middle of the channel, its first strap centred 3.8 um west of the channel's centre line.
+In run T2 it stood 11 um east of the centre line, 1.44 um from ``u_lane3``, closer than TopMetal1's spacing of 1.64 um, and two of the top's nets that dropped from TopMetal1 there broke it (two TM1.b markers, three TopMetal1 and two Metal5 spacing violations at sign-off).
 
 Scan
 ----
@@ -397,6 +402,12 @@ Every run uses at most 8 threads (``FLOW_CORES``).
      - the lane from a clean checkout through global placement, with the checks below
    * - ``lane-check-fails``
      - the floorplan check on a wrong setting, which must fail
+
+The sign-off run times the slow corner with maximum RC and the fast one with minimum RC.
+On this kit that is the nominal extraction with its coupling and ground capacitance scaled by 1.12 at slow and 0.88 at fast, resistance as nominal: the flow's extraction of run T1 so scaled gave sign-off's setup at slow exactly (-0.434 ns, TNS -2.40 ns), and sign-off's wire capacitance in T1 was 379 pF at slow, 339 pF at typical and 298 pF at fast.
+From the clock tree on, every estimate of the flow takes the same factors (``read_rc`` in ``load_corners.tcl``), and ``corner_spef.tcl`` writes the final extraction at each corner (``6_final_slow.spef``, ``6_final_fast.spef``, with ``6_final.spef`` the nominal one for typical), which the final reports, the routed views, the hand-off and flat timing read.
+Placement and the views of the placed lane still read the nominal values.
+On run T1 the flow's fast corner read 6 ps less hold than sign-off (+0.022 ns against +0.028 ns).
 
 Every stage fails on a constraint name that matches nothing (its log is searched for OpenSTA's "not found" warnings).
 ``flow/scripts/integrity.tcl`` fails on a name in either mode's SDC that matches nothing, on anything ``check_setup`` lists (unconstrained endpoints, unclocked registers, missing input delays, loops), on a macro outside the core, off the manufacturing grid, not fixed or overlapping another, and on a supply pin that is not on a supply net or a supply net that ``check_power_grid`` finds in pieces once the cells are legal.
@@ -702,6 +713,9 @@ The nearest such nets are the tree's first level, 764 um and 667 um away, and th
 Every SRAM input met hold at both corners after the tree.
 ``CLOCK_TRUNK`` is set on the 134 trunk nets, the lane trunk and the root chain among them.
 
+``hclk``'s 81 sinks lie within about 200 x 420 um, less than the buffer distance, so the builder drops its H-tree's inner levels and its root drove all 16 leaf buffers in run T2, over the kit's fanout limit of 8 (sign-off ``electrical``).
+After the builder, ``top_cts.tcl`` splits every clock net with more than eight loads by position into groups of eight at most, each behind an ``sg13g2_buf_8`` at the group's centre; in run T3 that is ``clknet_0_hclk`` alone, now with two buffers.
+
 Centre channel and TopMetal1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -727,12 +741,16 @@ Placement had buffered them for their shorter estimate.
 ``top_route_repair.tcl`` therefore repairs slew and load again on the global routes with the clock buffers held in place, and routes globally again.
 A buffer that splits a wire over a lane lands where no row is, so the legalizer is given a reach of 1,200 um across and 600 um along the rows, and a repair that stops on such a buffer is legalized and run again.
 The new route may leave up to ``ROUTE_REPAIR_OVERFLOW`` (4) units of overflow where nets jog from TopMetal1 over a lane into the window of the centre channel, which the detailed router clears.
-The stage then repairs setup and hold on the new routes and places the antenna diodes.
+The router writes its congestion report only where it leaves overflow, so the stage removes an earlier run's report first and counts a missing one as none; until run T3 it read T1's stale report and printed 2 units for every later run.
+The new routes differ from those that the first repair saw: in run T2 they left 73 pins over the slew limit at slow, and sign-off found 98.
+From run T3 a second repair works on the new routes, with the changed nets routed again by increment.
+The stage then repairs setup (margin 0.1 ns) and hold on the routes, with a hold margin of 0.12 ns (``ROUTE_REPAIR_HOLD_MARGIN``), since run T2 went from +0.058 ns of hold there to -0.019 ns at sign-off's fast corner on an input path (``fmt_data[0]`` to ``u_write_distributor/hold_data[0]``), and places the antenna diodes.
+Both antenna repairs on the global routes use diodes alone at the top (``GLOBAL_ANTENNA_ARGS = -diode_only``): in run T2 the parasitic estimate after a repair that had inserted 259 jumpers crashed (signal 11 in ``MakeWireParasitics::layerRC``), and with diodes alone it did not.
 
 The lane's abstract leaves a 1 um band of Metal3 and Metal4 open along its edges for pin access, but the lane's own wires reach into it beside the pins, and a top wire touched one there (sign-off ``lvs``, macro edge).
 ``lane_edge_obstructions.tcl`` closes the band with routing obstructions, 544 in all, except at the pins themselves.
 
-The detailed router stops after its iteration 7 (``DROUTE_END_ITER`` in ``flow/reschen_raw/route.mk``).
+The detailed router stops after its iteration 6 (``DROUTE_END_ITER`` in ``flow/reschen_raw/route.mk``; 7 until run T1).
 In run T1 its iterations 0 to 6 took about 14 minutes on 8 threads, from 20,876 violations to 64; iteration 7, its first over the guides' tiles, then ran 19 minutes on one thread and left 64, and an earlier try without the bound ran such an iteration for over an hour.
 Two antenna rounds (95 diodes, then one net) and their routes left 211 violations, 180 of them at the north end of the centre channel, where it meets the strip (in the square x 1,000 to 1,100 um, y 2,000 to 2,100 um).
 There the lane's north-edge pins on Metal4, 1.92 um apart, meet the strip's first rows, where the design repair on the global routes had legalized seven of its ``sg13g2_buf_8`` buffers beside the lane trunk's buffer.

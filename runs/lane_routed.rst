@@ -139,3 +139,37 @@ The lane was routed again from global placement (``make lane-final lane-gds lane
 
 The routed view session gives a mean register arrival of 1.292 ns at the slow corner (1.289 ns in R2).
 The abstract is the same as R2's, pin for pin, so the top's placement stands on it.
+
+Fourth pass (run R4)
+--------------------
+
+The sign-off run times the slow corner with maximum RC and the fast one with minimum RC, and on this kit that is the nominal extraction with its capacitance scaled by 1.12 and 0.88 (the top's run T1 showed it; see :doc:`top_routed`).
+From R4 on, every estimate of the flow from the clock tree on takes those factors (``load_corners.tcl``), and ``corner_spef.tcl`` writes the final extraction at each corner (``6_final_slow.spef``, ``6_final_fast.spef``), which the final reports, the routed views and flat timing read.
+The lane was routed again from its clock tree (``make lane-gds lane-routed-views lane-views``, 8 threads, about 8 minutes), and a second time from global routing after a change to ``global_route.tcl`` that leaves the lane's settings as they were; the second run gave the same figures.
+``signoff run signoff/read_lane.toml --record`` passed every check both times (run R4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R3
+     - R4
+   * - setup slack, slow
+     - +0.312 ns
+     - +0.225 ns
+   * - hold slack, fast
+     - +0.032 ns
+     - +0.009 ns
+   * - clock latency, skew
+     - 1.49 ns, 0.39 ns
+     - 1.56 ns, 0.29 ns
+   * - static IR drop
+     - 0.08%
+     - 0.08%
+   * - cell area
+     - 290,538 um2
+     - 290,366 um2
+
+The flow's own final report of R4 reads +0.185 ns of setup at slow and +0.011 ns of hold at fast on the corner extractions, against +0.225 ns and +0.009 ns at sign-off.
+Hold at fast has 9 ps to spare; the repair on the global routes left +0.050 ns there, and detailed routing took 39 ps of it.
+The routed view session gives a mean register arrival of 1.375 ns at the slow corner (1.292 ns in R3), since the view now reads the slow extraction.

@@ -322,3 +322,98 @@ Not checked
 -----------
 
 Flat timing and the level checks read the flow's one nominal SPEF at both corners, where the sign-off run takes maximum RC at slow (capacitance 1.12 times nominal).
+
+Run T2
+------
+
+T2 is the top rebuilt from synthesis on the R4 lane with five changes, each from a finding of T1:
+
+* every estimate from the clock tree on, and the final extraction, at sign-off's corners: capacitance 1.12 times nominal at slow and 0.88 at fast (``load_corners.tcl``, ``corner_spef.tcl``);
+* no cells within 10 um of the centre channel's sides for five rows above the north lanes and two rows below them (``MOUTH_MARGIN``, ``MOUTH_DEPTH``, ``CROSSING_DEPTH``);
+* the design repair on the global routes at a slew margin of 35% (``ROUTE_REPAIR_SLEW_MARGIN``, 20 in T1), a setup margin of 0.1 ns (0.05 in T1);
+* the detailed router stopped after iteration 6 (7 in T1);
+* antenna repair on the global routes with diodes alone: the first try of T2's route stage inserted 259 jumpers and the parasitic estimate after it crashed (signal 11 in ``MakeWireParasitics::layerRC``), twice on the same input.
+
+The first global route of T2 timed at -8.318 ns at slow before any repair: ``net11922`` (``wc_data[34]``), whose driver and both loads lie in the channel between the rows of lanes within 274 um of each other, was routed west along the channel, down the die's west margin, along its south edge and up its east margin, 6.2 mm in all, because Metal3 and Metal5 across the crossing were nearly full (75 and 57 global-route wires crossing x = 1,009 um between the rows of lanes).
+32 nets had global routes over 3 mm.
+The repairs on the global routes took setup to +0.108 ns at slow; 73 pins stayed over the slew limit at slow.
+
+A probe halved the vertical capacity of Metal2 and Metal4 in the centre channel between the north lanes (``set_global_routing_region_adjustment``), so that more of the south lanes' nets would come down over the north lanes on TopMetal1: TopMetal1 went from 1.9% to 5.0% of its capacity, but Metal3 overflowed by 2 units at the crossing, and by 3 at an adjustment of 0.3; it is not used.
+
+Detailed routing (8 threads, 37 minutes with two antenna rounds of 76 and 6 diodes) went from 18,159 violations to 19 in iteration 4 and left 30, none at the north mouth or at the crossing; 12 were Metal2 spacing to ``VDD`` in the centre channel and 7 on TopMetal1 beside ``u_lane3``.
+The flow's final report on the corner extractions read +0.517 ns of setup at slow and -0.017 ns of hold at fast.
+
+``signoff run signoff/reschen_raw.toml --record`` on T2 took 26 minutes, DRC included:
+
+::
+
+   SIGNOFF FAIL reschen_raw (not signed off): 25 passed; failed: lvs; open: routing, drc, slack, electrical
+   fail pending/*: nothing fails under the pending row reschen_raw:lvs: remove the row
+   fail slew/func/slow_1p08V_125C: 98 pins over; worst place11918/A 1.38 ns (at most 0.9), ANTENNA_81/A 1.38 ns (at most 0.9)
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_hclk/X 16 (at most 8)
+   fail slew/func/typ_1p20V_25C: 6 pins over; worst u_rewrite_buffer/place12545/A 0.9329 ns (at most 0.9)
+   fail hold/func/fast_1p32V_m40C: -0.019238 ns (at least 0), fmt_data[0] to u_write_distributor/hold_data[0]$_DFFE_PP_/D; 2 of 6666 endpoints miss
+   fail rules/Metal_Spacing/Metal5: 2 ... inst:u_lane3 and net12559 at 1043.435 2024.820 um, inst:u_lane3 and net13684 at 1043.435 1130.000 um
+   fail rules/Metal_Spacing/TopMetal1: 3 ... VDD and net12559 at 1042.080 2025.410 um, ... VDD and net13684 at 1042.080 1130.000 um
+   fail rule/TM1.b: 2 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 um.' at (1042.08, 1130.00), (1042.08, 2025.41)
+
+The run's verdict is FAIL only because LVS now passes under its pending row; without that row it is OPEN on routing, DRC, slack (hold) and electrical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off run
+     - T1
+     - T2
+   * - setup WNS, slow
+     - -0.434 ns, 62 endpoints
+     - +0.517 ns
+   * - hold WNS, fast
+     - +0.028 ns
+     - -0.019 ns, 2 endpoints
+   * - pins over the slew limit, slow / typical / fast
+     - 159 / 38 / 16
+     - 98 / 6 / 0
+   * - pins over the fanout limit
+     - 0
+     - 1 (``clkbuf_0_hclk``, 16)
+   * - router rule violations and shorts
+     - 73 and 32
+     - 5 and 0
+   * - LVS
+     - 7 shorts
+     - clean
+   * - DRC markers
+     - 15
+     - 2 (TM1.b)
+   * - clock latency, skew, port skew
+     - 2.80, 0.21, 0.16 ns
+     - 2.92, 0.23, 0.15 ns
+   * - static IR drop
+     - 0.20%
+     - 0.97%
+   * - power
+     - 83.9 mW
+     - 84.0 mW
+   * - cells placed at the top, cell area
+     - 25,600, 403,795 um2
+     - 26,111, 410,214 um2
+
+The routed die outline is unchanged, 2,052.48 x 3,284.82 um.
+The TopMetal1 and Metal5 misses lie where the centre channel's power pair stood 1.44 um from ``u_lane3``'s edge, less than TopMetal1's spacing, and two nets dropped from TopMetal1 beside it.
+The hold miss is an input path whose hold fell from +0.058 ns on the global routes to -0.019 ns.
+The fanout miss is the root of ``hclk``'s tree, whose sinks lie closer together than the buffer distance, so that the builder dropped the tree's inner levels.
+
+Own checks on T2 (netlists, databases and extractions copied aside before T3 overwrote them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``flat-timing``
+     - fail: hold -0.069 ns flat at slow and -0.040 ns at fast, on ``fmt_data[0]`` to ``u_write_distributor/hold_data[0]``, whose input delay counts from the mean register arrival, which flat timing takes over the lanes' registers too; setup +0.489 ns flat at slow
+   * - ``level-checks``
+     - pass
+   * - trunk report (``trunk_report.tcl`` on T2's database)
+     - fail: ``lane_trunk_4_clk`` and ``lane_trunk_6_clk`` each have a segment on Metal3 in the centre channel, away from a pin (1036.22, 2074.28 and 1027.10, 1207.40); 375 pin escapes, 1,010 um

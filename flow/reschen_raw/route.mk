@@ -12,6 +12,11 @@ export TOPMETAL1_PITCH = 3.28
 export ROUTING_ADJUSTMENTS = Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0
 export CONGESTION_ITERATIONS = 100
 
+# hold margin (ns) of the timing repair on the global routes: run T2 went
+# from +0.058 ns there to -0.019 ns at sign-off's fast corner (fmt_data[0]
+# to u_write_distributor/hold_data[0])
+export ROUTE_REPAIR_HOLD_MARGIN = 0.12
+
 # antenna repair on the global routes with diodes alone (global_route.tcl)
 export GLOBAL_ANTENNA_ARGS = -diode_only
 

@@ -91,11 +91,20 @@ proc second_stage {inst} {
   return ""
 }
 
+# A second stage is pulled in behind its first only from the same chain: in
+# run T2 a synchronizer whose stages fell into two chains' bands had its
+# second stage stitched into both chains, so that its output fed two scan
+# inputs and one chain was cut (scan-shift-top, u_register_bridge/
+# u_request_sync).
 proc pair_synchronizers {chain} {
+  set members {}
+  foreach inst $chain {
+    dict set members $inst 1
+  }
   set seconds {}
   foreach inst $chain {
     set second [second_stage $inst]
-    if {$second ne ""} {
+    if {$second ne "" && [dict exists $members $second]} {
       dict set seconds $second $inst
     }
   }
@@ -106,9 +115,12 @@ proc pair_synchronizers {chain} {
     }
     lappend ordered $inst
     set second [second_stage $inst]
-    if {$second ne ""} {
+    if {$second ne "" && [dict exists $members $second]} {
       lappend ordered $second
     }
+  }
+  if {[llength $ordered] != [llength $chain]} {
+    error "scan: pairing the synchronizers gave [llength $ordered] registers for [llength $chain]"
   }
   return $ordered
 }
@@ -240,6 +252,7 @@ proc stitch_chains {flops chains} {
   set strip [ord::microns_to_dbu 20]
 
   set index 0
+  set stitched {}
   foreach ports $chains {
     lassign $ports scan_in scan_out
     set members [lrange $sorted [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
@@ -249,6 +262,10 @@ proc stitch_chains {flops chains} {
     set first [port_buffer $scan_in]
     set previous [[iterm_of $first X] getNet]
     foreach inst $chain {
+      if {[dict exists $stitched $inst]} {
+        error "scan: [$inst getName] is in two chains"
+      }
+      dict set stitched $inst 1
       [iterm_of $inst SCD] connect $previous
       set previous [[iterm_of $inst Q] getNet]
     }

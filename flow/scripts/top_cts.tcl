@@ -25,6 +25,52 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -repair_clock_nets
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 
+# Where a tree's sinks lie closer together than the buffer distance, the
+# builder drops the H-tree's inner levels and its root drives every leaf
+# buffer (run T2: clkbuf_0_hclk drove 16, over the kit's fanout limit of 8).
+# Such a net's loads are split by position into groups of 8 at most, each
+# behind a buffer of its own at the group's centre.
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]] ? $iterm : ""}
+  }] {}]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}
+  }}} $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] ok ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+    }
+    set name "[$net getName]_split$group"
+    set buffer [odb::dbInst_create [ord::get_db_block] $split_master $name]
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "cts: [$net getName] drove [llength $loads] clock loads, now $groups buffers"
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement

@@ -19,12 +19,16 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch $::env(STRAP_PITCH)
   -offset $::env(STRAP_OFFSET)
 
 # a pair up the centre channel ties the rows between the lanes and the strip
-# in the north to the rest, since the straps stop at the lanes
+# in the north to the rest, since the straps stop at the lanes; the pair is
+# centred in the channel (the offset places the first strap's centre), since
+# a pair 11 um east of the centre left 1.44 um to u_lane3, less than
+# TopMetal1's spacing, and the top's nets that dropped from TopMetal1 there
+# broke it (run T2: 3 TopMetal1 and 2 Metal5 spacing violations)
 set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [find_insts read_lane]]
 set channel_left [[[lindex $lanes 0] getBBox] xMax]
 set channel_right [[[lindex $lanes 1] getBBox] xMin]
 set core_left [[[ord::get_db_block] getCoreArea] xMin]
-set pair_offset [expr {[microns [expr {($channel_left + $channel_right) / 2 - $core_left}]] + 7.0}]
+set pair_offset [expr {[microns [expr {($channel_left + $channel_right) / 2 - $core_left}]] - (2.2 + 5.4) / 2}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 5.4 -pitch 200.0 \
   -offset $pair_offset -number_of_straps 1
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

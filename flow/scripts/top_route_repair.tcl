@@ -60,22 +60,29 @@ if {[info exists ::env(CHANNEL_KEEPOUT)]} {
 # the nearest one, beyond the legalizer's usual reach. The legalizer is
 # given that reach first, and a repair that stops on such a buffer is
 # legalized and run again.
-detailed_placement -max_displacement {1200 600}
-set pass 0
-while {[catch {repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin 20 -max_wire_length 10000} message]} {
-  incr pass
-  puts "route: repair_design stopped on an unplaced buffer ($message), pass $pass"
-  if {$pass == 4} {
-    error "route: repair_design stopped $pass times"
+# A repair that stops more than PASSES times fails the stage, or with
+# REQUIRED 0 is left where it stopped (its buffers legalized), since a later
+# round only improves on the first.
+proc repair_design_legalized {passes required} {
+  detailed_placement -max_displacement {1200 600}
+  set pass 0
+  while {[catch {repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin 20 -max_wire_length 10000} message]} {
+    incr pass
+    puts "route: repair_design stopped on an unplaced buffer ($message), pass $pass"
+    if {$pass == $passes} {
+      if {$required} {
+        error "route: repair_design stopped $pass times"
+      }
+      puts "route: repair_design left after $pass stops"
+      break
+    }
+    detailed_placement -max_displacement {1200 600}
   }
   detailed_placement -max_displacement {1200 600}
 }
-detailed_placement -max_displacement {1200 600}
+repair_design_legalized 4 1
 foreach blockage $keepouts {
   odb::dbBlockage_destroy $blockage
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
@@ -83,25 +90,44 @@ check_placement -verbose
 # it. The new buffers leave a unit or two of overflow where nets jog from
 # TopMetal1 over a lane into the centre channel's window, which the detailed
 # router clears, so up to ROUTE_REPAIR_OVERFLOW units pass here.
+# The router writes the report only where it leaves overflow, so an
+# earlier run's report is removed first and a missing one counts as none.
 set congestion $::env(STAGE_DIR)/top_route_repair.congestion.rpt
+file delete -force $congestion
 global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -congestion_report_file $congestion \
   -verbose -allow_congestion
 set overflow 0
-set file [open $congestion]
-foreach {match units} [regexp -all -inline {overflow:(\d+)} [read $file]] {
-  incr overflow $units
+if {[file exists $congestion]} {
+  set file [open $congestion]
+  foreach {match units} [regexp -all -inline {overflow:(\d+)} [read $file]] {
+    incr overflow $units
+  }
+  close $file
 }
-close $file
 puts "route: global route overflow $overflow after the repair"
 if {$overflow > $::env(ROUTE_REPAIR_OVERFLOW)} {
   error "route: global route overflow $overflow is more than $::env(ROUTE_REPAIR_OVERFLOW)"
 }
+
+# The new routes differ from those that the repair saw, and in run T2 left
+# 73 pins over the slew limit at slow; a second repair works on them, with
+# the changed nets routed again by increment.
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/top_route_repair.round2.rpt
+# in run T3 it stopped four times on buffers over the lanes
+repair_design_legalized 8 0
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/top_route_repair.round2_congestion.rpt
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 estimate_parasitics -global_routing
 report_corners global_route_repaired_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
+repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -setup_margin 0.0
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1200 600}
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/top_route_repair.congestion.rpt
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 {*}$::env(GLOBAL_ANTENNA_ARGS)
