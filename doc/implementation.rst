@@ -320,7 +320,10 @@ Scan
 
 ``scan_replace`` swaps every flop for its scan twin right after the floorplan, before the grid exists, because it fails on IHP once the grid is built.
 After global placement the chains are stitched by location: the flops of one clock domain are sorted south to north into equal bands, one band a chain, and each band is walked as a serpentine in 20 um strips.
-A synchronizer's first stage is always followed in its chain by its own second stage, so its output reaches no other register.
+A synchronizer's first stage is followed in its chain by its own second stage, so its output reaches no other register, where both stages fall into the same band.
+Until run T3 the second stage was pulled in from any band: in runs T2 and T3 ``u_register_bridge/u_request_sync``'s stages fell into two bands, so its second stage was stitched into both chains, its output fed two scan inputs and chain 18 was cut (``scan-shift-top`` on T2: "chain scan_in[18] branches after u_register_bridge/u_request_sync/data_out"; 1,003 registers listed in chain 18 of T3).
+``scan_stitch.tcl`` now pairs stages within a chain only, and stops on a register that it would stitch into two chains; run with the old pairing on T3's placement, it stopped with "u_register_bridge/u_request_sync/data_out$_DFF_PN0_ is in two chains", and with the new one it stitched 1,002, 1,002, 1,002 and 81 registers.
+The routed T3 still carries the cut chain; the fix reaches the layout with the next run from global placement.
 Each chain ends on a quiet register, one whose D input reads, through logic and other registers, only registers with a reset: no input port, no SRAM or lane, and no register without a reset (``is_quiet`` in ``scan_stitch.tcl``, with a cone of at most 4,000 cells).
 Its ``scan_out`` is then known from the reset on in functional mode, while the chain is idle.
 The lane's four chains end so (run R3). The top's registers read the lanes and the bus, and only 2 of its 3,087 scan registers are quiet, so a top chain without one ends on its last register with a reset, which the four-state reset run judges; the top of run T1 was stitched before this rule, by the last register with a reset.
@@ -337,7 +340,7 @@ Each ``scan_in`` and ``scan_out`` port gets a ``sg13g2_buf_4`` beside its pin, a
      - 539, 539, 539, 538
    * - ``reschen_raw``
      - lane N on bits 4N+3 to 4N, 16 to 18 the top's ``clk`` registers, 19 its ``hclk`` registers
-     - 1001, 1001, 1001 and 81 in the top
+     - 1002, 1002, 1002 and 81 in the top
 
 Placement
 ---------

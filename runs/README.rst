@@ -128,3 +128,33 @@ Hold, overflow and DRC are not measured before routing.
      - 15 markers
      - 403,795
      - :doc:`top_routed`
+   * - R4
+     - ``read_lane``
+     - routed again with the flow at sign-off's corners (maximum RC at slow, minimum at fast), GDS, whole sign-off run
+     - +0.225
+     - 0
+     - +0.009 (fast)
+     - 0
+     - 0
+     - 290,366
+     - :doc:`lane_routed`
+   * - T2
+     - ``reschen_raw``
+     - rebuilt from synthesis on R4, cell-free mouths of the centre channel, detailed route (30 violations left), GDS, whole sign-off run
+     - +0.517
+     - 0
+     - -0.019 (fast)
+     - 0 before detailed routing
+     - 2 markers
+     - 410,214
+     - :doc:`top_routed`
+   * - T3
+     - ``reschen_raw``
+     - rebuilt from the grid with T2's fixes; stopped in the global-route stage (GRT-0116 in the second design repair's incremental route), not routed
+     - -1.228 on the global routes before repair
+     - -27.26
+     - +0.063 (fast)
+     - 0 after the first repair
+     - not run
+     - 
+     - :doc:`top_routed`

@@ -417,3 +417,20 @@ Own checks on T2 (netlists, databases and extractions copied aside before T3 ove
      - pass
    * - trunk report (``trunk_report.tcl`` on T2's database)
      - fail: ``lane_trunk_4_clk`` and ``lane_trunk_6_clk`` each have a segment on Metal3 in the centre channel, away from a pin (1036.22, 2074.28 and 1027.10, 1207.40); 375 pin escapes, 1,010 um
+   * - ``scan-shift-top`` (T2's netlist)
+     - fail: "chain scan_in[18] branches after u_register_bridge/u_request_sync/data_out"; that register was stitched into two chains (see the Scan section of the implementation chapter)
+   * - ``reset-xcheck-routed`` (T2's netlist)
+     - pass
+
+The kit's antenna deck made strict, run on T2's GDS (KLayout, one thread), gives 20 markers at 2 gates with a cumulative ratio of at most 202.2 (limit 200, up to 220 taken as standing): an SRAM pin in the strip at (97.7, 3,091.2) and ``u_lane0``'s SRAM pin at (322.5, 819.4); T1 had 74 markers at 14 gates, up to 254.6.
+
+The picture ``top_mouth.png`` shows T2's north mouth of the centre channel (x 995 to 1,090 um, y 2,050 to 2,110 um): the rows above the channel hold only filler, and the channel's wires fan out over them.
+
+Run T3
+------
+
+T3 took T2's fixes for its misses: the centre channel's power pair centred in the channel, ``hclk``'s root split after the tree (``clknet_0_hclk`` then drove two buffers), a second design repair on the new global routes, a hold margin of 0.12 ns on the global routes and the congestion report no longer read stale.
+Its first global route timed at -2.946 ns at slow and -1.228 ns after the route stage's repair.
+The second design repair first stopped four times on buffers over the lanes (``DPL-0036``) and failed the stage; allowed eight stops and with the incremental route after the estimate, its next try stopped in the incremental route on congestion (``GRT-0116``).
+T3 was not routed, and the session ended before another try; the incremental route now allows congestion and leaves it to the stage's overflow count, which has not run yet.
+T3's placement also carries the cut scan chain of T2 (1,003 registers listed in chain 18), since it was stitched before the fix.

@@ -111,13 +111,19 @@ if {$overflow > $::env(ROUTE_REPAIR_OVERFLOW)} {
 
 # The new routes differ from those that the repair saw, and in run T2 left
 # 73 pins over the slew limit at slow; a second repair works on them, with
-# the changed nets routed again by increment.
-global_route -start_incremental
+# the changed nets routed again by increment, in the order of the stock
+# flow (with -start_incremental ahead of the estimate, a route that had left
+# overflow gave no estimate, EST-0005, in run T3).
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/top_route_repair.round2.rpt
 # in run T3 it stopped four times on buffers over the lanes
 repair_design_legalized 8 0
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/top_route_repair.round2_congestion.rpt
+global_route -start_incremental
+detailed_placement -max_displacement {1200 600}
+# In run T3 this incremental route stopped on congestion (GRT-0116); the
+# congestion is now left to the count below. Not yet run with this change.
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/top_route_repair.round2_congestion.rpt \
+  -allow_congestion
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -7,7 +7,7 @@ It is implemented on IHP SG13G2 at 115 MHz under a 15-year long-life library gra
 
 <img src="runs/top_routed.png" width="200" alt="routed top with the four lanes in the south"> <img src="runs/lane_routed.png" width="200" alt="routed lane with its two SRAMs">
 
-The design is **not signed off**. `read_lane` is routed and passes every check of its whole sign-off run (run R3), with every scan chain now ending on a register whose value is known after reset. The top is routed to GDS on the R3 lane (run T1) and has had a whole sign-off run (SIGNOFF OPEN): 25 checks pass, among them levels, clocks, IR drop and crossings; open are setup (-0.434 ns at slow), 159 pins over the transition limit, the router's violations and the DRC and LVS misses that they cause, nearly all at the north end of the centre channel where the north lanes' pins meet the strip. Every miss is listed in `signoff/pending`. The RTL is frozen at commit `9af2420`; a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
+The design is **not signed off**. `read_lane` is routed and passes every check of its whole sign-off run (run R4), now timed by the flow at sign-off's corners (maximum RC at slow, minimum RC at fast). The top is routed to GDS on the R4 lane (run T2) and has had a whole sign-off run: setup is met (+0.517 ns at slow), LVS is clean and the north mouth of the centre channel routes clean; open are hold (-0.019 ns on one input path at fast), 98 pins over the transition limit at slow and one clock buffer over the fanout limit, 5 router violations and 2 DRC markers beside `u_lane3`. The run's verdict reads FAIL only because LVS passed under its pending row, since removed. The own scan shift finds one top chain cut (a stitching fault now fixed in `scan_stitch.tcl`, not yet in a routed top). Run T3, with the fixes for T2's misses, stopped in its global-route stage and was not routed. Every miss is listed in `signoff/pending`. The RTL is frozen at commit `9af2420`; a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
 
 ## Targets
 
@@ -15,17 +15,17 @@ Each figure names its run (records in `runs/`, bench runs by `+test=` name).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channel clock | 115 MHz (8.695 ns) at slow_1p08V_125C with aged derates | lane +0.312 ns; top -0.434 ns (u_lane1/vf_valid to u_rewrite_output), 62 endpoints | R3, T1 |
-| AHB clock | 50 MHz, asynchronous | met, every hclk path of the top | T1 |
-| hold, slow and fast corners | no violation | lane met, +0.032 ns at fast; top met, +0.028 ns at fast | R3, T1 |
+| channel clock | 115 MHz (8.695 ns) at slow_1p08V_125C with aged derates | lane +0.225 ns; top +0.517 ns | R4, T2 |
+| AHB clock | 50 MHz, asynchronous | met, every hclk path of the top | T2 |
+| hold, slow and fast corners | no violation | lane met, +0.009 ns at fast; top -0.019 ns at fast (fmt_data[0] to u_write_distributor), 2 endpoints | R4, T2 |
 | throughput | one block per 640 cycles per lane | 640 cycles between verdicts | bench `workload` |
 | verify latency | at most 50 cycles | 48 cycles worst over twelve runs | bench `gaps` |
-| partition utilization | 56% near square | 59.5% routed, 994.56 x 997.92 um core | R3 |
-| top outline | near 1.6:1, channels at most 35 um | 2,052.48 x 3,284.82 um, channels 34.56 and 34.02 um | T1 |
-| transition limits | 0.9 ns data, 0.5 ns clock | lane met; top 159 pins over 0.9 ns at slow (worst 1.89 ns), clock met | R3, T1 |
-| clock trunks | Metal4 and Metal5 at double width | lane: trunk segments on Metal4 and Metal5 at 0.40 um or more, 570 pin escapes on Metal2 and Metal3 within 20 um of a pin; top: 965 segments on Metal4 and Metal5 at 0.40 um or more, 349 pin escapes, none other | R3, T1 |
-| static IR drop | 3% per rail, 1.5% in each level | lane 0.08%; top 0.20% | R3, T1 |
-| lane size | about 17,000 cells with TAPS 3 to 7 | 15,368 cells at TAPS 7 | R3 |
+| partition utilization | 56% near square | 59.5% routed, 994.56 x 997.92 um core | R4 |
+| top outline | near 1.6:1, channels at most 35 um | 2,052.48 x 3,284.82 um, channels 34.56 and 34.02 um | T2 |
+| transition limits | 0.9 ns data, 0.5 ns clock | lane met; top 98 pins over 0.9 ns at slow (worst 1.38 ns), 6 at typical, clock met | R4, T2 |
+| clock trunks | Metal4 and Metal5 at double width | lane: trunk segments on Metal4 and Metal5 at 0.40 um or more, 570 pin escapes on Metal2 and Metal3 within 20 um of a pin; top: 965 segments on Metal4 and Metal5 at 0.40 um or more, 375 pin escapes, 2 segments of the lane trunk on Metal3 in the centre channel (unmet) | R3, T2 |
+| static IR drop | 3% per rail, 1.5% in each level | lane 0.08%; top 0.97% | R4, T2 |
+| lane size | about 17,000 cells with TAPS 3 to 7 | 15,368 cells at TAPS 7 | R4 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` in CI |
 | mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 19 of 20 at both levels | sign-off `mutants` in CI |
 
