@@ -57,6 +57,8 @@ export SCAN_GROUPS = clk {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} 
 export PLACE_HEADROOM = 0.10
 export PLACE_DENSITY_MIN = 0.55
 export GPL_TIMING_DRIVEN = 1
+# port buffers beside their ports (detail_place.tcl)
+export PORT_BUFFERS_AT_PORTS = 1
 
 # floorplan targets held by the check
 export ASPECT_MIN = 1.55

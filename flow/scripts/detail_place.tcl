@@ -23,6 +23,37 @@ foreach sram [find_insts RM_IHPSG13_1P_512x64*] {
   }
 }
 
+# Port buffers beside their ports (PORT_BUFFERS_AT_PORTS = 1). A port
+# buffer's one load or driver is often a lane pin far from the port, and the
+# placer may leave the buffer anywhere on the line between them: in run T4
+# the south inputs' buffers stood at the lanes' pins, 1,040 um from their
+# ports, with no cell to drive that wire but the port (slew up to 1.84 ns
+# at slow after routing). Beside the port, the buffer drives the long wire
+# and the repair below buffers it.
+if {[info exists ::env(PORT_BUFFERS_AT_PORTS)] && $::env(PORT_BUFFERS_AT_PORTS)} {
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set port [$bterm getBBox]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set x [expr {min(max(([$port xMin] + [$port xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max(([$port yMin] + [$port yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "place: $moved port buffers moved beside their ports"
+}
+
 # electrical repair and legal placement, with the test inputs free so that
 # the resizer also buffers the scan enable and reset bypass nets
 set test_ports [get_ports {scan_en test_mode}]

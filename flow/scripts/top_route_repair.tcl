@@ -86,55 +86,58 @@ foreach blockage $keepouts {
 }
 check_placement -verbose
 
-# A new global route with the route stage's settings, then timing repair on
-# it. The new buffers leave a unit or two of overflow where nets jog from
+# Each repair is followed by a new global route of every net with the route
+# stage's settings (half a minute), not by an incremental one: in run T4
+# the incremental route after the second repair sent 40 nets through the
+# gcells between the die's edge and the lanes, where no horizontal track
+# is, and the one after the timing repair then stopped on that congestion
+# (GRT-0232), while every full route had left none.
+# The new buffers may leave a unit or two of overflow where nets jog from
 # TopMetal1 over a lane into the centre channel's window, which the detailed
-# router clears, so up to ROUTE_REPAIR_OVERFLOW units pass here.
+# router clears, so up to ROUTE_REPAIR_OVERFLOW units pass.
 # The router writes the report only where it leaves overflow, so an
 # earlier run's report is removed first and a missing one counts as none.
-set congestion $::env(STAGE_DIR)/top_route_repair.congestion.rpt
-file delete -force $congestion
-global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -congestion_report_file $congestion \
-  -verbose -allow_congestion
-set overflow 0
-if {[file exists $congestion]} {
-  set file [open $congestion]
-  foreach {match units} [regexp -all -inline {overflow:(\d+)} [read $file]] {
-    incr overflow $units
+proc route_all {name} {
+  set congestion $::env(STAGE_DIR)/top_route_repair.$name.congestion.rpt
+  file delete -force $congestion
+  global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -congestion_report_file $congestion \
+    -verbose -allow_congestion
+  set overflow 0
+  if {[file exists $congestion]} {
+    set file [open $congestion]
+    set text [read $file]
+    close $file
+    foreach {match units} [regexp -all -inline {overflow:(\d+)} $text] {
+      incr overflow $units
+    }
+    if {[regexp -all {violation type} $text] && !$overflow} {
+      error "route: $congestion lists congestion but no overflow could be read from it"
+    }
   }
-  close $file
+  puts "route: global route overflow $overflow after the $name"
+  if {$overflow > $::env(ROUTE_REPAIR_OVERFLOW)} {
+    error "route: global route overflow $overflow after the $name is more than $::env(ROUTE_REPAIR_OVERFLOW)"
+  }
+  estimate_parasitics -global_routing
 }
-puts "route: global route overflow $overflow after the repair"
-if {$overflow > $::env(ROUTE_REPAIR_OVERFLOW)} {
-  error "route: global route overflow $overflow is more than $::env(ROUTE_REPAIR_OVERFLOW)"
-}
+route_all design_repair
 
 # The new routes differ from those that the repair saw, and in run T2 left
-# 73 pins over the slew limit at slow; a second repair works on them, with
-# the changed nets routed again by increment, in the order of the stock
-# flow (with -start_incremental ahead of the estimate, a route that had left
-# overflow gave no estimate, EST-0005, in run T3).
-estimate_parasitics -global_routing
+# 73 pins over the slew limit at slow; a second repair works on them.
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/top_route_repair.round2.rpt
 # in run T3 it stopped four times on buffers over the lanes
 repair_design_legalized 8 0
-global_route -start_incremental
-detailed_placement -max_displacement {1200 600}
-# In run T3 this incremental route stopped on congestion (GRT-0116); the
-# congestion is now left to the count below. Not yet run with this change.
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/top_route_repair.round2_congestion.rpt \
-  -allow_congestion
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-estimate_parasitics -global_routing
+route_all second_design_repair
 report_corners global_route_repaired_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap"
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -setup_margin 0.0
-global_route -start_incremental
 detailed_placement -max_displacement {1200 600}
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/top_route_repair.congestion.rpt
+check_placement -verbose
+route_all timing_repair
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 {*}$::env(GLOBAL_ANTENNA_ARGS)
 check_placement -verbose
