@@ -19,16 +19,22 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch $::env(STRAP_PITCH)
   -offset $::env(STRAP_OFFSET)
 
 # a pair up the centre channel ties the rows between the lanes and the strip
-# in the north to the rest, since the straps stop at the lanes; the pair is
-# centred in the channel (the offset places the first strap's centre), since
-# a pair 11 um east of the centre left 1.44 um to u_lane3, less than
-# TopMetal1's spacing, and the top's nets that dropped from TopMetal1 there
-# broke it (run T2: 3 TopMetal1 and 2 Metal5 spacing violations)
+# in the north to the rest, since the straps stop at the lanes. The regular
+# straps already put VSS at 1,024.3 um there. A pair 11 um east of the
+# centre left 1.44 um to u_lane3, less than TopMetal1's spacing, and the
+# top's nets that dropped from TopMetal1 there broke it (run T2: 3 TopMetal1
+# and 2 Metal5 spacing violations). One 3.8 um west of the centre met that
+# VSS strap, and pdngen broke its VDD strap into four pieces at the crossing
+# and the north mouth, so VDD fell into parts (run T4: the sign-off grid
+# check failed). At this offset the VDD strap runs whole at 1,032.74 um,
+# 8.6 um from u_lane3 (tried on T4's floorplan with offsets -3.8, -4.94, 0
+# and +7.2 um from this one); the check after pdngen stops the stage if the
+# channel loses a whole strap of either supply.
 set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [find_insts read_lane]]
 set channel_left [[[lindex $lanes 0] getBBox] xMax]
 set channel_right [[[lindex $lanes 1] getBBox] xMin]
 set core_left [[[ord::get_db_block] getCoreArea] xMin]
-set pair_offset [expr {[microns [expr {($channel_left + $channel_right) / 2 - $core_left}]] - (2.2 + 5.4) / 2}]
+set pair_offset [expr {[microns [expr {($channel_left + $channel_right) / 2 - $core_left}]] - (2.2 + 5.4) / 2 + 3.8}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 5.4 -pitch 200.0 \
   -offset $pair_offset -number_of_straps 1
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
@@ -46,6 +52,28 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# each supply keeps one TopMetal1 strap up the whole centre channel, from the
+# south lanes' foot to the north lanes' head
+set lane_boxes [lmap lane $lanes {$lane getBBox}]
+set channel_bottom [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box yMin}]]
+set channel_top [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box yMax}]]
+foreach name {VDD VSS} {
+  set whole 0
+  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" &&
+          [$box xMin] > $channel_left && [$box xMax] < $channel_right &&
+          [$box yMin] <= $channel_bottom && [$box yMax] >= $channel_top} {
+        incr whole
+      }
+    }
+  }
+  if {!$whole} {
+    error "grid: no whole TopMetal1 strap of $name up the centre channel"
+  }
+  puts "grid: $whole whole TopMetal1 straps of $name up the centre channel"
+}
 
 # The top's TopMetal1 straps stop at the lanes, whose TopMetal1 carries their
 # own straps and the top's signals between them. pdngen draws the straps over
