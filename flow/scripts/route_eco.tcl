@@ -40,11 +40,64 @@ foreach net [$block getNets] {
 
 # On run T4's routed database, at a slew margin of 10% and a hold margin of
 # 0.03 ns, it mended 11 slew and 4 fanout misses with 13 buffers and 3
-# resized cells, and 3 hold endpoints with 3 buffers; the router then left 3
-# violations, against 49 before.
+# resized cells, and 3 hold endpoints with 3 buffers; the router then left 6
+# violations, against 49 before. It left one net at 0.93 ns (limit 0.9),
+# which its estimate had put under the margin, and setup at slow went from
+# +0.031 to -0.017 ns; so the margin is now 20%, and a setup repair by
+# sizing alone follows.
 remove_fillers
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
+
+# Drivers whose pins repair_design leaves over the slew target are sized up,
+# up to three steps: on T4 it left a sg13g2_buf_1 that drives four buffers
+# 390 um away at 0.93 ns.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text]
+  if {[regexp -all {VIOLATED} $text] != [llength $pins] / 2} {
+    error "eco: a line of the slew report could not be read"
+  }
+  return [lmap {match pin} $pins {set pin}]
+}
+# The routed nets come back a little different, so the sizing aims at 90%
+# of the long-life limit of 0.9 ns (the platform's SDC): on T4, with the
+# limit itself, one net went from 1.13 to 0.92 ns and stayed over.
+set_max_transition 0.81 [current_design]
+set sizes {1 2 4 8 16}
+for {set step 0} {$step < 3} {incr step} {
+  set drivers [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size]} {
+      continue
+    }
+    set at [lsearch $sizes $size]
+    if {$at < 0 || $at == [llength $sizes] - 1} {
+      continue
+    }
+    replace_cell [get_cells $name] sg13g2_buf_[lindex $sizes [expr {$at + 1}]]
+    incr resized
+  }
+  puts "eco: sizing step [expr {$step + 1}]: [dict size $drivers] drivers of slew misses, $resized sized up"
+  if {!$resized} {
+    break
+  }
+}
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 
 # only the new and resized cells move
 set locked {}
