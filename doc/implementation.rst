@@ -312,7 +312,11 @@ Top power grid
 Each lane is joined from TopMetal2 by a macro grid that holds only ``add_pdn_connect`` between TopMetal2 and the lane's TopMetal1 pins.
 pdngen draws the core's TopMetal1 straps across the whole core, so the grid script cuts them at the lanes and removes their vias there, leaving the lanes' TopMetal1 to their own straps and the top's signals.
 Because the straps stop at the lanes, the rows between the lane rows and the north strip would otherwise hang on TopMetal2 alone, which ``check_power_grid`` does not accept as one piece, so a ``VDD`` and ``VSS`` pair runs the full height of the centre channel and ties every part of the grid together in metal.
-The pair stands in the middle of the channel, its first strap centred 3.8 um west of the channel's centre line.
+The pair's first strap is centred 3.8 um west of the channel's centre line (from run T3 on), where the regular straps already put a VSS strap at 1,024.3 um; pdngen then draws the pair's VDD strap in four pieces, broken at the crossing and at the north mouth and ending below the strip, so that VDD falls into three parts: the strip, the north lanes' band and the south lanes' band (sign-off's grid check on run T4: 2,000 pins and shapes cut off; its LVS: VDD in three pieces).
+``grid_bridge.tcl`` therefore joins the pieces on the routed database, in the final stage after the ECO: TopMetal1 rectangles from each piece to the next and from the top piece to the strip's first TopMetal2 VDD stripe, with one TopMetal1 to TopMetal2 via there and no via below TopMetal1.
+It stops when any other shape on TopMetal1, of a signal net or of VSS, would come within TopMetal1's spacing of a rectangle; on T4's database with the ECO its first form, one rectangle over the whole strap, stopped on ``u_rewrite_buffer/net12596``, which runs on TopMetal1 1.46 um from it, and the present form passed, and ``check_power_grid`` then found VDD in one piece.
+The strap is not made whole before routing, because the global routes are sensitive to the channel's power vias: with the pair 3.8 um east of the centre (VDD whole at 1,032.74 um, run T6) or where T2 had it (VDD at 1,039.94 um and a second VSS strap at 1,032.34 um, run T7), on T4's placement and clock tree, the route stage's repair left -1.909 and -2.915 ns at slow against T4's -0.583 ns.
+In run T2 the pair stood 11 um east of the centre, 1.44 um from ``u_lane3``, under TopMetal1's spacing, and the nets that dropped from TopMetal1 beside it broke it (3 TopMetal1 and 2 Metal5 spacing violations).
 In run T2 it stood 11 um east of the centre line, 1.44 um from ``u_lane3``, closer than TopMetal1's spacing of 1.64 um, and two of the top's nets that dropped from TopMetal1 there broke it (two TM1.b markers, three TopMetal1 and two Metal5 spacing violations at sign-off).
 
 Scan
@@ -746,7 +750,8 @@ A buffer that splits a wire over a lane lands where no row is, so the legalizer 
 The new route may leave up to ``ROUTE_REPAIR_OVERFLOW`` (4) units of overflow where nets jog from TopMetal1 over a lane into the window of the centre channel, which the detailed router clears.
 The router writes its congestion report only where it leaves overflow, so the stage removes an earlier run's report first and counts a missing one as none; until run T3 it read T1's stale report and printed 2 units for every later run.
 The new routes differ from those that the first repair saw: in run T2 they left 73 pins over the slew limit at slow, and sign-off found 98.
-From run T3 a second repair works on the new routes, with the changed nets routed again by increment.
+From run T3 a second repair works on the new routes.
+Every repair is followed by a full global route of all nets with the stage's settings (half a minute each), not an incremental one: in run T4 the incremental route after the second repair sent 40 nets through the gcells between the die's edge and the lanes, where no horizontal track is, and the incremental route after the timing repair stopped on that congestion (``GRT-0232``).
 The stage then repairs setup (margin 0.1 ns) and hold on the routes, with a hold margin of 0.12 ns (``ROUTE_REPAIR_HOLD_MARGIN``), since run T2 went from +0.058 ns of hold there to -0.019 ns at sign-off's fast corner on an input path (``fmt_data[0]`` to ``u_write_distributor/hold_data[0]``), and places the antenna diodes.
 Both antenna repairs on the global routes use diodes alone at the top (``GLOBAL_ANTENNA_ARGS = -diode_only``): in run T2 the parasitic estimate after a repair that had inserted 259 jumpers crashed (signal 11 in ``MakeWireParasitics::layerRC``), and with diodes alone it did not.
 
@@ -768,6 +773,18 @@ Two ECOs were tried on run T1 as stages of their own, outside the route stage, a
 * ``timing_eco.tcl`` (``make top-timing-eco``) repairs slew, load and setup on the final extraction with a margin of 0.5 ns (``TIMING_ECO_SETUP_MARGIN``), reaching +0.360 ns before routing, and routes the 426 changed nets by increment. It took the violations from 211 to 25, with 24 nets over the antenna limit, but the rerouted long nets came back with slews up to 4.5 ns and setup at slow at -3.073 ns.
 
 In both, the long nets that were routed again by increment came back far slower than the route stage had left them; how the incremental route treats them was not examined. The cluster itself comes from before routing, from where the design repair on the global routes legalizes its buffers, which is not changed yet.
+
+ECO of the final stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+The final stage of the top (``make top-final``) runs ``finish.tcl`` and ``corner_spef.tcl``, then ``route_eco.tcl`` on the final database with each corner's extraction, then ``grid_bridge.tcl`` (see the power grid section), then ``finish.tcl`` and ``corner_spef.tcl`` again on the result in ``build/flow/reschen_raw/eco``, whose files replace the first ones.
+``route_eco.tcl`` takes the fill out, repairs slew, capacitance and fanout with a slew margin of 20%, sizes up the buffers that still drive a pin over 0.81 ns (three steps at most), repairs hold with a margin of 0.03 ns and setup by sizing alone (margin 0.05 ns), and legalizes with every unchanged cell locked, so only new and resized cells move.
+It then takes the wires off every net whose cells or pins changed, routes them globally by increment and in detail (``REPAIR_ROUTE_END_ITER``), puts the fill back and repairs antennas as the route stage does.
+On T4's final database it mended 11 nets over the slew limit and 4 over the fanout limit, mostly the south inputs' port nets, which the placer had left 1,040 um long behind their port buffers; the router then left 6 violations, against 49 before.
+With a margin of 10% and no sizing step it left one net at 0.93 ns and setup at slow went from +0.031 to -0.017 ns; with the present settings, one net at 0.92 ns before the sizing target was lowered to 0.81 ns, and setup +0.053 ns (flow's final report).
+The nets that it reroutes are short or few, unlike the 426 of ``timing_eco.tcl``.
+
+Moving each port buffer beside its port before the placement repair (``PORT_BUFFERS_AT_PORTS`` in ``detail_place.tcl``) was tried in run T5 and is off: it moved 340 buffers, and the global routes came out worse (setup -2.164 ns at slow after the route stage's repair, against -0.583 ns in T4, and 86 pins over the slew limit before the second design repair, against 43).
 
 Results
 ~~~~~~~

@@ -248,15 +248,18 @@ $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/global_route.odb $(TOP_CONFIG) $(cal
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/route_repair.tcl,route_repair)
 
 # The final stage of the top: finish and extraction, the ECO on the routed
-# database at each corner's extraction (route_eco.tcl), then finish and
-# extraction of its result in eco/, whose files replace the first ones.
+# database at each corner's extraction (route_eco.tcl), the channel's VDD
+# strap made whole (grid_bridge.tcl), then finish and extraction of the
+# result in eco/, whose files replace the first ones.
 TOP_ECO := $(TOP_BUILD)/eco
 $(TOP_FINAL) &: $(TOP_BUILD)/detail_route.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/finish.tcl) $(call stamp,$(FLOW_DIR)/scripts/final_timing.tcl) \
-  $(call stamp,$(FLOW_DIR)/scripts/corner_spef.tcl) $(call stamp,$(FLOW_DIR)/scripts/route_eco.tcl)
+  $(call stamp,$(FLOW_DIR)/scripts/corner_spef.tcl) $(call stamp,$(FLOW_DIR)/scripts/route_eco.tcl) \
+  $(call stamp,$(FLOW_DIR)/scripts/grid_bridge.tcl)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/finish.tcl,finish)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/corner_spef.tcl,corner_spef)
 	rm -rf $(TOP_ECO)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/route_eco.tcl,route_eco)
+	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/grid_bridge.tcl,grid_bridge) STAGE_DIR=$(TOP_ECO)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/finish.tcl,finish_eco) STAGE_DIR=$(TOP_ECO)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/corner_spef.tcl,corner_spef_eco) STAGE_DIR=$(TOP_ECO)
 	cp $(foreach file,odb def v spef,$(TOP_ECO)/6_final.$(file)) $(foreach corner,slow fast,$(TOP_ECO)/6_final_$(corner).spef) $(TOP_BUILD)/

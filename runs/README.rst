@@ -158,3 +158,33 @@ Hold, overflow and DRC are not measured before routing.
      - not run
      - 
      - :doc:`top_routed`
+   * - T4
+     - ``reschen_raw``
+     - T3 again from global placement with the scan fix and a full global route after each repair; detailed route (49 violations), GDS, sign-off run (not recorded)
+     - +0.031 (flow's final report)
+     - 0
+     - +0.025 (fast, flow's final report)
+     - 0 after the repairs
+     - not reached (sign-off's grid and LVS found VDD in parts)
+     - 
+     - :doc:`top_routed`
+   * - T5
+     - ``reschen_raw``
+     - T4 with the channel's VDD strap whole and port buffers beside their ports; stopped in the route-repair stage
+     - -2.164 after the global-route stage's repair
+     - -1,078.7
+     - +0.058 (fast)
+     - 0 after the first repair
+     - not run
+     - 
+     - :doc:`top_routed`
+   * - T6
+     - ``reschen_raw``
+     - T4's placement with the channel's VDD strap whole at 1,032.74 um; stopped in the route-repair stage
+     - -3.248 after the second design repair on the global routes
+     - -523.41
+     - +0.065 (fast)
+     - 4 after the second repair
+     - not run
+     - 
+     - :doc:`top_routed`

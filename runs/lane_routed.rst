@@ -173,3 +173,6 @@ The lane was routed again from its clock tree (``make lane-gds lane-routed-views
 The flow's own final report of R4 reads +0.185 ns of setup at slow and +0.011 ns of hold at fast on the corner extractions, against +0.225 ns and +0.009 ns at sign-off.
 Hold at fast has 9 ps to spare; the repair on the global routes left +0.050 ns there, and detailed routing took 39 ps of it.
 The routed view session gives a mean register arrival of 1.375 ns at the slow corner (1.292 ns in R3), since the view now reads the slow extraction.
+
+In the session of runs T4 to T6 the lane was rebuilt twice from global placement, because ``scan_stitch.tcl`` and then ``detail_place.tcl`` changed in ways that leave the lane's settings as they were (the port-buffer move is off at both levels).
+Both rebuilds gave R4's figures in the flow's final report, and ``signoff run signoff/read_lane.toml --record`` on the second passed every check with the same figures as R4 (setup +0.225 ns at slow, hold +0.009 ns at fast, IR drop 0.08%), so ``runs/signoff.csv`` did not change.

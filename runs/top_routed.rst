@@ -434,3 +434,43 @@ Its first global route timed at -2.946 ns at slow and -1.228 ns after the route 
 The second design repair first stopped four times on buffers over the lanes (``DPL-0036``) and failed the stage; allowed eight stops and with the incremental route after the estimate, its next try stopped in the incremental route on congestion (``GRT-0116``).
 T3 was not routed, and the session ended before another try; the incremental route now allows congestion and leaves it to the stage's overflow count, which has not run yet.
 T3's placement also carries the cut scan chain of T2 (1,003 registers listed in chain 18), since it was stitched before the fix.
+
+Run T4
+------
+
+T4 is T3 again from global placement, which picked up the scan stitching fix; the lane was rebuilt from global placement too, with the same figures as R4 in the flow's final report.
+The route-repair stage first stopped in its last incremental global route (``GRT-0232``): the incremental route after the second design repair had sent 40 nets through the gcells between the die's edge and the lanes, where no horizontal track is.
+Every repair is now followed by a full global route of all nets (half a minute), and the stage then ended with no overflow after each of its three routes.
+
+On the global routes after the repairs, setup at slow read -0.776 ns and 33 pins were over the slew limit, up to 3.44 ns.
+Their nets had been sent round the lanes through the die's 4.8 um west and east margins and the south margin: ``net11894``, from the strip above ``u_lane2`` to the crossing, ran west along the crossing to the die's edge, north in the margin and back east along the strip's edge.
+On a copy of T4's global routes, routing obstructions in those margins sent 75 nets over the lanes on TopMetal1 and cut the worst estimated slew from 11.8 ns to 1.5 ns, but left congestion over the lanes, where no horizontal track is; that change is not in the flow.
+The worst slews after routing were on the south inputs' port buffers, which the placer had left at ``u_lane2``'s and ``u_lane3``'s pins in the crossing, 1,040 um from their ports, with nothing but the port to drive that wire.
+
+Detailed routing took 1,660 s with two antenna rounds and left 49 violations.
+The flow's final report, at sign-off's corners: setup +0.031 ns at slow, hold +0.025 ns at fast, 41 pins over the slew limit at slow (worst ``input2738/A``, 1.84 ns).
+
+``signoff run signoff/reschen_raw.toml`` on T4 (not recorded; run from a second clone of the same commit whose build folder held copies of T4's files):
+
+- ``slack`` met at every corner, and ``routing`` clean: both now fail only because their pending rows have nothing left to hold;
+- ``electrical``: 41 pins over the slew limit at slow, 15 at typical and 9 at fast, worst ``input2738/A`` at 1.837 ns; no fanout miss, since sign-off counts antenna diodes as capacitance, not as fanout;
+- ``grid``: VDD in parts, 2,000 pins and shapes cut off, and so no IR drop for VDD. The centre channel's power pair, moved 3.8 um west of the centre in T3, had met the regular VSS strap at 1,024.3 um, and pdngen broke its VDD strap into four pieces at the crossing and at the north mouth, none reaching the strip.
+
+The ECO that now ends the final stage (``route_eco.tcl``), tried on T4's final database with a slew margin of 10%: 13 buffers and 3 resized cells for 11 slew and 4 fanout misses, 3 hold buffers; the router then left 6 violations, and one antenna round 0.
+The final report after it: 9 pins over the slew limit at slow, all on one net at 0.93 ns, and setup -0.017 ns at slow; the margin was raised to 20% and a setup repair by sizing added.
+
+Run T5
+------
+
+T5 is T4 with the centre channel's VDD strap whole (see the power grid section of the implementation chapter) and each port buffer moved beside its port before the placement repair (340 of them).
+On the global routes the route stage's repair left setup at -2.164 ns at slow (TNS -1,078.7 ns), against -0.583 ns in T4, and the route-repair stage found 86 pins over the slew limit before its second design repair (T4: 43), up to 9.9 ns on ``u_lane0``'s inputs from the strip.
+T5 was stopped there, and the port buffers stay where placement puts them.
+
+Run T6
+------
+
+T6 is T4 with the channel's VDD strap whole at 1,032.74 um and the port buffers where placement puts them.
+Its placement and clock tree gave T4's figures exactly (setup +0.102 ns at slow after the tree), so the grid alone changed.
+On the global routes the route stage's repair left -1.909 ns at slow (TNS -994.75 ns), against -0.583 ns in T4: one net, from ``u_rewrite_buffer/place12597`` in the crossing at (971, 1,036) to the strip at (1,039, 2,170), was routed west along the crossing to the die's edge, south in the margin, east along the south margin and up the whole centre channel, about 3.3 mm and 0.94 pF, and 371 endpoints in ``u_rewrite_output`` lay behind it.
+The route-repair stage's second design repair then left -3.248 ns at slow with 4 units of overflow, and T6 was stopped.
+On a copy of T6's global routes, a full route with routing obstructions in the die's margins beside the lanes left 17 units of overflow at the crossing's east end and the same setup (-0.535 ns against -0.535 ns without them, 243 pins over the slew limit against 425), so the obstructions are not in the flow.

@@ -19,25 +19,16 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch $::env(STRAP_PITCH)
   -offset $::env(STRAP_OFFSET)
 
 # a pair up the centre channel ties the rows between the lanes and the strip
-# in the north to the rest, since the straps stop at the lanes. The regular
-# straps already put VSS at 1,024.3 um there. The pair stands 11 um east of
-# the centre, as in run T2: its VDD strap at 1,039.94 um and its VSS strap
-# at 1,032.34 um run whole. In T2 the VDD strap left 1.38 um to u_lane3,
-# less than TopMetal1's spacing, and the top's nets that dropped from
-# TopMetal1 there broke it (3 TopMetal1 and 2 Metal5 spacing violations), so
-# that gap is now closed to the top's TopMetal1 by an obstruction. Run 3.8 um
-# west of the centre (T3, T4), the pair met the VSS strap and pdngen broke
-# its VDD strap into four pieces, so VDD fell into parts (sign-off's grid
-# check on T4). Run 3.8 um east (T5, T6), its VDD strap at 1,032.74 um ran
-# whole, but on the same placement as T4 the global routes timed 1.3 ns
-# worse than T4's after the route stage's repair (-1.909 ns at slow),
-# through long detours round the lanes. The check after pdngen stops the
-# stage if the channel loses a whole strap of either supply.
+# in the north to the rest, since the straps stop at the lanes; the pair is
+# centred in the channel (the offset places the first strap's centre), since
+# a pair 11 um east of the centre left 1.44 um to u_lane3, less than
+# TopMetal1's spacing, and the top's nets that dropped from TopMetal1 there
+# broke it (run T2: 3 TopMetal1 and 2 Metal5 spacing violations)
 set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [find_insts read_lane]]
 set channel_left [[[lindex $lanes 0] getBBox] xMax]
 set channel_right [[[lindex $lanes 1] getBBox] xMin]
 set core_left [[[ord::get_db_block] getCoreArea] xMin]
-set pair_offset [expr {[microns [expr {($channel_left + $channel_right) / 2 - $core_left}]] - (2.2 + 5.4) / 2 + 11.0}]
+set pair_offset [expr {[microns [expr {($channel_left + $channel_right) / 2 - $core_left}]] - (2.2 + 5.4) / 2}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 5.4 -pitch 200.0 \
   -offset $pair_offset -number_of_straps 1
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
@@ -55,53 +46,6 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
-
-# each supply keeps one TopMetal1 strap up the whole centre channel, from the
-# south lanes' foot to the north lanes' head
-set lane_boxes [lmap lane $lanes {$lane getBBox}]
-set channel_bottom [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box yMin}]]
-set channel_top [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box yMax}]]
-foreach name {VDD VSS} {
-  set whole 0
-  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" &&
-          [$box xMin] > $channel_left && [$box xMax] < $channel_right &&
-          [$box yMin] <= $channel_bottom && [$box yMax] >= $channel_top} {
-        incr whole
-      }
-    }
-  }
-  if {!$whole} {
-    error "grid: no whole TopMetal1 strap of $name up the centre channel"
-  }
-  puts "grid: $whole whole TopMetal1 straps of $name up the centre channel"
-}
-
-# a gap under TopMetal1's width and spacing between a channel strap and a
-# lane takes no wire of the top
-set tm1 [[[ord::get_db] getTech] findLayer TopMetal1]
-set reach [dbu [expr {1.64 + 1.64}]]
-set closed 0
-foreach name {VDD VSS} {
-  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $tm1 || [$box xMin] <= $channel_left || [$box xMax] >= $channel_right
-          || [$box yMin] > $channel_bottom || [$box yMax] < $channel_top} {
-        continue
-      }
-      if {$channel_right - [$box xMax] < $reach} {
-        odb::dbObstruction_create [ord::get_db_block] $tm1 [$box xMax] $channel_bottom $channel_right $channel_top
-        incr closed
-      }
-      if {[$box xMin] - $channel_left < $reach} {
-        odb::dbObstruction_create [ord::get_db_block] $tm1 $channel_left $channel_bottom [$box xMin] $channel_top
-        incr closed
-      }
-    }
-  }
-}
-puts "grid: $closed gaps between a channel strap and a lane closed to TopMetal1"
 
 # The top's TopMetal1 straps stop at the lanes, whose TopMetal1 carries their
 # own straps and the top's signals between them. pdngen draws the straps over
