@@ -783,6 +783,8 @@ It then takes the wires off every net whose cells or pins changed, routes them g
 On T4's final database it mended 11 nets over the slew limit and 4 over the fanout limit, mostly the south inputs' port nets, which the placer had left 1,040 um long behind their port buffers; the router then left 6 violations, against 49 before.
 With a margin of 10% and no sizing step it left one net at 0.93 ns and setup at slow went from +0.031 to -0.017 ns; with the present settings, one net at 0.92 ns before the sizing target was lowered to 0.81 ns, and setup +0.053 ns (flow's final report).
 The nets that it reroutes are short or few, unlike the 426 of ``timing_eco.tcl``.
+The ECO is nevertheless off (``route_eco.tcl`` passes the database on unchanged unless ``ROUTE_ECO=1`` is given to make): a sign-off run on T4's database with the ECO and the strap joined found 46 nets open, most of them nets of the clock tree that the ECO had not changed (``clknet_2_0_0_clk``, ``clknet_3_1_0_clk`` and more), and 48 minimum-area violations on Metal4 and Metal5 of clock nets, as in run T1, where every router session after an ECO broke clock nets (``DRT-0206``); the cause was not found.
+With the ECO that run had 2 pins over the slew limit at slow (``place11894/A``, 0.924 ns), against 41 without it.
 
 Moving each port buffer beside its port before the placement repair (``PORT_BUFFERS_AT_PORTS`` in ``detail_place.tcl``) was tried in run T5 and is off: it moved 340 buffers, and the global routes came out worse (setup -2.164 ns at slow after the route stage's repair, against -0.583 ns in T4, and 86 pins over the slew limit before the second design repair, against 43).
 

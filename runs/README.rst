@@ -188,3 +188,13 @@ Hold, overflow and DRC are not measured before routing.
      - not run
      - 
      - :doc:`top_routed`
+   * - T7
+     - ``reschen_raw``
+     - T4's placement with the channel's pair where T2 had it; stopped after the global-route stage
+     - -2.915 after the global-route stage's repair
+     - -991.0
+     - +0.058 (fast)
+     - 
+     - not run
+     - 
+     - :doc:`top_routed`

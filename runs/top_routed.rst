@@ -474,3 +474,15 @@ Its placement and clock tree gave T4's figures exactly (setup +0.102 ns at slow 
 On the global routes the route stage's repair left -1.909 ns at slow (TNS -994.75 ns), against -0.583 ns in T4: one net, from ``u_rewrite_buffer/place12597`` in the crossing at (971, 1,036) to the strip at (1,039, 2,170), was routed west along the crossing to the die's edge, south in the margin, east along the south margin and up the whole centre channel, about 3.3 mm and 0.94 pF, and 371 endpoints in ``u_rewrite_output`` lay behind it.
 The route-repair stage's second design repair then left -3.248 ns at slow with 4 units of overflow, and T6 was stopped.
 On a copy of T6's global routes, a full route with routing obstructions in the die's margins beside the lanes left 17 units of overflow at the crossing's east end and the same setup (-0.535 ns against -0.535 ns without them, 243 pins over the slew limit against 425), so the obstructions are not in the flow.
+
+Run T7
+------
+
+T7 is T6 with the channel's pair where T2 had it (VDD at 1,039.94 um, a second VSS strap at 1,032.34 um) and the 1.38 um gap between the VDD strap and ``u_lane3`` closed to the top's TopMetal1.
+Its placement and clock tree were again T4's; on the global routes setup read -6.073 ns at slow before the route stage's repair and -2.915 ns (TNS -991.0 ns) after it, and T7 was stopped.
+The grid went back to T4's, and the channel's VDD strap is now joined after routing (``grid_bridge.tcl``).
+On T4's database with the ECO (``route_eco.tcl`` at a 20% slew margin, sizing at the limit), the bridge added seven TopMetal1 rectangles and one via to the strip's stripe at 2,124.36 um, and ``check_power_grid`` found VDD in one piece.
+
+``signoff run`` on T4's database with the ECO (20% slew margin, sizing at the limit) and the strap joined, run from a second clone whose build folder held copies of T4's files and of the lane's passed run (not recorded):
+``grid``, ``ir`` and ``slack`` passed; ``electrical`` had 2 pins over the slew limit at slow (``place11894/A``, 0.924 ns, and its diode); but ``lvs`` found 46 signal nets open and ``parasitics`` 46 nets without full parasitics, most of them nets of the clock tree that the ECO had not changed, and ``routing`` 1 Metal4 spacing and 48 minimum-area violations on Metal4 and Metal5 of clock nets.
+The ECO is therefore off in the flow (``ROUTE_ECO``), and the final stage passes the routed database to ``grid_bridge.tcl`` unchanged.

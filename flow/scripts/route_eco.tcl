@@ -1,6 +1,18 @@
 source $::env(FLOW_DIR)/scripts/load_corners.tcl
 set ::clock_tree_built 1
 load_stage 6_final
+
+# The ECO is a trial, on only with ROUTE_ECO = 1 (make top-final ROUTE_ECO=1):
+# on T4's final database it mended the slew misses, but sign-off then found
+# 46 nets open, most of them nets of the clock tree that it had not changed,
+# and 48 minimum-area violations on Metal4 and Metal5 of clock nets. Off, the
+# final database goes on to grid_bridge.tcl unchanged.
+if {![info exists ::env(ROUTE_ECO)] || $::env(ROUTE_ECO) ne "1"} {
+  file mkdir $::env(STAGE_DIR)/eco
+  write_db $::env(STAGE_DIR)/eco/detail_route.odb
+  puts "eco: off (ROUTE_ECO is not 1), the final database passed on unchanged"
+  exit
+}
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set block [ord::get_db_block]
 
