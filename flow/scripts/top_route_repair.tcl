@@ -139,7 +139,14 @@ detailed_placement -max_displacement {1200 600}
 check_placement -verbose
 route_all timing_repair
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 {*}$::env(GLOBAL_ANTENNA_ARGS)
+# In run T8 the antenna repair's own legalization stopped on a repair
+# buffer that its diodes displaced (DPL-0036 on wire13611); the cells are
+# then legalized with the wider reach and every net routed again.
+if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 {*}$::env(GLOBAL_ANTENNA_ARGS)} message]} {
+  puts "route: antenna repair stopped on placement ($message), legalized with the wider reach"
+  detailed_placement -max_displacement {1200 600}
+  route_all antenna_repair
+}
 check_placement -verbose
 global_connect
 check_antennas
