@@ -794,6 +794,9 @@ Results
 The top was taken through detailed routing, fill, extraction and GDS before the design repair and the edge-band obstructions existed (run T0), and again with them (run T1); the run record :doc:`../runs/top_routed` gives both.
 Each had a whole sign-off run, whose misses for T1 are listed in ``signoff/pending``.
 
+The latest top on record is run T4b, T4's routed database with the channel's VDD strap joined: its whole sign-off run passes every check but ``electrical`` (41 pins over the slew limit at slow, 15 at typical, 9 at fast), with setup +0.028 ns at slow, hold +0.023 ns at fast, no router violation, no DRC marker, clean LVS and 0.67% of IR drop; :doc:`../runs/top_routed` gives its figures and its own checks, and ``signoff/pending`` its misses.
+The route-repair stage does not repeat at a fixed thread count: run T8, from the same global routes as T4, left it differently, so a rebuild of the top can differ from T4b.
+
 .. list-table::
    :header-rows: 1
 

@@ -198,3 +198,23 @@ Hold, overflow and DRC are not measured before routing.
      - not run
      - 
      - :doc:`top_routed`
+   * - T4b
+     - ``reschen_raw``
+     - T4's routed database with the channel's VDD strap joined (``grid_bridge.tcl``), GDS, sign-off run recorded
+     - +0.028
+     - 0
+     - +0.023 (fast)
+     - 0 router violations
+     - 0 markers
+     - 415,494
+     - :doc:`top_routed`
+   * - T8
+     - ``reschen_raw``
+     - the flow from the grid on, T4's grid; the route-repair stage differed from T4's and stopped (``DPL-0036``), then ran again and was stopped before detailed routing
+     - -1.883 after the second design repair on the global routes
+     - -3.53
+     - +0.064 (fast)
+     - 1 after the second repair
+     - not run
+     - 
+     - :doc:`top_routed`

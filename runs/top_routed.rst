@@ -486,3 +486,77 @@ On T4's database with the ECO (``route_eco.tcl`` at a 20% slew margin, sizing at
 ``signoff run`` on T4's database with the ECO (20% slew margin, sizing at the limit) and the strap joined, run from a second clone whose build folder held copies of T4's files and of the lane's passed run (not recorded):
 ``grid``, ``ir`` and ``slack`` passed; ``electrical`` had 2 pins over the slew limit at slow (``place11894/A``, 0.924 ns, and its diode); but ``lvs`` found 46 signal nets open and ``parasitics`` 46 nets without full parasitics, most of them nets of the clock tree that the ECO had not changed, and ``routing`` 1 Metal4 spacing and 48 minimum-area violations on Metal4 and Metal5 of clock nets.
 The ECO is therefore off in the flow (``ROUTE_ECO``), and the final stage passes the routed database to ``grid_bridge.tcl`` unchanged.
+
+Run T4b
+-------
+
+T4b is T4's routed database with the centre channel's VDD strap joined by ``grid_bridge.tcl`` and no ECO, as the final stage now does: the bridge added seven TopMetal1 rectangles and one TopMetal1 to TopMetal2 via at 2,124.36 um, then ``finish.tcl``, ``corner_spef.tcl`` and the GDS stream ran on it.
+T4's stage databases had been overwritten by later runs, so T4b was made from T4's final database, copied aside before; the sign-off runs ran from a second clone of the project at the same commit, whose build folder held copies of T4b's files, of the lane's files and of the lane's passed sign-off run (``build/signoff/read_lane``), so that the lanes are judged as hardened blocks.
+That clone has no ``../shared/lock``, so ``lock`` is not applicable there.
+
+``signoff run signoff/reschen_raw.toml --record`` on T4b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T2
+     - T4b
+   * - setup slack, slow
+     - +0.517 ns
+     - +0.028 ns
+   * - hold slack, fast
+     - -0.019 ns
+     - +0.023 ns
+   * - pins over the slew limit (slow, typical, fast)
+     - 98, 6, 0
+     - 41, 15, 9 (worst ``input2738/A``, 1.837 ns)
+   * - fanout misses
+     - 1 (``clkbuf_0_hclk``)
+     - 0
+   * - router violations, DRC markers
+     - 5, 2
+     - 0, 0
+   * - LVS, grid, IR drop
+     - clean, whole, 0.97%
+     - clean, whole, 0.67%
+   * - clock latency, skew (top's registers)
+     - 
+     - 2.92 ns, 0.22 ns
+   * - cells placed at the top, cell area
+     - 26,111, 410,214 um2
+     - 26,313, 415,494 um2
+   * - power
+     - 84.0 mW
+     - 84.1 mW
+
+Every check passed but ``electrical``; the first run's verdict was FAIL only because the pending rows for slack, routing and DRC had nothing left to hold, and they were removed.
+The slew misses are the south inputs' nets, whose port buffers stand at the lanes' pins 1,040 um from their ports, and nets between the strip and the lanes that the global router sent round the lanes.
+
+Own checks on T4b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``flat-timing``
+     - pass: setup +0.002 ns flat at slow (+0.028 ns on the lane's view, +0.255 ns in the lane alone), hold +0.010 ns flat at fast; its first try failed, as it should, because the corner SPEFs had not been copied with the database
+   * - ``level-checks``
+     - pass
+   * - trunk report (``trunk_report.tcl`` on T4b's database)
+     - fail: ``lane_trunk_6_clk`` has 4 segments on Metal3 in the centre channel, away from a pin (1039.6, 1304.0 to 1306.9); 376 pin escapes, 1,037.6 um
+   * - ``scan-shift-top`` (T4b's netlist)
+     - pass: 20 chains, 2,104 shift cycles at 40 ns
+   * - ``reset-xcheck-routed`` (T4b's netlist)
+     - pass
+
+The kit's antenna deck made strict, run on T4b's GDS, gives the 20 markers of T2 at the same 2 gates (an SRAM pin in the strip at (97.7, 3,091.2) and ``u_lane0``'s SRAM pin at (322.5, 819.4)).
+
+Run T8
+------
+
+T8 is the flow from the grid on, at the commit that returns the grid to T4's.
+Its global-route stage gave T4's figures exactly (-0.583 ns at slow after the stage's repair), but its route-repair stage did not: after the second design repair it read -0.643 ns (T4: -1.068 ns), and the antenna repair's own legalization then stopped on a repair buffer (``DPL-0036`` on ``wire13611``).
+The stage now legalizes with the wider reach and routes again when that happens, and the flow was started again from the global route: after the second design repair it read -1.883 ns, so the route-repair stage does not repeat at a fixed thread count, and that run was stopped when the session's time ran short, before detailed routing.
+The picture ``top_routed.png`` is T4b.

@@ -7,7 +7,7 @@ It is implemented on IHP SG13G2 at 115 MHz under a 15-year long-life library gra
 
 <img src="runs/top_routed.png" width="200" alt="routed top with the four lanes in the south"> <img src="runs/lane_routed.png" width="200" alt="routed lane with its two SRAMs">
 
-The design is **not signed off**. `read_lane` is routed and passes every check of its whole sign-off run (run R4), now timed by the flow at sign-off's corners (maximum RC at slow, minimum RC at fast). The top is routed to GDS on the R4 lane (run T2) and has had a whole sign-off run: setup is met (+0.517 ns at slow), LVS is clean and the north mouth of the centre channel routes clean; open are hold (-0.019 ns on one input path at fast), 98 pins over the transition limit at slow and one clock buffer over the fanout limit, 5 router violations and 2 DRC markers beside `u_lane3`. The run's verdict reads FAIL only because LVS passed under its pending row, since removed. The own scan shift finds one top chain cut (a stitching fault now fixed in `scan_stitch.tcl`, not yet in a routed top). Run T3, with the fixes for T2's misses, stopped in its global-route stage and was not routed. Every miss is listed in `signoff/pending`. The RTL is frozen at commit `9af2420`; a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
+The design is **not signed off**. `read_lane` is routed and passes every check of its whole sign-off run (run R4, rebuilt and run again with the same figures in the session of runs T4 to T8). The top is routed to GDS on the R4 lane (run T4b: the routed database of run T4 with the centre channel's VDD strap joined by `grid_bridge.tcl`), and its whole sign-off run passes every check but one: setup and hold are met (+0.028 ns at slow, +0.023 ns at fast), routing, DRC and LVS are clean, the grid is whole and the IR drop is 0.67%; open are 41 pins over the transition limit at slow (15 at typical, 9 at fast), on the south inputs' nets and on nets that the global router sent round the lanes. That run was made from copies of T4b's files in a second clone of the project, because later runs had overwritten T4's stage databases; the flow's route-repair stage does not repeat at a fixed thread count (run T8 left it differently from T4), so `make` does not rebuild T4b bit for bit. The own checks on T4b pass (flat timing, level checks, scan shift, reset X-check) except the trunk report (4 segments of one lane trunk on Metal3) and the strict antenna deck (20 markers at 2 gates). Every miss is listed in `signoff/pending`. The RTL is frozen at commit `9af2420`; a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
 
 ## Targets
 
@@ -15,16 +15,16 @@ Each figure names its run (records in `runs/`, bench runs by `+test=` name).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channel clock | 115 MHz (8.695 ns) at slow_1p08V_125C with aged derates | lane +0.225 ns; top +0.517 ns | R4, T2 |
-| AHB clock | 50 MHz, asynchronous | met, every hclk path of the top | T2 |
-| hold, slow and fast corners | no violation | lane met, +0.009 ns at fast; top -0.019 ns at fast (fmt_data[0] to u_write_distributor), 2 endpoints | R4, T2 |
+| channel clock | 115 MHz (8.695 ns) at slow_1p08V_125C with aged derates | lane +0.225 ns; top +0.028 ns (flat +0.002 ns) | R4, T4b |
+| AHB clock | 50 MHz, asynchronous | met, every hclk path of the top | T4b |
+| hold, slow and fast corners | no violation | lane met, +0.009 ns at fast; top met, +0.023 ns at fast (flat +0.010 ns) | R4, T4b |
 | throughput | one block per 640 cycles per lane | 640 cycles between verdicts | bench `workload` |
 | verify latency | at most 50 cycles | 48 cycles worst over twelve runs | bench `gaps` |
 | partition utilization | 56% near square | 59.5% routed, 994.56 x 997.92 um core | R4 |
-| top outline | near 1.6:1, channels at most 35 um | 2,052.48 x 3,284.82 um, channels 34.56 and 34.02 um | T2 |
-| transition limits | 0.9 ns data, 0.5 ns clock | lane met; top 98 pins over 0.9 ns at slow (worst 1.38 ns), 6 at typical, clock met | R4, T2 |
-| clock trunks | Metal4 and Metal5 at double width | lane: trunk segments on Metal4 and Metal5 at 0.40 um or more, 570 pin escapes on Metal2 and Metal3 within 20 um of a pin; top: 965 segments on Metal4 and Metal5 at 0.40 um or more, 375 pin escapes, 2 segments of the lane trunk on Metal3 in the centre channel (unmet) | R3, T2 |
-| static IR drop | 3% per rail, 1.5% in each level | lane 0.08%; top 0.97% | R4, T2 |
+| top outline | near 1.6:1, channels at most 35 um | 2,052.48 x 3,284.82 um, channels 34.56 and 34.02 um | T4b |
+| transition limits | 0.9 ns data, 0.5 ns clock | lane met; top 41 pins over 0.9 ns at slow (worst 1.837 ns), 15 at typical, 9 at fast, clock met | R4, T4b |
+| clock trunks | Metal4 and Metal5 at double width | lane: trunk segments on Metal4 and Metal5 at 0.40 um or more, 570 pin escapes on Metal2 and Metal3 within 20 um of a pin; top: 971 segments on Metal4 and Metal5 at 0.40 um or more, 376 pin escapes, 4 segments of one lane trunk on Metal3 in the centre channel (unmet) | R3, T4b |
+| static IR drop | 3% per rail, 1.5% in each level | lane 0.08%; top 0.67% | R4, T4b |
 | lane size | about 17,000 cells with TAPS 3 to 7 | 15,368 cells at TAPS 7 | R4 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` in CI |
 | mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 19 of 20 at both levels | sign-off `mutants` in CI |
@@ -53,11 +53,11 @@ The protocol models need the Debian package `rumur`.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the rewrite protocol (outside CI) |
 | `make lane-final lane-gds lane-routed-views` | the lane's clock tree, routing, final database, GDS and its views for the top |
-| `make top-final top-gds` | the top's clock tree, routing, final database and GDS |
+| `make top-final top-gds` | the top's clock tree, routing, final database and GDS; the final stage joins the centre channel's VDD strap (`grid_bridge.tcl`), and with `ROUTE_ECO=1` first runs the trial ECO `route_eco.tcl`, which broke clock nets on T4 and is off by default |
 | `make top-hotspot-eco`, `make top-timing-eco` | two ECOs on the routed top, trials outside the flow whose results `runs/top_routed.rst` gives; each rewrites `detail_route.odb` |
 | `make lane-trunks top-trunks` | the trunk report of each level, which fails on a trunk segment off Metal4 and Metal5 or under double width (`lane-trunks-fails` shows it failing) |
 | `make scan-shift`, `make reset-xcheck` | the scan shift simulation through every chain and the four-state reset simulation (`-fails` targets show each failing) |
 | `make flat-timing`, `make level-checks` | flat timing across the hierarchy in sta, and utilization, channels and clock arrival between the levels (`-fails` targets show each failing) |
 | `make routed-images` | pictures of both routed levels from their GDS |
 
-`build/` may be a link to a cache outside the checkout. Every result is rebuilt from committed files, and a stage reruns when the content of its scripts, settings or constraints changes.
+`build/` may be a link to a cache outside the checkout. Every result is rebuilt from committed files, and a stage reruns when the content of its scripts, settings or constraints changes. The top's route-repair stage does not repeat at a fixed thread count (runs T4 and T8 left it differently from the same global routes), so a rebuild of the top can differ from the recorded run T4b.
