@@ -530,7 +530,8 @@ That clone has no ``../shared/lock``, so ``lock`` is not applicable there.
      - 84.0 mW
      - 84.1 mW
 
-Every check passed but ``electrical``; the first run's verdict was FAIL only because the pending rows for slack, routing and DRC had nothing left to hold, and they were removed.
+Every check passed but ``electrical``; the first run's verdict was FAIL only because the pending rows for slack, routing and DRC had nothing left to hold.
+With those rows removed, a second run on the same files (``--record``, 12 cores, 28 minutes) gave SIGNOFF OPEN: 28 checks passed, ``electrical`` open under its pending row; its figures are those above and are in ``runs/signoff.csv``.
 The slew misses are the south inputs' nets, whose port buffers stand at the lanes' pins 1,040 um from their ports, and nets between the strip and the lanes that the global router sent round the lanes.
 
 Own checks on T4b:

@@ -7,7 +7,7 @@ It is implemented on IHP SG13G2 at 115 MHz under a 15-year long-life library gra
 
 <img src="runs/top_routed.png" width="200" alt="routed top with the four lanes in the south"> <img src="runs/lane_routed.png" width="200" alt="routed lane with its two SRAMs">
 
-The design is **not signed off**. `read_lane` is routed and passes every check of its whole sign-off run (run R4, rebuilt and run again with the same figures in the session of runs T4 to T8). The top is routed to GDS on the R4 lane (run T4b: the routed database of run T4 with the centre channel's VDD strap joined by `grid_bridge.tcl`), and its whole sign-off run passes every check but one: setup and hold are met (+0.028 ns at slow, +0.023 ns at fast), routing, DRC and LVS are clean, the grid is whole and the IR drop is 0.67%; open are 41 pins over the transition limit at slow (15 at typical, 9 at fast), on the south inputs' nets and on nets that the global router sent round the lanes. That run was made from copies of T4b's files in a second clone of the project, because later runs had overwritten T4's stage databases; the flow's route-repair stage does not repeat at a fixed thread count (run T8 left it differently from T4), so `make` does not rebuild T4b bit for bit. The own checks on T4b pass (flat timing, level checks, scan shift, reset X-check) except the trunk report (4 segments of one lane trunk on Metal3) and the strict antenna deck (20 markers at 2 gates). Every miss is listed in `signoff/pending`. The RTL is frozen at commit `9af2420`; a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
+The design is **not signed off**. `read_lane` is routed and passes every check of its whole sign-off run (run R4, rebuilt and run again with the same figures in the session of runs T4 to T8). The top is routed to GDS on the R4 lane (run T4b: the routed database of run T4 with the centre channel's VDD strap joined by `grid_bridge.tcl`), and its whole sign-off run gives SIGNOFF OPEN, passing every check but one: setup and hold are met (+0.028 ns at slow, +0.023 ns at fast), routing, DRC and LVS are clean, the grid is whole and the IR drop is 0.67%; open are 41 pins over the transition limit at slow (15 at typical, 9 at fast), on the south inputs' nets and on nets that the global router sent round the lanes. That run was made from copies of T4b's files in a second clone of the project, because later runs had overwritten T4's stage databases; the flow's route-repair stage does not repeat at a fixed thread count (run T8 left it differently from T4), so `make` does not rebuild T4b bit for bit. The own checks on T4b pass (flat timing, level checks, scan shift, reset X-check) except the trunk report (4 segments of one lane trunk on Metal3) and the strict antenna deck (20 markers at 2 gates). Every miss is listed in `signoff/pending`. The RTL is frozen at commit `9af2420`; a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
 
 ## Targets
 
