@@ -43,6 +43,12 @@ export DROUTE_END_ITER = 6
 # iteration 4
 export REPAIR_ROUTE_END_ITER = 4
 
+# The ECO of the final stage (route_eco.tcl) routes few nets, an iteration
+# in about a minute on four threads; stopped after iteration 4, it left 18
+# violations on T4's database (run T4e), where the route stage had left none
+export ROUTE_ECO_END_ITER = 12
+export ROUTE_ECO = 1
+
 # a cluster of the router's violations grown by this margin (um) is closed
 # to cells and routed again (hotspot_eco.tcl, make top-hotspot-eco; not part
 # of the route stage: in run T1 it took the violations from 211 to 13 but

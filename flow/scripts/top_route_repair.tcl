@@ -3,6 +3,13 @@ set ::clock_tree_built 1
 load_stage global_route
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
+# The stage runs on one thread. On two or four, its first design repair and
+# legalization from one global route put up to 101 cells in other places
+# from run to run (four trials on T8's global route, two of them with
+# address randomization off), and runs T4 and T8 went apart from there; with
+# the thread count set to 1 here, two trials gave the same places.
+ord::set_thread_count 1
+
 # the global router's settings of the route stage
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTING_CEILING) -clock Metal4-Metal5
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
