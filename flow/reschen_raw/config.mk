@@ -57,13 +57,14 @@ export SCAN_GROUPS = clk {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} 
 export PLACE_HEADROOM = 0.10
 export PLACE_DENSITY_MIN = 0.55
 export GPL_TIMING_DRIVEN = 1
-# Port buffers beside their ports (detail_place.tcl) is off: in run T5 it
-# moved 340 of them, and on the global routes setup at slow fell from
-# -0.583 ns (T4) to -2.164 ns after the stage's repair, with 86 pins over the
-# slew limit before the second design repair (T4: 43), up to 9.9 ns, on nets
-# between the strip and the south lanes sent round them; the ECO of the
-# final stage mends T4's port nets instead.
-export PORT_BUFFERS_AT_PORTS = 0
+# Input buffers farther than this (um) from their ports are moved beside
+# them (detail_place.tcl). In run T5 all 340 port buffers were moved, and
+# on the global routes setup at slow fell from -0.583 ns (T4) to -2.164 ns
+# after the stage's repair. In T4 the inputs at the foot of the centre
+# channel (adc2_data, adc3_data) had their buffers at the middle lanes' pins
+# 1,040 um away, and their ports drove that wire (slew up to 1.84 ns at
+# slow). 500 um moves only such buffers (run T10).
+export PORT_BUFFERS_AT_PORTS = 500
 
 # floorplan targets held by the check
 export ASPECT_MIN = 1.55

@@ -47,7 +47,13 @@ export REPAIR_ROUTE_END_ITER = 4
 # in about a minute on four threads; stopped after iteration 4, it left 18
 # violations on T4's database (run T4e), where the route stage had left none
 export ROUTE_ECO_END_ITER = 12
-export ROUTE_ECO = 1
+
+# The ECO is off. On T4's database (run T4e) it routed clean, but its
+# incremental global route, which counts every routed wire as it is, sent
+# its new nets round the full centre channel: 0.75 pF on the south input
+# adc2_data[5]'s new buffer chain, slews up to 4.97 ns and setup -2.885 ns
+# at slow after extraction, against 1.84 ns and +0.031 ns without it.
+export ROUTE_ECO = 0
 
 # a cluster of the router's violations grown by this margin (um) is closed
 # to cells and routed again (hotspot_eco.tcl, make top-hotspot-eco; not part

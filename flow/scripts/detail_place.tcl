@@ -23,35 +23,46 @@ foreach sram [find_insts RM_IHPSG13_1P_512x64*] {
   }
 }
 
-# Port buffers beside their ports (PORT_BUFFERS_AT_PORTS = 1). A port
-# buffer's one load or driver is often a lane pin far from the port, and the
-# placer may leave the buffer anywhere on the line between them: in run T4
-# the south inputs' buffers stood at the lanes' pins, 1,040 um from their
-# ports, with no cell to drive that wire but the port (slew up to 1.84 ns
-# at slow after routing). Beside the port, the buffer drives the long wire
-# and the repair below buffers it.
-if {[info exists ::env(PORT_BUFFERS_AT_PORTS)] && $::env(PORT_BUFFERS_AT_PORTS)} {
+# Input buffers beside their ports when they stand farther than
+# PORT_BUFFERS_AT_PORTS um (Manhattan) from them; 0 or unset, none is
+# moved. A port buffer's one load is often a lane pin far from the port,
+# and the placer may leave the buffer anywhere on the line between them: in
+# run T4 the south inputs' buffers (adc2_data, adc3_data) stood at the
+# middle lanes' pins, 1,040 um from their ports at the foot of the centre
+# channel, with no cell to drive that wire but the port (slew up to
+# 1.84 ns at slow after routing). Beside the port, the buffer drives the
+# long wire and the repair below sizes or buffers it. Run T5 moved all 340
+# port buffers, inputs and outputs, and its global route came out 3 ns
+# worse; run T10 moves only the inputs farther than the distance.
+if {[info exists ::env(PORT_BUFFERS_AT_PORTS)] && $::env(PORT_BUFFERS_AT_PORTS) > 0} {
+  set reach [dbu $::env(PORT_BUFFERS_AT_PORTS)]
   set core [$block getCoreArea]
   set moved 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getIoType] ne "INPUT"} {
       continue
     }
     set port [$bterm getBBox]
+    set px [expr {([$port xMin] + [$port xMax]) / 2}]
+    set py [expr {([$port yMin] + [$port yMax]) / 2}]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      if {![regexp {^input[0-9]+$} [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] ix iy
+      if {abs($ix - $px) + abs($iy - $py) <= $reach} {
         continue
       }
       set master [$inst getMaster]
-      set x [expr {min(max(([$port xMin] + [$port xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-      set y [expr {min(max(([$port yMin] + [$port yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      set x [expr {min(max($px, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max($py, [$core yMin]), [$core yMax] - [$master getHeight])}]
       $inst setLocation $x $y
       incr moved
     }
   }
-  puts "place: $moved port buffers moved beside their ports"
+  puts "place: $moved input buffers farther than $::env(PORT_BUFFERS_AT_PORTS) um from their ports moved beside them"
 }
 
 # electrical repair and legal placement, with the test inputs free so that

@@ -3,11 +3,15 @@ set ::clock_tree_built 1
 load_stage global_route
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
-# The stage runs on one thread. On two or four, its first design repair and
-# legalization from one global route put up to 101 cells in other places
-# from run to run (four trials on T8's global route, two of them with
-# address randomization off), and runs T4 and T8 went apart from there; with
-# the thread count set to 1 here, two trials gave the same places.
+# The repairs run on one thread. On two or four, the first design repair
+# and legalization from one global route put up to 101 cells in other
+# places from run to run (four trials on T8's global route, two of them
+# with address randomization off), and runs T4 and T8 went apart from
+# there; with the thread count set to 1 here, two trials gave the same
+# places. The antenna repair below gets the session's threads back: on one
+# thread its incremental routes took a minute a round, over 20 rounds, in
+# the release run of this session.
+set session_threads [ord::thread_count]
 ord::set_thread_count 1
 
 # the global router's settings of the route stage
@@ -145,6 +149,8 @@ repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -setup_margin 
 detailed_placement -max_displacement {1200 600}
 check_placement -verbose
 route_all timing_repair
+
+ord::set_thread_count $session_threads
 
 # In run T8 the antenna repair's own legalization stopped on a repair
 # buffer that its diodes displaced (DPL-0036 on wire13611); the cells are
