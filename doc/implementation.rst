@@ -783,10 +783,23 @@ It then takes the wires off every net whose cells or pins changed, routes them g
 On T4's final database it mended 11 nets over the slew limit and 4 over the fanout limit, mostly the south inputs' port nets, which the placer had left 1,040 um long behind their port buffers; the router then left 6 violations, against 49 before.
 With a margin of 10% and no sizing step it left one net at 0.93 ns and setup at slow went from +0.031 to -0.017 ns; with the present settings, one net at 0.92 ns before the sizing target was lowered to 0.81 ns, and setup +0.053 ns (flow's final report).
 The nets that it reroutes are short or few, unlike the 426 of ``timing_eco.tcl``.
-The ECO is nevertheless off (``route_eco.tcl`` passes the database on unchanged unless ``ROUTE_ECO=1`` is given to make): a sign-off run on T4's database with the ECO and the strap joined found 46 nets open, most of them nets of the clock tree that the ECO had not changed (``clknet_2_0_0_clk``, ``clknet_3_1_0_clk`` and more), and 48 minimum-area violations on Metal4 and Metal5 of clock nets, as in run T1, where every router session after an ECO broke clock nets (``DRT-0206``); the cause was not found.
-With the ECO that run had 2 pins over the slew limit at slow (``place11894/A``, 0.924 ns), against 41 without it.
 
-Moving each port buffer beside its port before the placement repair (``PORT_BUFFERS_AT_PORTS`` in ``detail_place.tcl``) was tried in run T5 and is off: it moved 340 buffers, and the global routes came out worse (setup -2.164 ns at slow after the route stage's repair, against -0.583 ns in T4, and 86 pins over the slew limit before the second design repair, against 43).
+Its first form (run T4c, on T4's final database with the strap joined) left 46 nets open at sign-off, the ECO's new nets and nets of the clock tree among them, and 48 minimum-area violations on Metal4 and Metal5 of clock nets; with them it had 2 pins over the slew limit at slow, against 41 without it, but the open nets had no parasitics and were not timed.
+The cause was the order: ``global_route -start_incremental`` came after the repairs, and the incremental router learns of new nets, moved cells and changed pins only through the database's callbacks, which it sets up at the start, so the new nets got no guides.
+It now starts before the repairs, and the stage stops when a changed net with two pins or more has no guide after the incremental route, or when any such net has no wire after detailed routing (neither stop has been seen to fire).
+On T4's database (run T4e) that order met three more faults, each mended in the script:
+
+* the incremental route stopped on congestion (``GRT-0232``), since it counts the routed wires as they stand, which fill the channels more than the route stage's estimate; it now runs with ``-allow_congestion``;
+* the router then marks the guides that it puts through full gcells, the antenna repair's own incremental route writes them so, and the detailed router stops on a marked guide (``DRT-0352``); they are written again unmarked before each detailed route (48 to 304 of them in T4e);
+* stopped after iteration 4 the router left 18 violations; with ``ROUTE_ECO_END_ITER`` of 12 it left 2, a new net on TopMetal1 1.26 um from the centre channel's VDD stripe (spacing 1.64 um) for 127 um, since that stripe stands 0.1 um off the TopMetal1 track grid. Each TopMetal1 track whose wire would come within the spacing of a power stripe is now closed by an obstruction over the wire's footprint while the ECO routes (170 footprints on T4), and the router left none.
+
+That run routed clean, but the flow's final report then gave setup -2.885 ns at slow and slews up to 4.97 ns: the incremental global route sent the new nets round the full centre channel, for example the new buffer chain of the south input ``adc2_data[5]`` with 0.75 pF for a span of 900 um.
+Three trials of that route on T4's database, stopped before detailed routing, gave the same 5.37 ns at ``input2738/A`` with and without the track obstructions, and with a full global route run first (the incremental start then routes again from the wires as they stand).
+The ECO is therefore off (``ROUTE_ECO = 0`` in ``route.mk``): ``route_eco.tcl`` passes the database on unchanged.
+
+Input buffers far from their ports are moved beside them before the placement repair (``PORT_BUFFERS_AT_PORTS`` in ``config.mk``, in um).
+Moving all 340 port buffers (run T5) made the global routes worse: setup -2.164 ns at slow after the route stage's repair, against -0.583 ns in T4, and 86 pins over the slew limit before the second design repair, against 43.
+From run T10 only input buffers more than 500 um from their ports move, 83 of them, among them the south inputs' buffers that stood 1,040 um up the centre channel at the middle lanes' pins.
 
 Results
 ~~~~~~~
@@ -795,7 +808,8 @@ The top was taken through detailed routing, fill, extraction and GDS before the 
 Each had a whole sign-off run, whose misses for T1 are listed in ``signoff/pending``.
 
 The latest top on record is run T4b, T4's routed database with the channel's VDD strap joined: its whole sign-off run passes every check but ``electrical`` (41 pins over the slew limit at slow, 15 at typical, 9 at fast), with setup +0.028 ns at slow, hold +0.023 ns at fast, no router violation, no DRC marker, clean LVS and 0.67% of IR drop; :doc:`../runs/top_routed` gives its figures and its own checks, and ``signoff/pending`` its misses.
-The route-repair stage does not repeat at a fixed thread count: run T8, from the same global routes as T4, left it differently, so a rebuild of the top can differ from T4b.
+The route-repair stage did not repeat at a fixed thread count: run T8, from the same global routes as T4, left it differently. Its repairs now run on one thread, where two trials of its first repair and legalization gave the same places (the run record gives the trials); no whole rebuild of the top has been run twice since, and a rebuild differs from T4b, which came from an earlier commit.
+The release run T9, ``make signoff`` in a fresh clone, rebuilt the lane as R4 (SIGNOFF PASS) and the top with the ECO then on, whose router session left 19 clock nets open (SIGNOFF FAIL); the run record gives its figures.
 
 .. list-table::
    :header-rows: 1

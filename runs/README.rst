@@ -218,3 +218,23 @@ Hold, overflow and DRC are not measured before routing.
      - not run
      - 
      - :doc:`top_routed`
+   * - T4e
+     - ``reschen_raw``
+     - T4's final database through the final-stage ECO with its incremental route started before the edits; routed clean, not signed off
+     - -2.885 (flow's final report)
+     - -4.87
+     - +0.027 (fast)
+     - 
+     - 0 router violations
+     - 
+     - :doc:`top_routed`
+   * - T9
+     - both
+     - the release run: ``make signoff`` in a fresh clone of ``d45c5f7`` (ECO on); lane SIGNOFF PASS as R4, top SIGNOFF FAIL (19 clock nets open after the ECO)
+     - -1.298 (sign-off); +0.126 before the ECO (flow)
+     - -46.79
+     - +0.027 (fast)
+     - 4 after the route stage's antenna repair
+     - 43 (sign-off: 16 M4.d, 26 M5.d, 1 TM1.b)
+     - 416,720
+     - :doc:`top_routed`

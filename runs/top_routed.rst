@@ -561,3 +561,34 @@ T8 is the flow from the grid on, at the commit that returns the grid to T4's.
 Its global-route stage gave T4's figures exactly (-0.583 ns at slow after the stage's repair), but its route-repair stage did not: after the second design repair it read -0.643 ns (T4: -1.068 ns), and the antenna repair's own legalization then stopped on a repair buffer (``DPL-0036`` on ``wire13611``).
 The stage now legalizes with the wider reach and routes again when that happens, and the flow was started again from the global route: after the second design repair it read -1.883 ns, so the route-repair stage does not repeat at a fixed thread count, and that run was stopped when the session's time ran short, before detailed routing.
 The picture ``top_routed.png`` is T4b.
+
+Route repair on one thread
+--------------------------
+
+From T8's global routes, the first design repair and legalization of the route-repair stage (``top_route_repair.tcl`` up to its first ``check_placement``) were run four times at two threads, two of them with address randomization off (``setarch -R``): all four gave the same cells and masters, but up to 101 cells in other places, and the first difference in the logs was the detailed placer's count of cells that it ripped up and placed again.
+The same steps with the detailed placer alone on one thread still differed at four threads; with the session's thread count set to 1 after loading (two trials) and with ``-threads 1`` (two trials) the places were the same.
+The stage now runs its repairs on one thread and gives the session's threads back for its antenna repair. The release run T9 ran the whole stage on one thread, run T10 the repairs only.
+In two independent builds of this session the lane came out the same (equal DEF and netlist).
+
+Run T4e
+-------
+
+T4e is T4's final database (its ``6_final.odb`` and corner extractions, kept aside) through ``route_eco.tcl`` with ``ROUTE_ECO=1``, after the fix of the order of its incremental global route (see the ECO section of the implementation chapter).
+Its first trial of that kind stopped on ``GRT-0232``; with congestion allowed and the marked guides written again it left 18 router violations after iteration 4, 2 with 12 iterations (TopMetal1 spacing to the centre channel's VDD stripe, 127 um long), and none with the TopMetal1 footprints beside the power stripes closed.
+The ECO made 20 buffers and 4 resized cells for 20 slew and 4 fanout misses, 3 hold buffers and one setup resize; 35 nets lost their wires.
+``grid_bridge.tcl``, ``finish.tcl`` and ``corner_spef.tcl`` then ran on it, and the flow's final report gave setup -2.885 ns at slow (TNS -4.87 ns) and hold +0.027 ns at fast, with slews up to 4.97 ns: the new net from ``wire13945`` (beside the port ``adc2_data[5]``) to ``input2738`` had 0.75 pF for a span of 900 um, since the incremental global route had sent it round the full centre channel.
+T4e was not run through sign-off, and the ECO is off.
+
+Run T9: the release run
+-----------------------
+
+T9 is ``make signoff`` in a fresh clone of commit ``d45c5f7`` with an empty build folder: both levels from synthesis to GDS (2 h 44 min on eight threads, the route-repair stage on one), then the sign-off command at each level and the own checks (``scripts/signoff.sh``).
+At that commit the final-stage ECO was on, and the route-repair stage ran wholly on one thread; its antenna repair then spent 25 minutes in incremental routes and stopped on congestion (``GRT-0232``), after which the stage legalized and routed every net again as it does after a stop.
+
+* The lane came out as R4 (the same DEF and netlist as the working build's rebuild this session), and ``signoff run signoff/read_lane.toml`` gave SIGNOFF PASS with R4's figures (setup +0.225 ns, hold +0.009 ns at fast).
+* The top after the route-repair stage: setup -0.379 ns at slow on the global routes (T4: -0.776 ns); after detailed routing and extraction, before the ECO, setup +0.126 ns at slow and hold +0.003 ns at fast, 16 pins over the slew limit at slow (worst ``u_lane1/test_mode``, 1.12 ns, on the test inputs' nets), by the flow's report.
+* The ECO then made 21 cells new, resized or moved, routed clean by the router's count, and the flow's final report gave setup -1.298 ns at slow.
+* ``signoff run signoff/reschen_raw.toml``: SIGNOFF FAIL, 23 checks passed; failed ``routing``, ``drc``, ``lvs``, ``parasitics``, ``slack`` and ``record``, open ``electrical``. 19 clock nets were open (``clknet_6_9__leaf_clk`` and 18 more, in two to four pieces each), with 16 Metal4 and 26 Metal5 minimum-area markers on clock nets, as in run T4c; 3 nets ran on TopMetal2, which the ECO's congested incremental route had used; one TopMetal1 spacing marker at the channel's VDD bridge (1,020.17, 1,071.99); 83 pins over the slew limit at slow (worst ``u_lane0/test_mode``, 4.005 ns), one over the capacitance limit (``wire13965/X``, 359 fF); setup -1.298 ns (``u_lane1/vf_valid`` to ``u_rewrite_output``).
+* The trunk report failed at both levels: the lane's ``clknet_4_6_0_clk_regs`` has 4 segments on Metal3 at (536, 569) away from a pin, which R3's report had not had; the top's ``lane_trunk_6_clk`` 2 segments on Metal3 at (1,039.58, 1,069.64) and ``clknet_6_27__leaf_clk`` one on Metal2.
+
+So every router session after an ECO on the routed top has broken clock nets (T1, T4c, T9), whether the incremental route starts before or after the edits; the ECO is off from commit ``b9c5e59`` on.

@@ -1,11 +1,17 @@
 source $::env(FLOW_DIR)/scripts/load_corners.tcl
 set ::clock_tree_built 1
-load_stage global_route
+# The first pass is kept, so that a stalled antenna round can restart from
+# it: with DETAIL_ROUTE_FROM_PASS1 = 1 the stage reads it and goes on with
+# the antenna rounds.
+set from_pass1 [expr {[info exists ::env(DETAIL_ROUTE_FROM_PASS1)] && $::env(DETAIL_ROUTE_FROM_PASS1)}]
+load_stage [expr {$from_pass1 ? "detail_route_pass1" : "global_route"}]
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
 # Fill goes in ahead of the router, which then routes around it clean.
 # Decap cells are left out because they break M1.b.
-filler_placement $::env(FILL_CELLS)
+if {!$from_pass1} {
+  filler_placement $::env(FILL_CELLS)
+}
 check_placement -verbose
 global_connect
 
@@ -17,12 +23,19 @@ set route_args [list -output_drc $::env(STAGE_DIR)/detail_route.drc.rpt -verbose
 if {[info exists ::env(DROUTE_END_ITER)]} {
   lappend route_args -droute_end_iter $::env(DROUTE_END_ITER)
 }
-detailed_route {*}$route_args
-puts "route: detailed route in [expr {[clock seconds] - $start}] s"
-# the first pass is kept, so that a stalled antenna round can restart from it
-write_db $::env(STAGE_DIR)/detail_route_pass1.odb
+if {$from_pass1} {
+  puts "route: first pass read from detail_route_pass1.odb"
+} else {
+  detailed_route {*}$route_args
+  puts "route: detailed route in [expr {[clock seconds] - $start}] s"
+  write_db $::env(STAGE_DIR)/detail_route_pass1.odb
+}
 
-# antennas left by the router, with the fill taken out to make room for diodes
+# antennas left by the router, with the fill taken out to make room for
+# diodes, three rounds at most. In run T10 the rounds left 36, 3, 1 and 1
+# nets, and from its first pass again with five rounds 36, 4, 1, 1, 1 and 1:
+# the last, u_rewrite_output/net10486 (Metal2 at _11052_/B2, cumulative
+# ratio 218 against 200), kept its ratio whatever diode each round added.
 set round 0
 while {[check_antennas -report_file $::env(STAGE_DIR)/detail_route.antenna.rpt] && $round < 3} {
   remove_fillers

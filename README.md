@@ -7,7 +7,7 @@ It is implemented on IHP SG13G2 at 115 MHz under a 15-year long-life library gra
 
 <img src="runs/top_routed.png" width="200" alt="routed top with the four lanes in the south"> <img src="runs/lane_routed.png" width="200" alt="routed lane with its two SRAMs">
 
-The design is **not signed off**. `read_lane` is routed and passes every check of its whole sign-off run (run R4, rebuilt and run again with the same figures in the session of runs T4 to T8). The top is routed to GDS on the R4 lane (run T4b: the routed database of run T4 with the centre channel's VDD strap joined by `grid_bridge.tcl`), and its whole sign-off run gives SIGNOFF OPEN, passing every check but one: setup and hold are met (+0.028 ns at slow, +0.023 ns at fast), routing, DRC and LVS are clean, the grid is whole and the IR drop is 0.67%; open are 41 pins over the transition limit at slow (15 at typical, 9 at fast), on the south inputs' nets and on nets that the global router sent round the lanes. That run was made from copies of T4b's files in a second clone of the project, because later runs had overwritten T4's stage databases; the flow's route-repair stage does not repeat at a fixed thread count (run T8 left it differently from T4), so `make` does not rebuild T4b bit for bit. The own checks on T4b pass (flat timing, level checks, scan shift, reset X-check) except the trunk report (4 segments of one lane trunk on Metal3) and the strict antenna deck (20 markers at 2 gates). Every miss is listed in `signoff/pending`. The RTL is frozen at commit `9af2420`; a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
+The design is **not signed off**. `read_lane` is routed and passes every check of its whole sign-off run (run R4; the release run T9 rebuilt it from a fresh clone with the same DEF and netlist and gave SIGNOFF PASS with the same figures). The top's best run on record is still T4b (the routed database of run T4 with the centre channel's VDD strap joined by `grid_bridge.tcl`, made from an earlier commit): its whole sign-off run gives SIGNOFF OPEN, passing every check but one: setup and hold are met (+0.028 ns at slow, +0.023 ns at fast), routing, DRC and LVS are clean, the grid is whole and the IR drop is 0.67%; open are 41 pins over the transition limit at slow (15 at typical, 9 at fast), on the south inputs' nets and on nets that the global router sent round the lanes. The release run T9 (`make signoff` in a fresh clone, with the final-stage ECO then on) gave SIGNOFF FAIL at the top: the ECO's router session left 19 clock nets open and setup at -1.298 ns, so the ECO is now off. Run T10 (input buffers far from their ports placed beside them, the ECO off) is described in `runs/top_routed.rst`. The own checks on T4b pass (flat timing, level checks, scan shift, reset X-check) except the trunk report (segments of one lane trunk on Metal3, and in the lane 4 segments on Metal3 found by T9's report) and the strict antenna deck (20 markers at 2 gates). Every miss is listed in `signoff/pending`. The RTL is frozen at commit `9af2420`; a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
 
 ## Targets
 
@@ -23,7 +23,7 @@ Each figure names its run (records in `runs/`, bench runs by `+test=` name).
 | partition utilization | 56% near square | 59.5% routed, 994.56 x 997.92 um core | R4 |
 | top outline | near 1.6:1, channels at most 35 um | 2,052.48 x 3,284.82 um, channels 34.56 and 34.02 um | T4b |
 | transition limits | 0.9 ns data, 0.5 ns clock | lane met; top 41 pins over 0.9 ns at slow (worst 1.837 ns), 15 at typical, 9 at fast, clock met | R4, T4b |
-| clock trunks | Metal4 and Metal5 at double width | lane: trunk segments on Metal4 and Metal5 at 0.40 um or more, 570 pin escapes on Metal2 and Metal3 within 20 um of a pin; top: 971 segments on Metal4 and Metal5 at 0.40 um or more, 376 pin escapes, 4 segments of one lane trunk on Metal3 in the centre channel (unmet) | R3, T4b |
+| clock trunks | Metal4 and Metal5 at double width | lane: trunk segments on Metal4 and Metal5 at 0.40 um or more, 570 pin escapes on Metal2 and Metal3 within 20 um of a pin (R3), 4 segments of `clknet_4_6_0_clk_regs` on Metal3 away from a pin (R4 as rebuilt by T9, unmet); top: 971 segments on Metal4 and Metal5 at 0.40 um or more, 376 pin escapes, 4 segments of one lane trunk on Metal3 in the centre channel (unmet) | R3, T9, T4b |
 | static IR drop | 3% per rail, 1.5% in each level | lane 0.08%; top 0.67% | R4, T4b |
 | lane size | about 17,000 cells with TAPS 3 to 7 | 15,368 cells at TAPS 7 | R4 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` in CI |
@@ -53,11 +53,11 @@ The protocol models need the Debian package `rumur`.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the rewrite protocol (outside CI) |
 | `make lane-final lane-gds lane-routed-views` | the lane's clock tree, routing, final database, GDS and its views for the top |
-| `make top-final top-gds` | the top's clock tree, routing, final database and GDS; the final stage joins the centre channel's VDD strap (`grid_bridge.tcl`), and with `ROUTE_ECO=1` first runs the trial ECO `route_eco.tcl`, which broke clock nets on T4 and is off by default |
+| `make top-final top-gds` | the top's clock tree, routing, final database and GDS; the final stage joins the centre channel's VDD strap (`grid_bridge.tcl`), and with `ROUTE_ECO=1` first runs the trial ECO `route_eco.tcl`, which is off by default: in the release run T9 its router session left 19 clock nets open |
 | `make top-hotspot-eco`, `make top-timing-eco` | two ECOs on the routed top, trials outside the flow whose results `runs/top_routed.rst` gives; each rewrites `detail_route.odb` |
 | `make lane-trunks top-trunks` | the trunk report of each level, which fails on a trunk segment off Metal4 and Metal5 or under double width (`lane-trunks-fails` shows it failing) |
 | `make scan-shift`, `make reset-xcheck` | the scan shift simulation through every chain and the four-state reset simulation (`-fails` targets show each failing) |
 | `make flat-timing`, `make level-checks` | flat timing across the hierarchy in sta, and utilization, channels and clock arrival between the levels (`-fails` targets show each failing) |
 | `make routed-images` | pictures of both routed levels from their GDS |
 
-`build/` may be a link to a cache outside the checkout. Every result is rebuilt from committed files, and a stage reruns when the content of its scripts, settings or constraints changes. The top's route-repair stage does not repeat at a fixed thread count (runs T4 and T8 left it differently from the same global routes), so a rebuild of the top can differ from the recorded run T4b.
+`build/` may be a link to a cache outside the checkout. Every result is rebuilt from committed files, and a stage reruns when the content of its scripts, settings or constraints changes. The top's route-repair stage did not repeat at a fixed thread count (runs T4 and T8 left it differently from the same global routes); its repairs now run on one thread, where two trials of its first repair gave the same places, but no whole rebuild of the top has been run twice since. A rebuild of the top differs from the recorded run T4b, which came from an earlier commit.
