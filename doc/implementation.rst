@@ -796,6 +796,7 @@ On T4's database (run T4e) that order met three more faults, each mended in the 
 That run routed clean, but the flow's final report then gave setup -2.885 ns at slow and slews up to 4.97 ns: the incremental global route sent the new nets round the full centre channel, for example the new buffer chain of the south input ``adc2_data[5]`` with 0.75 pF for a span of 900 um.
 Three trials of that route on T4's database, stopped before detailed routing, gave the same 5.37 ns at ``input2738/A`` with and without the track obstructions, and with a full global route run first (the incremental start then routes again from the wires as they stand).
 The ECO is therefore off (``ROUTE_ECO = 0`` in ``route.mk``): ``route_eco.tcl`` passes the database on unchanged.
+In the release run T9, where it was still on, the sign-off run found 19 clock nets open after it; run T10, without it, had the same nets open after its antenna rounds were resumed from the first pass in a second session, so the clock nets break in any router session on a routed top read back from disk, by the runs so far (T1, T4c, T9, T10), and not in the session of the first route (T4b). The cause is not found.
 
 Input buffers far from their ports are moved beside them before the placement repair (``PORT_BUFFERS_AT_PORTS`` in ``config.mk``, in um).
 Moving all 340 port buffers (run T5) made the global routes worse: setup -2.164 ns at slow after the route stage's repair, against -0.583 ns in T4, and 86 pins over the slew limit before the second design repair, against 43.

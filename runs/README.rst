@@ -238,3 +238,13 @@ Hold, overflow and DRC are not measured before routing.
      - 43 (sign-off: 16 M4.d, 26 M5.d, 1 TM1.b)
      - 416,720
      - :doc:`top_routed`
+   * - T10
+     - ``reschen_raw``
+     - commit ``b9c5e59`` from detailed placement: input buffers over 500 um from their ports beside them, ECO off; antenna rounds resumed from the first pass; sign-off FAIL (19 clock nets open, 1 antenna net, hold, IR drop)
+     - +0.103 (sign-off)
+     - 0
+     - -0.025 (fast, sign-off)
+     - 2 after the route stage's antenna repair
+     - 42 (sign-off: 15 M4.d, 26 M5.d, 1 TM1.b)
+     - 416,510
+     - :doc:`top_routed`

@@ -591,4 +591,20 @@ At that commit the final-stage ECO was on, and the route-repair stage ran wholly
 * ``signoff run signoff/reschen_raw.toml``: SIGNOFF FAIL, 23 checks passed; failed ``routing``, ``drc``, ``lvs``, ``parasitics``, ``slack`` and ``record``, open ``electrical``. 19 clock nets were open (``clknet_6_9__leaf_clk`` and 18 more, in two to four pieces each), with 16 Metal4 and 26 Metal5 minimum-area markers on clock nets, as in run T4c; 3 nets ran on TopMetal2, which the ECO's congested incremental route had used; one TopMetal1 spacing marker at the channel's VDD bridge (1,020.17, 1,071.99); 83 pins over the slew limit at slow (worst ``u_lane0/test_mode``, 4.005 ns), one over the capacitance limit (``wire13965/X``, 359 fF); setup -1.298 ns (``u_lane1/vf_valid`` to ``u_rewrite_output``).
 * The trunk report failed at both levels: the lane's ``clknet_4_6_0_clk_regs`` has 4 segments on Metal3 at (536, 569) away from a pin, which R3's report had not had; the top's ``lane_trunk_6_clk`` 2 segments on Metal3 at (1,039.58, 1,069.64) and ``clknet_6_27__leaf_clk`` one on Metal2.
 
-So every router session after an ECO on the routed top has broken clock nets (T1, T4c, T9), whether the incremental route starts before or after the edits; the ECO is off from commit ``b9c5e59`` on.
+Every router session after an ECO on the routed top has broken clock nets (T1, T4c, T9), whether the incremental route starts before or after the edits; the ECO is off from commit ``b9c5e59`` on. Run T10 below had the same nets open without an ECO.
+
+Run T10
+-------
+
+T10 is the flow of commit ``b9c5e59`` in the working build from detailed placement on: input buffers more than 500 um from their ports placed beside them before the placement repair (83 of them, the south inputs' among them), the route-repair stage's repairs on one thread and its antenna repair on the session's threads, the ECO off.
+The lane was rebuilt too, since shared scripts had changed, and came out as R4; its GDS was streamed again, and ``signoff run signoff/read_lane.toml --record`` gave SIGNOFF PASS with R4's figures.
+
+* Detailed placement as T4 (setup +0.043 ns after legalization).
+* Global route: setup -3.391 ns at slow (TNS -1,226.85 ns) before the stage's repair, -0.977 ns after it (T4: -3.071 and -0.583 ns).
+* Route repair: -3.321 ns after the second design repair, -0.329 ns after the timing repair (T4: -0.776 ns); the antenna repair's legalization stopped (``DPL-0036``) and the stage went on as it does after a stop.
+* Detailed route: 1,053 s; the antenna rounds left 36, 3, 1 and 1 nets, and the stage stopped at its limit of three rounds. From the first pass again (``DETAIL_ROUTE_FROM_PASS1``, now in the script) with five rounds: 36, 4, 1, 1, 1 and 1, always ``u_rewrite_output/net10486`` (Metal2 at ``_11052_/B2``, cumulative ratio 218 against 200). The database on record came from a copy of the stage script outside the project that stopped after two rounds and kept that net, so ``make`` does not rebuild T10 as it stands.
+* ``route_repair.tcl`` left 1 router violation; the flow's final report: setup +0.103 ns at slow, hold -0.033 ns at fast, 29 pins over the slew limit at slow (worst ``u_lane0/wc_data[2]``, 2.67 ns). Of the south inputs' port nets only ``u_lane2/adc_data[6]`` (1.10 ns) is left.
+* ``signoff run signoff/reschen_raw.toml`` into a folder of its own (not recorded): failed ``antenna`` (the net above, 218.49), ``parasitics``, ``routing`` and ``lvs`` (19 clock nets open, ``clknet_6_9__leaf_clk`` and 18 more, the same nets as in T9; 15 Metal4 and 26 Metal5 minimum-area markers on clock nets; TopMetal1 spacing between VDD and ``net13664`` at the channel's bridge, 1,020.17, 1,069.37), ``slack`` (hold -0.025 ns at fast, ``fmt_data[0]`` to ``u_write_distributor/hold_data[0]``), ``ir`` (VDD 2.35%, 28.2 mV at ``wire13832`` at the die's south-east corner, one of the moved port buffers' repeaters, against 1.5%); open ``electrical`` (29 pins over the slew limit at slow, worst 2.668 ns; ``place11933/X`` at 716 fF against 600). DRC: 15 M4.d and 26 M5.d minimum-area markers on the clock nets and one TM1.b at the bridge (1,020.17, 1,071.57). Setup passed (+0.103 ns at slow); cell area 416,510 um2, power 84.4 mW; verdict SIGNOFF FAIL, 22 checks passed.
+* Own checks: scan shift (20 chains) and the reset X-check pass; the trunk report fails on 5 segments of ``lane_trunk_6_clk`` on Metal3 at (1,026.6, 1,223.4 to 1,476.6).
+
+T10 had no ECO, yet the same 19 clock nets are open as in T9. What T9 and T10 share, and T4b lacks, is a router session on a routed database read back from disk: T9's ECO, and T10's antenna rounds resumed from its first pass. T1 and T4c broke clock nets in such sessions too, and T4b, whose rounds ran in the session of its first pass, has none. That is a reading of these five runs, not a tested cause.

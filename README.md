@@ -7,7 +7,7 @@ It is implemented on IHP SG13G2 at 115 MHz under a 15-year long-life library gra
 
 <img src="runs/top_routed.png" width="200" alt="routed top with the four lanes in the south"> <img src="runs/lane_routed.png" width="200" alt="routed lane with its two SRAMs">
 
-The design is **not signed off**. `read_lane` is routed and passes every check of its whole sign-off run (run R4; the release run T9 rebuilt it from a fresh clone with the same DEF and netlist and gave SIGNOFF PASS with the same figures). The top's best run on record is still T4b (the routed database of run T4 with the centre channel's VDD strap joined by `grid_bridge.tcl`, made from an earlier commit): its whole sign-off run gives SIGNOFF OPEN, passing every check but one: setup and hold are met (+0.028 ns at slow, +0.023 ns at fast), routing, DRC and LVS are clean, the grid is whole and the IR drop is 0.67%; open are 41 pins over the transition limit at slow (15 at typical, 9 at fast), on the south inputs' nets and on nets that the global router sent round the lanes. The release run T9 (`make signoff` in a fresh clone, with the final-stage ECO then on) gave SIGNOFF FAIL at the top: the ECO's router session left 19 clock nets open and setup at -1.298 ns, so the ECO is now off. Run T10 (input buffers far from their ports placed beside them, the ECO off) is described in `runs/top_routed.rst`. The own checks on T4b pass (flat timing, level checks, scan shift, reset X-check) except the trunk report (segments of one lane trunk on Metal3, and in the lane 4 segments on Metal3 found by T9's report) and the strict antenna deck (20 markers at 2 gates). Every miss is listed in `signoff/pending`. The RTL is frozen at commit `9af2420`; a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
+The design is **not signed off**. `read_lane` is routed and passes every check of its whole sign-off run (run R4; the release run T9 rebuilt it from a fresh clone with the same DEF and netlist and gave SIGNOFF PASS with the same figures). The top's best run on record is still T4b (the routed database of run T4 with the centre channel's VDD strap joined by `grid_bridge.tcl`, made from an earlier commit): its whole sign-off run gives SIGNOFF OPEN, passing every check but one: setup and hold are met (+0.028 ns at slow, +0.023 ns at fast), routing, DRC and LVS are clean, the grid is whole and the IR drop is 0.67%; open are 41 pins over the transition limit at slow (15 at typical, 9 at fast), on the south inputs' nets and on nets that the global router sent round the lanes. The release run T9 (`make signoff` in a fresh clone, with the final-stage ECO then on) gave SIGNOFF FAIL at the top: after the ECO's router session 19 clock nets were open and setup was -1.298 ns, so the ECO is now off. Run T10 (input buffers far from their ports placed beside them, the ECO off) left the south inputs' port nets under the slew limit but failed sign-off too: the same 19 clock nets open after its antenna rounds were resumed in a second router session, one antenna net, hold -0.025 ns at fast, VDD drop 2.35% and 29 pins over the slew limit; `runs/top_routed.rst` gives both runs. Every router session on a routed top read back from disk has so far broken clock nets, and the cause is not found. The own checks on T4b pass (flat timing, level checks, scan shift, reset X-check) except the trunk report (segments of one lane trunk on Metal3, and in the lane 4 segments on Metal3 found by T9's report) and the strict antenna deck (20 markers at 2 gates). Every miss is listed in `signoff/pending`. The RTL is frozen at commit `9af2420`; a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
 
 ## Targets
 
@@ -53,7 +53,7 @@ The protocol models need the Debian package `rumur`.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the rewrite protocol (outside CI) |
 | `make lane-final lane-gds lane-routed-views` | the lane's clock tree, routing, final database, GDS and its views for the top |
-| `make top-final top-gds` | the top's clock tree, routing, final database and GDS; the final stage joins the centre channel's VDD strap (`grid_bridge.tcl`), and with `ROUTE_ECO=1` first runs the trial ECO `route_eco.tcl`, which is off by default: in the release run T9 its router session left 19 clock nets open |
+| `make top-final top-gds` | the top's clock tree, routing, final database and GDS; the final stage joins the centre channel's VDD strap (`grid_bridge.tcl`), and with `ROUTE_ECO=1` first runs the trial ECO `route_eco.tcl`, which is off by default: in the release run T9, 19 clock nets were open after its router session |
 | `make top-hotspot-eco`, `make top-timing-eco` | two ECOs on the routed top, trials outside the flow whose results `runs/top_routed.rst` gives; each rewrites `detail_route.odb` |
 | `make lane-trunks top-trunks` | the trunk report of each level, which fails on a trunk segment off Metal4 and Metal5 or under double width (`lane-trunks-fails` shows it failing) |
 | `make scan-shift`, `make reset-xcheck` | the scan shift simulation through every chain and the four-state reset simulation (`-fails` targets show each failing) |
