@@ -589,6 +589,7 @@ At that commit the final-stage ECO was on, and the route-repair stage ran wholly
 * The top after the route-repair stage: setup -0.379 ns at slow on the global routes (T4: -0.776 ns); after detailed routing and extraction, before the ECO, setup +0.126 ns at slow and hold +0.003 ns at fast, 16 pins over the slew limit at slow (worst ``u_lane1/test_mode``, 1.12 ns, on the test inputs' nets), by the flow's report.
 * The ECO then made 21 cells new, resized or moved, routed clean by the router's count, and the flow's final report gave setup -1.298 ns at slow.
 * ``signoff run signoff/reschen_raw.toml``: SIGNOFF FAIL, 23 checks passed; failed ``routing``, ``drc``, ``lvs``, ``parasitics``, ``slack`` and ``record``, open ``electrical``. 19 clock nets were open (``clknet_6_9__leaf_clk`` and 18 more, in two to four pieces each), with 16 Metal4 and 26 Metal5 minimum-area markers on clock nets, as in run T4c; 3 nets ran on TopMetal2, which the ECO's congested incremental route had used; one TopMetal1 spacing marker at the channel's VDD bridge (1,020.17, 1,071.99); 83 pins over the slew limit at slow (worst ``u_lane0/test_mode``, 4.005 ns), one over the capacitance limit (``wire13965/X``, 359 fF); setup -1.298 ns (``u_lane1/vf_valid`` to ``u_rewrite_output``).
+* Own checks in that run: scan shift, the reset X-check and the level checks pass; flat timing fails (the 19 open clock nets without parasitics, setup -1.3 ns, hold -0.006 ns at fast).
 * The trunk report failed at both levels: the lane's ``clknet_4_6_0_clk_regs`` has 4 segments on Metal3 at (536, 569) away from a pin, which R3's report had not had; the top's ``lane_trunk_6_clk`` 2 segments on Metal3 at (1,039.58, 1,069.64) and ``clknet_6_27__leaf_clk`` one on Metal2.
 
 Every router session after an ECO on the routed top has broken clock nets (T1, T4c, T9), whether the incremental route starts before or after the edits; the ECO is off from commit ``b9c5e59`` on. Run T10 below had the same nets open without an ECO.
