@@ -7,9 +7,15 @@ export ROUTING_CEILING = TopMetal2
 # TopMetal1 tracks at its width and spacing
 export TOPMETAL1_PITCH = 3.28
 
-# The strip's rows are sparse and the channels hold few cells, so every
-# layer keeps its full tracks, which the lane's pin access does not allow.
-export ROUTING_ADJUSTMENTS = Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0
+# The vertical layers are given half their tracks, so that the global
+# router takes TopMetal1 over the north lanes rather than filling the centre
+# channel and its crossing with the lanes' own channel. With every layer at
+# full tracks it sent 61 nets round the lanes by the die's edges, up to
+# 5.8 mm (trial on T11's clock tree database, 326 pins over the slew limit
+# on the first global route); with Metal2 and Metal4 at half it sent none
+# (57 pins), and TopMetal1 carried 98 nets across the north lanes, against 5.
+# The horizontal layers keep their full tracks for the lanes' pin rows.
+export ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0 Metal4 0.5 Metal5 0 TopMetal1 0
 export CONGESTION_ITERATIONS = 100
 
 # hold margin (ns) of the timing repair on the global routes: run T2 went
