@@ -237,7 +237,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/clock_tree.odb $(TOP_CONFIG) $(call stamp,$(F
 
 # the top's design rules are repaired again on the global routes
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/reschen_raw/route.mk) $(call stamp,$(FLOW_DIR)/scripts/global_route.tcl) \
-  $(call stamp,$(FLOW_DIR)/scripts/top_route_repair.tcl $(FLOW_DIR)/scripts/lane_edge_obstructions.tcl)
+  $(call stamp,$(FLOW_DIR)/scripts/top_route_repair.tcl $(FLOW_DIR)/scripts/lane_edge_obstructions.tcl $(FLOW_DIR)/scripts/strap_tracks.tcl)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/global_route.tcl,global_route)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/top_route_repair.tcl,top_route_repair)
 
@@ -253,7 +253,7 @@ $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/global_route.odb $(TOP_CONFIG) $(cal
 # result in eco/, whose files replace the first ones.
 TOP_ECO := $(TOP_BUILD)/eco
 $(TOP_FINAL) &: $(TOP_BUILD)/detail_route.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/finish.tcl) $(call stamp,$(FLOW_DIR)/scripts/final_timing.tcl) \
-  $(call stamp,$(FLOW_DIR)/scripts/corner_spef.tcl) $(call stamp,$(FLOW_DIR)/scripts/route_eco.tcl) \
+  $(call stamp,$(FLOW_DIR)/scripts/corner_spef.tcl) $(call stamp,$(FLOW_DIR)/scripts/route_eco.tcl $(FLOW_DIR)/scripts/strap_tracks.tcl) \
   $(call stamp,$(FLOW_DIR)/scripts/grid_bridge.tcl)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/finish.tcl,finish)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/corner_spef.tcl,corner_spef)

@@ -68,11 +68,14 @@ while {[check_antennas -report_file $::env(STAGE_DIR)/detail_route.antenna.rpt] 
   repair_antennas sg13g2_antennanp -ratio_margin 30
   foreach name $nets {
     if {$name in $last && $name in $earlier} {
+      # the repair may already have taken the net's wires off (run T13)
       set net [[ord::get_db_block] findNet $name]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        error "route: antenna net $name has no wire to reroute"
+      if {$net eq "NULL"} {
+        error "route: antenna net $name is not in the design"
       }
-      odb::dbWire_destroy [$net getWire]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
       puts "route: $name still breaks the antenna rule after round $round, its wires are drawn anew"
     }
   }

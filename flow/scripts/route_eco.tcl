@@ -59,43 +59,13 @@ foreach net [$block getNets] {
 # +0.031 to -0.017 ns; so the margin is now 20%, and a setup repair by
 # sizing alone follows.
 remove_fillers
-# A TopMetal1 track whose wire would stand closer than the spacing to a
-# power stripe is closed by an obstruction over the wire's footprint along
-# the stripe, for the ECO's routes only. The centre channel's VDD stripe is
-# 0.1 um off the track grid, and in the first run of this ECO with
-# iterations to 12 (run T4e) a new net took the track beside it for 127 um
-# and stayed 1.26 um from it (spacing 1.64 um) through five iterations. An
-# obstruction on that footprint is 1.64 um from the next track's wire, so
-# legal wires stay legal; the route stage had left no wire on such a track.
-proc close_tracks_beside_stripes {} {
-  set block [ord::get_db_block]
-  set layer [[[ord::get_db] getTech] findLayer TopMetal1]
-  set width [$layer getWidth]
-  set spacing [$layer getSpacing]
-  set tracks [[$block findTrackGrid $layer] getGridX]
-  set closed {}
-  foreach name {VDD VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box getTechLayer] ne $layer || [$box getDY] <= [$box getDX]} {
-          continue
-        }
-        foreach x $tracks {
-          set low [expr {$x - $width / 2}]
-          set high [expr {$x + $width / 2}]
-          set overlaps [expr {$high > [$box xMin] && $low < [$box xMax]}]
-          set near [expr {$high > [$box xMin] - $spacing && $low < [$box xMax] + $spacing}]
-          if {$near && !$overlaps} {
-            lappend closed [odb::dbObstruction_create $block $layer $low [$box yMin] $high [$box yMax]]
-          }
-        }
-      }
-    }
-  }
-  puts "eco: [llength $closed] TopMetal1 track footprints beside power stripes closed"
-  return $closed
-}
-set closed_tracks [close_tracks_beside_stripes]
+# TopMetal1 tracks beside the supply straps are closed for the ECO's
+# routes (strap_tracks.tcl). The centre channel's VDD stripe is 0.1 um off
+# the track grid, and in the first run of this ECO with iterations to 12
+# (run T4e) a new net took the track beside it for 127 um and stayed
+# 1.26 um from it (spacing 1.64 um) through five iterations.
+source $::env(FLOW_DIR)/scripts/strap_tracks.tcl
+set closed_tracks [close_strap_tracks]
 
 # The incremental global route starts before any edit: the router learns of
 # new nets, moved cells and changed pins only from the database's callbacks,

@@ -14,6 +14,12 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 set session_threads [ord::thread_count]
 ord::set_thread_count 1
 
+# TopMetal1 tracks beside the supply straps are closed for every global and
+# detailed route from here on (strap_tracks.tcl); route_repair.tcl opens
+# them after the last router session
+source $::env(FLOW_DIR)/scripts/strap_tracks.tcl
+close_strap_tracks
+
 # the global router's settings of the route stage
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTING_CEILING) -clock Metal4-Metal5
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
@@ -74,12 +80,17 @@ if {[info exists ::env(CHANNEL_KEEPOUT)]} {
 # A repair that stops more than PASSES times fails the stage, or with
 # REQUIRED 0 is left where it stopped (its buffers legalized), since a later
 # round only improves on the first.
+# The estimate is made again after each legalization, for the cells that it
+# moved. The further repairs after the antenna repair still stop on EST-0104
+# (an inconsistent estimate) in every pass, as in runs T11, T13 and T14, so
+# that those rounds only route again.
 proc repair_design_legalized {passes required} {
   detailed_placement -max_displacement {1200 600}
+  estimate_parasitics -global_routing
   set pass 0
   while {[catch {repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin 20 -max_wire_length 10000} message]} {
     incr pass
-    puts "route: repair_design stopped on an unplaced buffer ($message), pass $pass"
+    puts "route: repair_design stopped ($message), pass $pass"
     if {$pass == $passes} {
       if {$required} {
         error "route: repair_design stopped $pass times"
@@ -88,6 +99,7 @@ proc repair_design_legalized {passes required} {
       break
     }
     detailed_placement -max_displacement {1200 600}
+    estimate_parasitics -global_routing
   }
   detailed_placement -max_displacement {1200 600}
 }
