@@ -51,6 +51,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock Metal4-Metal5
 """
 
+# The kit's setRC.tcl gives TopMetal1 no resistance or capacitance, so the
+# estimates on global routes took nets across the lanes on TopMetal1 as
+# free: in run T14 such nets of 0.3 pF, driven by flops, passed the route
+# repair and reached 1.13 ns of slew after extraction. The resistance is
+# the LEF's 0.021 ohm per square at the 1.64 um width; the capacitance is
+# what T14's extraction gave wc_data[37] for its 1,021 um of TopMetal1.
+TOPMETAL1_RC = """
+set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.7E-04
+"""
+
 FRAGMENT = """# on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -153,6 +163,12 @@ def main():
     tech.write_text(text.replace("END LIBRARY", TRUNK_RULE + "\nEND LIBRARY", 1))
 
     (output / "make_tracks.tcl").write_text(TRACKS)
+
+    rc = output / "setRC.tcl"
+    text = rc.read_text()
+    if "TopMetal1" in text:
+        sys.exit(f"{rc}: already sets TopMetal1")
+    rc.write_text(text + TOPMETAL1_RC)
 
     fastroute = output / "fastroute.tcl"
     (fastroute).write_text(ROUTING)
