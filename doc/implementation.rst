@@ -741,10 +741,17 @@ It closes its top routing layer over a block whose next layer down is obstructed
 ``global_route.tcl`` therefore gives the router TopMetal2 as one more layer at no capacity (``ROUTING_CEILING``), so that no signal reaches it.
 With TopMetal2 in range, the router takes TopMetal1 for a fat-via layer, because the platform's TopMetal1 tracks are 2.28 um apart while a TopVia2 pad is 1.9 um wide, and halves its capacity over the lanes.
 TopMetal1 wires stand at their width and spacing of 1.64 um, so the stage makes its tracks 3.28 um apart (``TOPMETAL1_PITCH``), which is both the layer's real pitch and clear of that rule.
-The top's strip is sparse (about 17% of its rows hold cells) and its channels hold few cells, so every layer keeps its full tracks there (``route.mk``), where the lane keeps the platform's adjustments for its pin access.
+The horizontal layers keep their full tracks at the top for the lanes' pin rows, and Metal2 and Metal4 get half of theirs (``route.mk``), where the lane keeps the platform's adjustments for its pin access.
+With every layer at full tracks (up to run T12) the router filled the centre channel between the north lanes (127 routed wires across it in T11) and the crossing, put almost nothing on TopMetal1 over the lanes (one wire across each north lane), and sent the nets that no longer fitted round the lanes by the die's 5 um side margins, up to 5.8 mm long.
+Those nets carried T11's slew misses at sign-off.
+With the vertical layers at half, the first global route of T11's clock tree database sent no net round the lanes, and 98 nets crossed the north lanes on TopMetal1 (trials A1 to A5 in :doc:`../runs/top_routed`).
 
-The seven global routes that led there are in the run record :doc:`../runs/top_routed`.
-The final route stage ends without overflow, with Metal2 at 18.6% of its capacity, Metal3 at 15.2% and TopMetal1 at 1.1%.
+The lanes' TopMetal1 straps and the top's own TopMetal1 stripes lie off the TopMetal1 track grid, so a wire on the track beside a strap breaks the spacing.
+With signals over the lanes, the detailed router left 48 such violations in run T13.
+``strap_tracks.tcl`` closes every such track with an obstruction over the wire's footprint along the strap (303 footprints beside 296 straps), at the start of the route-repair stage, so that the global routes count without them, and in the ECO; ``route_repair.tcl`` removes the obstructions after the last router session.
+In run T14 the detailed router then ended without violations.
+
+The global routes that led there are in the run record :doc:`../runs/top_routed`.
 
 Repairs on the global routes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -761,6 +768,12 @@ Every repair is followed by a full global route of all nets with the stage's set
 The stage then repairs setup (margin 0.1 ns) and hold on the routes, with a hold margin of 0.12 ns (``ROUTE_REPAIR_HOLD_MARGIN``), since run T2 went from +0.058 ns of hold there to -0.019 ns at sign-off's fast corner on an input path (``fmt_data[0]`` to ``u_write_distributor/hold_data[0]``), and places the antenna diodes.
 Each full route sends some nets round the channels again, so that pins go over the limits after the last repair: in run T10 the repairs left 369, 108 and then 14 violations of the slew and load limits after their routes, the worst ``u_lane0/wc_data[2]`` at 6.26 ns, and sign-off found 29 pins over the slew limit after detailed routing.
 From run T11 up to ``ROUTE_REPAIR_SLEW_ROUNDS`` (3) more design repairs, each with a full route, follow the antenna repair while the routes break a limit, with the clock buffers held again.
+Every pass of these further repairs stops on ``EST-0104`` (an inconsistent parasitic estimate) in runs T11, T13 and T14, also with the estimate made again after each legalization, so these rounds only route again; a full route alone took T14's 34 violations to 2.
+
+The kit's ``setRC.tcl`` has no ``set_layer_rc`` line for TopMetal1, so every estimate on the global routes took TopMetal1 wires as free.
+In run T14, nets that flops of ``u_write_distributor`` drive to both north lanes across the lanes on TopMetal1 passed the route repair and reached 1.13 ns of slew after extraction.
+``make_platform.py`` therefore adds TopMetal1 to the run-time ``setRC.tcl``: the LEF's 0.021 ohm per square at the 1.64 um width (12.8 mohm/um) and 0.17 fF/um, the capacitance that T14's extraction gave ``wc_data[37]`` for its 1,021 um on the layer.
+With it, run T16's route repair found 75 violations after the antenna repair's route, against T14's 34, and the flow's final report none.
 The global router keeps the name of its congestion report and writes the antenna repair's incremental routes under the last name that it was given; that name is kept in a global variable, since one held only by a procedure was freed with it, and a report of run T10 had landed in the checkout under a name of garbage bytes (committed by mistake with ``b9c5e59``, removed in ``be715b0``).
 Both antenna repairs on the global routes use diodes alone at the top (``GLOBAL_ANTENNA_ARGS = -diode_only``): in run T2 the parasitic estimate after a repair that had inserted 259 jumpers crashed (signal 11 in ``MakeWireParasitics::layerRC``), and with diodes alone it did not.
 
@@ -800,7 +813,7 @@ On T4's database (run T4e) that order met three more faults, each mended in the 
 
 * the incremental route stopped on congestion (``GRT-0232``), since it counts the routed wires as they stand, which fill the channels more than the route stage's estimate; it now runs with ``-allow_congestion``;
 * the router then marks the guides that it puts through full gcells, the antenna repair's own incremental route writes them so, and the detailed router stops on a marked guide (``DRT-0352``); they are written again unmarked before each detailed route (48 to 304 of them in T4e);
-* stopped after iteration 4 the router left 18 violations; with ``ROUTE_ECO_END_ITER`` of 12 it left 2, a new net on TopMetal1 1.26 um from the centre channel's VDD stripe (spacing 1.64 um) for 127 um, since that stripe stands 0.1 um off the TopMetal1 track grid. Each TopMetal1 track whose wire would come within the spacing of a power stripe is now closed by an obstruction over the wire's footprint while the ECO routes (170 footprints on T4), and the router left none.
+* stopped after iteration 4 the router left 18 violations; with ``ROUTE_ECO_END_ITER`` of 12 it left 2, a new net on TopMetal1 1.26 um from the centre channel's VDD stripe (spacing 1.64 um) for 127 um, since that stripe stands 0.1 um off the TopMetal1 track grid. Each TopMetal1 track whose wire would come within the spacing of a power stripe is now closed by an obstruction over the wire's footprint while the ECO routes (170 footprints on T4), and the router left none. From run T14 the ECO uses ``strap_tracks.tcl``, which closes the tracks beside the lanes' straps too.
 
 That run routed clean, but the flow's final report then gave setup -2.885 ns at slow and slews up to 4.97 ns: the incremental global route sent the new nets round the full centre channel, for example the new buffer chain of the south input ``adc2_data[5]`` with 0.75 pF for a span of 900 um.
 Three trials of that route on T4's database, stopped before detailed routing, gave the same 5.37 ns at ``input2738/A`` with and without the track obstructions, and with a full global route run first (the incremental start then routes again from the wires as they stand).

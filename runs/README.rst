@@ -288,3 +288,63 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 416,684
      - :doc:`top_routed`
+   * - A1 to A5
+     - ``reschen_raw``
+     - first global route of T11's clock tree database with five sets of layer adjustments; Metal2 and Metal4 at half (A5): no net round the lanes, against 61 at full tracks
+     - 
+     - 
+     - 
+     - 0 (A5)
+     - 
+     - 
+     - :doc:`top_routed`
+   * - T13
+     - ``reschen_raw``
+     - commit ``6b52633`` from the global route (A5's adjustments): route stage stopped in its third antenna round, 107 router violations on TopMetal1 over the north lanes
+     - +0.059 (global routes)
+     - 
+     - +0.120 (fast, global routes)
+     - 0
+     - 107 (router)
+     - 
+     - :doc:`top_routed`
+   * - E3
+     - ``reschen_raw``
+     - TopMetal1 tracks beside the supply straps closed on T13's database: 80 router violations on T13's guides (E3a), none after a new global route (E3b)
+     - 
+     - 
+     - 
+     - 0
+     - 0 (E3b, router)
+     - 
+     - :doc:`top_routed`
+   * - T14
+     - ``reschen_raw``
+     - T13 with the strap tracks closed (``73f7340``); **SIGNOFF OPEN**, only 29 slews at slow open (worst 1.132 ns)
+     - +0.413 (sign-off)
+     - 0
+     - +0.048 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 408,055
+     - :doc:`top_routed`
+   * - T14d
+     - ``reschen_raw``
+     - T14's final database through the ECO with its design repair: slews up to 2.02 ns, the design repair stays off
+     - +0.389 (flow)
+     - 0
+     - +0.043 (fast, flow)
+     - 
+     - 0 (router)
+     - 
+     - :doc:`top_routed`
+   * - T15
+     - ``reschen_raw``
+     - T14 with every layer at full tracks, beside T14: its first design repair stopped four times on ``DPL-0036``, not run again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top_routed`
