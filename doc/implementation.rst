@@ -834,9 +834,10 @@ Results
 The top was taken through detailed routing, fill, extraction and GDS before the design repair and the edge-band obstructions existed (run T0), and again with them (run T1); the run record :doc:`../runs/top_routed` gives both.
 Each had a whole sign-off run, whose misses for T1 are listed in ``signoff/pending``.
 
-The latest top on record is run T11e: T11's routed database through the final stage with the hold ECO, whose whole sign-off run gives SIGNOFF OPEN with only ``electrical`` open (21 pins over the slew limit at slow, worst 3.141 ns), setup +0.139 ns at slow, hold +0.039 ns at fast, routing, DRC, LVS and antennas clean and 0.60% of IR drop. The release run T12 (``make signoff`` in a fresh clone of ``12b8746``, the ECO then off) rebuilt T11 with the same sign-off figures, so the top repeats at eight threads.
-Before it, the best was run T4b, T4's routed database with the channel's VDD strap joined: its whole sign-off run passes every check but ``electrical`` (41 pins over the slew limit at slow, 15 at typical, 9 at fast), with setup +0.028 ns at slow, hold +0.023 ns at fast, no router violation, no DRC marker, clean LVS and 0.67% of IR drop; :doc:`../runs/top_routed` gives its figures and its own checks, and ``signoff/pending`` its misses.
-The route-repair stage did not repeat at a fixed thread count: run T8, from the same global routes as T4, left it differently. Its repairs now run on one thread, where two trials of its first repair and legalization gave the same places (the run record gives the trials); no whole rebuild of the top has been run twice since, and a rebuild differs from T4b, which came from an earlier commit.
+The latest top on record is run T16, whose whole sign-off run gives SIGNOFF PASS with 30 checks passed: setup +0.441 ns at slow, hold +0.036 ns at fast, no pin over a transition, load or fanout limit at any corner, routing, DRC, LVS and antennas clean and 0.14% of IR drop. It is the flow of commit ``a13caf1`` from the global route on, on the clock tree database of run T11, with eight threads.
+Before it, run T14 (the same flow without TopMetal1's RC in the estimates) gave SIGNOFF OPEN on 29 pins over the slew limit at slow, and run T11e, with every routing layer at full tracks, SIGNOFF OPEN on 21 such pins up to 3.141 ns.
+The release run T12 (``make signoff`` in a fresh clone of ``12b8746``) rebuilt T11 with the same sign-off figures, so the top repeats at eight threads.
+Earlier, run T4b, T4's routed database with the channel's VDD strap joined, passed every check but ``electrical`` (41 pins over the slew limit at slow); :doc:`../runs/top_routed` gives its figures and its own checks.
 The release run T9, ``make signoff`` in a fresh clone, rebuilt the lane as R4 (SIGNOFF PASS) and the top with the ECO then on, whose router session left 19 clock nets open (SIGNOFF FAIL); the run record gives its figures.
 
 .. list-table::
@@ -872,10 +873,10 @@ The routed die outline is 2,052.48 x 3,284.82 um with a core of 2,042.88 x 3,269
 Not covered yet
 ~~~~~~~~~~~~~~~
 
-The router's violations at the north end of the centre channel are not cleared: the cluster lies where the lanes' pins meet the buffers that the design repair on the global routes legalizes there, and closing the channel's mouth to them (``CHANNEL_KEEPOUT``), with or without the crossing, left 28 units of global-route overflow, against 2 without it on the same input.
-The flow times and repairs the slow corner on the nominal extraction, while the sign-off run takes maximum RC there (wire capacitance about 12% over nominal in run T1), which the flow does not allow for yet: setup reads +0.008 ns in the flow and -0.434 ns at sign-off, and the flow's extraction with its capacitance scaled by 1.12 (``adjust_rc``) gives the sign-off figure exactly.
-The kit's antenna deck made strict, run on T1's GDS, finds 14 gates over the limit, with ratios up to 254.6 at SRAM pins (``signoff/pending``, ``antenna_strict``).
-``make signoff`` and ``make handoff`` were not run from a clean checkout; their stages ran one by one in the build folder.
+The further design repairs after the antenna repair on the global routes stop on ``EST-0104`` in every pass (runs T11, T13, T14 and T16) and only route again; the cause inside the estimator was not found.
+The ECO's design repair sends the nets that it creates round the channels (runs T4e, T11's trial and T14d), so the final stage repairs hold alone.
+The lane's trunk report finds 4 segments of a trunk on Metal3 away from a pin (``signoff/pending``, ``trunk_report``).
+Flat hold at the fast corner is +0.007 ns on T16, against +0.027 ns for the top on the lane's views.
 
 Flat timing and level checks
 ----------------------------

@@ -348,3 +348,13 @@ Hold, overflow and DRC are not measured before routing.
      - 
      - 
      - :doc:`top_routed`
+   * - T16
+     - ``reschen_raw``
+     - T14 with TopMetal1's RC in the estimates (``a13caf1``); **SIGNOFF PASS**, 30 checks
+     - +0.441 (sign-off)
+     - 0
+     - +0.036 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 409,432
+     - :doc:`top_routed`
