@@ -170,7 +170,7 @@ $(LANE_BUILD)/cts.odb: $(LANE_BUILD)/clock_tree.odb $(LANE_CONFIG) $(call stamp,
 $(LANE_BUILD)/global_route.odb: $(LANE_BUILD)/cts.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/global_route.tcl)
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/global_route.tcl,global_route)
 
-$(LANE_BUILD)/detail_route.odb: $(LANE_BUILD)/global_route.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/detail_route.tcl)
+$(LANE_BUILD)/detail_route.odb: $(LANE_BUILD)/global_route.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/detail_route.tcl $(FLOW_DIR)/scripts/trunks.tcl)
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/detail_route.tcl,detail_route)
 
 $(LANE_FINAL) &: $(LANE_BUILD)/detail_route.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/finish.tcl) $(call stamp,$(FLOW_DIR)/scripts/final_timing.tcl) \

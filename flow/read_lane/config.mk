@@ -69,3 +69,5 @@ export HOLD_SLACK_MARGIN = 0.05
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export TRUNK_LAYERS = Metal4 Metal5
 export TRUNK_PIN_ESCAPE = 20
+# trunk jogs off Metal4 and Metal5 drawn again on added guides (detail_route.tcl)
+export TRUNK_STRAY_REROUTE = 1

@@ -87,6 +87,61 @@ while {[check_antennas -report_file $::env(STAGE_DIR)/detail_route.antenna.rpt] 
   detailed_route {*}$route_args
   incr round
 }
+
+# trunk jogs off the trunk layers
+# The router jogs a trunk onto Metal3 where a supply via stack stands
+# beside its Metal4 track (lane run R4: 4 segments of clknet_4_6_0_clk_regs
+# at 536, 569), off the net's guides, which hold Metal4 alone there. With
+# TRUNK_STRAY_REROUTE = 1 such a net gets a guide on the trunk layer of the
+# stray's direction over each guide box that the stray lies in, loses its
+# wires and is drawn anew in this session. Two rounds at most. Obstructions
+# over the strays were tried first and did not serve: a router call ignored
+# the obstructions made after an earlier call of the same session.
+if {[info exists ::env(TRUNK_STRAY_REROUTE)] && $::env(TRUNK_STRAY_REROUTE)} {
+  source $::env(FLOW_DIR)/scripts/trunks.tcl
+  set tech [[ord::get_db] getTech]
+  set trunk_layer [dict create]
+  foreach name $::env(TRUNK_LAYERS) {
+    set layer [$tech findLayer $name]
+    dict set trunk_layer [$layer getDirection] $layer
+  }
+  for {set trunk_round 0} {$trunk_round < 2} {incr trunk_round} {
+    set strays [stray_trunk_segments]
+    if {![llength $strays]} {
+      break
+    }
+    set stray_nets [dict create]
+    set guides 0
+    foreach stray $strays {
+      lassign $stray net layer x1 y1 x2 y2
+      set x [expr {($x1 + $x2) / 2}]
+      set y [expr {($y1 + $y2) / 2}]
+      set target [dict get $trunk_layer [$layer getDirection]]
+      set boxes {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      foreach box [lsort -unique $boxes] {
+        odb::dbGuide_create $net $target $target [odb::new_Rect {*}$box] 0
+        incr guides
+      }
+      dict set stray_nets [$net getName] $net
+    }
+    foreach net [dict values $stray_nets] {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "route: [llength $strays] trunk segments off the trunk layers on [dict keys $stray_nets], $guides guides added, drawn anew"
+    detailed_route {*}$route_args
+  }
+  set strays [stray_trunk_segments]
+  if {[llength $strays]} {
+    puts "route: [llength $strays] trunk segments still off the trunk layers"
+  }
+}
+
 check_placement -verbose
 # Nets still over the antenna rule are left for sign-off's antenna check,
 # which names them; the stage goes on to the final stage.

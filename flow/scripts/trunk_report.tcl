@@ -3,27 +3,9 @@ read_db $::env(STAGE_DIR)/$::env(TRUNK_STAGE).odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# A trunk is every clock net above the leaf level, one whose loads are all
-# clock buffers, antenna diodes aside. Each of its wire segments must lie on a trunk layer at no
-# less than twice the layer's minimum width. The cells' clock pins are on
-# Metal1, so a segment below the trunk layers is taken as a pin escape when
-# it lies within TRUNK_PIN_ESCAPE of one of the net's own pins, and counted.
+source $::env(FLOW_DIR)/scripts/trunks.tcl
 set layers $::env(TRUNK_LAYERS)
 set escape [dbu $::env(TRUNK_PIN_ESCAPE)]
-
-proc gap {shape boxes} {
-  set least {}
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    set dx [expr {max(0, max($x1 - [$shape xMax], [$shape xMin] - $x2))}]
-    set dy [expr {max(0, max($y1 - [$shape yMax], [$shape yMin] - $y2))}]
-    set distance [expr {$dx + $dy}]
-    if {$least eq "" || $distance < $least} {
-      set least $distance
-    }
-  }
-  return $least
-}
 
 set file [open $::env(STAGE_DIR)/$::env(TRUNK_STAGE).trunks.rpt w]
 puts $file [format "%-44s %-8s %8s %10s  %s" net layer width length from]
@@ -36,65 +18,31 @@ set escape_length 0.0
 set counts {}
 set lengths {}
 set widths {}
-set paths [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
+set ::trunk_vias 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads 0
-  set trunk 1
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[$iterm getIoType] ne "INPUT" || $master eq "sg13g2_antennanp"} {
-      continue
-    }
-    incr loads
-    if {![string match sg13g2_buf_* $master]} {
-      set trunk 0
-    }
-  }
-  if {!$trunk || !$loads} {
+  if {![trunk_net $net]} {
     continue
   }
   incr nets
   set name [$net getName]
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  if {[$net getWire] eq "NULL"} {
     lappend failures "$name has no wires"
     continue
   }
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-  while {[$paths getNextShape $path_shape]} {
-    set shape [odb::dbWirePathShape_shape_get $path_shape]
-    if {[$shape isVia]} {
-      incr vias
-      continue
-    }
+  foreach segment [trunk_segments $net] {
+    lassign $segment layer x1 y1 x2 y2 gap
     incr segments
-    set layer [$shape getTechLayer]
     set layer_name [$layer getName]
-    set width [microns [expr {min([$shape getDX], [$shape getDY])}]]
-    set length [microns [expr {max([$shape getDX], [$shape getDY])}]]
+    set width [microns [expr {min($x2 - $x1, $y2 - $y1)}]]
+    set length [microns [expr {max($x2 - $x1, $y2 - $y1)}]]
     set least [expr {2 * [microns [$layer getWidth]]}]
-    set from [format "%.2f %.2f" [microns [$shape xMin]] [microns [$shape yMin]]]
+    set from [format "%.2f %.2f" [microns $x1] [microns $y1]]
     puts $file [format "%-44s %-8s %8.2f %10.2f  %s" $name $layer_name $width $length $from]
     dict set widths $layer_name [expr {[dict exists $widths $layer_name] ? min($width, [dict get $widths $layer_name]) : $width}]
     dict incr counts $layer_name
     dict set lengths $layer_name [expr {[dict exists $lengths $layer_name] ? [dict get $lengths $layer_name] + $length : $length}]
     if {$layer_name ni $layers} {
-      if {[gap $shape $pins] <= $escape} {
+      if {$gap <= $escape} {
         incr escapes
         set escape_length [expr {$escape_length + $length}]
       } else {
@@ -104,8 +52,8 @@ foreach net [$block getNets] {
       lappend failures [format "%s has a %.2f um segment on %s at %s, under %.2f um" $name $width $layer_name $from $least]
     }
   }
-  }
 }
+set vias $::trunk_vias
 close $file
 
 puts "trunks: $nets nets, $segments segments, $vias vias"
