@@ -43,6 +43,10 @@ Write channel model
    The track after the time-outs in ``equalizer`` is the exception, with a preamble of 24 groups and its first copy written 130 cycles before its block.
    For the ``framing`` run a block can also end its track three sample pairs into byte ``m``, so that it reached ``m`` bytes and reports ``128 - m`` errored bytes in one burst, or hold a hole of two or three cycles without a sample at byte 60, and a postamble can be cut to 8 sample pairs.
    A copy can also be written with no block on tape, so that it times out and returns as a missed and retired header with its data.
+   A block can also carry exact ties for the detectors.
+   From bytes 10, 30, 50, 70, 90 and 110 on, each phase gets +1 in place of its next ideal 0, and after the next nonzero sample of that phase its next ideal 0 in state 0 (``p(k) = p(k-2) = 0``) is driven as -16.
+   Both branches into state 0 then have the same sum, the tie goes to state 0 as the interface specifies, and the block decodes clean.
+   The +1 moves the path metric by one, so successive ties meet different metric values, and the nonzero sample between restores the gap of 16 between the two metrics that the tie needs.
 
 Register reads among traffic
    Reads of ``THRESHOLD`` and ``DISTANCE`` rotate over the lanes, or stay on one lane, for as long as a phase of traffic lasts, and each must return the value last written.
@@ -52,6 +56,8 @@ Rewrite stream checks
    Every header must be the next expected one of its lane, with its ID, flags, errored bytes and burst, and ``rw_last`` set exactly when the no-data bit is.
    Data beats must follow the headers in order, in word order, with the block's ID and head and ``rw_last`` on word 15.
    A beat must stay unchanged while ``rw_ready`` is low, and ``rw_valid`` must not fall before its beat is taken, except around a channel reset.
+   For the stalls in ``resets``, ``rw_ready`` stays low until one to four more flagged blocks wait for their data, and then high until one to four blocks have returned their data, with 6 to 32 blocks waiting.
+   A block is counted as waiting from the cycle in which its last sample pair is driven, so the count is never below the blocks held with data, the 44 data slots never run out and no header may carry the no-data bit.
    At the end, no expected header or data beat may be left.
    Counters are read over AHB and compared with the case file or with the model's own sums.
 
@@ -79,9 +85,9 @@ Runs
    * - ``bridge``
      - read-only registers ignore writes, read-write registers keep their own value in each lane with taps at or above the tap count reading 0, ERROR for sizes 0, 1 and 3, for misaligned and for unmapped addresses, a one-beat INCR burst. Then ``rst_n`` for 8 cycles starting at each ``clk`` cycle in turn of a lane register read, a lane register write, a top register read and a top register write, each giving ERROR or a correct OKAY without hanging, and the next access reading the reset value. Then verified traffic, and a track of 16 flagged blocks on every lane, the lanes 157 cycles apart, with a read of the lane's ``THRESHOLD`` started 25 to 30 cycles after each block's last sample pair, so that its read beat reaches the lane within a few cycles of the verdict beat. Every read must return its value and every header must meet the verify bound.
    * - ``resets``
-     - both resets together at their minimum lengths from a random start, the reset value of every register, verified traffic, then ``rst_n`` alone and ``hresetn`` alone at their minimum lengths (registers and counters kept through ``hresetn``, with a read in its first cycle), the three drop rules on lane 2 with ``FMT_DROPPED`` and ``COPIES_HELD`` and random back-pressure on ``rw_ready``, and both resets together in mid-traffic
+     - both resets together at their minimum lengths from a random start, the reset value of every register, verified traffic, then ``rst_n`` alone and ``hresetn`` alone at their minimum lengths (registers and counters kept through ``hresetn``, with a read in its first cycle), the three drop rules on lane 2 with ``FMT_DROPPED`` and ``COPIES_HELD`` and random back-pressure on ``rw_ready``, a track of 40 flagged blocks on every lane under the stalls of ``rw_ready`` described above (``RW_OVERFLOW`` stays 0 and ``RW_STATUS`` returns to 0), and both resets together in mid-traffic
    * - ``equalizer``
-     - traffic on all lanes with one coefficient set after another, each a single tap on both phases (every tap position in turn, gains of 127, -128, 96, 64, -96, 48 and -64), which moves or scales the ideal samples and leaves every verdict known. Register reads run among half of the sets. Then 20 copies of each lane in turn time out with register reads of that lane among their copy and verdict beats, followed on that lane by a track of three blocks with a preamble of 24 groups: a clean block and one with an error in byte 127, both under the thresholds of 2 and 1, whose verdicts wait for the forwarding of the retired copies, and a block with five errored bytes that starts while those two verdicts wait. That block must not be assigned. Its copy must return after the 20 as a missed and retired header with its data, and the lane's ``UNMATCHED`` must have grown.
+     - traffic on all lanes with one coefficient set after another, each a single tap on both phases (every tap position in turn, gains of 127, -128, 96, 64, -96, 48 and -64), which moves or scales the ideal samples and leaves every verdict known. Register reads run among half of the sets. Then 20 copies of each lane in turn time out with register reads of that lane among their copy and verdict beats, followed on that lane by a track of three blocks with a preamble of 24 groups: a clean block and one with an error in byte 127, both under the thresholds of 2 and 1, whose verdicts wait for the forwarding of the retired copies, and a block with five errored bytes that starts while those two verdicts wait. That block must not be assigned. Its copy must return after the 20 as a missed and retired header with its data, and the lane's ``UNMATCHED`` must have grown. Last, with the cursor tap alone at 64 and both thresholds at 0, a track of four clean blocks with exact detector ties on every lane, none of which may be flagged or count an errored byte.
    * - ``framing``
      - two rounds on all lanes of a track whose last block is cut after byte 2 (reached 50, 37, 100 and 68, then 90, 19, 120 and 77 bytes), a track whose predicted block after the last one gets only byte 0 while the next track's first copy is already due (the block is dropped and the copy stays for its own block), holes of two and three cycles inside blocks, and errors in byte 127 alone that stay under the thresholds of 2 and 1
    * - ``testmode``
@@ -110,7 +116,7 @@ Building and running
 It compiles ``rtl/reschen_pkg.sv`` first, the other RTL files, and the PDK's behavioural SRAM model with ``FUNCTIONAL`` defined.
 The PDK's model of ``sg13g2_slgcp_1`` is built from a UDP that Verilator does not accept, so the script writes a behavioural model of the same cell (a latch open while the clock is low, then an AND) into that directory.
 The sign-off tool brings its own cell models.
-All twelve runs together take about 8 s of simulation on one core.
+All twelve runs together take 8 to 10 s of simulation on one core, of which the stalls of ``rw_ready`` add about 0.8 s to ``resets`` and the tie track about 0.35 s to ``equalizer``.
 
 Not checked
 -----------
@@ -183,10 +189,25 @@ With the bench built as ``tb/run_bench.sh`` builds it, ``build/bench/obj/Vresche
 Surviving mutants
 -----------------
 
-``signoff run signoff/read_lane.toml --only lock,design,bench,mutants --out build/signoff_runs/mut_lane2``, and the same for the top into ``build/signoff_runs/mut_top2``, caught 26 of 30 mutants over all modules and 19 of 20 in control logic at each level, with the testbench as described above.
-The lane's 26 include one that hung the ``testmode`` run.
-The survivors were the same as in the runs before the third block was added.
-They are left, with the reason found for each:
+``signoff run signoff/read_lane.toml --only lock,design,bench,mutants`` caught 26 of 30 mutants over all modules and 19 of 20 in control logic, with one more proved equivalent and one set aside, and the same command for ``signoff/reschen_raw.toml`` caught 28 of 30 and 19 of 20, with the testbench as described above.
+Before the stalls of ``rw_ready`` in ``resets`` and the tie track in ``equalizer`` were added, the top caught 26 of 30.
+Those two phases were written for the two survivors that they now catch, and each was first run on a copy of the RTL with the mutant made by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - first error
+   * - ``area_release`` inverted in the rewrite buffer for area 8, so that the area is freed while it is read and can be given to two lanes
+     - ``resets``
+     - ``data beat 3 of lane 0 id 0121: expected 1d151017d7f96e0a, seen head 0 id 0121 data e8e7f02ea2527e6f last 0``
+   * - bit 1 of ``zero_via_zero`` stuck at 1 in the state 0 comparison of lane 2's odd-phase detector, so that some ties go to state 1
+     - ``equalizer``
+     - ``unexpected header: lane 2 id 019c data 0000000000000104 last 0``
+
+With other bench seeds the stall phase caught the first mutant for 7 of ``+seed=1`` to ``+seed=8`` (not for 3), and the tie track caught the second for each of seeds 1, 3, 5, 6, 7 and 10, which avoid the seeds at which ``equalizer`` fails for the reason given under Not checked.
+The other survivors are left, with the reason found for each:
 
 .. list-table::
    :header-rows: 1
@@ -200,11 +221,9 @@ They are left, with the reason found for each:
    * - ``start_pending`` with ``time_stale`` in the copy store
      - it matters only when a copy's last beat reaches the lane within a cycle or two of a block start, an order the interface leaves open
    * - two running-disparity column choices in the decoder (``group_minus``, the constant 27 of ``control_seven``)
-     - either way the byte is errored and an ID containing it is invalid, so no port shows the difference
+     - either way the byte is errored and an ID containing it is invalid, so no port shows the difference. The constant changes only groups with the alternate 3b/4b sub-block and low bits 26 or 27, which are K27.7 and a group that is no valid code group, and both are errored at every byte position with either decoding
    * - AHB slave ``pending`` never reset
-     - the mutated flop keeps running during ``hresetn``, so the request drains while the reset is low
-   * - ``area_release`` inverted in the rewrite buffer, and a near-tie on lane 2's odd-phase detector
-     - not attempted once the bars were met, they need long ``rw_ready`` back-pressure during flagged bursts and near-tie detector inputs
+     - the mutated flop keeps running during ``hresetn``, and the bridge's side is held in reset and ready, so a pending request is dropped at the first ``hclk`` edge of the reset. Only a transfer started while ``hresetn`` is low, which an AHB-Lite master must not do, or a reset shorter than one ``hclk`` cycle would leave it set
    * - the slot comparison in the enable of slot 36's write-time clock gate stuck at 1 (lane, control), so that every copy that completes rewrites that slot's write time
      - a copy in slot 36 that is not yet due when its block starts is still assigned by its ID at byte 2, and a later time-out keeps the order of the headers, so only a block with a damaged ID in slot 36 would show it
    * - ``refill_busy`` stuck at 0 in lane 1's ID refill request (top, control)

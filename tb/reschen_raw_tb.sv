@@ -117,6 +117,9 @@ module reschen_raw_tb;
   localparam int SWEEP_FIRST = 25;
   localparam int SWEEP_OFFSETS = 6;
   localparam int SWEEP_STAGGER = 157;
+  localparam int STALL_BLOCKS = 40;
+  localparam int STALL_FEWEST = 6;
+  localparam int STALL_MOST = 32;
   localparam int AHB_WAIT_LIMIT = 256;
   localparam real HCLK_PERIOD = 20.0;
   localparam real HCLK_PHASE = 3.1;
@@ -382,6 +385,9 @@ module reschen_raw_tb;
   logic rw_holding;
   logic [84:0] rw_held;
   longint rw_since;
+  logic rw_stalled;
+  int rw_target;
+  int blocks_returned;
 
   initial begin
     cycle = 0;
@@ -411,6 +417,9 @@ module reschen_raw_tb;
     rw_holding = 1'b0;
     rw_held = '0;
     rw_since = 0;
+    rw_stalled = 1'b0;
+    rw_target = 0;
+    blocks_returned = 0;
     forever begin
       @(posedge clk);
       cycle = cycle + 1;
@@ -529,6 +538,7 @@ module reschen_raw_tb;
   logic token_missed [int];
   int token_cut [int];
   int token_hole [int];
+  logic token_ties [int];
   logic [15:0] next_id;
 
   // track writer state
@@ -541,6 +551,7 @@ module reschen_raw_tb;
   logic track_gaps;
   int track_noise;
   int track_tail_pairs;
+  int tie_step [2];
 
   // traffic on every lane: tracks of blocks, each copy written twelve ticks ahead of its block
   int traffic_noise;
@@ -722,9 +733,30 @@ module reschen_raw_tb;
       case (rw_ready_mode)
         1: requested.rw_ready = !(next >= rw_low_first && next <= rw_low_last);
         2: requested.rw_ready = 3'(random_next()) != 3'd0;
+        3: requested.rw_ready = stall_ready(next);
         default: requested.rw_ready = 1'b1;
       endcase
     endtask
+
+    // A stall lasts until one to four more flagged blocks wait for their data, and the stream then runs until
+    // one to four blocks have returned theirs. Blocks are counted from their last sample pair, so the count
+    // never falls below the blocks held with data and the buffer never runs out of data slots.
+    static function automatic logic stall_ready(input longint next);
+      int waiting;
+      waiting = pending_data.size();
+      for (int lane = 0; lane < LANES; lane++)
+        foreach (expect_queue[lane][i])
+          if (token_last_bit.exists(expect_queue[lane][i]))
+            waiting++;
+      if (rw_stalled && (waiting >= rw_target || waiting >= STALL_MOST)) begin
+        rw_stalled = 1'b0;
+        rw_target = blocks_returned + random_range(1, 4);
+      end else if (!rw_stalled && (blocks_returned >= rw_target || waiting < STALL_FEWEST)) begin
+        rw_stalled = 1'b1;
+        rw_target = waiting + random_range(1, 4);
+      end
+      return !rw_stalled;
+    endfunction
 
     static task automatic request_inputs();
       -> inputs_changed;
@@ -794,6 +826,7 @@ module reschen_raw_tb;
         pending_word++;
         if (pending_word == 16) begin
           pending_word = 0;
+          blocks_returned++;
           void'(pending_data.pop_front());
         end
       end
@@ -1185,10 +1218,28 @@ module reschen_raw_tb;
       return 6'(value);
     endfunction
 
+    // An ideal 0 read as -16 while the written path stays in state 0 gives both branches into state 0 the same
+    // sum, and the tie must go to state 0, which is the written path. The +1 ahead of each tie moves the path
+    // metric by one, so that successive ties meet different metric values, and a transition between them
+    // restores the gap of 16 between the two metrics that the tie needs.
+    static function automatic int tie_sample(input int sample, input logic phase);
+      if (tie_step[phase] == 1 && sample == 0) begin
+        tie_step[phase] = 2;
+        return 1;
+      end
+      if (tie_step[phase] == 2 && sample != 0)
+        tie_step[phase] = 3;
+      else if (tie_step[phase] == 3 && sample == 0 && !track_history[0]) begin
+        tie_step[phase] = 0;
+        return -16;
+      end
+      return sample;
+    endfunction
+
     static task automatic push_group(input int lane, input logic [9:0] group, input int tag, input int bits = 10);
       int sample;
       for (int b = 9; b >= 10 - bits; b--) begin
-        sample = precoded_sample(group[b], track_history);
+        sample = tie_sample(precoded_sample(group[b], track_history), track_half);
         if (!track_half) begin
           track_sample_even = sample;
           track_half = 1'b1;
@@ -1217,6 +1268,7 @@ module reschen_raw_tb;
       track_half = 1'b0;
       track_since_gap = 0;
       track_gap_wanted = 1'b0;
+      tie_step = '{0, 0};
 
       for (int g = 0; g < preamble; g++) begin
         group = encode_8b10b(8'(random_next()), 1'b0, track_disparity);
@@ -1232,6 +1284,8 @@ module reschen_raw_tb;
           group = encode_8b10b(tape_pool[base + b], b == 0 && token_comma[token], track_disparity);
           if (token_hole.exists(token) && b == 60)
             push_idle(lane, token_hole[token]);
+          if (token_ties.exists(token) && b % 20 == 10)
+            tie_step = '{1, 1};
           // A cut block ends the track three pairs into its byte, so that the byte is incomplete
           // whether or not the equalizer's look-ahead pairs are flushed at the track end.
           if (token_cut.exists(token) && b == token_cut[token]) begin
@@ -2150,6 +2204,46 @@ module reschen_raw_tb;
       check_counters("drop rules");
     endtask
 
+    // flagged blocks on every lane while rw_ready stalls, so that the rewrite buffer's data slots are taken
+    // and freed while other blocks are still held
+    static task automatic stalled_rewrite();
+      longint write_cycle [$];
+      int write_token [$];
+
+      program_lanes(0, 0, 12);
+      @(tick);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int tokens [$];
+        longint starts [$];
+        for (int b = 0; b < STALL_BLOCKS; b++) begin
+          if (random_range(0, 2) == 0)
+            tokens.push_back(make_block(lane, TAIL, 0, 1'b0, 1'b0));
+          else
+            tokens.push_back(make_block(lane, CORRUPT, random_range(1, 6), random_range(0, 1) == 1, 1'b0));
+        end
+        push_idle(lane, 900 + 211 * lane);
+        track_gaps = 1'b1;
+        track_noise = 1;
+        write_track(lane, tokens, 4, 2, 1'b1, starts);
+        foreach (tokens[i])
+          insert_copy(write_cycle, write_token, starts[i] - 768, tokens[i]);
+      end
+      foreach (write_token[i])
+        queue_copy(write_token[i], write_cycle[i]);
+
+      rw_stalled = 1'b1;
+      rw_target = STALL_FEWEST;
+      rw_ready_mode = 3;
+      latency_on = 1'b0;
+      wait_traffic(50);
+      rw_ready_mode = 0;
+      wait_clk(1500);
+      latency_on = 1'b1;
+      check_drained("blocks held through rw_ready stalls");
+      check_counters("blocks held through rw_ready stalls");
+      ahb_check(RW_STATUS, 0, 32'h01ff003f, "RW_STATUS after rw_ready stalls");
+    endtask
+
     // a block cut short by the end of its track, after byte 2
     static function automatic int cut_block(input int lane, input int reached);
       int token;
@@ -2311,6 +2405,37 @@ module reschen_raw_tb;
           fail($sformatf("UNMATCHED %0d stayed at %0d across the block left unassigned", lane, unmatched_after[15:0]));
       end
       check_counters("copies timed out");
+      detector_ties();
+    endtask
+
+    // clean blocks with exact ties in both detectors of every lane, under thresholds of 0
+    static task automatic detector_ties();
+      longint write_cycle [$];
+      int write_token [$];
+
+      program_lanes(0, 0, 12);
+      for (int lane = 0; lane < LANES; lane++)
+        program_coefficients(lane, (taps - 1) / 2, 64);
+      @(tick);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int tokens [$];
+        longint starts [$];
+        for (int b = 0; b < 4; b++) begin
+          tokens.push_back(make_block(lane, CLEAN, 0, 1'b0, 1'b0));
+          token_ties[tokens[b]] = 1'b1;
+        end
+        push_idle(lane, 900 + 100 * lane);
+        track_gaps = 1'b1;
+        track_noise = 0;
+        write_track(lane, tokens, 4, 1, 1'b1, starts);
+        foreach (tokens[i])
+          insert_copy(write_cycle, write_token, starts[i] - 768, tokens[i]);
+      end
+      foreach (write_token[i])
+        queue_copy(write_token[i], write_cycle[i]);
+      wait_traffic(200);
+      check_drained("detector ties");
+      check_counters("detector ties");
     endtask
 
     // early block ends: a track cut after byte 2, a predicted block cut before byte 2 while the next copy is
@@ -2501,6 +2626,7 @@ module reschen_raw_tb;
       check_counters("after the AHB reset alone");
 
       drop_rules();
+      stalled_rewrite();
 
       // both resets together in mid-traffic at their minimum lengths
       program_lanes(2, 1, 12);
