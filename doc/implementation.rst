@@ -538,7 +538,7 @@ The global router keeps clock nets above the leaf level on Metal4 and Metal5 (``
 It fails on a segment on any other layer than ``TRUNK_LAYERS`` (Metal4 and Metal5) or narrower than twice the layer's minimum width.
 Clock pins of the cells are on Metal1, so a segment below Metal4 that lies within ``TRUNK_PIN_ESCAPE`` (20 um) of one of the net's own pins is counted as a pin escape instead, and any other fails.
 
-.. list-table:: trunk report of the routed lane
+.. list-table:: trunk report of the routed lane (run R5)
    :header-rows: 1
 
    * - layer
@@ -546,23 +546,27 @@ Clock pins of the cells are on Metal1, so a segment below Metal4 that lies withi
      - length
      - narrowest
    * - Metal4
-     - 495
-     - 10,902 um
+     - 515
+     - 10,881 um
      - 0.40 um
    * - Metal5
-     - 344
-     - 9,936 um
+     - 379
+     - 10,357 um
      - 0.40 um
    * - Metal3, pin escapes
-     - 311
-     - 1,291 um
+     - 305
+     - 1,255 um
      - 0.20 um
    * - Metal2, pin escapes
-     - 270
-     - 525 um
+     - 265
+     - 518 um
      - 0.20 um
 
 The escapes are 8% of the trunk length, the longest 16 um on Metal3 beside a clock gate's output.
+
+Where a trunk's Metal4 wire must step sideways round the via stack under a TopMetal1 strap, and its guide there holds Metal4 alone, the detailed router makes the step on Metal3, off the guide (4 segments of one net in run R4).
+With ``TRUNK_STRAY_REROUTE = 1``, ``detail_route.tcl`` therefore looks for trunk segments below Metal4 away from a pin after the antenna rounds, gives each such net a guide on the trunk layer of the segment's direction over the guide boxes that the segment lies in, takes its wires off and routes again, in the same session and for two rounds at most.
+Obstructions over the segments did not serve, because a router call ignored obstructions made after an earlier call of the same session.
 ``lane-trunks-fails`` adds a 20 um Metal4 segment at the single width of 0.20 um to ``clk`` in a copy of the final database and passes only when the report fails on it with "clk has a 0.20 um segment on Metal4".
 
 Routing
@@ -834,7 +838,9 @@ Results
 The top was taken through detailed routing, fill, extraction and GDS before the design repair and the edge-band obstructions existed (run T0), and again with them (run T1); the run record :doc:`../runs/top_routed` gives both.
 Each had a whole sign-off run, whose misses for T1 are listed in ``signoff/pending``.
 
-The latest top on record is run T16, whose whole sign-off run gives SIGNOFF PASS with 30 checks passed: setup +0.441 ns at slow, hold +0.036 ns at fast, no pin over a transition, load or fanout limit at any corner, routing, DRC, LVS and antennas clean and 0.14% of IR drop. It is the flow of commit ``a13caf1`` from the global route on, on the clock tree database of run T11, with eight threads.
+The latest top on record is the release run T18, ``make signoff`` in a fresh clone of ``1816423`` with eight threads, on the lane of run R5.
+Its whole sign-off run gives SIGNOFF PASS with 30 checks passed: setup +0.441 ns at slow, hold +0.036 ns at fast, no pin over a transition, load or fanout limit at any corner, routing, DRC, LVS and antennas clean and 0.14% of IR drop.
+The top first passed in run T16, the flow of commit ``a13caf1`` from the global route on, on the clock tree database of run T11. The release run T17 (``make signoff`` in a fresh clone of ``1bb2197``) rebuilt it from synthesis with the same DEF and the same sign-off figures, and T18, whose lane differs from R4 in one clock net, gave the top the same DEF again.
 Before it, run T14 (the same flow without TopMetal1's RC in the estimates) gave SIGNOFF OPEN on 29 pins over the slew limit at slow, and run T11e, with every routing layer at full tracks, SIGNOFF OPEN on 21 such pins up to 3.141 ns.
 The release run T12 (``make signoff`` in a fresh clone of ``12b8746``) rebuilt T11 with the same sign-off figures, so the top repeats at eight threads.
 Earlier, run T4b, T4's routed database with the channel's VDD strap joined, passed every check but ``electrical`` (41 pins over the slew limit at slow); :doc:`../runs/top_routed` gives its figures and its own checks.
@@ -875,8 +881,8 @@ Not covered yet
 
 The further design repairs after the antenna repair on the global routes stop on ``EST-0104`` in every pass (runs T11, T13, T14 and T16) and only route again; the cause inside the estimator was not found.
 The ECO's design repair sends the nets that it creates round the channels (runs T4e, T11's trial and T14d), so the final stage repairs hold alone.
-The lane's trunk report finds 4 segments of a trunk on Metal3 away from a pin (``signoff/pending``, ``trunk_report``).
-Flat hold at the fast corner is +0.007 ns on T16, against +0.027 ns for the top on the lane's views.
+Flat hold at the fast corner is +0.007 ns on T16 to T18, against +0.027 ns for the top on the lane's views.
+The kit's antenna deck made strict finds 4 gates inside SRAM layouts over the limit of 200 on T17 and T18, one of them at 225.4, since the nets into the SRAMs get no diode beyond what the flow's antenna check asks for (``signoff/pending``, ``antenna_strict``).
 
 Flat timing and level checks
 ----------------------------

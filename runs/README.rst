@@ -358,3 +358,33 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 409,432
      - :doc:`top_routed`
+   * - T17
+     - ``reschen_raw``
+     - the release run: ``make signoff`` in a fresh clone of ``1bb2197``; lane SIGNOFF PASS as R4, top **SIGNOFF PASS** with T16's DEF and figures; lane trunk report failed as in R4
+     - +0.441 (sign-off)
+     - 0
+     - +0.036 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 409,432
+     - :doc:`top_routed`
+   * - R5
+     - ``read_lane``
+     - routed in the release run T18 with the trunk steps off Metal4 redrawn on added guides; **SIGNOFF PASS**, trunk report passes
+     - +0.225 (sign-off)
+     - 0
+     - +0.010 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 290,366
+     - :doc:`lane_routed`
+   * - T18
+     - ``reschen_raw``
+     - the release run: ``make signoff`` in a fresh clone of ``1816423``; lane R5, top **SIGNOFF PASS** with T17's DEF; every own check passes
+     - +0.441 (sign-off)
+     - 0
+     - +0.036 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 409,432
+     - :doc:`top_routed`

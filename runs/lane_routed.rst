@@ -176,3 +176,65 @@ The routed view session gives a mean register arrival of 1.375 ns at the slow co
 
 In the session of runs T4 to T6 the lane was rebuilt twice from global placement, because ``scan_stitch.tcl`` and then ``detail_place.tcl`` changed in ways that leave the lane's settings as they were (the port-buffer move is off at both levels).
 Both rebuilds gave R4's figures in the flow's final report, and ``signoff run signoff/read_lane.toml --record`` on the second passed every check with the same figures as R4 (setup +0.225 ns at slow, hold +0.009 ns at fast, IR drop 0.08%), so ``runs/signoff.csv`` did not change.
+
+Fifth pass (run R5)
+-------------------
+
+R4's trunk report failed on 4 segments of ``clknet_4_6_0_clk_regs`` on Metal3 at (536, 569), 8 um and more from the net's pins.
+There the trunk's Metal4 wire steps 1.44 um sideways round the via stack that joins the Metal1 rails to a VDD strap on TopMetal1, and the net's guide at that place holds Metal4 alone.
+The router made the step on Metal3, off the guide:
+
+::
+
+   trunks: clknet_4_6_0_clk_regs has a segment on Metal3 at 536.06 569.00
+   trunks: clknet_4_6_0_clk_regs has a segment on Metal3 at 537.02 569.00
+   trunks: clknet_4_6_0_clk_regs has a segment on Metal3 at 535.58 568.58
+   trunks: clknet_4_6_0_clk_regs has a segment on Metal3 at 536.06 568.58
+
+With ``TRUNK_STRAY_REROUTE = 1`` (lane only), the route stage looks for such segments after the antenna rounds, in the same session.
+A net that has one gets a guide on the trunk layer of the segment's direction (Metal5 for a Metal3 step) over each guide box that the segment lies in, loses its wires, and is routed again.
+Obstructions over the segments were tried first, on the lane's global routes as T17 rebuilt them (R4's, 7 threads): the router made the step on Metal3 again beside them, so a router call does not honour obstructions made after an earlier call in the same session.
+With the guide, one round took the step to Metal5 and left every other trunk as it was.
+A trial of the same step on a database read back from disk also rerouted 4 other clock nets, which then needed the step themselves, so the step is kept inside the route stage's session.
+
+Run R5 is the lane of the release run T18 (``make signoff`` in a fresh clone of ``1816423``, 8 threads):
+
+::
+
+   route: detailed route in 249 s
+   route: 4 trunk segments off the trunk layers on clknet_4_6_0_clk_regs, 4 guides added, drawn anew
+   route: detailed route and 2 rounds of antenna repair in 505 s
+   trunks: 237 nets, 1464 segments, 2832 vias
+   trunks: 570 pin escapes below Metal4, 1772.5 um
+   trunks: every segment on Metal4 and Metal5 at double width or more
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R4
+     - R5
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup slack, slow
+     - +0.225 ns
+     - +0.225 ns
+   * - hold slack, fast
+     - +0.009 ns
+     - +0.010 ns
+   * - clock latency, skew
+     - 1.56 ns, 0.29 ns
+     - 1.56 ns, 0.29 ns
+   * - trunk segments off Metal4 and Metal5 away from a pin
+     - 4
+     - 0
+   * - wire length
+     - 863,347 um
+     - 863,353 um
+   * - mean register arrival, slow view
+     - 1.375 ns
+     - 1.376 ns
+
+The top built on R5's views in T18 has the same DEF and netlist as T17's, which was built on R4's.
+The picture ``lane_routed.png`` is R5, streamed from its GDS.
