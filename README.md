@@ -7,7 +7,7 @@ It is implemented on IHP SG13G2 at 115 MHz under a 15-year long-life library gra
 
 <img src="runs/top_routed.png" width="200" alt="routed top with the four lanes in the south"> <img src="runs/lane_routed.png" width="200" alt="routed lane with its two SRAMs">
 
-Both levels are signed off. The release run T18 (`make signoff` in a fresh clone of commit `1816423`, 8 threads) rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS at each: `read_lane` (run R5) with setup +0.225 ns at slow and hold +0.010 ns at fast, and `reschen_raw` with 30 checks passed, setup +0.441 ns at slow, hold +0.036 ns at fast, no pin over a transition, load or fanout limit, routing, DRC, LVS and antennas clean and 0.14% of IR drop. Every own check of that run passes: the trunk report at both levels, the scan shift through all 20 chains, the four-state reset simulation, flat timing (flat hold +0.007 ns at fast) and the level checks. The top first passed in run T16, and the release run T17 of the commit before the lane's trunk fix rebuilt it with the same layout. Still open are the kit's antenna deck made strict, which finds 4 gates inside SRAM layouts over its limit of 200 (the worst at 225.4, `signoff/pending`), and the design review's finding F8 (`doc/design_review.rst`). The RTL is frozen at commit `9af2420`; a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
+Both levels are signed off. The release run T18 (`make signoff` in a fresh clone of commit `1816423`, 8 threads) rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS at each: `read_lane` (run R5) with setup +0.225 ns at slow and hold +0.010 ns at fast, and `reschen_raw` with 30 checks passed, setup +0.441 ns at slow, hold +0.036 ns at fast, no pin over a transition, load or fanout limit, routing, DRC, LVS and antennas clean and 0.14% of IR drop. Every own check of that run passes: the trunk report at both levels, the scan shift through all 20 chains, the four-state reset simulation, flat timing (flat hold +0.007 ns at fast) and the level checks. Both sign-off runs were then repeated with `--record` from the checkout on T18's files at commit `ebc13de`, with the bench of `c96f725`, and passed again, the lock comparison included (`runs/signoff.csv`). The top first passed in run T16, and the release run T17 of the commit before the lane's trunk fix rebuilt it with the same layout. Still open are the kit's antenna deck made strict, which finds 4 gates inside SRAM layouts over its limit of 200 (the worst at 225.4, `signoff/pending`), and the design review's finding F8 (`doc/design_review.rst`). The RTL is frozen at commit `9af2420`; a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
 
 ## Targets
 
