@@ -242,6 +242,7 @@ Framing
 ~~~~~~~
 
 The lane decodes the channel bits, searches for the K28.5 comma at every bit offset, and aligns code groups to the comma.
+A comma counts only when all ten of its bits were decided in the current track, so the search starts with the track's tenth coded bit.
 A comma found anywhere starts a block at that comma and starts the flywheel.
 A comma found where the flywheel predicts byte 0 confirms the block position.
 While the flywheel runs it predicts a block start every 1,280 channel bits, with or without a comma, so that a block whose comma was lost is still framed.
@@ -527,7 +528,9 @@ Equalizer and detector
 ----------------------
 
 For the sample ``x(k)`` of phase ``k mod 2`` the equalizer computes ``y(k) = sum over j of c(j) * x(k + j - (TAPS - 1) / 2)`` with that phase's coefficients, rounds it as ``(y + 32) >> 6`` (arithmetic shift), and saturates it to -32 to +31.
-The samples are the valid samples of the lane in order, whatever the gaps between them.
+The samples are the valid samples of the track in order, whatever the gaps between them, and a sample outside the track is 0.
+The output for a sample is formed when the sample that its last tap reads arrives, so the last pairs of a track (two with seven taps) are never equalized and never decided.
+They belong to the postamble.
 
 Each phase has a two-state Viterbi detector for the channel ``1 - D`` over its own samples, with the level 16.
 Its state is the last precoded bit ``p``.
@@ -537,8 +540,13 @@ Each new state takes the branch from state 1 only if its sum is less than that f
 A survivor register of 32 bits for each state shifts in the new state's bit on every valid sample, after taking the survivor of the chosen previous state.
 In a cycle without a valid sample both survivors shift in their own state's bit and a 32-bit valid register shifts in 0, so the decision depth is 32 cycles.
 The decided bit is bit 31 of state 1's survivor when ``m1`` is less than ``m0``, and of state 0's survivor otherwise, and is valid when bit 31 of the valid register is set.
-The coded bit is the decided bit XOR the previous valid decided bit of the same detector.
-Metrics, survivors and the valid register are cleared by the channel reset, and carry over between tracks.
+The coded bit is the decided bit XOR the previous valid decided bit of the same detector in the track, and the first coded bit of a track is its decided bit, since ``p(-1) = p(-2) = 0``.
+Metrics, survivors and the valid register are cleared by the channel reset.
+
+Every track is written from state 0, so the lane starts each track as after a channel reset.
+In the fourth cycle without a valid sample at a detector's input, both metrics are cleared and both survivors take the survivor of the state that the decision would pick, so the bits of the track still in the survivors leave as they are decided at that moment, with no further look-ahead.
+The equalizer's delay line is cleared at the track end at its own input, and the precoding inverse and the comma search window at the track end at the framer.
+Nothing of one track therefore reaches the bits decided in the next.
 
 Resets
 ------

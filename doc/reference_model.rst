@@ -52,8 +52,9 @@ Tracks are at least 370 cycles apart.
 Lane
 ----
 
-The equalizer works on the valid samples in order, with a delay line that is zero after reset and holds over gaps and tracks.
-The output for pair ``n`` is formed when pair ``n + 1`` arrives and enters both detectors in that cycle, so the detectors see the input valid pattern shifted by a constant.
+The equalizer works on the valid samples of a track in order, with a delay line that is zero at the start of each track and holds over gaps.
+The output for pair ``n`` is formed when pair ``n + 2`` arrives (seven taps) and enters both detectors in that cycle, so the detectors see the input valid pattern shifted by a constant.
+The pairs still held at a track end are dropped.
 Each detector is modelled register by register: 8-bit metrics, the modulo-256 comparison, two 32-bit survivors and the 32-bit valid register, all updated every cycle.
 The decided bit is read from the state after the cycle's update, from the survivor of state 1 when ``m1`` is less than ``m0``.
 
@@ -61,7 +62,9 @@ The merged bit stream (even phase first) passes through a 10-bit window.
 The window matching either form of K28.5 is a comma.
 A comma with no block in progress, or anywhere other than a predicted byte 0, starts a block at the comma and starts the flywheel.
 The flywheel starts the next block on the bit after byte 127.
-Four cycles without decided bits end the track, which ends the block in progress and stops the flywheel.
+Four cycles without decided bits end the track, which ends the block in progress, stops the flywheel and clears the window and the precoding inverse.
+The fourth cycle without an equalized pair restarts each detector, with both metrics at 0 and both survivors set to the best one.
+A comma is searched for only from the track's tenth bit, so that the window holds no bit of an earlier track.
 Each code group is decoded against the running disparity, which every comma that starts a block sets and which otherwise follows the sub-block rules of clause 36 from the received group, also after an error.
 
 A byte is correct only when it is a valid group of the right kind whose value equals the copy's byte (byte 0 must be the comma, 0xBC).
@@ -100,12 +103,11 @@ Robustness runs
 ---------------
 
 A case is written only when its outcome does not depend on anything that the Interface document leaves to the implementation.
-Every lane is run again with four alternative readings of the front end, and the framed blocks must be identical:
+Every lane is run again with three alternative readings of the front end, and the framed blocks must be identical:
 
 - an equalizer output for a pair before the first one after reset,
 - the 7-bit comma sequence instead of the whole K28.5 group,
-- the comma window cleared at a track end,
-- the held pair flushed at a track end with zero look-ahead.
+- the held pairs flushed at a track end with zero look-ahead.
 
 The copy stores and the top are run again with the copy write times 72 cycles earlier and later, the tick boundary moved by 32 cycles, each lane's events moved by 24 cycles in four patterns with slot release three cycles late, and forwarding of 33 and 100 cycles.
 The verdicts, their order in each lane, the no-data bits and the counters must be identical, and none of these runs may show a hazard:

@@ -47,6 +47,8 @@ Samples enter the lane at its south edge and the data flows north through the un
 Every stage carries a valid bit.
 The equalizer's delay line and the detectors' add-compare-select state hold in a cycle without a sample.
 From the detectors' survivors onwards every stage advances every cycle.
+Four cycles without a sample end a track, and each unit then returns to its state after reset, apart from the decisions still on their way out of the survivors.
+Each of the three units counts those cycles at its own input, so that none needs a signal from another.
 
 .. list-table::
    :header-rows: 1

@@ -230,7 +230,6 @@ def robustness_timings():
 VARIANTS = (
     lane_model.Variant(first_output=True),
     lane_model.Variant(comma7=True),
-    lane_model.Variant(clear_window=True),
     lane_model.Variant(flush=True),
 )
 

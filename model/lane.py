@@ -7,6 +7,8 @@ from . import code8b10b as code
 PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "reschen_pkg.sv"
 TAPS = int(re.search(r"localparam\s+int\s+TAPS\s*=\s*(\d+)\s*;", PACKAGE.read_text()).group(1))
 CURSOR = (TAPS - 1) // 2
+# pairs of look-ahead: the output for pair n is formed when pair n + REACH arrives
+REACH = (CURSOR + 1) // 2
 DEPTH = 32
 MASK = (1 << DEPTH) - 1
 TRACK_END_CYCLES = 4
@@ -20,16 +22,14 @@ COMMA_SEQUENCES = (0b0011111, 0b1100000)
 class Variant:
     """Readings of the contract that the cases must not depend on.
 
-    first_output: the equalizer emits an output for a pair before the first one after reset.
+    first_output: the equalizer emits an output for a pair before the first one of a track.
     comma7: the comma search matches the 7-bit comma sequence, not the whole K28.5 group.
-    clear_window: the comma search window is cleared at a track end.
-    flush: the equalizer emits its held pair at a track end, with zero look-ahead.
+    flush: the equalizer emits its held pairs at a track end, with zero look-ahead.
     """
 
-    def __init__(self, first_output=False, comma7=False, clear_window=False, flush=False):
+    def __init__(self, first_output=False, comma7=False, flush=False):
         self.first_output = first_output
         self.comma7 = comma7
-        self.clear_window = clear_window
         self.flush = flush
 
     def __repr__(self):
@@ -67,9 +67,18 @@ class Detector:
         self.survivor = [0, 0]
         self.valid = 0
         self.previous = 0
+        self.idle = 0
 
     def step(self, valid, z):
-        if valid:
+        restart = not valid and self.idle == TRACK_END_CYCLES - 1
+        self.idle = 0 if valid else min(self.idle + 1, TRACK_END_CYCLES)
+        if restart:
+            # a track is written from state 0: restart the metrics, and keep the best survivor's bits
+            best = self.survivor[self.best_state()]
+            self.metric = [0, 0]
+            self.survivor = [(best << 1) & MASK, ((best << 1) | 1) & MASK]
+            self.valid = (self.valid << 1) & MASK
+        elif valid:
             m0, m1 = self.metric
             s0, s1 = self.survivor
             stay0 = (m0 + abs(z)) & 0xFF
@@ -94,11 +103,13 @@ class Detector:
             self.survivor = [(self.survivor[0] << 1) & MASK, ((self.survivor[1] << 1) | 1) & MASK]
             self.valid = (self.valid << 1) & MASK
 
+    def best_state(self):
+        m0, m1 = self.metric
+        return 1 if (m1 - m0) & 0x80 else 0
+
     def decision(self):
         """Coded bit and its valid, from the register state after this cycle's update."""
-        m0, m1 = self.metric
-        state = 1 if (m1 - m0) & 0x80 else 0
-        bit = (self.survivor[state] >> (DEPTH - 1)) & 1
+        bit = (self.survivor[self.best_state()] >> (DEPTH - 1)) & 1
         if not (self.valid >> (DEPTH - 1)) & 1:
             return None
         coded = bit ^ self.previous
@@ -138,6 +149,7 @@ class Framer:
         self.events = events
         self.hazards = hazards
         self.window = 0
+        self.track_bits = 0
         self.block = None
         self.running = False
         self.pending_start = False
@@ -147,6 +159,9 @@ class Framer:
         self.serial = 0
 
     def is_comma(self):
+        # every bit of the window must come from this track
+        if self.track_bits < 10:
+            return False
         if self.variant.comma7:
             return (self.window >> 3) in COMMA_SEQUENCES
         return self.window in (code.COMMA_MINUS, code.COMMA_PLUS)
@@ -172,6 +187,7 @@ class Framer:
             self.group = 0
             self.group_count = 0
         self.window = ((self.window << 1) | bit) & 0x3FF
+        self.track_bits += 1
         block = self.block
         if block is not None:
             block.bit_count += 1
@@ -226,8 +242,8 @@ class Framer:
             self.end_block(cycle, True)
         self.running = False
         self.pending_start = False
-        if self.variant.clear_window:
-            self.window = 0
+        self.window = 0
+        self.track_bits = 0
 
 
 def run_front_end(adc, coefficients, variant=None):
@@ -243,7 +259,7 @@ def run_front_end(adc, coefficients, variant=None):
     hazards = []
     framer = Framer(variant, events, hazards)
     sources = [None] * DEPTH
-    held = None
+    held = []
     idle_in = 0
     idle_out = 0
     first = True
@@ -256,21 +272,25 @@ def run_front_end(adc, coefficients, variant=None):
             equalizer.samples.append(even - 64 if even & 0x20 else even)
             equalizer.samples.append(odd - 64 if odd & 0x20 else odd)
             pair = len(equalizer.samples) // 2 - 1
-            if held is not None:
-                feed = held
+            if len(held) == REACH:
+                feed = held.pop(0)
             elif first and variant.first_output:
-                feed = (-1, None)
-            held = (pair, cycle)
+                feed = (equalizer, -1, None)
+            held.append((equalizer, pair, cycle))
             first = False
         else:
             idle_in += 1
-            if variant.flush and idle_in == TRACK_END_CYCLES and held is not None:
-                feed = held
-                held = None
+            if idle_in >= TRACK_END_CYCLES and variant.flush and held:
+                feed = held.pop(0)
+            elif idle_in >= TRACK_END_CYCLES and equalizer.samples:
+                # the delay line starts each track from zero, and the pairs still held are postamble
+                equalizer = Equalizer(coefficients)
+                held = []
+                first = True
         source = None
         if feed is not None:
-            pair, source = feed
-            zs = (equalizer.output(2 * pair), equalizer.output(2 * pair + 1))
+            track, pair, source = feed
+            zs = (track.output(2 * pair), track.output(2 * pair + 1))
             for detector, z in zip(detectors, zs):
                 detector.step(True, z)
         else:
@@ -286,6 +306,8 @@ def run_front_end(adc, coefficients, variant=None):
             idle_out += 1
             if idle_out == TRACK_END_CYCLES:
                 framer.track_end(framer_cycle)
+                for detector in detectors:
+                    detector.previous = 0
             continue
         idle_out = 0
         for bit in bits:
