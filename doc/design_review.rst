@@ -135,9 +135,9 @@ Found while the specification, the reference model and the protocol models were 
      - The stitching ends every chain on a register with a reset that is no synchronizer stage.
      - ``make reset-xcheck``, ``make scan-shift``
    * - F8. A lane's first decoded bits in a track follow from the end of the previous track and can form a false comma. With a copy due, the false block takes that copy and flags it with 127 errored bytes, so the copy is rewritten without need and the real block is unmatched. The ``equalizer`` run fails so for 9 of 30 seeds other than its own.
-     - minor, open
-     - None yet. The block is rewritten, never lost.
-     - not covered; the twelve runs pass with their fixed seeds, and the seeds that fail are listed in the verification chapter
+     - minor
+     - The lane starts every track as after a channel reset: at the fourth cycle without a sample at its input, the equalizer clears its delay line, each detector clears its metrics and gives both states the best survivor, and the framer clears the precoding inverse and the comma window. A comma counts only with all ten bits from the track.
+     - ``make bench-seeds`` (every run over seeds 1 to 32), three seeds of every run in CI, and ``equalizer`` over seeds 1 to 40
    * - F9. Each lane's chain 3 ended on ``down_data[16]``, a register with a reset that loads the down bus in every cycle, so ``scan_out[3]``, ``[7]``, ``[11]`` and ``[15]`` took the unknown value of the top's write-copy registers, which have no reset (four-state reset simulation of the routed top, run T0).
      - minor
      - A chain ends on a quiet register, one whose D input reads only registers with a reset, through logic and other registers; the lane was routed again (run R3), and the run on the routed netlists of R3 and T1 passes.

@@ -27,6 +27,8 @@ module equalizer
   localparam logic signed [SUM_BITS-1:0] EQ_MAX = SUM_BITS'((1 << (EQ_BITS - 1)) - 1);
   localparam logic signed [SUM_BITS-1:0] EQ_MIN = SUM_BITS'(-(1 << (EQ_BITS - 1)));
 
+  logic [2:0]                      idle_cycles;
+  logic                            track_end;
   logic                            delay_clk;
   logic signed [SAMPLE_BITS-1:0]   history [HISTORY];
   logic [REACH-1:0]                filled;
@@ -58,18 +60,37 @@ module equalizer
     return value[EQ_BITS-1:0];
   endfunction
 
-  // delay line, holds through gaps
+  // track end
+  assign track_end = !sample_valid && (idle_cycles == 3'(TRACK_GAP - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_cycles <= '0;
+    end else if (sample_valid) begin
+      idle_cycles <= '0;
+    end else if (idle_cycles != 3'(TRACK_GAP)) begin
+      idle_cycles <= idle_cycles + 3'd1;
+    end
+  end
+
+  // delay line, holds through gaps and clears at a track end
   // the gate also opens in reset, so that a reset held from power-up clears the line in simulation
   clock_gate u_delay_gate (
     .clk         (clk),
-    .enable      (sample_valid || !rst_n),
+    .enable      (sample_valid || track_end || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (delay_clk)
   );
 
-  // cleared to zero so that the first pairs after reset see zero history
+  // Cleared so that the first pairs of a track see zero history, as after reset. The pairs still held
+  // from the previous track are postamble and are dropped with it.
   always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int i = 0; i < HISTORY; i++) begin
+        history[i] <= '0;
+      end
+      filled <= '0;
+    end else if (track_end) begin
       for (int i = 0; i < HISTORY; i++) begin
         history[i] <= '0;
       end

@@ -19,6 +19,8 @@ module pr4_detector
   logic [BRANCH_BITS-1:0]    rise_branch;
   logic [BRANCH_BITS-1:0]    fall_branch;
   logic                      branch_valid;
+  logic [2:0]                idle_cycles;
+  logic                      track_end;
 
   logic [METRIC_BITS-1:0]    metric_zero;
   logic [METRIC_BITS-1:0]    metric_one;
@@ -32,6 +34,8 @@ module pr4_detector
   logic                      zero_from_one;
   logic                      one_from_one;
   logic                      best_one;
+  logic                      zero_takes_one;
+  logic                      one_takes_zero;
 
   logic [DECISION_DEPTH-1:0] survivor_zero;
   logic [DECISION_DEPTH-1:0] survivor_one;
@@ -75,6 +79,20 @@ module pr4_detector
   assign zero_from_one = zero_gap[METRIC_BITS-1];
   assign one_from_one = one_gap[METRIC_BITS-1];
 
+  // track end
+  assign track_end = !branch_valid && (idle_cycles == 3'(TRACK_GAP - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_cycles <= '0;
+    end else if (branch_valid) begin
+      idle_cycles <= '0;
+    end else if (idle_cycles != 3'(TRACK_GAP)) begin
+      idle_cycles <= idle_cycles + 3'd1;
+    end
+  end
+
+  // A track is written from state 0, so the metrics restart as after reset at a track end.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       metric_zero <= '0;
@@ -82,12 +100,19 @@ module pr4_detector
     end else if (branch_valid) begin
       metric_zero <= zero_from_one ? zero_via_one : zero_via_zero;
       metric_one <= one_from_one ? one_via_one : one_via_zero;
+    end else if (track_end) begin
+      metric_zero <= '0;
+      metric_one <= '0;
     end
   end
 
   // survivors, own history in a gap
-  assign zero_source = (branch_valid && zero_from_one) ? survivor_one[DECISION_DEPTH-2:0] : survivor_zero[DECISION_DEPTH-2:0];
-  assign one_source = (branch_valid && !one_from_one) ? survivor_zero[DECISION_DEPTH-2:0] : survivor_one[DECISION_DEPTH-2:0];
+  // At a track end both take the best survivor, so that the track's last bits still leave as decided
+  // now and the next track's first bits join whichever state they start from.
+  assign zero_takes_one = branch_valid ? zero_from_one : (track_end && best_one);
+  assign one_takes_zero = branch_valid ? !one_from_one : (track_end && !best_one);
+  assign zero_source = zero_takes_one ? survivor_one[DECISION_DEPTH-2:0] : survivor_zero[DECISION_DEPTH-2:0];
+  assign one_source = one_takes_zero ? survivor_zero[DECISION_DEPTH-2:0] : survivor_one[DECISION_DEPTH-2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -11,6 +11,9 @@ package reschen_pkg;
   localparam int METRIC_BITS = 8;
   localparam int DECISION_DEPTH = 32;
 
+  // idle cycles that end a track
+  localparam int TRACK_GAP = 4;
+
   // sync block
   localparam int BLOCK_BYTES = 128;
   localparam int BLOCK_WORDS = 16;

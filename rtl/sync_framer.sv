@@ -1,4 +1,6 @@
-module sync_framer (
+module sync_framer
+  import reschen_pkg::*;
+(
   input  logic       clk,
   input  logic       rst_n,
   input  logic       in_valid,
@@ -21,7 +23,6 @@ module sync_framer (
 
   localparam logic [9:0] COMMA_MINUS = 10'b0011111010;
   localparam logic [9:0] COMMA_PLUS = 10'b1100000101;
-  localparam int TRACK_GAP = 4;
 
   logic        previous_even;
   logic        previous_odd;
@@ -29,6 +30,7 @@ module sync_framer (
   logic [3:0]  phase;
   logic [6:0]  next_byte;
   logic [2:0]  idle_cycles;
+  logic [2:0]  track_pairs;
 
   logic        coded_even;
   logic        coded_odd;
@@ -62,9 +64,9 @@ module sync_framer (
   assign early_group = window[10:1];
   assign late_group = window[9:0];
 
-  // comma at either bit offset of this pair
-  assign comma_early = in_valid && (early_group == COMMA_MINUS || early_group == COMMA_PLUS);
-  assign comma_late = in_valid && (late_group == COMMA_MINUS || late_group == COMMA_PLUS);
+  // comma at either bit offset of this pair, with all ten bits from this track
+  assign comma_early = in_valid && (track_pairs == 3'd5) && (early_group == COMMA_MINUS || early_group == COMMA_PLUS);
+  assign comma_late = in_valid && (track_pairs >= 3'd4) && (late_group == COMMA_MINUS || late_group == COMMA_PLUS);
 
   // aligned group completing on the even or the odd bit
   assign group_early = in_valid && running && (phase == 4'd9);
@@ -115,6 +117,7 @@ module sync_framer (
       next_byte <= '0;
       running <= 1'b0;
       idle_cycles <= '0;
+      track_pairs <= '0;
     end else begin
       if (in_valid) begin
         previous_even <= even_bit;
@@ -123,6 +126,16 @@ module sync_framer (
         idle_cycles <= '0;
       end else if (idle_cycles != 3'(TRACK_GAP)) begin
         idle_cycles <= idle_cycles + 3'd1;
+      end
+
+      // the precoder starts each track from zero
+      if (track_end) begin
+        previous_even <= 1'b0;
+        previous_odd <= 1'b0;
+        history <= '0;
+        track_pairs <= '0;
+      end else if (in_valid && track_pairs != 3'd5) begin
+        track_pairs <= track_pairs + 3'd1;
       end
       phase <= phase_next;
       next_byte <= next_byte_next;

@@ -2365,8 +2365,6 @@ module reschen_raw_tb;
       // the retired copies, so the third block is not assigned and its copy returns retired. The first two
       // stay under the thresholds because their headers come far beyond the verify bound.
       // +expect_assigned expects the third block's own verdict instead, and the run must then fail.
-      // A track's first bits can form a comma with the bits before them. The long preamble and the late first
-      // copy keep such a block from taking a due copy, so it can only count in UNMATCHED.
       for (int lane = 0; lane < LANES; lane++) begin
         int tokens [$];
         longint starts [$];
