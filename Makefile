@@ -11,6 +11,7 @@ SIGNOFF_OUT := build/signoff_runs
 help:
 	@echo "make ci        checks of every landing (README)"
 	@echo "make bench     the top-level testbench in Verilator"
+	@echo "make bench-seeds  every testbench run over 32 seeds"
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make model     the Murphi models of the rewrite protocol"
 	@echo "make signoff   every level from a clean checkout, then the sign-off command"
@@ -46,6 +47,20 @@ bench-fails:
 	-build/bench_fails/obj/Vreschen_raw_tb +test=equalizer +expect_assigned +period_ns=8.695 \
 	  > build/bench_fails/expect_assigned.log 2>&1
 	grep -q 'BENCH FAIL' build/bench_fails/expect_assigned.log
+
+# every run over 32 seeds, outside CI, and over three more seeds in CI
+.PHONY: bench-seeds bench-seeds-ci bench-seeds-fails
+bench-seeds:
+	bash tb/run_seeds.sh build/bench_seeds "$$(seq -s ' ' 1 32)"
+
+bench-seeds-ci:
+	bash tb/run_seeds.sh build/bench_seeds_ci "2 3 4"
+
+# the sweep must count the runs that fail
+bench-seeds-fails:
+	! BENCH_EXTRA=+expect_assigned bash tb/run_seeds.sh build/bench_seeds_fails "2 3" > build/bench_seeds_fails.log 2>&1
+	grep -q '^equalizer  failed for seeds 2 3$$' build/bench_seeds_fails.log
+	grep -q '^24 runs over seeds 2 3, 2 failed$$' build/bench_seeds_fails.log
 
 # sign-off command, one folder a run
 .PHONY: signoff-function signoff-early

@@ -118,6 +118,20 @@ The PDK's model of ``sg13g2_slgcp_1`` is built from a UDP that Verilator does no
 The sign-off tool brings its own cell models.
 All twelve runs together take 8 to 10 s of simulation on one core, of which the stalls of ``rw_ready`` add about 0.8 s to ``resets`` and the tie track about 0.35 s to ``equalizer``.
 
+Seeds
+-----
+
+Each run draws its blocks, noise, gaps and stalls from the bench's own generator, seeded by ``+seed`` (1 when absent), and ``resets`` also draws its random start state from ``+verilator+seed``.
+``tb/run_seeds.sh`` builds the bench as above and runs every run of ``tb/runs.txt`` once for each seed given, with both seeds set to it, on eight jobs.
+It prints the seeds at which each run failed and exits with the number of failed runs.
+``make bench-seeds`` runs seeds 1 to 32 (384 runs, about 50 s on eight cores) and is kept outside CI.
+CI runs seeds 2, 3 and 4 (``make bench-seeds-ci``), and ``make bench-seeds-fails`` shows the sweep counting the two failures of ``equalizer`` that ``+expect_assigned`` causes.
+
+On the RTL of commit ``9af2420`` the sweep over seeds 1 to 32 failed for ``equalizer`` at seeds 2, 4, 8, 9, 11, 12, 14, 20, 26, 29 and 31, ``framing`` at 4, 19, 23, 24 and 27, ``resets`` at 12 and 20 and ``ahbreset`` at 2 and 22.
+Seed 9 of ``equalizer`` was traced to a block started by a false comma among the first bits of a track, which took a due copy and flagged it with 127 errored bytes (finding F8 of the design review).
+The other 19 failures were not traced one by one, but each of the 20 first failed on a header with 127 errored bytes and a burst of 127.
+Since the lane starts every track as after a channel reset and counts a comma only with all ten bits from the track, every run passes for every seed from 1 to 32, and ``equalizer`` passes for seeds 1 to 40.
+
 Not checked
 -----------
 
@@ -125,12 +139,6 @@ The testbench does not look inside the design, so the verdict order of different
 The directed runs do not check the value of ``UNMATCHED``, because a block that the flywheel predicts after the last block of a track may or may not count there.
 ``equalizer`` checks only that it grows across the block left unassigned.
 Scan shift is not exercised, and ``scan_en`` is held at 0. ``test_mode`` is 1 only in the run ``testmode``.
-
-The first bits that a lane decodes in a track depend on the previous track, through the equalizer's delay line, the detectors' state and the comma search window, none of which a track end clears.
-They can therefore form a comma among the track's first bits, and while the first block's copy is due, the block that such a comma starts takes that copy and gives it a flagged verdict with 127 errored bytes.
-The write channel model does not keep track starts clear of this, so the directed runs pass with their fixed seeds only.
-``equalizer`` with ``+seed=2`` to ``+seed=31`` failed for seeds 2, 4, 8, 9, 12, 14, 20, 29 and 31, each time first with a header of 127 errored bytes in the traffic of the coefficient sets, and seed 9 was traced to such a block.
-The track after the time-outs is kept clear of it by its long preamble and its late first copy, so that a block started among the first bits finds no due copy.
 
 Coverage
 --------
@@ -189,7 +197,7 @@ With the bench built as ``tb/run_bench.sh`` builds it, ``build/bench/obj/Vresche
 Surviving mutants
 -----------------
 
-``signoff run signoff/read_lane.toml --only lock,design,bench,mutants`` caught 26 of 30 mutants over all modules and 19 of 20 in control logic, with one more proved equivalent and one set aside, and the same command for ``signoff/reschen_raw.toml`` caught 28 of 30 and 19 of 20, with the testbench as described above.
+``signoff run signoff/read_lane.toml --only lock,design,bench,mutants`` caught 26 of 30 mutants over all modules and 19 of 20 in control logic, with three more proved equivalent and one set aside, and the same command for ``signoff/reschen_raw.toml`` caught 28 of 30 and 19 of 20, with the testbench as described above and the RTL with the track start of finding F8.
 Before the stalls of ``rw_ready`` in ``resets`` and the tie track in ``equalizer`` were added, the top caught 26 of 30.
 Those two phases were written for the two survivors that they now catch, and each was first run on a copy of the RTL with the mutant made by hand:
 
@@ -206,7 +214,7 @@ Those two phases were written for the two survivors that they now catch, and eac
      - ``equalizer``
      - ``unexpected header: lane 2 id 019c data 0000000000000104 last 0``
 
-With other bench seeds the stall phase caught the first mutant for 7 of ``+seed=1`` to ``+seed=8`` (not for 3), and the tie track caught the second for each of seeds 1, 3, 5, 6, 7 and 10, which avoid the seeds at which ``equalizer`` fails for the reason given under Not checked.
+With other bench seeds the stall phase caught the first mutant for 7 of ``+seed=1`` to ``+seed=8`` (not for 3), and the tie track caught the second for each of seeds 1, 3, 5, 6, 7 and 10, which avoided the seeds at which ``equalizer`` failed before finding F8 was fixed.
 The other survivors are left, with the reason found for each:
 
 .. list-table::
@@ -216,8 +224,8 @@ The other survivors are left, with the reason found for each:
      - reason
    * - ``test_mode`` stuck at 0 in the lane's reset synchronizer
      - the lane leaves reset before the top's first down-bus beat can reach it, so the difference was not seen at the ports by the ``testmode`` run
-   * - equalizer history never reset
-     - it changes at most the first three equalized samples after a reset, which fall in the preamble and were not found to form or destroy a comma
+   * - bit 1 of the framer's ``track_pairs`` stuck at 0 in its comparison with 5 (lane)
+     - the count runs from 0 to 5 and then holds, and at 2 and 3 the mutated comparison is still unequal, so the mutant changes nothing. The tool's proof was left undecided
    * - ``start_pending`` with ``time_stale`` in the copy store
      - it matters only when a copy's last beat reaches the lane within a cycle or two of a block start, an order the interface leaves open
    * - two running-disparity column choices in the decoder (``group_minus``, the constant 27 of ``control_seven``)

@@ -17,6 +17,8 @@ signoff_step() {
 step model-selfcheck make --no-print-directory model-selfcheck
 step cases make --no-print-directory check-cases
 step bench-fails make --no-print-directory bench-fails
+step bench-seeds make --no-print-directory bench-seeds-ci
+step bench-seeds-fails make --no-print-directory bench-seeds-fails
 step lane-function signoff_step build/ci/lane-function signoff/read_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff_runs/read_lane.function
 step top-function signoff_step build/ci/top-function signoff/reschen_raw.toml --only lock,design,bench,mutants,coverage --out build/signoff_runs/reschen_raw.function
 step lane-global-place make --no-print-directory lane-ci

@@ -33,20 +33,9 @@ if [ ! -x $out/obj/Vreschen_raw_tb ]; then
   exit 100
 fi
 
-runs=(
-  "+test=workload"
-  "+test=gaps"
-  "+test=missed"
-  "+test=noise"
-  "+test=overflow"
-  "+test=chanreset"
-  "+test=ahbreset"
-  "+test=bridge"
-  "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
-  "+test=equalizer"
-  "+test=framing"
-  "+test=testmode"
-)
+[ "${BENCH_BUILD_ONLY:-0}" = 1 ] && exit 0
+
+mapfile -t runs < tb/runs.txt
 
 failed=0
 start=$(date +%s.%N)
