@@ -882,9 +882,11 @@ Not covered yet
 The further design repairs after the antenna repair on the global routes stop on ``EST-0104`` in every pass (runs T11, T13, T14 and T16) and only route again; the cause inside the estimator was not found.
 The ECO's design repair sends the nets that it creates round the channels (runs T4e, T11's trial and T14d), so the final stage repairs hold alone.
 Flat hold at the fast corner is +0.007 ns on T16 to T18, against +0.027 ns for the top on the lane's views.
-The kit's antenna deck made strict finds 4 gates inside SRAM layouts over the limit of 200 on T17 and T18, one of them at 225.4 (``signoff/pending``, ``antenna_strict``).
+The antenna sign-off is the sign-off command's antenna check, which passes on every run from T16 on.
+A copy of the kit's antenna deck made strict, run once on the GDS of T17 and of T18, found 42 markers at 4 gates inside SRAM layouts, with cumulative ratios of 203.1, 203.8, 207.6 and 225.4 against the limit of 200.
 Beside them, repair buffers drive SRAM address and data pins over 300 to 480 um of Metal2 and Metal3.
-The flow's antenna check counts the driving buffer's diffusion from Metal3 on, where it joins the net, and so adds no diode there, while the strict deck counts no driver's diffusion.
+The sign-off check and the flow's own check count the driving buffer's diffusion, which joins the net on Metal3, as protection for the gates that the net reaches, while the strict copy counts no driver's diffusion.
+That copy is not part of the project's checks and was not run again.
 
 Flat timing and level checks
 ----------------------------
