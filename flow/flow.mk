@@ -49,7 +49,8 @@ $(LANE_NETLIST): $(call stamp,$(FLOW_RTL)) $(LANE_CONFIG)
 	$(call ORFS_SYNTH,read_lane) $@
 	cp $@ $(LANE_BUILD)/1_synth.v
 
-$(LANE_BUILD)/floorplan.odb: $(LANE_NETLIST) $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/lane_floorplan.tcl) $(call stamp,$(FLOW_DIR)/scripts/load.tcl)
+$(LANE_BUILD)/floorplan.odb: $(LANE_NETLIST) $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/lane_floorplan.tcl) $(call stamp,$(FLOW_DIR)/scripts/load.tcl) \
+  $(call stamp,$(FLOW_DIR)/scripts/spare_cells.tcl)
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_floorplan.tcl,floorplan)
 
 $(LANE_BUILD)/scan.odb: $(LANE_BUILD)/floorplan.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/scan_replace.tcl)
@@ -58,7 +59,8 @@ $(LANE_BUILD)/scan.odb: $(LANE_BUILD)/floorplan.odb $(LANE_CONFIG) $(call stamp,
 $(LANE_BUILD)/grid.odb: $(LANE_BUILD)/scan.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/lane_grid.tcl)
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/lane_grid.tcl,grid)
 
-$(LANE_BUILD)/global_place.odb: $(LANE_BUILD)/grid.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/global_place.tcl) $(call stamp,$(FLOW_DIR)/scripts/scan_stitch.tcl) $(call stamp,$(FLOW_DIR)/scripts/report.tcl)
+$(LANE_BUILD)/global_place.odb: $(LANE_BUILD)/grid.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/global_place.tcl) $(call stamp,$(FLOW_DIR)/scripts/scan_stitch.tcl) $(call stamp,$(FLOW_DIR)/scripts/report.tcl) \
+  $(call stamp,$(FLOW_DIR)/scripts/spare_cells.tcl)
 	$(call FLOW_STAGE,read_lane,$(FLOW_DIR)/scripts/global_place.tcl,global_place)
 
 $(LANE_BUILD)/placed.odb: $(LANE_BUILD)/global_place.odb $(LANE_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/detail_place.tcl)
@@ -127,7 +129,8 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) $(call stamp,$(F
 $(TOP_BUILD)/grid.odb: $(TOP_BUILD)/scan.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/top_grid.tcl)
 	$(call FLOW_STAGE,reschen_raw,$(FLOW_DIR)/scripts/top_grid.tcl,grid)
 
-$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/grid.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/global_place.tcl) $(call stamp,$(FLOW_DIR)/scripts/scan_stitch.tcl) $(call stamp,$(FLOW_DIR)/scripts/report.tcl)
+$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/grid.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/global_place.tcl) $(call stamp,$(FLOW_DIR)/scripts/scan_stitch.tcl) $(call stamp,$(FLOW_DIR)/scripts/report.tcl) \
+  $(call stamp,$(FLOW_DIR)/scripts/spare_cells.tcl)
 	$(call FLOW_STAGE,reschen_raw,$(FLOW_DIR)/scripts/global_place.tcl,global_place)
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/global_place.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/detail_place.tcl)

@@ -39,3 +39,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_block_cycles"
 max = 640
+
+[[goal]]
+figure = "die_area_um2"
+max = 1038000

@@ -72,3 +72,7 @@ max = 640
 [[goal]]
 figure = "bench_max_verify_latency"
 max = 50
+
+[[goal]]
+figure = "die_area_um2"
+max = 6880000

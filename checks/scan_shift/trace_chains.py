@@ -16,6 +16,7 @@ TOKEN = re.compile(r"""
 
 PASS_THROUGH = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+|inv_\d+)$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
+SPARE = re.compile(r"^spare_\d+_flop_\d+$")
 PLAIN_FLOP = re.compile(r"^sg13g2_df\w+$")
 
 
@@ -362,7 +363,9 @@ def trace_module(module, blocks, block_chains, scan_in, scan_out):
         chains[scan_input] = (length, inverted, scan_output, members)
         on_chain.update(members)
 
-    flops = [instance.name for instance in module.instances if SCAN_FLOP.match(instance.cell)]
+    # spare flops wait for an ECO with their scan enable tied low, so they join no chain
+    flops = [instance.name for instance in module.instances
+             if SCAN_FLOP.match(instance.cell) and not SPARE.match(instance.name)]
     missing = [name for name in flops if name not in on_chain]
     if missing:
         raise TraceError(f"{len(missing)} of {len(flops)} scan flops of {module.name} are on no chain, "

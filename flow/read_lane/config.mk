@@ -40,6 +40,10 @@ export SCAN_GROUPS = clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {sca
 export STRAP_PITCH = 75.6
 export STRAP_OFFSET = 37.8
 
+# spare cells, about 1% of the cells, clear of the SRAMs' halo
+export SPARE_GROUPS = 17
+export SPARE_KEEP = 10
+
 # placement
 export PLACE_HEADROOM = 0.10
 export PLACE_DENSITY_MIN = 0.55

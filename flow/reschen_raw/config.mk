@@ -53,6 +53,10 @@ export STRAP_OFFSET = 37.8
 export SCAN_CHAINS = 20
 export SCAN_GROUPS = clk {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]}} hclk {{scan_in[19] scan_out[19]}}
 
+# spare cells, about 1% of the cells, in the strip and out of the channels
+export SPARE_GROUPS = 28
+export SPARE_KEEP = 40
+
 # placement
 export PLACE_HEADROOM = 0.10
 export PLACE_DENSITY_MIN = 0.55

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 source $::env(FLOW_DIR)/scripts/report.tcl
+source $::env(FLOW_DIR)/scripts/spare_cells.tcl
 load_stage grid
 set block [ord::get_db_block]
 
@@ -54,6 +55,9 @@ foreach port {scan_en test_mode} {
   insert_buffer -net $port -buffer_cell sg13g2_buf_4 \
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
+
+# spare cells after stitching, so that their flops join no chain
+insert_spare_cells $::env(SPARE_GROUPS) clk $::env(SPARE_KEEP)
 
 global_connect
 estimate_parasitics -placement

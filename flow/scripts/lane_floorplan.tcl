@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/spare_cells.tcl
 
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
@@ -31,6 +32,8 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+set spare_area [expr {$::env(SPARE_GROUPS) * [spare_group_area]}]
+set cell_area [expr {$cell_area + $spare_area}]
 if {[llength $srams] != 2} {
   error "expected two SRAMs, found [llength $srams]"
 }
@@ -55,6 +58,7 @@ set margin $::env(CORE_MARGIN)
 set margin_y [expr {ceil($margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: spare cells %.0f um2 of the cells" $spare_area]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
