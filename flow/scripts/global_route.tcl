@@ -87,9 +87,10 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $::env(STAGE
 # setup and hold on the global routes, repaired only where they miss
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
-global_route -start_incremental
+# The lane of run T19 stopped here on GRT-0116 in the incremental route: three nets of a resized gate kept
+# guides that missed its moved pins. The repaired cells are legalized and every net is routed again instead.
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/global_route.repair_congestion.rpt
+global_route -congestion_iterations $iterations -congestion_report_file $::env(STAGE_DIR)/global_route.repair_congestion.rpt
 
 # antennas
 # GLOBAL_ANTENNA_ARGS: the top repairs with diodes alone, since in run T2

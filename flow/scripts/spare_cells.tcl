@@ -91,6 +91,7 @@ proc insert_spare_cells {groups clock_port keep} {
   # every group at one site, spread over the grid's sites in row order
   set clock_net [[$block findBTerm $clock_port] getNet]
   set tie_master [$db findMaster $::spare_tie]
+  set untouched {}
   for {set group 0} {$group < $groups} {incr group} {
     set index [expr {int(double($group) * [llength $sites] / $groups)}]
     lassign [lindex $sites $index] left bottom
@@ -98,7 +99,6 @@ proc insert_spare_cells {groups clock_port keep} {
 
     # cells in two rows, the flop first
     set inputs {}
-    set untouched {}
     set x $left
     set y $bottom
     foreach {kind master_name count} [concat [lrange $::spare_group end-2 end] [lrange $::spare_group 0 end-3]] {
@@ -148,9 +148,12 @@ proc insert_spare_cells {groups clock_port keep} {
       lappend untouched $tie
       $net setDoNotTouch 1
     }
-    foreach inst $untouched {
-      $inst setDoNotTouch 1
-    }
+  }
+
+  # supplies first, since global_connect skips a dont_touch cell
+  global_connect
+  foreach inst $untouched {
+    $inst setDoNotTouch 1
   }
   puts [format "spare cells: %d groups of %d cells, %.0f um2, grid pitch %.1f um over %d free sites" \
     $groups [llength [find_insts_named [format spare_%02d_* 0]]] [expr {$groups * [spare_group_area]}] \
