@@ -24,6 +24,9 @@ TIMING_INPUTS := $(TOP_NETLIST_FINAL) $(LANE_NETLIST_FINAL) \
 UNANNOTATED_MAX := 10
 UTILIZATION_TARGET := 56
 UTILIZATION_TOLERANCE := 4
+FLOORPLAN_TOLERANCE := 1
+LANE_DB_PLACED ?= build/flow/read_lane/global_place.odb
+TOP_DB_PLACED ?= build/flow/reschen_raw/global_place.odb
 CHANNEL_MAX := 35
 SOUTH_CLEARANCE := 10
 LEVEL_SKEW_MAX := 0.26
@@ -80,6 +83,7 @@ flat-timing-summary:
 # utilization, channels and clock arrival between the levels
 .PHONY: level-checks level-checks-fails
 LEVELS = LANE_DB=$(LANE_DB_FINAL) TOP_DB=$(1) TIMING_DIR=$(2) LEVELS_REPORT=$(3) \
+  LANE_DB_PLACED=$(or $(4),$(LANE_DB_PLACED)) TOP_DB_PLACED=$(TOP_DB_PLACED) FLOORPLAN_TOLERANCE=$(FLOORPLAN_TOLERANCE) \
   UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
   CHANNEL_MAX=$(CHANNEL_MAX) SOUTH_CLEARANCE=$(SOUTH_CLEARANCE) LEVEL_SKEW_MAX=$(LEVEL_SKEW_MAX) \
   VIEW_ERROR_MAX=$(VIEW_ERROR_MAX) openroad -no_init -threads 1 -exit checks/levels/levels.tcl
@@ -88,8 +92,9 @@ level-checks:
 	$(MAKE) --no-print-directory -j$(PHYSICAL_JOBS) $(TIMING_FUNC)
 	$(call LEVELS,$(TOP_DB_FINAL),$(TIMING_DIR),$(TIMING_DIR)/level_checks.rpt)
 
-# the level check must fail when the east lanes move 20 um east, and when
-# the registers of u_lane2 are clocked 0.4 ns later than the lane's view says
+# the level check must fail when the east lanes move 20 um east, when the
+# registers of u_lane2 are clocked 0.4 ns later than the lane's view says,
+# and when the routed lane is given as the placed netlist
 level-checks-fails:
 	$(MAKE) --no-print-directory -j$(PHYSICAL_JOBS) $(TIMING_FUNC)
 	rm -rf $(FAILS)/levels
@@ -98,13 +103,16 @@ level-checks-fails:
 	  openroad -no_init -threads 1 -exit checks/levels/wide_channel.tcl
 	! $(call LEVELS,$(FAILS)/levels/wide_channel.odb,$(TIMING_DIR),$(FAILS)/levels/wide_channel.rpt) \
 	  > $(FAILS)/levels/wide_channel.log 2>&1
-	grep -q 'level-checks: FAIL centre channel, south lanes is [0-9.]* um, wider than 35 um' $(FAILS)/levels/wide_channel.log
+	grep -q 'level-checks: FAIL centre channel, south lanes is [0-9.]* um, wider than 35 um' $(FAILS)/levels/wide_channel.rpt
 	cp $(TIMING_FUNC) $(FAILS)/levels/timing
 	awk '$$1 == "arrival_u_lane2" { $$2 = $$2 + 0.4 } 1' $(TIMING_DIR)/flat.func.slow.figures \
 	  > $(FAILS)/levels/timing/flat.func.slow.figures
 	! $(call LEVELS,$(TOP_DB_FINAL),$(FAILS)/levels/timing,$(FAILS)/levels/late_lane.rpt) \
 	  > $(FAILS)/levels/late_lane.log 2>&1
-	grep -q "level-checks: FAIL u_lane2 registers at [0-9.]* ns flat, +0.[0-9]* ns from the lane's view" $(FAILS)/levels/late_lane.log
+	grep -q "level-checks: FAIL u_lane2 registers at [0-9.]* ns flat, +0.[0-9]* ns from the lane's view" $(FAILS)/levels/late_lane.rpt
+	! $(call LEVELS,$(TOP_DB_FINAL),$(TIMING_DIR),$(FAILS)/levels/routed_as_placed.rpt,$(LANE_DB_FINAL)) \
+	  > $(FAILS)/levels/routed_as_placed.log 2>&1
+	grep -q 'level-checks: FAIL read_lane floorplan utilization [0-9.]*% is not within 1 point of 56%' $(FAILS)/levels/routed_as_placed.rpt
 
 # Before the top is routed, both checks can run on an earlier stage of it
 # with parasitics estimated from placement (TOP_STAGE=cts, for example).

@@ -28,22 +28,33 @@ proc load {what path} {
 
 set lane_block [load "lane database" $::env(LANE_DB)]
 set top_block [load "top database" $::env(TOP_DB)]
-say "lane database $::env(LANE_DB)"
-say "top database $::env(TOP_DB)"
+set lane_placed [load "placed lane database" $::env(LANE_DB_PLACED)]
+set top_placed [load "placed top database" $::env(TOP_DB_PLACED)]
+say "lane database $::env(LANE_DB), placed $::env(LANE_DB_PLACED)"
+say "top database $::env(TOP_DB), placed $::env(TOP_DB_PLACED)"
 say "clock arrivals from $::env(TIMING_DIR)"
-say "bars: read_lane utilization $::env(UTILIZATION_TARGET)% within $::env(UTILIZATION_TOLERANCE) points,\
+say "bars: read_lane floorplan utilization $::env(UTILIZATION_TARGET)% within $::env(FLOORPLAN_TOLERANCE) point on the placed netlist,\
+ routed utilization $::env(UTILIZATION_TARGET)% within $::env(UTILIZATION_TOLERANCE) points,\
  channels at most $::env(CHANNEL_MAX) um, south lanes at least $::env(SOUTH_CLEARANCE) um from the die edge,\
  lane registers within $::env(LEVEL_SKEW_MAX) ns of the top's, the lane's view within $::env(VIEW_ERROR_MAX) ns of flat"
 say ""
 
-# utilization: standard cells and macros over the core, fill left out
-proc utilization {block} {
+# utilization: standard cells and macros over the core, fill left out, and
+# on request the buffers of timing-driven placement
+proc placement_buffer {inst} {
+  return [string match place* [lindex [split [$inst getName] /] end]]
+}
+
+proc utilization {block {netlist_only 0}} {
   set cells 0.0
   set macros 0.0
   set fill 0.0
   set counted 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {$netlist_only && [placement_buffer $inst]} {
+      continue
+    }
     set area [expr {[$master getWidth] * double([$master getHeight])}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
@@ -81,6 +92,77 @@ foreach {level block} [list read_lane $lane_block reschen_raw $top_block] {
   }
 }
 say ""
+
+# floorplan utilization on the placed netlist: synthesis, scan, ties, port buffers and spares, without
+# the buffers that timing-driven placement adds, which count as growth
+say "floorplan utilization on the placed netlist"
+if {$lane_placed ne ""} {
+  lassign [utilization $lane_placed 1] cells macros fill area counted
+  set used [expr {100.0 * ($cells + $macros) / $area}]
+  say [format "  %-11s %6d cells %10.0f um2, macros %10.0f um2, core %10.0f um2: %.1f%%" \
+    read_lane $counted [expr {$cells / 1e6}] [expr {$macros / 1e6}] [expr {$area / 1e6}] $used]
+  if {abs($used - $target) > $::env(FLOORPLAN_TOLERANCE)} {
+    fail [format "read_lane floorplan utilization %.1f%% is not within %s point of %s%%" $used $::env(FLOORPLAN_TOLERANCE) $target]
+  }
+}
+say ""
+
+# growth from the placed netlist to the routed one, by the name each step gives its cells
+proc cause {name} {
+  set leaf [lindex [split $name /] end]
+  foreach {pattern cause} {
+    clkbuf_* "clock tree" clkload* "clock tree" delaybuf_* "clock tree" *clk* "clock tree" *clock_buffer "clock tree"
+    scan_*_buffer "scan ports"
+    hold* "hold repair" ANTENNA_* "antenna diodes" block_diode_* "antenna diodes"
+    fanout* "design repair" rebuffer* "design repair" split* "design repair" max_* "design repair"
+    wire* "design repair" load_slew* "design repair" eco_* "routed ECO" place* "placement repair"
+  } {
+    if {[string match $pattern $leaf]} {
+      return $cause
+    }
+  }
+  return "other"
+}
+
+foreach {level placed routed} [list read_lane $lane_placed $lane_block reschen_raw $top_placed $top_block] {
+  if {$placed eq "" || $routed eq ""} {
+    continue
+  }
+  set before {}
+  foreach inst [$placed getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![placement_buffer $inst]} {
+      dict set before [$inst getName] [expr {[$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  set counts {}
+  set areas {}
+  set resized 0.0
+  set removed [dict size $before]
+  foreach inst [$routed getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set area [expr {[$master getWidth] * double([$master getHeight])}]
+    if {[dict exists $before $name]} {
+      set resized [expr {$resized + $area - [dict get $before $name]}]
+      incr removed -1
+      continue
+    }
+    set reason [cause $name]
+    dict incr counts $reason
+    dict set areas $reason [expr {([dict exists $areas $reason] ? [dict get $areas $reason] : 0.0) + $area}]
+  }
+  say "growth of $level from the placed netlist ([dict size $before] cells) to the routed one"
+  foreach reason [lsort [dict keys $counts]] {
+    say [format "  %-16s %6d cells %10.0f um2" $reason [dict get $counts $reason] [expr {[dict get $areas $reason] / 1e6}]]
+  }
+  say [format "  %-16s %6s       %10.0f um2" "resized cells" "" [expr {$resized / 1e6}]]
+  say [format "  %-16s %6d cells" "removed cells" $removed]
+  say ""
+}
 
 # channels of the top between the lanes, the SRAMs and the core edge
 proc blocks_of {block pattern} {
