@@ -293,29 +293,44 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(LANE_BUILD)/6_final.gds
 top-trunks: $(TOP_BUILD)/6_final.odb
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/trunk_report.tcl,trunks) TRUNK_STAGE=6_final
 
-# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
-# SPEF and SDC
+# Hand-off of both routed levels: database, DEF, GDS, netlists, SPEF at each
+# corner, abstracts and timing views, and trunk reports.
 HANDOFF := $(FLOW_REPO)/build/handoff
+HANDOFF_WORK := $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
 TOP_ROUTED_VIEWS := $(TOP_BUILD)/reschen_raw_routed.raw.lef $(foreach corner,slow typ fast,$(TOP_BUILD)/reschen_raw_routed_$(corner).lib)
+
+# one level's layout, parasitics, netlists and trunk report
+define HANDOFF_LEVEL
+	cp $(2)/6_final.odb $(HANDOFF)/$(1)/$(1).odb
+	cp $(2)/6_final.def $(HANDOFF)/$(1)/$(1).def
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final_slow.spef $(HANDOFF)/$(1)/$(1)_slow.spef
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1)_typ.spef
+	cp $(2)/6_final_fast.spef $(HANDOFF)/$(1)/$(1)_fast.spef
+	NETLIST_DB=$(2)/6_final.odb NETLIST_OUT=$(HANDOFF)/$(1)/$(1) \
+	  openroad -no_init -threads 1 -exit $(FLOW_DIR)/scripts/handoff_netlist.tcl > $(HANDOFF_WORK)/$(1).netlist.log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/$(1).netlist.log; exit 1)
+	grep '^netlist:' $(HANDOFF_WORK)/$(1).netlist.log
+	cat $(2)/6_final.trunks.rpt > $(HANDOFF)/$(1)/$(1).trunks.rpt
+	echo >> $(HANDOFF)/$(1)/$(1).trunks.rpt
+	grep '^trunks:' $(2)/trunks.log >> $(HANDOFF)/$(1)/$(1).trunks.rpt
+endef
+
 .PHONY: handoff
-handoff: $(LANE_BUILD)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP_BUILD)/6_final.gds $(TOP_ROUTED_VIEWS)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/read_lane $(HANDOFF)/reschen_raw
-	cp $(LANE_BUILD)/6_final.gds $(HANDOFF)/read_lane/read_lane.gds
+handoff: $(LANE_BUILD)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP_BUILD)/6_final.gds $(TOP_ROUTED_VIEWS) lane-trunks top-trunks
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/read_lane $(HANDOFF)/reschen_raw $(HANDOFF_WORK)
+	$(call HANDOFF_LEVEL,read_lane,$(LANE_BUILD))
 	cp $(LANE_BUILD)/read_lane_routed.lef $(HANDOFF)/read_lane/read_lane.lef
-	for corner in slow typ fast; do cp $(LANE_BUILD)/read_lane_routed_$$corner.lib $(HANDOFF)/read_lane/read_lane_$$corner.lib; done
-	cp $(LANE_BUILD)/6_final.v $(HANDOFF)/read_lane/read_lane.v
-	cp $(LANE_BUILD)/6_final.spef $(HANDOFF)/read_lane/read_lane_typ.spef
-	for corner in slow fast; do cp $(LANE_BUILD)/6_final_$$corner.spef $(HANDOFF)/read_lane/read_lane_$$corner.spef; done
-	cp $(LANE_SDC) $(HANDOFF)/read_lane/
-	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/reschen_raw/reschen_raw.gds
+	for corner in $(HANDOFF_CORNERS); do cp $(LANE_BUILD)/read_lane_routed_$$corner.lib $(HANDOFF)/read_lane/read_lane_$$corner.lib; done
+	$(call HANDOFF_LEVEL,reschen_raw,$(TOP_BUILD))
 	cp $(TOP_BUILD)/reschen_raw_routed.raw.lef $(HANDOFF)/reschen_raw/reschen_raw.lef
-	for corner in slow typ fast; do cp $(TOP_BUILD)/reschen_raw_routed_$$corner.lib $(HANDOFF)/reschen_raw/reschen_raw_$$corner.lib; done
-	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/reschen_raw/reschen_raw.v
-	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/reschen_raw/reschen_raw_typ.spef
-	for corner in slow fast; do cp $(TOP_BUILD)/6_final_$$corner.spef $(HANDOFF)/reschen_raw/reschen_raw_$$corner.spef; done
-	cp $(TOP_SDC) $(HANDOFF)/reschen_raw/
-	cp build/platform/longlife.sdc $(HANDOFF)/
+	for corner in $(HANDOFF_CORNERS); do cp $(TOP_BUILD)/reschen_raw_routed_$$corner.lib $(HANDOFF)/reschen_raw/reschen_raw_$$corner.lib; done
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_whole.py $(HANDOFF)/read_lane/read_lane.gds --top read_lane \
+	  --empty '$(LANE_GDS_EMPTY)' --drawn RM_IHPSG13_1P_512x64_c2_bm_bist
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_whole.py $(HANDOFF)/reschen_raw/reschen_raw.gds --top reschen_raw \
+	  --empty '$(LANE_GDS_EMPTY)' --drawn read_lane RM_IHPSG13_1P_512x64_c2_bm_bist
 
 $(TOP_ROUTED_VIEWS) &: $(TOP_FINAL) $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/routed_views.tcl)
 	for corner in slow typ fast; do \
