@@ -294,10 +294,15 @@ top-trunks: $(TOP_BUILD)/6_final.odb
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/trunk_report.tcl,trunks) TRUNK_STAGE=6_final
 
 # Hand-off of both routed levels: database, DEF, GDS, netlists, SPEF at each
-# corner, abstracts and timing views, and trunk reports.
+# corner, abstracts and timing views, constraints resolved at each corner,
+# and trunk reports.
 HANDOFF := $(FLOW_REPO)/build/handoff
 HANDOFF_WORK := $(FLOW_BUILD)/handoff
+HANDOFF_JOBS := 4
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_SDC_CHECKS := $(foreach level,read_lane reschen_raw,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).check)))
+HANDOFF_SUBMAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -j$(HANDOFF_JOBS)
 TOP_ROUTED_VIEWS := $(TOP_BUILD)/reschen_raw_routed.raw.lef $(foreach corner,slow typ fast,$(TOP_BUILD)/reschen_raw_routed_$(corner).lib)
 
 # one level's layout, parasitics, netlists and trunk report
@@ -320,7 +325,7 @@ endef
 .PHONY: handoff
 handoff: $(LANE_BUILD)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP_BUILD)/6_final.gds $(TOP_ROUTED_VIEWS) lane-trunks top-trunks
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
-	mkdir -p $(HANDOFF)/read_lane $(HANDOFF)/reschen_raw $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/read_lane $(HANDOFF)/reschen_raw $(HANDOFF_WORK)/sdc
 	$(call HANDOFF_LEVEL,read_lane,$(LANE_BUILD))
 	cp $(LANE_BUILD)/read_lane_routed.lef $(HANDOFF)/read_lane/read_lane.lef
 	for corner in $(HANDOFF_CORNERS); do cp $(LANE_BUILD)/read_lane_routed_$$corner.lib $(HANDOFF)/read_lane/read_lane_$$corner.lib; done
@@ -331,6 +336,21 @@ handoff: $(LANE_BUILD)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP_BUILD)/6_final.gds
 	  --empty '$(LANE_GDS_EMPTY)' --drawn RM_IHPSG13_1P_512x64_c2_bm_bist
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_whole.py $(HANDOFF)/reschen_raw/reschen_raw.gds --top reschen_raw \
 	  --empty '$(LANE_GDS_EMPTY)' --drawn read_lane RM_IHPSG13_1P_512x64_c2_bm_bist
+	$(HANDOFF_SUBMAKE) $(HANDOFF_SDC_CHECKS)
+	(printf '%-10s %-7s %-6s %-48s %14s %14s\n' level mode corner 'figure (ns)' constraints written; \
+	  cat $(HANDOFF_SDC_CHECKS)) > $(HANDOFF)/sdc_check.rpt
+
+# Each level's constraints, resolved on the database at one corner in
+# openroad, then read alone in sta on the hand-off netlist, which must give
+# the same slack in every path group.
+HANDOFF_SDC_RUN = cd $(FLOW_REPO) && PLATFORM_DIR=$(LONGLIFE) SDC_LEVEL=$(word 1,$(subst ., ,$*)) SDC_MODE=$(word 2,$(subst ., ,$*)) \
+  SDC_CORNER=$(word 3,$(subst ., ,$*)) HANDOFF=$(HANDOFF) SDC_FIGURES=$(HANDOFF_WORK)/sdc/$*.figures SDC_REPORT=$@.new
+$(HANDOFF_WORK)/sdc/%.check:
+	$(HANDOFF_SDC_RUN) SDC_STEP=write openroad -no_init -threads 1 -exit $(FLOW_DIR)/scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_WORK)/sdc/$*.write.log 2>&1 || (tail -5 $(HANDOFF_WORK)/sdc/$*.write.log; exit 1)
+	$(HANDOFF_SDC_RUN) SDC_STEP=check sta -no_init -threads 1 -exit $(FLOW_DIR)/scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_WORK)/sdc/$*.check.log 2>&1 || (tail -5 $(HANDOFF_WORK)/sdc/$*.check.log; exit 1)
+	mv $@.new $@
 
 $(TOP_ROUTED_VIEWS) &: $(TOP_FINAL) $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/routed_views.tcl)
 	for corner in slow typ fast; do \
