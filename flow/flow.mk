@@ -295,13 +295,14 @@ top-trunks: $(TOP_BUILD)/6_final.odb
 
 # Hand-off of both routed levels: database, DEF, GDS, netlists, SPEF at each
 # corner, abstracts and timing views, constraints resolved at each corner,
-# and trunk reports.
+# timing reports at the aged corners and trunk reports.
 HANDOFF := $(FLOW_REPO)/build/handoff
 HANDOFF_WORK := $(FLOW_BUILD)/handoff
 HANDOFF_JOBS := 4
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SDC_CHECKS := $(foreach level,read_lane reschen_raw,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).check)))
+HANDOFF_TIMING := $(foreach view,read_lane reschen_raw flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/timing/$(view).$(mode).$(corner).rpt)))
 HANDOFF_SUBMAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -j$(HANDOFF_JOBS)
 TOP_ROUTED_VIEWS := $(TOP_BUILD)/reschen_raw_routed.raw.lef $(foreach corner,slow typ fast,$(TOP_BUILD)/reschen_raw_routed_$(corner).lib)
 
@@ -322,10 +323,10 @@ define HANDOFF_LEVEL
 	grep '^trunks:' $(2)/trunks.log >> $(HANDOFF)/$(1)/$(1).trunks.rpt
 endef
 
-.PHONY: handoff
+.PHONY: handoff handoff-record
 handoff: $(LANE_BUILD)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP_BUILD)/6_final.gds $(TOP_ROUTED_VIEWS) lane-trunks top-trunks
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
-	mkdir -p $(HANDOFF)/read_lane $(HANDOFF)/reschen_raw $(HANDOFF_WORK)/sdc
+	mkdir -p $(HANDOFF)/read_lane $(HANDOFF)/reschen_raw $(HANDOFF)/timing $(HANDOFF_WORK)/sdc
 	$(call HANDOFF_LEVEL,read_lane,$(LANE_BUILD))
 	cp $(LANE_BUILD)/read_lane_routed.lef $(HANDOFF)/read_lane/read_lane.lef
 	for corner in $(HANDOFF_CORNERS); do cp $(LANE_BUILD)/read_lane_routed_$$corner.lib $(HANDOFF)/read_lane/read_lane_$$corner.lib; done
@@ -339,6 +340,7 @@ handoff: $(LANE_BUILD)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP_BUILD)/6_final.gds
 	$(HANDOFF_SUBMAKE) $(HANDOFF_SDC_CHECKS)
 	(printf '%-10s %-7s %-6s %-48s %14s %14s\n' level mode corner 'figure (ns)' constraints written; \
 	  cat $(HANDOFF_SDC_CHECKS)) > $(HANDOFF)/sdc_check.rpt
+	$(HANDOFF_SUBMAKE) $(HANDOFF_TIMING)
 
 # Each level's constraints, resolved on the database at one corner in
 # openroad, then read alone in sta on the hand-off netlist, which must give
@@ -351,6 +353,16 @@ $(HANDOFF_WORK)/sdc/%.check:
 	$(HANDOFF_SDC_RUN) SDC_STEP=check sta -no_init -threads 1 -exit $(FLOW_DIR)/scripts/handoff_sdc.tcl \
 	  > $(HANDOFF_WORK)/sdc/$*.check.log 2>&1 || (tail -5 $(HANDOFF_WORK)/sdc/$*.check.log; exit 1)
 	mv $@.new $@
+
+$(HANDOFF)/timing/%.rpt:
+	cd $(FLOW_REPO) && REPORT_VIEW=$(word 1,$(subst ., ,$*)) REPORT_MODE=$(word 2,$(subst ., ,$*)) \
+	  REPORT_CORNER=$(word 3,$(subst ., ,$*)) REPORT_OUT=$@ HANDOFF=$(HANDOFF) PLATFORM_DIR=$(LONGLIFE) \
+	  sta -no_init -threads 1 -exit $(FLOW_DIR)/scripts/timing_report.tcl > $(HANDOFF_WORK)/$*.timing.log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/$*.timing.log; exit 1)
+
+# a short timing excerpt for runs/, from the hand-off as built
+handoff-record:
+	python3 $(FLOW_DIR)/scripts/timing_excerpt.py $(HANDOFF_TIMING) --out $(FLOW_REPO)/runs/handoff_timing.txt
 
 $(TOP_ROUTED_VIEWS) &: $(TOP_FINAL) $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/routed_views.tcl)
 	for corner in slow typ fast; do \
