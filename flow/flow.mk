@@ -295,7 +295,7 @@ top-trunks: $(TOP_BUILD)/6_final.odb
 
 # Hand-off of both routed levels: database, DEF, GDS, netlists, SPEF at each
 # corner, abstracts and timing views, constraints resolved at each corner,
-# timing reports at the aged corners and trunk reports.
+# timing reports at the aged corners, trunk reports and scan chains.
 HANDOFF := $(FLOW_REPO)/build/handoff
 HANDOFF_WORK := $(FLOW_BUILD)/handoff
 HANDOFF_JOBS := 4
@@ -303,6 +303,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SDC_CHECKS := $(foreach level,read_lane reschen_raw,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).check)))
 HANDOFF_TIMING := $(foreach view,read_lane reschen_raw flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/timing/$(view).$(mode).$(corner).rpt)))
+HANDOFF_CHAINS := $(HANDOFF)/read_lane/read_lane.chains.stil $(HANDOFF)/reschen_raw/reschen_raw.chains.stil
 HANDOFF_SUBMAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -j$(HANDOFF_JOBS)
 TOP_ROUTED_VIEWS := $(TOP_BUILD)/reschen_raw_routed.raw.lef $(foreach corner,slow typ fast,$(TOP_BUILD)/reschen_raw_routed_$(corner).lib)
 
@@ -337,7 +338,7 @@ handoff: $(LANE_BUILD)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP_BUILD)/6_final.gds
 	  --empty '$(LANE_GDS_EMPTY)' --drawn RM_IHPSG13_1P_512x64_c2_bm_bist
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_whole.py $(HANDOFF)/reschen_raw/reschen_raw.gds --top reschen_raw \
 	  --empty '$(LANE_GDS_EMPTY)' --drawn read_lane RM_IHPSG13_1P_512x64_c2_bm_bist
-	$(HANDOFF_SUBMAKE) $(HANDOFF_SDC_CHECKS)
+	$(HANDOFF_SUBMAKE) $(HANDOFF_SDC_CHECKS) $(HANDOFF_CHAINS)
 	(printf '%-10s %-7s %-6s %-48s %14s %14s\n' level mode corner 'figure (ns)' constraints written; \
 	  cat $(HANDOFF_SDC_CHECKS)) > $(HANDOFF)/sdc_check.rpt
 	$(HANDOFF_SUBMAKE) $(HANDOFF_TIMING)
@@ -359,6 +360,14 @@ $(HANDOFF)/timing/%.rpt:
 	  REPORT_CORNER=$(word 3,$(subst ., ,$*)) REPORT_OUT=$@ HANDOFF=$(HANDOFF) PLATFORM_DIR=$(LONGLIFE) \
 	  sta -no_init -threads 1 -exit $(FLOW_DIR)/scripts/timing_report.tcl > $(HANDOFF_WORK)/$*.timing.log 2>&1 \
 	  || (tail -5 $(HANDOFF_WORK)/$*.timing.log; exit 1)
+
+$(HANDOFF)/read_lane/read_lane.chains.stil:
+	python3 $(FLOW_DIR)/scripts/scan_chains.py $(HANDOFF)/read_lane/read_lane.v --top read_lane \
+	  --held test_mode rst_n --out $@
+
+$(HANDOFF)/reschen_raw/reschen_raw.chains.stil:
+	python3 $(FLOW_DIR)/scripts/scan_chains.py $(HANDOFF)/reschen_raw/reschen_raw.v --top reschen_raw \
+	  --block $(HANDOFF)/read_lane/read_lane.v --held test_mode rst_n hresetn --out $@
 
 # a short timing excerpt for runs/, from the hand-off as built
 handoff-record:
