@@ -295,9 +295,11 @@ top-trunks: $(TOP_BUILD)/6_final.odb
 
 # Hand-off of both routed levels: database, DEF, GDS, netlists, SPEF at each
 # corner, abstracts and timing views, constraints resolved at each corner,
-# timing reports at the aged corners, trunk reports and scan chains.
+# timing reports at the aged corners, trunk reports, scan chains and a
+# manifest. HANDOFF_RUN names the run in the manifest.
 HANDOFF := $(FLOW_REPO)/build/handoff
 HANDOFF_WORK := $(FLOW_BUILD)/handoff
+HANDOFF_RUN ?= local
 HANDOFF_JOBS := 4
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
@@ -342,6 +344,7 @@ handoff: $(LANE_BUILD)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP_BUILD)/6_final.gds
 	(printf '%-10s %-7s %-6s %-48s %14s %14s\n' level mode corner 'figure (ns)' constraints written; \
 	  cat $(HANDOFF_SDC_CHECKS)) > $(HANDOFF)/sdc_check.rpt
 	$(HANDOFF_SUBMAKE) $(HANDOFF_TIMING)
+	python3 $(FLOW_DIR)/scripts/manifest.py $(HANDOFF) --repository $(FLOW_REPO) --run '$(HANDOFF_RUN)' --out $(HANDOFF)/MANIFEST
 
 # Each level's constraints, resolved on the database at one corner in
 # openroad, then read alone in sta on the hand-off netlist, which must give
@@ -369,8 +372,10 @@ $(HANDOFF)/reschen_raw/reschen_raw.chains.stil:
 	python3 $(FLOW_DIR)/scripts/scan_chains.py $(HANDOFF)/reschen_raw/reschen_raw.v --top reschen_raw \
 	  --block $(HANDOFF)/read_lane/read_lane.v --held test_mode rst_n hresetn --out $@
 
-# a short timing excerpt for runs/, from the hand-off as built
+# the manifest and a short timing excerpt for runs/, from the hand-off as built
 handoff-record:
+	python3 $(FLOW_DIR)/scripts/manifest.py $(HANDOFF) --repository $(FLOW_REPO) --run '$(HANDOFF_RUN)' \
+	  --out $(HANDOFF)/MANIFEST --out $(FLOW_REPO)/runs/handoff_manifest.txt
 	python3 $(FLOW_DIR)/scripts/timing_excerpt.py $(HANDOFF_TIMING) --out $(FLOW_REPO)/runs/handoff_timing.txt
 
 $(TOP_ROUTED_VIEWS) &: $(TOP_FINAL) $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/routed_views.tcl)
