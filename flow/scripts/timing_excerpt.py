@@ -68,7 +68,7 @@ def main():
                      + f"{rules[0]}, {rules[1]}, {rules[2]} ({rules[3]})")
     for name, view, mode, corner, summary, paths, rules in reports:
         lines += ["", f"{name}: {view}, mode {mode}, {corner}"]
-        lines += [f"  {line}" for line in paths]
+        lines += [f"  {line}" for line in paths if not line.endswith("no paths")]
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"excerpt: {len(reports)} reports in {arguments.out}")
