@@ -14,6 +14,7 @@ help:
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make model     the Murphi models of the rewrite protocol"
 	@echo "make signoff   every level from a clean checkout, then the sign-off command"
+	@echo "make handoff   the hand-off views of both routed levels in build/handoff"
 
 # reference model and cases
 .PHONY: cases check-cases model-selfcheck

@@ -7,30 +7,9 @@ It contains four instances of the hardened partition ``read_lane`` and two SRAMs
 Hand-off views
 --------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-     - state in this release
-   * - netlist
-     - ``build/flow/LEVEL/1_synth.v`` after synthesis, the final netlist after routing
-     - synthesized and placed
-   * - constraints
-     - ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``, with ``build/platform/longlife.sdc``
-     - complete for both modes
-   * - abstract LEF
-     - ``build/flow/read_lane/read_lane.lef``
-     - from the placed lane
-   * - Liberty
-     - ``build/flow/read_lane/read_lane_{slow,typ,fast}.lib``, one corner per session
-     - from the placed lane, ideal clock at the pin
-   * - GDS, SPEF
-     - ``build/flow/LEVEL/6_final.gds`` and the sign-off command's extracted parasitics
-     - not built yet, the levels are not routed
-
-Every view is rebuilt by ``make`` from the checkout and the installed tools.
-The long-life platform copy (``make platform``) must exist before any SDC is read, because every mode's SDC sources its derate and transition fragment.
+``make handoff`` builds the views of both routed levels in ``build/handoff``: database, DEF, GDS, netlists, SPEF, abstracts, Liberty views and constraints that stand alone, one file for each mode and corner.
+The hand-off chapter describes each view with its corners, modes and derates (:doc:`handoff`).
+The project's own constraints source the long-life platform's derate fragment and the sign-off tool's helper, so they are read only inside the project, after ``make platform``.
 
 Clocks and resets
 -----------------

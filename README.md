@@ -34,7 +34,7 @@ Each figure names its run (records in `runs/`, bench runs by `+test=` name).
 `read_lane` has one SRAM along its north edge and one mirrored along its south edge, both flush with the west edge, with the logic between them in data-flow order and a 200 um corridor on the east side.
 The top places the four lanes in a 2x2 cluster in the south with 35 um channels and its own logic and two SRAMs in a strip across the north.
 The south lanes' buses cross over the north lanes on TopMetal1, and the centre channel between the north lanes holds no cells but the clock buffers at the lanes' clock pins.
-The documents in `doc/` describe the design: `specification.rst`, `interface.rst` (ports, buses, registers, resets), `implementation.rst` (floorplan, grid, clocking, flow, own checks), `integration.rst`, `verification.rst`, `reference_model.rst`, `protocol_model.rst` and `design_review.rst`.
+The documents in `doc/` describe the design: `specification.rst`, `interface.rst` (ports, buses, registers, resets), `implementation.rst` (floorplan, grid, clocking, flow, own checks), `integration.rst`, `handoff.rst` (the hand-off views), `verification.rst`, `reference_model.rst`, `protocol_model.rst` and `design_review.rst`.
 
 ## Tools
 
@@ -48,7 +48,7 @@ The protocol models need the Debian package `rumur`.
 |---|---|
 | `make ci` | the test command of every landing, as `.ci/run` calls it (about 7 minutes from a clean checkout): the model's self-check, the cases regenerated and compared, the bench's bad-input test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement with its constraint, macro and supply checks, the floorplan check and its bad-input test, the top's synthesis, and `signoff run --early` at both levels |
 | `make signoff` | both levels from a clean checkout to GDS, the hand-off views, `signoff run` at each level and the project's own checks; hours, outside CI; only SIGNOFF PASS at both levels and every own check passing counts |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff`, `make handoff-record` | both routed levels' database, DEF, GDS, netlists, SPEF, LEF and Liberty at three corners, SDC resolved by mode and corner and checked alone, aged-corner timing reports of each level and flat, trunk reports, STIL scan chains and a manifest in `build/handoff` (`doc/handoff.rst`, about 2.5 minutes); `handoff-record` writes the manifest and a timing excerpt to `runs/` |
 | `make bench`, `make bench-fails` | all testbench runs in Verilator, and the bench failing on a wrong expectation |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the rewrite protocol (outside CI) |
