@@ -3,7 +3,8 @@ set mode $::env(SDC_MODE)
 set corner $::env(SDC_CORNER)
 set step $::env(SDC_STEP)
 set folder $::env(HANDOFF)/$level
-set figures $::env(SDC_FIGURES)
+set figures [file normalize $::env(SDC_FIGURES)]
+set check_report [file normalize $::env(SDC_REPORT)]
 set platform $::env(PLATFORM_DIR)
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
@@ -109,7 +110,7 @@ if {$step eq "write"} {
 set input [open $figures]
 set expected [split [string trim [read $input]] \n]
 close $input
-set report [open $::env(SDC_REPORT) w]
+set report [open $check_report w]
 set failures 0
 foreach want $expected have $lines {
   set verdict [expr {$want eq $have ? "same" : "DIFFERENT"}]
