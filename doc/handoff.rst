@@ -432,7 +432,7 @@ Building the hand-off
 
 ``make handoff`` needs the final databases, GDS and routed views of both levels and runs the trunk reports first.
 ``HANDOFF_RUN`` names the run in the manifest (``local`` by default), and ``HANDOFF_JOBS`` sessions run at a time (4), each on one thread.
-On T18's databases the whole target took 2 min 22 s with the trunk reports on 4 threads, and the hand-off holds 59 files, 417 MB.
+On T18's databases the whole target took 2 min 22 s to 2 min 28 s in three runs, with the trunk reports on 4 threads, and the hand-off holds 59 files, 417 MB.
 
 The target checks that each GDS has its level as its only top cell, that the top's file draws ``read_lane`` and the SRAM, and that no cell is empty but the SRAM's own empty bit-array cells.
 The manifest names the commit (``git rev-parse HEAD``) and whether the tree was clean, and lists every file with its size and SHA-256.
