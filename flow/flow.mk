@@ -296,29 +296,90 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(LANE_BUILD)/6_final.gds
 top-trunks: $(TOP_BUILD)/6_final.odb
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/trunk_report.tcl,trunks) TRUNK_STAGE=6_final
 
-# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
-# SPEF and SDC
+# Hand-off of both routed levels: database, DEF, GDS, netlists, SPEF at each
+# corner, abstracts and timing views, constraints resolved at each corner,
+# timing reports at the aged corners, trunk reports, scan chains and a
+# manifest. HANDOFF_RUN names the run in the manifest.
 HANDOFF := $(FLOW_REPO)/build/handoff
+HANDOFF_WORK := $(FLOW_BUILD)/handoff
+HANDOFF_RUN ?= local
+HANDOFF_JOBS := 4
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SDC_CHECKS := $(foreach level,read_lane reschen_raw,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).check)))
+HANDOFF_TIMING := $(foreach view,read_lane reschen_raw flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/timing/$(view).$(mode).$(corner).rpt)))
+HANDOFF_CHAINS := $(HANDOFF)/read_lane/read_lane.chains.stil $(HANDOFF)/reschen_raw/reschen_raw.chains.stil
+HANDOFF_SUBMAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -j$(HANDOFF_JOBS)
 TOP_ROUTED_VIEWS := $(TOP_BUILD)/reschen_raw_routed.raw.lef $(foreach corner,slow typ fast,$(TOP_BUILD)/reschen_raw_routed_$(corner).lib)
-.PHONY: handoff
-handoff: $(LANE_BUILD)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP_BUILD)/6_final.gds $(TOP_ROUTED_VIEWS)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/read_lane $(HANDOFF)/reschen_raw
-	cp $(LANE_BUILD)/6_final.gds $(HANDOFF)/read_lane/read_lane.gds
+
+# one level's layout, parasitics, netlists and trunk report
+define HANDOFF_LEVEL
+	cp $(2)/6_final.odb $(HANDOFF)/$(1)/$(1).odb
+	cp $(2)/6_final.def $(HANDOFF)/$(1)/$(1).def
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final_slow.spef $(HANDOFF)/$(1)/$(1)_slow.spef
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1)_typ.spef
+	cp $(2)/6_final_fast.spef $(HANDOFF)/$(1)/$(1)_fast.spef
+	NETLIST_DB=$(2)/6_final.odb NETLIST_OUT=$(HANDOFF)/$(1)/$(1) \
+	  openroad -no_init -threads 1 -exit $(FLOW_DIR)/scripts/handoff_netlist.tcl > $(HANDOFF_WORK)/$(1).netlist.log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/$(1).netlist.log; exit 1)
+	grep '^netlist:' $(HANDOFF_WORK)/$(1).netlist.log
+	cat $(2)/6_final.trunks.rpt > $(HANDOFF)/$(1)/$(1).trunks.rpt
+	echo >> $(HANDOFF)/$(1)/$(1).trunks.rpt
+	grep '^trunks:' $(2)/trunks.log >> $(HANDOFF)/$(1)/$(1).trunks.rpt
+endef
+
+.PHONY: handoff handoff-record
+handoff: $(LANE_BUILD)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP_BUILD)/6_final.gds $(TOP_ROUTED_VIEWS) lane-trunks top-trunks
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/read_lane $(HANDOFF)/reschen_raw $(HANDOFF)/timing $(HANDOFF_WORK)/sdc
+	$(call HANDOFF_LEVEL,read_lane,$(LANE_BUILD))
 	cp $(LANE_BUILD)/read_lane_routed.lef $(HANDOFF)/read_lane/read_lane.lef
-	for corner in slow typ fast; do cp $(LANE_BUILD)/read_lane_routed_$$corner.lib $(HANDOFF)/read_lane/read_lane_$$corner.lib; done
-	cp $(LANE_BUILD)/6_final.v $(HANDOFF)/read_lane/read_lane.v
-	cp $(LANE_BUILD)/6_final.spef $(HANDOFF)/read_lane/read_lane_typ.spef
-	for corner in slow fast; do cp $(LANE_BUILD)/6_final_$$corner.spef $(HANDOFF)/read_lane/read_lane_$$corner.spef; done
-	cp $(LANE_SDC) $(HANDOFF)/read_lane/
-	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/reschen_raw/reschen_raw.gds
+	for corner in $(HANDOFF_CORNERS); do cp $(LANE_BUILD)/read_lane_routed_$$corner.lib $(HANDOFF)/read_lane/read_lane_$$corner.lib; done
+	$(call HANDOFF_LEVEL,reschen_raw,$(TOP_BUILD))
 	cp $(TOP_BUILD)/reschen_raw_routed.raw.lef $(HANDOFF)/reschen_raw/reschen_raw.lef
-	for corner in slow typ fast; do cp $(TOP_BUILD)/reschen_raw_routed_$$corner.lib $(HANDOFF)/reschen_raw/reschen_raw_$$corner.lib; done
-	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/reschen_raw/reschen_raw.v
-	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/reschen_raw/reschen_raw_typ.spef
-	for corner in slow fast; do cp $(TOP_BUILD)/6_final_$$corner.spef $(HANDOFF)/reschen_raw/reschen_raw_$$corner.spef; done
-	cp $(TOP_SDC) $(HANDOFF)/reschen_raw/
-	cp build/platform/longlife.sdc $(HANDOFF)/
+	for corner in $(HANDOFF_CORNERS); do cp $(TOP_BUILD)/reschen_raw_routed_$$corner.lib $(HANDOFF)/reschen_raw/reschen_raw_$$corner.lib; done
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_whole.py $(HANDOFF)/read_lane/read_lane.gds --top read_lane \
+	  --empty '$(LANE_GDS_EMPTY)' --drawn RM_IHPSG13_1P_512x64_c2_bm_bist
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_whole.py $(HANDOFF)/reschen_raw/reschen_raw.gds --top reschen_raw \
+	  --empty '$(LANE_GDS_EMPTY)' --drawn read_lane RM_IHPSG13_1P_512x64_c2_bm_bist
+	$(HANDOFF_SUBMAKE) $(HANDOFF_SDC_CHECKS) $(HANDOFF_CHAINS)
+	(printf '%-10s %-7s %-6s %-48s %14s %14s\n' level mode corner 'figure (ns)' constraints written; \
+	  cat $(HANDOFF_SDC_CHECKS)) > $(HANDOFF)/sdc_check.rpt
+	$(HANDOFF_SUBMAKE) $(HANDOFF_TIMING)
+	python3 $(FLOW_DIR)/scripts/manifest.py $(HANDOFF) --repository $(FLOW_REPO) --run '$(HANDOFF_RUN)' --out $(HANDOFF)/MANIFEST
+
+# Each level's constraints, resolved on the database at one corner in
+# openroad, then read alone in sta on the hand-off netlist, which must give
+# the same slack in every path group.
+HANDOFF_SDC_RUN = cd $(FLOW_REPO) && PLATFORM_DIR=$(LONGLIFE) SDC_LEVEL=$(word 1,$(subst ., ,$*)) SDC_MODE=$(word 2,$(subst ., ,$*)) \
+  SDC_CORNER=$(word 3,$(subst ., ,$*)) HANDOFF=$(HANDOFF) SDC_FIGURES=$(HANDOFF_WORK)/sdc/$*.figures SDC_REPORT=$@.new
+$(HANDOFF_WORK)/sdc/%.check:
+	$(HANDOFF_SDC_RUN) SDC_STEP=write openroad -no_init -threads 1 -exit $(FLOW_DIR)/scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_WORK)/sdc/$*.write.log 2>&1 || (tail -5 $(HANDOFF_WORK)/sdc/$*.write.log; exit 1)
+	$(HANDOFF_SDC_RUN) SDC_STEP=check sta -no_init -threads 1 -exit $(FLOW_DIR)/scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_WORK)/sdc/$*.check.log 2>&1 || (tail -5 $(HANDOFF_WORK)/sdc/$*.check.log; exit 1)
+	mv $@.new $@
+
+$(HANDOFF)/timing/%.rpt:
+	cd $(FLOW_REPO) && REPORT_VIEW=$(word 1,$(subst ., ,$*)) REPORT_MODE=$(word 2,$(subst ., ,$*)) \
+	  REPORT_CORNER=$(word 3,$(subst ., ,$*)) REPORT_OUT=$@ HANDOFF=$(HANDOFF) PLATFORM_DIR=$(LONGLIFE) \
+	  sta -no_init -threads 1 -exit $(FLOW_DIR)/scripts/timing_report.tcl > $(HANDOFF_WORK)/$*.timing.log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/$*.timing.log; exit 1)
+
+$(HANDOFF)/read_lane/read_lane.chains.stil:
+	python3 $(FLOW_DIR)/scripts/scan_chains.py $(HANDOFF)/read_lane/read_lane.v --top read_lane \
+	  --held test_mode rst_n --out $@
+
+$(HANDOFF)/reschen_raw/reschen_raw.chains.stil:
+	python3 $(FLOW_DIR)/scripts/scan_chains.py $(HANDOFF)/reschen_raw/reschen_raw.v --top reschen_raw \
+	  --block $(HANDOFF)/read_lane/read_lane.v --held test_mode rst_n hresetn --out $@
+
+# the manifest and a short timing excerpt for runs/, from the hand-off as built
+handoff-record:
+	python3 $(FLOW_DIR)/scripts/manifest.py $(HANDOFF) --repository $(FLOW_REPO) --run '$(HANDOFF_RUN)' \
+	  --out $(HANDOFF)/MANIFEST --out $(FLOW_REPO)/runs/handoff_manifest.txt
+	python3 $(FLOW_DIR)/scripts/timing_excerpt.py $(HANDOFF_TIMING) --out $(FLOW_REPO)/runs/handoff_timing.txt
 
 $(TOP_ROUTED_VIEWS) &: $(TOP_FINAL) $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/routed_views.tcl)
 	for corner in slow typ fast; do \
