@@ -7,6 +7,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
 source build/platform/longlife.sdc
 
+# The lane's view gives its outputs no fanout limit, though a lane drives each with a cell whose limit is 8,
+# so the kit's limit is set on the top's nets as well.
+set_max_fanout 8 [current_design]
+
 # functional mode holds the scan path and the reset bypass off
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

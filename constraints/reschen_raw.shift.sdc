@@ -7,6 +7,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
 source build/platform/longlife.sdc
 
+# The lane's view gives its outputs no fanout limit, though a lane drives each with a cell whose limit is 8,
+# so the kit's limit is set on the top's nets as well.
+set_max_fanout 8 [current_design]
+
 # shift mode selects the scan path, opens every clock gate and takes every
 # reset straight from its pin
 set_case_analysis 1 [get_ports scan_en]

@@ -378,6 +378,56 @@ With buffering allowed, the resizer strung 93 buffers along the top's worst path
      - -2.30 ns
 Timing is reported at ``slow_1p08V_125C`` alone, with the aged derates, uncertainty and ideal clocks, after global and after detailed placement (``build/flow/LEVEL/*.timing.rpt``).
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only ECOs after release, inserted by ``flow/scripts/spare_cells.tcl`` at the end of global placement, once the scan chains are stitched, so that no spare flop joins a chain.
+A group holds the cells below, placed in two adjacent rows and legalized with the rest by detailed placement.
+
+.. list-table:: one spare group
+   :header-rows: 1
+
+   * - cells
+     - names
+   * - two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_2``
+     - ``spare_NN_nand2_I``, ``spare_NN_nor2_I``, ``spare_NN_inv_I``
+   * - one ``sg13g2_mux2_1`` and one ``sg13g2_buf_2``
+     - ``spare_NN_mux2_0``, ``spare_NN_buf_0``
+   * - one scan flop ``sg13g2_sdfrbpq_1``
+     - ``spare_NN_flop_0``
+   * - three ``sg13g2_tielo``, six inputs each
+     - ``spare_NN_tie_I`` driving ``spare_NN_low_I``
+
+Every input is tied low, the flop's ``RESET_B`` included, so the flop is held in reset and its ``Q`` is known.
+Its ``CLK`` is on the level's ``clk`` port net, so the tree builder gives it a leaf, and an ECO that uses it needs no clock wiring.
+The gates, the tie cells and the tie nets are ``dont_touch``, so that no repair removes or resizes them, and they get their supply pins before the flag is set, because ``global_connect`` skips a ``dont_touch`` cell.
+The flop is left free, because a ``dont_touch`` flop stops the tree builder (ODB-0370), and the scan trace leaves ``spare_NN_flop_0`` out of its count of flops that must lie on a chain.
+An ECO script finds a group by the prefix ``spare_NN_``, clears ``dont_touch`` on the cells it uses, and moves their inputs from the tie nets to its own.
+
+The groups are spread over a square grid on the core, made finer until it has a free site for each group.
+A site is free when a 24 x 7.56 um box there keeps clear of every macro or block by ``SPARE_KEEP`` and of every placement blockage, so the lane's spares stay out of the SRAMs' keep-outs and the top's stay in its strip, out of the channels.
+
+.. list-table:: spare cells
+   :header-rows: 1
+
+   * - level
+     - groups (``SPARE_GROUPS``)
+     - cells
+     - area
+     - keep-out (``SPARE_KEEP``)
+   * - ``read_lane``
+     - 17
+     - 204, of which 153 logic cells
+     - 2,653 um2
+     - 10 um
+   * - ``reschen_raw``
+     - 28
+     - 336, of which 252 logic cells
+     - 4,370 um2
+     - 40 um
+
+The logic cells are about 1% of each level's cells after placement (15,200 in the lane, 25,000 at the top), and the lane's floorplan counts the spares' area in its core at 56%.
+
 Until the lane is routed the top reads the lane's timing views from the placed lane, one corner a session, so that no view takes another corner's clock-to-output.
 That view would otherwise give ``clk`` the load of every register (3.7 pF) and the delay of an unbuffered net (4.0 to 5.5 ns), so ``flow/scripts/ideal_clock_view.py`` gives ``clk`` in every view the input load of one ``sg13g2_buf_8`` and no insertion delay, to match the ideal clocks of the top's placement.
 
