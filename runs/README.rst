@@ -388,3 +388,5 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 409,432
      - :doc:`top_routed`
+
+The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`.
