@@ -114,12 +114,9 @@ proc insert_spare_cells {groups clock_port keep} {
         set x [expr {$x + [$master getWidth]}]
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
-          if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
-            continue
-          }
           if {[$mterm getName] eq "CLK"} {
             $iterm connect $clock_net
-          } else {
+          } elseif {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
             lappend inputs $iterm
           }
         }
@@ -154,6 +151,12 @@ proc insert_spare_cells {groups clock_port keep} {
   global_connect
   foreach inst $untouched {
     $inst setDoNotTouch 1
+  }
+  # the flop's clock pin is of type CLOCK, so check that it was found
+  foreach inst [find_insts_named spare_*_flop_*] {
+    if {[[$inst findITerm CLK] getNet] ne $clock_net} {
+      error "spare cells: [$inst getName] is not on $clock_port"
+    }
   }
   puts [format "spare cells: %d groups of %d cells, %.0f um2, grid pitch %.1f um over %d free sites" \
     $groups [llength [find_insts_named [format spare_%02d_* 0]]] [expr {$groups * [spare_group_area]}] \
