@@ -142,3 +142,7 @@ Found while the specification, the reference model and the protocol models were 
      - minor
      - A chain ends on a quiet register, one whose D input reads only registers with a reset, through logic and other registers; the lane was routed again (run R3), and the run on the routed netlists of R3 and T1 passes.
      - ``make reset-xcheck-routed``
+   * - F10. The lane's timing view gives its outputs no fanout limit, so the top's repair and sign-off left 14 lane output buffers (``vf_data`` of ``u_lane2`` and ``u_lane3``, ``sg13g2_buf_4``) driving 9 to 11 loads in the top, over the kit's limit of 8 (timing reports of the hand-off on T18, flat).
+     - minor
+     - The top's constraints set the kit's fanout limit of 8 on the top's nets, so that the top's repair buffers those nets and its sign-off checks them.
+     - the top's sign-off (electrical check) and the flat hand-off reports

@@ -147,32 +147,34 @@ At the top the lane is a black box with the lane's abstract LEF and Liberty view
 Lane floorplan
 --------------
 
-The lane is near square for die cost and is sized from its synthesized netlist, with every flop counted at the area of its scan twin.
+The lane is near square for die cost and is sized from its synthesized netlist, with every flop counted at the area of its scan twin and the spare cells added.
+The figures below are those of the release run T21.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - standard cells, scan area
-     - 255,056 um2
+   * - standard cells, scan area, with 2,653 um2 of spare cells
+     - 260,419 um2
    * - two SRAMs (784.48 x 191.34 um)
      - 300,205 um2
    * - core at 56%
-     - (255,056 + 300,205) / 0.56 = 991,538 um2
-   * - core width, the square root rounded up to the 0.48 um site
+     - (260,419 + 300,205) / 0.56 = 1,001,114 um2
+   * - core width, the square root held to the corridor's 200 um and rounded up to the 0.48 um site
      - 994.56 um
-   * - core height, rounded up to the 3.78 um row
-     - 997.92 um (the height of a square, since the area needs slightly less)
+   * - core height, the area over the width rounded up to the 3.78 um row
+     - 1,009.26 um (267 rows)
    * - margins, die to core
      - 4.80 um in x, 7.56 um (two rows) in y
    * - die
-     - 1004.16 x 1013.04 um
+     - 1,004.16 x 1,024.38 um (1,028,641 um2, against the goal of 1,038,000 um2)
    * - east corridor, core width less SRAM and keep-out
      - 994.56 - 784.48 - 10 = 200.08 um
 
 The width rule keeps the corridor between 150 um and 200 um, so a larger netlist makes the lane taller, up to 1.2 times its width, and a smaller one narrows the corridor first.
-With the current RTL (about 15,000 cells before placement) the lane is smaller than the 1,000 x 1,200 um of the plan, and the top shrinks with it.
+With the current RTL (about 15,600 cells before placement) the lane is smaller than the 1,000 x 1,200 um of the plan, and the top shrinks with it.
+The top's outline follows from the lane's width and the 1.6:1 ratio, so the lane's extra 11.34 um of height in T21 only narrowed the top's strip, and the top's die stayed at 2,052.48 x 3,284.82 um (6,742,030 um2, against the goal of 6,880,000 um2).
 
 The SRAM whose instance name sorts first lies along the south edge, mirrored (``MX``) so that its pins face north, and the other along the north edge (``R0``) with its pins facing south.
 Both are flush with the core's west edge.
