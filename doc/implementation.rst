@@ -378,6 +378,7 @@ With buffering allowed, the resizer strung 93 buffers along the top's worst path
    * - sizing and pin swaps only
      - -0.409 ns
      - -2.30 ns
+
 Timing is reported at ``slow_1p08V_125C`` alone, with the aged derates, uncertainty and ideal clocks, after global and after detailed placement (``build/flow/LEVEL/*.timing.rpt``).
 
 Spare cells
@@ -651,6 +652,39 @@ The top's clock tree and the stages after it read these views.
 Results after routing
 ~~~~~~~~~~~~~~~~~~~~~
 
+The lane of the release run T21 (run R6, the final RTL with its spare cells) gives SIGNOFF PASS with setup +0.267 ns at slow, hold +0.019 ns at fast, 0.06% of IR drop, 18,571 placed cells and 296,344 um2 of cells.
+The floorplan was sized at 55.9% for the synthesized netlist with the spare cells, the placed netlist fills 56.1% of the core, and the routed lane 59.4%.
+
+.. list-table:: growth of the lane from the placed netlist (15,585 cells) to the routed one, run R6
+   :header-rows: 1
+
+   * - cause
+     - cells
+     - area
+   * - buffers of timing-driven placement
+     - 1,611
+     - 12,799 um2
+   * - design repair
+     - 448
+     - 3,469 um2
+   * - clock tree, with the buffers below the clock gates
+     - 718
+     - 14,903 um2
+   * - hold repair
+     - 142
+     - 2,319 um2
+   * - antenna diodes
+     - 67
+     - 365 um2
+   * - scan port buffers
+     - 8
+     - 116 um2
+   * - resizing
+     -
+     - 74 um2
+
+The tables below are those of run R1, the first routed lane.
+
 Timing is on estimated parasitics up to global routing and on extracted ones after, at 5% OCV, the aged derates and uncertainty, with propagated clocks.
 The ``shift`` mode has the same hold slack as ``func`` at every stage and at least 17.9 ns of setup slack.
 
@@ -890,7 +924,39 @@ Results
 The top was taken through detailed routing, fill, extraction and GDS before the design repair and the edge-band obstructions existed (run T0), and again with them (run T1); the run record :doc:`../runs/top_routed` gives both.
 Each had a whole sign-off run, whose misses for T1 are listed in ``signoff/pending``.
 
-The latest top on record is the release run T18, ``make signoff`` in a fresh clone of ``1816423`` with eight threads, on the lane of run R5.
+The latest top on record is the release run T21, ``make signoff`` in a fresh clone of ``15e8ab6`` with eight threads, on the final RTL with the spare cells and the lane of run R6.
+Its sign-off, with ``--record`` on its files, gives SIGNOFF PASS: setup +0.338 ns at slow, hold +0.065 ns at fast, no pin over a transition, load or fanout limit at any corner with the fanout limit of 8 now set on the top's nets, routing, DRC, LVS and antennas clean and 0.12% of IR drop, 26,386 placed cells and 411,776 um2 of cells.
+Its route repair on the global routes again stopped on ``EST-0104`` in every further design repair, and its final ECO repaired hold alone, as listed below.
+
+.. list-table:: growth of the top from the placed netlist (20,099 cells) to the routed one, run T21
+   :header-rows: 1
+
+   * - cause
+     - cells
+     - area
+   * - buffers of timing-driven placement
+     - 3,280
+     - 29,041 um2
+   * - design repair
+     - 967
+     - 11,217 um2
+   * - clock tree
+     - 687
+     - 14,288 um2
+   * - hold repair
+     - 139
+     - 2,270 um2
+   * - antenna diodes
+     - 1,194
+     - 6,499 um2
+   * - scan port buffers and others
+     - 28
+     - 551 um2
+   * - resizing
+     -
+     - 818 um2
+
+The release run T18, ``make signoff`` in a fresh clone of ``1816423`` with eight threads, on the lane of run R5 and the RTL before the fix of finding F8, is the previous top on record.
 Its whole sign-off run gives SIGNOFF PASS with 30 checks passed: setup +0.441 ns at slow, hold +0.036 ns at fast, no pin over a transition, load or fanout limit at any corner, routing, DRC, LVS and antennas clean and 0.14% of IR drop.
 The top first passed in run T16, the flow of commit ``a13caf1`` from the global route on, on the clock tree database of run T11. The release run T17 (``make signoff`` in a fresh clone of ``1bb2197``) rebuilt it from synthesis with the same DEF and the same sign-off figures, and T18, whose lane differs from R4 in one clock net, gave the top the same DEF again.
 Before it, run T14 (the same flow without TopMetal1's RC in the estimates) gave SIGNOFF OPEN on 29 pins over the slew limit at slow, and run T11e, with every routing layer at full tracks, SIGNOFF OPEN on 21 such pins up to 3.141 ns.
@@ -931,9 +997,11 @@ The routed die outline is 2,052.48 x 3,284.82 um with a core of 2,042.88 x 3,269
 Not covered yet
 ~~~~~~~~~~~~~~~
 
-The further design repairs after the antenna repair on the global routes stop on ``EST-0104`` in every pass (runs T11, T13, T14 and T16) and only route again; the cause inside the estimator was not found.
+The further design repairs after the antenna repair on the global routes stop on ``EST-0104`` in every pass (runs T11, T13, T14, T16 and T21) and only route again; the cause inside the estimator was not found.
 The ECO's design repair sends the nets that it creates round the channels (runs T4e, T11's trial and T14d), so the final stage repairs hold alone.
-Flat hold at the fast corner is +0.007 ns on T16 to T18, against +0.027 ns for the top on the lane's views.
+In run T20, whose top lacked the fanout limit on its nets, three pins stayed over the slew limit at slow (up to 1.056 ns, behind ``u_write_distributor/wc_valid[0]``, a ``sg13g2_sdfrbpq_2`` that has no stronger size), which only a design repair could have mended; T21 had none.
+Neither weakness decided a figure of T21, so both stay as they are.
+Flat hold at the fast corner is +0.012 ns on T21 (+0.007 ns on T16 to T18), against +0.055 ns for the top on the lane's views in the flat check's own session.
 The antenna sign-off is the sign-off command's antenna check, which passes on every run from T16 on.
 A copy of the kit's antenna deck made strict, run once on the GDS of T17 and of T18, found 42 markers at 4 gates inside SRAM layouts, with cumulative ratios of 203.1, 203.8, 207.6 and 225.4 against the limit of 200.
 Beside them, repair buffers drive SRAM address and data pins over 300 to 480 um of Metal2 and Metal3.
@@ -989,6 +1057,9 @@ Level checks
 
 ``checks/levels/levels.tcl`` reads both databases with ``odb`` and the clock arrivals that the ``func`` sessions write at each corner.
 Utilization counts standard cells, antenna diodes and macros over the core and leaves out fill.
+The floorplan utilization is taken on the placed netlist, the lane's database after global placement, without the buffers that timing-driven placement adds (named ``place*``).
+That netlist is the synthesized one with scan flops, tie cells, port buffers and spare cells, which the floorplan sized the core for.
+Every cell of the routed database that is not in it is then counted by the cause that its name gives (the placer's buffers, design repair, hold repair, clock tree, antenna diodes, scan port buffers), and cells present in both add the area that resizing changed.
 The channels are found from the placed lanes and SRAMs, sorted into columns and rows by their centres.
 A clock arrival is taken midway between the early and the late arrival of the rising edge at a register's clock pin, as the port budgets count it, and averaged over the registers of a level, macros left out.
 The top's arrival at each lane's ``clk`` pin comes from the session with the lane's view, and the lane's own insertion delay from the lane timed alone as its view was written.
@@ -1001,9 +1072,12 @@ It is compared with the arrival that the flat session measures there, which show
    * - quantity
      - bar
      - source
-   * - ``read_lane`` utilization
+   * - ``read_lane`` floorplan utilization on the placed netlist
+     - 56%, within 1 point
+     - the specification's partition utilization, for which the floorplan sizes the core
+   * - ``read_lane`` utilization after routing
      - 56%, within 4 points
-     - the specification's partition utilization, with the tolerance of the floorplan check
+     - the specification's partition utilization, with the tolerance of the floorplan check, since the tree and the repairs add cells
    * - ``reschen_raw`` utilization
      - reported only
      - the specification sets no utilization for the top, whose outline follows the lane cluster and the 1.6:1 ratio
@@ -1031,7 +1105,7 @@ Checks on bad inputs
 ``flat-timing-fails`` runs the flat check with the top's SPEF pointed at a file that does not exist and expects "top SPEF ... is missing" in the report.
 It then gives ``u_lane3`` a copy of the lane's SPEF cut after its first net and expects "nets with loads have no parasitics" from the ``func`` session at the slow corner.
 ``level-checks-fails`` moves ``u_lane1`` and ``u_lane3`` 20 um east in a copy of the top's database and expects the centre channel to be reported wider than 35 um.
-It then adds 0.4 ns to the flat arrival of ``u_lane2``'s registers in a copy of the figures and expects the view check to fail for ``u_lane2``.
+It then adds 0.4 ns to the flat arrival of ``u_lane2``'s registers in a copy of the figures and expects the view check to fail for ``u_lane2``, and last gives the routed lane as the placed netlist and expects the floorplan utilization to fail its bar of 1 point.
 
 Results
 ~~~~~~~

@@ -388,5 +388,45 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 409,432
      - :doc:`top_routed`
+   * - T19
+     - both
+     - the release run of ``c55141d`` (F8 fixed, spare cells): stopped in the lane's global route on ``GRT-0116`` after timing repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top_routed`
+   * - T20
+     - both
+     - the release run of ``8d893c2``: routed at both levels, SIGNOFF FAIL on spare flops without a clock, 3 slew misses at the top and the record
+     - +0.258 / +0.391 (sign-off)
+     - 0
+     - +0.030 / +0.039 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 296,270 / 415,530
+     - :doc:`top_routed`
+   * - R6
+     - ``read_lane``
+     - routed in the release run T21, the final RTL with 17 spare groups; **SIGNOFF PASS** with ``--record``
+     - +0.267 (sign-off)
+     - 0
+     - +0.019 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 296,344
+     - :doc:`lane_routed`
+   * - T21
+     - ``reschen_raw``
+     - the release run of ``15e8ab6``: top with 28 spare groups and the fanout limit on its nets; every check but ``record`` passed, then **SIGNOFF PASS** with ``--record``; every own check passes
+     - +0.338 (sign-off)
+     - 0
+     - +0.065 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 411,776
+     - :doc:`top_routed`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`.

@@ -238,3 +238,14 @@ Run R5 is the lane of the release run T18 (``make signoff`` in a fresh clone of 
 
 The top built on R5's views in T18 has the same DEF and netlist as T17's, which was built on R4's.
 The picture ``lane_routed.png`` is R5, streamed from its GDS.
+
+Run R6 is the lane of the release run T21 (``make signoff`` in a fresh clone of ``15e8ab6``, 8 threads), the first on the final RTL with its 17 spare groups, sized again at 56% with them.
+Its core is 994.56 x 1,009.26 um, one 11.34 um taller than R5's, and ``signoff run --record`` on its files gives SIGNOFF PASS with setup +0.267 ns at slow, hold +0.019 ns at fast, 0.06% of IR drop, clock latency 1.46 ns and skew 0.35 ns.
+
+::
+
+   floorplan: spare cells 2653 um2 of the cells
+   floorplan: cells 260419 um2, macros 300205 um2, core 994.56 x 1009.26 um, utilization 55.9%
+   spare cells: 17 groups of 12 cells, 2653 um2, grid pitch 197.6 um over 17 free sites
+   trunks: 541 pin escapes below Metal4, 1621.3 um
+   trunks: every segment on Metal4 and Metal5 at double width or more

@@ -7,7 +7,7 @@ It is implemented on IHP SG13G2 at 115 MHz under a 15-year long-life library gra
 
 <img src="runs/top_routed.png" width="200" alt="routed top with the four lanes in the south"> <img src="runs/lane_routed.png" width="200" alt="routed lane with its two SRAMs">
 
-Both levels are signed off. The release run T18 (`make signoff` in a fresh clone of commit `1816423`, 8 threads) rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS at each: `read_lane` (run R5) with setup +0.225 ns at slow and hold +0.010 ns at fast, and `reschen_raw` with 30 checks passed, setup +0.441 ns at slow, hold +0.036 ns at fast, no pin over a transition, load or fanout limit, routing, DRC, LVS and antennas clean and 0.14% of IR drop. Every own check of that run passes: the trunk report at both levels, the scan shift through all 20 chains, the four-state reset simulation, flat timing (flat hold +0.007 ns at fast) and the level checks. Both sign-off runs were then repeated with `--record` from the checkout on T18's files at commit `ebc13de`, with the bench of `c96f725`, and passed again, the lock comparison included (`runs/signoff.csv`). The top first passed in run T16, and the release run T17 of the commit before the lane's trunk fix rebuilt it with the same layout. Still open are the kit's antenna deck made strict, which finds 4 gates inside SRAM layouts over its limit of 200 (the worst at 225.4, `signoff/pending`), and the design review's finding F8 (`doc/design_review.rst`). The RTL is frozen at commit `9af2420`; a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
+Both levels are signed off on the final RTL. The release run T21 (`make signoff` in a fresh clone of commit `15e8ab6` beside the checkout, 8 threads) rebuilt both levels from the RTL to GDS with the fix of the design review's finding F8 and the spare cells, and every check passed but sign-off's comparison with the figures on record, which still held T18's. Sign-off with `--record` on T21's files then gave SIGNOFF PASS at both levels and wrote `runs/signoff.csv`: `read_lane` (run R6) with setup +0.267 ns at slow and hold +0.019 ns at fast, and `reschen_raw` with setup +0.338 ns at slow, hold +0.065 ns at fast, no pin over a transition, load or fanout limit, routing, DRC, LVS and antennas clean and 0.12% of IR drop. Every own check passes: the trunk report at both levels, the scan shift through all 20 chains, the four-state reset simulation, flat timing (setup +0.381 ns at slow, hold +0.012 ns at fast) and the level checks. `signoff/pending` is empty. The RTL is frozen at commit `11a3b55`, which changed the lane's track start from `9af2420` because `equalizer` failed for 9 of 30 seeds other than its own (finding F8); a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
 
 ## Targets
 
@@ -15,19 +15,21 @@ Each figure names its run (records in `runs/`, bench runs by `+test=` name).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channel clock | 115 MHz (8.695 ns) at slow_1p08V_125C with aged derates | lane +0.225 ns; top +0.441 ns, flat +0.489 ns | R5, T18 |
-| AHB clock | 50 MHz, asynchronous | met, every hclk path of the top | T18 |
-| hold, slow and fast corners | no violation | lane met, +0.010 ns at fast; top met, +0.036 ns at fast, flat +0.007 ns | R5, T18 |
+| channel clock | 115 MHz (8.695 ns) at slow_1p08V_125C with aged derates | lane +0.267 ns; top +0.338 ns, flat +0.381 ns | R6, T21 |
+| AHB clock | 50 MHz, asynchronous | met, every hclk path of the top | T21 |
+| hold, slow and fast corners | no violation | lane met, +0.019 ns at fast; top met, +0.065 ns at fast, flat +0.012 ns | R6, T21 |
 | throughput | one block per 640 cycles per lane | 640 cycles between verdicts | bench `workload` |
-| verify latency | at most 50 cycles | 48 cycles worst over twelve runs | bench `gaps` |
-| partition utilization | 56% near square | 59.5% routed, 994.56 x 997.92 um core | R5 |
-| top outline | near 1.6:1, channels at most 35 um | 2,052.48 x 3,284.82 um, channels 34.56 and 34.02 um | T18 |
-| transition limits | 0.9 ns data, 0.5 ns clock | lane met; top met at every corner | R5, T18 |
-| clock trunks | Metal4 and Metal5 at double width | lane: 894 trunk segments on Metal4 and Metal5 at 0.40 um or more, 570 pin escapes on Metal2 and Metal3 within 20 um of a pin, none elsewhere; top: 1,013 trunk segments on Metal4 and Metal5 at 0.40 um or more, 362 pin escapes on Metal2 and Metal3 within 20 um of a pin, none elsewhere | R5, T18 |
-| static IR drop | 3% per rail, 1.5% in each level | lane 0.08%; top 0.14% | R5, T18 |
-| lane size | about 17,000 cells with TAPS 3 to 7 | 15,368 cells at TAPS 7 | R4 |
+| verify latency | at most 50 cycles | 48 cycles worst over twelve runs, and no run over 50 in 384 runs of the seed sweep | bench `gaps`, sweep B2 |
+| partition utilization | 56% near square | floorplan 56.1% on the placed netlist, 59.4% routed (the placer's buffers 12,799 um2, clock tree 14,903 um2, design and hold repair 5,788 um2); core 994.56 x 1,009.26 um | R6 |
+| top outline | near 1.6:1, channels at most 35 um | 2,052.48 x 3,284.82 um, channels 34.56 and 34.02 um | T21 |
+| transition limits | 0.9 ns data, 0.5 ns clock | lane met; top met at every corner | R6, T21 |
+| clock trunks | Metal4 and Metal5 at double width | lane: 782 trunk segments on Metal4 and Metal5 at 0.40 um or more, 541 pin escapes on Metal2 and Metal3 within 20 um of a pin, none elsewhere; top: 877 trunk segments on Metal4 and Metal5 at 0.40 um or more, 272 pin escapes on Metal2 and Metal3 within 20 um of a pin, none elsewhere | R6, T21 |
+| static IR drop | 3% per rail, 1.5% in each level | lane 0.06%; top 0.12% | R6, T21 |
+| lane size | about 17,000 cells with TAPS 3 to 7 | 15,621 cells synthesized at TAPS 7, 18,571 placed after routing | R6 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` in CI |
 | mutants | 26 of 30 and 14 of 20 caught | lane 26 of 30 and 19 of 20, top 28 of 30 and 19 of 20 | sign-off `mutants` in CI |
+| die area goals | lane at most 1,038,000 um2, top at most 6,880,000 um2 | lane 1,004.16 x 1,024.38 um (1,028,641 um2), top 6,742,027 um2 | R6, T21 |
+| spare cells | about 1% of each level's cells | lane 17 groups (153 logic cells, 2,653 um2), top 28 groups (252 logic cells, 4,369 um2) | R6, T21 |
 
 ## Layout
 
