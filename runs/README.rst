@@ -428,5 +428,15 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 411,776
      - :doc:`top_routed`
+   * - T22
+     - both
+     - release 1.0: ``make signoff`` in a fresh clone of ``91ee5cb`` on T21's build folder, **SIGNOFF PASS** at both levels with the record compared, every own check passes; ``signoff run --release`` passes at both levels
+     - +0.267 / +0.338 (sign-off)
+     - 0
+     - +0.019 / +0.065 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 296,344 / 411,776
+     - :doc:`top_routed`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`.

@@ -9,6 +9,10 @@ It is implemented on IHP SG13G2 at 115 MHz under a 15-year long-life library gra
 
 Both levels are signed off on the final RTL. The release run T21 (`make signoff` in a fresh clone of commit `15e8ab6` beside the checkout, 8 threads) rebuilt both levels from the RTL to GDS with the fix of the design review's finding F8 and the spare cells, and every check passed but sign-off's comparison with the figures on record, which still held T18's. Sign-off with `--record` on T21's files then gave SIGNOFF PASS at both levels and wrote `runs/signoff.csv`: `read_lane` (run R6) with setup +0.267 ns at slow and hold +0.019 ns at fast, and `reschen_raw` with setup +0.338 ns at slow, hold +0.065 ns at fast, no pin over a transition, load or fanout limit, routing, DRC, LVS and antennas clean and 0.12% of IR drop. Every own check passes: the trunk report at both levels, the scan shift through all 20 chains, the four-state reset simulation, flat timing (setup +0.381 ns at slow, hold +0.012 ns at fast) and the level checks. `signoff/pending` is empty. The RTL is frozen at commit `11a3b55`, which changed the lane's track start from `9af2420` because `equalizer` failed for 9 of 30 seeds other than its own (finding F8); a later RTL change needs a reason from a report, a review or a failing test, given in its commit and run record.
 
+## Release 1.0
+
+Release 1.0 is commit `91ee5cb`. The release run T22 (`make signoff` in a fresh clone of `91ee5cb` beside the checkout, 8 threads) gave SIGNOFF PASS at both levels with `lock` and the recorded figures compared, every own check passed, and `make handoff` built the hand-off in `build/handoff` (manifest and timing excerpt in `runs/handoff_manifest.txt` and `runs/handoff_timing.txt`). T22 took the build folder of T21, whose flow inputs are the same in content, so its layout is T21's, built from the RTL by `make signoff` in a fresh clone of `15e8ab6`; every figure in this README is from T21's layout, and its sign-off figures repeat in T22. `signoff run --release` passes at both levels on T22's files. Nothing is open in `signoff/pending`, and the weaknesses that remain are listed in the implementation chapter under Not covered yet and in `doc/release_notes.rst`. `make signoff` in a clean checkout of the release commit rebuilds every figure from the RTL in about 90 minutes on 8 threads.
+
 ## Targets
 
 Each figure names its run (records in `runs/`, bench runs by `+test=` name).
