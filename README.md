@@ -56,6 +56,7 @@ The protocol models need the Debian package `rumur`.
 | `make signoff` | both levels from a clean checkout to GDS, the hand-off views, `signoff run` at each level and the project's own checks; hours, outside CI; only SIGNOFF PASS at both levels and every own check passing counts |
 | `make handoff`, `make handoff-record` | both routed levels' database, DEF, GDS, netlists, SPEF, LEF and Liberty at three corners, SDC resolved by mode and corner and checked alone, aged-corner timing reports of each level and flat, trunk reports, STIL scan chains and a manifest in `build/handoff` (`doc/handoff.rst`, about 2.5 minutes); `handoff-record` writes the manifest and a timing excerpt to `runs/` |
 | `make bench`, `make bench-fails` | all testbench runs in Verilator, and the bench failing on a wrong expectation |
+| `make bench-seeds` | every testbench run over seeds 1 to 32 (384 runs, about a minute on 8 jobs), outside CI; CI runs seeds 2 to 4 (`bench-seeds-ci`) and shows the sweep counting failures (`bench-seeds-fails`) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the rewrite protocol (outside CI) |
 | `make lane-final lane-gds lane-routed-views` | the lane's clock tree, routing, final database, GDS and its views for the top |
