@@ -52,7 +52,7 @@ The protocol models need the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of every landing, as `.ci/run` calls it (about 7 minutes from a clean checkout): the model's self-check, the cases regenerated and compared, the bench's bad-input test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement with its constraint, macro and supply checks, the floorplan check and its bad-input test, the top's synthesis, and `signoff run --early` at both levels |
+| `make ci` | the test command of every landing, as `.ci/run` calls it (about 8 minutes from a clean checkout): the model's self-check, the cases regenerated and compared, the bench's bad-input test, every bench run over seeds 2 to 4 and the sweep's bad-input test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement with its constraint, macro and supply checks, the floorplan check and its bad-input test, the top's synthesis, and `signoff run --early` at both levels |
 | `make signoff` | both levels from a clean checkout to GDS, the hand-off views, `signoff run` at each level and the project's own checks; hours, outside CI; only SIGNOFF PASS at both levels and every own check passing counts |
 | `make handoff`, `make handoff-record` | both routed levels' database, DEF, GDS, netlists, SPEF, LEF and Liberty at three corners, SDC resolved by mode and corner and checked alone, aged-corner timing reports of each level and flat, trunk reports, STIL scan chains and a manifest in `build/handoff` (`doc/handoff.rst`, about 2.5 minutes); `handoff-record` writes the manifest and a timing excerpt to `runs/` |
 | `make bench`, `make bench-fails` | all testbench runs in Verilator, and the bench failing on a wrong expectation |
