@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include checks/simulation.mk
 include checks/physical.mk
+include eco/eco.mk
 
 SIGNOFF_OUT := build/signoff_runs
 

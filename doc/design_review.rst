@@ -146,3 +146,34 @@ Found while the specification, the reference model and the protocol models were 
      - minor
      - The top's constraints set the kit's fanout limit of 8 on the top's nets, so that the top's repair buffers those nets and its sign-off checks them.
      - the top's sign-off (electrical check) and the flat hand-off reports
+
+Release 1.1 change
+------------------
+
+Writes to read-only registers complete with ERROR from release 1.1 (the change is the patch in ``eco/``, built as a metal-only ECO on release 1.0's top).
+The change touches the register map, so it was worked through the interface chapter's register access, both clock domains of the bridge and both resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1. In release 1.0 a write to a status register or a counter (``RW_STATUS``, ``VERIFIED`` N, ``LANE_STATUS``, ``UNMATCHED`` and the rest) completes with OKAY and changes nothing, so a driver that writes one by mistake never learns of it.
+     - change
+     - The bridge decides in its decode state, from the address that it already decodes: a write to any top register, or to offset 0x18 or 0x1C of a lane, completes with ERROR like an unmapped address and goes back to idle without a lane access.
+     - ``bridge`` (every read-only register of both kinds at both levels, with the value read back unchanged, and back to back with good reads and writes); the unit bench of the slave and bridge (``make eco-unit-bench``), which sees the down bus and fails on any lane beat for a refused write; both fail on release 1.0's RTL (``make eco-bench-fails``)
+   * - E2. The ERROR of a refused write crosses from ``clk`` to ``hclk``. If it were decided later than the response register is written, the ``hclk`` side could take OKAY.
+     - hazard
+     - The decision sets the bridge's ``error`` register in the decode state, in the same cycle and register as an unmapped address, so the response crosses with the scheme that sign-off already checks (``response_error`` held until the request falls).
+     - sign-off ``crossings`` and ``equiv`` on the ECO's layout; ``bridge`` checks both ERROR cycles of every refused write
+   * - E3. An ``hresetn`` pulse while a refused write is in flight, or a refused write as the first access after either reset, could leave the bridge waiting or take OKAY.
+     - hazard
+     - None needed. ``hresetn`` resets both sides of the bridge as before, and a refused write never leaves the decode state for the lane.
+     - ``ahbreset`` (a refused write as the first access after the third and seventh ``hresetn`` pulses), ``resets`` (after ``rst_n`` alone and after ``hresetn`` alone), and the ``rst_n`` sweep of ``bridge`` across every cycle of a refused write
+   * - E4. A refused write in the first cycle after ``rst_n`` gets ERROR whether the bridge refuses it or still sees the channel reset, so that case cannot tell the two rules apart.
+     - minor
+     - None. The case still checks that nothing hangs or changes.
+     - ``resets``

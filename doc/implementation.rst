@@ -635,7 +635,7 @@ Two rounds (14 and 6 diodes) cleared them.
 
 ``finish.tcl`` writes the final database, DEF and netlist before extraction, which would drop the router's patches.
 The SPEF reader misses top-level instances whose names carry an index before their end (``scan_in[0]_buffer``), so the eight scan port buffers are renamed (``scan_in_0_buffer``) first.
-Extraction uses the platform's ``rcx_patterns.rules``, one nominal corner for both timing corners.
+Extraction uses the platform's ``rcx_patterns.rules``. ``finish.tcl`` writes the nominal extraction (``6_final.spef``), and ``corner_spef.tcl`` writes ``6_final_slow.spef`` and ``6_final_fast.spef`` from it with the coupling and ground capacitance scaled by 1.12 and 0.88, as derived above.
 ``final_timing.tcl`` reports each mode at both corners on the extracted parasitics.
 
 The GDS is streamed with KLayout's ``def2stream.py`` from ``build/flow/read_lane/stream``, because KLayout reads every LEF in the DEF's folder and the lane's own abstract there has the design's name.
@@ -1048,7 +1048,7 @@ The report ``flat_timing.rpt`` gives setup and hold WNS and TNS of all three at 
 Each session's paths, unannotated nets and ``check_setup`` listing are in ``VIEW.MODE.CORNER.rpt`` beside it.
 
 Two differences from the sign-off command are expected.
-The flow's SPEF is one nominal extraction for both corners, while the sign-off command extracts the slow corner with maximum and the fast one with minimum RC.
+The flat sessions read the flow's extraction at each corner (``6_final_slow.spef`` and ``6_final_fast.spef``, the nominal extraction with its capacitance scaled by 1.12 and 0.88, resistance as nominal), while the sign-off command runs its own extraction at maximum and minimum RC.
 In the flat sessions ``at_mean_arrival`` averages the lanes' registers with the top's, so the register that the top's port budgets count from can differ from the one that the top alone picks.
 When the registers of both levels are balanced, as the level check requires, the two agree within the skew between the levels.
 

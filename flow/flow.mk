@@ -303,6 +303,12 @@ top-trunks: $(TOP_BUILD)/6_final.odb
 HANDOFF := $(FLOW_REPO)/build/handoff
 HANDOFF_WORK := $(FLOW_BUILD)/handoff
 HANDOFF_RUN ?= local
+# The top of release 1.1 (the ECO's, eco/eco.mk) by default; HANDOFF_RELEASE
+# = 1.0 gives release 1.0's. The lane is the same in both.
+HANDOFF_RELEASE ?= 1.1
+ECO_BUILD := $(FLOW_REPO)/build/eco1
+HANDOFF_TOP = $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(TOP_BUILD),$(ECO_BUILD))
+HANDOFF_TOP_TRUNKS = $(if $(filter 1.0,$(HANDOFF_RELEASE)),top-trunks,eco-trunks)
 HANDOFF_JOBS := 4
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
@@ -330,15 +336,18 @@ define HANDOFF_LEVEL
 endef
 
 .PHONY: handoff handoff-record
-handoff: $(LANE_BUILD)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP_BUILD)/6_final.gds $(TOP_ROUTED_VIEWS) lane-trunks top-trunks
+handoff: $(LANE_BUILD)/6_final.gds $(LANE_ROUTED_VIEWS) $(HANDOFF_TOP)/6_final.gds \
+  $(HANDOFF_TOP)/reschen_raw_routed.raw.lef $(foreach corner,slow typ fast,$(HANDOFF_TOP)/reschen_raw_routed_$(corner).lib) \
+  lane-trunks $(HANDOFF_TOP_TRUNKS)
+	test "$(HANDOFF_RELEASE)" = 1.0 -o "$(HANDOFF_RELEASE)" = 1.1
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/read_lane $(HANDOFF)/reschen_raw $(HANDOFF)/timing $(HANDOFF_WORK)/sdc
 	$(call HANDOFF_LEVEL,read_lane,$(LANE_BUILD))
 	cp $(LANE_BUILD)/read_lane_routed.lef $(HANDOFF)/read_lane/read_lane.lef
 	for corner in $(HANDOFF_CORNERS); do cp $(LANE_BUILD)/read_lane_routed_$$corner.lib $(HANDOFF)/read_lane/read_lane_$$corner.lib; done
-	$(call HANDOFF_LEVEL,reschen_raw,$(TOP_BUILD))
-	cp $(TOP_BUILD)/reschen_raw_routed.raw.lef $(HANDOFF)/reschen_raw/reschen_raw.lef
-	for corner in $(HANDOFF_CORNERS); do cp $(TOP_BUILD)/reschen_raw_routed_$$corner.lib $(HANDOFF)/reschen_raw/reschen_raw_$$corner.lib; done
+	$(call HANDOFF_LEVEL,reschen_raw,$(HANDOFF_TOP))
+	cp $(HANDOFF_TOP)/reschen_raw_routed.raw.lef $(HANDOFF)/reschen_raw/reschen_raw.lef
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_TOP)/reschen_raw_routed_$$corner.lib $(HANDOFF)/reschen_raw/reschen_raw_$$corner.lib; done
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_whole.py $(HANDOFF)/read_lane/read_lane.gds --top read_lane \
 	  --empty '$(LANE_GDS_EMPTY)' --drawn RM_IHPSG13_1P_512x64_c2_bm_bist
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_whole.py $(HANDOFF)/reschen_raw/reschen_raw.gds --top reschen_raw \
@@ -347,7 +356,8 @@ handoff: $(LANE_BUILD)/6_final.gds $(LANE_ROUTED_VIEWS) $(TOP_BUILD)/6_final.gds
 	(printf '%-10s %-7s %-6s %-48s %14s %14s\n' level mode corner 'figure (ns)' constraints written; \
 	  cat $(HANDOFF_SDC_CHECKS)) > $(HANDOFF)/sdc_check.rpt
 	$(HANDOFF_SUBMAKE) $(HANDOFF_TIMING)
-	python3 $(FLOW_DIR)/scripts/manifest.py $(HANDOFF) --repository $(FLOW_REPO) --run '$(HANDOFF_RUN)' --out $(HANDOFF)/MANIFEST
+	python3 $(FLOW_DIR)/scripts/manifest.py $(HANDOFF) --repository $(FLOW_REPO) --run '$(HANDOFF_RUN)' \
+	  --release $(HANDOFF_RELEASE) --out $(HANDOFF)/MANIFEST
 
 # Each level's constraints, resolved on the database at one corner in
 # openroad, then read alone in sta on the hand-off netlist, which must give
@@ -378,7 +388,7 @@ $(HANDOFF)/reschen_raw/reschen_raw.chains.stil:
 # the manifest and a short timing excerpt for runs/, from the hand-off as built
 handoff-record:
 	python3 $(FLOW_DIR)/scripts/manifest.py $(HANDOFF) --repository $(FLOW_REPO) --run '$(HANDOFF_RUN)' \
-	  --out $(HANDOFF)/MANIFEST --out $(FLOW_REPO)/runs/handoff_manifest.txt
+	  --release $$(sed -n 's/^release //p' $(HANDOFF)/MANIFEST) --out $(HANDOFF)/MANIFEST --out $(FLOW_REPO)/runs/handoff_manifest.txt
 	python3 $(FLOW_DIR)/scripts/timing_excerpt.py $(HANDOFF_TIMING) --out $(FLOW_REPO)/runs/handoff_timing.txt
 
 $(TOP_ROUTED_VIEWS) &: $(TOP_FINAL) $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/scripts/routed_views.tcl)

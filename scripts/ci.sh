@@ -21,6 +21,10 @@ step bench-seeds make --no-print-directory bench-seeds-ci
 step bench-seeds-fails make --no-print-directory bench-seeds-fails
 step lane-function signoff_step build/ci/lane-function signoff/read_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff_runs/read_lane.function
 step top-function signoff_step build/ci/top-function signoff/reschen_raw.toml --only lock,design,bench,mutants,coverage --out build/signoff_runs/reschen_raw.function
+step eco-src make --no-print-directory eco-src
+step eco-unit-bench make --no-print-directory eco-unit-bench
+step eco-bench-fails make --no-print-directory eco-bench-fails
+step eco-function signoff_step build/ci/eco-function signoff/reschen_raw_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff_runs/reschen_raw_eco1.function
 step lane-global-place make --no-print-directory lane-ci
 step lane-check-fails make --no-print-directory lane-check-fails
 step lane-early signoff_step build/ci/lane-early signoff/read_lane.toml --early build/flow/read_lane/global_place.odb --out build/signoff_runs/read_lane.early

@@ -28,6 +28,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--repository", required=True)
     parser.add_argument("--run", required=True)
+    parser.add_argument("--release", required=True, help="the release whose top the folder holds")
     parser.add_argument("--out", action="append", required=True, help="manifest to write; may be given twice")
     arguments = parser.parse_args()
 
@@ -57,6 +58,7 @@ def main():
     lines = ["# written by flow/scripts/manifest.py",
              f"commit {commit}, tree {state}",
              f"run {arguments.run}",
+             f"release {arguments.release}",
              f"{len(files)} files",
              ""]
     total = 0
@@ -64,7 +66,7 @@ def main():
         size = os.path.getsize(path)
         total += size
         lines.append(f"{digest(path)} {size:>12} {os.path.relpath(path, arguments.folder)}")
-    lines[3] = f"{len(files)} files, {total} bytes"
+    lines[4] = f"{len(files)} files, {total} bytes"
     for out in arguments.out:
         with open(out, "w") as handle:
             handle.write("\n".join(lines) + "\n")
