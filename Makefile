@@ -17,6 +17,7 @@ help:
 	@echo "make model     the Murphi models of the rewrite protocol"
 	@echo "make signoff   every level from a clean checkout, then the sign-off command"
 	@echo "make handoff   the hand-off views of both routed levels in build/handoff"
+	@echo "make eco-layout  release 1.1's ECO on release 1.0's top (eco/)"
 
 # reference model and cases
 .PHONY: cases check-cases model-selfcheck

@@ -180,3 +180,12 @@ eco-rerouted-fails: $(ECO_BUILD)/6_final.def
 	! python3 eco/rerouted_nets.py $(TOP_BUILD)/6_final.def $(ECO_BUILD)/fails/moved_wire.def \
 	  --report $(ECO_BUILD)/fails/moved_wire.rpt > $(ECO_BUILD)/fails/moved_wire.log
 	grep -q '^other nets with new wires 1: net2704$$' $(ECO_BUILD)/fails/moved_wire.rpt
+
+# picture of the patch region (OpenROAD's viewer, off screen)
+.PHONY: eco-image
+eco-image: $(ECO_BUILD)/6_final.odb
+	ECO_DB=$(ECO_BUILD)/6_final.odb ECO_CONNECT=$(ECO_BUILD)/patch/connect.tcl ECO_PREFIX=eco1 \
+	  ECO_IMAGE=$(ECO_BUILD)/patch_region.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init eco/patch_image.tcl > $(ECO_BUILD)/patch_image.log 2>&1
+	grep '^image:' $(ECO_BUILD)/patch_image.log
+	test -s $(ECO_BUILD)/patch_region.png
