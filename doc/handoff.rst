@@ -4,6 +4,8 @@ Hand-off
 Reschen-RAW is handed to chip integration as the hard block ``reschen_raw``, which contains four instances of the hardened lane ``read_lane`` and two 512x64 SRAMs of its own.
 ``make handoff`` collects the views of both routed levels in ``build/handoff``, one folder a level, and adds timing reports, constraints that stand alone, the scan chains and a manifest.
 Its prerequisites are the final databases, GDS and routed views of both levels, which ``make`` builds first where they are missing or out of date.
+The top is release 1.1's, the ECO's layout in ``build/eco1``, by default; ``make handoff HANDOFF_RELEASE=1.0`` hands off release 1.0's top instead.
+The lane is the same in both releases, and the manifest names the release whose top it holds.
 
 Unless a figure names another run, the figures of this manual come from the hand-off scripts on the databases of the release run T21 (``make signoff`` in a fresh clone of ``15e8ab6``), whose records are in ``runs/``.
 The lane of T21 is run R6.
@@ -448,7 +450,7 @@ Building the hand-off
 The hand-off of T21 holds 59 files of 419,687,197 bytes in all.
 
 The target checks that each GDS has its level as its only top cell, that the top's file draws ``read_lane`` and the SRAM, and that no cell is empty but the SRAM's own empty bit-array cells.
-The manifest names the commit (``git rev-parse HEAD``) and whether the tree was clean, and lists every file with its size and SHA-256.
+The manifest names the commit (``git rev-parse HEAD``), whether the tree was clean and the release, and lists every file with its size and SHA-256.
 That of T21 names ``15e8ab6`` with a clean tree.
 
 Not checked and open

@@ -1008,6 +1008,52 @@ Beside them, repair buffers drive SRAM address and data pins over 300 to 480 um 
 The sign-off check and the flow's own check count the driving buffer's diffusion, which joins the net on Metal3, as protection for the gates that the net reaches, while the strict copy counts no driver's diffusion.
 That copy is not part of the project's checks and was not run again.
 
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 makes a write to a read-only register complete with ERROR (interface chapter, Registers).
+It is built as a metal-only ECO on release 1.0's final top database, ``build/flow/reschen_raw/6_final.odb``, which ``make`` still rebuilds from the released RTL and scripts.
+The changed specification, RTL and benches are ``eco/release_1_1.patch``, which ``make eco-src`` applies to a copy in ``build/eco1/src``.
+``make eco-synth`` synthesizes that copy with the released top's settings (``eco/config.mk``), and the result is the reference of sign-off's ``equiv`` for the ECO.
+
+The patch point
+~~~~~~~~~~~~~~~
+
+In the released netlist the bridge's decode reads the inverted address bit 11 (``u_register_bridge/_0157_``) at two pins, ``_0538_/B1`` and ``_0542_/C``, which feed the next state, the acknowledge and the error register.
+Fed with ``~address[11] & ~refused`` instead, a refused write looks like an unmapped address in the decode state, which already sets ERROR and goes back to idle without a lane access.
+Address bit 11 is low for every mapped register, so there the top space is bits 10:8 all low, which the released nets ``_0134_`` (bits 9:8 low) and ``_0156_`` (bit 10 inverted) give.
+``eco/refusal_patch.v`` writes this cone, and ``eco/release_1_1.points`` names the released nets at its inputs and the two pins at its output.
+The point was found by evaluating the released netlist's decode cone with the patch over a million random patterns, a one-off analysis outside the flow, in which the next state, the acknowledge and the error register changed in the decode state exactly as in the patched RTL and nothing else changed. Sign-off's ``equiv`` proves the layout against the patched RTL's synthesis.
+
+Spare mapping
+~~~~~~~~~~~~~
+
+Yosys maps the cone onto the spare cells' masters alone (a Liberty file of those five cells, ``eco/spare_lib.py``): five ``sg13g2_nand2_1`` and one ``sg13g2_inv_2``.
+``eco/patch_points.tcl`` lists the free spares and the places of the pins on the patch's nets, and ``eco/map_patch.py`` gives each patch cell a free spare of its master within 300 um of the pins' centre.
+Of all such assignments it takes the one whose longest connection is shortest, then the least total wire.
+With fewer spares in reach than the patch needs it stops, and says which master was short, how many were free and how far the nearest were.
+The first mapping took the least total wire alone (run X1) and put the NAND of address bits 3 and 4 at ``spare_18`` with 360 um of wire to bit 4's register, whose long Metal3 run to the spare's input gate broke the antenna rule (cumulative ratio 207.7 against 200) before the net reached its driver.
+
+Reconnection and routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/release_1_1.tcl`` reads the released database and its constraints, closes the TopMetal1 tracks beside the straps and starts the incremental global route as the release's final stage does, then takes each spare input off its tie net, connects the patch, and moves the two pins to the new output net.
+Every net whose pins changed loses its wires, and the incremental global route gives the changed nets new guides.
+The trunk-rule clock nets lose their wires too and are drawn anew from their own guides in the same router session, as in the release's final stage, because the router drops segments of such nets read from disk: with their wires kept (run X3), 98 of the 104 came back shorter than released.
+Antennas on the rerouted nets may be mended only by a change of layer (``repair_antennas -jumper_only``), never by a diode.
+A jumper repair on the global routes ahead of the detailed route (run X2) rewrote the guides of every net and started the router at 1,188 violations, so the repair runs only after the detailed route, where it has not been needed.
+The stage fails if a cell was added, moved, resized or removed, or if a net is left without wires.
+Fill stays as released, since no cell moved, and ``filler_placement`` runs again only to confirm that.
+
+``finish.tcl`` and ``corner_spef.tcl`` of the release then write the final database, DEF, netlist and each corner's extraction into ``build/eco1``, and ``eco/rerouted_nets.py`` compares the DEF with release 1.0's.
+It fails when a net that the patch did not reconnect has new wires without a non-default rule, or when a net is missing (``make eco-rerouted-fails`` shows it failing on a moved wire).
+``eco/patch_timing.tcl`` reports the worst setup and hold through the two moved pins before and after, at slow and fast.
+The GDS is streamed and merged as the top's, and ``make eco-image`` draws the patch region.
+
+Release 1.1's sign-off configuration, ``signoff/reschen_raw_eco1.toml``, includes the locked limits and the implementation part that it shares with ``reschen_raw.toml``, keeps ports, pins, pin order, outline, placement, base layers and the clock tree in its ``[frozen]`` table against release 1.0's database, and has the goals of no cell added, removed or moved, with the figure of nets rerouted recorded.
+``make eco-checks`` runs the trunk report, the scan shift, the four-state reset simulation, flat timing and the level checks on the ECO's top.
+
 Flat timing and level checks
 ----------------------------
 

@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of register access: a write to a read-only register completes with an ERROR response and changes nothing, where release 1.0 ignored it and completed with OKAY.
+It is built as a metal-only ECO on release 1.0's routed top, from the top's spare cells, and release 1.0 stays buildable beside it.
+
+What changed
+~~~~~~~~~~~~
+
+* The interface chapter's register access, the specification's unit table and the protocol model's description (a refused write never reaches the down bus).
+* ``register_bridge``: a write to any top register, or to ``LANE_STATUS`` or ``UNMATCHED`` of a lane, is refused in the decode state and answered with ERROR, like an unmapped address, with no lane access.
+* The testbench and the unit bench of the AHB slave and bridge, with the new cases listed in the design review (E1 to E4).
+* The top's layout: 6 spare cells of groups 17, 18 and 24 are connected, 18 nets are reconnected or new and 4 trunk-rule clock nets are drawn anew, 22 nets in all. No cell is added, moved, removed or resized, and the base layers and the clock tree's cells are release 1.0's.
+
+These are the patch ``eco/release_1_1.patch`` (specification, RTL and benches, applied to a copy by ``make eco-src``) and the ECO stage in ``eco/``.
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+* ``read_lane``: its database, GDS and views are release 1.0's.
+* The released RTL, constraints and flow scripts in ``rtl/``, ``constraints/`` and ``flow/``, so that ``make`` rebuilds release 1.0's databases exactly. A fresh build of both levels in an empty build folder (run T23) gave DEF and netlists equal to release 1.0's byte for byte.
+* Reads, writes of read-write registers, wait states, and every other ERROR case.
+
+What was not run again
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The lane's sign-off, which release 1.0's run stands for (the lane is unchanged). ``make signoff`` runs it again anyway, since the top's ``levels`` check needs it.
+* The reference model and its cases, which do not model register access.
+* The protocol models (``make model``), whose messages do not change, because a refused write puts no beat on any bus.
+
 Release 1.0
 -----------
 

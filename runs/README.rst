@@ -438,5 +438,45 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 296,344 / 411,776
      - :doc:`top_routed`
+   * - T23
+     - both
+     - release 1.0's levels built again by ``make`` in a fresh clone of ``fc4970d`` with an empty build folder (41 minutes on 8 threads): DEF and netlists of both levels equal to T21's byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 296,344 / 411,776
+     - :doc:`eco1`
+   * - X1
+     - ``reschen_raw``
+     - release 1.1's ECO on T21's top, patch mapped for the least total wire: routed clean, then stopped on one antenna net (``lane_request_offset[4]``, cumulative ratio 207.7 against 200) that jumpers did not mend
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations
+     - 411,776
+     - :doc:`eco1`
+   * - X2, X3
+     - ``reschen_raw``
+     - trials of the ECO: a jumper repair on the global routes (the router began at 1,188 violations, taken out); the trunk-rule clock nets kept through the router session (98 of 104 came back shorter than released, so they are drawn anew)
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations (both)
+     - 411,776
+     - :doc:`eco1`
+   * - X4
+     - ``reschen_raw``
+     - release 1.1's ECO: 6 spare cells, 22 nets new, reconnected or redrawn (20 by sign-off's count), no cell added, moved or removed, antennas clean; ``reschen_raw_eco1`` passes every check, ``frozen`` too, and with ``--record`` gives **SIGNOFF PASS**; every own check passes on its top
+     - +0.337 (sign-off)
+     - 0
+     - +0.064 (fast, sign-off)
+     - 
+     - 0 (sign-off)
+     - 411,776
+     - :doc:`eco1`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`.

@@ -28,3 +28,18 @@ reschen_raw,setup_slack_ns,0.337512
 reschen_raw,synth_cells,18729
 reschen_raw,timed_endpoints,15322
 reschen_raw,wire_length_um,1.97202e+06
+reschen_raw_eco1,bench_block_cycles,640
+reschen_raw_eco1,bench_verify_latency,45
+reschen_raw_eco1,cell_area_um2,411776
+reschen_raw_eco1,core_area_um2,6.6796e+06
+reschen_raw_eco1,die_area_um2,6.74203e+06
+reschen_raw_eco1,excepted_endpoints,337
+reschen_raw_eco1,exceptions,15
+reschen_raw_eco1,hold_slack_ns,0.064355
+reschen_raw_eco1,max_delays_ns,66.085
+reschen_raw_eco1,period_ns,8.695
+reschen_raw_eco1,power_mw,84.0392
+reschen_raw_eco1,setup_slack_ns,0.336515
+reschen_raw_eco1,synth_cells,18721
+reschen_raw_eco1,timed_endpoints,15322
+reschen_raw_eco1,wire_length_um,1.97362e+06
