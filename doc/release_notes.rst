@@ -13,7 +13,7 @@ What changed
 * The interface chapter's register access, the specification's unit table and the protocol model's description (a refused write never reaches the down bus).
 * ``register_bridge``: a write to any top register, or to ``LANE_STATUS`` or ``UNMATCHED`` of a lane, is refused in the decode state and answered with ERROR, like an unmapped address, with no lane access.
 * The testbench and the unit bench of the AHB slave and bridge, with the new cases listed in the design review (E1 to E4).
-* The top's layout: 6 spare cells of groups 17, 18 and 24 are connected, 18 nets are reconnected or new and 4 trunk-rule clock nets are drawn anew, 22 nets in all. No cell is added, moved, removed or resized, and the base layers and the clock tree's cells are release 1.0's.
+* The top's layout: 6 spare cells of groups 17, 18 and 24 are connected, 6 nets are new and 12 reconnected, and of the 104 trunk-rule clock nets, which the ECO's router session draws anew, 4 come back with other wires (22 nets in all, 20 by sign-off's count). No cell is added, moved, removed or resized, and the base layers and the clock tree's cells are release 1.0's.
 
 These are the patch ``eco/release_1_1.patch`` (specification, RTL and benches, applied to a copy by ``make eco-src``) and the ECO stage in ``eco/``.
 

@@ -478,5 +478,15 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 411,776
      - :doc:`eco1`
+   * - T24
+     - both
+     - release 1.1: ``make signoff`` in a fresh clone of ``86e1911`` with an empty build folder (108 minutes on 8 threads): release 1.0's levels equal to T21's, the ECO equal to X4, **SIGNOFF PASS** on ``read_lane``, ``reschen_raw`` and ``reschen_raw_eco1`` with the record compared, every own check passes on both tops
+     - +0.267 / +0.338 / +0.337 (sign-off)
+     - 0
+     - +0.019 / +0.065 / +0.064 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 296,344 / 411,776 / 411,776
+     - :doc:`eco1`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`.

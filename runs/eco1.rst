@@ -128,6 +128,7 @@ Sign-off
 --------
 
 ``signoff run signoff/reschen_raw_eco1.toml`` on X4 passed every check but ``record``, since ``runs/signoff.csv`` had no row for the new configuration yet, and the run with ``--record`` then gave SIGNOFF PASS and wrote those rows.
+With them committed, ``signoff run signoff/reschen_raw_eco1.toml --release`` passed on the same files (32 checks, ``record`` 17 of 17).
 ``frozen`` passed all seven items (ports, pins, pin order, outline, placement, base layers and clock tree, 0 changes each) with 0 cells added, removed, resized or moved and 20 nets rerouted by its own count.
 ``equiv`` proved the layout against the synthesis of the patched RTL, and ``rtl`` against the patched RTL.
 The mutants drawn on the patched RTL are caught as on release 1.0's (28 of 30 and 19 of 20), with the same three survivors, none of them in the bridge; no mutant was drawn in the changed lines.
@@ -165,3 +166,10 @@ These are weaknesses of release 1.0's lane bench, outside the change, and are li
      - 84.04
 
 Every own check passes on the ECO's top (``make eco-checks``): the trunk report (878 segments on Metal4 and Metal5 at 0.40 um or more, 271 pin escapes), the scan shift through all 20 chains, the four-state reset simulation on the patched RTL, its synthesis and the routed netlist, flat timing and the level checks.
+
+Release run T24
+---------------
+
+``make signoff`` in a fresh clone of ``86e1911`` beside the checkout, 8 threads and an empty build folder, took 108 minutes and passed 12 of 12 steps.
+Release 1.0's levels came out with DEF and netlists equal to T21's, and the ECO with a final DEF, netlist and patch mapping equal to X4's (the synthesis of the patched copy differs only in the source paths of its attributes).
+``read_lane``, ``reschen_raw`` and ``reschen_raw_eco1`` gave SIGNOFF PASS with ``lock`` and the recorded figures compared, ``frozen`` passing, and the own checks passed on both tops.

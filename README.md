@@ -11,9 +11,11 @@ Release 1.1 is release 1.0's layout with one metal-only ECO on the top: a write 
 
 ## Release 1.1
 
+Release 1.1 is commit `86e1911`. The release run T24 (`make signoff` in a fresh clone of `86e1911` beside the checkout, 8 threads, empty build folder) took 108 minutes: build of release 1.0's levels 43, ECO and hand-off 7, `read_lane` sign-off 6, `reschen_raw` sign-off 22, `reschen_raw_eco1` sign-off 22 and own checks 8. It rebuilt release 1.0's levels with DEF and netlists equal to T21's byte for byte, applied the ECO with DEF and netlist equal to X4's, gave SIGNOFF PASS on `read_lane`, `reschen_raw` and `reschen_raw_eco1` with `lock` and the recorded figures compared and `frozen` passing, and passed every own check on both tops (12 of 12 steps). Its hand-off manifest and timing excerpt are `runs/handoff_manifest.txt` and `runs/handoff_timing.txt`.
+
 Release 1.1 is built by `make signoff`, which rebuilds release 1.0's levels from their RTL and scripts, applies `eco/release_1_1.patch` (specification, RTL and benches) to a copy in `build/eco1/src`, synthesizes that copy, and runs the ECO stage of `eco/` on the released top's final database. The patch cone is five `sg13g2_nand2_1` and one `sg13g2_inv_2` of spare groups 17, 18 and 24, within 266 um of the bridge's pins; 6 nets are new, 12 reconnected and 4 of the 104 trunk-rule clock nets come back with other wires after the router draws them anew. The worst paths through the patch go from +6.063 to +3.606 ns of setup at slow and from +0.375 to +0.483 ns of hold at fast. The new bench cases pass on the patched copy and fail on release 1.0's RTL (`make eco-bench-fails`). `make handoff` hands off release 1.1's top by default, and `make handoff HANDOFF_RELEASE=1.0` release 1.0's. The release notes (`doc/release_notes.rst`) say what changed, what did not, and what was not run again.
 
-On X4's files, `signoff run signoff/reschen_raw_eco1.toml` passed every check but the comparison with the recorded figures, which had no row for the new configuration, and the run with `--record` gave SIGNOFF PASS and wrote those rows: setup +0.337 ns at slow, hold +0.064 ns at fast, IR drop 0.12%, DRC, LVS, antennas and routing clean, `equiv` proving the layout against the patched RTL's synthesis, and `frozen` finding no change to ports, pins, pin order, outline, placement, base layers or clock tree. Every own check passes on release 1.1's top (`make eco-checks`), with flat setup +0.380 ns at slow and flat hold +0.012 ns at fast.
+On X4's files, `signoff run signoff/reschen_raw_eco1.toml` passed every check but the comparison with the recorded figures, which had no row for the new configuration, and the run with `--record` gave SIGNOFF PASS and wrote those rows: setup +0.337 ns at slow, hold +0.064 ns at fast, IR drop 0.12%, DRC, LVS, antennas and routing clean, `equiv` proving the layout against the patched RTL's synthesis, and `frozen` finding no change to ports, pins, pin order, outline, placement, base layers or clock tree. `signoff run signoff/reschen_raw_eco1.toml --release` then passed on the same files, with the record compared (32 checks passed). Every own check passes on release 1.1's top (`make eco-checks`), with flat setup +0.380 ns at slow and flat hold +0.012 ns at fast.
 
 ## Release 1.0
 
