@@ -21,7 +21,7 @@ On X4's files, `signoff run signoff/reschen_raw_eco1.toml` passed every check bu
 
 Release 1.0 is commit `91ee5cb`. Both levels were signed off on the final RTL. The release run T21 (`make signoff` in a fresh clone of commit `15e8ab6` beside the checkout, 8 threads) rebuilt both levels from the RTL to GDS with the fix of the design review's finding F8 and the spare cells, and every check passed but sign-off's comparison with the figures on record, which still held T18's. Sign-off with `--record` on T21's files then gave SIGNOFF PASS at both levels and wrote `runs/signoff.csv`: `read_lane` (run R6) with setup +0.267 ns at slow and hold +0.019 ns at fast, and `reschen_raw` with setup +0.338 ns at slow, hold +0.065 ns at fast, no pin over a transition, load or fanout limit, routing, DRC, LVS and antennas clean and 0.12% of IR drop. Every own check passed: the trunk report at both levels, the scan shift through all 20 chains, the four-state reset simulation, flat timing (setup +0.381 ns at slow, hold +0.012 ns at fast) and the level checks. The RTL of release 1.0 is frozen at commit `11a3b55`, which changed the lane's track start from `9af2420` because `equalizer` failed for 9 of 30 seeds other than its own (finding F8).
 
-The release run T22 (`make signoff` in a fresh clone of `91ee5cb` beside the checkout, 8 threads) gave SIGNOFF PASS at both levels with `lock` and the recorded figures compared, every own check passed, and `make handoff` built the hand-off. T22 took the build folder of T21, whose flow inputs are the same in content, so its layout is T21's. `signoff run --release` passes at both levels on T22's files. A `make signoff` of `91ee5cb` in a fresh clone beside the checkout at 8 threads took 116 minutes: build 73, `read_lane` sign-off 10, `reschen_raw` sign-off 28 and own checks 5, with 9 of 9 steps passing and this README's figures exactly. Run T23 rebuilt both levels of release 1.0 again in a fresh clone of `fc4970d` with an empty build folder (build step alone, 41 minutes at 8 threads) and gave the same DEF and netlists at both levels, byte for byte.
+The release run T22 (`make signoff` in a fresh clone of `91ee5cb` beside the checkout, 8 threads) gave SIGNOFF PASS at both levels with `lock` and the recorded figures compared, every own check passed, and `make handoff` built the hand-off. T22 took the build folder of T21, whose flow inputs are the same in content, so its layout is T21's. `signoff run --release` passes at both levels on T22's files. A `make signoff` of `91ee5cb` in a fresh clone beside the checkout at 8 threads took 116 minutes: build 73, `read_lane` sign-off 10, `reschen_raw` sign-off 28 and own checks 5, with 9 of 9 steps passing and release 1.0's figures above exactly. Run T23 rebuilt both levels of release 1.0 again in a fresh clone of `fc4970d` with an empty build folder (build step alone, 41 minutes at 8 threads) and gave the same DEF and netlists at both levels, byte for byte.
 
 ## Targets
 
