@@ -5,6 +5,7 @@ include flow/flow.mk
 include checks/simulation.mk
 include checks/physical.mk
 include eco/eco.mk
+include grade/grade.mk
 
 SIGNOFF_OUT := build/signoff_runs
 
@@ -18,6 +19,9 @@ help:
 	@echo "make signoff   every level from a clean checkout, then the sign-off command"
 	@echo "make handoff   the hand-off views of both routed levels in build/handoff"
 	@echo "make eco-layout  release 1.1's ECO on release 1.0's top (eco/)"
+	@echo "make grade-TARGET  TARGET in the copy of release 2.0, the 125 MHz grade (grade/)"
+	@echo "make signoff-grade  both grade levels from a clean checkout, then the sign-off command"
+	@echo "make fresh-signoff RELEASE=1.1|2.0  a release's sign-off in a fresh clone beside the checkout"
 
 # reference model and cases
 .PHONY: cases check-cases model-selfcheck

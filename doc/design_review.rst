@@ -177,3 +177,42 @@ The change touches the register map, so it was worked through the interface chap
      - minor
      - None. The case still checks that nothing hangs or changes.
      - ``resets``
+
+Review of the 125 MHz grade
+---------------------------
+
+The 125 MHz grade runs ``clk`` at 8.0 ns and is closed again from release 1.1's RTL.
+It was reviewed against the requirements, the specification and the released project, by working its timing, area and latency budgets at the new period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1. A trial that accepts 5% negative slack after placement (-0.40 ns at 8.0 ns) will not close. Release 1.0's lane lost about 0.3 ns from placement to sign-off (+0.562 to +0.267 ns), and paths through lane pins about 0.6 ns, because the placed top sees the lanes with ideal clocks while the derates act on about 3.1 ns of insertion delay (``u_lane1/vf_valid`` into ``u_rewrite_output``, +0.17 ns placed and -0.434 ns at the first routed sign-off).
+     - serious
+     - The trial ends only when placed slack at slow is at least +0.3 ns in the lane and at least +0.6 ns on the top's paths through lane pins (+0.3 ns if the top is timed with the routed lane's views, estimated insertion delays and the derates). The placement stage sizes with a setup margin and gives each SRAM its clock advance.
+     - trial runs S1 to S5 (:doc:`../runs/grade_trial`) and the grade's sign-off run (:doc:`../runs/grade_closure`)
+   * - G2. In release 1.0, setup and design repair in the final ECO stage turned passing tops into failing ones, because the incremental global route sent new nets round the channels. Design repair took T11 from +0.139 to -0.637 ns and T4e from +0.031 to -2.885 ns, and a setup repair on the final extraction took T1 to -3.073 ns.
+     - serious
+     - Setup is closed at placement and in the route-repair stage. In the final ECO stage setup repair only resizes cells and swaps pins, with no new cell or net, and hold is repaired as in the release.
+     - the final ECO stage's before-and-after timing at both levels in :doc:`../runs/grade_closure`
+   * - G3. The lane's width is fixed by the top and the die-area goal admits 269 rows against the released 267, so at 56% the lane holds about 266,000 um2 of synthesized cells (release 1.0: 260,419 um2) and about 306,500 um2 after routing at the floorplan check's limit of 60% (released: 296,344 um2). Registering the equalizer's four early products would add 112 scan flops (7,112 um2) and need a 270th row.
+     - serious
+     - The grade's lane has that area budget, checked at the trial, and area-neutral fixes are preferred. The equalizer forms its sum of products in carry-save form, registers a sum word and a carry word, as many flops as the two partial sums they replace, and adds them with the rounding in its second stage.
+     - the trial's synthesized and placed area against the budget in :doc:`../runs/grade_trial`
+   * - G4. The specification derived the SRAM read as 8.695 - 0.7 = 7.99 ns, with the clock advance on the wrong side. An earlier SRAM clock lengthens the read and shortens the paths into the SRAM's address, enable and data inputs, which were not derived at all.
+     - serious
+     - The read is derived as the period plus the advance less the uncertainty (8.43 ns in the lane, 8.25 ns in the top) and the inputs as the period less the advance less the uncertainty, less the macro's setup. The advances stay as built (0.69 and 0.51 ns) because they carry the SRAM input hold, and the SRAM input paths are on the trial's list.
+     - the trial's SRAM read and input paths at slow, and SRAM input hold at fast, in :doc:`../runs/grade_trial`
+   * - G5. The released worst verify latency is 48 of 50 cycles. A register stage on both the equalizer's path and the lane-to-top path would meet the bound at exactly 50.
+     - minor
+     - Any added stage is counted in the latency budget before it is added. The grade adds only the header queue (G6), for a budget of 49.
+     - the bench's verify-latency figures on the grade's RTL (49 cycles in ``gaps``)
+   * - G6. At 8.0 ns the path from ``u_lane0/vf_valid`` through the rewrite buffer's commit and the header bypass of the rewrite output into ``order_area`` failed by 0.144 ns on release 1.1's routed top (run S0).
+     - minor
+     - The bypass is removed. Every header is written into the header queue and leaves it at the earliest in the next cycle, which adds one cycle to the verify path, and the latency budget counts the queue as its own stage.
+     - the bench's latency runs on the grade's RTL at ``+period_ns=8.0`` and 8.695

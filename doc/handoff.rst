@@ -6,6 +6,7 @@ Reschen-RAW is handed to chip integration as the hard block ``reschen_raw``, whi
 Its prerequisites are the final databases, GDS and routed views of both levels, which ``make`` builds first where they are missing or out of date.
 The top is release 1.1's, the ECO's layout in ``build/eco1``, by default; ``make handoff HANDOFF_RELEASE=1.0`` hands off release 1.0's top instead.
 The lane is the same in both releases, and the manifest names the release whose top it holds.
+Release 2.0, the 125 MHz grade, has levels of its own, and ``make grade-handoff`` collects them in the same form in ``build/g125/build/handoff``, with every constraint and timing report at 8.0 ns.
 
 Unless a figure names another run, the figures of this manual come from the hand-off scripts on the databases of the release run T21 (``make signoff`` in a fresh clone of ``15e8ab6``), whose records are in ``runs/``.
 The lane of T21 is run R6.

@@ -1227,3 +1227,121 @@ Both checks on bad inputs passed on the same inputs.
 A flat session took about 50 s on one thread, and the whole run, with four sessions at a time, 84 s.
 
 Once the top is routed, ``make -k flat-timing level-checks flat-timing-fails level-checks-fails`` runs both checks on ``6_final`` and both again on bad inputs.
+
+
+Release 2.0, the 125 MHz grade
+------------------------------
+
+Release 2.0 runs ``clk`` at 8.0 ns with release 1.1's function, the same long-life grade and every other target of release 1.1.
+Its top is a drop-in for release 1.0's, with the same outline, ports, pin shapes and pin order.
+Both levels are built again from the RTL.
+The grade's changes to the specification, RTL, constraints and flow are ``grade/release_2_0.patch``, which ``make grade-src`` lays over release 1.1's patch in a copy of the repository at ``build/g125``.
+The copy builds in its own ``build/g125/build`` folder with the same targets, called from the checkout as ``make grade-TARGET`` (``make grade-lane-place``, ``make grade-top-final``), so releases 1.0 and 1.1 still build from the committed files as they are.
+The grade builds on seven threads (``GRADE_CORES``), so that release 1.0's top, which the grade's top is compared with, can build beside it on eight.
+
+Budgets at 8.0 ns
+~~~~~~~~~~~~~~~~~
+
+The interface delays of the requirements are delays outside the block, so they keep their values in ns, and each budget inside gives up the whole 0.695 ns by which the cycle is shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - at 8.695 ns
+     - at 8.0 ns
+   * - a lane's part of a port path (registered at the pin), beside 0.26 ns of uncertainty
+     - 1.935 ns (top's part 6.5 ns)
+     - 1.94 ns (top's part 5.8 ns)
+   * - SRAM read into the capture register, lane (advance 0.69 ns)
+     - 9.125 ns
+     - 8.43 ns
+   * - SRAM read into the capture register, top (advance 0.51 ns)
+     - 8.945 ns
+     - 8.25 ns
+   * - SRAM address, enables and data, lane, before the macro's setup
+     - 7.745 ns
+     - 7.05 ns
+   * - SRAM address, enables and data, top, before the macro's setup
+     - 7.925 ns
+     - 7.23 ns
+   * - formatter and rewrite inputs into the top's registers
+     - 4.935 ns
+     - 4.24 ns
+   * - samples into a lane's input registers, through the top
+     - 4.035 ns
+     - 3.34 ns
+   * - ``hresetn`` into the bridge's ``clk``-side synchronizer
+     - 17.39 ns
+     - 16.0 ns
+   * - a detector's add-compare-select loop
+     - 8.435 ns
+     - 7.74 ns
+
+The lane's port budget is derived as before.
+The lane's own part of a port path needs about 0.6 ns for an input and 0.9 to 1.0 ns for an output, so it keeps twice that, and the top takes the rest, 8.0 - 0.26 - 1.94 = 5.8 ns.
+The budgets count from the mean clock arrival at the lane's registers (``at_mean_arrival``), 1.594 ns after the lane's ``clk`` pin in release 1.0, so they follow the tree once it is built.
+
+An SRAM's clock branch leaves the register tree ahead of the leaves, which lengthens the read and shortens the inputs.
+The read therefore gets the period plus the advance less the uncertainty, and the inputs the period less the advance less the uncertainty, less the macro's setup time.
+The advances stay as built, 0.69 ns in the lane and 0.51 ns at the top, because they carry the SRAM inputs' hold requirement of up to 1.25 ns at slow, and without them each of the 76 switching inputs of every SRAM would need a delay cell again.
+The specification's Memories section gave the read 8.695 - 0.7 ns, with the advance on the wrong side, and is corrected in the grade.
+
+The clock insertion does not shrink with the period.
+The top's registers and the lanes' registers are reached about 3.1 ns after ``clk`` at the slow corner, the lanes' through 1.29 ns of their own tree, and the branches to a lane and to the top's registers share nothing below the lane's clock pin.
+The aged derates on those 3.1 ns therefore take from a path between a lane and the top what they took at 8.695 ns, while the cycle is 0.695 ns shorter.
+The lane's output register, its clock-to-output and the lane's insertion leave the top's logic about 5.1 ns after a lane's ``vf_valid`` or ``vf_data`` leaves the pin.
+
+A detector's add-compare-select loop is one cycle and kept +3.47 ns at 8.0 ns on release 1.0's routed lane, so it needs no change.
+
+Paths expected to fail
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's routed levels timed again at 8.0 ns (run S0, ``runs/grade_trial.rst``) showed which paths would fail.
+Each was fixed at its cause before the trial ended, and each fix is in the grade's patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - path
+     - S0 slack
+     - fix
+   * - the lane's port paths, ``scan_in`` into the copy store's counters among them, in ``func``
+     - -0.43 ns
+     - the port budget derived again (above), which gives the lane's part of a port path what it had at 8.695 ns
+   * - ``u_equalizer`` from ``history`` and the tap registers to ``early_sum_odd``
+     - +0.30 ns routed, -0.09 ns placed in S1
+     - the seven products are summed in carry-save form from their Baugh-Wooley partial products, with no carry chain in the first stage; the sum and carry words take the flops of the two partial sums, and the one final adder joins the rounding in the second stage
+   * - ``fmt_data`` into ``u_write_distributor/hold_id_match``
+     - -0.335 ns
+     - ``fmt_id`` is held with the beat and the ID is compared on the held beat, so the formatter inputs keep only their hold delay cells and a load enable in front of the register
+   * - a lane's ``vf_valid`` through ``u_rewrite_buffer`` into ``u_rewrite_output``
+     - -0.144 ns
+     - the header bypass is removed, so every header passes through the queue (one cycle more on the verify path); the commit's room is compared from the held count before the verdicts arrive, and queue entries are chosen by their distance from the tail
+   * - the copy store's SRAM address, enables and data
+     - +1.8 ns at the top
+     - none needed; they lose the advance and keep more than 1.3 ns in the trial
+
+The trial found four more, each fixed the same way: verdict beats into ``u_lane_counters`` (counted a cycle later, which the counters' read rule allows), ``rw_ready`` into ``ring_mode`` (both outcomes worked out, ``rw_ready`` selecting) and into the order list (its entry past the tail written whatever ``rw_ready``), and ``copies_held`` into itself through the first beat's room and ID checks (a last beat counted without them).
+
+Area and latency
+~~~~~~~~~~~~~~~~
+
+The lane's width is fixed by the drop-in top, 994.56 um of core, and the locked die-area goal of 1,038,000 um2 allows 269 rows against release 1.0's 267.
+At 56% that is about 266,000 um2 of synthesized cells, and about 306,500 um2 routed at the level check's 60%.
+The changes were chosen to keep to it: the carry-save equalizer has the same 68 flops as the two partial sums, and took the synthesized lane from 260,419 um2 to 258,351 um2, one row fewer than release 1.0.
+The top gains 92 flops (the held ID, the counted verdict beats), inside an outline that release 1.0 fixed.
+
+Every added stage is counted in the specification's latency table before it is added.
+The grade adds one, the header queue, which takes the budget from 48 to 49 cycles of the 50-cycle bound, so no other stage may be added on the verdict's way.
+The locked testbench's worst verify latency on the grade's RTL is 49 cycles (``gaps``).
+
+Placement
+~~~~~~~~~
+
+The placement stage sizes the long paths before legalization with a setup margin (``PLACE_SETUP_MARGIN``, 0.7 ns in the lane and 1.0 ns at the top), because the clock tree and routing took about 0.3 ns from the lane's placed slack in release 1.0 and about 0.6 ns from the top's paths through the lanes' pins.
+Each SRAM's clock pin gets its tree's advance as a clock latency in that session (``PLACED_SRAM_ADVANCE``), since the reads would otherwise stand first in every repair of the ideal-clock placement, and no repair can shorten them.
+The top's floorplan places the formatter and rewrite pins from release 1.0's lane height (``PIN_LANE_HEIGHT``, 1,024.38 um), so that the pins stay where they were whatever the grade's lane height.
+
+The trial (runs S1 to S5) ended with +0.606 ns placed at slow in the lane and +0.639 ns on the top's worst path, which runs through a lane's pins, both with sign-off's wire capacitance at slow.

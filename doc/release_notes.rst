@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is a 125 MHz speed grade of release 1.1: ``clk`` runs at 8.0 ns, with release 1.1's function and register map and every other target of release 1.1.
+Both levels are built again from the RTL, and the top is a drop-in for release 1.0's, with its outline, ports, pin shapes and pin order.
+Releases 1.0 and 1.1 stay buildable beside it, as they are.
+
+What changed
+~~~~~~~~~~~~
+
+* The clock period and the budgets that follow from it (implementation chapter, Release 2.0), among them the lane's port budget of 5.8 ns for the top and 1.94 ns for the lane.
+* The specification's clock, its verify-latency table (the header queue as a stage of its own, 49 of 50 cycles) and its Memories section, whose SRAM read had the clock advance on the wrong side.
+* ``equalizer``: the sum of products is kept in carry-save form between the two stages, with the same flops and outputs.
+* ``write_distributor``: the block ID is compared on the held beat, and a block's last beat is counted without the first beat's checks.
+* ``rewrite_buffer``: the commit's room is compared from the held count before the verdicts arrive.
+* ``rewrite_output``: the header bypass is removed, so a header leaves the queue at the earliest in the cycle after its verdict; queue entries are chosen by their distance from the tail, the order list's next entry is written whatever ``rw_ready``, and the ring mode is worked out for both values of ``rw_ready``.
+* ``lane_counters``: verdict beats and dropped blocks are counted one cycle after they arrive.
+* The protocol model of the pipeline, without the bypass.
+* The flow's placement stage sizes with a setup margin and gives the SRAMs their clock advance, and the top's floorplan places the formatter pins from release 1.0's lane height.
+
+These are ``grade/release_2_0.patch``, laid over release 1.1's patch in a copy by ``make grade-src``, and the grade's sign-off configurations ``signoff/read_lane_125.toml`` and ``signoff/reschen_raw_125.toml``.
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+* The function seen at the ports, the register map and every register's value, apart from the verify latency, which stays within its bound, and a counter's update, one cycle later.
+* The testbench, its cases and release 1.1's patch, which are locked for the grade.
+* The long-life platform, the interface delays, the uncertainty, the transition limits, the trunk rule, the layers and the IR-drop share of each level.
+* The released RTL, constraints and flow in ``rtl/``, ``constraints/`` and ``flow/``, so that ``make`` still rebuilds releases 1.0 and 1.1.
+
+What was not run again
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The reference model and its cases, whose function does not change.
+* The message model of the protocol (``make model``) was run and passes as before. The pipeline model was run on the grade's pipeline.
+
 Release 1.1
 -----------
 

@@ -34,5 +34,20 @@ placed_lane="-D lane_lef=build/flow/read_lane/read_lane.lef -D lane_slow=build/f
 step top-early signoff_step build/ci/top-early signoff/reschen_raw.toml $placed_lane \
   --early build/flow/reschen_raw/1_synth.v --out build/signoff_runs/reschen_raw.early
 
+# release 2.0, the 125 MHz grade, in its copy
+step grade-src make --no-print-directory grade-src
+step grade-lane-function signoff_step build/ci/grade-lane-function signoff/read_lane_125.toml \
+  --only lock,design,bench,mutants,coverage --out build/signoff_runs/read_lane_125.function
+step grade-top-function signoff_step build/ci/grade-top-function signoff/reschen_raw_125.toml \
+  --only lock,design,bench,mutants,coverage --out build/signoff_runs/reschen_raw_125.function
+step grade-lane-global-place make --no-print-directory grade-lane-ci
+step grade-lane-early signoff_step build/ci/grade-lane-early signoff/read_lane_125.toml \
+  --early build/g125/build/flow/read_lane/global_place.odb --out build/signoff_runs/read_lane_125.early
+step grade-top-synth make --no-print-directory grade-top-synth
+grade_lane="-D lane_lef=build/g125/build/flow/read_lane/read_lane.lef -D lane_slow=build/g125/build/flow/read_lane/read_lane_slow.lib
+  -D lane_typical=build/g125/build/flow/read_lane/read_lane_typ.lib -D lane_fast=build/g125/build/flow/read_lane/read_lane_fast.lib"
+step grade-top-early signoff_step build/ci/grade-top-early signoff/reschen_raw_125.toml $grade_lane \
+  --early build/g125/build/flow/reschen_raw/1_synth.v --out build/signoff_runs/reschen_raw_125.early
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,18 +1,10 @@
-# the routed lane's views; CI's early run, which has only the placed lane,
-# names the placed lane's views by -D
-[vars]
-lane_lef = "build/flow/read_lane/read_lane_routed.lef"
-lane_slow = "build/flow/read_lane/read_lane_routed_slow.lib"
-lane_typical = "build/flow/read_lane/read_lane_routed_typ.lib"
-lane_fast = "build/flow/read_lane/read_lane_routed_fast.lib"
-
 [[mode]]
 name = "func"
-sdc = ["constraints/reschen_raw.func.sdc"]
+sdc = ["$constraints/reschen_raw.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/reschen_raw.shift.sdc"]
+sdc = ["$constraints/reschen_raw.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -20,7 +12,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "read_lane"
 lef = "$lane_lef"
-gds = "build/flow/read_lane/6_final.gds"
+gds = "$lane_gds"
 lib = { slow = "$lane_slow", typical = "$lane_typical", fast = "$lane_fast" }
 
 [[allow]]

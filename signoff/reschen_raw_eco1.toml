@@ -30,3 +30,13 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# the routed lane's views; CI's early run, which has only the placed lane,
+# names the placed lane's views by -D
+[vars]
+lane_lef = "build/flow/read_lane/read_lane_routed.lef"
+lane_slow = "build/flow/read_lane/read_lane_routed_slow.lib"
+lane_typical = "build/flow/read_lane/read_lane_routed_typ.lib"
+lane_fast = "build/flow/read_lane/read_lane_routed_fast.lib"
+lane_gds = "build/flow/read_lane/6_final.gds"
+constraints = "constraints"
