@@ -195,7 +195,7 @@ It was reviewed against the requirements, the specification and the released pro
    * - G1. A trial that accepts 5% negative slack after placement (-0.40 ns at 8.0 ns) will not close. Release 1.0's lane lost about 0.3 ns from placement to sign-off (+0.562 to +0.267 ns), and paths through lane pins about 0.6 ns, because the placed top sees the lanes with ideal clocks while the derates act on about 3.1 ns of insertion delay (``u_lane1/vf_valid`` into ``u_rewrite_output``, +0.17 ns placed and -0.434 ns at the first routed sign-off).
      - serious
      - The trial ends only when placed slack at slow is at least +0.3 ns in the lane and at least +0.6 ns on the top's paths through lane pins (+0.3 ns if the top is timed with the routed lane's views, estimated insertion delays and the derates). The placement stage sizes with a setup margin and gives each SRAM its clock advance.
-     - trial runs S1 to S5 (:doc:`../runs/grade_trial`) and the grade's sign-off run (:doc:`../runs/grade_closure`)
+     - trial runs H1 to H5 (:doc:`../runs/grade_trial`) and the grade's sign-off run (:doc:`../runs/grade_closure`)
    * - G2. In release 1.0, setup and design repair in the final ECO stage turned passing tops into failing ones, because the incremental global route sent new nets round the channels. Design repair took T11 from +0.139 to -0.637 ns and T4e from +0.031 to -2.885 ns, and a setup repair on the final extraction took T1 to -3.073 ns.
      - serious
      - Setup is closed at placement and in the route-repair stage. In the final ECO stage setup repair only resizes cells and swaps pins, with no new cell or net, and hold is repaired as in the release.
@@ -212,7 +212,7 @@ It was reviewed against the requirements, the specification and the released pro
      - minor
      - Any added stage is counted in the latency budget before it is added. The grade adds only the header queue (G6), for a budget of 49.
      - the bench's verify-latency figures on the grade's RTL (49 cycles in ``gaps``)
-   * - G6. At 8.0 ns the path from ``u_lane0/vf_valid`` through the rewrite buffer's commit and the header bypass of the rewrite output into ``order_area`` failed by 0.144 ns on release 1.1's routed top (run S0).
+   * - G6. At 8.0 ns the path from ``u_lane0/vf_valid`` through the rewrite buffer's commit and the header bypass of the rewrite output into ``order_area`` failed by 0.144 ns on release 1.1's routed top (run H0).
      - minor
      - The bypass is removed. Every header is written into the header queue and leaves it at the earliest in the next cycle, which adds one cycle to the verify path, and the latency budget counts the queue as its own stage.
      - the bench's latency runs on the grade's RTL at ``+period_ns=8.0`` and 8.695

@@ -1297,7 +1297,7 @@ A detector's add-compare-select loop is one cycle and kept +3.47 ns at 8.0 ns on
 Paths expected to fail
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1's routed levels timed again at 8.0 ns (run S0, ``runs/grade_trial.rst``) showed which paths would fail.
+Release 1.1's routed levels timed again at 8.0 ns (run H0, ``runs/grade_trial.rst``) showed which paths would fail.
 Each was fixed at its cause before the trial ended, and each fix is in the grade's patch.
 
 .. list-table::
@@ -1305,13 +1305,13 @@ Each was fixed at its cause before the trial ended, and each fix is in the grade
    :widths: 30 14 56
 
    * - path
-     - S0 slack
+     - H0 slack
      - fix
    * - the lane's port paths, ``scan_in`` into the copy store's counters among them, in ``func``
      - -0.43 ns
      - the port budget derived again (above), which gives the lane's part of a port path what it had at 8.695 ns
    * - ``u_equalizer`` from ``history`` and the tap registers to ``early_sum_odd``
-     - +0.30 ns routed, -0.09 ns placed in S1
+     - +0.30 ns routed, -0.09 ns placed in H1
      - the seven products are summed in carry-save form from their Baugh-Wooley partial products, with no carry chain in the first stage; the sum and carry words take the flops of the two partial sums, and the one final adder joins the rounding in the second stage
    * - ``fmt_data`` into ``u_write_distributor/hold_id_match``
      - -0.335 ns
@@ -1344,4 +1344,13 @@ The placement stage sizes the long paths before legalization with a setup margin
 Each SRAM's clock pin gets its tree's advance as a clock latency in that session (``PLACED_SRAM_ADVANCE``), since the reads would otherwise stand first in every repair of the ideal-clock placement, and no repair can shorten them.
 The top's floorplan places the formatter and rewrite pins from release 1.0's lane height (``PIN_LANE_HEIGHT``, 1,024.38 um), so that the pins stay where they were whatever the grade's lane height.
 
-The trial (runs S1 to S5) ended with +0.606 ns placed at slow in the lane and +0.639 ns on the top's worst path, which runs through a lane's pins, both with sign-off's wire capacitance at slow.
+The trial (runs H1 to H5) ended with +0.606 ns placed at slow in the lane and +0.639 ns on the top's worst path, which runs through a lane's pins, both with sign-off's wire capacitance at slow.
+
+Closure
+~~~~~~~
+
+The closure runs are in ``runs/grade_closure.rst``.
+The lane of run H6 signed off at the first full pass with setup +0.257 ns at slow and hold +0.037 ns at fast, its worst path a port path against the 5.8 ns budget, as in release 1.0.
+The top lost about 0.5 ns of its placed margin to the clock tree on the paths from the lanes, and kept +0.4 ns at slow after routing.
+The final ECO repairs hold alone, as released, and added one buffer in run H7.
+H6's top failed ``frozen`` on its west pins, which the floorplan had placed from the grade's shorter lane, and H7 is the top built again with those pins at release 1.0's places.

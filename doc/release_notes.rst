@@ -35,7 +35,10 @@ What was not run again
 ~~~~~~~~~~~~~~~~~~~~~~
 
 * The reference model and its cases, whose function does not change.
-* The message model of the protocol (``make model``) was run and passes as before. The pipeline model was run on the grade's pipeline.
+* The equalizer's unit testbench gives no verdict on release 1.1's equalizer or the grade's, since both report the same 20 mismatches against its vectors, so the grade's carry-save sum was compared with release 1.1's outputs on those vectors instead (equal on all five seeds tried) and is covered by the locked testbench and by sign-off's ``equiv``.
+
+The testbench's sweep over 32 seeds was run on the grade's copy (``make grade-bench-seeds``): all 384 runs pass at the locked scripts' period of 8.695 ns, with a worst verify latency of 49 cycles.
+The protocol models were run again (``make model`` on the grade's copy): the message model as before, and the pipeline model without the bypass (1,757,844 states, no error).
 
 Release 1.1
 -----------

@@ -13,6 +13,20 @@ read_lane,setup_slack_ns,0.267417
 read_lane,synth_cells,15621
 read_lane,timed_endpoints,13262
 read_lane,wire_length_um,888534
+read_lane_125,bench_block_cycles,640
+read_lane_125,bench_verify_latency,46
+read_lane_125,cell_area_um2,295838
+read_lane_125,core_area_um2,1.00001e+06
+read_lane_125,die_area_um2,1.02485e+06
+read_lane_125,excepted_endpoints,0
+read_lane_125,exceptions,4
+read_lane_125,hold_slack_ns,0.037059
+read_lane_125,period_ns,8
+read_lane_125,power_mw,16.8387
+read_lane_125,setup_slack_ns,0.257495
+read_lane_125,synth_cells,15822
+read_lane_125,timed_endpoints,13242
+read_lane_125,wire_length_um,907391
 reschen_raw,bench_block_cycles,640
 reschen_raw,bench_verify_latency,45
 reschen_raw,cell_area_um2,411776
@@ -28,6 +42,21 @@ reschen_raw,setup_slack_ns,0.337512
 reschen_raw,synth_cells,18729
 reschen_raw,timed_endpoints,15322
 reschen_raw,wire_length_um,1.97202e+06
+reschen_raw_125,bench_block_cycles,640
+reschen_raw_125,bench_verify_latency,46
+reschen_raw_125,cell_area_um2,422055
+reschen_raw_125,core_area_um2,6.6796e+06
+reschen_raw_125,die_area_um2,6.74203e+06
+reschen_raw_125,excepted_endpoints,335
+reschen_raw_125,exceptions,15
+reschen_raw_125,hold_slack_ns,0.052386
+reschen_raw_125,max_delays_ns,64
+reschen_raw_125,period_ns,8
+reschen_raw_125,power_mw,96.4708
+reschen_raw_125,setup_slack_ns,0.441181
+reschen_raw_125,synth_cells,19285
+reschen_raw_125,timed_endpoints,15843
+reschen_raw_125,wire_length_um,1.96024e+06
 reschen_raw_eco1,bench_block_cycles,640
 reschen_raw_eco1,bench_verify_latency,45
 reschen_raw_eco1,cell_area_um2,411776

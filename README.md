@@ -3,9 +3,36 @@
 Reschen-RAW is the four-lane helical-scan read channel with read-after-write verification of an archival tape drive controller.
 Each of four read lanes equalizes its read head's samples, detects them with two interleaved PR4 Viterbi detectors, frames and decodes the 8b/10b sync blocks, and compares every block with the copy of what its write head wrote.
 The top distributes the written copies, returns every flagged block for rewrite, and carries an AHB-Lite slave for thresholds and counters.
-It is implemented on IHP SG13G2 at 115 MHz under a 15-year long-life library grade, as four hardened `read_lane` partitions and the `reschen_raw` top.
+It is implemented on IHP SG13G2 under a 15-year long-life library grade, as four hardened `read_lane` partitions and the `reschen_raw` top: releases 1.0 and 1.1 at 115 MHz, and release 2.0, a speed grade of release 1.1, at 125 MHz.
 
-<img src="runs/top_routed.png" width="200" alt="routed top with the four lanes in the south"> <img src="runs/lane_routed.png" width="200" alt="routed lane with its two SRAMs">
+<img src="runs/grade_top_routed.png" width="200" alt="routed top of the 125 MHz grade with the four lanes in the south"> <img src="runs/grade_lane_routed.png" width="200" alt="routed lane of the 125 MHz grade with its two SRAMs">
+
+Release 2.0 runs the channel clock at 8.0 ns with release 1.1's function, built again from the RTL at both levels, and its top is a drop-in for release 1.0's, with the same outline, ports, pin shapes and pin order. Its changes are `grade/release_2_0.patch`, which `make grade-src` lays over release 1.1's patch in a copy of the repository at `build/g125`; the copy builds in its own folder, and releases 1.0 and 1.1 build from the committed files as before.
+
+## Release 2.0
+
+Both grade levels sign off at 8.0 ns on everything but the mutant bar, which is listed: `signoff run signoff/read_lane_125.toml` and `signoff run signoff/reschen_raw_125.toml` give SIGNOFF OPEN with only `mutants` open (25 of 30 caught at each level against 85%, survivors listed in `tb/pending`), and at the top `levels`, which follows the lane's OPEN. The grade is judged by release 1.1's testbench, which is locked for the grade, so no test was added for the survivors; four of them lie in lines that the grade changed. `frozen` passes at the top against release 1.0's final top: ports, pins, pin order and outline are unchanged. The figures below are the closure runs H6 (lane) and H7 (top) in `runs/grade_closure.rst`, made from commit FIGCOMMIT's patch, and the trial at placement is `runs/grade_trial.rst`.
+
+What changed, and why (implementation chapter, Release 2.0): the lane's port budget at 8.0 ns (5.8 ns for the top, 1.94 ns for the lane); a carry-save equalizer with the same flops; the block ID compared on the held formatter beat; the header bypass of the rewrite output removed, which adds one cycle to the verify path (49 of 50); the commit's room, the header queue's entries and the ring mode worked out ahead of the late verdicts and `rw_ready`; verdict beats counted a cycle later; and the placement stage sizing with a setup margin and timing the SRAMs with their clock advance. The specification's SRAM read, derived with the advance on the wrong side, is corrected in the grade.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| channel clock | 125 MHz (8.0 ns) at slow_1p08V_125C with aged derates | lane +0.257 ns; top TOPSETUP ns, flat +0.441 ns | H6, H7 |
+| AHB clock | 50 MHz, asynchronous | met, every hclk path of the top | H7 |
+| hold, slow and fast corners | no violation | lane +0.037 ns at fast; top TOPHOLD ns at fast, flat +0.028 ns | H6, H7 |
+| throughput | one block per 640 cycles per lane | 640 cycles between verdicts | bench `workload` at 8.0 ns |
+| verify latency | at most 50 cycles | 49 cycles worst over twelve runs, and no run over 49 in 384 runs of the seed sweep (at the locked scripts' 8.695 ns) | bench `gaps` at 8.0 ns, `make grade-bench-seeds` |
+| partition utilization | 56% near square | floorplan 56.0% on the placed netlist, 59.6% routed; core 994.56 x 1,005.48 um (266 rows) | H6 |
+| top outline and pins | release 1.0's, channels at most 35 um | 2,052.48 x 3,284.82 um, channels 34.56 and 34.02 um; `frozen` passes on ports, pins, pin order and outline | H7 |
+| transition limits | 0.9 ns data, 0.5 ns clock | met at both levels and every corner | H6, H7 |
+| clock trunks | Metal4 and Metal5 at double width | every trunk segment of both levels on Metal4 and Metal5 at 0.40 um or more, the rest pin escapes within 20 um of a pin | H6, H7 |
+| static IR drop | 3% per rail, 1.5% in each level | lane 0.07%; top TOPIR | H6, H7 |
+| die area goals | lane at most 1,038,000 um2, top at most 6,880,000 um2 | lane 1,004.16 x 1,020.60 um (1,024,846 um2), top 6,742,027 um2 | H6, H7 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
+| mutants | 85% caught | 25 of 30 at each level, listed | sign-off `mutants` |
+| scan, reset, flat timing, level checks | pass at 8.0 ns | lane 4 chains and top 20 chains shifted, no control output unknown after reset, flat setup +0.441 ns and hold +0.028 ns, level checks pass | H7 |
+
+`make signoff-grade` builds both grade levels from a clean checkout, with release 1.0's top built beside them as the start of the `frozen` comparison, runs `signoff run` on both grade configurations and every own check in the copy at 8.0 ns, and builds the grade's hand-off (`make grade-handoff`, in `build/g125/build/handoff`, the manifest naming release 2.0). `make fresh-signoff RELEASE=2.0` runs it in a fresh clone of HEAD beside the checkout; `RELEASE=1.1` runs `make signoff` there for releases 1.0 and 1.1.
 
 Release 1.1 is release 1.0's layout with one metal-only ECO on the top: a write to a read-only register now completes with an ERROR response and changes nothing. The lane is release 1.0's. The ECO connects 6 of the top's spare cells and reroutes 22 nets, with no cell added, moved or removed, and the top's new sign-off configuration `signoff/reschen_raw_eco1.toml` gives SIGNOFF PASS with its `frozen` check holding the ports, pins, outline, placement, base layers and clock tree to release 1.0's (run X4, `runs/eco1.rst`). Both levels of release 1.0 stay signed off as they were.
 
@@ -23,7 +50,7 @@ Release 1.0 is commit `91ee5cb`. Both levels were signed off on the final RTL. T
 
 The release run T22 (`make signoff` in a fresh clone of `91ee5cb` beside the checkout, 8 threads) gave SIGNOFF PASS at both levels with `lock` and the recorded figures compared, every own check passed, and `make handoff` built the hand-off. T22 took the build folder of T21, whose flow inputs are the same in content, so its layout is T21's. `signoff run --release` passes at both levels on T22's files. A `make signoff` of `91ee5cb` in a fresh clone beside the checkout at 8 threads took 116 minutes: build 73, `read_lane` sign-off 10, `reschen_raw` sign-off 28 and own checks 5, with 9 of 9 steps passing and release 1.0's figures above exactly. Run T23 rebuilt both levels of release 1.0 again in a fresh clone of `fc4970d` with an empty build folder (build step alone, 41 minutes at 8 threads) and gave the same DEF and netlists at both levels, byte for byte.
 
-## Targets
+## Targets of release 1.1
 
 The figures are release 1.1's, and each names its run (records in `runs/`, bench runs by `+test=` name). The lane is release 1.0's run R6, and the top is the ECO's layout X4 on release 1.0's top T21.
 
@@ -51,7 +78,7 @@ The figures are release 1.1's, and each names its run (records in `runs/`, bench
 `read_lane` has one SRAM along its north edge and one mirrored along its south edge, both flush with the west edge, with the logic between them in data-flow order and a 200 um corridor on the east side.
 The top places the four lanes in a 2x2 cluster in the south with 35 um channels and its own logic and two SRAMs in a strip across the north.
 The south lanes' buses cross over the north lanes on TopMetal1, and the centre channel between the north lanes holds no cells but the clock buffers at the lanes' clock pins.
-The documents in `doc/` describe the design: `specification.rst`, `interface.rst` (ports, buses, registers, resets), `implementation.rst` (floorplan, grid, clocking, flow, own checks), `integration.rst`, `handoff.rst` (the hand-off views), `verification.rst`, `reference_model.rst`, `protocol_model.rst` and `design_review.rst`. These are release 1.0's; release 1.1 changes the interface, specification, protocol model and verification chapters by its patch, which `make eco-src` applies to a copy in `build/eco1/src/doc`.
+The documents in `doc/` describe the design: `specification.rst`, `interface.rst` (ports, buses, registers, resets), `implementation.rst` (floorplan, grid, clocking, flow, own checks), `integration.rst`, `handoff.rst` (the hand-off views), `verification.rst`, `reference_model.rst`, `protocol_model.rst` and `design_review.rst`. These are release 1.0's; release 1.1 changes the interface, specification, protocol model and verification chapters by its patch, which `make eco-src` applies to a copy in `build/eco1/src/doc`, and release 2.0 changes the specification, interface, integration, protocol model, verification and hand-off chapters again in `build/g125/doc`. The implementation chapter's last section, the design review and the release notes cover release 2.0 here.
 
 ## Tools
 
@@ -63,7 +90,7 @@ The protocol models need the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of every landing, as `.ci/run` calls it (about 8 minutes from a clean checkout): the model's self-check, the cases regenerated and compared, the bench's bad-input test, every bench run over seeds 2 to 4 and the sweep's bad-input test, `signoff run --only lock,design,bench,mutants,coverage` at both levels and on release 1.1's configuration, release 1.1's unit bench and its new cases failing on release 1.0's RTL, the lane through global placement with its constraint, macro and supply checks, the floorplan check and its bad-input test, the top's synthesis, and `signoff run --early` at both levels |
+| `make ci` | the test command of every landing, as `.ci/run` calls it (about 8 minutes from a clean checkout): the model's self-check, the cases regenerated and compared, the bench's bad-input test, every bench run over seeds 2 to 4 and the sweep's bad-input test, `signoff run --only lock,design,bench,mutants,coverage` at both levels and on release 1.1's configuration, release 1.1's unit bench and its new cases failing on release 1.0's RTL, the lane through global placement with its constraint, macro and supply checks, the floorplan check and its bad-input test, the top's synthesis, and `signoff run --early` at both levels; for release 2.0, the copy, `signoff run --only lock,design,bench,mutants,coverage` on both grade configurations, the grade's lane through global placement with its checks, its top's synthesis and `signoff run --early` at both grade levels |
 | `make signoff` | both levels of release 1.0 from a clean checkout to GDS, release 1.1's ECO on the top, the hand-off views, `signoff run` on `read_lane`, `reschen_raw` and `reschen_raw_eco1` and the project's own checks on both tops; hours, outside CI; only SIGNOFF PASS on all three and every own check passing counts |
 | `make handoff`, `make handoff-record` | release 1.1's top by default (`HANDOFF_RELEASE=1.0` for release 1.0's) and the lane: database, DEF, GDS, netlists, SPEF, LEF and Liberty at three corners, SDC resolved by mode and corner and checked alone, aged-corner timing reports of each level and flat, trunk reports, STIL scan chains and a manifest in `build/handoff` (`doc/handoff.rst`, about 2.5 minutes); `handoff-record` writes the manifest and a timing excerpt to `runs/` |
 | `make bench`, `make bench-fails` | all testbench runs in Verilator, and the bench failing on a wrong expectation |
@@ -82,5 +109,8 @@ The protocol models need the Debian package `rumur`.
 | `make eco-checks` | the trunk report, scan shift, four-state reset simulation, flat timing and level checks on release 1.1's top |
 | `make eco-unit-bench`, `make eco-bench-fails`, `make eco-rerouted-fails` | the unit bench of the AHB slave and bridge on release 1.1's RTL, release 1.1's benches failing on release 1.0's RTL, and the net comparison failing on a moved wire |
 | `make eco-image` | the picture of the patch region |
+| `make grade-src`, `make grade-TARGET` | release 2.0's copy in `build/g125` (release 1.1's patch and `grade/release_2_0.patch`), and any target of the copy, for example `grade-lane-place`, `grade-top-final`, `grade-flat-timing` or `grade-handoff` |
+| `make signoff-grade` | both grade levels from a clean checkout beside release 1.0's top, `signoff run` on `read_lane_125` and `reschen_raw_125`, the own checks at 8.0 ns and the grade's hand-off; hours, outside CI |
+| `make fresh-signoff RELEASE=2.0` | `make signoff-grade` in a fresh clone of HEAD beside the checkout (`RELEASE=1.1`: `make signoff`, releases 1.0 and 1.1) |
 
 `build/` may be a link to a cache outside the checkout. Every result is rebuilt from committed files, and a stage reruns when the content of its scripts, settings or constraints changes. The release runs T17 and T18 rebuilt the top of run T16 with the same DEF and sign-off figures, so both levels repeat from a clean checkout at a fixed thread count (eight).
