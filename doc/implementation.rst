@@ -1352,5 +1352,5 @@ Closure
 The closure runs are in ``runs/grade_closure.rst``.
 The lane of run H6 signed off at the first full pass with setup +0.257 ns at slow and hold +0.037 ns at fast, its worst path a port path against the 5.8 ns budget, as in release 1.0.
 The top lost about 0.5 ns of its placed margin to the clock tree on the paths from the lanes, and kept +0.4 ns at slow after routing.
-The final ECO repairs hold alone, as released, and added one buffer in run H7.
+The final ECO repairs hold as released, and in the grade it also sizes up the buffers that drive a slew miss, with no new cell or net; in run H7 it added one hold buffer and sized two buffers, whose net had been 0.01 ns over the transition limit at sign-off.
 H6's top failed ``frozen`` on its west pins, which the floorplan had placed from the grade's shorter lane, and H7 is the top built again with those pins at release 1.0's places.

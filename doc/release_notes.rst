@@ -19,7 +19,7 @@ What changed
 * ``rewrite_output``: the header bypass is removed, so a header leaves the queue at the earliest in the cycle after its verdict; queue entries are chosen by their distance from the tail, the order list's next entry is written whatever ``rw_ready``, and the ring mode is worked out for both values of ``rw_ready``.
 * ``lane_counters``: verdict beats and dropped blocks are counted one cycle after they arrive.
 * The protocol model of the pipeline, without the bypass.
-* The flow's placement stage sizes with a setup margin and gives the SRAMs their clock advance, and the top's floorplan places the formatter pins from release 1.0's lane height.
+* The flow's placement stage sizes with a setup margin and gives the SRAMs their clock advance, the top's floorplan places the formatter and rewrite pins from release 1.0's lane height, and the top's final ECO also sizes up the buffers that drive a slew miss.
 
 These are ``grade/release_2_0.patch``, laid over release 1.1's patch in a copy by ``make grade-src``, and the grade's sign-off configurations ``signoff/read_lane_125.toml`` and ``signoff/reschen_raw_125.toml``.
 

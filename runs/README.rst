@@ -488,5 +488,45 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 296,344 / 411,776 / 411,776
      - :doc:`eco1`
+   * - H0
+     - both
+     - release 1.1's routed levels timed again at 8.0 ns, with the old lane budget of 6.5 ns
+     - -0.43 / -0.335
+     - -22.93 / -6.60
+     - 
+     - 
+     - 
+     - 
+     - :doc:`grade_trial`
+   * - H1 to H5
+     - both
+     - 125 MHz grade placed at 8.0 ns, five rounds of RTL and placement changes; H5 ends the trial
+     - H5: +0.606 / +0.639 (sign-off RC)
+     - 0
+     - 
+     - 
+     - 
+     - lane 258,351 synthesized
+     - :doc:`grade_trial`
+   * - H6
+     - both
+     - 125 MHz grade to GDS on 7 threads; lane: SIGNOFF OPEN with only the listed mutants open, recorded; top: ``frozen`` fails on 162 west pins 2.94 um south of release 1.0's
+     - +0.257 / +0.433 (sign-off)
+     - 0
+     - +0.037 / +0.021 (fast, sign-off)
+     - 0 / 3 at global route
+     - 0 (sign-off)
+     - 295,838 / 423,360
+     - :doc:`grade_closure`
+   * - H7
+     - ``reschen_raw``
+     - the grade's top again with release 1.0's pins; first sign-off fails ``electrical`` on 2 pins at 0.91 ns, the final stage run again with slew sizing; SIGNOFF OPEN with only the listed mutants open and ``levels`` open on the lane, recorded; ``frozen`` and every other check pass
+     - +0.441 (sign-off)
+     - 0
+     - +0.052 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 422,078
+     - :doc:`grade_closure`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`.

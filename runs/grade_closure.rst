@@ -44,6 +44,10 @@ The top was built again from its floorplan on H6's lane.
 Its global routes left no overflow this time, so the route-repair stage took 9 minutes, and it ended at -0.148 ns on its estimate against H6's -0.208 ns.
 The final ECO added one hold buffer (1 cell, 2 nets) and its router session left no violation.
 
+H7's first sign-off failed ``electrical`` by 0.01 ns: ``wire13243/A`` and the antenna diode beside it had 0.91 ns of transition at slow against 0.9 ns, on a long net that an ``sg13g2_buf_8`` of the route-repair stage drives.
+The final ECO therefore sizes up the buffers that drive a slew miss in the grade, with no new cell or net (``route_eco.tcl``), which the design review allows there (finding G2).
+Run again on H7's routed database, the final stage sized up two buffers, added the same hold buffer (3 cells new, resized or moved, 6 nets changed) and left no pin over a limit.
+
 .. list-table:: the top's setup at slow and hold at fast by stage (ns)
    :header-rows: 1
 
@@ -80,15 +84,16 @@ The final ECO added one hold buffer (1 cell, 2 nets) and its router session left
    * - sign-off
      - +0.433
      - +0.021
-     - TOPSETUP
-     - TOPHOLD
+     - +0.441
+     - +0.052
 
-The final ECO repaired hold alone in both runs and changed no path's setup, as the design review asks (finding G2).
+The final ECO repaired hold in both runs, and in H7 also sized the two slew drivers, with no new cell or net for either; the worst setup path did not change (+0.441 ns in the flow's report before and after).
 The trial's worst paths kept their margin to sign-off: in the lane ``byte_first`` into ``u_store/head_opening`` went from +0.606 ns placed to +1.034 ns after extraction, and the equalizer's ``history`` into the carry-save words to +0.981 ns; at the top the lanes' ``vf_valid`` and ``vf_data`` into the header queue went from +0.639 ns placed to +0.636 ns after extraction.
 The top's worst path after extraction is inside ``u_rewrite_buffer``'s area search (``free`` into ``free``, +0.441 ns), and the lane's are its port paths against the 5.8 ns budget (+0.293 ns).
 
-Sign-off of H7 (``signoff run signoff/reschen_raw_125.toml --record``) gave SIGNOFF OPEN, with ``mutants`` open as listed and ``levels`` open because the lane's own run is OPEN on its listed mutants.
-Every other check passed, ``frozen`` among them (ports, pins, pin order and outline equal release 1.0's), with IR drop TOPIR, and DRC and LVS clean.
+Sign-off of H7 with the sized drivers (``signoff run signoff/reschen_raw_125.toml --record``) passed 29 checks, ``frozen`` among them (ports, pins, pin order and outline equal release 1.0's), with setup +0.441 ns at slow, hold +0.052 ns at fast, IR drop 0.13%, no pin over a limit, and DRC and LVS clean.
+``levels`` is open because the lane's own run is OPEN on its listed mutants.
+The ``mutants`` check of that run did not start its bench ("prlimit: failed to execute ... Text file busy", a script run while it was still being written, with three flows loading the machine), and ``--only mutants`` run again right after gave OPEN, 25 of 30 caught, as listed.
 
 Own checks on H7, at 8.0 ns, all passed: the top's trunk report (731 segments on Metal4 and 577 on Metal5, at 0.40 um or more), the scan shift through 20 chains, the four-state reset simulation, flat timing (setup +0.441 ns at slow, hold +0.028 ns at fast, the top on the lane's view within 0.1 ns) and the level checks (top 72.2%, lane 59.6%).
 

@@ -44,19 +44,19 @@ reschen_raw,timed_endpoints,15322
 reschen_raw,wire_length_um,1.97202e+06
 reschen_raw_125,bench_block_cycles,640
 reschen_raw_125,bench_verify_latency,46
-reschen_raw_125,cell_area_um2,422055
+reschen_raw_125,cell_area_um2,422078
 reschen_raw_125,core_area_um2,6.6796e+06
 reschen_raw_125,die_area_um2,6.74203e+06
 reschen_raw_125,excepted_endpoints,335
 reschen_raw_125,exceptions,15
-reschen_raw_125,hold_slack_ns,0.052386
+reschen_raw_125,hold_slack_ns,0.05247
 reschen_raw_125,max_delays_ns,64
 reschen_raw_125,period_ns,8
-reschen_raw_125,power_mw,96.4708
-reschen_raw_125,setup_slack_ns,0.441181
+reschen_raw_125,power_mw,96.4698
+reschen_raw_125,setup_slack_ns,0.44118
 reschen_raw_125,synth_cells,19285
 reschen_raw_125,timed_endpoints,15843
-reschen_raw_125,wire_length_um,1.96024e+06
+reschen_raw_125,wire_length_um,1.9589e+06
 reschen_raw_eco1,bench_block_cycles,640
 reschen_raw_eco1,bench_verify_latency,45
 reschen_raw_eco1,cell_area_um2,411776

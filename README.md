@@ -11,22 +11,22 @@ Release 2.0 runs the channel clock at 8.0 ns with release 1.1's function, built 
 
 ## Release 2.0
 
-Both grade levels sign off at 8.0 ns on everything but the mutant bar, which is listed: `signoff run signoff/read_lane_125.toml` and `signoff run signoff/reschen_raw_125.toml` give SIGNOFF OPEN with only `mutants` open (25 of 30 caught at each level against 85%, survivors listed in `tb/pending`), and at the top `levels`, which follows the lane's OPEN. The grade is judged by release 1.1's testbench, which is locked for the grade, so no test was added for the survivors; four of them lie in lines that the grade changed. `frozen` passes at the top against release 1.0's final top: ports, pins, pin order and outline are unchanged. The figures below are the closure runs H6 (lane) and H7 (top) in `runs/grade_closure.rst`, made from commit FIGCOMMIT's patch, and the trial at placement is `runs/grade_trial.rst`.
+Both grade levels sign off at 8.0 ns on everything but the mutant bar, which is listed: `signoff run signoff/read_lane_125.toml` and `signoff run signoff/reschen_raw_125.toml` give SIGNOFF OPEN with only `mutants` open (25 of 30 caught at each level against 85%, survivors listed in `tb/pending`), and at the top `levels`, which follows the lane's OPEN. The grade is judged by release 1.1's testbench, which is locked for the grade, so no test was added for the survivors; four of them lie in lines that the grade changed. `frozen` passes at the top against release 1.0's final top: ports, pins, pin order and outline are unchanged. The figures below are the closure runs H6 (lane) and H7 (top) in `runs/grade_closure.rst`, built with the grade patch of commit `2a7b275` (the lane's inputs are the same in `c724880`, which built it), and the trial at placement is `runs/grade_trial.rst`.
 
 What changed, and why (implementation chapter, Release 2.0): the lane's port budget at 8.0 ns (5.8 ns for the top, 1.94 ns for the lane); a carry-save equalizer with the same flops; the block ID compared on the held formatter beat; the header bypass of the rewrite output removed, which adds one cycle to the verify path (49 of 50); the commit's room, the header queue's entries and the ring mode worked out ahead of the late verdicts and `rw_ready`; verdict beats counted a cycle later; and the placement stage sizing with a setup margin and timing the SRAMs with their clock advance. The specification's SRAM read, derived with the advance on the wrong side, is corrected in the grade.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channel clock | 125 MHz (8.0 ns) at slow_1p08V_125C with aged derates | lane +0.257 ns; top TOPSETUP ns, flat +0.441 ns | H6, H7 |
+| channel clock | 125 MHz (8.0 ns) at slow_1p08V_125C with aged derates | lane +0.257 ns; top +0.441 ns, flat +0.441 ns | H6, H7 |
 | AHB clock | 50 MHz, asynchronous | met, every hclk path of the top | H7 |
-| hold, slow and fast corners | no violation | lane +0.037 ns at fast; top TOPHOLD ns at fast, flat +0.028 ns | H6, H7 |
+| hold, slow and fast corners | no violation | lane +0.037 ns at fast; top +0.052 ns at fast, flat +0.028 ns | H6, H7 |
 | throughput | one block per 640 cycles per lane | 640 cycles between verdicts | bench `workload` at 8.0 ns |
 | verify latency | at most 50 cycles | 49 cycles worst over twelve runs, and no run over 49 in 384 runs of the seed sweep (at the locked scripts' 8.695 ns) | bench `gaps` at 8.0 ns, `make grade-bench-seeds` |
 | partition utilization | 56% near square | floorplan 56.0% on the placed netlist, 59.6% routed; core 994.56 x 1,005.48 um (266 rows) | H6 |
 | top outline and pins | release 1.0's, channels at most 35 um | 2,052.48 x 3,284.82 um, channels 34.56 and 34.02 um; `frozen` passes on ports, pins, pin order and outline | H7 |
 | transition limits | 0.9 ns data, 0.5 ns clock | met at both levels and every corner | H6, H7 |
 | clock trunks | Metal4 and Metal5 at double width | every trunk segment of both levels on Metal4 and Metal5 at 0.40 um or more, the rest pin escapes within 20 um of a pin | H6, H7 |
-| static IR drop | 3% per rail, 1.5% in each level | lane 0.07%; top TOPIR | H6, H7 |
+| static IR drop | 3% per rail, 1.5% in each level | lane 0.07%; top 0.13% | H6, H7 |
 | die area goals | lane at most 1,038,000 um2, top at most 6,880,000 um2 | lane 1,004.16 x 1,020.60 um (1,024,846 um2), top 6,742,027 um2 | H6, H7 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
 | mutants | 85% caught | 25 of 30 at each level, listed | sign-off `mutants` |
