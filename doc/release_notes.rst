@@ -5,6 +5,8 @@ Release 2.0
 -----------
 
 Release 2.0 is a 125 MHz speed grade of release 1.1: ``clk`` runs at 8.0 ns, with release 1.1's function and register map and every other target of release 1.1.
+It is commit ``393bc36``, whose build inputs are those of ``2a7b275``; later commits hold records and documents only.
+Both levels sign off at 8.0 ns with only the mutant bar open, as listed in ``tb/pending`` (run H8, ``runs/grade_closure.rst``).
 Both levels are built again from the RTL, and the top is a drop-in for release 1.0's, with its outline, ports, pin shapes and pin order.
 Releases 1.0 and 1.1 stay buildable beside it, as they are.
 

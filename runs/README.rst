@@ -528,5 +528,15 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 422,078
      - :doc:`grade_closure`
+   * - H8
+     - both
+     - release 2.0: ``make fresh-signoff RELEASE=2.0`` in a fresh clone of ``2a7b275`` with an empty build folder (records commit ``393bc36`` pulled in during the build), 7 threads beside release 1.0's top on 8; both grade levels equal to H6 and H7, release 1.0's levels equal to T24's; lane SIGNOFF OPEN (mutants listed); the top's first sign-off ran beside the lane's and failed for want of its run, run again after it: SIGNOFF OPEN with only the listed mutants and ``levels`` open, record, ``frozen`` and DRC passing; every own check and the hand-off pass
+     - +0.257 / +0.441 (sign-off)
+     - 0
+     - +0.037 / +0.052 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 295,838 / 422,078
+     - :doc:`grade_closure`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`.

@@ -98,3 +98,20 @@ The ``mutants`` check of that run did not start its bench ("prlimit: failed to e
 Own checks on H7, at 8.0 ns, all passed: the top's trunk report (731 segments on Metal4 and 577 on Metal5, at 0.40 um or more), the scan shift through 20 chains, the four-state reset simulation, flat timing (setup +0.441 ns at slow, hold +0.028 ns at fast, the top on the lane's view within 0.1 ns) and the level checks (top 72.2%, lane 59.6%).
 
 Not run on H7 with the own checks: the lane's trunk report, which H6 ran on the same lane.
+
+H8, the release run
+-------------------
+
+H8 is ``make fresh-signoff RELEASE=2.0 FRESH=/work/rc13 HANDOFF_RUN=H8``: ``make signoff-grade`` in a fresh clone of ``2a7b275`` beside the checkout with an empty build folder, the grade on 7 threads and release 1.0's top beside it on 8.
+Commit ``393bc36``, which adds only the records of H7 (``runs/``, the README and two chapters), was pulled into the clone while its build ran, so that its sign-off compared H7's recorded figures.
+The build took 2,672 s (45 minutes) for both grade levels and release 1.0's levels at once.
+Both grade levels came out equal to H6's lane and H7's top byte for byte (DEF and netlists), and release 1.0's levels equal to release 1.0's (the build folder of T24).
+
+The script ran the lane's sign-off beside the top's, and the top's run looked for the lane's own finished run before it existed.
+The lane gave SIGNOFF OPEN with only ``mutants`` open and its record compared (setup +0.257 ns, hold +0.037 ns).
+The top's first run failed ``lvs`` ("nothing shows that this macro is clean"), ``levels`` ("no run of its own has judged this GDS"), ``record`` (power 29.1 mW without the lanes' 16.84 mW each, against 96.47 recorded) and ``drc``, which without the lane's signed-off run also checked the lane's layout inside the top and flagged 8,192 ``metal1_pin`` shapes off the 5 nm grid there, and took 106 minutes.
+Every other check of that run passed, ``frozen`` and ``electrical`` among them, with H7's figures: setup +0.441 ns at slow and hold +0.052 ns at fast.
+``scripts/signoff_grade.sh`` now signs the lane off first, and the top's sign-off was run again in the same clone once the lane's run had ended: SIGNOFF OPEN with 30 checks passing, ``drc``, ``lvs``, ``frozen``, ``electrical`` and ``record`` among them, and only ``mutants`` (as listed) and ``levels`` (which follows the lane's OPEN) open.
+The own checks of H8 all passed on the rebuilt levels: trunk reports at both levels, scan shift, four-state reset simulation, flat timing and level checks.
+``make grade-handoff`` built the grade's hand-off (59 files, the manifest naming release 2.0 and commit ``393bc36``), whose manifest and timing excerpt are ``runs/grade_handoff_manifest.txt`` and ``runs/grade_handoff_timing.txt``.
+``signoff run --release`` was not run on the grade, since the listed mutant rows are open items and its bars allow none.

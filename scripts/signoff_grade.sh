@@ -24,22 +24,12 @@ build_both() {
   [ $grade -eq 0 ] && [ $first -eq 0 ]
 }
 
-# the lane's sign-off runs beside the top's
-lane_signoff() {
-  signoff_pass signoff/read_lane_125.toml > build/signoff_logs_grade/read_lane_125.out 2>&1
-  echo $? > build/signoff_logs_grade/read_lane_125.status
-}
-lane_result() {
-  wait $lane_job
-  cat build/signoff_logs_grade/read_lane_125.out
-  [ "$(cat build/signoff_logs_grade/read_lane_125.status)" = 0 ]
-}
-
+# The top's sign-off reads the lane's own finished run (levels, LVS, power),
+# so the lane signs off first: run H8, with the two side by side, failed
+# the top's drc, lvs, levels and record for want of it.
 step build build_both
-lane_signoff &
-lane_job=$!
+step read_lane_125 signoff_pass signoff/read_lane_125.toml
 step reschen_raw_125 signoff_pass signoff/reschen_raw_125.toml
-step read_lane_125 lane_result
 step lane-trunks make --no-print-directory grade-lane-trunks
 step top-trunks make --no-print-directory grade-top-trunks
 step scan-shift make --no-print-directory grade-scan-shift
