@@ -46,14 +46,35 @@ model:
 bench:
 	bash tb/run_bench.sh
 
-# the bench must fail when it expects the old rule that a block arriving
-# behind two waiting verdicts is assigned
+# The bench must fail when it expects the old rule that a block arriving
+# behind two waiting verdicts is assigned, and when it expects the verify
+# latency budget of the other releases (48 cycles in 1.0 and 1.1, 49 in 2.0).
+OTHER_LATENCY_BUDGET := 49
 .PHONY: bench-fails
 bench-fails:
 	bash tb/run_bench.sh build/bench_fails > /dev/null
 	-build/bench_fails/obj/Vreschen_raw_tb +test=equalizer +expect_assigned +period_ns=8.695 \
 	  > build/bench_fails/expect_assigned.log 2>&1
 	grep -q 'BENCH FAIL' build/bench_fails/expect_assigned.log
+	-build/bench_fails/obj/Vreschen_raw_tb +test=gaps +latency_budget=$(OTHER_LATENCY_BUDGET) +period_ns=8.695 \
+	  > build/bench_fails/latency_budget.log 2>&1
+	grep -q 'worst verify latency .* of the case, expected the budget of $(OTHER_LATENCY_BUDGET) cycles' \
+	  build/bench_fails/latency_budget.log
+
+# every configuration runs the runs of tb/runs.txt, and the check must fail
+# on a configuration that drops one
+.PHONY: check-runs check-runs-fails
+check-runs:
+	python3 tb/check_runs.py
+
+check-runs-fails:
+	rm -rf build/check_runs_fails
+	mkdir -p build/check_runs_fails
+	cp designs/*.json build/check_runs_fails/
+	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	  del design["bench"]["plusargs"][3]; json.dump(design, open(path, "w"), indent=2)' build/check_runs_fails/reschen_raw_125.json
+	! python3 tb/check_runs.py --designs build/check_runs_fails > build/check_runs_fails/check.log
+	grep -q "^build/check_runs_fails/reschen_raw_125.json: runs differ from tb/runs.txt; missing \['+test=noise" build/check_runs_fails/check.log
 
 # every run over 32 seeds, outside CI, and over three more seeds in CI
 .PHONY: bench-seeds bench-seeds-ci bench-seeds-fails

@@ -113,6 +113,8 @@ module reschen_raw_tb;
   localparam int CASE_WORDS = 1 << 19;
   localparam int CASE_REGISTERS = 1024;
   localparam int LATENCY_BOUND = 50;
+  // total of the specification's verify latency budget
+  localparam int LATENCY_BUDGET = 48;
   localparam int SWEEP_BLOCKS = 16;
   localparam int SWEEP_FIRST = 25;
   localparam int SWEEP_OFFSETS = 6;
@@ -458,6 +460,7 @@ module reschen_raw_tb;
 
   int latency_count;
   int latency_worst;
+  int latency_budget;
   logic latency_on;
   longint last_header_cycle [LANES];
   int last_header_token [LANES];
@@ -796,6 +799,9 @@ module reschen_raw_tb;
             fail($sformatf("verify latency %0d of lane %0d id %h (last bit at cycle %0d, header at %0d)",
                            latency, lane, expected[55:40], token_last_bit[token] - (replay_active ? replay_base : 0),
                            since - (replay_active ? replay_base : 0)));
+          if (latency > latency_budget)
+            fail($sformatf("verify latency %0d of lane %0d id %h above the budget of %0d cycles",
+                           latency, lane, expected[55:40], latency_budget));
         end
         if (!expected[58])
           pending_data.push_back(token);
@@ -1609,6 +1615,10 @@ module reschen_raw_tb;
       ahb_check(RW_OVERFLOW, case_counters[24][31:0], '1, "RW_OVERFLOW");
       ahb_check(FMT_DROPPED, case_counters[25][31:0], '1, "FMT_DROPPED");
       $display("case %s: %0d headers and %0d data beats seen", name, headers_seen, data_beats_seen);
+      // a block of the case meets a gap in the look-ahead and three headers of other lanes ahead of its own
+      if (name == "gaps" && latency_worst != latency_budget)
+        fail($sformatf("worst verify latency %0d of the case, expected the budget of %0d cycles", latency_worst,
+                       latency_budget));
       if (name == "workload") begin
         if (header_gaps == 0)
           fail("no two successive headers of one track were seen, so the block time was not measured");
@@ -2657,6 +2667,9 @@ module reschen_raw_tb;
     latency_count = 0;
     latency_worst = 0;
     latency_on = 1'b1;
+    // +latency_budget shows the check failing on another release's budget
+    latency_budget = LATENCY_BUDGET;
+    void'($value$plusargs("latency_budget=%d", latency_budget));
     header_gap_worst = 0;
     header_gaps = 0;
     headers_seen = 0;

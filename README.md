@@ -32,7 +32,7 @@ What changed, and why (implementation chapter, Release 2.0): the lane's port bud
 | mutants | 85% caught | 25 of 30 at each level, listed | sign-off `mutants` |
 | scan, reset, flat timing, level checks | pass at 8.0 ns | lane 4 chains and top 20 chains shifted, no control output unknown after reset, flat setup +0.441 ns and hold +0.028 ns, level checks pass | H7 |
 
-Release 2.0 is commit `393bc36`, whose build inputs are those of `2a7b275`. Its release run H8 was `make fresh-signoff RELEASE=2.0` in a fresh clone of `2a7b275` beside the checkout with an empty build folder, the grade on 7 threads beside release 1.0's top on 8 (build 45 minutes; the records commit `393bc36` was pulled into the clone during the build). It rebuilt both grade levels equal to H6 and H7 byte for byte and release 1.0's levels equal to T24's, passed every own check at 8.0 ns and built the grade's hand-off (`runs/grade_handoff_manifest.txt`, `runs/grade_handoff_timing.txt`). The lane gave SIGNOFF OPEN with only `mutants` open and its record compared. SIGNOFF OPEN with 30 checks passing, ``drc``, ``lvs``, ``frozen``, ``electrical`` and ``record`` among them, and only ``mutants`` (as listed) and ``levels`` (which follows the lane's OPEN) open.README
+Release 2.0 is commit `393bc36`, whose build inputs are those of `2a7b275`. Its release run H8 was `make fresh-signoff RELEASE=2.0` in a fresh clone of `2a7b275` beside the checkout with an empty build folder, the grade on 7 threads beside release 1.0's top on 8 (build 45 minutes; the records commit `393bc36` was pulled into the clone during the build). It rebuilt both grade levels equal to H6 and H7 byte for byte and release 1.0's levels equal to T24's, passed every own check at 8.0 ns and built the grade's hand-off (`runs/grade_handoff_manifest.txt`, `runs/grade_handoff_timing.txt`). The lane gave SIGNOFF OPEN with only `mutants` open and its record compared. The top's sign-off, run again in the same clone once the lane's had finished, gave SIGNOFF OPEN with 30 checks passing, `drc`, `lvs`, `frozen`, `electrical` and `record` among them, and only `mutants` (as listed) and `levels` (which follows the lane's OPEN) open.
 
 `make signoff-grade` builds both grade levels from a clean checkout, with release 1.0's top built beside them as the start of the `frozen` comparison, runs `signoff run` on both grade configurations and every own check in the copy at 8.0 ns, and builds the grade's hand-off (`make grade-handoff`, in `build/g125/build/handoff`, the manifest naming release 2.0). `make fresh-signoff RELEASE=2.0` runs it in a fresh clone of HEAD beside the checkout; `RELEASE=1.1` runs `make signoff` there for releases 1.0 and 1.1.
 
