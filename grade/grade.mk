@@ -33,7 +33,8 @@ signoff-grade:
 	bash scripts/signoff_grade.sh
 
 # A release's sign-off in a fresh clone of HEAD beside this checkout, with an
-# empty build folder: RELEASE = 1.1 (releases 1.0 and 1.1) or 2.0.
+# empty build folder and the release bars: RELEASE = 1.1 (releases 1.0 and
+# 1.1) or 2.0.
 RELEASE ?= 2.0
 FRESH ?= ../reschen-raw-$(RELEASE)
 .PHONY: fresh-signoff
@@ -41,4 +42,4 @@ fresh-signoff:
 	test "$(RELEASE)" = 1.1 -o "$(RELEASE)" = 2.0
 	test ! -e $(FRESH)
 	git clone --quiet $(CURDIR) $(FRESH)
-	$(MAKE) --no-print-directory -C $(FRESH) $(if $(filter 2.0,$(RELEASE)),signoff-grade,signoff)
+	$(MAKE) --no-print-directory -C $(FRESH) SIGNOFF_BARS=--release $(if $(filter 2.0,$(RELEASE)),signoff-grade,signoff)

@@ -4,10 +4,11 @@ cd "$(dirname "$0")/.."
 
 source scripts/steps.sh build/signoff_logs
 
-# only SIGNOFF PASS counts; OPEN and FAIL are the next work
+# only SIGNOFF PASS counts; OPEN and FAIL are the next work. SIGNOFF_BARS=--release
+# judges every level by the release bars.
 signoff_pass() {
   local out
-  out=$(signoff run "$@")
+  out=$(signoff run "$@" ${SIGNOFF_BARS:-})
   local status=$?
   echo "$out"
   [ $status -eq 0 ] && grep -q '^SIGNOFF PASS' <<< "$out"
