@@ -1,0 +1,161 @@
+#!/usr/bin/env bash
+set -Eeuo pipefail
+cd "$(dirname "$0")/.."
+
+work=${SAME_DESIGN_WORK:-build/same_design}
+reasons=scripts/same_design.txt
+
+declare -A commit=(
+  [1.0]=91ee5cb5975b12a3fef1e95677be521463567ad9
+  [1.1]=86e1911e7ecd020dda850bf5d8cab6500fde172e
+  [2.0]=2a7b275c6f443597b01ef8d0d1575bbd2416b250
+)
+# Release 2.0 was tagged at the records commit after its last build change,
+# so its build inputs are taken from the commit before and checked equal.
+tagged_2_0=393bc36626b0ecd87b2fb6845dc9e0eb68bc483f
+
+declare -A copy=(
+  [1.0]=.
+  [1.1]=build/eco1/src
+  [2.0]=build/g125
+)
+releases="1.0 1.1 2.0"
+if [ $# -gt 0 ]; then
+  releases=$1
+  [ -n "${commit[$releases]:-}" ] || { echo "same-design: no release $releases" >&2; exit 2; }
+  [ $# -lt 2 ] || copy[$releases]=$2
+fi
+
+# path groups
+source_files='rtl/.*|doc/specification\.rst'
+flow_files='constraints/.*|flow/.*|Makefile|(.*/)?[^/]*\.mk|scripts/[^/]*\.sh'
+eco_files='eco/.*'
+handoff_scripts='flow/scripts/(manifest\.py|handoff_netlist\.tcl|handoff_sdc\.tcl|timing_report\.tcl|scan_chains\.py|timing_excerpt\.py|gds_whole\.py)'
+nameable="^(Makefile|(.*/)?[^/]*\.mk|scripts/[^/]*\.sh|$handoff_scripts)\$"
+
+trap 'echo "same-design: stopped by an error at line $LINENO" >&2' ERR
+
+failures=0
+fail() {
+  echo "$1"
+  failures=$((failures + 1))
+}
+
+# history
+git rev-parse --is-inside-work-tree > /dev/null
+for release in 1.0 1.1 2.0; do
+  git rev-parse --verify --quiet "${commit[$release]}^{commit}" > /dev/null \
+    || { echo "same-design: commit ${commit[$release]} of release $release is not in this clone's history" >&2; exit 1; }
+  git merge-base --is-ancestor "${commit[$release]}" HEAD \
+    || { echo "same-design: release $release's commit is not an ancestor of HEAD" >&2; exit 1; }
+done
+git merge-base --is-ancestor "$tagged_2_0" HEAD \
+  || { echo "same-design: release 2.0's commit $tagged_2_0 is not an ancestor of HEAD" >&2; exit 1; }
+tagged_inputs=$(git diff --name-only "${commit[2.0]}" "$tagged_2_0" -- rtl constraints flow eco grade scripts checks Makefile doc/specification.rst)
+[ -z "$tagged_inputs" ] || fail "2.0  $tagged_2_0 changes build inputs of ${commit[2.0]}: $tagged_inputs"
+
+# named list
+[ -f "$reasons" ] || { echo "same-design: $reasons is missing" >&2; exit 1; }
+while read -r release path reason; do
+  case "$release" in ''|'#'*) continue ;; esac
+  [ -n "${commit[$release]:-}" ] || fail "$reasons: no release $release"
+  [ -n "$reason" ] || fail "$reasons: $release $path has no reason"
+  [[ "$path" =~ $nameable ]] || fail "$reasons: $path is a layout input and can't be named"
+done < "$reasons"
+
+reason_of() {
+  awk -v release="$1" -v path="$2" '$1 == release && $2 == path { $1 = ""; $2 = ""; sub(/^ +/, ""); print; exit }' "$reasons"
+}
+
+# reference tree as the release commit's own copy step made it
+reference() {
+  local release=$1
+  local folder=$work/reference_$release
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  git archive "${commit[$release]}" | tar -x -C "$folder"
+  if [ "$release" != 1.0 ]; then
+    patch -d "$folder" -p1 --quiet --no-backup-if-mismatch < "$folder/eco/release_1_1.patch"
+  fi
+  if [ "$release" = 2.0 ]; then
+    patch -d "$folder" -p1 --quiet --no-backup-if-mismatch < "$folder/grade/release_2_0.patch"
+  fi
+}
+
+# Patches are left out of the file lists, since they are proven by the
+# copies that they patch. Python caches from running flow scripts are left
+# out too.
+listing() {
+  local root=$1 pattern=$2
+  (cd "$root" && find . -path ./build -prune -o \( -type f -o -type l \) -print) \
+    | sed 's|^\./||' | { grep -E "^($pattern)\$" || true; } | { grep -Ev '\.patch$|(^|/)__pycache__/' || true; }
+}
+
+compare() {
+  local release=$1 root=$2 pattern=$3
+  local reference=$work/reference_$release
+  parts=$((parts + 1))
+  local list=$work/lists/$release.$parts
+  [ -d "$root" ] || { fail "$release  $root is missing"; return; }
+  listing "$reference" "$pattern" > "$list.reference"
+  listing "$root" "$pattern" > "$list.copy"
+  [ -s "$list.reference" ] || { fail "$release  no files of ${commit[$release]} under $root match $pattern"; return; }
+  local path reason state
+  while read -r path; do
+    compared=$((compared + 1))
+    if [ ! -e "$root/$path" ]; then
+      fail "$release  $root/$path is missing"
+      continue
+    elif [ ! -e "$reference/$path" ]; then
+      state="is new"
+    elif cmp -s "$reference/$path" "$root/$path"; then
+      continue
+    else
+      state="differs"
+    fi
+    reason=$(reason_of "$release" "$path")
+    if [ -n "$reason" ] && [[ "$path" =~ $nameable ]]; then
+      named=$((named + 1))
+      echo "$release  $path $state, named: $reason"
+    else
+      fail "$release  $path $state from ${commit[$release]:0:7} in $root, not named"
+    fi
+  done < <(sort -u "$list.reference" "$list.copy")
+}
+
+rm -rf "$work/lists"
+mkdir -p "$work/lists"
+for release in $releases; do
+  reference "$release"
+  parts=0
+  compared=0
+  named=0
+  before=$failures
+  case $release in
+    1.0) compare 1.0 "${copy[1.0]}" "$source_files|$flow_files" ;;
+    1.1)
+      compare 1.1 "${copy[1.1]}" "$source_files"
+      compare 1.1 . "$flow_files|$eco_files"
+      ;;
+    2.0) compare 2.0 "${copy[2.0]}" "$source_files|$flow_files|$eco_files" ;;
+  esac
+
+  # A named file equal to the release commit's is only noted, so that a
+  # reason can be listed before its change lands.
+  while read -r listed path reason; do
+    [ "$listed" = "$release" ] || continue
+    root=${copy[$release]}
+    [ "$release" = 1.1 ] && root=.
+    if [ -e "$root/$path" ] && [ -e "$work/reference_$release/$path" ] && cmp -s "$work/reference_$release/$path" "$root/$path"; then
+      echo "$release  $path is named but equal to ${commit[$release]:0:7}"
+    fi
+  done < "$reasons"
+
+  echo "release $release: $compared files compared with ${commit[$release]:0:7}, $named named, $((failures - before)) failing"
+done
+
+if [ $failures -ne 0 ]; then
+  echo "same-design: $failures failing"
+  exit 1
+fi
+echo "same-design: every release builds its release commit's design"
