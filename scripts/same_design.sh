@@ -42,7 +42,7 @@ fail() {
 }
 
 # history
-git rev-parse --is-inside-work-tree > /dev/null
+[ "$(git rev-parse --show-toplevel)" = "$(pwd -P)" ] || { echo "same-design: $(pwd -P) is not the top of a git checkout" >&2; exit 1; }
 for release in 1.0 1.1 2.0; do
   git rev-parse --verify --quiet "${commit[$release]}^{commit}" > /dev/null \
     || { echo "same-design: commit ${commit[$release]} of release $release is not in this clone's history" >&2; exit 1; }
@@ -104,7 +104,7 @@ compare() {
   while read -r path; do
     compared=$((compared + 1))
     if [ ! -e "$root/$path" ]; then
-      fail "$release  $root/$path is missing"
+      fail "$release  $path is missing in $root"
       continue
     elif [ ! -e "$reference/$path" ]; then
       state="is new"
