@@ -6,6 +6,7 @@ include checks/simulation.mk
 include checks/physical.mk
 include eco/eco.mk
 include grade/grade.mk
+include scripts/same_design.mk
 
 SIGNOFF_OUT := build/signoff_runs
 

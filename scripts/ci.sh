@@ -16,6 +16,8 @@ signoff_step() {
 
 step model-selfcheck make --no-print-directory model-selfcheck
 step cases make --no-print-directory check-cases
+step check-runs make --no-print-directory check-runs
+step check-runs-fails make --no-print-directory check-runs-fails
 step bench-fails make --no-print-directory bench-fails
 step bench-seeds make --no-print-directory bench-seeds-ci
 step bench-seeds-fails make --no-print-directory bench-seeds-fails
@@ -36,6 +38,8 @@ step top-early signoff_step build/ci/top-early signoff/reschen_raw.toml $placed_
 
 # release 2.0, the 125 MHz grade, in its copy
 step grade-src make --no-print-directory grade-src
+step same-design make --no-print-directory same-design
+step same-design-fails make --no-print-directory same-design-fails
 step grade-lane-function signoff_step build/ci/grade-lane-function signoff/read_lane_125.toml \
   --only lock,design,bench,mutants,coverage --out build/signoff_runs/read_lane_125.function
 step grade-top-function signoff_step build/ci/grade-top-function signoff/reschen_raw_125.toml \
