@@ -9,6 +9,7 @@ SAMPLE_MIN = -32
 SAMPLE_MAX = 31
 LEVEL = 16
 DEPTH = 32
+TRACK_GAP = 4
 
 # cycles from a unit's input to the output register that shows it
 EQ_STAGES = 2
@@ -85,9 +86,10 @@ def equalizer_vectors(rng, taps):
     history = []
     pending = []
     arrived = 0
+    idle = 0
 
     def cycle(reset, valid, even, odd, coef_even, coef_odd):
-        nonlocal history, arrived
+        nonlocal history, arrived, idle
         due = [entry for entry in pending if entry[0] == len(lines)]
         for entry in due:
             pending.remove(entry)
@@ -98,8 +100,14 @@ def equalizer_vectors(rng, taps):
         if reset:
             history = []
             arrived = 0
+            idle = 0
             pending.clear()
             return
+        idle = 0 if valid else idle + 1
+        if idle == TRACK_GAP:
+            # the track ends, and its last pairs are dropped unequalized
+            history = []
+            arrived = 0
         if valid:
             history += [even, odd]
             arrived += 1
@@ -119,6 +127,10 @@ def equalizer_vectors(rng, taps):
             gap = (index % 16 == 7) or rng.random() < 0.03
             if name == "identity" and index == 150:
                 for _ in range(20):
+                    cycle(0, 0, 0, 0, coef_even, coef_odd)
+            # the longest gap that a track holds over, and the shortest that ends it
+            if name == "shaping" and index in (120, 220):
+                for _ in range(TRACK_GAP - 1 if index == 120 else TRACK_GAP):
                     cycle(0, 0, 0, 0, coef_even, coef_odd)
             if name in ("shaping", "restart") and index % 100 == 50:
                 for _ in range(3):
