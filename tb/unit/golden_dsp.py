@@ -153,9 +153,11 @@ class Detector:
         self.survivor = [0, 0]
         self.valid = 0
         self.wraps = 0
+        self.idle = 0
 
     def step(self, valid, sample):
         mask = (1 << DEPTH) - 1
+        self.idle = 0 if valid else self.idle + 1
         if valid:
             new_metric = [0, 0]
             new_survivor = [0, 0]
@@ -171,13 +173,20 @@ class Detector:
                 new_survivor[state] = ((self.survivor[previous] << 1) | state) & mask
             self.metric = new_metric
             self.survivor = new_survivor
+        elif self.idle == TRACK_GAP:
+            # the track ends, and both states restart from the survivor that the decision picks
+            best = self.survivor[1] if self.one_best() else self.survivor[0]
+            self.metric = [0, 0]
+            self.survivor = [(best << 1) & mask, ((best << 1) | 1) & mask]
         else:
             self.survivor = [(self.survivor[0] << 1) & mask, ((self.survivor[1] << 1) | 1) & mask]
         self.valid = ((self.valid << 1) | valid) & mask
 
+    def one_best(self):
+        return ((self.metric[1] - self.metric[0]) % 256) >= 128
+
     def decision(self):
-        one_best = ((self.metric[1] - self.metric[0]) % 256) >= 128
-        chosen = self.survivor[1] if one_best else self.survivor[0]
+        chosen = self.survivor[1] if self.one_best() else self.survivor[0]
         return (self.valid >> (DEPTH - 1)) & 1, (chosen >> (DEPTH - 1)) & 1
 
 
