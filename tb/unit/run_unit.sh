@@ -31,7 +31,7 @@ esac
 
 # The run is built from SOURCE's rtl/ and tb/unit/ and stands for each further release folder only
 # where that folder holds the same files.
-shared="$(for file in $files; do echo rtl/$file; done) tb/unit/$top.sv"
+shared="$(for file in $files; do echo rtl/$file; done) tb/unit/$top.sv tb/unit/sg13g2_slgcp_1.v"
 [ -n "$vectors" ] && shared="$shared tb/unit/golden_dsp.py"
 for release in "$@"; do
   for file in $shared; do
@@ -48,13 +48,12 @@ mkdir -p $out
 # build
 # Verilator 5.046 splits the long initial blocks of read_lane_tb into C functions that lose a fork's
 # sync variable, so function splitting is off. The runs are short, so the C++ is not optimized.
-verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0 \
+if ! verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0 \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" +define+FUNCTIONAL \
   --top-module $top -Mdir $out/obj \
   $(for file in $files; do echo $source/rtl/$file; done) \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $source/tb/unit/sg13g2_slgcp_1.v $testbench > $out/build.log 2>&1
-if [ ! -x $out/obj/V$top ]; then
+  $source/tb/unit/sg13g2_slgcp_1.v $testbench > $out/build.log 2>&1 || [ ! -x $out/obj/V$top ]; then
   grep -A4 "%Error" $out/build.log | head -40
   echo "$top build failed, see $out/build.log"
   exit 1
@@ -78,4 +77,4 @@ if [ $status -ne 0 ] || [ -z "$verdict" ] || grep -q "^FAIL" $out/run.log; then
   echo "$top failed on $source, exit status $status, see $out/run.log"
   exit 1
 fi
-echo "$verdict ($source, $((SECONDS - begin)) s)"
+echo "$verdict ($source/rtl, $((SECONDS - begin)) s)"

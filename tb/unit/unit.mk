@@ -50,3 +50,31 @@ unit-top_datapath-1.0-1.1: $(UNIT_COPIES)
 
 unit-top_datapath-2.0: $(UNIT_COPIES)
 	$(UNIT_RUN) $(UNIT_BUILD)/top_datapath-2.0 top_datapath $(GRADE)
+
+# Every bench must fail on one wrong expected value: a flipped bit in its vectors, or an edited copy of
+# a bench that computes its own expectations.
+UNIT_FAILS := $(UNIT_BUILD)/fails
+unit-benches-fails:
+	rm -rf $(UNIT_FAILS)
+	mkdir -p $(UNIT_FAILS)
+	for bench in lane_input equalizer pr4_detector decoder_8b10b; do \
+	  ! UNIT_CORRUPT=$$bench $(UNIT_RUN) $(UNIT_FAILS)/$$bench $$bench . > $(UNIT_FAILS)/$$bench.log || \
+	    (echo "$$bench passed with a corrupted vector"; exit 1) || exit 1; \
+	  grep -q "FAIL $$bench: 1 errors in" $(UNIT_FAILS)/$$bench.log || (cat $(UNIT_FAILS)/$$bench.log; exit 1) || exit 1; \
+	done
+
+	sed 's/expect_register\[n\]\[w\] = lane_reset_value(w);/expect_register[n][w] = lane_reset_value(w) ^ 32'\''h1;/' \
+	  tb/unit/ahb_bridge_tb.sv > $(UNIT_FAILS)/ahb_bridge_tb.sv
+	! UNIT_TESTBENCH=$(UNIT_FAILS)/ahb_bridge_tb.sv $(UNIT_RUN) $(UNIT_FAILS)/ahb_bridge ahb_bridge . > $(UNIT_FAILS)/ahb_bridge.log
+	grep -q '^FAIL at .*: read 1.*: 00400000, expected 00400001$$' $(UNIT_FAILS)/ahb_bridge.log
+
+	sed 's/expect_block("H3", h3_block, 68, 68,/expect_block("H3", h3_block, 69, 68,/' \
+	  tb/unit/read_lane_tb.sv > $(UNIT_FAILS)/read_lane_tb.sv
+	! UNIT_TESTBENCH=$(UNIT_FAILS)/read_lane_tb.sv $(UNIT_RUN) $(UNIT_FAILS)/read_lane read_lane . > $(UNIT_FAILS)/read_lane.log
+	grep -q '^FAIL at edge .*: H3: verdict errored 68 burst 68 .*, expected 69 68 ' $(UNIT_FAILS)/read_lane.log
+
+	sed 's/check_register(8'\''h0c, 32'\''h01010101, "COPIES_HELD");/check_register(8'\''h0c, 32'\''h01010102, "COPIES_HELD");/' \
+	  tb/unit/top_datapath_tb.sv > $(UNIT_FAILS)/top_datapath_tb.sv
+	! UNIT_TESTBENCH=$(UNIT_FAILS)/top_datapath_tb.sv $(UNIT_RUN) $(UNIT_FAILS)/top_datapath top_datapath . > $(UNIT_FAILS)/top_datapath.log
+	grep -q '^ERROR cycle .*: COPIES_HELD read 01010101, expected 01010102$$' $(UNIT_FAILS)/top_datapath.log
+	for log in $(UNIT_FAILS)/*.log; do grep -H -m1 '^cycle .*expected\|^FAIL at\|^ERROR cycle' $$log; done
