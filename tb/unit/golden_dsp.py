@@ -9,6 +9,7 @@ SAMPLE_MIN = -32
 SAMPLE_MAX = 31
 LEVEL = 16
 DEPTH = 32
+TRACK_GAP = 4
 
 # cycles from a unit's input to the output register that shows it
 EQ_STAGES = 2
@@ -85,9 +86,10 @@ def equalizer_vectors(rng, taps):
     history = []
     pending = []
     arrived = 0
+    idle = 0
 
     def cycle(reset, valid, even, odd, coef_even, coef_odd):
-        nonlocal history, arrived
+        nonlocal history, arrived, idle
         due = [entry for entry in pending if entry[0] == len(lines)]
         for entry in due:
             pending.remove(entry)
@@ -98,8 +100,14 @@ def equalizer_vectors(rng, taps):
         if reset:
             history = []
             arrived = 0
+            idle = 0
             pending.clear()
             return
+        idle = 0 if valid else idle + 1
+        if idle == TRACK_GAP:
+            # the track ends, and its last pairs are dropped unequalized
+            history = []
+            arrived = 0
         if valid:
             history += [even, odd]
             arrived += 1
@@ -119,6 +127,10 @@ def equalizer_vectors(rng, taps):
             gap = (index % 16 == 7) or rng.random() < 0.03
             if name == "identity" and index == 150:
                 for _ in range(20):
+                    cycle(0, 0, 0, 0, coef_even, coef_odd)
+            # the longest gap that a track holds over, and the shortest that ends it
+            if name == "shaping" and index in (120, 220):
+                for _ in range(TRACK_GAP - 1 if index == 120 else TRACK_GAP):
                     cycle(0, 0, 0, 0, coef_even, coef_odd)
             if name in ("shaping", "restart") and index % 100 == 50:
                 for _ in range(3):
@@ -141,9 +153,11 @@ class Detector:
         self.survivor = [0, 0]
         self.valid = 0
         self.wraps = 0
+        self.idle = 0
 
     def step(self, valid, sample):
         mask = (1 << DEPTH) - 1
+        self.idle = 0 if valid else self.idle + 1
         if valid:
             new_metric = [0, 0]
             new_survivor = [0, 0]
@@ -159,13 +173,20 @@ class Detector:
                 new_survivor[state] = ((self.survivor[previous] << 1) | state) & mask
             self.metric = new_metric
             self.survivor = new_survivor
+        elif self.idle == TRACK_GAP:
+            # the track ends, and both states restart from the survivor that the decision picks
+            best = self.survivor[1] if self.one_best() else self.survivor[0]
+            self.metric = [0, 0]
+            self.survivor = [(best << 1) & mask, ((best << 1) | 1) & mask]
         else:
             self.survivor = [(self.survivor[0] << 1) & mask, ((self.survivor[1] << 1) | 1) & mask]
         self.valid = ((self.valid << 1) | valid) & mask
 
+    def one_best(self):
+        return ((self.metric[1] - self.metric[0]) % 256) >= 128
+
     def decision(self):
-        one_best = ((self.metric[1] - self.metric[0]) % 256) >= 128
-        chosen = self.survivor[1] if one_best else self.survivor[0]
+        chosen = self.survivor[1] if self.one_best() else self.survivor[0]
         return (self.valid >> (DEPTH - 1)) & 1, (chosen >> (DEPTH - 1)) & 1
 
 
