@@ -7,6 +7,7 @@ include checks/physical.mk
 include eco/eco.mk
 include grade/grade.mk
 include scripts/same_design.mk
+include tb/unit/unit.mk
 
 SIGNOFF_OUT := build/signoff_runs
 
@@ -15,6 +16,8 @@ help:
 	@echo "make ci        checks of every landing (README)"
 	@echo "make bench     the top-level testbench in Verilator"
 	@echo "make bench-seeds  every testbench run over 32 seeds"
+	@echo "make unit-benches  every unit bench on the RTL of each release (tb/unit)"
+	@echo "make same-design  each release's layout inputs against its release commit's"
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make model     the Murphi models of the rewrite protocol"
 	@echo "make signoff   every level from a clean checkout, then the sign-off command"

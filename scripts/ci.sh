@@ -21,6 +21,8 @@ step check-runs-fails make --no-print-directory check-runs-fails
 step bench-fails make --no-print-directory bench-fails
 step bench-seeds make --no-print-directory bench-seeds-ci
 step bench-seeds-fails make --no-print-directory bench-seeds-fails
+step unit-benches make --no-print-directory unit-benches
+step unit-benches-fails make --no-print-directory unit-benches-fails
 step lane-function signoff_step build/ci/lane-function signoff/read_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff_runs/read_lane.function
 step top-function signoff_step build/ci/top-function signoff/reschen_raw.toml --only lock,design,bench,mutants,coverage --out build/signoff_runs/reschen_raw.function
 step eco-src make --no-print-directory eco-src
@@ -38,6 +40,7 @@ step top-early signoff_step build/ci/top-early signoff/reschen_raw.toml $placed_
 
 # release 2.0, the 125 MHz grade, in its copy
 step grade-src make --no-print-directory grade-src
+step grade-bench-fails make --no-print-directory grade-bench-fails
 step same-design make --no-print-directory same-design
 step same-design-fails make --no-print-directory same-design-fails
 step grade-lane-function signoff_step build/ci/grade-lane-function signoff/read_lane_125.toml \
