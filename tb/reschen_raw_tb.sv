@@ -1824,6 +1824,182 @@ module reschen_raw_tb;
       start_resets(1'b0);
       cut_block_sweep();
       mid_traffic_channel_reset();
+      copy_beats_meet_registers();
+      lanes_in_step();
+    endtask
+
+    // A register beat goes ahead of a copy beat on the down bus, and a copy's last beat can be the one held.
+    // Each lane gets copies whose last beat is held back until a register access is on its way, and is then
+    // offered in the cycle in which the previous access of the phase reached the bus, counted from the hclk
+    // edge that took the address. This repeats until a last beat of that lane has been seen held by a register
+    // beat. A copy whose last beat's payload is on the port for about 20 cycles with fmt_valid low comes first.
+    // Every copy must be counted once in COPIES_HELD.
+    static task automatic copy_beats_meet_registers();
+      int copies [LANES];
+      int delay;
+      int accesses;
+      logic [31:0] held;
+      logic [31:0] expected;
+
+      // no copy may time out while it waits without a block
+      for (int lane = 0; lane < LANES; lane++) begin
+        ahb_write(lane_register(lane, DISTANCE), 2000);
+        copies[lane] = 0;
+      end
+
+      delay = 8;
+      accesses = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        int token;
+        int meetings;
+
+        // last beat's payload ahead of its valid
+        @(tick);
+        token = make_block(lane, CLEAN, 0, 1'b0, 1'b0);
+        queue_copy(token, cycle);
+        fmt_queue[fmt_queue.size() - 1].earliest = cycle + 40;
+        copies[lane]++;
+        do
+          @(fmt_taken);
+        while (fmt_taken_last.token != token || fmt_taken_last.word != 14);
+        @(tick);
+        requested.fmt_data = fmt_queue[0].data;
+        requested.fmt_last = 1'b1;
+        request_inputs();
+        wait_block_taken(token, 100, "copy with its last beat shown early");
+
+        // last beat against a register beat
+        meetings = 0;
+        for (int attempt = 0; attempt < 24 && meetings == 0; attempt++) begin
+          longint start;
+          longint stop;
+          logic twice;
+
+          @(tick);
+          token = make_block(lane, CLEAN, 0, 1'b0, 1'b0);
+          queue_copy(token, cycle);
+          fmt_queue[fmt_queue.size() - 1].earliest = cycle + 100000;
+          copies[lane]++;
+          do
+            @(fmt_taken);
+          while (fmt_taken_last.token != token || fmt_taken_last.word != 14);
+          wait_clk(2);
+
+          stop = -1;
+          twice = 1'b0;
+          fork
+            begin
+              if (accesses % 2 == 0)
+                set_threshold(accesses / 2 % LANES, threshold_errored[accesses / 2 % LANES],
+                              threshold_burst[accesses / 2 % LANES]);
+              else
+                ahb_check(lane_register(accesses / 2 % LANES, DISTANCE), 2000, 32'h0fff,
+                          "DISTANCE read among copy beats");
+              accesses++;
+            end
+            begin
+              @(ahb_address_taken);
+              start = cycle;
+              fmt_queue[0].earliest = start + delay;
+              while (stop < 0 && cycle < start + 100) begin
+                @(tick);
+                if (!sampled_fmt_ready)
+                  stop = cycle;
+              end
+              @(tick);
+              twice = !sampled_fmt_ready;
+            end
+          join
+          wait_block_taken(token, 100, "copy against a register beat");
+          if (stop < 0) begin
+            fail("register access among copy beats never held fmt_ready low");
+            break;
+          end
+
+          // With the stream idle a register beat holds fmt_ready low for one cycle, and for two when it holds a beat.
+          // The cycle in which the register beat was on the bus is the target of the next attempt.
+          if (fmt_taken_cycle == stop - 1 && twice) begin
+            meetings++;
+            delay = int'(stop - 1 - start);
+          end else
+            delay = int'(stop - 2 - start);
+        end
+        $display("lane %0d: %0d copies, last beat held by a register beat %0d times", lane, copies[lane], meetings);
+        if (meetings == 0)
+          fail($sformatf("bench: no last beat of lane %0d met a register beat", lane));
+      end
+
+      expected = {1'b0, 7'(copies[3]), 1'b0, 7'(copies[2]), 1'b0, 7'(copies[1]), 1'b0, 7'(copies[0])};
+      ahb_read(COPIES_HELD, held);
+      if ((held & 32'h7f7f7f7f) != expected)
+        fail($sformatf("COPIES_HELD reads %h after copies met register beats, expected %h", held & 32'h7f7f7f7f,
+                       expected));
+
+      channel_reset(8);
+      wait_reset_end();
+    endtask
+
+    // Tracks that start in the same cycle on every lane, so that verdicts of several lanes reach the header
+    // queue together. Only lane 0 flags its first block, which moves the queue by one entry. rw_ready is low
+    // through the first three rounds, runs until eight blocks have returned their data and is low again through
+    // the last four, so that the areas freed by the first eight are taken again while the ninth still waits
+    // with its data.
+    static task automatic lanes_in_step();
+      int tokens [LANES][$];
+      longint write_cycle [$];
+      int write_token [$];
+      longint lead;
+      int returned;
+
+      program_lanes(0, 0, 12);
+      latency_on = 1'b0;
+      rw_low_first = cycle + 1;
+      rw_low_last = cycle + 1000000;
+      rw_ready_mode = 1;
+
+      @(tick);
+      lead = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (sample_queue[lane].size() > lead)
+          lead = sample_queue[lane].size();
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint starts [$];
+        for (int b = 0; b < 7; b++)
+          tokens[lane].push_back(make_block(lane, b == 0 && lane > 0 ? CLEAN : TAIL, 0, 1'b0, 1'b0));
+        push_idle(lane, 900 + int'(lead) - sample_queue[lane].size());
+        track_gaps = 1'b0;
+        track_noise = 1;
+        write_track(lane, tokens[lane], 4, 1, 1'b1, starts);
+        foreach (tokens[lane][i])
+          insert_copy(write_cycle, write_token, starts[i] - 768, tokens[lane][i]);
+      end
+      foreach (write_token[i])
+        queue_copy(write_token[i], write_cycle[i]);
+
+      // eight blocks out after the third round
+      while (!token_last_bit.exists(tokens[LANES - 1][2]) || cycle < token_last_bit[tokens[LANES - 1][2]] + 60)
+        @(tick);
+      returned = blocks_returned;
+      rw_low_last = cycle;
+      while (blocks_returned < returned + 8)
+        @(tick);
+      rw_low_first = cycle + 1;
+      rw_low_last = cycle + 1000000;
+
+      while (!token_last_bit.exists(tokens[LANES - 1][6]) || cycle < token_last_bit[tokens[LANES - 1][6]] + 100)
+        @(tick);
+      rw_low_last = cycle;
+      wait_traffic(0);
+      while (cycle < token_last_bit[tokens[LANES - 1][6]] + 2000 && (pending_data.size() > 0
+             || expect_queue[0].size() > 0 || expect_queue[1].size() > 0 || expect_queue[2].size() > 0
+             || expect_queue[3].size() > 0))
+        @(tick);
+      wait_clk(50);
+      rw_ready_mode = 0;
+      latency_on = 1'b1;
+      check_drained("lanes in step");
+      check_counters("lanes in step");
+      ahb_check(RW_STATUS, 0, 32'h01ff003f, "RW_STATUS after the lanes in step");
     endtask
 
     // hresetn alone while the channel runs
@@ -1907,6 +2083,32 @@ module reschen_raw_tb;
       join
       check_drained("traffic through AHB resets");
       check_counters("traffic through AHB resets");
+      write_across_hresetn();
+    endtask
+
+    // A write whose address phase is already on the bus while hresetn is low is taken in the first cycle
+    // after the release and writes the data of its own data phase. The write ahead of it leaves other data
+    // on ahb_hwdata.
+    static task automatic write_across_hresetn();
+      for (int lane = 0; lane < 2; lane++) begin
+        logic [31:0] data;
+        logic error;
+        logic abandoned;
+
+        set_threshold(lane, 3, 6);
+        fork
+          ahb_reset_pulse(4);
+          begin
+            @(negedge hresetn);
+            ahb_transfer(1'b1, lane_register(lane, THRESHOLD), 32'h0000_0205, 3'd2, data, error, abandoned);
+          end
+        join
+        if (error || abandoned)
+          fail($sformatf("write started during hresetn: %s", abandoned ? "abandoned" : "ERROR"));
+        threshold_errored[lane] = 5;
+        threshold_burst[lane] = 2;
+        ahb_check(lane_register(lane, THRESHOLD), 32'h0000_0205, 32'hffff, "THRESHOLD written across hresetn");
+      end
     endtask
 
     static task automatic handshake_setup(input int kind);
