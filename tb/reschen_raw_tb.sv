@@ -1940,16 +1940,19 @@ module reschen_raw_tb;
     endtask
 
     // Tracks that start in the same cycle on every lane, so that verdicts of several lanes reach the header
-    // queue together. Only lane 0 flags its first block, which moves the queue by one entry. rw_ready is low
-    // through the first three rounds, runs until eight blocks have returned their data and is low again through
-    // the last four, so that the areas freed by the first eight are taken again while the ninth still waits
-    // with its data.
+    // queue together and must leave in lane order. Only lane 0 flags its first block, which moves the queue by
+    // one entry. rw_ready is low through the first three rounds, runs until eight blocks have returned their
+    // data and is low again through the last four, so that the areas freed by the first eight are taken again
+    // while the ninth still waits with its data.
     static task automatic lanes_in_step();
       int tokens [LANES][$];
       longint write_cycle [$];
       int write_token [$];
       longint lead;
       int returned;
+      logic watching;
+      int seen;
+      logic [17:0] order [$];
 
       program_lanes(0, 0, 12);
       latency_on = 1'b0;
@@ -1976,26 +1979,58 @@ module reschen_raw_tb;
       foreach (write_token[i])
         queue_copy(write_token[i], write_cycle[i]);
 
-      // eight blocks out after the third round
-      while (!token_last_bit.exists(tokens[LANES - 1][2]) || cycle < token_last_bit[tokens[LANES - 1][2]] + 60)
-        @(tick);
-      returned = blocks_returned;
-      rw_low_last = cycle;
-      while (blocks_returned < returned + 8)
-        @(tick);
-      rw_low_first = cycle + 1;
-      rw_low_last = cycle + 1000000;
+      // headers in the order taken
+      watching = 1'b1;
+      seen = headers_seen;
+      fork
+        while (watching) begin
+          @(tick);
+          if (headers_seen != seen)
+            order.push_back({sampled_rw_head, sampled_rw_id});
+          seen = headers_seen;
+        end
+        begin
+          // eight blocks out after the third round
+          while (!token_last_bit.exists(tokens[LANES - 1][2]) || cycle < token_last_bit[tokens[LANES - 1][2]] + 60)
+            @(tick);
+          returned = blocks_returned;
+          rw_low_last = cycle;
+          while (blocks_returned < returned + 8)
+            @(tick);
+          rw_low_first = cycle + 1;
+          rw_low_last = cycle + 1000000;
 
-      while (!token_last_bit.exists(tokens[LANES - 1][6]) || cycle < token_last_bit[tokens[LANES - 1][6]] + 100)
-        @(tick);
-      rw_low_last = cycle;
-      wait_traffic(0);
-      while (cycle < token_last_bit[tokens[LANES - 1][6]] + 2000 && (pending_data.size() > 0
-             || expect_queue[0].size() > 0 || expect_queue[1].size() > 0 || expect_queue[2].size() > 0
-             || expect_queue[3].size() > 0))
-        @(tick);
-      wait_clk(50);
+          while (!token_last_bit.exists(tokens[LANES - 1][6]) || cycle < token_last_bit[tokens[LANES - 1][6]] + 100)
+            @(tick);
+          rw_low_last = cycle;
+          wait_traffic(0);
+          while (cycle < token_last_bit[tokens[LANES - 1][6]] + 2000 && (pending_data.size() > 0
+                 || expect_queue[0].size() > 0 || expect_queue[1].size() > 0 || expect_queue[2].size() > 0
+                 || expect_queue[3].size() > 0))
+            @(tick);
+          wait_clk(50);
+          watching = 1'b0;
+        end
+      join
       rw_ready_mode = 0;
+
+      // verdicts of one round leave in lane order
+      for (int b = 1; b < 7; b++) begin
+        int previous;
+        previous = -1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          int position;
+          position = -1;
+          foreach (order[i])
+            if (order[i] == {2'(lane), token_id[tokens[lane][b]]})
+              position = i;
+          if (position <= previous) begin
+            fail($sformatf("lanes in step: header of lane %0d in round %0d not after the lanes below it", lane, b));
+            break;
+          end
+          previous = position;
+        end
+      end
       latency_on = 1'b1;
       check_drained("lanes in step");
       check_counters("lanes in step");
