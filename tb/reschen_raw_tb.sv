@@ -1828,12 +1828,10 @@ module reschen_raw_tb;
       lanes_in_step();
     endtask
 
-    // A register beat goes ahead of a copy beat on the down bus, and a copy's last beat can be the one held.
-    // Each lane gets copies whose last beat is held back until a register access is on its way, and is then
-    // offered in the cycle in which the previous access of the phase reached the bus, counted from the hclk
-    // edge that took the address. This repeats until a last beat of that lane has been seen held by a register
-    // beat. A copy whose last beat's payload is on the port for about 20 cycles with fmt_valid low comes first.
-    // Every copy must be counted once in COPIES_HELD.
+    // Every copy must be counted once in COPIES_HELD, also when a register beat holds its last beat back.
+    // The bench cannot see when a register beat will reach the down bus, so each last beat is offered in the
+    // cycle, counted from the hclk edge that took the address, in which the previous access reached the bus,
+    // until one last beat of the lane has met a register beat.
     static task automatic copy_beats_meet_registers();
       int copies [LANES];
       int delay;
@@ -1853,7 +1851,7 @@ module reschen_raw_tb;
         int token;
         int meetings;
 
-        // last beat's payload ahead of its valid
+        // last beat's payload on the port for about 20 cycles before its valid
         @(tick);
         token = make_block(lane, CLEAN, 0, 1'b0, 1'b0);
         queue_copy(token, cycle);
