@@ -576,6 +576,7 @@ After it ends every lane has no copy, no sync and its register reset values, and
 
 ``hresetn`` clears the AHB slave at once.
 The slave holds ``ahb_hreadyout`` high while ``hresetn`` is low and takes a transfer in the first cycle after it rises.
+It takes no transfer while ``hresetn`` is low, so an address phase that a master already drives during the reset is taken only in that first cycle, as a new transfer with its own data phase.
 The bridge's ``clk`` side is cleared by a synchronized copy of ``hresetn``.
 A register read or write that is in flight when ``hresetn`` falls is abandoned, and a write that already reached the ``clk`` side may still take effect.
 The channel carries on through an AHB reset.
