@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 24218b0..ae98e76 100644
+index fb5f8de..edd60ac 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -401,8 +401,8 @@ Registers
