@@ -89,6 +89,18 @@ package write_channel_pkg;
     return {six, four};
   endfunction
 
+  // Kx.7 control groups are balanced, so the running disparity is kept. The malformed group, the positive
+  // K28 six bits with the primary x.7 four bits, is no code group and leaves the disparity positive.
+  function automatic logic [9:0] control_group(input logic [4:0] low, input logic malformed, inout logic positive);
+    logic [5:0] six;
+    if (malformed) begin
+      positive = 1'b1;
+      return 10'b110000_1110;
+    end
+    six = low == 5'd28 ? 6'b001111 : group_6b(low);
+    return positive ? {~six, 4'b0111} : {six, 4'b1000};
+  endfunction
+
   // ideal 1 - D^2 read sample of a precoded bit, p(k) = c(k) xor p(k-2)
   function automatic int precoded_sample(input logic coded, inout logic [1:0] history);
     logic precoded;
@@ -542,6 +554,8 @@ module reschen_raw_tb;
   int token_cut [int];
   int token_hole [int];
   logic token_ties [int];
+  logic [7:0] token_control [int];
+  logic token_malformed [int];
   logic [15:0] next_id;
 
   // track writer state
@@ -555,6 +569,7 @@ module reschen_raw_tb;
   int track_noise;
   int track_tail_pairs;
   int tie_step [2];
+  logic track_margin;
 
   // traffic on every lane: tracks of blocks, each copy written twelve ticks ahead of its block
   int traffic_noise;
@@ -1246,6 +1261,8 @@ module reschen_raw_tb;
       int sample;
       for (int b = 9; b >= 10 - bits; b--) begin
         sample = tie_sample(precoded_sample(group[b], track_history), track_half);
+        if (track_margin && !track_half && sample == 0 && track_history[0])
+          sample = 15;
         if (!track_half) begin
           track_sample_even = sample;
           track_half = 1'b1;
@@ -1261,6 +1278,22 @@ module reschen_raw_tb;
           track_since_gap++;
         end
       end
+    endtask
+
+    // byte 127 of a clean block chosen so that the running disparity is positive after it
+    static task automatic end_positive(input int token);
+      logic [7:0] value;
+      logic positive;
+      value = tape_pool[token_tape[token] + 127];
+      for (int i = 0; i < 256; i++) begin
+        positive = track_disparity;
+        void'(encode_8b10b(value, 1'b0, positive));
+        if (positive)
+          break;
+        value = value + 8'd1;
+      end
+      tape_pool[token_tape[token] + 127] = value;
+      data_pool[token_data[token] + 15][63:56] = value;
     endtask
 
     // one track: preamble, blocks, postamble, then idle; returns each block's start edge
@@ -1287,7 +1320,12 @@ module reschen_raw_tb;
         base = token_tape[token];
         starts.push_back(sample_end_cycle(lane));
         for (int b = 0; b < 128; b++) begin
-          group = encode_8b10b(tape_pool[base + b], b == 0 && token_comma[token], track_disparity);
+          if (b == 127 && t + 1 < tokens.size() && token_malformed.exists(tokens[t + 1]))
+            end_positive(token);
+          if (b == 0 && token_control.exists(token))
+            group = control_group(token_control[token][4:0], token_malformed.exists(token), track_disparity);
+          else
+            group = encode_8b10b(tape_pool[base + b], b == 0 && token_comma[token], track_disparity);
           if (token_hole.exists(token) && b == 60)
             push_idle(lane, token_hole[token]);
           if (token_ties.exists(token) && b % 20 == 10)
@@ -2414,6 +2452,7 @@ module reschen_raw_tb;
       end
       check_counters("copies timed out");
       detector_ties();
+      detector_margins();
     endtask
 
     // clean blocks with exact ties in both detectors of every lane, under thresholds of 0
@@ -2444,6 +2483,48 @@ module reschen_raw_tb;
       wait_traffic(200);
       check_drained("detector ties");
       check_counters("detector ties");
+    endtask
+
+    // With the last even tap at -1 beside the cursor, every ideal sample is equalized unchanged. Each even
+    // sample that stays in state 1 is driven as 15, which the detector still takes from state 1 by two.
+    // One unit more would tie, and the tie goes to state 0.
+    static task automatic detector_margins();
+      longint write_cycle [$];
+      int write_token [$];
+      logic [63:0] even;
+      logic [63:0] odd;
+
+      program_lanes(0, 0, 12);
+      odd = '0;
+      odd[8 * ((taps - 1) / 2) +: 8] = 8'd64;
+      even = odd;
+      even[8 * (taps - 1) +: 8] = 8'hff;
+      for (int lane = 0; lane < LANES; lane++) begin
+        ahb_write(lane_register(lane, COEF_EVEN_LO), even[31:0]);
+        ahb_write(lane_register(lane, COEF_EVEN_HI), even[63:32]);
+        ahb_write(lane_register(lane, COEF_ODD_LO), odd[31:0]);
+        ahb_write(lane_register(lane, COEF_ODD_HI), odd[63:32]);
+      end
+      @(tick);
+      track_margin = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        int tokens [$];
+        longint starts [$];
+        for (int b = 0; b < 2; b++)
+          tokens.push_back(make_block(lane, CLEAN, 0, 1'b0, 1'b0));
+        push_idle(lane, 900 + 100 * lane);
+        track_gaps = 1'b1;
+        track_noise = 0;
+        write_track(lane, tokens, 4, 1, 1'b1, starts);
+        foreach (tokens[i])
+          insert_copy(write_cycle, write_token, starts[i] - 768, tokens[i]);
+      end
+      track_margin = 1'b0;
+      foreach (write_token[i])
+        queue_copy(write_token[i], write_cycle[i]);
+      wait_traffic(200);
+      check_drained("detector margins");
+      check_counters("detector margins");
     endtask
 
     // early block ends: a track cut after byte 2, a predicted block cut before byte 2 while the next copy is
@@ -2498,6 +2579,53 @@ module reschen_raw_tb;
         check_drained($sformatf("early ends, round %0d", round));
         check_counters($sformatf("early ends, round %0d", round));
       end
+      control_openings();
+    endtask
+
+    // a block framed by the flywheel whose byte 0 on tape is another control group, with that group's
+    // value in its copy's byte 0
+    static function automatic int control_block(input int lane, input logic [7:0] value, input logic malformed);
+      int token;
+      token = make_block(lane, CLEAN, 0, 1'b0, 1'b0);
+      token_control[token] = value;
+      tape_pool[token_tape[token]] = value;
+      data_pool[token_data[token]][7:0] = value;
+      if (malformed) begin
+        token_malformed[token] = 1'b1;
+        token_errored[token] = 1;
+        token_burst[token] = 1;
+        token_flagged[token] = 1 > threshold_errored[lane] || 1 > threshold_burst[lane];
+        token_header[token][15:0] = {8'd1, 8'd1};
+      end
+      return token;
+    endfunction
+
+    // Byte 0 of a valid control group equal to the copy's byte 0 is not errored, and a group that is no code
+    // group is errored whatever the copy holds. The thresholds of 0 flag a single errored byte.
+    static task automatic control_openings();
+      logic [7:0] others [LANES] = '{8'hF7, 8'hFD, 8'hFE, 8'hF7};
+      longint write_cycle [$];
+      int write_token [$];
+
+      program_lanes(0, 0, 12);
+      @(tick);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int tokens [$];
+        longint starts [$];
+        tokens = {make_block(lane, CLEAN, 0, 1'b0, 1'b0), control_block(lane, 8'hFB, 1'b0),
+                  control_block(lane, others[lane], 1'b0), control_block(lane, 8'hFC, 1'b1)};
+        push_idle(lane, 900 + 100 * lane);
+        track_gaps = 1'b1;
+        track_noise = traffic_noise;
+        write_track(lane, tokens, 4, 1, 1'b1, starts);
+        foreach (tokens[i])
+          insert_copy(write_cycle, write_token, starts[i] - 768, tokens[i]);
+      end
+      foreach (write_token[i])
+        queue_copy(write_token[i], write_cycle[i]);
+      wait_traffic(300);
+      check_drained("control groups at byte 0");
+      check_counters("control groups at byte 0");
     endtask
 
     // test mode: rst_n reaches every flop without the synchronizers
@@ -2595,9 +2723,41 @@ module reschen_raw_tb;
         release_sweep(lane);
       sweep_lane = 2;
       handshake_sweep(LANE_READ);
+      track_at_release();
 
       program_lanes(2, 1, 12);
       run_traffic("traffic after the sweeps in test mode", 4'hf, 1, 2);
+    endtask
+
+    // A track whose comma is in its first pair, driven at the first edge after rst_n rises, so that the block
+    // is found only if that pair is taken. No copy is held after the reset, so the block counts in UNMATCHED.
+    static task automatic track_at_release();
+      longint first;
+
+      @(tick);
+      channel_reset_assert();
+      wait_clk(8);
+      forget_channel();
+      first = sample_end_cycle(0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int tokens [$];
+        longint starts [$];
+        tokens.push_back(make_block(lane, CLEAN, 0, 1'b0, 1'b0));
+        track_gaps = 1'b0;
+        track_noise = 1;
+        write_track(lane, tokens, 0, 1, 1'b0, starts);
+        counter_reset(lane);
+      end
+      wait_clk(1);
+      requested.rst_n = 1'b1;
+      request_inputs();
+      wait_clk(1);
+      if (reset_high_edge != first)
+        fail("bench: the first pair of the track is not at the first edge with rst_n high");
+      wait_traffic(100);
+      for (int lane = 0; lane < LANES; lane++)
+        ahb_check(lane_register(lane, UNMATCHED), 1, 32'hffff,
+                  $sformatf("UNMATCHED %0d after a track from the first edge of rst_n high", lane));
     endtask
 
     static task automatic run_resets();
@@ -2692,6 +2852,7 @@ module reschen_raw_tb;
     traffic_coarse = 1'b0;
     track_noise = 0;
     track_tail_pairs = 0;
+    track_margin = 1'b0;
     sweep_lane = 1;
     hammer_on = 1'b0;
     hammer_done = 1'b1;
