@@ -570,6 +570,7 @@ module reschen_raw_tb;
   int track_tail_pairs;
   int tie_step [2];
   logic track_margin;
+  logic track_level_preamble;
 
   // traffic on every lane: tracks of blocks, each copy written twelve ticks ahead of its block
   int traffic_noise;
@@ -1310,7 +1311,7 @@ module reschen_raw_tb;
       tie_step = '{0, 0};
 
       for (int g = 0; g < preamble; g++) begin
-        group = encode_8b10b(8'(random_next()), 1'b0, track_disparity);
+        group = encode_8b10b(track_level_preamble ? 8'hB5 : 8'(random_next()), 1'b0, track_disparity);
         push_group(lane, group, -1);
       end
 
@@ -2729,31 +2730,33 @@ module reschen_raw_tb;
       run_traffic("traffic after the sweeps in test mode", 4'hf, 1, 2);
     endtask
 
-    // A track whose comma is in its first pair, driven at the first edge after rst_n rises, so that the block
-    // is found only if that pair is taken. No copy is held after the reset, so the block counts in UNMATCHED.
+    // Four D21.5 groups fill the preamble and leave the precoder at zero. They fall in the reset, so the lane's
+    // track begins with the comma at the first edge with rst_n high, and the block is found only if that pair
+    // is taken. No copy is held after the reset, so the block gets no verdict and counts in UNMATCHED.
     static task automatic track_at_release();
-      longint first;
+      longint starts [$];
 
       @(tick);
       channel_reset_assert();
-      wait_clk(8);
       forget_channel();
-      first = sample_end_cycle(0);
+      track_gaps = 1'b0;
+      track_noise = 1;
+      track_level_preamble = 1'b1;
       for (int lane = 0; lane < LANES; lane++) begin
         int tokens [$];
-        longint starts [$];
         tokens.push_back(make_block(lane, CLEAN, 0, 1'b0, 1'b0));
-        track_gaps = 1'b0;
-        track_noise = 1;
-        write_track(lane, tokens, 0, 1, 1'b0, starts);
+        write_track(lane, tokens, 4, 1, 1'b0, starts);
         counter_reset(lane);
       end
-      wait_clk(1);
+      track_level_preamble = 1'b0;
+
+      while (cycle < starts[0] - 1)
+        @(tick);
       requested.rst_n = 1'b1;
       request_inputs();
       wait_clk(1);
-      if (reset_high_edge != first)
-        fail("bench: the first pair of the track is not at the first edge with rst_n high");
+      if (reset_high_edge != starts[0] || reset_high_edge - reset_low_edge < 8)
+        fail("bench: rst_n not released at the first pair of the block");
       wait_traffic(100);
       for (int lane = 0; lane < LANES; lane++)
         ahb_check(lane_register(lane, UNMATCHED), 1, 32'hffff,
@@ -2853,6 +2856,7 @@ module reschen_raw_tb;
     track_noise = 0;
     track_tail_pairs = 0;
     track_margin = 1'b0;
+    track_level_preamble = 1'b0;
     sweep_lane = 1;
     hammer_on = 1'b0;
     hammer_done = 1'b1;
