@@ -572,7 +572,7 @@ The channel reset is synchronized on both edges.
 It takes effect in every lane and in the top in the same cycle, four ``clk`` cycles after the first rising edge of ``clk`` at which ``rst_n`` is low, and ends four cycles after the first rising edge at which ``rst_n`` is high again.
 While it is in effect ``fmt_ready`` and ``rw_valid`` are low, samples are ignored, and every AHB access completes with an ERROR response.
 A beat taken before the reset takes effect is lost with the reset.
-After it ends every lane has no copy, no sync and its register reset values, and the first formatter beat is a block's first beat.
+After it ends every lane has no copy, no sync and its register reset values, the first sample pair that a lane takes starts a track, and the first formatter beat is a block's first beat.
 
 ``hresetn`` clears the AHB slave at once.
 The slave holds ``ahb_hreadyout`` high while ``hresetn`` is low and takes a transfer in the first cycle after it rises.
