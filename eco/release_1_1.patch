@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index fb5f8de..edd60ac 100644
+index b12d266..e1605b3 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -401,8 +401,8 @@ Registers
@@ -140,10 +140,10 @@ index 1a74dda..9f430db 100644
        end
        SEND: begin
 diff --git a/tb/reschen_raw_tb.sv b/tb/reschen_raw_tb.sv
-index ad5a08c..0e444b2 100644
+index f06edb1..403dc96 100644
 --- a/tb/reschen_raw_tb.sv
 +++ b/tb/reschen_raw_tb.sv
-@@ -379,6 +379,7 @@ module reschen_raw_tb;
+@@ -391,6 +391,7 @@ module reschen_raw_tb;
    int block_beats_taken [int];
    longint first_beat_after_reset;
    event fmt_taken;
@@ -151,7 +151,7 @@ index ad5a08c..0e444b2 100644
  
    // rewrite stream
    int rw_ready_mode;
-@@ -413,6 +414,7 @@ module reschen_raw_tb;
+@@ -425,6 +426,7 @@ module reschen_raw_tb;
      fmt_taken_last = '0;
      fmt_taken_cycle = 0;
      first_beat_after_reset = -1;
@@ -159,7 +159,7 @@ index ad5a08c..0e444b2 100644
      rw_ready_mode = 0;
      rw_low_first = -1;
      rw_low_last = -1;
-@@ -675,6 +677,10 @@ module reschen_raw_tb;
+@@ -691,6 +693,10 @@ module reschen_raw_tb;
          -> fmt_taken;
        end
  
@@ -170,7 +170,7 @@ index ad5a08c..0e444b2 100644
        // rewrite beat
        if (sampled_rw_valid) begin
          if (rw_holding) begin
-@@ -1023,6 +1029,25 @@ module reschen_raw_tb;
+@@ -1039,6 +1045,25 @@ module reschen_raw_tb;
          fail($sformatf("%s: %s of %h with size %0d completed without ERROR", what, write ? "write" : "read", address, size));
      endtask
  
@@ -196,7 +196,7 @@ index ad5a08c..0e444b2 100644
      // lane registers written by the bench keep their expected flag rules
      static task automatic set_threshold(input int lane, input int errored, input int burst);
        ahb_write(lane_register(lane, THRESHOLD), {16'd0, 8'(burst), 8'(errored)});
-@@ -2107,6 +2132,11 @@ module reschen_raw_tb;
+@@ -2146,6 +2171,11 @@ module reschen_raw_tb;
                fail($sformatf("read in the first cycle after hresetn: DISTANCE %0d reads %h, expected 12", lane, data));
              ahb_check(lane_register(lane, THRESHOLD), written[lane], 32'hffff, "threshold after a write cut by hresetn");
            end else if (pulse % 2 == 0) begin
@@ -208,7 +208,7 @@ index ad5a08c..0e444b2 100644
              value = {16'd0, 8'(random_range(0, 8)), 8'(random_range(0, 2))};
              ahb_transfer(1'b1, lane_register(lane, THRESHOLD), value, 3'd2, data, error, abandoned);
              if (error || abandoned)
-@@ -2189,7 +2219,7 @@ module reschen_raw_tb;
+@@ -2228,7 +2258,7 @@ module reschen_raw_tb;
  
        name = kind == LANE_READ ? $sformatf("lane %0d register read", sweep_lane)
               : kind == LANE_WRITE ? $sformatf("lane %0d register write", sweep_lane)
@@ -217,7 +217,7 @@ index ad5a08c..0e444b2 100644
        handshake_setup(kind);
        fork
          handshake_access(kind, data, error, abandoned);
-@@ -2202,8 +2232,14 @@ module reschen_raw_tb;
+@@ -2241,8 +2271,14 @@ module reschen_raw_tb;
        length = int'(($realtime - start) / clk_period) + 3;
        if (length < 16)
          length = 16;
@@ -234,7 +234,7 @@ index ad5a08c..0e444b2 100644
        channel_reset(8);
  
        okay = 0;
-@@ -2227,6 +2263,8 @@ module reschen_raw_tb;
+@@ -2266,6 +2302,8 @@ module reschen_raw_tb;
            erred++;
          else begin
            okay++;
@@ -243,7 +243,7 @@ index ad5a08c..0e444b2 100644
            if (kind == LANE_READ && data[15:0] != 16'h0a0b)
              fail($sformatf("%s with rst_n at cycle %0d: OKAY with %h", name, offset, data));
            if (kind == TOP_READ && (data & 32'h7f7f7f7f) != 32'h0100)
-@@ -2244,7 +2282,6 @@ module reschen_raw_tb;
+@@ -2283,7 +2321,6 @@ module reschen_raw_tb;
  
      static task automatic run_bridge();
        logic [11:0] read_only [$];
@@ -251,7 +251,7 @@ index ad5a08c..0e444b2 100644
        logic [31:0] data;
  
        watchdog_cycles = 200000;
-@@ -2254,7 +2291,7 @@ module reschen_raw_tb;
+@@ -2293,7 +2330,7 @@ module reschen_raw_tb;
        traffic_noise = 1;
        run_traffic("traffic before the register checks", 4'hf, 1, 2);
  
@@ -260,7 +260,7 @@ index ad5a08c..0e444b2 100644
        read_only.push_back(RW_STATUS);
        read_only.push_back(RW_OVERFLOW);
        read_only.push_back(FMT_DROPPED);
-@@ -2265,11 +2302,8 @@ module reschen_raw_tb;
+@@ -2304,11 +2341,8 @@ module reschen_raw_tb;
          read_only.push_back(lane_register(lane, LANE_STATUS));
          read_only.push_back(lane_register(lane, UNMATCHED));
        end
@@ -274,7 +274,7 @@ index ad5a08c..0e444b2 100644
  
        // read-write registers, each lane its own
        for (int lane = 0; lane < LANES; lane++) begin
-@@ -2334,6 +2368,7 @@ module reschen_raw_tb;
+@@ -2373,6 +2407,7 @@ module reschen_raw_tb;
        if (data[15:0] != 16'h0603)
          fail($sformatf("THRESHOLD 3 reads %h after a one-beat INCR write of 0603", data));
  
@@ -282,7 +282,7 @@ index ad5a08c..0e444b2 100644
        channel_reset(8);
        handshake_sweep(LANE_READ);
        handshake_sweep(LANE_WRITE);
-@@ -2345,6 +2380,78 @@ module reschen_raw_tb;
+@@ -2384,6 +2419,78 @@ module reschen_raw_tb;
        verdict_read_sweep();
      endtask
  
@@ -361,7 +361,7 @@ index ad5a08c..0e444b2 100644
      // Every block of these tracks is flagged, and a read of its lane's THRESHOLD starts 25 to 30 cycles after
      // the block's last sample pair. The read beat then reaches the lane within a few cycles of the verdict
      // beat, which must still go first. The lanes are 157 cycles apart so that each meets other hclk phases.
-@@ -2856,6 +2963,8 @@ module reschen_raw_tb;
+@@ -3019,6 +3126,8 @@ module reschen_raw_tb;
        ahb_write(lane_register(3, COEF_EVEN_LO), 32'h0102_0304);
        channel_reset(8);
        wait_reset_end();
@@ -370,7 +370,7 @@ index ad5a08c..0e444b2 100644
        check_reset_values("after the channel reset alone");
        program_lanes(2, 1, 12);
        run_traffic("first blocks after the channel reset alone", 4'hf, 1, 2);
-@@ -2867,6 +2976,10 @@ module reschen_raw_tb;
+@@ -3030,6 +3139,10 @@ module reschen_raw_tb;
        if (error || abandoned || data[15:0] != 16'h0102)
          fail($sformatf("THRESHOLD 0 read in the first cycle after hresetn: %s %h", error ? "ERROR" : "OKAY", data));
        check_counters("after the AHB reset alone");
