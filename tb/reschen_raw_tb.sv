@@ -119,6 +119,14 @@ module reschen_raw_tb;
   localparam int SWEEP_FIRST = 25;
   localparam int SWEEP_OFFSETS = 6;
   localparam int SWEEP_STAGGER = 157;
+  localparam int ARRIVAL_TRIALS = 6;
+  localparam int ARRIVAL_FIRST = 38;
+  localparam int ARRIVAL_STAGGER = 157;
+  localparam int ARRIVAL_DISTANCE = 4;
+  localparam int TICK_CYCLES = 64;
+  localparam int FORWARD_CYCLES = 99;
+  localparam int RETIRE_COPIES = 36;
+  localparam int LONE_GAP = 8;
   localparam int STALL_BLOCKS = 40;
   localparam int STALL_FEWEST = 6;
   localparam int STALL_MOST = 32;
@@ -584,6 +592,17 @@ module reschen_raw_tb;
   int hammer_reads;
   int hammer_lane;
 
+  // copy arrivals and the headers they come back with
+  longint copy_written [int];
+  longint block_start [int];
+  longint header_cycle [int];
+  logic header_retired [int];
+  logic retired_open [int];
+
+  always @(fmt_taken)
+    if (fmt_taken_last.last)
+      copy_written[fmt_taken_last.token] = fmt_taken_cycle;
+
   // The procedures are static methods of a class because the simulator inlines a module's tasks at every call,
   // which made the C++ of this bench too large to build in reasonable time. Methods are compiled once.
   class bench;
@@ -785,6 +804,11 @@ module reschen_raw_tb;
         end
         token = expect_queue[lane].pop_front();
         expected = token_header[token];
+        // a copy that reached its lane close to its block's start may or may not have been held there
+        if (retired_open.exists(token))
+          expected[57] = sampled_rw_data[17];
+        header_cycle[token] = since;
+        header_retired[token] = sampled_rw_data[17];
         word = {45'd0, expected[58:56], expected[15:0]};
         if (sampled_rw_id != expected[55:40] || sampled_rw_data != word || sampled_rw_last != expected[58])
           fail($sformatf("header of lane %0d: expected id %h data %h last %b, seen id %h data %h last %b",
@@ -2649,6 +2673,104 @@ module reschen_raw_tb;
       end
       check_counters("copies timed out");
       detector_ties();
+      channel_reset(8);
+      wait_reset_end();
+      distance_timeouts();
+      lone_timeouts();
+    endtask
+
+    // until the expected headers of the given lanes and all data have come
+    static task automatic wait_headers(input int lane_mask, input int limit);
+      longint deadline;
+      logic waiting;
+      deadline = cycle + limit;
+      do begin
+        @(tick);
+        waiting = pending_data.size() > 0;
+        for (int lane = 0; lane < LANES; lane++)
+          waiting = waiting || (lane_mask[lane] && expect_queue[lane].size() > 0);
+      end while (waiting && cycle < deadline);
+      wait_clk(20);
+    endtask
+
+    // Lowering DISTANCE times out every held copy older than the new limit, one copy after another. The first
+    // one is forwarded while the others retire, and each of its 16 reads can wait one cycle for an ID refill
+    // read, so its header must follow the register write within one forwarding and 32 cycles. The lanes go
+    // in pairs, because the rewrite stream cannot return the data of four copies every 99 cycles.
+    static task automatic distance_timeouts();
+      int first [LANES];
+      int last [2];
+      longint written [LANES];
+
+      program_lanes(2, 1, 200);
+      @(tick);
+      for (int pair = 0; pair < 2; pair++) begin
+        for (int i = 0; i < RETIRE_COPIES; i++) begin
+          for (int lane = 2 * pair; lane < 2 * pair + 2; lane++) begin
+            last[pair] = lost_block(lane);
+            queue_copy(last[pair], cycle);
+            expect_verdict(last[pair]);
+            if (i == 0)
+              first[lane] = last[pair];
+          end
+        end
+      end
+
+      for (int pair = 0; pair < 2; pair++) begin
+        wait_block_taken(last[pair], 32 * RETIRE_COPIES * (pair + 1) + 400, "copies held for a lower DISTANCE");
+        while (cycle < copy_written[last[pair]] + 23 * TICK_CYCLES)
+          @(tick);
+        for (int lane = 2 * pair; lane < 2 * pair + 2; lane++) begin
+          ahb_write(lane_register(lane, DISTANCE), 0);
+          written[lane] = cycle;
+        end
+        wait_headers(3 << (2 * pair), RETIRE_COPIES * 150);
+      end
+      check_drained("copies timed out by a lower DISTANCE");
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint delay;
+        if (!header_cycle.exists(first[lane]))
+          continue;
+        delay = header_cycle[first[lane]] - written[lane];
+        if (delay > FORWARD_CYCLES + 32)
+          fail($sformatf("lane %0d returned the first of %0d copies timed out by a lower DISTANCE %0d cycles after the write",
+                         lane, RETIRE_COPIES, delay));
+      end
+      check_counters("copies timed out by a lower DISTANCE");
+    endtask
+
+    // Two lone copies on each lane, the second written some ticks after the first. Each times out by its own
+    // write time, in the tick in which its age passes DISTANCE + 21, and returns within one forwarding after
+    // that. One tick of slack covers the paths to the lane and from its verdict beat to the header.
+    static task automatic lone_timeouts();
+      int tokens [$];
+
+      @(tick);
+      for (int round = 0; round < 2; round++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          int token;
+          token = lost_block(lane);
+          queue_copy(token, cycle);
+          expect_verdict(token);
+          tokens.push_back(token);
+        end
+        if (round == 0)
+          wait_clk(LONE_GAP * TICK_CYCLES);
+      end
+      wait_headers(4'hf, 30 * TICK_CYCLES);
+      check_drained("lone copies timed out");
+
+      foreach (tokens[i]) begin
+        longint age;
+        if (!header_cycle.exists(tokens[i]) || !copy_written.exists(tokens[i]))
+          continue;
+        age = header_cycle[tokens[i]] - copy_written[tokens[i]];
+        if (age < 21 * TICK_CYCLES || age > 23 * TICK_CYCLES + FORWARD_CYCLES)
+          fail($sformatf("lone copy %h of lane %0d timed out with DISTANCE 0 and returned %0d cycles after its last beat",
+                         token_id[tokens[i]], token_lane[tokens[i]], age));
+      end
+      check_counters("lone copies timed out");
     endtask
 
     // clean blocks with exact ties in both detectors of every lane, under thresholds of 0
@@ -2732,6 +2854,84 @@ module reschen_raw_tb;
         wait_traffic(300);
         check_drained($sformatf("early ends, round %0d", round));
         check_counters($sformatf("early ends, round %0d", round));
+      end
+      arrival_sweep();
+    endtask
+
+    // A missed block is assigned at its start to the head copy when that copy is due, and with DISTANCE under 10
+    // a copy is due as soon as its lane holds it. Each trial writes the copy of a missed block so that its last
+    // beat is taken one cycle later against the block's first sample pair than in the trial before. A copy held
+    // at its block's start returns with a missed header, and one that came too late is left unassigned and is
+    // retired by the ID match of the clean block that follows. Once a copy came too late, every later one must
+    // too, and the sweep must see both outcomes.
+    static task automatic arrival_sweep();
+      longint write_cycle [$];
+      int write_token [$];
+      int trials [LANES][$];
+
+      program_lanes(2, 1, ARRIVAL_DISTANCE);
+      @(tick);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int tokens [$];
+        longint starts [$];
+
+        tokens.push_back(make_block(lane, CLEAN, 0, 1'b0, 1'b0));
+        for (int t = 0; t < ARRIVAL_TRIALS; t++) begin
+          int trial;
+          trial = make_block(lane, MISSED, 0, 1'b0, 1'b0);
+          retired_open[trial] = 1'b1;
+          trials[lane].push_back(trial);
+          tokens.push_back(trial);
+          tokens.push_back(make_block(lane, CLEAN, 0, 1'b0, 1'b0));
+        end
+        push_idle(lane, 900 + ARRIVAL_STAGGER * lane);
+        track_gaps = 1'b0;
+        track_noise = 0;
+        write_track(lane, tokens, 4, 1, 1'b1, starts);
+        insert_copy(write_cycle, write_token, starts[0] - 300, tokens[0]);
+        for (int t = 0; t < ARRIVAL_TRIALS; t++) begin
+          longint at;
+          at = starts[2 * t + 1] + ARRIVAL_FIRST + t - 15;
+          block_start[tokens[2 * t + 1]] = starts[2 * t + 1];
+          insert_copy(write_cycle, write_token, at, tokens[2 * t + 1]);
+          insert_copy(write_cycle, write_token, at + 16, tokens[2 * t + 2]);
+        end
+      end
+      foreach (write_token[i])
+        queue_copy(write_token[i], write_cycle[i]);
+      wait_traffic(300);
+      check_drained("copy arrival sweep");
+      check_counters("copy arrival sweep");
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint late_from;
+        longint held_at;
+        string outcomes;
+
+        late_from = -1;
+        held_at = -1;
+        outcomes = "";
+        foreach (trials[lane][t]) begin
+          int trial;
+          longint offset;
+          trial = trials[lane][t];
+          if (!header_cycle.exists(trial) || !copy_written.exists(trial))
+            continue;
+          offset = copy_written[trial] - block_start[trial];
+          outcomes = {outcomes, $sformatf(" %0d:%s", offset, header_retired[trial] ? "late" : "held")};
+          if (header_retired[trial]) begin
+            if (late_from < 0 || offset < late_from)
+              late_from = offset;
+          end else if (offset > held_at) begin
+            held_at = offset;
+          end
+        end
+        $display("copy arrival sweep, lane %0d, last beat against block start:%s", lane, outcomes);
+        if (late_from < 0 || held_at < 0)
+          fail($sformatf("copy arrival sweep of lane %0d saw one outcome only:%s", lane, outcomes));
+        else if (held_at > late_from)
+          fail($sformatf("lane %0d left a missed block's copy unassigned when its last beat came %0d cycles after the block's first sample pair, but assigned one that came %0d cycles after:%s",
+                         lane, late_from, held_at, outcomes));
       end
     endtask
 
