@@ -2694,9 +2694,10 @@ module reschen_raw_tb;
     endtask
 
     // Lowering DISTANCE times out every held copy older than the new limit, one copy after another. The first
-    // one is forwarded while the others retire, and each of its 16 reads can wait one cycle for an ID refill
-    // read, so its header must follow the register write within one forwarding and 32 cycles. The lanes go
-    // in pairs, because the rewrite stream cannot return the data of four copies every 99 cycles.
+    // one is forwarded while the others retire, and each of its reads in SRAM 0 can wait one cycle for an ID
+    // refill read, so its header must follow the register write within one forwarding and 32 cycles, which
+    // also cover the time-out itself and the path to the header. The lanes go in pairs, because the rewrite
+    // stream cannot return the data of four copies every 99 cycles.
     static task automatic distance_timeouts();
       int first [LANES];
       int last [2];
@@ -2740,9 +2741,10 @@ module reschen_raw_tb;
       check_counters("copies timed out by a lower DISTANCE");
     endtask
 
-    // Two lone copies on each lane, the second written some ticks after the first. Each times out by its own
-    // write time, in the tick in which its age passes DISTANCE + 21, and returns within one forwarding after
-    // that. One tick of slack covers the paths to the lane and from its verdict beat to the header.
+    // Two lone copies on each lane, the second written some ticks after the first, in slots 36 and 37 after the
+    // copies timed out before them. Each times out by its own write time, in the tick in which its age passes
+    // DISTANCE + 21, and returns within one forwarding after that. One tick of slack covers the paths to the
+    // lane and from its verdict beat to the header.
     static task automatic lone_timeouts();
       int tokens [$];
 
@@ -2889,6 +2891,7 @@ module reschen_raw_tb;
         track_noise = 0;
         write_track(lane, tokens, 4, 1, 1'b1, starts);
         insert_copy(write_cycle, write_token, starts[0] - 300, tokens[0]);
+        // last beats 39 to 44 cycles after the block's first sample pair straddle the decoding of its byte 0
         for (int t = 0; t < ARRIVAL_TRIALS; t++) begin
           longint at;
           at = starts[2 * t + 1] + ARRIVAL_FIRST + t - 15;
@@ -2928,7 +2931,7 @@ module reschen_raw_tb;
         end
         $display("copy arrival sweep, lane %0d, last beat against block start:%s", lane, outcomes);
         if (late_from < 0 || held_at < 0)
-          fail($sformatf("copy arrival sweep of lane %0d saw one outcome only:%s", lane, outcomes));
+          fail($sformatf("bench: copy arrival sweep of lane %0d saw one outcome only:%s", lane, outcomes));
         else if (held_at > late_from)
           fail($sformatf("lane %0d left a missed block's copy unassigned when its last beat came %0d cycles after the block's first sample pair, but assigned one that came %0d cycles after:%s",
                          lane, late_from, held_at, outcomes));
