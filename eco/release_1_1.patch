@@ -140,10 +140,10 @@ index 1a74dda..9f430db 100644
        end
        SEND: begin
 diff --git a/tb/reschen_raw_tb.sv b/tb/reschen_raw_tb.sv
-index f06edb1..403dc96 100644
+index 97c6117..276ef07 100644
 --- a/tb/reschen_raw_tb.sv
 +++ b/tb/reschen_raw_tb.sv
-@@ -391,6 +391,7 @@ module reschen_raw_tb;
+@@ -399,6 +399,7 @@ module reschen_raw_tb;
    int block_beats_taken [int];
    longint first_beat_after_reset;
    event fmt_taken;
@@ -151,7 +151,7 @@ index f06edb1..403dc96 100644
  
    // rewrite stream
    int rw_ready_mode;
-@@ -425,6 +426,7 @@ module reschen_raw_tb;
+@@ -433,6 +434,7 @@ module reschen_raw_tb;
      fmt_taken_last = '0;
      fmt_taken_cycle = 0;
      first_beat_after_reset = -1;
@@ -159,7 +159,7 @@ index f06edb1..403dc96 100644
      rw_ready_mode = 0;
      rw_low_first = -1;
      rw_low_last = -1;
-@@ -691,6 +693,10 @@ module reschen_raw_tb;
+@@ -710,6 +712,10 @@ module reschen_raw_tb;
          -> fmt_taken;
        end
  
@@ -170,7 +170,7 @@ index f06edb1..403dc96 100644
        // rewrite beat
        if (sampled_rw_valid) begin
          if (rw_holding) begin
-@@ -1039,6 +1045,25 @@ module reschen_raw_tb;
+@@ -1063,6 +1069,25 @@ module reschen_raw_tb;
          fail($sformatf("%s: %s of %h with size %0d completed without ERROR", what, write ? "write" : "read", address, size));
      endtask
  
@@ -196,7 +196,7 @@ index f06edb1..403dc96 100644
      // lane registers written by the bench keep their expected flag rules
      static task automatic set_threshold(input int lane, input int errored, input int burst);
        ahb_write(lane_register(lane, THRESHOLD), {16'd0, 8'(burst), 8'(errored)});
-@@ -2146,6 +2171,11 @@ module reschen_raw_tb;
+@@ -2170,6 +2195,11 @@ module reschen_raw_tb;
                fail($sformatf("read in the first cycle after hresetn: DISTANCE %0d reads %h, expected 12", lane, data));
              ahb_check(lane_register(lane, THRESHOLD), written[lane], 32'hffff, "threshold after a write cut by hresetn");
            end else if (pulse % 2 == 0) begin
@@ -208,7 +208,7 @@ index f06edb1..403dc96 100644
              value = {16'd0, 8'(random_range(0, 8)), 8'(random_range(0, 2))};
              ahb_transfer(1'b1, lane_register(lane, THRESHOLD), value, 3'd2, data, error, abandoned);
              if (error || abandoned)
-@@ -2228,7 +2258,7 @@ module reschen_raw_tb;
+@@ -2252,7 +2282,7 @@ module reschen_raw_tb;
  
        name = kind == LANE_READ ? $sformatf("lane %0d register read", sweep_lane)
               : kind == LANE_WRITE ? $sformatf("lane %0d register write", sweep_lane)
@@ -217,7 +217,7 @@ index f06edb1..403dc96 100644
        handshake_setup(kind);
        fork
          handshake_access(kind, data, error, abandoned);
-@@ -2241,8 +2271,14 @@ module reschen_raw_tb;
+@@ -2265,8 +2295,14 @@ module reschen_raw_tb;
        length = int'(($realtime - start) / clk_period) + 3;
        if (length < 16)
          length = 16;
@@ -234,7 +234,7 @@ index f06edb1..403dc96 100644
        channel_reset(8);
  
        okay = 0;
-@@ -2266,6 +2302,8 @@ module reschen_raw_tb;
+@@ -2290,6 +2326,8 @@ module reschen_raw_tb;
            erred++;
          else begin
            okay++;
@@ -243,7 +243,7 @@ index f06edb1..403dc96 100644
            if (kind == LANE_READ && data[15:0] != 16'h0a0b)
              fail($sformatf("%s with rst_n at cycle %0d: OKAY with %h", name, offset, data));
            if (kind == TOP_READ && (data & 32'h7f7f7f7f) != 32'h0100)
-@@ -2283,7 +2321,6 @@ module reschen_raw_tb;
+@@ -2307,7 +2345,6 @@ module reschen_raw_tb;
  
      static task automatic run_bridge();
        logic [11:0] read_only [$];
@@ -251,7 +251,7 @@ index f06edb1..403dc96 100644
        logic [31:0] data;
  
        watchdog_cycles = 200000;
-@@ -2293,7 +2330,7 @@ module reschen_raw_tb;
+@@ -2317,7 +2354,7 @@ module reschen_raw_tb;
        traffic_noise = 1;
        run_traffic("traffic before the register checks", 4'hf, 1, 2);
  
@@ -260,7 +260,7 @@ index f06edb1..403dc96 100644
        read_only.push_back(RW_STATUS);
        read_only.push_back(RW_OVERFLOW);
        read_only.push_back(FMT_DROPPED);
-@@ -2304,11 +2341,8 @@ module reschen_raw_tb;
+@@ -2328,11 +2365,8 @@ module reschen_raw_tb;
          read_only.push_back(lane_register(lane, LANE_STATUS));
          read_only.push_back(lane_register(lane, UNMATCHED));
        end
@@ -274,7 +274,7 @@ index f06edb1..403dc96 100644
  
        // read-write registers, each lane its own
        for (int lane = 0; lane < LANES; lane++) begin
-@@ -2373,6 +2407,7 @@ module reschen_raw_tb;
+@@ -2397,6 +2431,7 @@ module reschen_raw_tb;
        if (data[15:0] != 16'h0603)
          fail($sformatf("THRESHOLD 3 reads %h after a one-beat INCR write of 0603", data));
  
@@ -282,7 +282,7 @@ index f06edb1..403dc96 100644
        channel_reset(8);
        handshake_sweep(LANE_READ);
        handshake_sweep(LANE_WRITE);
-@@ -2384,6 +2419,78 @@ module reschen_raw_tb;
+@@ -2408,6 +2443,78 @@ module reschen_raw_tb;
        verdict_read_sweep();
      endtask
  
@@ -361,7 +361,7 @@ index f06edb1..403dc96 100644
      // Every block of these tracks is flagged, and a read of its lane's THRESHOLD starts 25 to 30 cycles after
      // the block's last sample pair. The read beat then reaches the lane within a few cycles of the verdict
      // beat, which must still go first. The lanes are 157 cycles apart so that each meets other hclk phases.
-@@ -3019,6 +3126,8 @@ module reschen_raw_tb;
+@@ -3222,6 +3329,8 @@ module reschen_raw_tb;
        ahb_write(lane_register(3, COEF_EVEN_LO), 32'h0102_0304);
        channel_reset(8);
        wait_reset_end();
@@ -370,7 +370,7 @@ index f06edb1..403dc96 100644
        check_reset_values("after the channel reset alone");
        program_lanes(2, 1, 12);
        run_traffic("first blocks after the channel reset alone", 4'hf, 1, 2);
-@@ -3030,6 +3139,10 @@ module reschen_raw_tb;
+@@ -3233,6 +3342,10 @@ module reschen_raw_tb;
        if (error || abandoned || data[15:0] != 16'h0102)
          fail($sformatf("THRESHOLD 0 read in the first cycle after hresetn: %s %h", error ? "ERROR" : "OKAY", data));
        check_counters("after the AHB reset alone");
