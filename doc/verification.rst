@@ -44,6 +44,8 @@ Write channel model
    For the ``framing`` run a block can also end its track three sample pairs into byte ``m``, so that it reached ``m`` bytes and reports ``128 - m`` errored bytes in one burst, or hold a hole of two or three cycles without a sample at byte 60, and a postamble can be cut to 8 sample pairs.
    A copy can also be written with no block on tape, so that it times out and returns as a missed and retired header with its data.
    A block can also carry exact ties for the detectors.
+   For ``framing``, byte 0 of a block framed by the flywheel can be a control code group other than K28.5 (K27.7, K23.7, K29.7 or K30.7), with the group's value in the copy's byte 0, or the group 110000 1110, which is no code group, preceded by a byte that leaves the running disparity positive.
+   For ``equalizer``, each even sample that stays in state 1 can be driven as 15 in place of 0.
    From bytes 10, 30, 50, 70, 90 and 110 on, each phase gets +1 in place of its next ideal 0, and after the next nonzero sample of that phase its next ideal 0 in state 0 (``p(k) = p(k-2) = 0``) is driven as -16.
    Both branches into state 0 then have the same sum, the tie goes to state 0 as the interface specifies, and the block decodes clean.
    The +1 moves the path metric by one, so successive ties meet different metric values, and the nonzero sample between restores the gap of 16 between the two metrics that the tie needs.
@@ -59,6 +61,7 @@ Rewrite stream checks
    For the stalls in ``resets``, ``rw_ready`` stays low until one to four more flagged blocks wait for their data, and then high until one to four blocks have returned their data, with 6 to 32 blocks waiting.
    A block is counted as waiting from the cycle in which its last sample pair is driven, so the count is never below the blocks held with data, the 44 data slots never run out and no header may carry the no-data bit.
    At the end, no expected header or data beat may be left.
+   The retired bit of the missed blocks in the copy arrival sweep of ``framing`` is taken as seen, and the sweep judges it.
    Counters are read over AHB and compared with the case file or with the model's own sums.
 
 Channel reset checks
@@ -77,21 +80,21 @@ Runs
    * - ``workload``
      - sustained traffic of the ``workload`` case, every block flagged, and the figure ``block_cycles``
    * - ``gaps``, ``missed``, ``noise``, ``overflow``
-     - the case of the same name, replayed and checked beat by beat
+     - the case of the same name, replayed and checked beat by beat, and in ``gaps`` the worst verify latency must equal the budget's total
    * - ``chanreset``
-     - ``rst_n`` for 8 cycles just after each of the 16 beats of a copy in turn: the short block that remains is dropped and counted, the next whole block is stored and verified, and the first formatter beat and an AHB write in the first cycle after the reset are taken (the write sets a threshold on which that block's flag depends). Then a channel reset in mid-traffic, held while a top read, a lane read, a lane write and a read-only write each get ERROR, followed by the same first-cycle accesses and verified traffic.
+     - ``rst_n`` for 8 cycles just after each of the 16 beats of a copy in turn: the short block that remains is dropped and counted, the next whole block is stored and verified, and the first formatter beat and an AHB write in the first cycle after the reset are taken (the write sets a threshold on which that block's flag depends). Then a channel reset in mid-traffic, held while a top read, a lane read, a lane write and a read-only write each get ERROR, followed by the same first-cycle accesses and verified traffic. Then copies on every lane whose last beat is offered in the cycle in which a register write or read reaches the down bus, repeated until one last beat of each lane has been held back by a register beat, and one copy per lane whose last beat's payload is on the port for about 20 cycles with ``fmt_valid`` low. ``COPIES_HELD`` must count each copy once. Last, after a channel reset, a track of seven blocks that starts in the same cycle on every lane, all flagged but the first blocks of lanes 1 to 3. ``rw_ready`` is low through the first three rounds, high until eight blocks have returned their data, and low again through the last four, so that data areas are taken again while a block still waits with its data. The headers of each round must leave in lane order, every data beat must be its block's own, and ``RW_OVERFLOW`` and ``RW_STATUS`` must end at 0.
    * - ``ahbreset``
-     - sixteen ``hresetn`` pulses of 4 ``hclk`` cycles during traffic on all lanes, each cutting an access in flight (a read, or a write of the value already held). The first eight fall 0 to 2 ``hclk`` cycles into the data phase, the other eight 3 ns after the edge that took the address, before the request can have left the slave. A write or a read is made in the first cycle after each release and must complete correctly, and every header and counter of the traffic must be as if no AHB reset had happened.
+     - sixteen ``hresetn`` pulses of 4 ``hclk`` cycles during traffic on all lanes, each cutting an access in flight (a read, or a write of the value already held). The first eight fall 0 to 2 ``hclk`` cycles into the data phase, the other eight 3 ns after the edge that took the address, before the request can have left the slave. A write or a read is made in the first cycle after each release and must complete correctly, and every header and counter of the traffic must be as if no AHB reset had happened. At the end, on lanes 0 and 1, a write whose address phase the master already drives while ``hresetn`` is low must be taken in the first cycle after the release, and ``THRESHOLD`` must then hold its data, not that of the write before it.
    * - ``bridge``
      - read-only registers ignore writes, read-write registers keep their own value in each lane with taps at or above the tap count reading 0, ERROR for sizes 0, 1 and 3, for misaligned and for unmapped addresses, a one-beat INCR burst. Then ``rst_n`` for 8 cycles starting at each ``clk`` cycle in turn of a lane register read, a lane register write, a top register read and a top register write, each giving ERROR or a correct OKAY without hanging, and the next access reading the reset value. Then verified traffic, and a track of 16 flagged blocks on every lane, the lanes 157 cycles apart, with a read of the lane's ``THRESHOLD`` started 25 to 30 cycles after each block's last sample pair, so that its read beat reaches the lane within a few cycles of the verdict beat. Every read must return its value and every header must meet the verify bound.
    * - ``resets``
      - both resets together at their minimum lengths from a random start, the reset value of every register, verified traffic, then ``rst_n`` alone and ``hresetn`` alone at their minimum lengths (registers and counters kept through ``hresetn``, with a read in its first cycle), the three drop rules on lane 2 with ``FMT_DROPPED`` and ``COPIES_HELD`` and random back-pressure on ``rw_ready``, a track of 40 flagged blocks on every lane under the stalls of ``rw_ready`` described above (``RW_OVERFLOW`` stays 0 and ``RW_STATUS`` returns to 0), and both resets together in mid-traffic
    * - ``equalizer``
-     - traffic on all lanes with one coefficient set after another, each a single tap on both phases (every tap position in turn, gains of 127, -128, 96, 64, -96, 48 and -64), which moves or scales the ideal samples and leaves every verdict known. Register reads run among half of the sets. Then 20 copies of each lane in turn time out with register reads of that lane among their copy and verdict beats, followed on that lane by a track of three blocks with a preamble of 24 groups: a clean block and one with an error in byte 127, both under the thresholds of 2 and 1, whose verdicts wait for the forwarding of the retired copies, and a block with five errored bytes that starts while those two verdicts wait. That block must not be assigned. Its copy must return after the 20 as a missed and retired header with its data, and the lane's ``UNMATCHED`` must have grown. Last, with the cursor tap alone at 64 and both thresholds at 0, a track of four clean blocks with exact detector ties on every lane, none of which may be flagged or count an errored byte.
+     - traffic on all lanes with one coefficient set after another, each a single tap on both phases (every tap position in turn, gains of 127, -128, 96, 64, -96, 48 and -64), which moves or scales the ideal samples and leaves every verdict known. Register reads run among half of the sets. Then 20 copies of each lane in turn time out with register reads of that lane among their copy and verdict beats, followed on that lane by a track of three blocks with a preamble of 24 groups: a clean block and one with an error in byte 127, both under the thresholds of 2 and 1, whose verdicts wait for the forwarding of the retired copies, and a block with five errored bytes that starts while those two verdicts wait. That block must not be assigned. Its copy must return after the 20 as a missed and retired header with its data, and the lane's ``UNMATCHED`` must have grown. Last, with the cursor tap alone at 64 and both thresholds at 0, a track of four clean blocks with exact detector ties on every lane, none of which may be flagged or count an errored byte. Then, with the cursor tap at 64 on both phases and the last even tap at -1, which leaves every ideal sample unchanged, two clean blocks on every lane under thresholds of 0, with every even sample that stays in state 1 driven as 15. The detector must take that branch from state 1 by its margin of two, so no block may be flagged. Then, after a channel reset, 36 copies per lane are held with ``DISTANCE`` at 200 and time out one after another when it is written to 0, two lanes at a time, and the first copy of each lane must return within 131 cycles (99 + 32) of the write. Last, two lone copies per lane, written eight ticks apart into slots 36 and 37 with ``DISTANCE`` at 0, must each return between 21 ticks and 23 ticks plus 99 cycles after their last beat.
    * - ``framing``
-     - two rounds on all lanes of a track whose last block is cut after byte 2 (reached 50, 37, 100 and 68, then 90, 19, 120 and 77 bytes), a track whose predicted block after the last one gets only byte 0 while the next track's first copy is already due (the block is dropped and the copy stays for its own block), holes of two and three cycles inside blocks, and errors in byte 127 alone that stay under the thresholds of 2 and 1
+     - two rounds on all lanes of a track whose last block is cut after byte 2 (reached 50, 37, 100 and 68, then 90, 19, 120 and 77 bytes), a track whose predicted block after the last one gets only byte 0 while the next track's first copy is already due (the block is dropped and the copy stays for its own block), holes of two and three cycles inside blocks, and errors in byte 127 alone that stay under the thresholds of 2 and 1. Then, under thresholds of 0, a track on every lane of a clean block and three blocks framed by the flywheel. The first has K27.7 at byte 0 and the second one of K23.7, K29.7 and K30.7, each matching its copy, and neither may count an errored byte. The third has 110000 1110 at byte 0 and must report exactly one errored byte. Last, with ``DISTANCE`` at 4, a track on every lane of six missed blocks, each followed by a clean block, in which each missed block's copy has its last formatter beat taken 39 to 44 cycles after the block's first sample pair, one cycle later in each trial. A copy held at the block's start must get its missed verdict, and a late copy returns as missed and retired when the next block's ID match retires it. No trial may be assigned after one that was not, and both outcomes must occur.
    * - ``testmode``
-     - ``test_mode`` at 1 and ``scan_en`` at 0 throughout: both resets, the reset value of every register, verified traffic, three ``rst_n`` pulses of 8 to 10 cycles with ``fmt_ready`` following the pin, ERROR for a lane read, a lane write and a top read during ``rst_n``, then on every lane a read started at each of 24 cycles around the release of ``rst_n`` (ERROR, or OKAY with the value before or after the reset, never a hang), the lane read sweep of ``bridge`` on lane 2, and verified traffic
+     - ``test_mode`` at 1 and ``scan_en`` at 0 throughout: both resets, the reset value of every register, verified traffic, three ``rst_n`` pulses of 8 to 10 cycles with ``fmt_ready`` following the pin, ERROR for a lane read, a lane write and a top read during ``rst_n``, then on every lane a read started at each of 24 cycles around the release of ``rst_n`` (ERROR, or OKAY with the value before or after the reset, never a hang), the lane read sweep of ``bridge`` on lane 2, and verified traffic, and, with no copy held, a track on every lane whose preamble of four D21.5 groups falls in a 21-cycle ``rst_n`` pulse and whose K28.5 reaches the pins at the first edge with ``rst_n`` high. ``UNMATCHED`` of every lane must then read 1, because the first sample pair after the reset starts the track
 
 The run ``resets`` is given ``+verilator+rand+reset+2`` with a seed, so that every variable of the design starts at a random value.
 The tap count is found by writing ones to the coefficient registers and reading them back, because a gate-level run has no RTL package.
@@ -104,6 +107,8 @@ The latency of a flagged block is the cycle in which its header beat is first pr
 A replayed case gives that cycle in ``expect_latency.hex``, and the write channel model marks the pair itself.
 Blocks retired by an ID match or by the time-out have no bound.
 N is the worst latency of the run, and any latency above 50 fails the run.
+A latency above the total of the specification's budget (48 cycles, 49 in release 2.0) also fails, and the worst latency of the ``gaps`` case must equal that total, because a block of the case meets both variable rows of the budget, a gap in the equalizer's look-ahead and three headers of other lanes ahead of its own.
+``+latency_budget=N`` sets another total, and ``make bench-fails`` requires ``gaps`` to fail with the other release's total.
 
 ``FIGURE block_cycles N`` is printed by the ``workload`` run.
 N is the largest number of cycles between successive headers of one lane whose blocks lie in the same track, so the gap between two tracks of the case is left out.
