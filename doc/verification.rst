@@ -175,6 +175,129 @@ The one branch missed at both levels was the copy store's push of a second waiti
 That track reaches it, because the verdicts of its first two blocks are decided while the 20 retired copies are still being forwarded.
 The verdict read sweep at the end of ``bridge`` was added because the track moved the register reads of ``equalizer`` off the verdict beats, after which the top's mutant run no longer caught a lane that takes a read beat in the same cycle as a verdict beat.
 
+Unit testbenches
+----------------
+
+The testbenches in ``tb/unit/`` check single units, one lane or the top's datapath on their own, with stimulus that the chip's ports cannot reach in a short run.
+``tb/unit/run_unit.sh`` builds one of them with Verilator from a release's ``rtl/`` and ``tb/unit/``, writes its vectors where it reads any, and runs it.
+A run passes only when the build succeeds and the testbench exits without error within 120 s, prints its ``PASS`` line and prints no line starting with ``FAIL``.
+The C++ is compiled without optimization, because every run takes under a second.
+Verilator 5.046 splits the long initial blocks of ``read_lane_tb`` into C functions that lose the sync variable of a ``fork``, so C function splitting is turned off (``--output-split-cfuncs 0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - units
+     - checks
+   * - ``ahb_bridge_tb``
+     - ``ahb_slave``, ``register_bridge``
+     - every AHB response and read value against a model of the top registers and the lanes, in single and back-to-back transfers, every ERROR case, access times, ``hresetn`` and the channel reset in every cycle of a handshake, both resets together, and a lane read that is never answered
+   * - ``lane_input_tb``
+     - ``lane_input``
+     - the registered sample pair and its valid in every cycle, across two channel resets
+   * - ``equalizer_tb``
+     - ``equalizer``
+     - both outputs and ``eq_valid`` in every cycle, with identity, shaping, saturating, rounding and extreme coefficients, gaps, track ends and channel resets
+   * - ``pr4_detector_tb``
+     - ``pr4_detector``
+     - every decided bit, with metric wraps, ties, gaps, track ends and a channel reset, and no error on noise-free tracks
+   * - ``decoder_8b10b_tb``
+     - ``decoder_8b10b``
+     - every data and control group of both columns, all 1,024 codes at both disparities, and a stream with bit errors, gaps and realigning commas
+   * - ``read_lane_tb``
+     - ``read_lane``
+     - nine tracks of encoded blocks against copies sent on the down bus, covering verdicts, errored bytes, bursts, forwarded words, latency, refused up-bus beats, register values and a channel reset during forwarding
+   * - ``top_datapath_tb``
+     - ``write_distributor``, ``rewrite_buffer``, ``rewrite_output``, ``lane_counters``
+     - the formatter, rewrite and register sides with four lane models, covering drop rules, the shared down bus, header order and timing, full-rate forwarding, the buffer and ring limits, stalls of the rewrite stream, the counters and channel resets
+
+``lane_input_tb``, ``equalizer_tb``, ``pr4_detector_tb`` and ``decoder_8b10b_tb`` read one line of vectors a cycle from ``tb/unit/golden_dsp.py``.
+The generator models each unit from the interface chapter, takes ``TAPS`` from the release's package and uses seed 1.
+The other three testbenches compute their own expectations.
+
+A unit that no release changes is run once.
+A run is built from one release's files and covers another release only where that release's copies of the run's RTL files, its testbench, the clock gate model and the generator are identical, and the script fails the run otherwise.
+The target names give the releases that each run covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - built from
+     - releases
+   * - ``unit-ahb_bridge-1.0``
+     - ``rtl/``
+     - 1.0
+   * - ``unit-ahb_bridge-1.1-2.0``
+     - ``build/eco1/src``
+     - 1.1, 2.0
+   * - ``unit-lane_input-1.0-1.1-2.0``, ``unit-pr4_detector-1.0-1.1-2.0``, ``unit-decoder_8b10b-1.0-1.1-2.0``
+     - ``rtl/``
+     - 1.0, 1.1, 2.0
+   * - ``unit-equalizer-1.0-1.1``, ``unit-read_lane-1.0-1.1``, ``unit-top_datapath-1.0-1.1``
+     - ``rtl/``
+     - 1.0, 1.1
+   * - ``unit-equalizer-2.0``, ``unit-read_lane-2.0``, ``unit-top_datapath-2.0``
+     - ``build/g125``
+     - 2.0
+
+``make unit-benches`` makes the copies of releases 1.1 and 2.0, runs every target even when one fails, and fails when any of them does.
+It takes about two minutes on four cores, nearly all of it in Verilator builds, and runs in CI.
+``make unit-benches-fails`` also runs in CI and requires every testbench to fail, with its own message, on one wrong expected value on release 1.0's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - wrong expectation
+   * - ``lane_input_tb``, ``equalizer_tb``, ``pr4_detector_tb``, ``decoder_8b10b_tb``
+     - one bit of one expected output, flipped by the generator's ``--corrupt``
+   * - ``ahb_bridge_tb``
+     - the lane registers' reset values with bit 0 inverted
+   * - ``read_lane_tb``
+     - 69 errored bytes expected for block H3, which has 68
+   * - ``top_datapath_tb``
+     - ``COPIES_HELD`` expected as 0x01010102 after the first four copies
+
+The equalizer testbench used to report 20 mismatches on the equalizer of every release, and the detector testbench reported one.
+The fault was in the generator.
+Its equalizer model kept its delay line across gaps of any length, and its detector model kept both path metrics.
+The interface chapter ends a track at the fourth cycle without a sample at a unit's input.
+At that point the equalizer's delay line is cleared and the pairs it still holds are dropped, and each detector clears both metrics and gives both states the survivor that the decision picks.
+The RTL of every release does exactly this.
+
+::
+
+   cycle 181: got 0 00 00, expected 1 0c 11
+   cycle 337: got 0 00 01, expected 1 0a 05
+   cycle 6118: got 1 1, expected 1 0
+
+Cycle 181 is the first pair after the 20-cycle gap of the identity section, where the model still equalized the last two pairs of the previous track.
+From cycle 337, at the start of the shaping section, the model's taps reached into the previous track.
+Cycle 6118 is the first decision of the tie track, which the model took from the previous track's metrics.
+Both models now restart at the track end.
+The shaping section also contains a gap of three cycles, which the delay line holds over, and one of four cycles, which ends the track.
+A model that ends a track one cycle early or late fails, and so does a detector model that lacks either half of the restart.
+With the fix, ``equalizer_tb`` and ``pr4_detector_tb`` pass on the RTL of every release, and generator seeds 1 to 8 pass as well.
+The unit testbenches run on RTL only, with ``scan_en`` at 0.
+
+Release designs
+---------------
+
+Every release must build the same design as at its release commit.
+``make same-design`` makes the copies of releases 1.1 and 2.0 (``make eco-src``, ``make grade-src``) and rebuilds each release commit's own copy in ``build/same_design`` from that commit's files and patches.
+The release commits are ``91ee5cb`` (1.0), ``86e1911`` (1.1) and ``2a7b275`` for release 2.0, whose build inputs equal those of ``393bc36``.
+It compares the RTL, the SDC constraints, the flow configuration and stage scripts of both levels, the make files, ``scripts/*.sh`` and ``doc/specification.rst``, and for releases 1.1 and 2.0 also the ECO scripts in ``eco/``.
+Release 1.0 is compared in the checkout, release 1.1 in ``build/eco1/src`` together with the checkout, and release 2.0 in ``build/g125``.
+Because the patched copies are compared, the RTL, constraint, flow and specification parts of both patches must stay as released, while their testbench and document parts may change.
+A make file, a script in ``scripts/`` or a hand-off script may differ only where ``scripts/same_design.txt`` names it for that release with its reason.
+Any other difference fails the target, as do a missing file and a release commit that the clone's history lacks.
+``make same-design-fails`` changes one RTL line in a copy of release 2.0 and requires the comparison to fail on that file.
+
+Every configuration in ``designs/`` must list the runs of ``tb/runs.txt`` in the same order, with ``+period_ns=8.0`` added in the grade's two.
+``make check-runs`` (``tb/check_runs.py``) checks this in CI, and ``make check-runs-fails`` requires it to fail on a copy of ``designs/`` in which one run is dropped.
+
 Waiting verdicts
 ----------------
 
