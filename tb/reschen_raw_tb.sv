@@ -462,6 +462,7 @@ module reschen_raw_tb;
   int latency_worst;
   int latency_budget;
   logic latency_on;
+  logic latency_quiet;
   longint last_header_cycle [LANES];
   int last_header_token [LANES];
   longint track_end [LANES][$];
@@ -802,6 +803,8 @@ module reschen_raw_tb;
           if (latency > latency_budget)
             fail($sformatf("verify latency %0d of lane %0d id %h above the budget of %0d cycles",
                            latency, lane, expected[55:40], latency_budget));
+          if (latency_quiet)
+            quiet_latency(int'(latency), lane, expected[55:40]);
         end
         if (!expected[58])
           pending_data.push_back(token);
@@ -1829,11 +1832,72 @@ module reschen_raw_tb;
       run_traffic("traffic after the channel reset", 4'hf, 1, 3);
     endtask
 
+    // The tick count restarts with the channel reset, so a copy written in the same cycle after two resets must
+    // time out and return its header in the same cycle, whatever the tick phase was before each reset. The
+    // second reset starts 28 cycles off the first one's tick phase.
+    static task automatic timeout_after_resets();
+      longint asserted;
+      longint first [LANES];
+
+      for (int pass = 0; pass < 2; pass++) begin
+        int tokens [LANES];
+        longint seen [LANES];
+        longint base;
+        int left;
+
+        @(tick);
+        while (pass == 1 && (cycle - asserted) % 64 != 28)
+          @(tick);
+        asserted = cycle;
+        channel_reset_assert();
+        wait_clk(8);
+        channel_reset_release();
+        wait_reset_end();
+        base = cycle;
+
+        // copies time out 22 ticks after their write with DISTANCE at 0
+        for (int lane = 0; lane < LANES; lane++)
+          ahb_write(lane_register(lane, DISTANCE), 0);
+        if (cycle > base + 250)
+          fail($sformatf("bench: DISTANCE writes after the reset ended only at cycle %0d of 250", cycle - base));
+        for (int lane = 0; lane < LANES; lane++) begin
+          tokens[lane] = lost_block(lane);
+          queue_copy(tokens[lane], base + 300 + 64 * lane);
+          expect_verdict(tokens[lane]);
+          seen[lane] = -1;
+        end
+
+        left = LANES;
+        while (left > 0 && cycle < base + 3000) begin
+          @(tick);
+          if (sampled_rw_valid && sampled_rw_header)
+            for (int lane = 0; lane < LANES; lane++)
+              if (seen[lane] < 0 && sampled_rw_id == token_id[tokens[lane]]) begin
+                seen[lane] = cycle - base;
+                left--;
+              end
+        end
+        wait_clk(300);
+        check_drained($sformatf("time-outs after reset %0d", pass + 1));
+
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (pass == 0)
+            first[lane] = seen[lane];
+          else if (seen[lane] != first[lane])
+            fail($sformatf("timed-out copy of lane %0d: header %0d cycles after the second reset, %0d after the first",
+                           lane, seen[lane], first[lane]));
+        end
+        $display("time-out headers after reset %0d at cycles %0d %0d %0d %0d", pass + 1, seen[0], seen[1], seen[2],
+                 seen[3]);
+      end
+    endtask
+
     static task automatic run_chanreset();
       watchdog_cycles = 200000;
       start_resets(1'b0);
       cut_block_sweep();
       mid_traffic_channel_reset();
+      timeout_after_resets();
     endtask
 
     // hresetn alone while the channel runs
@@ -2134,6 +2198,7 @@ module reschen_raw_tb;
       foreach (write_token[i])
         queue_copy(write_token[i], write_cycle[i]);
 
+      latency_quiet = 1'b1;
       for (int b = 0; b < SWEEP_BLOCKS; b++) begin
         for (int lane = 0; lane < LANES; lane++) begin
           int token;
@@ -2148,8 +2213,17 @@ module reschen_raw_tb;
         end
       end
       wait_traffic(200);
+      latency_quiet = 1'b0;
       check_drained("reads against verdict beats");
       check_counters("reads against verdict beats");
+    endtask
+
+    // With no gap in a block's look-ahead and no header of another lane ahead of its own, the budget has three
+    // header beats and one gap cycle to spare. A register read beat must not use them.
+    static task automatic quiet_latency(input int latency, input int lane, input logic [15:0] id);
+      if (latency > latency_budget - 4)
+        fail($sformatf("verify latency %0d of lane %0d id %h with no gap and no other header ahead, above %0d cycles",
+                       latency, lane, id, latency_budget - 4));
     endtask
 
     // malformed copies on lane 2 among good ones
@@ -2498,6 +2572,41 @@ module reschen_raw_tb;
         check_drained($sformatf("early ends, round %0d", round));
         check_counters($sformatf("early ends, round %0d", round));
       end
+      due_rule();
+    endtask
+
+    // With DISTANCE at 74 the head copy is due 64 ticks after its write. A block with an ID of no held copy
+    // starts 12 ticks after the write, so it is left unassigned and gets no verdict, and the block behind it
+    // takes the copy by its ID.
+    static task automatic due_rule();
+      longint write_cycle [$];
+      int write_token [$];
+      logic [31:0] unmatched [LANES];
+
+      program_lanes(2, 1, 74);
+      for (int lane = 0; lane < LANES; lane++)
+        ahb_read(lane_register(lane, UNMATCHED), unmatched[lane]);
+      @(tick);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int tokens [$];
+        longint starts [$];
+
+        tokens = {make_block(lane, CLEAN, 0, 1'b0, 1'b0), make_block(lane, CORRUPT, 5, 1'b1, 1'b0)};
+        push_idle(lane, 900 + 100 * lane);
+        track_gaps = 1'b1;
+        track_noise = traffic_noise;
+        write_track(lane, tokens, 4, 1, 1'b1, starts);
+        verified_expected[lane]--;
+        insert_copy(write_cycle, write_token, starts[0] - 768, tokens[1]);
+      end
+      foreach (write_token[i])
+        queue_copy(write_token[i], write_cycle[i]);
+      wait_traffic(200);
+      check_drained("block before the head copy is due");
+      check_counters("block before the head copy is due");
+      for (int lane = 0; lane < LANES; lane++)
+        ahb_check(lane_register(lane, UNMATCHED), unmatched[lane] + 1, 32'hffff,
+                  $sformatf("UNMATCHED %0d after a block before the head copy is due", lane));
     endtask
 
     // test mode: rst_n reaches every flop without the synchronizers
@@ -2667,6 +2776,7 @@ module reschen_raw_tb;
     latency_count = 0;
     latency_worst = 0;
     latency_on = 1'b1;
+    latency_quiet = 1'b0;
     // +latency_budget shows the check failing on another release's budget
     latency_budget = LATENCY_BUDGET;
     void'($value$plusargs("latency_budget=%d", latency_budget));
