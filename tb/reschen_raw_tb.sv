@@ -2596,6 +2596,7 @@ module reschen_raw_tb;
         track_gaps = 1'b1;
         track_noise = traffic_noise;
         write_track(lane, tokens, 4, 1, 1'b1, starts);
+        // no verdict for the first block
         verified_expected[lane]--;
         insert_copy(write_cycle, write_token, starts[0] - 768, tokens[1]);
       end
