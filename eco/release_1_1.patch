@@ -39,38 +39,15 @@ index 1e7fc58..de04be7 100644
       - the top's registers, kept from the verdict beats
  
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 6affb98..68b22a6 100644
+index 6affb98..6f9d78a 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -44,8 +44,6 @@ Write channel model
-    For the ``framing`` run a block can also end its track three sample pairs into byte ``m``, so that it reached ``m`` bytes and reports ``128 - m`` errored bytes in one burst, or hold a hole of two or three cycles without a sample at byte 60, and a postamble can be cut to 8 sample pairs.
-    A copy can also be written with no block on tape, so that it times out and returns as a missed and retired header with its data.
-    A block can also carry exact ties for the detectors.
--   For ``framing``, byte 0 of a block framed by the flywheel can be a control code group other than K28.5 (K27.7, K23.7, K29.7 or K30.7), with the group's value in the copy's byte 0, or the group 110000 1110, which is no code group, preceded by a byte that leaves the running disparity positive.
--   For ``equalizer``, each even sample that stays in state 1 can be driven as 15 in place of 0.
-    From bytes 10, 30, 50, 70, 90 and 110 on, each phase gets +1 in place of its next ideal 0, and after the next nonzero sample of that phase its next ideal 0 in state 0 (``p(k) = p(k-2) = 0``) is driven as -16.
-    Both branches into state 0 then have the same sum, the tie goes to state 0 as the interface specifies, and the block decodes clean.
-    The +1 moves the path metric by one, so successive ties meet different metric values, and the nonzero sample between restores the gap of 16 between the two metrics that the tie needs.
-@@ -61,7 +59,6 @@ Rewrite stream checks
-    For the stalls in ``resets``, ``rw_ready`` stays low until one to four more flagged blocks wait for their data, and then high until one to four blocks have returned their data, with 6 to 32 blocks waiting.
-    A block is counted as waiting from the cycle in which its last sample pair is driven, so the count is never below the blocks held with data, the 44 data slots never run out and no header may carry the no-data bit.
-    At the end, no expected header or data beat may be left.
--   The retired bit of the missed blocks in the copy arrival sweep of ``framing`` is taken as seen, and the sweep judges it.
-    Counters are read over AHB and compared with the case file or with the model's own sums.
- 
- Channel reset checks
-@@ -80,21 +77,21 @@ Runs
-    * - ``workload``
-      - sustained traffic of the ``workload`` case, every block flagged, and the figure ``block_cycles``
-    * - ``gaps``, ``missed``, ``noise``, ``overflow``
--     - the case of the same name, replayed and checked beat by beat, and in ``gaps`` the worst verify latency must equal the budget's total
-+     - the case of the same name, replayed and checked beat by beat
+@@ -84,11 +84,11 @@ Runs
     * - ``chanreset``
--     - ``rst_n`` for 8 cycles just after each of the 16 beats of a copy in turn: the short block that remains is dropped and counted, the next whole block is stored and verified, and the first formatter beat and an AHB write in the first cycle after the reset are taken (the write sets a threshold on which that block's flag depends). Then a channel reset in mid-traffic, held while a top read, a lane read, a lane write and a read-only write each get ERROR, followed by the same first-cycle accesses and verified traffic. Then copies on every lane whose last beat is offered in the cycle in which a register write or read reaches the down bus, repeated until one last beat of each lane has been held back by a register beat, and one copy per lane whose last beat's payload is on the port for about 20 cycles with ``fmt_valid`` low. ``COPIES_HELD`` must count each copy once. Last, after a channel reset, a track of seven blocks that starts in the same cycle on every lane, all flagged but the first blocks of lanes 1 to 3. ``rw_ready`` is low through the first three rounds, high until eight blocks have returned their data, and low again through the last four, so that data areas are taken again while a block still waits with its data. The headers of each round must leave in lane order, every data beat must be its block's own, and ``RW_OVERFLOW`` and ``RW_STATUS`` must end at 0.
-+     - ``rst_n`` for 8 cycles just after each of the 16 beats of a copy in turn: the short block that remains is dropped and counted, the next whole block is stored and verified, and the first formatter beat and an AHB write in the first cycle after the reset are taken (the write sets a threshold on which that block's flag depends). Then a channel reset in mid-traffic, held while a top read, a lane read, a lane write and a read-only write each get ERROR, followed by the same first-cycle accesses and verified traffic.
+      - ``rst_n`` for 8 cycles just after each of the 16 beats of a copy in turn: the short block that remains is dropped and counted, the next whole block is stored and verified, and the first formatter beat and an AHB write in the first cycle after the reset are taken (the write sets a threshold on which that block's flag depends). Then a channel reset in mid-traffic, held while a top read, a lane read, a lane write and a read-only write each get ERROR, followed by the same first-cycle accesses and verified traffic. Then copies on every lane whose last beat is offered in the cycle in which a register write or read reaches the down bus, repeated until one last beat of each lane has been held back by a register beat, and one copy per lane whose last beat's payload is on the port for about 20 cycles with ``fmt_valid`` low. ``COPIES_HELD`` must count each copy once. Last, after a channel reset, a track of seven blocks that starts in the same cycle on every lane, all flagged but the first blocks of lanes 1 to 3. ``rw_ready`` is low through the first three rounds, high until eight blocks have returned their data, and low again through the last four, so that data areas are taken again while a block still waits with its data. The headers of each round must leave in lane order, every data beat must be its block's own, and ``RW_OVERFLOW`` and ``RW_STATUS`` must end at 0.
     * - ``ahbreset``
 -     - sixteen ``hresetn`` pulses of 4 ``hclk`` cycles during traffic on all lanes, each cutting an access in flight (a read, or a write of the value already held). The first eight fall 0 to 2 ``hclk`` cycles into the data phase, the other eight 3 ns after the edge that took the address, before the request can have left the slave. A write or a read is made in the first cycle after each release and must complete correctly, and every header and counter of the traffic must be as if no AHB reset had happened. At the end, on lanes 0 and 1, a write whose address phase the master already drives while ``hresetn`` is low must be taken in the first cycle after the release, and ``THRESHOLD`` must then hold its data, not that of the write before it.
-+     - sixteen ``hresetn`` pulses of 4 ``hclk`` cycles during traffic on all lanes, each cutting an access in flight (a read, or a write of the value already held). The first eight fall 0 to 2 ``hclk`` cycles into the data phase, the other eight 3 ns after the edge that took the address, before the request can have left the slave. A write or a read is made in the first cycle after each release and must complete correctly, and every header and counter of the traffic must be as if no AHB reset had happened. After the third and seventh pulses that first access is a write to ``RW_OVERFLOW`` or to the lane's ``UNMATCHED``, which must complete with ERROR, and ``RW_OVERFLOW`` must still read 0 at the end.
++     - sixteen ``hresetn`` pulses of 4 ``hclk`` cycles during traffic on all lanes, each cutting an access in flight (a read, or a write of the value already held). The first eight fall 0 to 2 ``hclk`` cycles into the data phase, the other eight 3 ns after the edge that took the address, before the request can have left the slave. A write or a read is made in the first cycle after each release and must complete correctly, and every header and counter of the traffic must be as if no AHB reset had happened. After the third and seventh pulses that first access is a write to ``RW_OVERFLOW`` or to the lane's ``UNMATCHED``, which must complete with ERROR, and ``RW_OVERFLOW`` must still read 0 at the end. At the end, on lanes 0 and 1, a write whose address phase the master already drives while ``hresetn`` is low must be taken in the first cycle after the release, and ``THRESHOLD`` must then hold its data, not that of the write before it.
     * - ``bridge``
 -     - read-only registers ignore writes, read-write registers keep their own value in each lane with taps at or above the tap count reading 0, ERROR for sizes 0, 1 and 3, for misaligned and for unmapped addresses, a one-beat INCR burst. Then ``rst_n`` for 8 cycles starting at each ``clk`` cycle in turn of a lane register read, a lane register write, a top register read and a top register write, each giving ERROR or a correct OKAY without hanging, and the next access reading the reset value. Then verified traffic, and a track of 16 flagged blocks on every lane, the lanes 157 cycles apart, with a read of the lane's ``THRESHOLD`` started 25 to 30 cycles after each block's last sample pair, so that its read beat reaches the lane within a few cycles of the verdict beat. Every read must return its value and every header must meet the verify bound.
 +     - a write of its inverted value to every read-only register, which must complete with ERROR and leave the register unchanged (the counters hold the counts of the traffic before), read-write registers keep their own value in each lane with taps at or above the tap count reading 0, ERROR for sizes 0, 1 and 3, for misaligned and for unmapped addresses, a one-beat INCR burst. Then two streams of ten copies for lane 0. Writes to ``LANE_STATUS`` and ``UNMATCHED`` of every lane among the beats of the first must get ERROR and must not bring ``fmt_ready`` low while word 2 to 15 of a block is offered, and lane reads among the beats of the second must bring it low, which shows that a down-bus beat is seen. With the 20 copies held, writes to ``COPIES_HELD`` and ``LANE_STATUS`` of lane 0 leave them unchanged, and each lane has a refused write between a read and a ``THRESHOLD`` write, or between a ``DISTANCE`` write and a read, with both registers read back. Then ``rst_n`` for 8 cycles starting at each ``clk`` cycle in turn of a lane register read, a lane register write, a top register read and a write to ``COPIES_HELD``, each giving ERROR or a correct OKAY without hanging (ERROR in every cycle for the write), and the next access reading the reset value. Then verified traffic, and a track of 16 flagged blocks on every lane, the lanes 157 cycles apart, with a read of the lane's ``THRESHOLD`` started 25 to 30 cycles after each block's last sample pair, so that its read beat reaches the lane within a few cycles of the verdict beat. Every read must return its value and every header must meet the verify bound.
@@ -78,27 +55,9 @@ index 6affb98..68b22a6 100644
 -     - both resets together at their minimum lengths from a random start, the reset value of every register, verified traffic, then ``rst_n`` alone and ``hresetn`` alone at their minimum lengths (registers and counters kept through ``hresetn``, with a read in its first cycle), the three drop rules on lane 2 with ``FMT_DROPPED`` and ``COPIES_HELD`` and random back-pressure on ``rw_ready``, a track of 40 flagged blocks on every lane under the stalls of ``rw_ready`` described above (``RW_OVERFLOW`` stays 0 and ``RW_STATUS`` returns to 0), and both resets together in mid-traffic
 +     - both resets together at their minimum lengths from a random start, the reset value of every register, verified traffic, then ``rst_n`` alone and ``hresetn`` alone at their minimum lengths (registers and counters kept through ``hresetn``, with a read in its first cycle), a write to ``LANE_STATUS`` of lane 1 in the first cycle after ``rst_n`` and a second ``hresetn`` pulse with a write to ``VERIFIED`` of lane 0 in its first cycle, both completing with ERROR and changing nothing, the three drop rules on lane 2 with ``FMT_DROPPED`` and ``COPIES_HELD`` and random back-pressure on ``rw_ready``, a track of 40 flagged blocks on every lane under the stalls of ``rw_ready`` described above (``RW_OVERFLOW`` stays 0 and ``RW_STATUS`` returns to 0), and both resets together in mid-traffic
     * - ``equalizer``
--     - traffic on all lanes with one coefficient set after another, each a single tap on both phases (every tap position in turn, gains of 127, -128, 96, 64, -96, 48 and -64), which moves or scales the ideal samples and leaves every verdict known. Register reads run among half of the sets. Then 20 copies of each lane in turn time out with register reads of that lane among their copy and verdict beats, followed on that lane by a track of three blocks with a preamble of 24 groups: a clean block and one with an error in byte 127, both under the thresholds of 2 and 1, whose verdicts wait for the forwarding of the retired copies, and a block with five errored bytes that starts while those two verdicts wait. That block must not be assigned. Its copy must return after the 20 as a missed and retired header with its data, and the lane's ``UNMATCHED`` must have grown. Last, with the cursor tap alone at 64 and both thresholds at 0, a track of four clean blocks with exact detector ties on every lane, none of which may be flagged or count an errored byte. Then, with the cursor tap at 64 on both phases and the last even tap at -1, which leaves every ideal sample unchanged, two clean blocks on every lane under thresholds of 0, with every even sample that stays in state 1 driven as 15. The detector must take that branch from state 1 by its margin of two, so no block may be flagged. Then, after a channel reset, 36 copies per lane are held with ``DISTANCE`` at 200 and time out one after another when it is written to 0, two lanes at a time, and the first copy of each lane must return within 131 cycles (99 + 32) of the write. Last, two lone copies per lane, written eight ticks apart into slots 36 and 37 with ``DISTANCE`` at 0, must each return between 21 ticks and 23 ticks plus 99 cycles after their last beat.
-+     - traffic on all lanes with one coefficient set after another, each a single tap on both phases (every tap position in turn, gains of 127, -128, 96, 64, -96, 48 and -64), which moves or scales the ideal samples and leaves every verdict known. Register reads run among half of the sets. Then 20 copies of each lane in turn time out with register reads of that lane among their copy and verdict beats, followed on that lane by a track of three blocks with a preamble of 24 groups: a clean block and one with an error in byte 127, both under the thresholds of 2 and 1, whose verdicts wait for the forwarding of the retired copies, and a block with five errored bytes that starts while those two verdicts wait. That block must not be assigned. Its copy must return after the 20 as a missed and retired header with its data, and the lane's ``UNMATCHED`` must have grown. Last, with the cursor tap alone at 64 and both thresholds at 0, a track of four clean blocks with exact detector ties on every lane, none of which may be flagged or count an errored byte.
+      - traffic on all lanes with one coefficient set after another, each a single tap on both phases (every tap position in turn, gains of 127, -128, 96, 64, -96, 48 and -64), which moves or scales the ideal samples and leaves every verdict known. Register reads run among half of the sets. Then 20 copies of each lane in turn time out with register reads of that lane among their copy and verdict beats, followed on that lane by a track of three blocks with a preamble of 24 groups: a clean block and one with an error in byte 127, both under the thresholds of 2 and 1, whose verdicts wait for the forwarding of the retired copies, and a block with five errored bytes that starts while those two verdicts wait. That block must not be assigned. Its copy must return after the 20 as a missed and retired header with its data, and the lane's ``UNMATCHED`` must have grown. Last, with the cursor tap alone at 64 and both thresholds at 0, a track of four clean blocks with exact detector ties on every lane, none of which may be flagged or count an errored byte. Then, with the cursor tap at 64 on both phases and the last even tap at -1, which leaves every ideal sample unchanged, two clean blocks on every lane under thresholds of 0, with every even sample that stays in state 1 driven as 15. The detector must take that branch from state 1 by its margin of two, so no block may be flagged. Then, after a channel reset, 36 copies per lane are held with ``DISTANCE`` at 200 and time out one after another when it is written to 0, two lanes at a time, and the first copy of each lane must return within 131 cycles (99 + 32) of the write. Last, two lone copies per lane, written eight ticks apart into slots 36 and 37 with ``DISTANCE`` at 0, must each return between 21 ticks and 23 ticks plus 99 cycles after their last beat.
     * - ``framing``
--     - two rounds on all lanes of a track whose last block is cut after byte 2 (reached 50, 37, 100 and 68, then 90, 19, 120 and 77 bytes), a track whose predicted block after the last one gets only byte 0 while the next track's first copy is already due (the block is dropped and the copy stays for its own block), holes of two and three cycles inside blocks, and errors in byte 127 alone that stay under the thresholds of 2 and 1. Then, under thresholds of 0, a track on every lane of a clean block and three blocks framed by the flywheel. The first has K27.7 at byte 0 and the second one of K23.7, K29.7 and K30.7, each matching its copy, and neither may count an errored byte. The third has 110000 1110 at byte 0 and must report exactly one errored byte. Last, with ``DISTANCE`` at 4, a track on every lane of six missed blocks, each followed by a clean block, in which each missed block's copy has its last formatter beat taken 39 to 44 cycles after the block's first sample pair, one cycle later in each trial. A copy held at the block's start must get its missed verdict, and a late copy returns as missed and retired when the next block's ID match retires it. No trial may be assigned after one that was not, and both outcomes must occur.
-+     - two rounds on all lanes of a track whose last block is cut after byte 2 (reached 50, 37, 100 and 68, then 90, 19, 120 and 77 bytes), a track whose predicted block after the last one gets only byte 0 while the next track's first copy is already due (the block is dropped and the copy stays for its own block), holes of two and three cycles inside blocks, and errors in byte 127 alone that stay under the thresholds of 2 and 1
-    * - ``testmode``
--     - ``test_mode`` at 1 and ``scan_en`` at 0 throughout: both resets, the reset value of every register, verified traffic, three ``rst_n`` pulses of 8 to 10 cycles with ``fmt_ready`` following the pin, ERROR for a lane read, a lane write and a top read during ``rst_n``, then on every lane a read started at each of 24 cycles around the release of ``rst_n`` (ERROR, or OKAY with the value before or after the reset, never a hang), the lane read sweep of ``bridge`` on lane 2, and verified traffic, and, with no copy held, a track on every lane whose preamble of four D21.5 groups falls in a 21-cycle ``rst_n`` pulse and whose K28.5 reaches the pins at the first edge with ``rst_n`` high. ``UNMATCHED`` of every lane must then read 1, because the first sample pair after the reset starts the track
-+     - ``test_mode`` at 1 and ``scan_en`` at 0 throughout: both resets, the reset value of every register, verified traffic, three ``rst_n`` pulses of 8 to 10 cycles with ``fmt_ready`` following the pin, ERROR for a lane read, a lane write and a top read during ``rst_n``, then on every lane a read started at each of 24 cycles around the release of ``rst_n`` (ERROR, or OKAY with the value before or after the reset, never a hang), the lane read sweep of ``bridge`` on lane 2, and verified traffic
- 
- The run ``resets`` is given ``+verilator+rand+reset+2`` with a seed, so that every variable of the design starts at a random value.
- The tap count is found by writing ones to the coefficient registers and reading them back, because a gate-level run has no RTL package.
-@@ -107,8 +104,6 @@ The latency of a flagged block is the cycle in which its header beat is first pr
- A replayed case gives that cycle in ``expect_latency.hex``, and the write channel model marks the pair itself.
- Blocks retired by an ID match or by the time-out have no bound.
- N is the worst latency of the run, and any latency above 50 fails the run.
--A latency above the total of the specification's budget (48 cycles, 49 in release 2.0) also fails, and the worst latency of the ``gaps`` case must equal that total, because a block of the case meets both variable rows of the budget, a gap in the equalizer's look-ahead and three headers of other lanes ahead of its own.
--``+latency_budget=N`` sets another total, and ``make bench-fails`` requires ``gaps`` to fail with the other release's total.
- 
- ``FIGURE block_cycles N`` is printed by the ``workload`` run.
- N is the largest number of cycles between successive headers of one lane whose blocks lie in the same track, so the gap between two tracks of the case is left out.
-@@ -141,6 +136,9 @@ Not checked
+@@ -141,6 +141,9 @@ Not checked
  -----------
  
  The testbench does not look inside the design, so the verdict order of different lanes in one cycle, the down and up buses and the SRAM order of requests are seen only through their effect on the rewrite stream and the counters.
@@ -108,137 +67,7 @@ index 6affb98..68b22a6 100644
  The directed runs do not check the value of ``UNMATCHED``, because a block that the flywheel predicts after the last block of a track may or may not count there.
  ``equalizer`` checks only that it grows across the block left unassigned.
  Scan shift is not exercised, and ``scan_en`` is held at 0. ``test_mode`` is 1 only in the run ``testmode``.
-@@ -175,129 +173,6 @@ The one branch missed at both levels was the copy store's push of a second waiti
- That track reaches it, because the verdicts of its first two blocks are decided while the 20 retired copies are still being forwarded.
- The verdict read sweep at the end of ``bridge`` was added because the track moved the register reads of ``equalizer`` off the verdict beats, after which the top's mutant run no longer caught a lane that takes a read beat in the same cycle as a verdict beat.
- 
--Unit testbenches
------------------
--
--The testbenches in ``tb/unit/`` check single units, one lane or the top's datapath on their own, with stimulus that the chip's ports cannot reach in a short run.
--``tb/unit/run_unit.sh`` builds one of them with Verilator from a release's ``rtl/`` and ``tb/unit/``, writes its vectors where it reads any, and runs it.
--A run passes only when the build succeeds and the testbench exits without error within 120 s, prints its ``PASS`` line and prints no line starting with ``FAIL``.
--The C++ is compiled without optimization, because every run takes under a second.
--Verilator 5.046 splits the long initial blocks of ``read_lane_tb`` into C functions that lose the sync variable of a ``fork``, so C function splitting is turned off (``--output-split-cfuncs 0``).
--
--.. list-table::
--   :header-rows: 1
--
--   * - testbench
--     - units
--     - checks
--   * - ``ahb_bridge_tb``
--     - ``ahb_slave``, ``register_bridge``
--     - every AHB response and read value against a model of the top registers and the lanes, in single and back-to-back transfers, every ERROR case, access times, ``hresetn`` and the channel reset in every cycle of a handshake, both resets together, and a lane read that is never answered
--   * - ``lane_input_tb``
--     - ``lane_input``
--     - the registered sample pair and its valid in every cycle, across two channel resets
--   * - ``equalizer_tb``
--     - ``equalizer``
--     - both outputs and ``eq_valid`` in every cycle, with identity, shaping, saturating, rounding and extreme coefficients, gaps, track ends and channel resets
--   * - ``pr4_detector_tb``
--     - ``pr4_detector``
--     - every decided bit, with metric wraps, ties, gaps, track ends and a channel reset, and no error on noise-free tracks
--   * - ``decoder_8b10b_tb``
--     - ``decoder_8b10b``
--     - every data and control group of both columns, all 1,024 codes at both disparities, and a stream with bit errors, gaps and realigning commas
--   * - ``read_lane_tb``
--     - ``read_lane``
--     - nine tracks of encoded blocks against copies sent on the down bus, covering verdicts, errored bytes, bursts, forwarded words, latency, refused up-bus beats, register values and a channel reset during forwarding
--   * - ``top_datapath_tb``
--     - ``write_distributor``, ``rewrite_buffer``, ``rewrite_output``, ``lane_counters``
--     - the formatter, rewrite and register sides with four lane models, covering drop rules, the shared down bus, header order and timing, full-rate forwarding, the buffer and ring limits, stalls of the rewrite stream, the counters and channel resets
--
--``lane_input_tb``, ``equalizer_tb``, ``pr4_detector_tb`` and ``decoder_8b10b_tb`` read one line of vectors a cycle from ``tb/unit/golden_dsp.py``.
--The generator models each unit from the interface chapter, takes ``TAPS`` from the release's package and uses seed 1.
--The other three testbenches compute their own expectations.
--
--A unit that no release changes is run once.
--A run is built from one release's files and covers another release only where that release's copies of the run's RTL files, its testbench, the clock gate model and the generator are identical, and the script fails the run otherwise.
--The target names give the releases that each run covers.
--
--.. list-table::
--   :header-rows: 1
--
--   * - target
--     - built from
--     - releases
--   * - ``unit-ahb_bridge-1.0``
--     - ``rtl/``
--     - 1.0
--   * - ``unit-ahb_bridge-1.1-2.0``
--     - ``build/eco1/src``
--     - 1.1, 2.0
--   * - ``unit-lane_input-1.0-1.1-2.0``, ``unit-pr4_detector-1.0-1.1-2.0``, ``unit-decoder_8b10b-1.0-1.1-2.0``
--     - ``rtl/``
--     - 1.0, 1.1, 2.0
--   * - ``unit-equalizer-1.0-1.1``, ``unit-read_lane-1.0-1.1``, ``unit-top_datapath-1.0-1.1``
--     - ``rtl/``
--     - 1.0, 1.1
--   * - ``unit-equalizer-2.0``, ``unit-read_lane-2.0``, ``unit-top_datapath-2.0``
--     - ``build/g125``
--     - 2.0
--
--``make unit-benches`` makes the copies of releases 1.1 and 2.0, runs every target even when one fails, and fails when any of them does.
--It takes about two minutes on four cores, nearly all of it in Verilator builds, and runs in CI.
--``make unit-benches-fails`` also runs in CI and requires every testbench to fail, with its own message, on one wrong expected value on release 1.0's RTL.
--
--.. list-table::
--   :header-rows: 1
--
--   * - testbench
--     - wrong expectation
--   * - ``lane_input_tb``, ``equalizer_tb``, ``pr4_detector_tb``, ``decoder_8b10b_tb``
--     - one bit of one expected output, flipped by the generator's ``--corrupt``
--   * - ``ahb_bridge_tb``
--     - the lane registers' reset values with bit 0 inverted
--   * - ``read_lane_tb``
--     - 69 errored bytes expected for block H3, which has 68
--   * - ``top_datapath_tb``
--     - ``COPIES_HELD`` expected as 0x01010102 after the first four copies
--
--The equalizer testbench used to report 20 mismatches on the equalizer of every release, and the detector testbench reported one.
--The fault was in the generator.
--Its equalizer model kept its delay line across gaps of any length, and its detector model kept both path metrics.
--The interface chapter ends a track at the fourth cycle without a sample at a unit's input.
--At that point the equalizer's delay line is cleared and the pairs it still holds are dropped, and each detector clears both metrics and gives both states the survivor that the decision picks.
--The RTL of every release does exactly this.
--
--::
--
--   cycle 181: got 0 00 00, expected 1 0c 11
--   cycle 337: got 0 00 01, expected 1 0a 05
--   cycle 6118: got 1 1, expected 1 0
--
--Cycle 181 is the first pair after the 20-cycle gap of the identity section, where the model still equalized the last two pairs of the previous track.
--From cycle 337, at the start of the shaping section, the model's taps reached into the previous track.
--Cycle 6118 is the first decision of the tie track, which the model took from the previous track's metrics.
--Both models now restart at the track end.
--The shaping section also contains a gap of three cycles, which the delay line holds over, and one of four cycles, which ends the track.
--A model that ends a track one cycle early or late fails, and so does a detector model that lacks either half of the restart.
--With the fix, ``equalizer_tb`` and ``pr4_detector_tb`` pass on the RTL of every release, and generator seeds 1 to 8 pass as well.
--The unit testbenches run on RTL only, with ``scan_en`` at 0.
--
--Release designs
-----------------
--
--Every release must build the same design as at its release commit.
--``make same-design`` makes the copies of releases 1.1 and 2.0 (``make eco-src``, ``make grade-src``) and rebuilds each release commit's own copy in ``build/same_design`` from that commit's files and patches.
--The release commits are ``91ee5cb`` (1.0), ``86e1911`` (1.1) and ``2a7b275`` for release 2.0, whose build inputs equal those of ``393bc36``.
--It compares the RTL, the SDC constraints, the flow configuration and stage scripts of both levels, the make files, ``scripts/*.sh`` and ``doc/specification.rst``, and for releases 1.1 and 2.0 also the ECO scripts in ``eco/``.
--Release 1.0 is compared in the checkout, release 1.1 in ``build/eco1/src`` together with the checkout, and release 2.0 in ``build/g125``.
--Because the patched copies are compared, the RTL, constraint, flow and specification parts of both patches must stay as released, while their testbench and document parts may change.
--A make file, a script in ``scripts/`` or a hand-off script may differ only where ``scripts/same_design.txt`` names it for that release with its reason.
--Any other difference fails the target, as do a missing file and a release commit that the clone's history lacks.
--``make same-design-fails`` changes one RTL line in a copy of release 2.0 and requires the comparison to fail on that file.
--
--Every configuration in ``designs/`` must list the runs of ``tb/runs.txt`` in the same order, with ``+period_ns=8.0`` added in the grade's two.
--``make check-runs`` (``tb/check_runs.py``) checks this in CI, and ``make check-runs-fails`` requires it to fail on a copy of ``designs/`` in which one run is dropped.
--
- Waiting verdicts
- ----------------
- 
-@@ -322,6 +197,29 @@ With the bench built as ``tb/run_bench.sh`` builds it, ``build/bench/obj/Vresche
+@@ -322,6 +325,29 @@ With the bench built as ``tb/run_bench.sh`` builds it, ``build/bench/obj/Vresche
     ...
     BENCH FAIL with 16 errors
  
@@ -311,7 +140,7 @@ index 1a74dda..9f430db 100644
        end
        SEND: begin
 diff --git a/tb/reschen_raw_tb.sv b/tb/reschen_raw_tb.sv
-index 800dafa..276ef07 100644
+index 800dafa..a855757 100644
 --- a/tb/reschen_raw_tb.sv
 +++ b/tb/reschen_raw_tb.sv
 @@ -399,6 +399,7 @@ module reschen_raw_tb;
@@ -330,15 +159,7 @@ index 800dafa..276ef07 100644
      rw_ready_mode = 0;
      rw_low_first = -1;
      rw_low_last = -1;
-@@ -482,7 +484,6 @@ module reschen_raw_tb;
-   int latency_worst;
-   int latency_budget;
-   logic latency_on;
--  logic latency_quiet;
-   longint last_header_cycle [LANES];
-   int last_header_token [LANES];
-   longint track_end [LANES][$];
-@@ -711,6 +712,10 @@ module reschen_raw_tb;
+@@ -711,6 +713,10 @@ module reschen_raw_tb;
          -> fmt_taken;
        end
  
@@ -349,16 +170,7 @@ index 800dafa..276ef07 100644
        // rewrite beat
        if (sampled_rw_valid) begin
          if (rw_holding) begin
-@@ -843,8 +848,6 @@ module reschen_raw_tb;
-           if (latency > latency_budget)
-             fail($sformatf("verify latency %0d of lane %0d id %h above the budget of %0d cycles",
-                            latency, lane, expected[55:40], latency_budget));
--          if (latency_quiet)
--            quiet_latency(int'(latency), lane, expected[55:40]);
-         end
-         if (!expected[58])
-           pending_data.push_back(token);
-@@ -1066,6 +1069,25 @@ module reschen_raw_tb;
+@@ -1066,6 +1072,25 @@ module reschen_raw_tb;
          fail($sformatf("%s: %s of %h with size %0d completed without ERROR", what, write ? "write" : "read", address, size));
      endtask
  
@@ -384,82 +196,7 @@ index 800dafa..276ef07 100644
      // lane registers written by the bench keep their expected flag rules
      static task automatic set_threshold(input int lane, input int errored, input int burst);
        ahb_write(lane_register(lane, THRESHOLD), {16'd0, 8'(burst), 8'(errored)});
-@@ -1895,66 +1917,6 @@ module reschen_raw_tb;
-       run_traffic("traffic after the channel reset", 4'hf, 1, 3);
-     endtask
- 
--    // The tick count restarts with the channel reset, so a copy written in the same cycle after two resets must
--    // time out and return its header in the same cycle, whatever the tick phase was before each reset. The
--    // second reset starts 28 cycles off the first one's tick phase.
--    static task automatic timeout_after_resets();
--      longint asserted;
--      longint first [LANES];
--
--      for (int pass = 0; pass < 2; pass++) begin
--        int tokens [LANES];
--        longint seen [LANES];
--        longint base;
--        int left;
--
--        @(tick);
--        while (pass == 1 && (cycle - asserted) % 64 != 28)
--          @(tick);
--        asserted = cycle;
--        channel_reset_assert();
--        wait_clk(8);
--        channel_reset_release();
--        wait_reset_end();
--        base = cycle;
--
--        // copies time out 22 ticks after their write with DISTANCE at 0
--        for (int lane = 0; lane < LANES; lane++)
--          ahb_write(lane_register(lane, DISTANCE), 0);
--        if (cycle > base + 250)
--          fail($sformatf("bench: DISTANCE writes after the reset ended only at cycle %0d of 250", cycle - base));
--        for (int lane = 0; lane < LANES; lane++) begin
--          tokens[lane] = lost_block(lane);
--          queue_copy(tokens[lane], base + 300 + 64 * lane);
--          expect_verdict(tokens[lane]);
--          seen[lane] = -1;
--        end
--
--        left = LANES;
--        while (left > 0 && cycle < base + 3000) begin
--          @(tick);
--          if (sampled_rw_valid && sampled_rw_header)
--            for (int lane = 0; lane < LANES; lane++)
--              if (seen[lane] < 0 && sampled_rw_id == token_id[tokens[lane]]) begin
--                seen[lane] = cycle - base;
--                left--;
--              end
--        end
--        wait_clk(300);
--        check_drained($sformatf("time-outs after reset %0d", pass + 1));
--
--        for (int lane = 0; lane < LANES; lane++) begin
--          if (pass == 0)
--            first[lane] = seen[lane];
--          else if (seen[lane] != first[lane])
--            fail($sformatf("timed-out copy of lane %0d: header %0d cycles after the second reset, %0d after the first",
--                           lane, seen[lane], first[lane]));
--        end
--        $display("time-out headers after reset %0d at cycles %0d %0d %0d %0d", pass + 1, seen[0], seen[1], seen[2],
--                 seen[3]);
--      end
--    endtask
--
-     static task automatic run_chanreset();
-       watchdog_cycles = 200000;
-       start_resets(1'b0);
-@@ -1962,7 +1924,6 @@ module reschen_raw_tb;
-       mid_traffic_channel_reset();
-       copy_beats_meet_registers();
-       lanes_in_step();
--      timeout_after_resets();
-     endtask
- 
-     // Every copy must be counted once in COPIES_HELD, also when a register beat holds its last beat back.
-@@ -2234,6 +2195,11 @@ module reschen_raw_tb;
+@@ -2234,6 +2259,11 @@ module reschen_raw_tb;
                fail($sformatf("read in the first cycle after hresetn: DISTANCE %0d reads %h, expected 12", lane, data));
              ahb_check(lane_register(lane, THRESHOLD), written[lane], 32'hffff, "threshold after a write cut by hresetn");
            end else if (pulse % 2 == 0) begin
@@ -471,7 +208,7 @@ index 800dafa..276ef07 100644
              value = {16'd0, 8'(random_range(0, 8)), 8'(random_range(0, 2))};
              ahb_transfer(1'b1, lane_register(lane, THRESHOLD), value, 3'd2, data, error, abandoned);
              if (error || abandoned)
-@@ -2316,7 +2282,7 @@ module reschen_raw_tb;
+@@ -2316,7 +2346,7 @@ module reschen_raw_tb;
  
        name = kind == LANE_READ ? $sformatf("lane %0d register read", sweep_lane)
               : kind == LANE_WRITE ? $sformatf("lane %0d register write", sweep_lane)
@@ -480,7 +217,7 @@ index 800dafa..276ef07 100644
        handshake_setup(kind);
        fork
          handshake_access(kind, data, error, abandoned);
-@@ -2329,8 +2295,14 @@ module reschen_raw_tb;
+@@ -2329,8 +2359,14 @@ module reschen_raw_tb;
        length = int'(($realtime - start) / clk_period) + 3;
        if (length < 16)
          length = 16;
@@ -497,7 +234,7 @@ index 800dafa..276ef07 100644
        channel_reset(8);
  
        okay = 0;
-@@ -2354,6 +2326,8 @@ module reschen_raw_tb;
+@@ -2354,6 +2390,8 @@ module reschen_raw_tb;
            erred++;
          else begin
            okay++;
@@ -506,7 +243,7 @@ index 800dafa..276ef07 100644
            if (kind == LANE_READ && data[15:0] != 16'h0a0b)
              fail($sformatf("%s with rst_n at cycle %0d: OKAY with %h", name, offset, data));
            if (kind == TOP_READ && (data & 32'h7f7f7f7f) != 32'h0100)
-@@ -2371,7 +2345,6 @@ module reschen_raw_tb;
+@@ -2371,7 +2409,6 @@ module reschen_raw_tb;
  
      static task automatic run_bridge();
        logic [11:0] read_only [$];
@@ -514,7 +251,7 @@ index 800dafa..276ef07 100644
        logic [31:0] data;
  
        watchdog_cycles = 200000;
-@@ -2381,7 +2354,7 @@ module reschen_raw_tb;
+@@ -2381,7 +2418,7 @@ module reschen_raw_tb;
        traffic_noise = 1;
        run_traffic("traffic before the register checks", 4'hf, 1, 2);
  
@@ -523,7 +260,7 @@ index 800dafa..276ef07 100644
        read_only.push_back(RW_STATUS);
        read_only.push_back(RW_OVERFLOW);
        read_only.push_back(FMT_DROPPED);
-@@ -2392,11 +2365,8 @@ module reschen_raw_tb;
+@@ -2392,11 +2429,8 @@ module reschen_raw_tb;
          read_only.push_back(lane_register(lane, LANE_STATUS));
          read_only.push_back(lane_register(lane, UNMATCHED));
        end
@@ -537,7 +274,7 @@ index 800dafa..276ef07 100644
  
        // read-write registers, each lane its own
        for (int lane = 0; lane < LANES; lane++) begin
-@@ -2461,6 +2431,7 @@ module reschen_raw_tb;
+@@ -2461,6 +2495,7 @@ module reschen_raw_tb;
        if (data[15:0] != 16'h0603)
          fail($sformatf("THRESHOLD 3 reads %h after a one-beat INCR write of 0603", data));
  
@@ -545,7 +282,7 @@ index 800dafa..276ef07 100644
        channel_reset(8);
        handshake_sweep(LANE_READ);
        handshake_sweep(LANE_WRITE);
-@@ -2472,6 +2443,78 @@ module reschen_raw_tb;
+@@ -2472,6 +2507,78 @@ module reschen_raw_tb;
        verdict_read_sweep();
      endtask
  
@@ -624,85 +361,7 @@ index 800dafa..276ef07 100644
      // Every block of these tracks is flagged, and a read of its lane's THRESHOLD starts 25 to 30 cycles after
      // the block's last sample pair. The read beat then reaches the lane within a few cycles of the verdict
      // beat, which must still go first. The lanes are 157 cycles apart so that each meets other hclk phases.
-@@ -2496,7 +2539,6 @@ module reschen_raw_tb;
-       foreach (write_token[i])
-         queue_copy(write_token[i], write_cycle[i]);
- 
--      latency_quiet = 1'b1;
-       for (int b = 0; b < SWEEP_BLOCKS; b++) begin
-         for (int lane = 0; lane < LANES; lane++) begin
-           int token;
-@@ -2511,19 +2553,10 @@ module reschen_raw_tb;
-         end
-       end
-       wait_traffic(200);
--      latency_quiet = 1'b0;
-       check_drained("reads against verdict beats");
-       check_counters("reads against verdict beats");
-     endtask
- 
--    // With no gap in a block's look-ahead and no header of another lane ahead of its own, the budget has three
--    // header beats and one gap cycle to spare. A register read beat must not use them.
--    static task automatic quiet_latency(input int latency, input int lane, input logic [15:0] id);
--      if (latency > latency_budget - 4)
--        fail($sformatf("verify latency %0d of lane %0d id %h with no gap and no other header ahead, above %0d cycles",
--                       latency, lane, id, latency_budget - 4));
--    endtask
--
-     // malformed copies on lane 2 among good ones
-     static task automatic drop_rules();
-       int good [$];
-@@ -3015,7 +3048,6 @@ module reschen_raw_tb;
-       end
-       control_openings();
-       arrival_sweep();
--      due_rule();
-     endtask
- 
-     // a block framed by the flywheel whose byte 0 on tape is another control group, with that group's
-@@ -3142,41 +3174,6 @@ module reschen_raw_tb;
-       end
-     endtask
- 
--    // With DISTANCE at 74 the head copy is due 64 ticks after its write. A block with an ID of no held copy
--    // starts 12 ticks after the write, so it is left unassigned and gets no verdict, and the block behind it
--    // takes the copy by its ID.
--    static task automatic due_rule();
--      longint write_cycle [$];
--      int write_token [$];
--      logic [31:0] unmatched [LANES];
--
--      program_lanes(2, 1, 74);
--      for (int lane = 0; lane < LANES; lane++)
--        ahb_read(lane_register(lane, UNMATCHED), unmatched[lane]);
--      @(tick);
--      for (int lane = 0; lane < LANES; lane++) begin
--        int tokens [$];
--        longint starts [$];
--
--        tokens = {make_block(lane, CLEAN, 0, 1'b0, 1'b0), make_block(lane, CORRUPT, 5, 1'b1, 1'b0)};
--        push_idle(lane, 900 + 100 * lane);
--        track_gaps = 1'b1;
--        track_noise = traffic_noise;
--        write_track(lane, tokens, 4, 1, 1'b1, starts);
--        // no verdict for the first block
--        verified_expected[lane]--;
--        insert_copy(write_cycle, write_token, starts[0] - 768, tokens[1]);
--      end
--      foreach (write_token[i])
--        queue_copy(write_token[i], write_cycle[i]);
--      wait_traffic(200);
--      check_drained("block before the head copy is due");
--      check_counters("block before the head copy is due");
--      for (int lane = 0; lane < LANES; lane++)
--        ahb_check(lane_register(lane, UNMATCHED), unmatched[lane] + 1, 32'hffff,
--                  $sformatf("UNMATCHED %0d after a block before the head copy is due", lane));
--    endtask
--
-     // test mode: rst_n reaches every flop without the synchronizers
-     static task automatic release_sweep(input int lane);
-       int okay;
-@@ -3332,6 +3329,8 @@ module reschen_raw_tb;
+@@ -3332,6 +3439,8 @@ module reschen_raw_tb;
        ahb_write(lane_register(3, COEF_EVEN_LO), 32'h0102_0304);
        channel_reset(8);
        wait_reset_end();
@@ -711,7 +370,7 @@ index 800dafa..276ef07 100644
        check_reset_values("after the channel reset alone");
        program_lanes(2, 1, 12);
        run_traffic("first blocks after the channel reset alone", 4'hf, 1, 2);
-@@ -3343,6 +3342,10 @@ module reschen_raw_tb;
+@@ -3343,6 +3452,10 @@ module reschen_raw_tb;
        if (error || abandoned || data[15:0] != 16'h0102)
          fail($sformatf("THRESHOLD 0 read in the first cycle after hresetn: %s %h", error ? "ERROR" : "OKAY", data));
        check_counters("after the AHB reset alone");
@@ -722,14 +381,6 @@ index 800dafa..276ef07 100644
  
        drop_rules();
        stalled_rewrite();
-@@ -3378,7 +3381,6 @@ module reschen_raw_tb;
-     latency_count = 0;
-     latency_worst = 0;
-     latency_on = 1'b1;
--    latency_quiet = 1'b0;
-     // +latency_budget shows the check failing on another release's budget
-     latency_budget = LATENCY_BUDGET;
-     void'($value$plusargs("latency_budget=%d", latency_budget));
 diff --git a/tb/unit/ahb_bridge_tb.sv b/tb/unit/ahb_bridge_tb.sv
 index cf7ee62..2c7a641 100644
 --- a/tb/unit/ahb_bridge_tb.sv
