@@ -542,6 +542,9 @@ module reschen_raw_tb;
   int token_cut [int];
   int token_hole [int];
   logic token_ties [int];
+  int token_short [int];
+  logic token_control_id [int];
+  logic token_bad_group [int];
   logic [15:0] next_id;
 
   // track writer state
@@ -1185,6 +1188,16 @@ module reschen_raw_tb;
       return token;
     endfunction
 
+    // K23.7 in place of the ID's low byte, and D17.7 with the alternate fghj after positive disparity, which
+    // is no code group in either column. Both keep the running disparity of the groups they replace.
+    static function automatic logic [9:0] foreign_group(input int token, input int b, input logic [9:0] group);
+      if (token_control_id.exists(token) && b == 1)
+        return {group[9:4], group[3:0] == 4'b0001 ? 4'b1000 : 4'b0111};
+      if (token_bad_group.exists(token) && (b == 40 || b == 41) && group == 10'b1000110001)
+        return 10'b1000111000;
+      return group;
+    endfunction
+
     // the 16 formatter beats of a block's copy
     static task automatic queue_copy(input int token, input longint earliest);
       for (int w = 0; w < 16; w++) begin
@@ -1287,7 +1300,10 @@ module reschen_raw_tb;
         base = token_tape[token];
         starts.push_back(sample_end_cycle(lane));
         for (int b = 0; b < 128; b++) begin
+          if (token_short.exists(token) && b == token_short[token])
+            break;
           group = encode_8b10b(tape_pool[base + b], b == 0 && token_comma[token], track_disparity);
+          group = foreign_group(token, b, group);
           if (token_hole.exists(token) && b == 60)
             push_idle(lane, token_hole[token]);
           if (token_ties.exists(token) && b % 20 == 10)
@@ -2498,6 +2514,72 @@ module reschen_raw_tb;
         check_drained($sformatf("early ends, round %0d", round));
         check_counters($sformatf("early ends, round %0d", round));
       end
+      byte_rules();
+    endtask
+
+    // one byte of both the copy and the tape
+    static task automatic set_byte(input int token, input int b, input logic [7:0] value);
+      tape_pool[token_tape[token] + b] = value;
+      data_pool[token_data[token] + b / 8][8 * (b % 8) +: 8] = value;
+    endtask
+
+    static task automatic expect_errors(input int token, input int errored, input int burst);
+      int lane;
+      lane = token_lane[token];
+      token_errored[token] = errored;
+      token_burst[token] = burst;
+      token_flagged[token] = errored > threshold_errored[lane] || burst > threshold_burst[lane];
+      token_header[token][15:0] = {8'(burst), 8'(errored)};
+    endtask
+
+    // Block openings and byte errors that the traffic does not write, on every lane under thresholds of 0: a
+    // burst of four followed by a single errored byte, K23.7 as byte 1 with an invalid code group later, and
+    // a block that the next block's comma ends after byte 1, with 126 errored bytes in one burst.
+    static task automatic byte_rules();
+      longint write_cycle [$];
+      int write_token [$];
+
+      program_lanes(0, 0, 12);
+      @(tick);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int tokens [$];
+        longint starts [$];
+        int token;
+
+        token = make_block(lane, CLEAN, 0, 1'b0, 1'b0);
+        for (int b = 0; b < 5; b++)
+          tape_pool[token_tape[token] + (b < 4 ? 10 + b : 70)] ^= 8'(random_range(1, 255));
+        expect_errors(token, 5, 4);
+        tokens.push_back(token);
+
+        while (next_id[7:0] != 8'hF7)
+          next_id = next_id >= 16'hEFFF ? 16'h0100 : next_id + 16'd1;
+        token = make_block(lane, CLEAN, 0, 1'b0, 1'b0);
+        token_control_id[token] = 1'b1;
+        token_bad_group[token] = 1'b1;
+        for (int b = 40; b < 43; b++)
+          set_byte(token, b, 8'hF1);
+        expect_errors(token, 2, 1);
+        tokens.push_back(token);
+
+        token = make_block(lane, CLEAN, 0, 1'b0, 1'b0);
+        token_short[token] = 2;
+        expect_errors(token, 126, 126);
+        tokens.push_back(token);
+        tokens.push_back(make_block(lane, CLEAN, 0, 1'b0, 1'b0));
+
+        push_idle(lane, 900 + 50 * lane);
+        track_gaps = 1'b0;
+        track_noise = 1;
+        write_track(lane, tokens, 4, 1, 1'b1, starts);
+        foreach (tokens[i])
+          insert_copy(write_cycle, write_token, starts[i] - 768, tokens[i]);
+      end
+      foreach (write_token[i])
+        queue_copy(write_token[i], write_cycle[i]);
+      wait_traffic(300);
+      check_drained("block openings and byte errors");
+      check_counters("block openings and byte errors");
     endtask
 
     // test mode: rst_n reaches every flop without the synchronizers
