@@ -119,6 +119,8 @@ module reschen_raw_tb;
   localparam int SWEEP_FIRST = 25;
   localparam int SWEEP_OFFSETS = 6;
   localparam int SWEEP_STAGGER = 157;
+  localparam int LOCKSTEP_BLOCKS = 6;
+  localparam int LOCKSTEP_FIRST = 25;
   localparam int STALL_BLOCKS = 40;
   localparam int STALL_FEWEST = 6;
   localparam int STALL_MOST = 32;
@@ -2124,6 +2126,7 @@ module reschen_raw_tb;
       program_lanes(2, 1, 12);
       run_traffic("traffic after the handshake sweeps", 4'hf, 1, 2);
       verdict_read_sweep();
+      lockstep_read_sweep();
     endtask
 
     // Every block of these tracks is flagged, and a read of its lane's THRESHOLD starts 25 to 30 cycles after
@@ -2166,6 +2169,43 @@ module reschen_raw_tb;
       wait_traffic(200);
       check_drained("reads against verdict beats");
       check_counters("reads against verdict beats");
+    endtask
+
+    // The four lanes read identical tracks, so their flagged verdicts reach the top in one cycle and the top
+    // then gives the lanes new rewrite areas one a cycle, lane 0 first. A read of lane 3 whose beat is ready
+    // right after its verdict is refused twice before it is taken, and must still be answered.
+    static task automatic lockstep_read_sweep();
+      int tokens [LANES][$];
+      longint write_cycle [$];
+      int write_token [$];
+
+      program_lanes(0, 0, 12);
+      @(tick);
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint starts [$];
+        for (int b = 0; b < LOCKSTEP_BLOCKS; b++)
+          tokens[lane].push_back(make_block(lane, TAIL, 0, 1'b0, 1'b0));
+        push_idle(lane, 900);
+        track_gaps = 1'b0;
+        track_noise = 1;
+        write_track(lane, tokens[lane], 4, 1, 1'b1, starts);
+        foreach (tokens[lane][i])
+          insert_copy(write_cycle, write_token, starts[i] - 768, tokens[lane][i]);
+      end
+      foreach (write_token[i])
+        queue_copy(write_token[i], write_cycle[i]);
+
+      for (int b = 0; b < LOCKSTEP_BLOCKS; b++) begin
+        int token;
+        token = tokens[LANES - 1][b];
+        while (!token_last_bit.exists(token) || cycle < token_last_bit[token] + LOCKSTEP_FIRST + b)
+          @(tick);
+        ahb_check(lane_register(LANES - 1, THRESHOLD), 0, 32'hffff,
+                  $sformatf("THRESHOLD %0d read against the verdicts of all lanes, block %0d", LANES - 1, b));
+      end
+      wait_traffic(200);
+      check_drained("reads against verdicts of all lanes");
+      check_counters("reads against verdicts of all lanes");
     endtask
 
     // malformed copies on lane 2 among good ones
