@@ -547,6 +547,7 @@ module reschen_raw_tb;
   int token_short [int];
   logic token_control_id [int];
   logic token_bad_group [int];
+  logic token_odd_high [int];
   logic [15:0] next_id;
 
   // track writer state
@@ -1200,6 +1201,23 @@ module reschen_raw_tb;
       return group;
     endfunction
 
+    // Byte 3 is chosen so that the odd phase's precoded bit is 1 after it. A D21.5 payload then holds the odd
+    // detector in state 1 with zero samples, where only its path metrics tell the state.
+    static task automatic raise_odd_phase(input int token);
+      logic [9:0] group;
+      logic positive;
+      if (track_history[0])
+        return;
+      for (int value = 0; value < 256; value++) begin
+        positive = track_disparity;
+        group = encode_8b10b(8'(value), 1'b0, positive);
+        if (group[8] ^ group[6] ^ group[4] ^ group[2] ^ group[0]) begin
+          set_byte(token, 3, 8'(value));
+          return;
+        end
+      end
+    endtask
+
     // the 16 formatter beats of a block's copy
     static task automatic queue_copy(input int token, input longint earliest);
       for (int w = 0; w < 16; w++) begin
@@ -1304,6 +1322,8 @@ module reschen_raw_tb;
         for (int b = 0; b < 128; b++) begin
           if (token_short.exists(token) && b == token_short[token])
             break;
+          if (token_odd_high.exists(token) && b == 3)
+            raise_odd_phase(token);
           group = encode_8b10b(tape_pool[base + b], b == 0 && token_comma[token], track_disparity);
           group = foreign_group(token, b, group);
           if (token_hole.exists(token) && b == 60)
@@ -2573,8 +2593,9 @@ module reschen_raw_tb;
     endtask
 
     // Block openings and byte errors that the traffic does not write, on every lane under thresholds of 0: a
-    // burst of four followed by a single errored byte, K23.7 as byte 1 with an invalid code group later, and
-    // a block that the next block's comma ends after byte 1, with 126 errored bytes in one burst.
+    // burst of four followed by a single errored byte, K23.7 as byte 1 with an invalid code group later, a
+    // block that the next block's comma ends after byte 1, with 126 errored bytes in one burst, and a clean
+    // D21.5 block with a hole of two cycles while the odd phase sits in state 1.
     static task automatic byte_rules();
       longint write_cycle [$];
       int write_token [$];
@@ -2607,6 +2628,11 @@ module reschen_raw_tb;
         expect_errors(token, 126, 126);
         tokens.push_back(token);
         tokens.push_back(make_block(lane, CLEAN, 0, 1'b0, 1'b0));
+
+        token = make_block(lane, CLEAN, 0, 1'b0, 1'b1);
+        token_odd_high[token] = 1'b1;
+        token_hole[token] = 2;
+        tokens.push_back(token);
 
         push_idle(lane, 900 + 50 * lane);
         track_gaps = 1'b0;
