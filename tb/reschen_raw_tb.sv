@@ -561,6 +561,9 @@ module reschen_raw_tb;
   int track_noise;
   int track_tail_pairs;
   int tie_step [2];
+  logic preamble_level;
+  logic postamble_odd_rise;
+  logic soft_rise;
 
   // traffic on every lane: tracks of blocks, each copy written twelve ticks ahead of its block
   int traffic_noise;
@@ -1218,6 +1221,27 @@ module reschen_raw_tb;
       end
     endtask
 
+    // The last group of a postamble can be chosen so that the odd phase rises in the track's last two pairs
+    // and stays high. Those pairs are never equalized, and would leave the odd detector in state 1 if they
+    // reached the next track.
+    static function automatic logic [7:0] postamble_byte(input logic last);
+      logic [9:0] group;
+      logic positive;
+      logic state_five;
+      logic state_seven;
+      if (!(postamble_odd_rise && last))
+        return 8'(random_next());
+      for (int value = 0; value < 256; value++) begin
+        positive = track_disparity;
+        group = encode_8b10b(8'(value), 1'b0, positive);
+        state_five = track_history[0] ^ group[8] ^ group[6] ^ group[4];
+        state_seven = state_five ^ group[2];
+        if (group[0] ? !state_seven : group[2] && !state_five)
+          return 8'(value);
+      end
+      return 8'(random_next());
+    endfunction
+
     // the 16 formatter beats of a block's copy
     static task automatic queue_copy(input int token, input longint earliest);
       for (int w = 0; w < 16; w++) begin
@@ -1279,6 +1303,10 @@ module reschen_raw_tb;
       int sample;
       for (int b = 9; b >= 10 - bits; b--) begin
         sample = tie_sample(precoded_sample(group[b], track_history), track_half);
+        if (soft_rise && track_half && sample == 16) begin
+          sample = 15;
+          soft_rise = 1'b0;
+        end
         if (!track_half) begin
           track_sample_even = sample;
           track_half = 1'b1;
@@ -1310,7 +1338,7 @@ module reschen_raw_tb;
       tie_step = '{0, 0};
 
       for (int g = 0; g < preamble; g++) begin
-        group = encode_8b10b(8'(random_next()), 1'b0, track_disparity);
+        group = encode_8b10b(preamble_level ? 8'hB5 : 8'(random_next()), 1'b0, track_disparity);
         push_group(lane, group, -1);
       end
 
@@ -1347,7 +1375,7 @@ module reschen_raw_tb;
       end
 
       for (int g = 0; g < postamble; g++) begin
-        group = encode_8b10b(8'(random_next()), 1'b0, track_disparity);
+        group = encode_8b10b(postamble_byte(g == postamble - 1), 1'b0, track_disparity);
         if (track_tail_pairs > 0)
           push_group(lane, group, -1, 2 * track_tail_pairs - 10 * g < 10 ? 2 * track_tail_pairs - 10 * g : 10);
         else
@@ -2636,8 +2664,23 @@ module reschen_raw_tb;
 
         push_idle(lane, 900 + 50 * lane);
         track_gaps = 1'b0;
-        track_noise = 1;
+        track_noise = 0;
+        postamble_odd_rise = 1'b1;
         write_track(lane, tokens, 4, 1, 1'b1, starts);
+        postamble_odd_rise = 1'b0;
+        foreach (tokens[i])
+          insert_copy(write_cycle, write_token, starts[i] - 768, tokens[i]);
+
+        // The next track follows after 20 cycles, with a D21.5 preamble in which the odd phase stays at 0, and
+        // its first odd rise, in the comma, read as 15. A detector that starts the track cleared still takes
+        // that rise, one that was given the previous track's last pairs does not. Both tracks are written
+        // without noise, which would narrow that margin of two.
+        tokens = {make_block(lane, CLEAN, 0, 1'b0, 1'b0), make_block(lane, CLEAN, 0, 1'b0, 1'b0)};
+        preamble_level = 1'b1;
+        soft_rise = 1'b1;
+        write_track(lane, tokens, 4, 1, 1'b1, starts);
+        preamble_level = 1'b0;
+        soft_rise = 1'b0;
         foreach (tokens[i])
           insert_copy(write_cycle, write_token, starts[i] - 768, tokens[i]);
       end
@@ -2840,6 +2883,9 @@ module reschen_raw_tb;
     traffic_coarse = 1'b0;
     track_noise = 0;
     track_tail_pairs = 0;
+    preamble_level = 1'b0;
+    postamble_odd_rise = 1'b0;
+    soft_rise = 1'b0;
     sweep_lane = 1;
     hammer_on = 1'b0;
     hammer_done = 1'b1;
