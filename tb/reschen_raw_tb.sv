@@ -561,9 +561,10 @@ module reschen_raw_tb;
   int track_noise;
   int track_tail_pairs;
   int tie_step [2];
-  logic preamble_level;
+  int preamble_value;
   logic postamble_odd_rise;
-  logic soft_rise;
+  int soft_rise;
+  logic soft_odd;
 
   // traffic on every lane: tracks of blocks, each copy written twelve ticks ahead of its block
   int traffic_noise;
@@ -1303,9 +1304,9 @@ module reschen_raw_tb;
       int sample;
       for (int b = 9; b >= 10 - bits; b--) begin
         sample = tie_sample(precoded_sample(group[b], track_history), track_half);
-        if (soft_rise && track_half && sample == 16) begin
-          sample = 15;
-          soft_rise = 1'b0;
+        if (soft_rise != 0 && track_half == soft_odd && sample == 16) begin
+          sample = soft_rise;
+          soft_rise = 0;
         end
         if (!track_half) begin
           track_sample_even = sample;
@@ -1338,7 +1339,7 @@ module reschen_raw_tb;
       tie_step = '{0, 0};
 
       for (int g = 0; g < preamble; g++) begin
-        group = encode_8b10b(preamble_level ? 8'hB5 : 8'(random_next()), 1'b0, track_disparity);
+        group = encode_8b10b(preamble_value >= 0 ? 8'(preamble_value) : 8'(random_next()), 1'b0, track_disparity);
         push_group(lane, group, -1);
       end
 
@@ -2603,6 +2604,9 @@ module reschen_raw_tb;
         check_counters($sformatf("early ends, round %0d", round));
       end
       byte_rules();
+      if (taps == 0)
+        find_taps();
+      rounding_edges();
     endtask
 
     // one byte of both the copy and the tape
@@ -2676,11 +2680,12 @@ module reschen_raw_tb;
         // that rise, one that was given the previous track's last pairs does not. Both tracks are written
         // without noise, which would narrow that margin of two.
         tokens = {make_block(lane, CLEAN, 0, 1'b0, 1'b0), make_block(lane, CLEAN, 0, 1'b0, 1'b0)};
-        preamble_level = 1'b1;
-        soft_rise = 1'b1;
+        preamble_value = 8'hB5;
+        soft_odd = 1'b1;
+        soft_rise = 15;
         write_track(lane, tokens, 4, 1, 1'b1, starts);
-        preamble_level = 1'b0;
-        soft_rise = 1'b0;
+        preamble_value = -1;
+        soft_rise = 0;
         foreach (tokens[i])
           insert_copy(write_cycle, write_token, starts[i] - 768, tokens[i]);
       end
@@ -2689,6 +2694,45 @@ module reschen_raw_tb;
       wait_traffic(300);
       check_drained("block openings and byte errors");
       check_counters("block openings and byte errors");
+    endtask
+
+    // The cursor tap alone at 96 and the comma's first rise in one phase read as 5, so that the sum is 480,
+    // the lowest that rounds to 8. The preamble (D10.2 for the even phase, D21.5 for the odd) holds that phase
+    // at zero, so its detector meets the rise with equal metrics. At 8 the tie takes the rise, at 7 the comma
+    // is lost.
+    static task automatic rounding_edges();
+      program_lanes(0, 0, 12);
+      for (int lane = 0; lane < LANES; lane++)
+        program_coefficients(lane, (taps - 1) / 2, 96);
+      for (int phase = 0; phase < 2; phase++) begin
+        longint write_cycle [$];
+        int write_token [$];
+
+        @(tick);
+        for (int lane = 0; lane < LANES; lane++) begin
+          int tokens [$];
+          longint starts [$];
+          tokens = {make_block(lane, CLEAN, 0, 1'b0, 1'b0), make_block(lane, CLEAN, 0, 1'b0, 1'b0)};
+          push_idle(lane, 900 + 50 * lane);
+          track_gaps = 1'b0;
+          track_noise = 0;
+          preamble_value = phase == 1 ? 8'hB5 : 8'h4A;
+          soft_odd = phase == 1;
+          soft_rise = 5;
+          write_track(lane, tokens, 4, 1, 1'b1, starts);
+          preamble_value = -1;
+          soft_rise = 0;
+          foreach (tokens[i])
+            insert_copy(write_cycle, write_token, starts[i] - 768, tokens[i]);
+        end
+        foreach (write_token[i])
+          queue_copy(write_token[i], write_cycle[i]);
+        wait_traffic(300);
+        check_drained($sformatf("rounding edge, %s phase", phase == 1 ? "odd" : "even"));
+        check_counters($sformatf("rounding edge, %s phase", phase == 1 ? "odd" : "even"));
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        program_coefficients(lane, (taps - 1) / 2, 64);
     endtask
 
     // test mode: rst_n reaches every flop without the synchronizers
@@ -2883,9 +2927,10 @@ module reschen_raw_tb;
     traffic_coarse = 1'b0;
     track_noise = 0;
     track_tail_pairs = 0;
-    preamble_level = 1'b0;
+    preamble_value = -1;
     postamble_odd_rise = 1'b0;
-    soft_rise = 1'b0;
+    soft_rise = 0;
+    soft_odd = 1'b1;
     sweep_lane = 1;
     hammer_on = 1'b0;
     hammer_done = 1'b1;
