@@ -139,6 +139,8 @@ module reschen_raw_tb;
   localparam int FORWARD_CYCLES = 99;
   localparam int RETIRE_COPIES = 36;
   localparam int LONE_GAP = 8;
+  localparam int LOCKSTEP_BLOCKS = 6;
+  localparam int LOCKSTEP_FIRST = 25;
   localparam int STALL_BLOCKS = 40;
   localparam int STALL_FEWEST = 6;
   localparam int STALL_MOST = 32;
@@ -565,6 +567,10 @@ module reschen_raw_tb;
   logic token_ties [int];
   logic [7:0] token_control [int];
   logic token_malformed [int];
+  int token_short [int];
+  logic token_control_id [int];
+  logic token_bad_group [int];
+  logic token_odd_high [int];
   logic [15:0] next_id;
 
   // track writer state
@@ -580,6 +586,10 @@ module reschen_raw_tb;
   int tie_step [2];
   logic track_margin;
   logic track_level_preamble;
+  int preamble_value;
+  logic postamble_odd_rise;
+  int soft_rise;
+  logic soft_odd;
 
   // traffic on every lane: tracks of blocks, each copy written twelve ticks ahead of its block
   int traffic_noise;
@@ -1228,6 +1238,54 @@ module reschen_raw_tb;
       return token;
     endfunction
 
+    // K23.7 in place of the ID's low byte, and D17.7 with the alternate fghj after positive disparity, which
+    // is no code group in either column. Both keep the running disparity of the groups they replace.
+    static function automatic logic [9:0] foreign_group(input int token, input int b, input logic [9:0] group);
+      if (token_control_id.exists(token) && b == 1)
+        return {group[9:4], group[3:0] == 4'b0001 ? 4'b1000 : 4'b0111};
+      if (token_bad_group.exists(token) && (b == 40 || b == 41) && group == 10'b1000110001)
+        return 10'b1000111000;
+      return group;
+    endfunction
+
+    // Byte 3 is chosen so that the odd phase's precoded bit is 1 after it. A D21.5 payload then holds the odd
+    // detector in state 1 with zero samples, where only its path metrics tell the state.
+    static task automatic raise_odd_phase(input int token);
+      logic [9:0] group;
+      logic positive;
+      if (track_history[0])
+        return;
+      for (int value = 0; value < 256; value++) begin
+        positive = track_disparity;
+        group = encode_8b10b(8'(value), 1'b0, positive);
+        if (group[8] ^ group[6] ^ group[4] ^ group[2] ^ group[0]) begin
+          set_byte(token, 3, 8'(value));
+          return;
+        end
+      end
+    endtask
+
+    // The last group of a postamble can be chosen so that the odd phase rises in the track's last two pairs
+    // and stays high. Those pairs are never equalized, and would leave the odd detector in state 1 if they
+    // reached the next track.
+    static function automatic logic [7:0] postamble_byte(input logic last);
+      logic [9:0] group;
+      logic positive;
+      logic state_five;
+      logic state_seven;
+      if (!(postamble_odd_rise && last))
+        return 8'(random_next());
+      for (int value = 0; value < 256; value++) begin
+        positive = track_disparity;
+        group = encode_8b10b(8'(value), 1'b0, positive);
+        state_five = track_history[0] ^ group[8] ^ group[6] ^ group[4];
+        state_seven = state_five ^ group[2];
+        if (group[0] ? !state_seven : group[2] && !state_five)
+          return 8'(value);
+      end
+      return 8'(random_next());
+    endfunction
+
     // the 16 formatter beats of a block's copy
     static task automatic queue_copy(input int token, input longint earliest);
       for (int w = 0; w < 16; w++) begin
@@ -1291,6 +1349,10 @@ module reschen_raw_tb;
         sample = tie_sample(precoded_sample(group[b], track_history), track_half);
         if (track_margin && !track_half && sample == 0 && track_history[0])
           sample = 15;
+        if (soft_rise != 0 && track_half == soft_odd && sample == 16) begin
+          sample = soft_rise;
+          soft_rise = 0;
+        end
         if (!track_half) begin
           track_sample_even = sample;
           track_half = 1'b1;
@@ -1338,7 +1400,8 @@ module reschen_raw_tb;
       tie_step = '{0, 0};
 
       for (int g = 0; g < preamble; g++) begin
-        group = encode_8b10b(track_level_preamble ? 8'hB5 : 8'(random_next()), 1'b0, track_disparity);
+        group = encode_8b10b(track_level_preamble ? 8'hB5 : preamble_value >= 0 ? 8'(preamble_value) : 8'(random_next()), 1'b0,
+                             track_disparity);
         push_group(lane, group, -1);
       end
 
@@ -1348,12 +1411,17 @@ module reschen_raw_tb;
         base = token_tape[token];
         starts.push_back(sample_end_cycle(lane));
         for (int b = 0; b < 128; b++) begin
+          if (token_short.exists(token) && b == token_short[token])
+            break;
+          if (token_odd_high.exists(token) && b == 3)
+            raise_odd_phase(token);
           if (b == 127 && t + 1 < tokens.size() && token_malformed.exists(tokens[t + 1]))
             end_positive(token);
           if (b == 0 && token_control.exists(token))
             group = control_group(token_control[token][4:0], token_malformed.exists(token), track_disparity);
           else
             group = encode_8b10b(tape_pool[base + b], b == 0 && token_comma[token], track_disparity);
+          group = foreign_group(token, b, group);
           if (token_hole.exists(token) && b == 60)
             push_idle(lane, token_hole[token]);
           if (token_ties.exists(token) && b % 20 == 10)
@@ -1375,7 +1443,7 @@ module reschen_raw_tb;
       end
 
       for (int g = 0; g < postamble; g++) begin
-        group = encode_8b10b(8'(random_next()), 1'b0, track_disparity);
+        group = encode_8b10b(postamble_byte(g == postamble - 1), 1'b0, track_disparity);
         if (track_tail_pairs > 0)
           push_group(lane, group, -1, 2 * track_tail_pairs - 10 * g < 10 ? 2 * track_tail_pairs - 10 * g : 10);
         else
@@ -2470,6 +2538,7 @@ module reschen_raw_tb;
       program_lanes(2, 1, 12);
       run_traffic("traffic after the handshake sweeps", 4'hf, 1, 2);
       verdict_read_sweep();
+      lockstep_read_sweep();
     endtask
 
     // Every block of these tracks is flagged, and a read of its lane's THRESHOLD starts 25 to 30 cycles after
@@ -2522,6 +2591,43 @@ module reschen_raw_tb;
       if (latency > latency_budget - 4)
         fail($sformatf("verify latency %0d of lane %0d id %h with no gap and no other header ahead, above %0d cycles",
                        latency, lane, id, latency_budget - 4));
+    endtask
+
+    // The four lanes read identical tracks, so their flagged verdicts reach the top in one cycle and the top
+    // then gives the lanes new rewrite areas one a cycle, lane 0 first. A read of lane 3 whose beat is ready
+    // right after its verdict is refused twice before it is taken, and must still be answered.
+    static task automatic lockstep_read_sweep();
+      int tokens [LANES][$];
+      longint write_cycle [$];
+      int write_token [$];
+
+      program_lanes(0, 0, 12);
+      @(tick);
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint starts [$];
+        for (int b = 0; b < LOCKSTEP_BLOCKS; b++)
+          tokens[lane].push_back(make_block(lane, TAIL, 0, 1'b0, 1'b0));
+        push_idle(lane, 900);
+        track_gaps = 1'b0;
+        track_noise = 1;
+        write_track(lane, tokens[lane], 4, 1, 1'b1, starts);
+        foreach (tokens[lane][i])
+          insert_copy(write_cycle, write_token, starts[i] - 768, tokens[lane][i]);
+      end
+      foreach (write_token[i])
+        queue_copy(write_token[i], write_cycle[i]);
+
+      for (int b = 0; b < LOCKSTEP_BLOCKS; b++) begin
+        int token;
+        token = tokens[LANES - 1][b];
+        while (!token_last_bit.exists(token) || cycle < token_last_bit[token] + LOCKSTEP_FIRST + b)
+          @(tick);
+        ahb_check(lane_register(LANES - 1, THRESHOLD), 0, 32'hffff,
+                  $sformatf("THRESHOLD %0d read against the verdicts of all lanes, block %0d", LANES - 1, b));
+      end
+      wait_traffic(200);
+      check_drained("reads against verdicts of all lanes");
+      check_counters("reads against verdicts of all lanes");
     endtask
 
     // malformed copies on lane 2 among good ones
@@ -3016,6 +3122,10 @@ module reschen_raw_tb;
       control_openings();
       arrival_sweep();
       due_rule();
+      byte_rules();
+      if (taps == 0)
+        find_taps();
+      rounding_edges();
     endtask
 
     // a block framed by the flywheel whose byte 0 on tape is another control group, with that group's
@@ -3175,6 +3285,132 @@ module reschen_raw_tb;
       for (int lane = 0; lane < LANES; lane++)
         ahb_check(lane_register(lane, UNMATCHED), unmatched[lane] + 1, 32'hffff,
                   $sformatf("UNMATCHED %0d after a block before the head copy is due", lane));
+    endtask
+
+    // one byte of both the copy and the tape
+    static task automatic set_byte(input int token, input int b, input logic [7:0] value);
+      tape_pool[token_tape[token] + b] = value;
+      data_pool[token_data[token] + b / 8][8 * (b % 8) +: 8] = value;
+    endtask
+
+    static task automatic expect_errors(input int token, input int errored, input int burst);
+      int lane;
+      lane = token_lane[token];
+      token_errored[token] = errored;
+      token_burst[token] = burst;
+      token_flagged[token] = errored > threshold_errored[lane] || burst > threshold_burst[lane];
+      token_header[token][15:0] = {8'(burst), 8'(errored)};
+    endtask
+
+    // Block openings and byte errors that the traffic does not write, on every lane under thresholds of 0: a
+    // burst of four followed by a single errored byte, K23.7 as byte 1 with an invalid code group later, a
+    // block that the next block's comma ends after byte 1, with 126 errored bytes in one burst, and a clean
+    // D21.5 block with a hole of two cycles while the odd phase sits in state 1.
+    static task automatic byte_rules();
+      longint write_cycle [$];
+      int write_token [$];
+
+      program_lanes(0, 0, 12);
+      @(tick);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int tokens [$];
+        longint starts [$];
+        int token;
+
+        token = make_block(lane, CLEAN, 0, 1'b0, 1'b0);
+        for (int b = 0; b < 5; b++)
+          tape_pool[token_tape[token] + (b < 4 ? 10 + b : 70)] ^= 8'(random_range(1, 255));
+        expect_errors(token, 5, 4);
+        tokens.push_back(token);
+
+        while (next_id[7:0] != 8'hF7)
+          next_id = next_id >= 16'hEFFF ? 16'h0100 : next_id + 16'd1;
+        token = make_block(lane, CLEAN, 0, 1'b0, 1'b0);
+        token_control_id[token] = 1'b1;
+        token_bad_group[token] = 1'b1;
+        for (int b = 40; b < 43; b++)
+          set_byte(token, b, 8'hF1);
+        expect_errors(token, 2, 1);
+        tokens.push_back(token);
+
+        token = make_block(lane, CLEAN, 0, 1'b0, 1'b0);
+        token_short[token] = 2;
+        expect_errors(token, 126, 126);
+        tokens.push_back(token);
+        tokens.push_back(make_block(lane, CLEAN, 0, 1'b0, 1'b0));
+
+        token = make_block(lane, CLEAN, 0, 1'b0, 1'b1);
+        token_odd_high[token] = 1'b1;
+        token_hole[token] = 2;
+        tokens.push_back(token);
+
+        push_idle(lane, 900 + 50 * lane);
+        track_gaps = 1'b0;
+        track_noise = 0;
+        postamble_odd_rise = 1'b1;
+        write_track(lane, tokens, 4, 1, 1'b1, starts);
+        postamble_odd_rise = 1'b0;
+        foreach (tokens[i])
+          insert_copy(write_cycle, write_token, starts[i] - 768, tokens[i]);
+
+        // The next track follows after 20 cycles, with a D21.5 preamble in which the odd phase stays at 0, and
+        // its first odd rise, in the comma, read as 15. A detector that starts the track cleared still takes
+        // that rise, one that was given the previous track's last pairs does not. Both tracks are written
+        // without noise, which would narrow that margin of two.
+        tokens = {make_block(lane, CLEAN, 0, 1'b0, 1'b0), make_block(lane, CLEAN, 0, 1'b0, 1'b0)};
+        preamble_value = 8'hB5;
+        soft_odd = 1'b1;
+        soft_rise = 15;
+        write_track(lane, tokens, 4, 1, 1'b1, starts);
+        preamble_value = -1;
+        soft_rise = 0;
+        foreach (tokens[i])
+          insert_copy(write_cycle, write_token, starts[i] - 768, tokens[i]);
+      end
+      foreach (write_token[i])
+        queue_copy(write_token[i], write_cycle[i]);
+      wait_traffic(300);
+      check_drained("block openings and byte errors");
+      check_counters("block openings and byte errors");
+    endtask
+
+    // The cursor tap alone at 96 and the comma's first rise in one phase read as 5, so that the sum is 480,
+    // the lowest that rounds to 8. The preamble (D10.2 for the even phase, D21.5 for the odd) holds that phase
+    // at zero, so its detector meets the rise with equal metrics. At 8 the tie takes the rise, at 7 the comma
+    // is lost.
+    static task automatic rounding_edges();
+      program_lanes(0, 0, 12);
+      for (int lane = 0; lane < LANES; lane++)
+        program_coefficients(lane, (taps - 1) / 2, 96);
+      for (int phase = 0; phase < 2; phase++) begin
+        longint write_cycle [$];
+        int write_token [$];
+
+        @(tick);
+        for (int lane = 0; lane < LANES; lane++) begin
+          int tokens [$];
+          longint starts [$];
+          tokens = {make_block(lane, CLEAN, 0, 1'b0, 1'b0), make_block(lane, CLEAN, 0, 1'b0, 1'b0)};
+          push_idle(lane, 900 + 50 * lane);
+          track_gaps = 1'b0;
+          track_noise = 0;
+          preamble_value = phase == 1 ? 8'hB5 : 8'h4A;
+          soft_odd = phase == 1;
+          soft_rise = 5;
+          write_track(lane, tokens, 4, 1, 1'b1, starts);
+          preamble_value = -1;
+          soft_rise = 0;
+          foreach (tokens[i])
+            insert_copy(write_cycle, write_token, starts[i] - 768, tokens[i]);
+        end
+        foreach (write_token[i])
+          queue_copy(write_token[i], write_cycle[i]);
+        wait_traffic(300);
+        check_drained($sformatf("rounding edge, %s phase", phase == 1 ? "odd" : "even"));
+        check_counters($sformatf("rounding edge, %s phase", phase == 1 ? "odd" : "even"));
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        program_coefficients(lane, (taps - 1) / 2, 64);
     endtask
 
     // test mode: rst_n reaches every flop without the synchronizers
@@ -3406,6 +3642,10 @@ module reschen_raw_tb;
     track_tail_pairs = 0;
     track_margin = 1'b0;
     track_level_preamble = 1'b0;
+    preamble_value = -1;
+    postamble_odd_rise = 1'b0;
+    soft_rise = 0;
+    soft_odd = 1'b1;
     sweep_lane = 1;
     hammer_on = 1'b0;
     hammer_done = 1'b1;
