@@ -140,10 +140,10 @@ index 1a74dda..9f430db 100644
        end
        SEND: begin
 diff --git a/tb/reschen_raw_tb.sv b/tb/reschen_raw_tb.sv
-index 800dafa..a855757 100644
+index 8065c53..8f05d83 100644
 --- a/tb/reschen_raw_tb.sv
 +++ b/tb/reschen_raw_tb.sv
-@@ -399,6 +399,7 @@ module reschen_raw_tb;
+@@ -401,6 +401,7 @@ module reschen_raw_tb;
    int block_beats_taken [int];
    longint first_beat_after_reset;
    event fmt_taken;
@@ -151,7 +151,7 @@ index 800dafa..a855757 100644
  
    // rewrite stream
    int rw_ready_mode;
-@@ -433,6 +434,7 @@ module reschen_raw_tb;
+@@ -435,6 +436,7 @@ module reschen_raw_tb;
      fmt_taken_last = '0;
      fmt_taken_cycle = 0;
      first_beat_after_reset = -1;
@@ -159,7 +159,7 @@ index 800dafa..a855757 100644
      rw_ready_mode = 0;
      rw_low_first = -1;
      rw_low_last = -1;
-@@ -711,6 +713,10 @@ module reschen_raw_tb;
+@@ -721,6 +723,10 @@ module reschen_raw_tb;
          -> fmt_taken;
        end
  
@@ -170,7 +170,7 @@ index 800dafa..a855757 100644
        // rewrite beat
        if (sampled_rw_valid) begin
          if (rw_holding) begin
-@@ -1066,6 +1072,25 @@ module reschen_raw_tb;
+@@ -1076,6 +1082,25 @@ module reschen_raw_tb;
          fail($sformatf("%s: %s of %h with size %0d completed without ERROR", what, write ? "write" : "read", address, size));
      endtask
  
@@ -196,7 +196,7 @@ index 800dafa..a855757 100644
      // lane registers written by the bench keep their expected flag rules
      static task automatic set_threshold(input int lane, input int errored, input int burst);
        ahb_write(lane_register(lane, THRESHOLD), {16'd0, 8'(burst), 8'(errored)});
-@@ -2234,6 +2259,11 @@ module reschen_raw_tb;
+@@ -2302,6 +2327,11 @@ module reschen_raw_tb;
                fail($sformatf("read in the first cycle after hresetn: DISTANCE %0d reads %h, expected 12", lane, data));
              ahb_check(lane_register(lane, THRESHOLD), written[lane], 32'hffff, "threshold after a write cut by hresetn");
            end else if (pulse % 2 == 0) begin
@@ -208,7 +208,7 @@ index 800dafa..a855757 100644
              value = {16'd0, 8'(random_range(0, 8)), 8'(random_range(0, 2))};
              ahb_transfer(1'b1, lane_register(lane, THRESHOLD), value, 3'd2, data, error, abandoned);
              if (error || abandoned)
-@@ -2316,7 +2346,7 @@ module reschen_raw_tb;
+@@ -2384,7 +2414,7 @@ module reschen_raw_tb;
  
        name = kind == LANE_READ ? $sformatf("lane %0d register read", sweep_lane)
               : kind == LANE_WRITE ? $sformatf("lane %0d register write", sweep_lane)
@@ -217,7 +217,7 @@ index 800dafa..a855757 100644
        handshake_setup(kind);
        fork
          handshake_access(kind, data, error, abandoned);
-@@ -2329,8 +2359,14 @@ module reschen_raw_tb;
+@@ -2397,8 +2427,14 @@ module reschen_raw_tb;
        length = int'(($realtime - start) / clk_period) + 3;
        if (length < 16)
          length = 16;
@@ -234,7 +234,7 @@ index 800dafa..a855757 100644
        channel_reset(8);
  
        okay = 0;
-@@ -2354,6 +2390,8 @@ module reschen_raw_tb;
+@@ -2422,6 +2458,8 @@ module reschen_raw_tb;
            erred++;
          else begin
            okay++;
@@ -243,7 +243,7 @@ index 800dafa..a855757 100644
            if (kind == LANE_READ && data[15:0] != 16'h0a0b)
              fail($sformatf("%s with rst_n at cycle %0d: OKAY with %h", name, offset, data));
            if (kind == TOP_READ && (data & 32'h7f7f7f7f) != 32'h0100)
-@@ -2371,7 +2409,6 @@ module reschen_raw_tb;
+@@ -2439,7 +2477,6 @@ module reschen_raw_tb;
  
      static task automatic run_bridge();
        logic [11:0] read_only [$];
@@ -251,7 +251,7 @@ index 800dafa..a855757 100644
        logic [31:0] data;
  
        watchdog_cycles = 200000;
-@@ -2381,7 +2418,7 @@ module reschen_raw_tb;
+@@ -2449,7 +2486,7 @@ module reschen_raw_tb;
        traffic_noise = 1;
        run_traffic("traffic before the register checks", 4'hf, 1, 2);
  
@@ -260,7 +260,7 @@ index 800dafa..a855757 100644
        read_only.push_back(RW_STATUS);
        read_only.push_back(RW_OVERFLOW);
        read_only.push_back(FMT_DROPPED);
-@@ -2392,11 +2429,8 @@ module reschen_raw_tb;
+@@ -2460,11 +2497,8 @@ module reschen_raw_tb;
          read_only.push_back(lane_register(lane, LANE_STATUS));
          read_only.push_back(lane_register(lane, UNMATCHED));
        end
@@ -274,7 +274,7 @@ index 800dafa..a855757 100644
  
        // read-write registers, each lane its own
        for (int lane = 0; lane < LANES; lane++) begin
-@@ -2461,6 +2495,7 @@ module reschen_raw_tb;
+@@ -2529,6 +2563,7 @@ module reschen_raw_tb;
        if (data[15:0] != 16'h0603)
          fail($sformatf("THRESHOLD 3 reads %h after a one-beat INCR write of 0603", data));
  
@@ -282,8 +282,8 @@ index 800dafa..a855757 100644
        channel_reset(8);
        handshake_sweep(LANE_READ);
        handshake_sweep(LANE_WRITE);
-@@ -2472,6 +2507,78 @@ module reschen_raw_tb;
-       verdict_read_sweep();
+@@ -2541,6 +2576,78 @@ module reschen_raw_tb;
+       lockstep_read_sweep();
      endtask
  
 +    // Ten copies for lane 0 with accesses among their beats. A register beat on the down bus holds fmt_ready low
@@ -361,7 +361,7 @@ index 800dafa..a855757 100644
      // Every block of these tracks is flagged, and a read of its lane's THRESHOLD starts 25 to 30 cycles after
      // the block's last sample pair. The read beat then reaches the lane within a few cycles of the verdict
      // beat, which must still go first. The lanes are 157 cycles apart so that each meets other hclk phases.
-@@ -3332,6 +3439,8 @@ module reschen_raw_tb;
+@@ -3568,6 +3675,8 @@ module reschen_raw_tb;
        ahb_write(lane_register(3, COEF_EVEN_LO), 32'h0102_0304);
        channel_reset(8);
        wait_reset_end();
@@ -370,7 +370,7 @@ index 800dafa..a855757 100644
        check_reset_values("after the channel reset alone");
        program_lanes(2, 1, 12);
        run_traffic("first blocks after the channel reset alone", 4'hf, 1, 2);
-@@ -3343,6 +3452,10 @@ module reschen_raw_tb;
+@@ -3579,6 +3688,10 @@ module reschen_raw_tb;
        if (error || abandoned || data[15:0] != 16'h0102)
          fail($sformatf("THRESHOLD 0 read in the first cycle after hresetn: %s %h", error ? "ERROR" : "OKAY", data));
        check_counters("after the AHB reset alone");
