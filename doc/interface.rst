@@ -230,6 +230,7 @@ Blocks whose header has the retired bit set are outside this bound, and their he
 A verdict leaves its lane only after its copy and every copy ahead of it have been forwarded (see Verdicts).
 The bound is therefore guaranteed only for a block at whose byte 2 at most three copies ahead of its own are still waiting to be forwarded in its lane.
 A copy whose forwarding has begun counts as waiting, and so do the copies that the block's own ID match retires.
+A block that ends before its byte 2, such as one that a comma ends after byte 1, has no such point, and its header follows the forwarding of its copy, outside the bound.
 Time-outs can retire copies much faster than a lane forwards them.
 When copies written close together all time out, for example those of a run of lost blocks, more copies can wait, and the headers of the blocks behind them come later than the bound.
 
