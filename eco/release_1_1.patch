@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index b12d266..e1605b3 100644
+index 1f60d4f..264c1c5 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -401,8 +401,8 @@ Registers
+@@ -402,8 +402,8 @@ Registers
  
  The AHB-Lite slave decodes ``ahb_haddr[11:0]``.
  Every register is 32 bits wide, sits in the ``clk`` domain, and is reset by the channel reset.
