@@ -82,17 +82,17 @@ Runs
    * - ``gaps``, ``missed``, ``noise``, ``overflow``
      - the case of the same name, replayed and checked beat by beat, and in ``gaps`` the worst verify latency must equal the budget's total
    * - ``chanreset``
-     - ``rst_n`` for 8 cycles just after each of the 16 beats of a copy in turn: the short block that remains is dropped and counted, the next whole block is stored and verified, and the first formatter beat and an AHB write in the first cycle after the reset are taken (the write sets a threshold on which that block's flag depends). Then a channel reset in mid-traffic, held while a top read, a lane read, a lane write and a read-only write each get ERROR, followed by the same first-cycle accesses and verified traffic. Then copies on every lane whose last beat is offered in the cycle in which a register write or read reaches the down bus, repeated until one last beat of each lane has been held back by a register beat, and one copy per lane whose last beat's payload is on the port for about 20 cycles with ``fmt_valid`` low. ``COPIES_HELD`` must count each copy once. Last, after a channel reset, a track of seven blocks that starts in the same cycle on every lane, all flagged but the first blocks of lanes 1 to 3. ``rw_ready`` is low through the first three rounds, high until eight blocks have returned their data, and low again through the last four, so that data areas are taken again while a block still waits with its data. The headers of each round must leave in lane order, every data beat must be its block's own, and ``RW_OVERFLOW`` and ``RW_STATUS`` must end at 0.
+     - ``rst_n`` for 8 cycles just after each of the 16 beats of a copy in turn: the short block that remains is dropped and counted, the next whole block is stored and verified, and the first formatter beat and an AHB write in the first cycle after the reset are taken (the write sets a threshold on which that block's flag depends). Then a channel reset in mid-traffic, held while a top read, a lane read, a lane write and a read-only write each get ERROR, followed by the same first-cycle accesses and verified traffic. Then copies on every lane whose last beat is offered in the cycle in which a register write or read reaches the down bus, repeated until one last beat of each lane has been held back by a register beat, and one copy per lane whose last beat's payload is on the port for about 20 cycles with ``fmt_valid`` low. ``COPIES_HELD`` must count each copy once. Last, after a channel reset, a track of seven blocks that starts in the same cycle on every lane, all flagged but the first blocks of lanes 1 to 3. ``rw_ready`` is low through the first three rounds, high until eight blocks have returned their data, and low again through the last four, so that data areas are taken again while a block still waits with its data. The headers of each round must leave in lane order, every data beat must be its block's own, and ``RW_OVERFLOW`` and ``RW_STATUS`` must end at 0. Then the channel reset is applied twice, the second time 28 cycles off the first one's tick phase. After each, ``DISTANCE`` is set to 0 and one copy per lane is written at the same cycle after the reset ends, and each copy must time out and return its missed and retired header at the same cycle after both resets, because the tick count restarts with the channel reset.
    * - ``ahbreset``
      - sixteen ``hresetn`` pulses of 4 ``hclk`` cycles during traffic on all lanes, each cutting an access in flight (a read, or a write of the value already held). The first eight fall 0 to 2 ``hclk`` cycles into the data phase, the other eight 3 ns after the edge that took the address, before the request can have left the slave. A write or a read is made in the first cycle after each release and must complete correctly, and every header and counter of the traffic must be as if no AHB reset had happened. At the end, on lanes 0 and 1, a write whose address phase the master already drives while ``hresetn`` is low must be taken in the first cycle after the release, and ``THRESHOLD`` must then hold its data, not that of the write before it.
    * - ``bridge``
-     - read-only registers ignore writes, read-write registers keep their own value in each lane with taps at or above the tap count reading 0, ERROR for sizes 0, 1 and 3, for misaligned and for unmapped addresses, a one-beat INCR burst. Then ``rst_n`` for 8 cycles starting at each ``clk`` cycle in turn of a lane register read, a lane register write, a top register read and a top register write, each giving ERROR or a correct OKAY without hanging, and the next access reading the reset value. Then verified traffic, and a track of 16 flagged blocks on every lane, the lanes 157 cycles apart, with a read of the lane's ``THRESHOLD`` started 25 to 30 cycles after each block's last sample pair, so that its read beat reaches the lane within a few cycles of the verdict beat. Every read must return its value and every header must meet the verify bound.
+     - read-only registers ignore writes, read-write registers keep their own value in each lane with taps at or above the tap count reading 0, ERROR for sizes 0, 1 and 3, for misaligned and for unmapped addresses, a one-beat INCR burst. Then ``rst_n`` for 8 cycles starting at each ``clk`` cycle in turn of a lane register read, a lane register write, a top register read and a top register write, each giving ERROR or a correct OKAY without hanging, and the next access reading the reset value. Then verified traffic, and a track of 16 flagged blocks on every lane, the lanes 157 cycles apart, with a read of the lane's ``THRESHOLD`` started 25 to 30 cycles after each block's last sample pair, so that its read beat reaches the lane within a few cycles of the verdict beat. Every read must return its value and every header must meet the verify bound. During the verdict read sweep no block has a gap in its look-ahead or a header of another lane ahead of its own, so every header must come within the budget less four cycles (44, or 45 in release 2.0), and a read beat taken ahead of a verdict beat fails the run. Last, the four lanes read identical tracks of six flagged blocks, so that their verdicts reach the top in one cycle and the top gives new rewrite areas one lane a cycle, and a read of lane 3's ``THRESHOLD`` started 25 to 30 cycles after each block's last sample pair, whose beat is refused twice, must be answered.
    * - ``resets``
      - both resets together at their minimum lengths from a random start, the reset value of every register, verified traffic, then ``rst_n`` alone and ``hresetn`` alone at their minimum lengths (registers and counters kept through ``hresetn``, with a read in its first cycle), the three drop rules on lane 2 with ``FMT_DROPPED`` and ``COPIES_HELD`` and random back-pressure on ``rw_ready``, a track of 40 flagged blocks on every lane under the stalls of ``rw_ready`` described above (``RW_OVERFLOW`` stays 0 and ``RW_STATUS`` returns to 0), and both resets together in mid-traffic
    * - ``equalizer``
      - traffic on all lanes with one coefficient set after another, each a single tap on both phases (every tap position in turn, gains of 127, -128, 96, 64, -96, 48 and -64), which moves or scales the ideal samples and leaves every verdict known. Register reads run among half of the sets. Then 20 copies of each lane in turn time out with register reads of that lane among their copy and verdict beats, followed on that lane by a track of three blocks with a preamble of 24 groups: a clean block and one with an error in byte 127, both under the thresholds of 2 and 1, whose verdicts wait for the forwarding of the retired copies, and a block with five errored bytes that starts while those two verdicts wait. That block must not be assigned. Its copy must return after the 20 as a missed and retired header with its data, and the lane's ``UNMATCHED`` must have grown. Last, with the cursor tap alone at 64 and both thresholds at 0, a track of four clean blocks with exact detector ties on every lane, none of which may be flagged or count an errored byte. Then, with the cursor tap at 64 on both phases and the last even tap at -1, which leaves every ideal sample unchanged, two clean blocks on every lane under thresholds of 0, with every even sample that stays in state 1 driven as 15. The detector must take that branch from state 1 by its margin of two, so no block may be flagged. Then, after a channel reset, 36 copies per lane are held with ``DISTANCE`` at 200 and time out one after another when it is written to 0, two lanes at a time, and the first copy of each lane must return within 131 cycles (99 + 32) of the write. Last, two lone copies per lane, written eight ticks apart into slots 36 and 37 with ``DISTANCE`` at 0, must each return between 21 ticks and 23 ticks plus 99 cycles after their last beat.
    * - ``framing``
-     - two rounds on all lanes of a track whose last block is cut after byte 2 (reached 50, 37, 100 and 68, then 90, 19, 120 and 77 bytes), a track whose predicted block after the last one gets only byte 0 while the next track's first copy is already due (the block is dropped and the copy stays for its own block), holes of two and three cycles inside blocks, and errors in byte 127 alone that stay under the thresholds of 2 and 1. Then, under thresholds of 0, a track on every lane of a clean block and three blocks framed by the flywheel. The first has K27.7 at byte 0 and the second one of K23.7, K29.7 and K30.7, each matching its copy, and neither may count an errored byte. The third has 110000 1110 at byte 0 and must report exactly one errored byte. Last, with ``DISTANCE`` at 4, a track on every lane of six missed blocks, each followed by a clean block, in which each missed block's copy has its last formatter beat taken 39 to 44 cycles after the block's first sample pair, one cycle later in each trial. A copy held at the block's start must get its missed verdict, and a late copy returns as missed and retired when the next block's ID match retires it. No trial may be assigned after one that was not, and both outcomes must occur.
+     - two rounds on all lanes of a track whose last block is cut after byte 2 (reached 50, 37, 100 and 68, then 90, 19, 120 and 77 bytes), a track whose predicted block after the last one gets only byte 0 while the next track's first copy is already due (the block is dropped and the copy stays for its own block), holes of two and three cycles inside blocks, and errors in byte 127 alone that stay under the thresholds of 2 and 1. Then, under thresholds of 0, a track on every lane of a clean block and three blocks framed by the flywheel. The first has K27.7 at byte 0 and the second one of K23.7, K29.7 and K30.7, each matching its copy, and neither may count an errored byte. The third has 110000 1110 at byte 0 and must report exactly one errored byte. Last, with ``DISTANCE`` at 4, a track on every lane of six missed blocks, each followed by a clean block, in which each missed block's copy has its last formatter beat taken 39 to 44 cycles after the block's first sample pair, one cycle later in each trial. A copy held at the block's start must get its missed verdict, and a late copy returns as missed and retired when the next block's ID match retires it. No trial may be assigned after one that was not, and both outcomes must occur. Then, with ``DISTANCE`` at 74, a block with the ID of no held copy starts 12 ticks after the next copy's write, before that copy is due. It must get no verdict and count once in ``UNMATCHED``, and the block behind it must take the copy by its ID. Then, on every lane under thresholds of 0, a block with a burst of four errored bytes and a later single one (longest burst 4), a block with K23.7 as byte 1 and, at byte 40 or 41, D17.7 written with the alternate fghj after positive disparity, which is no code group (two errored bytes, the ID invalid, the block stays with the head copy), a block that the next block's comma ends after byte 1 (126 errored bytes in one burst, outside the verify bound), and a clean D21.5 block with a hole of two cycles while the odd phase is in state 1. That track's postamble ends with an odd-phase rise in its last two pairs, and a track follows 20 cycles later with a D21.5 preamble and its comma's first odd rise read as 15. Last, with the cursor tap alone at 96, one track for each phase whose preamble (D10.2 or D21.5) holds that phase at 0 and whose comma's first rise in it is read as 5. The sum is then 480 and the equalized sample 8, which the detector takes as a rise by its tie rule.
    * - ``testmode``
      - ``test_mode`` at 1 and ``scan_en`` at 0 throughout: both resets, the reset value of every register, verified traffic, three ``rst_n`` pulses of 8 to 10 cycles with ``fmt_ready`` following the pin, ERROR for a lane read, a lane write and a top read during ``rst_n``, then on every lane a read started at each of 24 cycles around the release of ``rst_n`` (ERROR, or OKAY with the value before or after the reset, never a hang), the lane read sweep of ``bridge`` on lane 2, and verified traffic, and, with no copy held, a track on every lane whose preamble of four D21.5 groups falls in a 21-cycle ``rst_n`` pulse and whose K28.5 reaches the pins at the first edge with ``rst_n`` high. ``UNMATCHED`` of every lane must then read 1, because the first sample pair after the reset starts the track
 
