@@ -39,18 +39,18 @@ index 1e7fc58..de04be7 100644
       - the top's registers, kept from the verdict beats
  
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 6affb98..6f9d78a 100644
+index 4bf059f..4b3a287 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -84,11 +84,11 @@ Runs
     * - ``chanreset``
-      - ``rst_n`` for 8 cycles just after each of the 16 beats of a copy in turn: the short block that remains is dropped and counted, the next whole block is stored and verified, and the first formatter beat and an AHB write in the first cycle after the reset are taken (the write sets a threshold on which that block's flag depends). Then a channel reset in mid-traffic, held while a top read, a lane read, a lane write and a read-only write each get ERROR, followed by the same first-cycle accesses and verified traffic. Then copies on every lane whose last beat is offered in the cycle in which a register write or read reaches the down bus, repeated until one last beat of each lane has been held back by a register beat, and one copy per lane whose last beat's payload is on the port for about 20 cycles with ``fmt_valid`` low. ``COPIES_HELD`` must count each copy once. Last, after a channel reset, a track of seven blocks that starts in the same cycle on every lane, all flagged but the first blocks of lanes 1 to 3. ``rw_ready`` is low through the first three rounds, high until eight blocks have returned their data, and low again through the last four, so that data areas are taken again while a block still waits with its data. The headers of each round must leave in lane order, every data beat must be its block's own, and ``RW_OVERFLOW`` and ``RW_STATUS`` must end at 0.
+      - ``rst_n`` for 8 cycles just after each of the 16 beats of a copy in turn: the short block that remains is dropped and counted, the next whole block is stored and verified, and the first formatter beat and an AHB write in the first cycle after the reset are taken (the write sets a threshold on which that block's flag depends). Then a channel reset in mid-traffic, held while a top read, a lane read, a lane write and a read-only write each get ERROR, followed by the same first-cycle accesses and verified traffic. Then copies on every lane whose last beat is offered in the cycle in which a register write or read reaches the down bus, repeated until one last beat of each lane has been held back by a register beat, and one copy per lane whose last beat's payload is on the port for about 20 cycles with ``fmt_valid`` low. ``COPIES_HELD`` must count each copy once. Last, after a channel reset, a track of seven blocks that starts in the same cycle on every lane, all flagged but the first blocks of lanes 1 to 3. ``rw_ready`` is low through the first three rounds, high until eight blocks have returned their data, and low again through the last four, so that data areas are taken again while a block still waits with its data. The headers of each round must leave in lane order, every data beat must be its block's own, and ``RW_OVERFLOW`` and ``RW_STATUS`` must end at 0. Then the channel reset is applied twice, the second time 28 cycles off the first one's tick phase. After each, ``DISTANCE`` is set to 0 and one copy per lane is written at the same cycle after the reset ends, and each copy must time out and return its missed and retired header at the same cycle after both resets, because the tick count restarts with the channel reset.
     * - ``ahbreset``
 -     - sixteen ``hresetn`` pulses of 4 ``hclk`` cycles during traffic on all lanes, each cutting an access in flight (a read, or a write of the value already held). The first eight fall 0 to 2 ``hclk`` cycles into the data phase, the other eight 3 ns after the edge that took the address, before the request can have left the slave. A write or a read is made in the first cycle after each release and must complete correctly, and every header and counter of the traffic must be as if no AHB reset had happened. At the end, on lanes 0 and 1, a write whose address phase the master already drives while ``hresetn`` is low must be taken in the first cycle after the release, and ``THRESHOLD`` must then hold its data, not that of the write before it.
 +     - sixteen ``hresetn`` pulses of 4 ``hclk`` cycles during traffic on all lanes, each cutting an access in flight (a read, or a write of the value already held). The first eight fall 0 to 2 ``hclk`` cycles into the data phase, the other eight 3 ns after the edge that took the address, before the request can have left the slave. A write or a read is made in the first cycle after each release and must complete correctly, and every header and counter of the traffic must be as if no AHB reset had happened. After the third and seventh pulses that first access is a write to ``RW_OVERFLOW`` or to the lane's ``UNMATCHED``, which must complete with ERROR, and ``RW_OVERFLOW`` must still read 0 at the end. At the end, on lanes 0 and 1, a write whose address phase the master already drives while ``hresetn`` is low must be taken in the first cycle after the release, and ``THRESHOLD`` must then hold its data, not that of the write before it.
     * - ``bridge``
--     - read-only registers ignore writes, read-write registers keep their own value in each lane with taps at or above the tap count reading 0, ERROR for sizes 0, 1 and 3, for misaligned and for unmapped addresses, a one-beat INCR burst. Then ``rst_n`` for 8 cycles starting at each ``clk`` cycle in turn of a lane register read, a lane register write, a top register read and a top register write, each giving ERROR or a correct OKAY without hanging, and the next access reading the reset value. Then verified traffic, and a track of 16 flagged blocks on every lane, the lanes 157 cycles apart, with a read of the lane's ``THRESHOLD`` started 25 to 30 cycles after each block's last sample pair, so that its read beat reaches the lane within a few cycles of the verdict beat. Every read must return its value and every header must meet the verify bound.
-+     - a write of its inverted value to every read-only register, which must complete with ERROR and leave the register unchanged (the counters hold the counts of the traffic before), read-write registers keep their own value in each lane with taps at or above the tap count reading 0, ERROR for sizes 0, 1 and 3, for misaligned and for unmapped addresses, a one-beat INCR burst. Then two streams of ten copies for lane 0. Writes to ``LANE_STATUS`` and ``UNMATCHED`` of every lane among the beats of the first must get ERROR and must not bring ``fmt_ready`` low while word 2 to 15 of a block is offered, and lane reads among the beats of the second must bring it low, which shows that a down-bus beat is seen. With the 20 copies held, writes to ``COPIES_HELD`` and ``LANE_STATUS`` of lane 0 leave them unchanged, and each lane has a refused write between a read and a ``THRESHOLD`` write, or between a ``DISTANCE`` write and a read, with both registers read back. Then ``rst_n`` for 8 cycles starting at each ``clk`` cycle in turn of a lane register read, a lane register write, a top register read and a write to ``COPIES_HELD``, each giving ERROR or a correct OKAY without hanging (ERROR in every cycle for the write), and the next access reading the reset value. Then verified traffic, and a track of 16 flagged blocks on every lane, the lanes 157 cycles apart, with a read of the lane's ``THRESHOLD`` started 25 to 30 cycles after each block's last sample pair, so that its read beat reaches the lane within a few cycles of the verdict beat. Every read must return its value and every header must meet the verify bound.
+-     - read-only registers ignore writes, read-write registers keep their own value in each lane with taps at or above the tap count reading 0, ERROR for sizes 0, 1 and 3, for misaligned and for unmapped addresses, a one-beat INCR burst. Then ``rst_n`` for 8 cycles starting at each ``clk`` cycle in turn of a lane register read, a lane register write, a top register read and a top register write, each giving ERROR or a correct OKAY without hanging, and the next access reading the reset value. Then verified traffic, and a track of 16 flagged blocks on every lane, the lanes 157 cycles apart, with a read of the lane's ``THRESHOLD`` started 25 to 30 cycles after each block's last sample pair, so that its read beat reaches the lane within a few cycles of the verdict beat. Every read must return its value and every header must meet the verify bound. During the verdict read sweep no block has a gap in its look-ahead or a header of another lane ahead of its own, so every header must come within the budget less four cycles (44, or 45 in release 2.0), and a read beat taken ahead of a verdict beat fails the run. Last, the four lanes read identical tracks of six flagged blocks, so that their verdicts reach the top in one cycle and the top gives new rewrite areas one lane a cycle, and a read of lane 3's ``THRESHOLD`` started 25 to 30 cycles after each block's last sample pair, whose beat is refused twice, must be answered.
++     - a write of its inverted value to every read-only register, which must complete with ERROR and leave the register unchanged (the counters hold the counts of the traffic before), read-write registers keep their own value in each lane with taps at or above the tap count reading 0, ERROR for sizes 0, 1 and 3, for misaligned and for unmapped addresses, a one-beat INCR burst. Then two streams of ten copies for lane 0. Writes to ``LANE_STATUS`` and ``UNMATCHED`` of every lane among the beats of the first must get ERROR and must not bring ``fmt_ready`` low while word 2 to 15 of a block is offered, and lane reads among the beats of the second must bring it low, which shows that a down-bus beat is seen. With the 20 copies held, writes to ``COPIES_HELD`` and ``LANE_STATUS`` of lane 0 leave them unchanged, and each lane has a refused write between a read and a ``THRESHOLD`` write, or between a ``DISTANCE`` write and a read, with both registers read back. Then ``rst_n`` for 8 cycles starting at each ``clk`` cycle in turn of a lane register read, a lane register write, a top register read and a write to ``COPIES_HELD``, each giving ERROR or a correct OKAY without hanging (ERROR in every cycle for the write), and the next access reading the reset value. Then verified traffic, and a track of 16 flagged blocks on every lane, the lanes 157 cycles apart, with a read of the lane's ``THRESHOLD`` started 25 to 30 cycles after each block's last sample pair, so that its read beat reaches the lane within a few cycles of the verdict beat. Every read must return its value and every header must meet the verify bound. During the verdict read sweep no block has a gap in its look-ahead or a header of another lane ahead of its own, so every header must come within the budget less four cycles (44, or 45 in release 2.0), and a read beat taken ahead of a verdict beat fails the run. Last, the four lanes read identical tracks of six flagged blocks, so that their verdicts reach the top in one cycle and the top gives new rewrite areas one lane a cycle, and a read of lane 3's ``THRESHOLD`` started 25 to 30 cycles after each block's last sample pair, whose beat is refused twice, must be answered.
     * - ``resets``
 -     - both resets together at their minimum lengths from a random start, the reset value of every register, verified traffic, then ``rst_n`` alone and ``hresetn`` alone at their minimum lengths (registers and counters kept through ``hresetn``, with a read in its first cycle), the three drop rules on lane 2 with ``FMT_DROPPED`` and ``COPIES_HELD`` and random back-pressure on ``rw_ready``, a track of 40 flagged blocks on every lane under the stalls of ``rw_ready`` described above (``RW_OVERFLOW`` stays 0 and ``RW_STATUS`` returns to 0), and both resets together in mid-traffic
 +     - both resets together at their minimum lengths from a random start, the reset value of every register, verified traffic, then ``rst_n`` alone and ``hresetn`` alone at their minimum lengths (registers and counters kept through ``hresetn``, with a read in its first cycle), a write to ``LANE_STATUS`` of lane 1 in the first cycle after ``rst_n`` and a second ``hresetn`` pulse with a write to ``VERIFIED`` of lane 0 in its first cycle, both completing with ERROR and changing nothing, the three drop rules on lane 2 with ``FMT_DROPPED`` and ``COPIES_HELD`` and random back-pressure on ``rw_ready``, a track of 40 flagged blocks on every lane under the stalls of ``rw_ready`` described above (``RW_OVERFLOW`` stays 0 and ``RW_STATUS`` returns to 0), and both resets together in mid-traffic
