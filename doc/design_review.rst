@@ -216,3 +216,46 @@ It was reviewed against the requirements, the specification and the released pro
      - minor
      - The bypass is removed. Every header is written into the header queue and leaves it at the earliest in the next cycle, which adds one cycle to the verify path, and the latency budget counts the queue as its own stage.
      - the bench's latency runs on the grade's RTL at ``+period_ns=8.0`` and 8.695
+
+Review of the bench for release 2.0.1
+-------------------------------------
+
+The bench of release 2.0 was reviewed against the specification with the sign-off command's mutant draws as failing cases: the default draw of every configuration and, for the grade's levels and release 1.1's, the draws of seeds 2 and 3.
+No row changes the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1. Four survivors of the grade's default draws lay in lines that the grade changed: a sample bit of the carry-save equalizer's partial product, a formatter copy's last beat counted while a register beat goes ahead of it, bit 25 of a flagged count, and the distance check of the header queue's load.
+     - serious
+     - Checks from the specification: detector margins under a one-unit tap (``equalizer``), copies whose last beat meets a register beat (``chanreset``), and lanes in step under stalls with their headers in lane order (``chanreset``). Bit 25 of ``FLAGGED`` is listed, since no register preset or wrap reaches it.
+     - the default draws of ``read_lane_125`` and ``reschen_raw_125`` (:doc:`../runs/bench_2_0_1`)
+   * - V2. The verify latency was held only to the interface's bound of 50 cycles, which every release meets, so a stage added to the path (release 2.0's header queue) or removed from it showed in no run.
+     - serious
+     - Every latency is held to the total of the specification's budget, 48 cycles in releases 1.0 and 1.1 and 49 in release 2.0, and the ``gaps`` case, which reaches both variable rows of the budget, must equal it. Lone headers of the verdict read sweep are held to the total less four cycles.
+     - ``gaps`` and ``bridge``, and ``make bench-fails`` on the other release's total
+   * - V3. The equalizer's unit testbench reported 20 mismatches on every release's equalizer and the detector's one, so neither decided anything.
+     - serious
+     - The vector generator's models kept their delay line and path metrics across a track end. They now restart at the fourth cycle without a sample, as the interface specifies, and a gap of three cycles and one of four are added to the vectors.
+     - ``make unit-benches`` on every release's RTL, in CI
+   * - V4. No unit testbench but the AHB bridge's ran in any make target, and the top datapath's testbench had never run on release 2.0, whose header queue adds a cycle between a verdict and its header.
+     - minor
+     - Each unit testbench runs in ``make unit-benches`` on the RTL of each release that it applies to, with release 2.0's header cycle in the grade's patch, and ``make unit-benches-fails`` shows each failing on a wrong expected value.
+     - CI
+   * - V5. Two reasons given for leaving survivors did not hold. Repeated ID refill reads (``refill_busy`` held low) hold back the forwarding of a run of time-outs by about three cycles a copy, not a few cycles in all, and the AHB slave's ``pending`` without a reset shows when a master drives an address phase during ``hresetn``.
+     - minor
+     - A run of 36 time-outs released by a ``DISTANCE`` write must return its first copy within 131 cycles (``equalizer``), and a write driven through ``hresetn`` must be taken once, in the first cycle after it, with its own data (``ahbreset``). The interface states that an address phase is taken only in that cycle.
+     - the default draws of every configuration
+   * - V6. A block that a comma ends after byte 1 has no byte 2, and its header came 147 cycles after its last channel bit, because its copy is forwarded after its verdict. The interface's verify bound did not say whether it covers such a block.
+     - minor
+     - No design change. The interface states that a block that ends before its byte 2 is outside the bound, and the bench checks its 126 errored bytes without timing it.
+     - ``framing``
+   * - V7. Each release's layout inputs were held to its release commit only by the release runs' byte-equal results, and a bench or document change to a patch could have carried an RTL or constraint change with it.
+     - minor
+     - ``make same-design`` compares the RTL, constraints, flow scripts and specification of every release's copy with its release commit's, and names each other changed file with its reason.
+     - CI, and ``make same-design-fails``
