@@ -1,6 +1,34 @@
 Release notes
 =============
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0's layouts, unchanged, signed off with a stronger testbench, and releases 1.0 and 1.1 signed off again with the same testbench.
+Only benches, their vector generator, documents and make targets change, and every release builds the design of its release commit (``make same-design``).
+
+What changed
+~~~~~~~~~~~~
+
+* The top-level testbench: new phases in ``chanreset``, ``ahbreset``, ``bridge``, ``equalizer``, ``framing`` and ``testmode`` and a passive verify-latency check, each written from a behaviour that the interface chapter or the specification states (verification chapter, Runs and Surviving mutants). The run list, the cases and the ``workload`` run's stimulus are unchanged.
+* The verify latency is held to the specification's budget, 48 cycles in releases 1.0 and 1.1 and 49 in release 2.0, in each release's own copy of the testbench.
+* The unit testbenches run in ``make unit-benches`` and in CI on the RTL of each release they apply to, and each is shown failing on a wrong expected value. The vector generator's equalizer and detector models now restart at a track end, which removes the 20 and 1 mismatches that every release's RTL had shown.
+* The interface chapter states three rules that the new checks rest on and the RTL already kept: an address phase driven during ``hresetn`` is taken only in the first cycle after it, the first sample pair after a channel reset starts a track, and a block that ends before its byte 2 is outside the verify bound.
+* ``make check-runs``, ``make same-design`` and their failing cases, and ``SIGNOFF_BARS=--release`` in the release runs.
+* ``tb/pending`` holds no sign-off row. Three survivors that no short run can show are listed there under keys of the project's own.
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+* The RTL, constraints, flow scripts and specification of every release, and so every layout: release 2.0's levels are H6's and H7's, release 1.1's ECO is X4's and release 1.0's levels are T21's, byte for byte in the DEF and netlists of the release runs.
+* Every figure on record. The ``workload`` run, which gives the power figure and the recorded verify latency, is unchanged.
+
+What was run again
+~~~~~~~~~~~~~~~~~~
+
+* Mutant draws of every configuration with the new bench, and with seeds 2 and 3 at both grade levels and release 1.1's (run M1, ``runs/bench_2_0_1.rst``), and ``gatesim`` on every configuration's built netlists.
+* ``make fresh-signoff RELEASE=2.0`` (run H9) and ``RELEASE=1.1`` (run T25), each in a fresh clone with an empty build folder and judged by the release bars.
+
 Release 2.0
 -----------
 

@@ -343,27 +343,39 @@ Those two phases were written for the two survivors that they now catch, and eac
      - ``unexpected header: lane 2 id 019c data 0000000000000104 last 0``
 
 With other bench seeds the stall phase caught the first mutant for 7 of ``+seed=1`` to ``+seed=8`` (not for 3), and the tie track caught the second for each of seeds 1, 3, 5, 6, 7 and 10, which avoided the seeds at which ``equalizer`` failed before finding F8 was fixed.
-The other survivors are left, with the reason found for each:
+The testbench of release 2.0.1 added a check for every survivor of the default draws that a port can show in a short run, and for most survivors of the draws with seeds 2 and 3.
+With it the default draws catch 29 of 30 in ``read_lane``, 30 of 30 in ``reschen_raw`` and ``reschen_raw_eco1``, 29 of 30 in ``read_lane_125`` and 29 of 30 in ``reschen_raw_125``, and 20 of 20 in control logic at every level (run M1, ``runs/bench_2_0_1.rst``, which lists each survivor with the check that catches it and its first error).
+The draws with seeds 2 and 3 meet both bars at every level they were made for.
+These survivors are left, each with the reason found for it:
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
+   * - mutant (configuration, draw, number)
      - reason
-   * - ``test_mode`` stuck at 0 in the lane's reset synchronizer
-     - the lane leaves reset before the top's first down-bus beat can reach it, so the difference was not seen at the ports by the ``testmode`` run
-   * - bit 1 of the framer's ``track_pairs`` stuck at 0 in its comparison with 5 (lane)
-     - the count runs from 0 to 5 and then holds, and at 2 and 3 the mutated comparison is still unequal, so the mutant changes nothing. The tool's proof was left undecided
-   * - ``start_pending`` with ``time_stale`` in the copy store
-     - it matters only when a copy's last beat reaches the lane within a cycle or two of a block start, an order the interface leaves open
-   * - two running-disparity column choices in the decoder (``group_minus``, the constant 27 of ``control_seven``)
-     - either way the byte is errored and an ID containing it is invalid, so no port shows the difference. The constant changes only groups with the alternate 3b/4b sub-block and low bits 26 or 27, which are K27.7 and a group that is no valid code group, and both are errored at every byte position with either decoding
-   * - AHB slave ``pending`` never reset
-     - the mutated flop keeps running during ``hresetn``, and the bridge's side is held in reset and ready, so a pending request is dropped at the first ``hclk`` edge of the reset. Only a transfer started while ``hresetn`` is low, which an AHB-Lite master must not do, or a reset shorter than one ``hclk`` cycle would leave it set
-   * - the slot comparison in the enable of slot 36's write-time clock gate stuck at 1 (lane, control), so that every copy that completes rewrites that slot's write time
-     - a copy in slot 36 that is not yet due when its block starts is still assigned by its ID at byte 2, and a later time-out keeps the order of the headers, so only a block with a damaged ID in slot 36 would show it
-   * - ``refill_busy`` stuck at 0 in lane 1's ID refill request (top, control)
-     - refill reads are repeated while one is in flight, and every return fills the window entry of the slot that it read, so the window stays right and the extra reads only hold back forwarding reads in SRAM 0 by a few cycles
+   * - bit 1 of the framer's ``track_pairs`` stuck at 0 in its comparison with 5 (``read_lane`` and ``read_lane_125``, default, 2)
+     - the count is cleared by reset and at every track end and holds at 5, so it takes only 0 to 5, and for those values the comparison is unchanged. Only a count of 6 or 7, which a scan load could leave, would show it. Listed in ``tb/pending``
+   * - bit 25 of a lane's ``FLAGGED`` held at 0 (``reschen_raw_125``, default, 12)
+     - the count is read-only, cleared only by the channel reset and wraps at 32 bits, so only the lane's 33,554,432nd flagged verdict, about 2.1e10 cycles, would show it. Listed in ``tb/pending``
+   * - ``down_valid`` of the lane never reset (``read_lane`` and ``read_lane_125``, seed 2, 13)
+     - the flop copies the top's ``wc_valid`` at every edge, and the write distributor that drives it is reset in the same cycle and holds it low, so every unit that reads it is in reset while it could differ
+   * - ``vf_data`` of lane 0 never reset (``reschen_raw_125``, seed 3, 17)
+     - the top uses it only with ``vf_valid`` and ``vf_ready`` high, and the lane loads it whenever it raises ``vf_valid``
+   * - a tap's even coefficient never reset (``read_lane``, seed 3, 24)
+     - not traced. The reset-value reads of ``resets`` and ``testmode`` cover that register and passed on the mutated design (``resets`` run again by hand with the mutant on), and the cause was not found. A coefficient left at another value across a channel reset and then read would test the rule directly, and no run does that yet
+   * - the equalizer's saturation level with bit 2 inverted, 28 in place of 31 (``read_lane``, seed 2, 28)
+     - outputs of 16 and above move both branches of the add-compare-select by the same amount, so no decision or metric difference changes
+   * - the case match of ``FORWARD_COPY`` stuck at 1 in the copy store's ``forward_busy`` (``read_lane``, seed 2, 29)
+     - ``forward_busy`` changes only on a forwarding grant or return, and both happen only in that state
+   * - the equalizer's and the framer's idle counts with bit 2 held at 0 (``read_lane`` and ``read_lane_125``, seed 3, 103, control; ``read_lane_125``, seed 2, 100, control)
+     - the count wraps at 4 and the track end repeats every four idle cycles, after the first one at the specified fourth cycle has cleared what the later ones clear
+   * - partial-product and carry bits of the equalizer (``read_lane``, seed 3, 1 and 23; ``read_lane_125``, seed 2, 26)
+     - the error is a few units below a rounding step, and no coefficient set of the runs carries it across the step at a detector tie. A coefficient set whose sum lands on a rounding step at a tie, made for each bit, would show it
+   * - the register bridge's idle condition stuck at 1 (``reschen_raw_125``, seed 3, 100, control)
+     - ``request_write`` is loaded again only with the value it holds, because no AHB transfer is taken while the ``clk`` side is busy, and after ``hresetn`` that side is idle before the first new transfer
+   * - bit 1 of the copy store's ``time_age`` inverted in its decrement (``reschen_raw_125``, seed 3, 108, control)
+     - the age counts 2, 3, 0 instead of 2, 1, 0, so the time stays stale for the same two cycles
+SEEDLEFT
 
 Scan shift simulation
 ---------------------
