@@ -39,7 +39,7 @@ index 1e7fc58..de04be7 100644
       - the top's registers, kept from the verdict beats
  
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 4bf059f..4b3a287 100644
+index 20b62b1..30ee646 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -84,11 +84,11 @@ Runs
