@@ -538,5 +538,25 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 295,838 / 422,078
      - :doc:`grade_closure`
+   * - H9
+     - both
+     - release 2.0.1 on the grade, the steps of ``make fresh-signoff RELEASE=2.0`` in two parts: the build step of ``make signoff-grade`` in a fresh clone of ``3c7bba0`` with an empty build folder, 7 threads beside release 1.0's top on 8, then ``a32ea83`` pulled in and ``make signoff-grade SIGNOFF_BARS=--release`` in that clone; both grade levels equal to H6 and H7 and release 1.0's levels equal to T21's, byte for byte; SIGNOFF PASS at both levels under ``--release`` with ``lock``, ``record`` and ``frozen`` compared; every own check and the hand-off pass
+     - +0.257 / +0.441 (sign-off)
+     - 0
+     - +0.037 / +0.052 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 295,838 / 422,078
+     - :doc:`bench_2_0_1`
+   * - T25
+     - both
+     - releases 1.0 and 1.1 with release 2.0.1's bench, the steps of ``make fresh-signoff RELEASE=1.1`` in two parts: the build and ECO steps of ``make signoff`` in a fresh clone of ``3c7bba0`` with an empty build folder, 8 threads, then ``44d95a6`` (the bench of ``a32ea83``) pulled in and ``make signoff SIGNOFF_BARS=--release`` in that clone; release 1.0's levels equal to T21's and the ECO equal to X4, byte for byte; T25RESULT
+     - +0.267 / +0.337 (sign-off)
+     - 0
+     - +0.019 / +0.064 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - as T21 and X4
+     - :doc:`bench_2_0_1`
 
-The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`.
+The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.

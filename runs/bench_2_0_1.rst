@@ -119,13 +119,13 @@ The release 2.0 bench's figures come from run H8 for the grade's default draws, 
    * - ``reschen_raw_eco1``
      - seed 2
      - 25, 16
-     - ECO1S2
-     - ECO1S2S
+     - 26, 18
+     - 13, 26, 29, 30, 92 and 102 (control)
    * - ``reschen_raw_eco1``
      - seed 3
      - not drawn
-     - ECO1S3
-     - ECO1S3S
+     - 29, 18
+     - 17, 101 and 109 (control)
    * - ``read_lane_125``
      - default
      - 25, 19
@@ -140,7 +140,7 @@ The release 2.0 bench's figures come from run H8 for the grade's default draws, 
      - seed 3
      - 26, 17
      - 29, 19
-     - L125S3S
+     - 23, 103 (control)
    * - ``reschen_raw_125``
      - default
      - 25, 18
@@ -149,15 +149,15 @@ The release 2.0 bench's figures come from run H8 for the grade's default draws, 
    * - ``reschen_raw_125``
      - seed 2
      - 24, 16
-     - T125S2
-     - T125S2S
+     - 25, 18
+     - 5, 13, 26, 30, 31, 92 and 102 (control)
    * - ``reschen_raw_125``
      - seed 3
      - 29, 17
      - 29, 18
      - 17, 100 and 108 (control)
 
-Every draw meets both bars with the new bench.
+Every draw meets both bars with the new bench but one, the draw of ``reschen_raw_125`` with seed 2, which catches 25 of 30 over all modules against the bar of 26 (18 of 20 in control logic). That draw took 744 s, the others 148 to 531 s.
 The seed draws' survivors that no check catches were each traced to a reason, given in the verification chapter's table of surviving mutants: a lost reset whose flop is written before it is read (``down_valid``, ``vf_data``, a slot's write time, a tap register), a state that only scan could load, a counter whose extra wrap repeats a track end that has already acted, a saturation level above every value that changes a decision, and partial-product bits of the equalizer that no single-tap coefficient set carries across a rounding step at a detector tie.
 
 Gate-level runs
@@ -193,6 +193,39 @@ Bench time
 ----------
 
 RTLTIME
+
+Release runs
+------------
+
+The layouts were rebuilt while the checks were written, and the sign-off ran once the bench was final.
+Each release run is the two steps of ``make fresh-signoff``: its build step in a fresh clone of ``3c7bba0`` (release 2.0's records) beside the checkout with an empty build folder, and then, with the final bench pulled into the clone, the same make target again, which left every layout stage in place because the stages follow the content of their inputs and no input of a layout changed.
+Each sign-off was judged by the release bars (``SIGNOFF_BARS=--release``), with ``lock`` compared against the specification's limits and ``record`` against ``runs/signoff.csv``.
+
+H9 is release 2.0.1 on the grade: ``make signoff-grade``'s build in ``/work/rc14``, 7 threads for the grade beside release 1.0's top on 8 (73 minutes), then ``a32ea83`` pulled in and ``make signoff-grade SIGNOFF_BARS=--release HANDOFF_RUN=H9``.
+The DEF and the synthesized and final netlists of both grade levels are equal to H6's and H7's byte for byte, and release 1.0's top, the start of the ``frozen`` comparison, is equal to T21's.
+The hand-off's files differ from H8's only in the GDS files' timestamps and the SPEF files' ``*DATE`` lines (``runs/grade_handoff_manifest.txt``), and its timing excerpt is H8's.
+
+.. code-block:: text
+
+   pass  build (4 s)
+   pass  read_lane_125 (323 s)
+   pass  reschen_raw_125 (921 s)
+   pass  lane-trunks (2 s)
+   pass  top-trunks (2 s)
+   pass  scan-shift (196 s)
+   pass  reset-xcheck (45 s)
+   pass  flat-timing (96 s)
+   pass  level-checks (5 s)
+   pass  handoff (198 s)
+   10 passed, 0 failed
+
+   SIGNOFF PASS read_lane_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS reschen_raw_125: 32 passed; not applicable: rebuilt, faults
+   PASS  record       17 of 17 items passed
+
+Flat timing of H9 is H7's: setup +0.441 ns at slow and hold +0.028 ns at fast.
+
+T25RECORD
 
 Not run
 -------

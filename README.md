@@ -9,9 +9,26 @@ It is implemented on IHP SG13G2 under a 15-year long-life library grade, as four
 
 Release 2.0 runs the channel clock at 8.0 ns with release 1.1's function, built again from the RTL at both levels, and its top is a drop-in for release 1.0's, with the same outline, ports, pin shapes and pin order. Its changes are `grade/release_2_0.patch`, which `make grade-src` lays over release 1.1's patch in a copy of the repository at `build/g125`; the copy builds in its own folder, and releases 1.0 and 1.1 build from the committed files as before.
 
+## Release 2.0.1
+
+Release 2.0.1 is release 2.0's layouts, unchanged, signed off with a stronger testbench: both grade levels give SIGNOFF PASS at 8.0 ns, and so do release 1.0's two levels and release 1.1's top with the same testbench. `signoff run --release` passes on all five configurations. Nothing is open in sign-off, and every own check, unit testbench and CI step passes. Only benches, their vector generator, documents and make targets changed (`doc/release_notes.rst`, Release 2.0.1).
+
+| item | result | commit and run |
+|---|---|---|
+| `read_lane_125`, `reschen_raw_125` | SIGNOFF PASS under `--release`, `lock`, `record` and `frozen` (top) compared, layouts equal to H6 and H7 byte for byte | `a32ea83`, run H9 |
+| `read_lane`, `reschen_raw`, `reschen_raw_eco1` | SIGNOFF PASS under `--release`, `lock`, `record` and `frozen` (ECO) compared, layouts equal to T21 and X4 byte for byte | `44d95a6` (bench as in `a32ea83`), run T25 |
+| mutants, default draws | caught 29, 29, 30, 30 and 29 of 30 over all modules and 20 of 20 in control logic at `read_lane`, `read_lane_125`, `reschen_raw`, `reschen_raw_eco1` and `reschen_raw_125` (bars 26 and 14) | M1 |
+| mutants, seeds 2 and 3 | every draw meets both bars but `reschen_raw_125` with seed 2, 25 of 30 (listed with its survivors in the verification chapter) | M1 |
+| bench time, all twelve runs | 6.8 to 9.5 s of simulation per configuration against 40 s | H9, T25 |
+| gate-level runs | every run on the synthesized and final netlists of all five configurations | M1, H9, T25 |
+| unit testbenches | all seven pass on the RTL of each release, and each fails on a wrong expected value | CI (`make unit-benches`) |
+| same designs | every release's RTL, constraints, flow and specification equal to its release commit's | CI (`make same-design`) |
+
+Three survivors that no short run can show are listed in `tb/pending` under keys of the project's own: bit 1 of the framer's `track_pairs` (lane, both grades) and bit 25 of a lane's `FLAGGED` count (grade top). Each other survivor of the default draws is caught by a check written from the interface chapter or the specification, and the run record `runs/bench_2_0_1.rst` names the check and its first error on the mutant. Release 2.0.1 is the commit that holds these records; its bench and build inputs are those of `a32ea83`.
+
 ## Release 2.0
 
-Both grade levels sign off at 8.0 ns on everything but the mutant bar, which is listed: `signoff run signoff/read_lane_125.toml` and `signoff run signoff/reschen_raw_125.toml` give SIGNOFF OPEN with only `mutants` open (25 of 30 caught at each level against 85%, survivors listed in `tb/pending`), and at the top `levels`, which follows the lane's OPEN. The grade is judged by release 1.1's testbench, which is locked for the grade, so no test was added for the survivors; four of them lie in lines that the grade changed. `frozen` passes at the top against release 1.0's final top: ports, pins, pin order and outline are unchanged. The figures below are the closure runs H6 (lane) and H7 (top) in `runs/grade_closure.rst`, built with the grade patch of commit `2a7b275` (the lane's inputs are the same in `c724880`, which built it), and the trial at placement is `runs/grade_trial.rst`.
+Both grade levels sign off at 8.0 ns with release 2.0.1's testbench (above). With release 1.1's testbench, which was locked for the grade, both gave SIGNOFF OPEN with only `mutants` open (25 of 30 caught at each level against 85%), and at the top `levels`, which followed the lane's OPEN. `frozen` passes at the top against release 1.0's final top: ports, pins, pin order and outline are unchanged. The figures below are the closure runs H6 (lane) and H7 (top) in `runs/grade_closure.rst`, built with the grade patch of commit `2a7b275` (the lane's inputs are the same in `c724880`, which built it), and the trial at placement is `runs/grade_trial.rst`.
 
 What changed, and why (implementation chapter, Release 2.0): the lane's port budget at 8.0 ns (5.8 ns for the top, 1.94 ns for the lane); a carry-save equalizer with the same flops; the block ID compared on the held formatter beat; the header bypass of the rewrite output removed, which adds one cycle to the verify path (49 of 50); the commit's room, the header queue's entries and the ring mode worked out ahead of the late verdicts and `rw_ready`; verdict beats counted a cycle later; and the placement stage sizing with a setup margin and timing the SRAMs with their clock advance. The specification's SRAM read, derived with the advance on the wrong side, is corrected in the grade.
 
@@ -29,7 +46,7 @@ What changed, and why (implementation chapter, Release 2.0): the lane's port bud
 | static IR drop | 3% per rail, 1.5% in each level | lane 0.07%; top 0.13% | H6, H7 |
 | die area goals | lane at most 1,038,000 um2, top at most 6,880,000 um2 | lane 1,004.16 x 1,020.60 um (1,024,846 um2), top 6,742,027 um2 | H6, H7 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
-| mutants | 85% caught | 25 of 30 at each level, listed | sign-off `mutants` |
+| mutants | 85% caught | lane 29 of 30, top 29 of 30, and 20 of 20 in control logic at both (release 2.0.1's bench) | M1, H9 |
 | scan, reset, flat timing, level checks | pass at 8.0 ns | lane 4 chains and top 20 chains shifted, no control output unknown after reset, flat setup +0.441 ns and hold +0.028 ns, level checks pass | H7 |
 
 Release 2.0 is commit `393bc36`, whose build inputs are those of `2a7b275`. Its release run H8 was `make fresh-signoff RELEASE=2.0` in a fresh clone of `2a7b275` beside the checkout with an empty build folder, the grade on 7 threads beside release 1.0's top on 8 (build 45 minutes; the records commit `393bc36` was pulled into the clone during the build). It rebuilt both grade levels equal to H6 and H7 byte for byte and release 1.0's levels equal to T24's, passed every own check at 8.0 ns and built the grade's hand-off (`runs/grade_handoff_manifest.txt`, `runs/grade_handoff_timing.txt`). The lane gave SIGNOFF OPEN with only `mutants` open and its record compared. The top's sign-off, run again in the same clone once the lane's had finished, gave SIGNOFF OPEN with 30 checks passing, `drc`, `lvs`, `frozen`, `electrical` and `record` among them, and only `mutants` (as listed) and `levels` (which follows the lane's OPEN) open.
@@ -70,7 +87,7 @@ The figures are release 1.1's, and each names its run (records in `runs/`, bench
 | static IR drop | 3% per rail, 1.5% in each level | lane 0.06%; top 0.12% | R6, X4 |
 | lane size | about 17,000 cells with TAPS 3 to 7 | 15,621 cells synthesized at TAPS 7, 18,571 placed after routing | R6 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` in CI |
-| mutants | 26 of 30 and 14 of 20 caught | lane 26 of 30 and 19 of 20, top 28 of 30 and 19 of 20 on release 1.1's RTL | sign-off `mutants` in CI |
+| mutants | 26 of 30 and 14 of 20 caught | with release 2.0.1's bench: lane 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 on release 1.1's RTL | M1, T25 |
 | die area goals | lane at most 1,038,000 um2, top at most 6,880,000 um2 | lane 1,004.16 x 1,024.38 um (1,028,641 um2), top 6,742,027 um2 | R6, X4 |
 | spare cells | about 1% of each level's cells | lane 17 groups (153 logic cells, 2,653 um2), top 28 groups (252 logic cells, 4,369 um2), 6 of the top's used by release 1.1 | R6, X4 |
 | release 1.1 ECO goals | no cell added, removed or moved; nets rerouted recorded | no cell added, removed, moved or resized; 20 nets rerouted by sign-off's count (22 nets new, reconnected or with new wires in the DEF comparison) | X4 |
@@ -92,10 +109,13 @@ The protocol models need the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of every landing, as `.ci/run` calls it (about 8 minutes from a clean checkout): the model's self-check, the cases regenerated and compared, the bench's bad-input test, every bench run over seeds 2 to 4 and the sweep's bad-input test, `signoff run --only lock,design,bench,mutants,coverage` at both levels and on release 1.1's configuration, release 1.1's unit bench and its new cases failing on release 1.0's RTL, the lane through global placement with its constraint, macro and supply checks, the floorplan check and its bad-input test, the top's synthesis, and `signoff run --early` at both levels; for release 2.0, the copy, `signoff run --only lock,design,bench,mutants,coverage` on both grade configurations, the grade's lane through global placement with its checks, its top's synthesis and `signoff run --early` at both grade levels |
+| `make ci` | the test command of every landing, as `.ci/run` calls it (about 20 minutes from a clean checkout): the model's self-check, the cases regenerated and compared, the run lists of every configuration and their bad-input test, the bench's bad-input tests, every unit testbench on each release's RTL and each failing on a wrong expectation, every bench run over seeds 2 to 4 and the sweep's bad-input test, `signoff run --only lock,design,bench,mutants,coverage` at both levels and on release 1.1's configuration, release 1.1's unit bench and its new cases failing on release 1.0's RTL, the lane through global placement with its constraint, macro and supply checks, the floorplan check and its bad-input test, the top's synthesis, and `signoff run --early` at both levels; for release 2.0, the copy, its bench's bad-input tests, `make same-design` and its bad-input test, `signoff run --only lock,design,bench,mutants,coverage` on both grade configurations, the grade's lane through global placement with its checks, its top's synthesis and `signoff run --early` at both grade levels |
 | `make signoff` | both levels of release 1.0 from a clean checkout to GDS, release 1.1's ECO on the top, the hand-off views, `signoff run` on `read_lane`, `reschen_raw` and `reschen_raw_eco1` and the project's own checks on both tops; hours, outside CI; only SIGNOFF PASS on all three and every own check passing counts |
 | `make handoff`, `make handoff-record` | release 1.1's top by default (`HANDOFF_RELEASE=1.0` for release 1.0's) and the lane: database, DEF, GDS, netlists, SPEF, LEF and Liberty at three corners, SDC resolved by mode and corner and checked alone, aged-corner timing reports of each level and flat, trunk reports, STIL scan chains and a manifest in `build/handoff` (`doc/handoff.rst`, about 2.5 minutes); `handoff-record` writes the manifest and a timing excerpt to `runs/` |
-| `make bench`, `make bench-fails` | all testbench runs in Verilator, and the bench failing on a wrong expectation |
+| `make bench`, `make bench-fails` | all testbench runs in Verilator, and the bench failing on a wrong expectation and on another release's verify latency budget |
+| `make unit-benches`, `make unit-benches-fails` | every unit testbench of `tb/unit` on the RTL of each release that it applies to, and each failing on a wrong expected value |
+| `make check-runs`, `make check-runs-fails` | every configuration's run list against `tb/runs.txt`, and the check failing on a dropped run |
+| `make same-design`, `make same-design-fails` | each release's RTL, constraints, flow scripts and specification against its release commit's, other changed files named in `scripts/same_design.txt`, and the comparison failing on a changed RTL line |
 | `make bench-seeds` | every testbench run over seeds 1 to 32 (384 runs, about a minute on 8 jobs), outside CI; CI runs seeds 2 to 4 (`bench-seeds-ci`) and shows the sweep counting failures (`bench-seeds-fails`) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the rewrite protocol (outside CI) |
@@ -113,6 +133,6 @@ The protocol models need the Debian package `rumur`.
 | `make eco-image` | the picture of the patch region |
 | `make grade-src`, `make grade-TARGET` | release 2.0's copy in `build/g125` (release 1.1's patch and `grade/release_2_0.patch`), and any target of the copy, for example `grade-lane-place`, `grade-top-final`, `grade-flat-timing` or `grade-handoff` |
 | `make signoff-grade` | both grade levels from a clean checkout beside release 1.0's top, `signoff run` on `read_lane_125` and `reschen_raw_125`, the own checks at 8.0 ns and the grade's hand-off; hours, outside CI |
-| `make fresh-signoff RELEASE=2.0` | `make signoff-grade` in a fresh clone of HEAD beside the checkout (`RELEASE=1.1`: `make signoff`, releases 1.0 and 1.1) |
+| `make fresh-signoff RELEASE=2.0` | `make signoff-grade` in a fresh clone of HEAD beside the checkout (`RELEASE=1.1`: `make signoff`, releases 1.0 and 1.1), every level judged by the release bars (`SIGNOFF_BARS=--release`) |
 
 `build/` may be a link to a cache outside the checkout. Every result is rebuilt from committed files, and a stage reruns when the content of its scripts, settings or constraints changes. The release runs T17 and T18 rebuilt the top of run T16 with the same DEF and sign-off figures, so both levels repeat from a clean checkout at a fixed thread count (eight).
