@@ -39,7 +39,7 @@ index 1e7fc58..de04be7 100644
       - the top's registers, kept from the verdict beats
  
 diff --git a/doc/verification.rst b/doc/verification.rst
-index b3c9476..30ee646 100644
+index b3c9476..f27e7ce 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -84,11 +84,11 @@ Runs
@@ -57,27 +57,16 @@ index b3c9476..30ee646 100644
     * - ``equalizer``
       - traffic on all lanes with one coefficient set after another, each a single tap on both phases (every tap position in turn, gains of 127, -128, 96, 64, -96, 48 and -64), which moves or scales the ideal samples and leaves every verdict known. Register reads run among half of the sets. Then 20 copies of each lane in turn time out with register reads of that lane among their copy and verdict beats, followed on that lane by a track of three blocks with a preamble of 24 groups: a clean block and one with an error in byte 127, both under the thresholds of 2 and 1, whose verdicts wait for the forwarding of the retired copies, and a block with five errored bytes that starts while those two verdicts wait. That block must not be assigned. Its copy must return after the 20 as a missed and retired header with its data, and the lane's ``UNMATCHED`` must have grown. Last, with the cursor tap alone at 64 and both thresholds at 0, a track of four clean blocks with exact detector ties on every lane, none of which may be flagged or count an errored byte. Then, with the cursor tap at 64 on both phases and the last even tap at -1, which leaves every ideal sample unchanged, two clean blocks on every lane under thresholds of 0, with every even sample that stays in state 1 driven as 15. The detector must take that branch from state 1 by its margin of two, so no block may be flagged. Then, after a channel reset, 36 copies per lane are held with ``DISTANCE`` at 200 and time out one after another when it is written to 0, two lanes at a time, and the first copy of each lane must return within 131 cycles (99 + 32) of the write. Last, two lone copies per lane, written eight ticks apart into slots 36 and 37 with ``DISTANCE`` at 0, must each return between 21 ticks and 23 ticks plus 99 cycles after their last beat.
     * - ``framing``
-@@ -121,7 +121,7 @@ Building and running
- It compiles ``rtl/reschen_pkg.sv`` first, the other RTL files, and the PDK's behavioural SRAM model with ``FUNCTIONAL`` defined.
- The PDK's model of ``sg13g2_slgcp_1`` is built from a UDP that Verilator does not accept, so the script writes a behavioural model of the same cell (a latch open while the clock is low, then an AND) into that directory.
- The sign-off tool brings its own cell models.
--All twelve runs together take 6.8 to 9.5 s of simulation on one core, as the sign-off command's ``bench`` check measured them in the release runs H9 and T25 (``rtl_simulation_s``), against its limit of 40 s.
-+All twelve runs together take 8 to 10 s of simulation on one core, of which the stalls of ``rw_ready`` add about 0.8 s to ``resets`` and the tie track about 0.35 s to ``equalizer``.
- 
- Seeds
- -----
-@@ -141,7 +141,10 @@ Not checked
+@@ -141,6 +141,9 @@ Not checked
  -----------
  
  The testbench does not look inside the design, so the verdict order of different lanes in one cycle, the down and up buses and the SRAM order of requests are seen only through their effect on the rewrite stream and the counters.
--The directed runs check the value of ``UNMATCHED`` only where the count is known (the track from the release of ``rst_n`` in ``testmode`` and the block before its copy is due in ``framing``), because a block that the flywheel predicts after the last block of a track may or may not count there.
 +A refused write must not reach the lane's down bus, but the lane ignores writes to its read-only offsets, so the only effect at the ports is the cycle of ``fmt_ready`` low that a register beat causes inside a block.
 +The copy streams of ``bridge`` check that effect for the refused lane writes among their beats (eight with seed 1).
 +A register beat sent while no block is taken, or at word 0 or 1 of a block, would show nothing, so outside those streams the rule is covered only by the equivalence check of the layout against the RTL.
-+The directed runs do not check the value of ``UNMATCHED``, because a block that the flywheel predicts after the last block of a track may or may not count there.
+ The directed runs check the value of ``UNMATCHED`` only where the count is known (the track from the release of ``rst_n`` in ``testmode`` and the block before its copy is due in ``framing``), because a block that the flywheel predicts after the last block of a track may or may not count there.
  ``equalizer`` checks only that it grows across the block left unassigned.
  Scan shift is not exercised, and ``scan_en`` is held at 0. ``test_mode`` is 1 only in the run ``testmode``.
- 
 @@ -322,6 +325,29 @@ With the bench built as ``tb/run_bench.sh`` builds it, ``build/bench/obj/Vresche
     ...
     BENCH FAIL with 16 errors
@@ -108,54 +97,6 @@ index b3c9476..30ee646 100644
  Surviving mutants
  -----------------
  
-@@ -345,7 +371,7 @@ Those two phases were written for the two survivors that they now catch, and eac
- With other bench seeds the stall phase caught the first mutant for 7 of ``+seed=1`` to ``+seed=8`` (not for 3), and the tie track caught the second for each of seeds 1, 3, 5, 6, 7 and 10, which avoided the seeds at which ``equalizer`` failed before finding F8 was fixed.
- The testbench of release 2.0.1 added a check for every survivor of the default draws that a port can show in a short run, and for most survivors of the draws with seeds 2 and 3.
- With it the default draws catch 29 of 30 in ``read_lane``, 30 of 30 in ``reschen_raw`` and ``reschen_raw_eco1``, 29 of 30 in ``read_lane_125`` and 29 of 30 in ``reschen_raw_125``, and 20 of 20 in control logic at every level (run M1, ``runs/bench_2_0_1.rst``, which lists each survivor with the check that catches it and its first error).
--The draws with seeds 2 and 3 meet both bars at every level they were made for but one: the draw of ``reschen_raw_125`` with seed 2 catches 25 of 30 over all modules, one short of the bar, with 18 of 20 in control logic. Its five survivors are in the table below, and the two that the table gives a way to show (``vf_valid`` and the equalizer's carry bit) need a stimulus that no run has yet.
-+The draws with seeds 2 and 3 meet both bars at every level they were made for.
- These survivors are left, each with the reason found for it:
- 
- .. list-table::
-@@ -359,9 +385,9 @@ These survivors are left, each with the reason found for it:
-      - the count is read-only, cleared only by the channel reset and wraps at 32 bits, so only the lane's 33,554,432nd flagged verdict, about 2.1e10 cycles, would show it. Listed in ``tb/pending``
-    * - ``down_valid`` of the lane never reset (``read_lane`` and ``read_lane_125``, seed 2, 13)
-      - the flop copies the top's ``wc_valid`` at every edge, and the write distributor that drives it is reset in the same cycle and holds it low, so every unit that reads it is in reset while it could differ
--   * - ``vf_data`` of lane 0 never reset (``reschen_raw_125`` and ``reschen_raw_eco1``, seed 3, 17)
-+   * - ``vf_data`` of lane 0 never reset (``reschen_raw_125``, seed 3, 17)
-      - the top uses it only with ``vf_valid`` and ``vf_ready`` high, and the lane loads it whenever it raises ``vf_valid``
--   * - a tap's even coefficient never reset (``read_lane``, seed 3, 24; ``read_lane_125``, seed 3, 23)
-+   * - a tap's even coefficient never reset (``read_lane``, seed 3, 24)
-      - not traced. The reset-value reads of ``resets`` and ``testmode`` cover that register and passed on the mutated design (``resets`` run again by hand with the mutant on), and the cause was not found. A coefficient left at another value across a channel reset and then read would test the rule directly, and no run does that yet
-    * - the equalizer's saturation level with bit 2 inverted, 28 in place of 31 (``read_lane``, seed 2, 28)
-      - outputs of 16 and above move both branches of the add-compare-select by the same amount, so no decision or metric difference changes
-@@ -369,22 +395,13 @@ These survivors are left, each with the reason found for it:
-      - ``forward_busy`` changes only on a forwarding grant or return, and both happen only in that state
-    * - the equalizer's and the framer's idle counts with bit 2 held at 0 (``read_lane`` and ``read_lane_125``, seed 3, 103, control; ``read_lane_125``, seed 2, 100, control)
-      - the count wraps at 4 and the track end repeats every four idle cycles, after the first one at the specified fourth cycle has cleared what the later ones clear
--   * - partial-product and carry bits of the equalizer (``read_lane``, seed 3, 1 and 23; ``read_lane_125``, seed 2, 26; ``reschen_raw_125``, seed 2, 5)
-+   * - partial-product and carry bits of the equalizer (``read_lane``, seed 3, 1 and 23; ``read_lane_125``, seed 2, 26)
-      - the error is a few units below a rounding step, and no coefficient set of the runs carries it across the step at a detector tie. A coefficient set whose sum lands on a rounding step at a tie, made for each bit, would show it
--   * - the register bridge's idle condition stuck at 1 (``reschen_raw_125``, seed 3, 100, and ``reschen_raw_eco1``, seed 3, 101, control)
-+   * - the register bridge's idle condition stuck at 1 (``reschen_raw_125``, seed 3, 100, control)
-      - ``request_write`` is loaded again only with the value it holds, because no AHB transfer is taken while the ``clk`` side is busy, and after ``hresetn`` that side is idle before the first new transfer
--   * - bit 1 of the copy store's ``time_age`` inverted in its decrement (``reschen_raw_125``, seed 3, 108, and ``reschen_raw_eco1``, seed 3, 109, control)
-+   * - bit 1 of the copy store's ``time_age`` inverted in its decrement (``reschen_raw_125``, seed 3, 108, control)
-      - the age counts 2, 3, 0 instead of 2, 1, 0, so the time stays stale for the same two cycles
--   * - lane 1's ``vf_valid`` stuck at 0 in its output's ``confirmed``, and ``!pending`` stuck at 1 in lane 0's ``free`` (``reschen_raw_eco1`` and ``reschen_raw_125``, seed 2, 13 and 92, control)
--     - a beat is lost only when ``vf_ready`` falls in a cycle that shows a beat after being high in the cycle before, or when a refused beat is followed by another offer. The top hands out rewrite areas lane 0 first, so lane 0 is never refused, and the drop never lands where lane 1 shows a beat. A register read of lane 0 or 1 shown in the cycle in which the header queue passes its room, with the ring full, would show it
--   * - bit 0 of lane 1's odd detector idle count inverted (``reschen_raw_eco1`` and ``reschen_raw_125``, seed 2, 26)
--     - the track end then repeats every eight idle cycles, and it only clears metrics that are already 0 and survivor bits marked invalid, and the odd detector's own valid output is unused
--   * - bit 0 of the value 3 stuck at 1 in the comparator's ``short_burst`` (``reschen_raw_eco1``, seed 2, 29; ``reschen_raw_125``, seed 2, 30)
--     - the value is the longest burst of a block that ends before byte 3 only when it exceeds the trailing run plus 125, at least 126, and it is at most 3
--   * - the write time of lane 0's slot 24 never reset (``reschen_raw_eco1``, seed 2, 30; ``reschen_raw_125``, seed 2, 31)
--     - a slot's write time is read only while the slot is the head and holds a copy, and after a reset the slots fill from slot 0, so slot 24 is written before it is read
--   * - ``word_done`` of lane 0 inverted in the rewrite buffer's pending address (``reschen_raw_eco1`` and ``reschen_raw_125``, seed 2, 102, control)
--     - the pending address is then written again with its own value in every cycle but the one of ``word_done``, and the slot would be overwritten only two copy beats later, at least five cycles on, while the pending write takes at most four
-+SEEDLEFT
- 
- Scan shift simulation
- ---------------------
 diff --git a/rtl/register_bridge.sv b/rtl/register_bridge.sv
 index 1a74dda..9f430db 100644
 --- a/rtl/register_bridge.sv
