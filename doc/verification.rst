@@ -343,6 +343,63 @@ Those two phases were written for the two survivors that they now catch, and eac
      - ``unexpected header: lane 2 id 019c data 0000000000000104 last 0``
 
 With other bench seeds the stall phase caught the first mutant for 7 of ``+seed=1`` to ``+seed=8`` (not for 3), and the tie track caught the second for each of seeds 1, 3, 5, 6, 7 and 10, which avoided the seeds at which ``equalizer`` failed before finding F8 was fixed.
+The checks that release 2.0.1 added are these, each with the run that holds it and the behaviour that it tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (task of the bench)
+     - run
+     - specified behaviour
+   * - verify latency budget, and ``gaps`` reaching it
+     - every run, ``gaps``
+     - specification, Verify latency: the budget's total, 48 cycles (49 in release 2.0)
+   * - ``quiet_latency``
+     - ``bridge``
+     - specification, Verify latency, with the interface's Where requests meet: a header with no gap and no other header ahead comes within the total less four cycles, and a register read beat does not delay a verdict beat
+   * - ``lockstep_read_sweep``
+     - ``bridge``
+     - interface, Lane and top: a refused beat is offered again unchanged and the read is answered
+   * - ``copy_beats_meet_registers``
+     - ``chanreset``
+     - interface, Where requests meet and Registers: a copy's last beat and a register beat in one cycle, and ``COPIES_HELD``
+   * - ``lanes_in_step``
+     - ``chanreset``
+     - interface, Rewrite stream and Registers: headers of one cycle in lane order, each block's own data, ``RW_OVERFLOW`` and ``RW_STATUS``
+   * - ``timeout_after_resets``
+     - ``chanreset``
+     - interface, Copies and Resets: the tick count restarts with the channel reset
+   * - ``write_across_hresetn``
+     - ``ahbreset``
+     - interface, Resets: an address phase driven during ``hresetn`` is taken only in the first cycle after it
+   * - ``detector_margins``
+     - ``equalizer``
+     - interface, Equalizer and detector: rounding of the sum of products, branch metrics and ties
+   * - ``distance_timeouts``
+     - ``equalizer``
+     - interface, Copies, and specification, Copy store: time-outs released by a lower ``DISTANCE`` and their forwarding time
+   * - ``lone_timeouts``
+     - ``equalizer``
+     - interface, Copies: the write time of a copy and its time-out window
+   * - ``control_openings``
+     - ``framing``
+     - interface, Framing: a valid control group at byte 0 equal to the copy's byte is not errored, and a group that is no code group is
+   * - ``arrival_sweep``
+     - ``framing``
+     - interface, Copies and Verdicts: a copy due at its block's start is assigned, and a later one is retired by the next ID match
+   * - ``due_rule``
+     - ``framing``
+     - interface, Copies and Verdicts: a block before the head copy is due gets no verdict and counts in ``UNMATCHED``
+   * - ``byte_rules``
+     - ``framing``
+     - interface, Framing and Verdicts: errored bytes and the longest burst of a burst and a single error, control groups where data belongs, a block ended after byte 1, and a hole while the odd phase is in state 1
+   * - ``rounding_edges``
+     - ``framing``
+     - interface, Equalizer and detector: an equalized sample at a rounding step meets the detector's tie rule
+   * - ``track_at_release``
+     - ``testmode``
+     - interface, Resets and Framing: in test mode the reset follows the pin, and the first sample pair after it starts a track
+
 The testbench of release 2.0.1 added a check for every survivor of the default draws that a port can show in a short run, and for most survivors of the draws with seeds 2 and 3.
 With it the default draws catch 29 of 30 in ``read_lane``, 30 of 30 in ``reschen_raw`` and ``reschen_raw_eco1``, 29 of 30 in ``read_lane_125`` and 29 of 30 in ``reschen_raw_125``, and 20 of 20 in control logic at every level (run M1, ``runs/bench_2_0_1.rst``, which lists each survivor with the check that catches it and its first error).
 The draws with seeds 2 and 3 meet both bars at every level they were made for but one: the draw of ``reschen_raw_125`` with seed 2 catches 25 of 30 over all modules, one short of the bar, with 18 of 20 in control logic. Its five survivors are in the table below, and the two that the table gives a way to show (``vf_valid`` and the equalizer's carry bit) need a stimulus that no run has yet.

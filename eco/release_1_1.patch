@@ -39,7 +39,7 @@ index 1e7fc58..de04be7 100644
       - the top's registers, kept from the verdict beats
  
 diff --git a/doc/verification.rst b/doc/verification.rst
-index b3c9476..f27e7ce 100644
+index e267b34..3135a0b 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -84,11 +84,11 @@ Runs
