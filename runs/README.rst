@@ -550,7 +550,7 @@ Hold, overflow and DRC are not measured before routing.
      - :doc:`bench_2_0_1`
    * - T25
      - both
-     - releases 1.0 and 1.1 with release 2.0.1's bench, the steps of ``make fresh-signoff RELEASE=1.1`` in two parts: the build and ECO steps of ``make signoff`` in a fresh clone of ``3c7bba0`` with an empty build folder, 8 threads, then ``44d95a6`` (the bench of ``a32ea83``) pulled in and ``make signoff SIGNOFF_BARS=--release`` in that clone; release 1.0's levels equal to T21's and the ECO equal to X4, byte for byte; T25RESULT
+     - releases 1.0 and 1.1 with release 2.0.1's bench, the steps of ``make fresh-signoff RELEASE=1.1`` in two parts: the build and ECO steps of ``make signoff`` in a fresh clone of ``3c7bba0`` with an empty build folder, 8 threads, then ``44d95a6`` (the bench of ``a32ea83``) pulled in and ``make signoff SIGNOFF_BARS=--release`` in that clone; release 1.0's levels equal to T21's and the ECO equal to X4, byte for byte; SIGNOFF PASS on ``read_lane``, ``reschen_raw`` and ``reschen_raw_eco1`` under ``--release`` with ``lock``, ``record`` and ``frozen`` (ECO) compared; every own check on both tops and the hand-off pass
      - +0.267 / +0.337 (sign-off)
      - 0
      - +0.019 / +0.064 (fast, sign-off)

@@ -12,7 +12,7 @@ Survivors of the default draws
 ------------------------------
 
 The default draws of release 2.0's bench left 5 survivors in ``read_lane``, 6 in ``read_lane_125``, 3 in ``reschen_raw`` and ``reschen_raw_eco1`` and 7 in ``reschen_raw_125``, 13 distinct mutants in all.
-Ten are now caught, each by a check that was first seen failing on it with ``mutants/runs/NUMBER.log.cmd`` and the mutated design rebuilt with the new bench, and three are listed in ``tb/pending`` under keys of the project's own.
+Eleven are now caught, each by a check that was first seen failing on it in the mutated design rebuilt with the new bench, and M1's mutant runs show each failing in its log (``mutants/runs/NUMBER.log.cmd``, the first error below), and two are listed in ``tb/pending``, in three rows under keys of the project's own.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ Ten are now caught, each by a check that was first seen failing on it with ``mut
    * - ``copy_store``: the slot comparison in the enable of slot 36's write-time gate stuck at 1 (control)
      - ``read_lane`` (99), ``read_lane_125`` (99)
      - ``equalizer``: two lone copies in slots 36 and 37 time out within their window (interface, Copies)
-     - ``lone copy 0234 of lane 0 timed out with DISTANCE 0 and returned 1972 cycles after its last beat``
+     - ``lone copy 023c of lane 0 timed out with DISTANCE 0 and returned 2022 cycles after its last beat``
    * - ``equalizer`` (grade): a sample bit inverted in a partial product of the carry-save sum
      - ``read_lane_125`` (1)
      - ``equalizer``: detector margins of two under a one-unit tap (interface, Equalizer and detector)
@@ -63,8 +63,8 @@ Ten are now caught, each by a check that was first seen failing on it with ``mut
      - ``data beat 3 of lane 3 id 0165: expected 4f6f9264a3c2b937, seen head 3 id 0165 data f3e9eedbf71d5fa5 last 0``
    * - ``rewrite_output`` (grade): the distance check of the header queue's load stuck at 1 (control)
      - ``reschen_raw_125`` (90)
-     - ``chanreset``: the headers of lanes in step leave in lane order (interface, Rewrite stream)
-     - ``header of lane 3: expected id 0165 data 0000000000000101 last 0, seen id 0164 data 0000000000000101 last 0``
+     - ``chanreset``: the headers of lanes in step leave in lane order (interface, Rewrite stream); the lockstep read sweep of ``bridge`` catches it too, and M1's log of the mutant shows that run
+     - ``header of lane 3: expected id 0165 data 0000000000000101 last 0, seen id 0164 data 0000000000000101 last 0`` (``chanreset``), ``header of lane 3: expected id 01a2 data 0000000000000101 last 0, seen id 01a1 data 0000000000000101 last 0`` (``bridge``, M1)
    * - ``sync_framer``: bit 1 of ``track_pairs`` stuck at 0 in its comparison with 5
      - ``read_lane`` (2), ``read_lane_125`` (2)
      - listed: the count takes only 0 to 5, for which the comparison is unchanged, and the tool's proof stopped undecided at 8 frames
@@ -192,7 +192,31 @@ The release runs H9 and T25 ran ``gatesim`` again inside each level's sign-off.
 Bench time
 ----------
 
-RTLTIME
+The sign-off command's ``bench`` check measures the simulation time of all twelve runs together (``rtl_simulation_s``), against its limit of 40 s.
+The figures are from the release runs, on a machine that was running other sign-offs beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - all twelve runs
+     - run
+   * - ``read_lane``
+     - 6.82 s
+     - T25
+   * - ``reschen_raw``
+     - 9.52 s
+     - T25
+   * - ``reschen_raw_eco1``
+     - 7.42 s
+     - T25
+   * - ``read_lane_125``
+     - 8.39 s
+     - H9
+   * - ``reschen_raw_125``
+     - 8.50 s
+     - H9
+
 
 Release runs
 ------------
@@ -225,7 +249,31 @@ The hand-off's files differ from H8's only in the GDS files' timestamps and the 
 
 Flat timing of H9 is H7's: setup +0.441 ns at slow and hold +0.028 ns at fast.
 
-T25RECORD
+T25 is releases 1.0 and 1.1 with the new bench: ``make signoff``'s build and ECO steps in ``/work/rc15``, 8 threads (83 minutes for release 1.0's levels, the ECO and the hand-off), then ``44d95a6`` (the bench of ``a32ea83``) pulled in and ``make signoff SIGNOFF_BARS=--release HANDOFF_RUN=T25``.
+Release 1.0's DEF and netlists at both levels are equal to T21's and the ECO's to X4's, byte for byte, and the hand-off differs from T24's only in timestamps and ``*DATE`` lines (``runs/handoff_manifest.txt``), with the same timing excerpt.
+
+.. code-block:: text
+
+   pass  build (2 s)
+   pass  eco (280 s)
+   pass  read_lane (308 s)
+   pass  reschen_raw (760 s)
+   pass  reschen_raw_eco1 (607 s)
+   pass  lane-trunks (1 s)
+   pass  top-trunks (2 s)
+   pass  scan-shift (126 s)
+   pass  reset-xcheck (26 s)
+   pass  flat-timing (66 s)
+   pass  level-checks (3 s)
+   pass  eco-checks (259 s)
+   12 passed, 0 failed
+
+   SIGNOFF PASS read_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS reschen_raw: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS reschen_raw_eco1: 32 passed; not applicable: rebuilt, faults
+
+Release 1.0's flat timing is T21's: setup +0.381 ns at slow and hold +0.012 ns at fast.
+The mutant check inside each release run's sign-off drew the default draw and gave M1's figures, and ``gatesim`` and ``coverage`` (100% at every level) passed in each.
 
 Not run
 -------

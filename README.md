@@ -24,7 +24,7 @@ Release 2.0.1 is release 2.0's layouts, unchanged, signed off with a stronger te
 | unit testbenches | all seven pass on the RTL of each release, and each fails on a wrong expected value | CI (`make unit-benches`) |
 | same designs | every release's RTL, constraints, flow and specification equal to its release commit's | CI (`make same-design`) |
 
-Three survivors that no short run can show are listed in `tb/pending` under keys of the project's own: bit 1 of the framer's `track_pairs` (lane, both grades) and bit 25 of a lane's `FLAGGED` count (grade top). Each other survivor of the default draws is caught by a check written from the interface chapter or the specification, and the run record `runs/bench_2_0_1.rst` names the check and its first error on the mutant. Release 2.0.1 is the commit that holds these records; its bench and build inputs are those of `a32ea83`.
+Two survivors that no short run can show are listed in `tb/pending`, in three rows under keys of the project's own: bit 1 of the framer's `track_pairs` (`read_lane` and `read_lane_125`) and bit 25 of a lane's `FLAGGED` count (`reschen_raw_125`). Each other survivor of the default draws is caught by a check written from the interface chapter or the specification, and the run record `runs/bench_2_0_1.rst` names the check and its first error on the mutant. Release 2.0.1 is the commit that holds these records; its bench and build inputs are those of `a32ea83`.
 
 ## Release 2.0
 
