@@ -275,8 +275,13 @@ Release 1.0's DEF and netlists at both levels are equal to T21's and the ECO's t
 Release 1.0's flat timing is T21's: setup +0.381 ns at slow and hold +0.012 ns at fast.
 The mutant check inside each release run's sign-off drew the default draw and gave M1's figures, and ``gatesim`` and ``coverage`` (100% at every level) passed in each.
 
-Not run
--------
+Weaknesses and what was not run
+-------------------------------
 
-The helper runs on the mutated designs used ``+signoff_mutant`` of the rebuilt sign-off bench and were not repeated in gate-level simulation.
-``read_lane_125`` and ``reschen_raw_125`` were not drawn with seeds beyond 3, and release 1.0's top (``reschen_raw``) with no seed but the default, as the work asked.
+* The draw of ``reschen_raw_125`` with seed 2 misses the bar by one mutant (25 of 30). Its survivors are listed with their reasons in the verification chapter, and two of them (lane 1's ``vf_valid`` and a carry bit of the grade's equalizer) could be shown by a stimulus that no run has yet.
+* A tap coefficient without its reset (``read_lane`` and ``read_lane_125``, seed 3) survived the reset-value reads, and the cause was not found.
+* The lone time-out check covers the write-time entries of slots 36 and 37 only. Every slot would take about 512 cycles more each.
+* The copy arrival sweep places its copies 39 to 44 cycles after a block's first sample pair, a window measured on this RTL (the same in releases 1.0, 1.1 and 2.0). An RTL that moves the decoding of byte 0 would make the sweep fail as a bench fault ("saw one outcome only").
+* The check of ``pending`` drives an address phase during ``hresetn``, which an AHB-Lite master does not do. The interface chapter now states what the slave does with it, and every release keeps that rule.
+* The release runs were made in two parts, since the layouts were rebuilt while the checks were written. The stages follow the content of their inputs, and no layout input changed between the two parts, which the byte-equal DEF and netlists confirm.
+* The mutated designs were run with the new bench at RTL only. ``read_lane_125`` and ``reschen_raw_125`` were not drawn with seeds beyond 3, and release 1.0's top with no seed but the default.
