@@ -1354,3 +1354,82 @@ The lane of run H6 signed off at the first full pass with setup +0.257 ns at slo
 The top lost about 0.5 ns of its placed margin to the clock tree on the paths from the lanes, and kept +0.4 ns at slow after routing.
 The final ECO repairs hold as released, and in the grade it also sizes up the buffers that drive a slew miss, with no new cell or net; in run H7 it added one hold buffer and sized two buffers, whose net had been 0.01 ns over the transition limit at sign-off.
 H6's top failed ``frozen`` on its west pins, which the floorplan had placed from the grade's shorter lane, and H7 is the top built again with those pins at release 1.0's places.
+
+
+Release 1.2, power recovery
+---------------------------
+
+Release 1.2 keeps release 1.1's function, period, library grade and every other target, and spends at most 85% of release 1.1's power on the testbench's ``workload`` run at each level.
+Release 1.1 spends 14.9227 mW in the lane (run R6) and 84.0392 mW at the top (run X4), of which 24.3484 mW is the top's own logic and SRAMs, so the goals are 12.68 mW for the lane, 71.43 mW for the top and 20.69 mW for the top's own part.
+The RTL changes are ``lp/release_1_2.patch``, which ``make lp-src`` lays over release 1.1's patch in a copy of the repository at ``build/lp12``.
+The copy builds in its own ``build/lp12/build`` folder with the same targets, called from the checkout as ``make lp-TARGET`` (``make lp-lane-place``, ``make lp-top-final``), on seven threads (``LP_CORES``), so that release 1.0's top, the start of the top's frozen comparison, can build beside it.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of release 1.1 is ``runs/power_1_1.rst``.
+Registers and the clock tree take most of it, and most registers are clocked in every cycle while their contents stand still.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - lane (R6)
+     - top's own part (X4)
+   * - scan flops clocked in every cycle
+     - 1,232 flops, 6.39 mW
+     - 3,034 flops, 13.51 mW
+   * - of these, Q toggling in fewer than 3% of cycles
+     - 909 flops, 3.99 mW
+     - 3,026 flops, 13.49 mW
+   * - flops behind a clock gate
+     - 952 flops, 0.39 mW
+     - none (81 flops on ``hclk``, 0.18 mW)
+   * - clock-tree buffers (``clkbuf``)
+     - 303 cells, 4.53 mW
+     - 526 cells, 8.60 mW
+   * - the tree builder's dummy loads and delay buffers
+     - 69 cells, 0.56 mW
+     - 27 cells, 0.22 mW
+   * - SRAMs
+     - 0.12 mW
+     - 0.22 mW
+   * - other logic
+     - 2.9 mW
+     - 1.6 mW
+
+A free-running flop costs about 4.5 uW at the typical corner whether or not it loads, and a gated flop whose gate stays shut about 0.06 uW.
+The clock-tree buffers come to about 3.5 uW in the lane and 2.8 uW at the top for each free-running sink.
+The SRAMs are charged for each read and write, not for each enabled cycle, so holding an enable off in idle cycles would save nothing.
+
+Plan
+~~~~
+
+The saving of gating a register group is estimated as its flops' power plus its share of the tree (the sink count times the figures above), times the share of cycles in which its gate stays shut.
+That share is taken as 0.85, since every group below toggles in fewer than 3% of cycles, and it is measured on the workload once the gates are in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 32
+
+   * - fix
+     - cause in the breakdown
+     - estimated saving
+     - cost
+   * - lane: clock gates on 789 flops in nine groups (the copy of the down bus, the copy store's words, issue pipeline, queue and limits, the SRAM capture registers, the register file's read value and UNMATCHED, the detectors' valid history, the output register, the block comparison's counts, the framer's byte registers)
+     - 3.41 mW of idle flops and 2.76 mW of their tree
+     - 5.2 mW (35% of 14.92)
+     - about 40 gate cells and their enables (under 0.5% of the lane's area); an enable path ends at a gate whose clock comes about 0.4 ns ahead of its flops; more skew between gated and free branches, so more hold buffers at the fast corner
+   * - top: clock gates on 2,497 flops in 16 groups (the rewrite buffer's pending words, low halves, IDs and area list, the SRAM capture registers, the lane counters, the down bus and copy counts, the bridge's held request and answer, the rewrite output's order list, header queue, prefetch, staged data, output register, counts and ring pointers)
+     - 10.98 mW of idle flops and 7.0 mW of their tree
+     - 15.3 mW (63% of the top's own 24.35)
+     - about 35 gate cells; enables kept off ``rw_ready`` and the formatter ports; the same hold cost as the lane
+   * - not taken first: smaller leaf buffers in the tree, fewer dummy loads, power-recovery sizing, the top's repeaters
+     - 2.56 mW of clock-buffer internal power in the lane, 0.56 mW of dummy loads and delay buffers, 2.7 mW of combinational logic, 0.5 mW of the top's repeaters and port buffers
+     - up to about 1.5 mW in the lane, 0.5 mW at the top
+     - slew and skew at the long-life transition caps; setup on the sized paths; held in reserve
+
+The estimates give the lane 9.7 mW against a goal of 12.68 mW, and the top's own part 9.0 mW against 20.69 mW, so the top at about 48 mW against 71.43 mW.
+Each gate's enable is the register group's own load condition, or a wider condition that contains it, and the group keeps its own condition inside, so the registers hold the same values as in release 1.1 in every cycle.
+The enables read no top-level input port, because the testbench drives the formatter and rewrite ports from class methods, and ``rw_ready`` arrives 3.5 ns into the cycle.
+Each gate's ``test_enable`` is ``scan_en``, so that shift clocks every flop.
