@@ -6,6 +6,8 @@ include checks/simulation.mk
 include checks/physical.mk
 include eco/eco.mk
 include grade/grade.mk
+include lp/lp.mk
+include scripts/power/power.mk
 include scripts/same_design.mk
 include tb/unit/unit.mk
 
