@@ -12,10 +12,10 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 begin=$SECONDS
 
 case $bench in
-  ahb_bridge) files="reschen_pkg.sv sync_2ff.sv reset_sync.sv ahb_slave.sv register_bridge.sv" ;;
+  ahb_bridge) files="reschen_pkg.sv sync_2ff.sv reset_sync.sv clock_gate.sv ahb_slave.sv register_bridge.sv" ;;
   lane_input) files="reschen_pkg.sv lane_input.sv" ;;
   equalizer) files="reschen_pkg.sv clock_gate.sv equalizer.sv" ;;
-  pr4_detector) files="reschen_pkg.sv pr4_detector.sv" ;;
+  pr4_detector) files="reschen_pkg.sv clock_gate.sv pr4_detector.sv" ;;
   decoder_8b10b) files="decoder_8b10b.sv" ;;
   read_lane) files="reschen_pkg.sv sync_2ff.sv reset_sync.sv clock_gate.sv sram_512x64.sv lane_input.sv equalizer.sv
     pr4_detector.sv sync_framer.sv decoder_8b10b.sv block_compare.sv copy_store.sv lane_regs.sv lane_output.sv read_lane.sv" ;;
