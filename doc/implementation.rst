@@ -1433,3 +1433,18 @@ The estimates give the lane 9.7 mW against a goal of 12.68 mW, and the top's own
 Each gate's enable is the register group's own load condition, or a wider condition that contains it, and the group keeps its own condition inside, so the registers hold the same values as in release 1.1 in every cycle.
 The enables read no top-level input port, because the testbench drives the formatter and rewrite ports from class methods, and ``rw_ready`` arrives 3.5 ns into the cycle.
 Each gate's ``test_enable`` is ``scan_en``, so that shift clocks every flop.
+
+Gates as built
+~~~~~~~~~~~~~~
+
+The lane has 22 new gates on 659 flops, and each of its two SRAM wrappers a gate on its 64 capture flops, which now load only in the cycle after a read.
+The largest are the copy store's window, compare and forward words (75, 64 and 64 flops), its header queue (50) and the detectors' valid history (32 each).
+Four small registers carry a load condition into the next cycle where an enable would otherwise come late from the copy store's deepest control.
+The copy of the down bus stays free-running, since the lane's inputs are registered at the pin, and ``wc_valid`` would reach a gate with 1.9 ns of the lane's port budget.
+The top has 32 gates on about 2,500 flops, as planned, two of them in its SRAM wrappers.
+
+Three things changed after the trial (``runs/power_1_2.rst``):
+
+* The lane counters take the gate as their only load enable. Decoding ``verdict_valid`` from a lane's ``vf_kind`` had joined each 32-bit count's carry chain, 0.34 ns over at placement (run L1).
+* The order list's gate opens on ``header_ready`` alone, which keeps the gate's load off ``header_entry``, the header path's last net (run L2, -0.30 ns).
+* Every gate in front of registers with an asynchronous reset is also open while that reset is asserted. A register without a clock edge never took its reset value in simulation when the reset was held from power-up, so the counters read random values in ``testmode`` from a random start (``gatesim`` of run L4).

@@ -27,6 +27,20 @@ read_lane_125,setup_slack_ns,0.257495
 read_lane_125,synth_cells,15822
 read_lane_125,timed_endpoints,13242
 read_lane_125,wire_length_um,907391
+read_lane_lp,bench_block_cycles,640
+read_lane_lp,bench_verify_latency,45
+read_lane_lp,cell_area_um2,301158
+read_lane_lp,core_area_um2,1.00753e+06
+read_lane_lp,die_area_um2,1.03244e+06
+read_lane_lp,excepted_endpoints,0
+read_lane_lp,exceptions,4
+read_lane_lp,hold_slack_ns,0.041133
+read_lane_lp,period_ns,8.695
+read_lane_lp,power_mw,10.2986
+read_lane_lp,setup_slack_ns,0.204998
+read_lane_lp,synth_cells,15577
+read_lane_lp,timed_endpoints,13334
+read_lane_lp,wire_length_um,905242
 reschen_raw,bench_block_cycles,640
 reschen_raw,bench_verify_latency,45
 reschen_raw,cell_area_um2,411776
