@@ -27,7 +27,12 @@ help:
 	@echo "make eco-layout  release 1.1's ECO on release 1.0's top (eco/)"
 	@echo "make grade-TARGET  TARGET in the copy of release 2.0, the 125 MHz grade (grade/)"
 	@echo "make signoff-grade  both grade levels from a clean checkout, then the sign-off command"
-	@echo "make fresh-signoff RELEASE=1.1|2.0  a release's sign-off in a fresh clone beside the checkout"
+	@echo "make lp-TARGET  TARGET in the copy of release 1.2, the power recovery (lp/)"
+	@echo "make signoff-lp  both release 1.2 levels from a clean checkout, the sign-off command and the own checks"
+	@echo "make lp-power-target  the top's own power of release 1.2, from one release run's sign-off reports"
+	@echo "make fresh-signoff RELEASE=1.1|2.0|1.2  a release's sign-off in a fresh clone beside the checkout"
+	@echo "make check-power-keys  no [power] or [sim] key in signoff/ beyond the locked limits'"
+	@echo "make check-patches  every patch dry-run on the checkout in its layer, at fuzz 0"
 
 # reference model and cases
 .PHONY: cases check-cases model-selfcheck
@@ -116,3 +121,44 @@ ci:
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# No sign-off configuration or file that it includes may carry a [power] or
+# [sim] key beyond the locked limits', so none can move the workload, its
+# window or a macro's figure.
+.PHONY: check-power-keys check-power-keys-fails
+check-power-keys:
+	python3 scripts/check_power_keys.py
+
+POWER_KEYS_FAILS := build/check_power_keys_fails
+check-power-keys-fails:
+	rm -rf $(POWER_KEYS_FAILS)
+	mkdir -p $(dir $(POWER_KEYS_FAILS))
+	cp -r signoff $(POWER_KEYS_FAILS)
+	printf '\n[power]\nfrom_ns = 1.0\n' >> $(POWER_KEYS_FAILS)/read_lane_lp.toml
+	! python3 scripts/check_power_keys.py --signoff $(POWER_KEYS_FAILS) > $(POWER_KEYS_FAILS).log
+	grep -q '^$(POWER_KEYS_FAILS)/read_lane_lp.toml: \[power\] from_ns is not allowed in a sign-off configuration$$' \
+	  $(POWER_KEYS_FAILS).log
+	grep -q ' 1 failing$$' $(POWER_KEYS_FAILS).log
+
+# every patch in its layer at fuzz 0
+.PHONY: check-patches check-patches-fails
+check-patches:
+	bash scripts/check_patches.sh
+
+# The check must fail on a sentence added inside the context of release
+# 1.1's hunk in the section of the verification chapter on what is not checked.
+PATCHES_FAILS := build/check_patches_fails
+check-patches-fails:
+	rm -rf $(PATCHES_FAILS)
+	mkdir -p $(PATCHES_FAILS)/checkout
+	rsync -a --exclude /build --exclude /.git ./ $(PATCHES_FAILS)/checkout/
+	context=$$(awk '/^\+\+\+ b\/doc\/verification.rst/ { file = 1; next } /^diff / { file = 0 } \
+	  file && /^@@ .* Not checked$$/ { hunk = 1; next } hunk && /^ ./ { line = substr($$0, 2) } \
+	  hunk && /^[-+]/ { print line; exit }' eco/release_1_1.patch); \
+	test -n "$$context" && CONTEXT="$$context" awk '{ print } $$0 == ENVIRON["CONTEXT"] && !done { \
+	  print "Survivors that only cost power are listed with their reasons."; done = 1 }' doc/verification.rst \
+	  > $(PATCHES_FAILS)/checkout/doc/verification.rst
+	! cmp -s doc/verification.rst $(PATCHES_FAILS)/checkout/doc/verification.rst
+	! bash scripts/check_patches.sh $(PATCHES_FAILS)/checkout $(PATCHES_FAILS)/work > $(PATCHES_FAILS)/check.log
+	grep -q '^eco/release_1_1.patch does not apply to $(PATCHES_FAILS)/checkout at fuzz 0:$$' $(PATCHES_FAILS)/check.log
+	grep -q 'Hunk #[0-9]* FAILED' $(PATCHES_FAILS)/check.log

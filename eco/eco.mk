@@ -13,7 +13,7 @@ eco-src:
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC).new/
-	patch -d $(ECO_SRC).new -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(ECO_SRC).new -p1 --quiet --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
 	ln -sfn $(abspath tests) $(ECO_SRC).new/tests
 	rsync -rlc --delete $(ECO_SRC).new/ $(ECO_SRC)/
 	rm -rf $(ECO_SRC).new

@@ -25,3 +25,42 @@ lp-src:
 # any target of the copy, for example make lp-lane-place or lp-handoff
 lp-%: lp-src
 	$(MAKE) --no-print-directory -C $(LP) FLOW_CORES=$(LP_CORES) HANDOFF_REPOSITORY=$(CURDIR) $*
+
+# release 1.2's levels from a clean checkout to GDS, the sign-off command at
+# each and the own checks; hours, so outside CI
+.PHONY: signoff-lp
+signoff-lp:
+	bash scripts/signoff_lp.sh
+
+# The top's own logic and SRAMs, its power less its four lanes', from the
+# reports of one release run. Run from the checkout.
+OWN_TOP ?= build/signoff/reschen_raw_lp/report.json
+OWN_LANE ?= build/signoff/read_lane_lp/report.json
+.PHONY: lp-power-target lp-power-target-fails
+lp-power-target:
+	python3 scripts/power/own_part.py --top $(OWN_TOP) --lane $(OWN_LANE)
+
+# Reports written here, one pair with sound figures that must pass, then a
+# top below its four lanes and a lane run of another GDS, which must fail.
+OWN_FAILS := build/lp_power_target_fails
+OWN_GDS := build/lp12/build/flow/read_lane/6_final.gds
+lp-power-target-fails:
+	rm -rf $(OWN_FAILS)
+	mkdir -p $(OWN_FAILS)/lane $(OWN_FAILS)/other
+	python3 -c 'import json, sys; folder, gds = sys.argv[1:3]; \
+	  lane = {"name": "read_lane_lp", "verdict": "PASS", "figures": {"power_mw": 12.5}, \
+	    "checks": {"power": {"status": "pass"}}, "inputs": {gds: "1" * 64}}; \
+	  json.dump(lane, open(folder + "/lane/report.json", "w")); \
+	  lane["inputs"][gds] = "2" * 64; json.dump(lane, open(folder + "/other/report.json", "w")); \
+	  levels = {"status": "pass", "items": [{"name": "read_lane", "status": "pass", "text": folder + "/lane/report.json says PASS"}]}; \
+	  note = "each read_lane counts with the 12.50 mW of its own run"; \
+	  top = lambda mw: {"name": "reschen_raw_lp", "verdict": "PASS", "figures": {"power_mw": mw}, "inputs": {gds: "1" * 64}, \
+	    "checks": {"power": {"status": "pass", "notes": [note]}, "levels": levels}}; \
+	  json.dump(top(68.0), open(folder + "/sound.json", "w")); json.dump(top(49.0), open(folder + "/below.json", "w"))' \
+	  $(OWN_FAILS) $(OWN_GDS)
+	python3 scripts/power/own_part.py --top $(OWN_FAILS)/sound.json --lane $(OWN_FAILS)/lane/report.json > $(OWN_FAILS)/sound.log
+	grep -q '^own part  18.0 mW, target 20.69 mW$$' $(OWN_FAILS)/sound.log
+	! python3 scripts/power/own_part.py --top $(OWN_FAILS)/below.json --lane $(OWN_FAILS)/lane/report.json > $(OWN_FAILS)/below.log
+	grep -q "^the top's 49.0 mW is below 4 lane figures, 50.0 mW$$" $(OWN_FAILS)/below.log
+	! python3 scripts/power/own_part.py --top $(OWN_FAILS)/sound.json --lane $(OWN_FAILS)/other/report.json > $(OWN_FAILS)/other.log
+	grep -q 'the lane GDS $(OWN_GDS) hashed 111111111111, the lane run hashed 222222222222$$' $(OWN_FAILS)/other.log

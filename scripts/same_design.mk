@@ -1,6 +1,6 @@
 # each release's layout inputs against its release commit's
 .PHONY: same-design same-design-fails
-same-design: eco-src grade-src
+same-design: eco-src grade-src lp-src
 	bash scripts/same_design.sh
 
 # the comparison must fail on one changed RTL line in a copy of release 2.0

@@ -14,12 +14,16 @@ declare -A commit=(
 # so its build inputs are taken from the commit before and checked equal.
 tagged_2_0=393bc36626b0ecd87b2fb6845dc9e0eb68bc483f
 
+# Release 1.2 has no release commit yet, so its copy is held to HEAD.
+commit[1.2]=$(git rev-parse --verify --quiet HEAD) || { echo "same-design: no HEAD commit" >&2; exit 1; }
+
 declare -A copy=(
   [1.0]=.
   [1.1]=build/eco1/src
   [2.0]=build/g125
+  [1.2]=build/lp12
 )
-releases="1.0 1.1 2.0"
+releases="1.0 1.1 2.0 1.2"
 if [ $# -gt 0 ]; then
   releases=$1
   [ -n "${commit[$releases]:-}" ] || { echo "same-design: no release $releases" >&2; exit 2; }
@@ -67,6 +71,16 @@ reason_of() {
   awk -v release="$1" -v path="$2" '$1 == release && $2 == path { $1 = ""; $2 = ""; sub(/^ +/, ""); print; exit }' "$reasons"
 }
 
+# each release's patches, in the order that its copy step applies them
+layers() {
+  case $1 in
+    1.0) ;;
+    1.1) echo eco/release_1_1.patch ;;
+    2.0) echo eco/release_1_1.patch grade/release_2_0.patch ;;
+    1.2) echo eco/release_1_1.patch lp/release_1_2.patch ;;
+  esac
+}
+
 # reference tree as the release commit's own copy step made it
 reference() {
   local release=$1
@@ -74,12 +88,14 @@ reference() {
   rm -rf "$folder"
   mkdir -p "$folder"
   git archive "${commit[$release]}" | tar -x -C "$folder"
-  if [ "$release" != 1.0 ]; then
-    patch -d "$folder" -p1 --quiet --no-backup-if-mismatch < "$folder/eco/release_1_1.patch"
-  fi
-  if [ "$release" = 2.0 ]; then
-    patch -d "$folder" -p1 --quiet --no-backup-if-mismatch < "$folder/grade/release_2_0.patch"
-  fi
+  local layer
+  for layer in $(layers "$release"); do
+    if [ ! -f "$folder/$layer" ]; then
+      echo "same-design: ${commit[$release]:0:7} has no $layer, so release $release's reference can't be made" >&2
+      exit 1
+    fi
+    patch -d "$folder" -p1 --quiet --fuzz=0 --no-backup-if-mismatch < "$folder/$layer"
+  done
 }
 
 # Patches are left out of the file lists, since they are proven by the
@@ -123,6 +139,55 @@ compare() {
   done < <(sort -u "$list.reference" "$list.copy")
 }
 
+# A copy's tb/ and tests/ must be the bench that its release's patches make
+# from the checkout's locked bench. Release 1.2 patches no bench file, so it
+# runs release 1.1's.
+made_bench() {
+  local release=$1
+  local folder=$work/bench_$release
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  rsync -a --exclude /build --exclude /.git ./ "$folder/"
+  local layer
+  for layer in $(layers "$release"); do
+    patch -d "$folder" -p1 --quiet --fuzz=0 --no-backup-if-mismatch < "$layer"
+  done
+}
+
+same_tree() {
+  local release=$1 expected=$2 copied=$3 what=$4
+  benches=$((benches + 1))
+  if [ ! -d "$expected" ] || [ ! -d "$copied" ]; then
+    fail "$release  $copied or $expected is missing"
+    return
+  fi
+  local differences
+  differences=$(diff -rq --exclude=__pycache__ "$expected" "$copied" 2>&1) || true
+  if [ -n "$differences" ]; then
+    fail "$release  $copied is not $what:"
+    sed 's/^/      /' <<< "$differences"
+  else
+    echo "$release  $copied is $what, $(find -L "$copied" -type f ! -path '*/__pycache__/*' | wc -l) files"
+  fi
+}
+
+bench() {
+  local release=$1
+  local root=${copy[$release]}
+  case $release in
+    1.0) echo "1.0  the bench is the checkout's tb/ and tests/" ;;
+    1.1|2.0)
+      made_bench "$release"
+      same_tree "$release" "$work/bench_$release/tb" "$root/tb" "the checkout's tb/ with $(layers "$release" | sed 's/ / and /')"
+      same_tree "$release" tests "$root/tests" "the checkout's tests/"
+      ;;
+    1.2)
+      same_tree 1.2 "${copy[1.1]}/tb" "$root/tb" "release 1.1's copy of tb/ (${copy[1.1]})"
+      same_tree 1.2 "${copy[1.1]}/tests" "$root/tests" "release 1.1's copy of tests/ (${copy[1.1]})"
+      ;;
+  esac
+}
+
 rm -rf "$work/lists"
 mkdir -p "$work/lists"
 for release in $releases; do
@@ -130,6 +195,7 @@ for release in $releases; do
   parts=0
   compared=0
   named=0
+  benches=0
   before=$failures
   case $release in
     1.0) compare 1.0 "${copy[1.0]}" "$source_files|$flow_files" ;;
@@ -137,8 +203,9 @@ for release in $releases; do
       compare 1.1 "${copy[1.1]}" "$source_files"
       compare 1.1 . "$flow_files|$eco_files"
       ;;
-    2.0) compare 2.0 "${copy[2.0]}" "$source_files|$flow_files|$eco_files" ;;
+    2.0|1.2) compare "$release" "${copy[$release]}" "$source_files|$flow_files|$eco_files" ;;
   esac
+  bench "$release"
 
   # A named file equal to the release commit's is only noted, so that a
   # reason can be listed before its change lands.
@@ -151,7 +218,7 @@ for release in $releases; do
     fi
   done < "$reasons"
 
-  echo "release $release: $compared files compared with ${commit[$release]:0:7}, $named named, $((failures - before)) failing"
+  echo "release $release: $compared files compared with ${commit[$release]:0:7}, $named named, $benches bench folders compared, $((failures - before)) failing"
 done
 
 if [ $failures -ne 0 ]; then

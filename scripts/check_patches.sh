@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+root=${1:-.}
+work=${2:-build/check_patches}
+base=eco/release_1_1.patch
+layered="grade/release_2_0.patch lp/release_1_2.patch"
+
+failures=0
+fail() {
+  echo "$1"
+  failures=$((failures + 1))
+}
+
+# Without --fuzz=0, patch moves a hunk whose context has changed and says
+# nothing under --quiet, so the copies would build from text that nobody
+# reviewed.
+dry_run() {
+  local folder=$1 name=$2
+  local log=$work/$(basename "$name").log
+  if [ ! -f "$root/$name" ]; then
+    fail "$name is missing in $root"
+    return
+  fi
+  patch -d "$folder" -p1 --dry-run --batch --forward --fuzz=0 < "$root/$name" > "$log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] || grep -Eq 'FAILED|fuzz|Reversed|malformed|Only garbage' "$log"; then
+    fail "$name does not apply to $folder at fuzz 0:"
+    grep -Ev '^checking file ' "$log" | sed 's/^/  /'
+  else
+    echo "$name applies to $folder at fuzz 0 ($(grep -c '^checking file ' "$log") files; hunks at an offset: $(grep -c 'offset' "$log"))"
+  fi
+}
+
+rm -rf "$work"
+mkdir -p "$work"
+
+# every patch has its place in the layering
+while read -r found; do
+  case " $base $layered " in
+    *" $found "*) ;;
+    *) fail "$found has no place in the layering of the patches" ;;
+  esac
+done < <(cd "$root" && find . -path ./build -prune -o -path ./.git -prune -o -name '*.patch' -print | sed 's|^\./||' | sort)
+
+# release 1.1 on the checkout, then each later release on release 1.1's copy
+dry_run "$root" "$base"
+
+mkdir -p "$work/release_1_1"
+rsync -a --exclude /build --exclude /.git "$root/" "$work/release_1_1/"
+if patch -d "$work/release_1_1" -p1 --batch --forward --fuzz=0 --quiet --no-backup-if-mismatch < "$root/$base" > "$work/release_1_1.log" 2>&1; then
+  for name in $layered; do
+    dry_run "$work/release_1_1" "$name"
+  done
+else
+  fail "release 1.1's copy could not be made, so $layered were not tried"
+fi
+
+if [ $failures -ne 0 ]; then
+  echo "check-patches: $failures failing"
+  exit 1
+fi
+echo "check-patches: every patch applies in its layer at fuzz 0"
