@@ -259,3 +259,37 @@ No row changes the design.
      - minor
      - ``make same-design`` compares the RTL, constraints, flow scripts and specification of every release's copy with its release commit's, and names each other changed file with its reason.
      - CI, and ``make same-design-fails``
+
+Review of the power recovery for release 1.2
+--------------------------------------------
+
+The work item of release 1.2, its plan and its locked limits were reviewed against the requirements and the released project, for places where the item would fail as written or could be met without saving power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1. A gate that drops a count for a block that the bench does not check (an ``UNMATCHED`` increment after a track's last block) passes every run, because the locked bench checks the counters only where their value is known, and sign-off compares the layout with release 1.2's RTL, never with release 1.1's.
+     - serious
+     - An own check runs release 1.2's RTL with release 1.1's bound beside it on every run of the locked bench and on seeds 1 to 32, and compares every output port in every cycle in which the interface defines it. Each changed module is also proved equivalent to release 1.1's with ``scan_en`` and ``test_mode`` at 0, where the proof converges.
+     - ``make lockstep`` and ``make lockstep-formal``, and ``make lockstep-fails`` on a changed line
+   * - P2. About 4,000 of the ``workload`` run's 49,500 cycles are set-up and drain, so gating the idle registers there would lower the figure without saving power while a track is read. A configuration could also add ``[power]`` keys that move the window or a macro's figure, and ``lock`` would not see them.
+     - serious
+     - The replay window alone must show the 15% saving at each level and in the top's own part, measured by ``signoff run --only power`` on study configurations that add only ``from_ns`` and ``to_ns``, on both releases' files. CI fails on a ``[power]`` or ``[sim]`` key in any sign-off configuration beyond the locked limits'.
+     - ``make power-window-lp`` in the release run, ``make check-power-keys`` and ``check-power-keys-fails`` in CI
+   * - P3. The locked patch of release 1.1 patches the verification chapter, so a sentence of release 1.2 in one of its hunks' context would stop every copy from building, and ``patch --quiet`` lands a hunk with fuzz without a word. A bench comparison with release 2.0.1's would fail as worded, since each copy's bench carries its own patch.
+     - serious
+     - Release 1.2's chapter text is in its own patch. Every copy step patches at fuzz 0, and CI dry-runs every patch in its layer. ``make same-design`` holds release 1.2's ``tb/`` and ``tests/`` to release 1.1's copy, byte for byte, and every other copy's bench to what its release's patches make.
+     - ``make check-patches`` and ``check-patches-fails``, ``make same-design``, in CI
+   * - P4. Without a finished lane run, the top's figure lacks the lanes and its own part comes out negative, and it passes. The target of 20.70 mW also allowed more than 85% of 24.3486 mW.
+     - serious
+     - ``make lp-power-target`` takes both figures from one release run, requires the top's ``levels`` item to have passed on the lane GDS whose report it reads, fails when the top's figure is below four lane figures or a figure is missing, and holds the own part to 20.69 mW.
+     - the release run, and ``make lp-power-target-fails`` in CI
+   * - P5. Under ``--release`` nothing may be open, so a listed power miss would have ended the release run in FAIL.
+     - serious
+     - A configuration with a row in ``tb/pending`` runs its release run without ``--release`` and must give SIGNOFF OPEN with only the listed rows failing (``scripts/signoff_lp.sh``), and the README then says that it is not signed off at that level.
+     - none needed: no miss of release 1.2 is listed
