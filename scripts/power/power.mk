@@ -120,11 +120,22 @@ POWER_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 POWER_BEFORE = --before-lane $(POWER_LANE_REPORT) --before-top $(POWER_TOP_REPORT) \
   --before-lane-window $(POWER_LANE_WINDOW) --before-top-window $(POWER_TOP_WINDOW)
 
-.PHONY: power-window-lp power-window-lp-fails
-power-window-lp:
+# Release 1.1's window figures are recorded once from its window runs
+# (make power-window-record, on R6's and X4's layouts), so that a release
+# run of 1.2 needs none of release 1.1's layouts. POWER_WINDOW_BEFORE= runs
+# release 1.1's windows again instead.
+POWER_WINDOW_RECORD := runs/power_window_1_1.json
+POWER_WINDOW_BEFORE ?= $(POWER_WINDOW_RECORD)
+
+.PHONY: power-window-lp power-window-lp-fails power-window-record
+power-window-record:
 	+$(POWER_MAKE) power-window
+	python3 scripts/power/window_check.py $(POWER_BEFORE) --write-before $(POWER_WINDOW_RECORD)
+
+power-window-lp:
+	$(if $(POWER_WINDOW_BEFORE),,+$(POWER_MAKE) power-window)
 	+$(POWER_MAKE) power-window $(POWER_LP)
-	python3 scripts/power/window_check.py $(POWER_BEFORE) \
+	python3 scripts/power/window_check.py $(if $(POWER_WINDOW_BEFORE),--before-record $(POWER_WINDOW_BEFORE),$(POWER_BEFORE)) \
 	  --after-lane $(POWER_LP_LANE_REPORT) --after-top $(POWER_LP_TOP_REPORT) \
 	  --after-lane-window $(call POWER_LP_WINDOW,$(POWER_LP_LANE_CONFIG)) \
 	  --after-top-window $(call POWER_LP_WINDOW,$(POWER_LP_TOP_CONFIG))

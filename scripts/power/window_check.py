@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import sys
 
 from breakdown import BreakdownError, LANE_CELL, fail, read_instances, read_report, read_window
@@ -37,13 +38,38 @@ def main():
     parser = argparse.ArgumentParser()
     for side in ("before", "after"):
         for part in ("lane", "top", "lane-window", "top-window"):
-            parser.add_argument(f"--{side}-{part}", required=True)
+            parser.add_argument(f"--{side}-{part}")
+    parser.add_argument("--before-record", help="the before figures as written by --write-before")
+    parser.add_argument("--write-before", help="write the before figures to this file")
     parser.add_argument("--limit", type=float, default=0.85, help="largest allowed ratio of after to before")
     arguments = parser.parse_args()
 
+    measured = [arguments.before_lane, arguments.before_top, arguments.before_lane_window, arguments.before_top_window]
+    if bool(arguments.before_record) == any(measured) or (any(measured) and not all(measured)):
+        parser.error("give either all four --before-* folders or --before-record")
+
     try:
-        before = window_figures("before", arguments.before_lane, arguments.before_top, arguments.before_lane_window,
-                                arguments.before_top_window)
+        if arguments.before_record:
+            try:
+                with open(arguments.before_record) as stream:
+                    before = json.load(stream)
+            except (OSError, ValueError) as error:
+                fail(f"{arguments.before_record}: {error}")
+            for key in ("window", "lane", "top", "own"):
+                if key not in before:
+                    fail(f"{arguments.before_record}: no figure {key}")
+        else:
+            before = window_figures("before", *measured)
+        if arguments.write_before:
+            with open(arguments.write_before, "w") as stream:
+                json.dump(before, stream, indent=1)
+                stream.write("\n")
+            print(f"window_check: before figures written to {arguments.write_before}")
+            return
+        after_folders = [arguments.after_lane, arguments.after_top, arguments.after_lane_window,
+                         arguments.after_top_window]
+        if not all(after_folders):
+            fail("give all four --after-* folders")
         after = window_figures("after", arguments.after_lane, arguments.after_top, arguments.after_lane_window,
                                arguments.after_top_window)
         if any(abs(before["window"][index] - after["window"][index]) > 0.1 for index in (0, 1)):
