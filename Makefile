@@ -8,6 +8,8 @@ include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
 include scripts/power/power.mk
+include scripts/power/estimate.mk
+include checks/lockstep/lockstep.mk
 include scripts/same_design.mk
 include tb/unit/unit.mk
 

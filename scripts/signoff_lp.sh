@@ -79,6 +79,7 @@ step flat-timing make --no-print-directory lp-flat-timing
 step level-checks make --no-print-directory lp-level-checks
 step power-target own lp-power-target make --no-print-directory lp-power-target
 step power-window own power-window-lp make --no-print-directory power-window-lp
+step eco-src make --no-print-directory eco-src
 step lockstep own lockstep make --no-print-directory lockstep
 step handoff make --no-print-directory lp-handoff
 

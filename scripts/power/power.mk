@@ -127,6 +127,11 @@ POWER_BEFORE = --before-lane $(POWER_LANE_REPORT) --before-top $(POWER_TOP_REPOR
 POWER_WINDOW_RECORD := runs/power_window_1_1.json
 POWER_WINDOW_BEFORE ?= $(POWER_WINDOW_RECORD)
 
+# release 1.2's breakdown from its sign-off reports and window runs
+.PHONY: power-breakdown-lp
+power-breakdown-lp:
+	+$(POWER_MAKE) power-breakdown $(POWER_LP)
+
 .PHONY: power-window-lp power-window-lp-fails power-window-record
 power-window-record:
 	+$(POWER_MAKE) power-window
