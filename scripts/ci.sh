@@ -100,6 +100,7 @@ copies() {
   step unit-benches make --no-print-directory unit-benches
   step same-design make --no-print-directory same-design
   step same-design-fails make --no-print-directory same-design-fails
+  step lockstep-fails make --no-print-directory lockstep-fails
 }
 
 # One group's steps in order, in its own log folder. Its tally is written
