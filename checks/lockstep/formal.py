@@ -16,14 +16,16 @@ RESET = re.compile(r"(^|_)(rst_n|reset_n|resetn)$")
 TIED = ("scan_en", "test_mode")
 PREFIX = "reference_"
 
-# Outputs whose value counts only in some cycles. The rewrite buffer takes bank_address only with a read or
-# write of that bank and bank_write_data only with a write, because both go to the SRAM macro's own inputs.
+# Outputs whose value counts only in some cycles, with the module that takes them. The rewrite buffer takes
+# bank_address only with a read or write of that bank and bank_write_data only with a write, because both go
+# to the SRAM macro's own inputs, so it is never cut beside the rewrite output.
 QUALIFIED = {
     "rewrite_output": {
         "bank_address": "{{9{bank_read[1] | bank_write[1]}}, {9{bank_read[0] | bank_write[0]}}}",
         "bank_write_data": "{{64{bank_write[1]}}, {64{bank_write[0]}}}",
     },
 }
+TAKERS = {"rewrite_output": "rewrite_buffer"}
 
 
 def modules_of(folder):
@@ -47,26 +49,34 @@ def changed_modules(design, reference):
     return sorted(changed), old
 
 
-# Unchanged modules below the one proved, each with an unchanged subtree. Their instances are cut like the
-# SRAM macros, so that the proof of a parent holds only the logic that changed. The clock gate is kept,
-# because its cell model is what the proof is about, and so is every module that makes a reset with what
-# it holds, because a cut reset would be free in the first step, where every proof starts in reset.
-def unchanged_below(name, design, changed):
+def children_of(design):
     texts = {module: path.read_text() for module, path in modules_of(design).items()}
-    children = {module: set(INSTANCE.findall(text)) & set(texts) for module, text in texts.items()}
+    return {module: set(INSTANCE.findall(text)) & set(texts) for module, text in texts.items()}
 
-    def subtree(module):
-        found = set()
-        for child in children.get(module, ()):
-            found |= {child} | subtree(child)
-        return found
 
+def subtree(children, module):
+    found = set()
+    for child in children.get(module, ()):
+        found |= {child} | subtree(children, child)
+    return found
+
+
+# Submodules whose instances are cut like the SRAM macros, so that the proof of a parent holds only the
+# logic that changed: every unchanged module with an unchanged subtree, and each child already proved
+# without a qualified output. The clock gate is kept, because its cell model is what the proof is about, and
+# so is every module that makes a reset with what it holds, because a cut reset would be free in the first
+# step, where every proof starts in reset.
+def cut_below(name, design, changed, proven):
+    children = children_of(design)
     kept = {"clock_gate"}
-    for module, text in texts.items():
-        if re.search(r"^\s*output\b.*\b\w*(reset|rst)\w*\s*[,)]?\s*$", text, re.MULTILINE):
-            kept |= {module} | subtree(module)
-    return sorted(module for module in subtree(name)
-                  if module not in kept and not ({module} | subtree(module)) & set(changed))
+    for module, path in modules_of(design).items():
+        if re.search(r"^\s*output\b.*\b\w*(reset|rst)\w*\s*[,)]?\s*$", path.read_text(), re.MULTILINE):
+            kept |= {module} | subtree(children, module)
+    below = subtree(children, name) - kept
+    unchanged = {module for module in below if not ({module} | subtree(children, module)) & set(changed)}
+    taken = {TAKERS[module] for module in children.get(name, ()) if module in TAKERS}
+    proved = children.get(name, set()) & proven - kept - set(QUALIFIED) - taken
+    return sorted(unchanged), sorted(proved)
 
 
 # A tool that runs out of time, or is running when this script is stopped, is ended with every process
@@ -91,7 +101,7 @@ def bounded(command, limit, folder=None):
 def stop(number, frame):
     for process in list(RUNNING):
         os.killpg(process.pid, signal.SIGTERM)
-    sys.exit(1)
+    os._exit(1)
 
 
 def yosys(script, log, limit):
@@ -186,6 +196,50 @@ def label_asserts(path, outputs, cuts):
     return kinds
 
 
+# The proof of a cut module assumed its resets asserted in the first step, scan_en and test_mode at 0 and
+# the toggling clk, so the parent must show each of them at the cut.
+def add_conditions(path, instances, kinds):
+    design = json.loads(path.read_text())
+    miter = design["modules"]["miter"]
+    template = next(cell for cell in miter["cells"].values() if cell["type"] == "$assert")
+    bits = [bit for net in miter["netnames"].values() for bit in net["bits"] if isinstance(bit, int)]
+    fresh = iter(range(max(bits) + 1, max(bits) + 100000))
+
+    def cell(kind, inputs, width=1):
+        output = [next(fresh)]
+        parameters = {"A_SIGNED": 0, "A_WIDTH": width, "Y_WIDTH": 1}
+        connections = dict(inputs, Y=output)
+        if "B" in inputs:
+            parameters.update(B_SIGNED=0, B_WIDTH=width)
+        directions = {port: "input" for port in inputs} | {"Y": "output"}
+        miter["cells"][f"condition_cell_{output[0]}"] = {
+            "hide_name": 1, "type": kind, "attributes": {},
+            "parameters": {key: format(value, "032b") for key, value in parameters.items()},
+            "port_directions": directions, "connections": connections}
+        return output
+
+    first = [next(fresh)]
+    miter["cells"]["condition_initstate"] = {"hide_name": 1, "type": "$initstate", "attributes": {},
+                                             "parameters": {}, "port_directions": {"Y": "output"},
+                                             "connections": {"Y": first}}
+    for port, value in miter["ports"].items():
+        instance, _, pin = port.rpartition(".")
+        if value["direction"] != "output" or instance not in instances:
+            continue
+        if RESET.search(pin):
+            holds = cell("$not", {"A": cell("$and", {"A": first, "B": value["bits"]})})
+        elif pin in TIED:
+            holds = cell("$not", {"A": value["bits"]})
+        elif pin == "clk":
+            holds = cell("$eqx", {"A": value["bits"], "B": miter["ports"]["clk"]["bits"]})
+        else:
+            continue
+        label = f"condition_{port}"
+        miter["cells"][label] = dict(template, connections={"A": holds, "EN": ["1"]})
+        kinds[label] = "condition"
+    path.write_text(json.dumps(design))
+
+
 def drop_asserts(path, labels):
     design = json.loads(path.read_text())
     miter = design["modules"]["miter"]
@@ -271,10 +325,20 @@ miter.json
     return (status[-1] if status else "ERROR"), base, step
 
 
-def prove(name, arguments, old_modules, changed, out):
-    folder = out / name
-    folder.mkdir(parents=True)
+# A proof with proved children cut is tried first. If a cut's inputs or conditions fail, the module is
+# proved again whole in the time left.
+def prove(name, arguments, old_modules, changed, proven, out):
     begin = time.time()
+    status, note = prove_once(name, arguments, old_modules, changed, proven, out / name, begin)
+    if status == "UNDECIDED" and cut_below(name, arguments.design, changed, proven)[1] \
+            and not note.startswith(("time limit", "ports differ")):
+        status, note = prove_once(name, arguments, old_modules, changed, set(), out / name / "whole", begin)
+        note = f"{note}, whole" if status == "PASS" else note
+    return status, note
+
+
+def prove_once(name, arguments, old_modules, changed, proven, folder, begin):
+    folder.mkdir(parents=True)
     sram = arguments.sram_model
     reference_files = " ".join(str(path) for path in arguments.reference_files)
     design_files = " ".join(str(path) for path in arguments.design_files)
@@ -312,7 +376,8 @@ tee -q -o {folder}/gate.ports portlist {name}
     qualified = QUALIFIED.get(name, {})
     (folder / "gold.sv").write_text(wrapper("gold", PREFIX + name, common, gold_ports, qualified))
     (folder / "gate.sv").write_text(wrapper("gate", name, common, gate_ports, qualified))
-    below = unchanged_below(name, arguments.design, changed)
+    unchanged, proved = cut_below(name, arguments.design, changed, proven)
+    below = unchanged + proved
     side = """read_verilog -formal {sram}
 read_slang -D FUNCTIONAL {files} {model} --top {module} {hierarchy}
 read_verilog -formal -sv {folder}/{wrapper}.sv
@@ -321,19 +386,37 @@ proc
 {blackboxes}
 flatten
 chformal -lower
+{proved}
 expose -evert t:sram_cut {cuts}
+{padding}
 check -assert
 setundef -zero -init
 opt_clean
 design -stash {wrapper}
 """
+    # A cut child that has scan_en or test_mode on one side only gets the pin on the other side too, at 0.
+    padding = {"gold": [], "gate": []}
+    parent = modules_of(arguments.design)[name].read_text()
+    for module in proved:
+        child = {}
+        for side_name in padding:
+            child[side_name] = ports_of((arguments.out / module / f"{side_name}.ports").read_text())
+        for instance in re.findall(rf"^\s*{module}\s+(?:#\s*\(.*?\)\s*)?(u_\w+)\s*\(", parent, re.MULTILINE):
+            for pin in TIED:
+                for side_name, other in ("gold", "gate"), ("gate", "gold"):
+                    if pin in child[other] and pin not in child[side_name]:
+                        padding[side_name] += [f"add -output u.{instance}.{pin} 1",
+                                               f"connect -set u.{instance}.{pin} 1'b0"]
     sides = []
     for prefix, files, wrapper_name in (PREFIX, reference_files, "gold"), ("", design_files, "gate"):
         modules = [f"{prefix}{module}$*" for module in below]
         sides.append(side.format(sram=sram, files=files, model=model, module=prefix + name, folder=folder,
                                  wrapper=wrapper_name, hierarchy="--keep-hierarchy" if below else "",
                                  blackboxes=f"blackbox {' '.join(modules)}" if below else "",
-                                 cuts=" ".join(f"t:{module}" for module in modules)))
+                                 cuts=" ".join(f"t:{module}" for module in modules),
+                                 padding="\n".join(padding[wrapper_name]),
+                                 proved=f"tee -q -o {folder}/{wrapper_name}.proved select -list "
+                                        + " ".join(f"t:{prefix}{module}$*" for module in proved) if proved else ""))
     (folder / "miter.ys").write_text(
         "".join(sides)
         + f"""design -copy-from gold -as gold gold
@@ -351,6 +434,9 @@ write_json {folder}/miter.json
         kinds = label_asserts(folder / "miter.json", outputs, cuts)
     except ValueError as error:
         return "UNDECIDED", str(error)
+    if proved:
+        instances = {line.partition("/")[2] for line in (folder / "gold.proved").read_text().split()}
+        add_conditions(folder / "miter.json", instances, kinds)
 
     # Lemmas that fail from reset or fail the induction step are dropped and the proof is run again. An
     # output that fails from reset is a difference, unless a submodule was cut, whose free outputs may take
@@ -444,24 +530,35 @@ def main():
         summary.flush()
 
     notes = {}
+    results = {}
 
     def one(name):
         begin = time.time()
-        status, note = prove(name, arguments, old_modules, changed, arguments.out)
+        status, note = prove(name, arguments, old_modules, changed, proven, arguments.out)
         notes[name] = note
         report(f"{name:<20} {status:<9} {time.time() - begin:7.1f} s  {note}")
         return status
 
-    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        results = dict(zip(names, pool.map(one, names)))
+    # children first, so that a parent can cut those already proved
+    children = children_of(arguments.design)
+
+    def level(name):
+        below = [module for module in subtree(children, name) if module in names]
+        return 1 + max(map(level, below)) if below else 0
+
+    for depth in sorted(set(map(level, names))):
+        proven = {module for module, status in results.items() if status == "PASS"}
+        batch = [name for name in names if level(name) == depth]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            results.update(zip(batch, pool.map(one, batch)))
+    results = {name: results[name] for name in names}
 
     # a module whose ports changed is proved with its parent
-    texts = {module: path.read_text() for module, path in modules_of(arguments.design).items()}
     for name in names:
         if results[name] != "UNDECIDED" or not notes[name].startswith("ports differ"):
             continue
-        parents = sorted(parent for parent, text in texts.items()
-                         if name in INSTANCE.findall(text) and results.get(parent) == "PASS")
+        parents = sorted(parent for parent, below in children.items()
+                         if name in below and results.get(parent) == "PASS")
         if parents:
             results[name] = "PASS"
             report(f"{name:<20} PASS      inside the proof of {', '.join(parents)}")

@@ -32,12 +32,12 @@ lockstep-fails: $(LOCKSTEP_SCRIPTS)
 	grep -h 'LOCKSTEP FAIL' $(LOCKSTEP_BAD)/run.log
 
 # Each changed module against its release 1.1 version with scan_en and
-# test_mode at 0. A module that runs past its time limit, whose ports
-# differ or whose induction does not close is undecided and fails the
-# target, as a difference does.
+# test_mode at 0. A module whose ports changed counts as proved only inside
+# a proved parent. A module that runs past its time limit or whose induction
+# does not close is undecided and fails the target, as a difference does.
 LOCKSTEP_FORMAL_LIMIT ?= 900
 LOCKSTEP_FORMAL_DEPTH ?= 8 16
-LOCKSTEP_FORMAL_SCRIPTS := checks/lockstep/formal.py checks/lockstep/reference_copy.py
+LOCKSTEP_FORMAL_SCRIPTS := checks/lockstep/formal.py checks/lockstep/formal_sram.v checks/lockstep/reference_copy.py
 LOCKSTEP_FORMAL = mkdir -p $(1) && sed -n '/^module sg13g2_slgcp_1/,/^endmodule/p' $(LOCKSTEP_BENCH)/run_bench.sh > $(1)/sg13g2_slgcp_1.v \
   && grep -q '^endmodule' $(1)/sg13g2_slgcp_1.v \
   && python3 -B checks/lockstep/formal.py $(2) $(LOCKSTEP_OLD_RTL) $(1) --cell-model $(1)/sg13g2_slgcp_1.v \

@@ -7,9 +7,10 @@ read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 read_db $::env(ESTIMATE_DB)
 set block [ord::get_db_block]
 
-# A level without a clock tree has its clock port wired straight to the
-# sinks. Such a net is left ideal, since propagating it would give every
-# sink the slew of one port driver on a net of thousands of pins.
+# Before the tree, the clock port is wired straight to over a thousand sinks
+# at either level, and a built tree leaves only its root on that net. Such a
+# net is left ideal, since propagating it would give every sink the slew of
+# one port driver.
 set clock_net [$block findNet clk]
 if {$clock_net eq "NULL"} {
   error "estimate: the level has no net clk"
