@@ -1448,3 +1448,25 @@ Three things changed after the trial (``runs/power_1_2.rst``):
 * The lane counters take the gate as their only load enable. Decoding ``verdict_valid`` from a lane's ``vf_kind`` had joined each 32-bit count's carry chain, 0.34 ns over at placement (run L1).
 * The order list's gate opens on ``header_ready`` alone, which keeps the gate's load off ``header_entry``, the header path's last net (run L2, -0.30 ns).
 * Every gate in front of registers with an asynchronous reset is also open while that reset is asserted. A register without a clock edge never took its reset value in simulation when the reset was held from power-up, so the counters read random values in ``testmode`` from a random start (``gatesim`` of run L4).
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Sign-off measures power only on the final netlist, so the flow's own estimate reads a placed database or one with its clock tree (``make power-estimate LEVEL=read_lane DB=...``, ``scripts/power/estimate.py``).
+It writes the level's netlist from the database and runs the testbench's ``workload`` run on it in Verilator, with the cells modelled from the kit's typical Liberty and the SRAM from its behavioural model, inside release 1.1's top RTL for a lane, or with the lanes' netlists for the top.
+Every pin's toggle rate and duty from that run is set in OpenROAD, at least 95% of the pins must get one, and power is reported at ``typ_1p20V_25C`` and 8.695 ns with placement-estimated parasitics.
+A placed level has no tree, so its tree is counted by clock sinks at the clock power per sink of a tree of the same level (``TREE_REFERENCE``).
+Correlated on release 1.1's final databases read as if placed, the estimate gave 15.283 mW for the lane against R6's 14.9227 mW (+2.4%) and 24.736 mW for the top's own part against X4's 24.3486 mW (+1.6%), with every group within 4.5% but the top's combinational part (-2.1%).
+The excess is switching power, since the estimated wires carry more capacitance than the extracted ones; internal power agrees within 0.2%.
+Read on release 1.0's placed levels with their own trees' figure for a sink, it gave +2.6% (lane) and +2.2% (top's own part), and a simulation takes about 7 minutes for the lane and 14 for the top.
+A placed level's tree counts every sink as free-running, so before the tree is built the estimate overstates a gated level's tree (``runs/power_1_2.rst``).
+
+Closure
+~~~~~~~
+
+The runs are in ``runs/power_1_2.rst``.
+The lane of run L5 signed off with setup +0.205 ns at slow and hold +0.041 ns at fast and 10.2986 mW, and every later change of the flow left its layout as it was.
+The top of run L6 routed with setup +0.558 ns at slow and hold +0.062 ns at fast and passed every sign-off check but ``frozen``, at 46.9835 mW, of which 5.7892 mW is its own part.
+Its formatter and rewrite pins were placed from the lane's height, one row more than release 1.0's, and the pin window now starts at release 1.0's lane height (``PIN_LANE_HEIGHT``), as in the grade.
+With those pins the top places at +0.3 ns, but the timing repair on its global routes leaves one unit of overflow in the centre channel, and routing with that overflow allowed sends the lanes' buses round the die (runs L7 to L11).
+The top with release 1.0's pins is not closed, and ``frozen`` at the top is listed in ``tb/pending``.

@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function at 115 MHz in the same long-life grade, with clock gates in front of the registers that the ``workload`` run shows idle.
+Both levels are built again from the RTL, and the top is a drop-in for release 1.0's, with its outline, ports, pin shapes and pin order.
+Releases 1.0, 1.1 and 2.0 stay buildable beside it, as they are.
+
+What changed
+~~~~~~~~~~~~
+
+* 22 clock gates in the lane, in front of the copy store's words, queue, limits and slots, the register file's read value and ``UNMATCHED``, the detectors' valid history, the output register, the block comparison's counts and the framer's byte registers, and one in each SRAM wrapper, whose capture register now loads only in the cycle after a read.
+* 30 clock gates at the top and one in each of its two SRAM wrappers, in front of the rewrite buffer's pending words, low halves, IDs and area list, the lane counters, the down bus and copy counts, the bridge's held request and answer, and the rewrite output's order list, header queue, prefetch, staged data, output register, counts and ring pointers.
+* Every gate's ``test_enable`` is ``scan_en``, and every gate in front of registers with an asynchronous reset is open while that reset is asserted.
+* The scan stitch, which moves a register with a reset into a band of registers that has none; the top's first design repair on global routes, with eight legalization passes; the route after the timing repair on global routes, which passes the top's ``ROUTE_REPAIR_OVERFLOW``; and the top's west pin window, placed from release 1.0's lane height.
+* The hand-off, which builds release 1.2's levels.
+
+These are ``lp/release_1_2.patch``, laid over release 1.1's patch in a copy by ``make lp-src``, and the sign-off configurations ``signoff/read_lane_lp.toml`` and ``signoff/reschen_raw_lp.toml``.
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+* The function at the ports, the register map and every register's value in every cycle, held to release 1.1's by the lockstep runs and the module proofs (verification chapter of the copy, Release 1.2).
+* The testbench, its cases and run list, and release 1.1's patch, which are locked, and the ``workload`` run on which power is judged.
+* The period, uncertainty, port budgets, drivers and loads, derates, transition limits, trunk rule, layers, IR-drop shares, die-area goals, utilization and every other target of release 1.1.
+* The released RTL, constraints and flow, so that ``make`` still rebuilds releases 1.0 and 1.1 and ``make grade-...`` release 2.0 (``make same-design``).
+
+What was not run again
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The reference model, its cases and the protocol models, whose function does not change.
+* Release 1.1's window runs, whose figures are recorded in ``runs/power_window_1_1.json`` from R6's and X4's layouts.
+* The fresh-clone release runs of releases 1.0, 1.1 and 2.0. Their layout inputs are compared with their release commits' by ``make same-design``, and only make files, CI and the copy steps' fuzz setting changed for them.
+
 Release 2.0.1
 -------------
 

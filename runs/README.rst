@@ -558,5 +558,85 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - as T21 and X4
      - :doc:`bench_2_0_1`
+   * - L1
+     - ``reschen_raw``
+     - release 1.2 trial: the top's 32 gates on a lane with its SRAM capture gates only; placed
+     - -0.344 (placed)
+     - -0.96
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power_1_2`
+   * - L2
+     - ``reschen_raw``
+     - the lane counts take the gate as their only enable; placed
+     - -0.299 (placed)
+     - -4.59
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power_1_2`
+   * - L3
+     - ``reschen_raw``
+     - the order gate opened by ``header_ready``; placed
+     - -0.060 (placed)
+     - -0.06
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power_1_2`
+   * - L4
+     - both
+     - the lane's 22 gates; lane routed and signed off (``gatesim`` failed on a reset held from power-up, 10.299 mW), top stopped after its clock tree
+     - +0.258 (lane, flow) / +0.047 (top, tree)
+     - 0
+     - +0.042 (lane, fast)
+     - 
+     - 
+     - 
+     - :doc:`power_1_2`
+   * - L5
+     - both
+     - gates open during their registers' reset; ``read_lane_lp`` SIGNOFF PASS with ``--record``, 10.2986 mW; the top stopped in global placement (scan band without a reset register)
+     - +0.205 (lane, sign-off)
+     - 0
+     - +0.041 (lane, fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 301,158 (lane)
+     - :doc:`power_1_2`
+   * - L6
+     - ``reschen_raw``
+     - scan bands take a register with a reset; the first design repair on global routes needs more than four legalization passes; with eight, routed and signed off: 30 checks pass, ``frozen`` fails on 170 west pins; 46.983 mW, own part 5.789 mW
+     - +0.558 (sign-off)
+     - 0
+     - +0.062 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 428,150
+     - :doc:`power_1_2`
+   * - L7
+     - ``reschen_raw``
+     - the west pin window from release 1.0's lane height; stopped on one unit of overflow after the timing repair on global routes
+     - +0.316 (placed)
+     - 0
+     - 
+     - 1
+     - 
+     - 
+     - :doc:`power_1_2`
+   * - L8
+     - ``reschen_raw``
+     - up to ``ROUTE_REPAIR_OVERFLOW`` units pass there; stopped after the antenna repair (EST-0005)
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - :doc:`power_1_2`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.

@@ -1,0 +1,162 @@
+Release 1.2 power recovery
+==========================
+
+Release 1.2 gates the clocks of the register groups that release 1.1's ``workload`` run shows idle, at both levels, as the implementation chapter plans it from the breakdown in :doc:`power_1_1`.
+Every run here builds the copy ``build/lp12`` on seven threads (``make lp-lane-final lp-top-final``), with sign-off on the levels that reached GDS.
+Power figures are the sign-off's, on the ``workload`` run at ``typ_1p20V_25C``, unless a row says that it is the own estimate.
+
+Trial at placement
+------------------
+
+Run L1 placed the top with its 32 gates on a lane that had only its SRAM capture gates, to see what the gates cost the top's timing before the lane's gates were written.
+The top's placed slack fell from release 1.0's +0.102 ns to -0.344 ns, on the lane counts:
+
+::
+
+   0.589 v u_lane1/vf_kind[1] (read_lane)
+   ...
+   2.388 ^ u_rewrite_buffer/_3346_/Y (sg13g2_nor2_2)
+   3.057 v u_lane_counters/_5056_/Y (sg13g2_nand3_1)
+   ...
+   8.420   data arrival time
+  -0.344   slack (VIOLATED)
+
+The count's enable, decoded from ``vf_kind``, had joined the carry chain of each 32-bit count.
+With the gate as the counts' only load enable (run L2), the worst path moved to the order list at -0.299 ns: the order gate's enable read ``header_entry``, the header path's last net, and its load slowed that net.
+With the order gate opened by ``header_ready`` alone (run L3), the top placed at -0.060 ns on ``ring_mode`` and the order list, the paths that were worst in release 1.0 too.
+
+Run L4 added the lane's 22 gates.
+The lane placed at +0.423 ns against release 1.0's +0.446 ns, routed at +0.258 ns with hold +0.042 ns at fast, and signed off at 10.299 mW against R6's 14.9227 mW.
+Its sign-off failed ``gatesim`` only: in ``testmode`` from a random start, the top's counters read random values after both resets, because a register with an asynchronous reset behind a closed gate never took its reset in simulation when the reset was held from power-up.
+Every gate in front of such registers now also opens while the reset is asserted, and the top of L4 was stopped after its clock tree (+0.047 ns at slow), which had already read as release 1.0's had (+0.085 ns).
+
+The own power estimate (``make power-estimate``, implementation chapter, Power estimate) came after L4's lane was routed, so L4 and L5 were judged by the sign-off figure.
+Read again on L5's lane, the estimate gives these figures against the sign-off's 10.2986 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - clock
+     - sequential
+     - combinational
+     - total
+   * - L5 lane after the tree
+     - 3.710
+     - 3.924
+     - 2.836
+     - 10.592 (+2.8%)
+   * - L5 lane placed, tree per sink of L5's tree
+     - 3.710
+     - 3.958
+     - 2.794
+     - 10.584 (+2.8%)
+   * - L5 lane placed, tree per sink of release 1.0's tree
+     - 5.519
+     - 3.958
+     - 2.794
+     - 12.393 (+20.3%)
+
+A placed level counts its tree by clock sinks, so before the tree is built it counts a gated sink as fully as a free one, and with release 1.0's figure for a sink it overstates the gated lane's tree by half.
+The sequential and combinational parts, which the gates decide, read within 2% at placement.
+
+Closure
+-------
+
+Run L5 built the lane again with the gates' reset rule and signed it off: ``signoff run signoff/read_lane_lp.toml --record`` gave SIGNOFF PASS with 10.2986 mW, setup +0.205 ns at slow, hold +0.041 ns at fast, mutants 26 of 30 and 19 of 20.
+The lane was not built again after L5: every later change was the top's, and the lane's placed and global-routed databases of L6 and L8 equal L5's byte for byte.
+
+The top of L5 stopped in global placement: ``scan: no register with a reset to end the chain on``.
+The stitch cuts the top's registers into bands from south to north, and the third band held only data words without a reset once the pending words were gated.
+A band without a register that can end a chain now takes the nearest one from the band above or below (L6: ``u_rewrite_output/staged_first``).
+
+L6 stopped in the repair on global routes (``route: repair_design stopped 4 times``), where the legalizer had left 12, 6, 2 and 1 buffers over the lanes in four passes; the first repair gets eight, as the later ones had.
+Routed and extracted, L6's top kept setup +0.558 ns at slow and hold +0.081 ns at fast in the flow, and its sign-off passed 30 checks, with 46.983 mW and mutants 30 of 30 and 20 of 20.
+It failed ``frozen`` on 170 pins: the formatter and rewrite pins on the west edge were 6.72 um north of release 1.0's, because their window started above the north lanes, and the lane is one row taller than release 1.0's.
+The window now starts at release 1.0's lane height, as in the grade (run L7).
+
+L7 stopped on one unit of overflow in the route after the timing repair on global routes, where a repair buffer's net from a lane's port jogs across the centre channel at mid-height:
+
+::
+
+   violation type: Horizontal congestion
+   srcs: net:net12554
+   comment: capacity:0 usage:1 overflow:1
+   bbox = (1044.0000, 1627.2000) - (1051.2000, 1634.4000) on Layer -
+
+That route now passes up to ``ROUTE_REPAIR_OVERFLOW`` units, as the top's later repairs do, and the detailed router clears them (run L8).
+
+L8 routed again after the repair with that overflow, and then stopped after the antenna repair on ``EST-0005`` (no global routes to estimate from): the antenna repair's own routes had dropped the congested route.
+L9 routed every net again after the antenna repair, and the route came back with the lanes' buses sent round the die: -2.94 ns on the global routes against L6's -0.38 ns, with a lane's ``vf_data`` driving 0.79 pF through ``place12676``.
+L10 left the antenna repair to the route repair stage when overflow remained, and the route after the timing repair already carried the detours (-2.44 ns, ``place12621`` driving 1.04 pF from ``u_lane1/vf_data[13]``), so the first route with ``-allow_congestion`` is their cause, not the second.
+The route repair stage brought L10 only to -1.61 ns after its design repair.
+L11, in a scratch copy, left the top's whole timing repair to the route repair stage (no repair and no second route in the global-route stage); its antenna repair on the first global route then crashed the parasitic estimate (signal 11 in ``MakeWireParasitics::layerRC``), as in release 1.0's run T2 before the diode-only repair.
+The lane took every one of these scripts without overflow, and its global route, detailed route and final DEF stayed L5's.
+
+Where release 1.2 stands
+------------------------
+
+The lane is signed off (L5).
+The top with release 1.0's pins is not closed: every run since L7 places it at +0.3 ns, and its timing repair on global routes leaves one unit of overflow in the centre channel, which none of the three ways of passing it (L8 to L11) survived.
+L6's top, with the west pins 6.72 um north of release 1.0's, routed and passed every sign-off check but ``frozen``, and is the best routed top so far.
+``tb/pending`` lists ``frozen`` at the top with L6's figure.
+The committed flow is L10's, the release run of release 1.2 has not been made, and so no figure of release 1.2 is yet from a release run.
+
+.. list-table:: release 1.1 against release 1.2 (sign-off, ``workload`` run, ``typ_1p20V_25C``)
+   :header-rows: 1
+
+   * - figure (mW)
+     - lane R6
+     - lane L5
+     - top's own part X4
+     - top's own part L6
+     - top X4
+     - top L6
+   * - total
+     - 14.9227
+     - 10.2986 (-31.0%)
+     - 24.3486
+     - 5.7892 (-76.2%)
+     - 84.0392
+     - 46.9835 (-44.1%)
+   * - clock network
+     - 5.3085
+     - 3.5509
+     - 9.3084
+     - 2.6001
+     - 
+     - 
+   * - sequential
+     - 6.7749
+     - 3.8942
+     - 13.6813
+     - 1.6047
+     - 
+     - 
+   * - combinational
+     - 2.7163
+     - 2.7306
+     - 1.1363
+     - 1.3619
+     - 
+     - 
+   * - macro (SRAMs)
+     - 0.1229
+     - 0.1229
+     - 0.2226
+     - 0.2226
+     - 
+     - 
+   * - replay window
+     - 15.3800
+     - 10.7605 (-30.0%)
+     - 24.4662
+     - 5.9353 (-75.7%)
+     - 85.9863
+     - 48.9773 (-43.0%)
+
+The window figures are ``make power-window-lp`` on L5's lane and L6's top against release 1.1's recorded windows (``runs/power_window_1_1.json``), from 17,926.8 to 410,986.0 ns.
+The full breakdown of release 1.2 is ``make power-breakdown-lp`` on the same reports.
+By unit, the lane's copy store fell from 2.70 to 0.89 mW, the register file from 0.32 to 0.11 mW, the block comparison from 0.36 to 0.13 mW and the output stage from 0.18 to 0.05 mW, and the lane's clock buffers from 303 ``clkbuf`` cells and 4.53 mW to 159 cells and 2.39 mW; the equalizer, whose registers load on most cycles, stayed at 2.82 mW.
+At the top, the rewrite output fell from 5.19 to 0.56 mW, the rewrite buffer from 4.88 to 1.21 mW, the lane counters from 2.94 to 0.07 mW and the top-level cells from 9.89 to 3.04 mW, among them the clock buffers, from 526 cells and 8.60 mW to 113 cells and 1.57 mW.
+The plan had estimated 5.2 mW of saving in the lane and 15.3 mW in the top's own part; the sign-off measured 4.62 mW and 18.56 mW.

@@ -9,6 +9,25 @@ It is implemented on IHP SG13G2 under a 15-year long-life library grade, as four
 
 Release 2.0 runs the channel clock at 8.0 ns with release 1.1's function, built again from the RTL at both levels, and its top is a drop-in for release 1.0's, with the same outline, ports, pin shapes and pin order. Its changes are `grade/release_2_0.patch`, which `make grade-src` lays over release 1.1's patch in a copy of the repository at `build/g125`; the copy builds in its own folder, and releases 1.0 and 1.1 build from the committed files as before.
 
+## Release 1.2
+
+Release 1.2 is release 1.1's function at 115 MHz in the same long-life grade with clock gates in front of the register groups that the `workload` run shows idle: 22 in the lane, 30 at the top and one in each SRAM wrapper. Both levels are built again from the RTL, and the top is a drop-in for release 1.0's. Its changes are `lp/release_1_2.patch`, which `make lp-src` lays over release 1.1's patch in a copy at `build/lp12`; `make lp-TARGET` builds there, and `make signoff-lp` (`make fresh-signoff RELEASE=1.2` in a fresh clone) builds both levels beside release 1.0's top, signs them off and runs every own check. The breakdown of release 1.1 that the plan rests on is `runs/power_1_1.rst`, the plan is the implementation chapter's last section, and the runs are `runs/power_1_2.rst`.
+
+Release 1.2 is not signed off yet. The lane is: `signoff run signoff/read_lane_lp.toml --record` gave SIGNOFF PASS on run L5 with 10.2986 mW against release 1.1's 14.9227 mW (-31.0%). The top is not: with release 1.0's pins, its timing repair on global routes leaves one unit of overflow in the centre channel (runs L7 to L11), and the best routed top, run L6, passes every sign-off check but `frozen`, since its 170 formatter and rewrite pins lie 6.72 um north of release 1.0's. That miss is listed in `tb/pending`. The release run `make fresh-signoff RELEASE=1.2` has not been made, so no figure below comes from a release run. The figures come from the builds of commits `98f91f4` (lane, L5) and `90e0463` (top, L6, with the pin window of its time); the committed flow is that of run L10.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| lane power | at most 12.68 mW | 10.2986 mW | L5 |
+| top power | at most 71.43 mW | 46.9835 mW, pins not release 1.0's | L6 |
+| top's own part | at most 20.69 mW (85% of 24.3486 mW) | 5.7892 mW (`make lp-power-target` passes on L5 and L6's reports) | L5, L6 |
+| replay window, 17,926.8 to 410,986.0 ns | at most 85% of release 1.1's | lane 10.7605 against 15.3800 mW (70.0%), top 48.9773 against 85.9863 mW (57.0%), own part 5.9353 against 24.4662 mW (24.3%) | L5, L6, `make power-window-lp` |
+| channel clock | 115 MHz at slow_1p08V_125C, aged derates | lane +0.205 ns; top +0.558 ns | L5, L6 |
+| hold | no violation at slow and fast | lane +0.041 ns; top +0.062 ns at fast | L5, L6 |
+| drop-in top | release 1.0's outline, ports, pin shapes and pin order | outline and ports kept; 170 west pins 6.72 um north (`frozen` fails, listed) | L6 |
+| function | release 1.1's | 396 lockstep runs against release 1.1's RTL pass; all 14 changed modules proved equivalent | `make lockstep`, `make lockstep-formal` |
+| mutants | 85% and 70% caught | lane 26 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | L5, L6 |
+| other sign-off checks | as release 1.1 | lane all pass; top all pass but `frozen` (DRC, LVS, IR, antennas, equivalence, gate-level runs) | L5, L6 |
+
 ## Release 2.0.1
 
 Release 2.0.1 is release 2.0's layouts, unchanged, signed off with a stronger testbench: both grade levels give SIGNOFF PASS at 8.0 ns, and so do release 1.0's two levels and release 1.1's top with the same testbench. `signoff run --release` passes on all five configurations. Nothing is open in sign-off, and every own check, unit testbench and CI step passes. Only benches, their vector generator, documents and make targets changed (`doc/release_notes.rst`, Release 2.0.1).
@@ -109,7 +128,7 @@ The protocol models need the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of every landing, as `.ci/run` calls it (about 20 minutes from a clean checkout): the model's self-check, the cases regenerated and compared, the run lists of every configuration and their bad-input test, the bench's bad-input tests, every unit testbench on each release's RTL and each failing on a wrong expectation, every bench run over seeds 2 to 4 and the sweep's bad-input test, `signoff run --only lock,design,bench,mutants,coverage` at both levels and on release 1.1's configuration, release 1.1's unit bench and its new cases failing on release 1.0's RTL, the lane through global placement with its constraint, macro and supply checks, the floorplan check and its bad-input test, the top's synthesis, and `signoff run --early` at both levels; for release 2.0, the copy, its bench's bad-input tests, `make same-design` and its bad-input test, `signoff run --only lock,design,bench,mutants,coverage` on both grade configurations, the grade's lane through global placement with its checks, its top's synthesis and `signoff run --early` at both grade levels |
+| `make ci` | the test command of every landing, as `.ci/run` calls it (about 20 minutes from a clean checkout): the model's self-check, the cases regenerated and compared, the run lists of every configuration and their bad-input test, the bench's bad-input tests, every unit testbench on each release's RTL and each failing on a wrong expectation, every bench run over seeds 2 to 4 and the sweep's bad-input test, `signoff run --only lock,design,bench,mutants,coverage` at both levels and on release 1.1's configuration, release 1.1's unit bench and its new cases failing on release 1.0's RTL, the lane through global placement with its constraint, macro and supply checks, the floorplan check and its bad-input test, the top's synthesis, and `signoff run --early` at both levels; for release 2.0, the copy, its bench's bad-input tests, `make same-design` and its bad-input test, `signoff run --only lock,design,bench,mutants,coverage` on both grade configurations, the grade's lane through global placement with its checks, its top's synthesis and `signoff run --early` at both grade levels; for release 1.2, the copy, `make check-power-keys` and `make check-patches` with their failing cases, the own power target's failing case, `signoff run --only lock,design,bench,mutants,coverage` on both lp configurations, the lp lane through global placement with its checks, its top's synthesis, `signoff run --early` at both lp levels and `make lockstep-fails`; the checkout's levels, releases 1.1 and 2.0, and release 1.2 run as three groups side by side |
 | `make signoff` | both levels of release 1.0 from a clean checkout to GDS, release 1.1's ECO on the top, the hand-off views, `signoff run` on `read_lane`, `reschen_raw` and `reschen_raw_eco1` and the project's own checks on both tops; hours, outside CI; only SIGNOFF PASS on all three and every own check passing counts |
 | `make handoff`, `make handoff-record` | release 1.1's top by default (`HANDOFF_RELEASE=1.0` for release 1.0's) and the lane: database, DEF, GDS, netlists, SPEF, LEF and Liberty at three corners, SDC resolved by mode and corner and checked alone, aged-corner timing reports of each level and flat, trunk reports, STIL scan chains and a manifest in `build/handoff` (`doc/handoff.rst`, about 2.5 minutes); `handoff-record` writes the manifest and a timing excerpt to `runs/` |
 | `make bench`, `make bench-fails` | all testbench runs in Verilator, and the bench failing on a wrong expectation and on another release's verify latency budget |
@@ -134,5 +153,12 @@ The protocol models need the Debian package `rumur`.
 | `make grade-src`, `make grade-TARGET` | release 2.0's copy in `build/g125` (release 1.1's patch and `grade/release_2_0.patch`), and any target of the copy, for example `grade-lane-place`, `grade-top-final`, `grade-flat-timing` or `grade-handoff` |
 | `make signoff-grade` | both grade levels from a clean checkout beside release 1.0's top, `signoff run` on `read_lane_125` and `reschen_raw_125`, the own checks at 8.0 ns and the grade's hand-off; hours, outside CI |
 | `make fresh-signoff RELEASE=2.0` | `make signoff-grade` in a fresh clone of HEAD beside the checkout (`RELEASE=1.1`: `make signoff`, releases 1.0 and 1.1), every level judged by the release bars (`SIGNOFF_BARS=--release`) |
+| `make lp-src`, `make lp-TARGET` | release 1.2's copy in `build/lp12` (release 1.1's patch and `lp/release_1_2.patch`), and any target of the copy, for example `lp-lane-final`, `lp-top-final` or `lp-handoff` |
+| `make signoff-lp` | both release 1.2 levels from a clean checkout beside release 1.0's top, `signoff run` on `read_lane_lp` and `reschen_raw_lp` (without `--release` and expecting SIGNOFF OPEN where `tb/pending` lists a row of the configuration), the own checks, the top's own power, the replay window, the lockstep check and the hand-off; `make fresh-signoff RELEASE=1.2` runs it in a fresh clone |
+| `make lp-power-target`, `make lp-power-target-fails` | the top's own power (top less four lanes) from one release run's reports, at most 20.69 mW, and the check failing on bad reports |
+| `make power-breakdown`, `make power-breakdown-lp`, `make power-window-lp` | the power breakdown of release 1.1 or 1.2 from their sign-off reports, and release 1.2's replay window against release 1.1's recorded one (`runs/power_window_1_1.json`, `make power-window-record`) |
+| `make power-estimate`, `make power-estimate-correlation` | the own power estimate of a placed database or one with its tree, and its correlation with R6 and X4 |
+| `make lockstep`, `make lockstep-formal` | release 1.2 against release 1.1 in lockstep on every run and 32 seeds, and each changed module proved equivalent (`-fails` targets show each failing) |
+| `make check-power-keys`, `make check-patches` | no `[power]` or `[sim]` key beyond the locked limits', and every patch dry-run in its layer at fuzz 0 (`-fails` targets show each failing) |
 
 `build/` may be a link to a cache outside the checkout. Every result is rebuilt from committed files, and a stage reruns when the content of its scripts, settings or constraints changes. The release runs T17 and T18 rebuilt the top of run T16 with the same DEF and sign-off figures, so both levels repeat from a clean checkout at a fixed thread count (eight).
