@@ -1468,5 +1468,5 @@ The runs are in ``runs/power_1_2.rst``.
 The lane of run L5 signed off with setup +0.205 ns at slow and hold +0.041 ns at fast and 10.2986 mW, and every later change of the flow left its layout as it was.
 The top of run L6 routed with setup +0.558 ns at slow and hold +0.062 ns at fast and passed every sign-off check but ``frozen``, at 46.9835 mW, of which 5.7892 mW is its own part.
 Its formatter and rewrite pins were placed from the lane's height, one row more than release 1.0's, and the pin window now starts at release 1.0's lane height (``PIN_LANE_HEIGHT``), as in the grade.
-With those pins the top places at +0.3 ns, but the timing repair on its global routes leaves one unit of overflow in the centre channel, and routing with that overflow allowed sends the lanes' buses round the die (runs L7 to L11).
-The top with release 1.0's pins is not closed, and ``frozen`` at the top is listed in ``tb/pending``.
+With those pins the top places at +0.3 ns, but its timing repair in the global-route stage left one unit of overflow in the centre channel, and routing with that overflow allowed sent the lanes' buses round the die (runs L7 to L11).
+The top's timing and antennas are therefore repaired on its global routes by its route repair stage alone (``GLOBAL_ROUTE_REPAIR = 0``), which routes every net again after each repair, and run L12 routed with setup +0.538 ns at slow and hold +0.051 ns at fast, and flat +0.605 ns and +0.039 ns, with ``frozen`` holding release 1.0's pins.

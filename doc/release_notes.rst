@@ -14,7 +14,7 @@ What changed
 * 22 clock gates in the lane, in front of the copy store's words, queue, limits and slots, the register file's read value and ``UNMATCHED``, the detectors' valid history, the output register, the block comparison's counts and the framer's byte registers, and one in each SRAM wrapper, whose capture register now loads only in the cycle after a read.
 * 30 clock gates at the top and one in each of its two SRAM wrappers, in front of the rewrite buffer's pending words, low halves, IDs and area list, the lane counters, the down bus and copy counts, the bridge's held request and answer, and the rewrite output's order list, header queue, prefetch, staged data, output register, counts and ring pointers.
 * Every gate's ``test_enable`` is ``scan_en``, and every gate in front of registers with an asynchronous reset is open while that reset is asserted.
-* The scan stitch, which moves a register with a reset into a band of registers that has none; the top's first design repair on global routes, with eight legalization passes; the route after the timing repair on global routes, which passes the top's ``ROUTE_REPAIR_OVERFLOW``; and the top's west pin window, placed from release 1.0's lane height.
+* The scan stitch, which moves a register with a reset into a band of registers that has none; the top's first design repair on global routes, with eight legalization passes; the top's timing and antenna repairs on global routes, made by its route repair stage alone (``GLOBAL_ROUTE_REPAIR = 0``); and the top's west pin window, placed from release 1.0's lane height.
 * The hand-off, which builds release 1.2's levels.
 
 These are ``lp/release_1_2.patch``, laid over release 1.1's patch in a copy by ``make lp-src``, and the sign-off configurations ``signoff/read_lane_lp.toml`` and ``signoff/reschen_raw_lp.toml``.

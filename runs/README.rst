@@ -638,5 +638,45 @@ Hold, overflow and DRC are not measured before routing.
      - 
      - 
      - :doc:`power_1_2`
+   * - L9
+     - ``reschen_raw``
+     - every net routed again after the antenna repair: the lanes' buses sent round the die; stopped in the route repair stage
+     - -2.941 (global routes)
+     - -1177.42
+     - 
+     - 1
+     - 
+     - 
+     - :doc:`power_1_2`
+   * - L10
+     - ``reschen_raw``
+     - the antenna repair left to the route repair stage: the detours come from the first route with overflow allowed; -0.979 ns after the route repair stage, stopped
+     - -2.442 (global routes)
+     - -952.87
+     - 
+     - 1
+     - 
+     - 
+     - :doc:`power_1_2`
+   * - L11
+     - ``reschen_raw``
+     - scratch copy: no timing repair in the global-route stage; the estimate after its antenna repair crashed (signal 11)
+     - -0.664 (global routes)
+     - -51.90
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`power_1_2`
+   * - L12
+     - ``reschen_raw``
+     - scratch copy: timing and antennas repaired by the route repair stage alone (``GLOBAL_ROUTE_REPAIR = 0``); routed with release 1.0's pins
+     - +0.538 (flow) / +0.605 (flat)
+     - 0
+     - +0.051 (fast, flow) / +0.039 (flat)
+     - 0
+     - not finished
+     - 425,490
+     - :doc:`power_1_2`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.

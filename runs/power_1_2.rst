@@ -93,14 +93,24 @@ The route repair stage brought L10 only to -1.61 ns after its design repair.
 L11, in a scratch copy, left the top's whole timing repair to the route repair stage (no repair and no second route in the global-route stage); its antenna repair on the first global route then crashed the parasitic estimate (signal 11 in ``MakeWireParasitics::layerRC``), as in release 1.0's run T2 before the diode-only repair.
 The lane took every one of these scripts without overflow, and its global route, detailed route and final DEF stayed L5's.
 
+The top has a route repair stage of its own (``top_route_repair.tcl``), which repairs design rules, timing and antennas on its global routes and routes every net again after each repair, with up to ``ROUTE_REPAIR_OVERFLOW`` units allowed.
+Run L12 left the top's timing and antenna repairs to that stage alone (``GLOBAL_ROUTE_REPAIR = 0`` in the top's ``route.mk``), so that the global-route stage keeps the first route, which has no overflow.
+The route repair stage then left no overflow and no detour, and took the top from -0.664 ns on the first global routes to +0.073 ns at slow with hold +0.233 ns, against release 1.0's -0.020 ns there.
+Routed and extracted, L12's top has setup +0.538 ns at slow and hold +0.051 ns at fast in the flow, and the final ECO added one hold buffer.
+The lane's global-route stage takes the released path when the variable is unset, and its layout stayed L5's.
+
 Where release 1.2 stands
 ------------------------
 
-The lane is signed off (L5).
-The top with release 1.0's pins is not closed: every run since L7 places it at +0.3 ns, and its timing repair on global routes leaves one unit of overflow in the centre channel, which none of the three ways of passing it (L8 to L11) survived.
-L6's top, with the west pins 6.72 um north of release 1.0's, routed and passed every sign-off check but ``frozen``, and is the best routed top so far.
-``tb/pending`` lists ``frozen`` at the top with L6's figure.
-The committed flow is L10's, the release run of release 1.2 has not been made, and so no figure of release 1.2 is yet from a release run.
+The lane of L5 and the top of L12, with release 1.0's pins, are release 1.2's levels so far.
+``signoff run signoff/reschen_raw_lp.toml --record`` on L12's top passed lock, design, size, structure, crossings, bench, placement, antenna, grid, parasitics, electrical, slack, equiv, corners, macros, rtl, clocks, constrained, exceptions, sdc, coverage, gatesim, power, routing, ir and mutants, and ``frozen`` held ports, pins, pin order and outline to release 1.0's.
+Two items did not pass.
+``frozen`` failed only on the row that ``tb/pending`` still held for it, which nothing failed any more and which was then removed.
+``lvs`` stopped with an error on the lane: L9 had written the lane's GDS again, with the same DEF as L5 but other bytes, so no lane sign-off named that GDS, and for the same reason the run counted no lane power (its ``power_mw`` is the top's own part alone).
+Its DRC, levels and record checks had not finished when this record was written.
+The own checks passed on L12 in its scratch copy: both trunk reports, the scan shift through all 20 chains, the four-state reset run, flat timing (setup +0.605 ns at slow, hold +0.039 ns at fast) and the level checks (lane 56.0% placed, 59.7% routed).
+The lane must be signed off again on its present GDS and the top after it, and the release run ``make fresh-signoff RELEASE=1.2`` has not been made, so no figure of release 1.2 is yet from a release run.
+The table gives L6's top, the last whose sign-off counted the lanes; L12's own part reads 5.7127 mW from its power table.
 
 .. list-table:: release 1.1 against release 1.2 (sign-off, ``workload`` run, ``typ_1p20V_25C``)
    :header-rows: 1
