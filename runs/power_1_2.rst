@@ -109,7 +109,7 @@ Two items did not pass.
 ``lvs`` stopped with an error on the lane: L9 had written the lane's GDS again, with the same DEF as L5 but other bytes, so no lane sign-off named that GDS, and for the same reason the run counted no lane power (its ``power_mw`` is the top's own part alone).
 Its DRC, levels and record checks had not finished when this record was written.
 The own checks passed on L12 in its scratch copy: both trunk reports, the scan shift through all 20 chains, the four-state reset run, flat timing (setup +0.605 ns at slow, hold +0.039 ns at fast) and the level checks (lane 56.0% placed, 59.7% routed).
-The lane must be signed off again on its present GDS and the top after it, and the release run ``make fresh-signoff RELEASE=1.2`` has not been made, so no figure of release 1.2 is yet from a release run.
+``signoff run signoff/read_lane_lp.toml`` on the lane's present GDS then gave SIGNOFF PASS with every recorded figure equal, so only the top must be signed off again, and the release run ``make fresh-signoff RELEASE=1.2`` has not been made, so no figure of release 1.2 is yet from a release run.
 The table gives L6's top, the last whose sign-off counted the lanes; L12's own part reads 5.7127 mW from its power table.
 
 .. list-table:: release 1.1 against release 1.2 (sign-off, ``workload`` run, ``typ_1p20V_25C``)

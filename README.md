@@ -13,7 +13,7 @@ Release 2.0 runs the channel clock at 8.0 ns with release 1.1's function, built 
 
 Release 1.2 is release 1.1's function at 115 MHz in the same long-life grade with clock gates in front of the register groups that the `workload` run shows idle: 22 in the lane, 30 at the top and one in each SRAM wrapper. Both levels are built again from the RTL, and the top is a drop-in for release 1.0's. Its changes are `lp/release_1_2.patch`, which `make lp-src` lays over release 1.1's patch in a copy at `build/lp12`; `make lp-TARGET` builds there, and `make signoff-lp` (`make fresh-signoff RELEASE=1.2` in a fresh clone) builds both levels beside release 1.0's top, signs them off and runs every own check. The breakdown of release 1.1 that the plan rests on is `runs/power_1_1.rst`, the plan is the implementation chapter's last section, and the runs are `runs/power_1_2.rst`.
 
-Release 1.2 is not signed off yet. The lane is: `signoff run signoff/read_lane_lp.toml --record` gave SIGNOFF PASS on run L5 with 10.2986 mW against release 1.1's 14.9227 mW (-31.0%). The top with release 1.0's pins routed in run L12 (setup +0.538 ns, hold +0.051 ns, flat +0.605 and +0.039 ns) and its sign-off passed every finished check, `frozen` on ports, pins, pin order and outline among them, but `lvs`, which stopped because the lane's GDS had been written again since the lane's sign-off, and a stale `tb/pending` row for `frozen`, since removed. The lane and then the top must be signed off again, and the release run `make fresh-signoff RELEASE=1.2` has not been made, so no figure below comes from a release run. The figures come from the builds of commits `98f91f4` (lane, L5), `90e0463` (top, L6) and `64c6b84` (top, L12, built in a scratch copy with that commit's flow).
+Release 1.2 is not signed off yet. The lane is: `signoff run signoff/read_lane_lp.toml --record` gave SIGNOFF PASS on run L5 with 10.2986 mW against release 1.1's 14.9227 mW (-31.0%). The top with release 1.0's pins routed in run L12 (setup +0.538 ns, hold +0.051 ns, flat +0.605 and +0.039 ns) and its sign-off passed every finished check, `frozen` on ports, pins, pin order and outline among them, but `lvs`, which stopped because the lane's GDS had been written again since the lane's sign-off, and a stale `tb/pending` row for `frozen`, since removed. The lane was then signed off again on its present GDS (SIGNOFF PASS, the recorded figures compared and equal), the top must be signed off again after it, and the release run `make fresh-signoff RELEASE=1.2` has not been made, so no figure below comes from a release run. The figures come from the builds of commits `98f91f4` (lane, L5), `90e0463` (top, L6) and `64c6b84` (top, L12, built in a scratch copy with that commit's flow).
 
 | target | specification | measured | run |
 |---|---|---|---|
