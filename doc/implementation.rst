@@ -1470,3 +1470,4 @@ The top of run L6 routed with setup +0.558 ns at slow and hold +0.062 ns at fast
 Its formatter and rewrite pins were placed from the lane's height, one row more than release 1.0's, and the pin window now starts at release 1.0's lane height (``PIN_LANE_HEIGHT``), as in the grade.
 With those pins the top places at +0.3 ns, but its timing repair in the global-route stage left one unit of overflow in the centre channel, and routing with that overflow allowed sent the lanes' buses round the die (runs L7 to L11).
 The top's timing and antennas are therefore repaired on its global routes by its route repair stage alone (``GLOBAL_ROUTE_REPAIR = 0``), which routes every net again after each repair, and run L12 routed with setup +0.538 ns at slow and hold +0.051 ns at fast, and flat +0.605 ns and +0.039 ns, with ``frozen`` holding release 1.0's pins.
+Its sign-off gave SIGNOFF PASS with setup +0.555 ns at slow, hold +0.052 ns at fast and 46.907 mW, of which 5.7127 mW is its own part.

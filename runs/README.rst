@@ -670,12 +670,12 @@ Hold, overflow and DRC are not measured before routing.
      - :doc:`power_1_2`
    * - L12
      - ``reschen_raw``
-     - scratch copy: timing and antennas repaired by the route repair stage alone (``GLOBAL_ROUTE_REPAIR = 0``); routed with release 1.0's pins
-     - +0.538 (flow) / +0.605 (flat)
+     - scratch copy: timing and antennas repaired by the route repair stage alone (``GLOBAL_ROUTE_REPAIR = 0``); routed with release 1.0's pins; ``reschen_raw_lp`` SIGNOFF PASS with ``--record`` (commit ``1241874``), 46.907 mW, own part 5.713 mW
+     - +0.555 (sign-off) / +0.605 (flat)
      - 0
-     - +0.051 (fast, flow) / +0.039 (flat)
+     - +0.052 (fast, sign-off) / +0.039 (flat)
      - 0
-     - not finished
+     - 0 (sign-off)
      - 425,490
      - :doc:`power_1_2`
 

@@ -102,15 +102,12 @@ The lane's global-route stage takes the released path when the variable is unset
 Where release 1.2 stands
 ------------------------
 
-The lane of L5 and the top of L12, with release 1.0's pins, are release 1.2's levels so far.
-``signoff run signoff/reschen_raw_lp.toml --record`` on L12's top passed lock, design, size, structure, crossings, bench, placement, antenna, grid, parasitics, electrical, slack, equiv, corners, macros, rtl, clocks, constrained, exceptions, sdc, coverage, gatesim, power, routing, ir and mutants, and ``frozen`` held ports, pins, pin order and outline to release 1.0's.
-Two items did not pass.
-``frozen`` failed only on the row that ``tb/pending`` still held for it, which nothing failed any more and which was then removed.
-``lvs`` stopped with an error on the lane: L9 had written the lane's GDS again, with the same DEF as L5 but other bytes, so no lane sign-off named that GDS, and for the same reason the run counted no lane power (its ``power_mw`` is the top's own part alone).
-Its DRC, levels and record checks had not finished when this record was written.
+The lane of L5 and the top of L12, with release 1.0's pins, are release 1.2's levels.
+The first sign-off of L12's top passed every check that finished, ``frozen`` on ports, pins, pin order and outline among them, but ``lvs`` stopped with an error on the lane: L9 had written the lane's GDS again, with the same DEF as L5 but other bytes, so no lane sign-off named that GDS, and for the same reason that run counted no lane power.
+``signoff run signoff/read_lane_lp.toml`` on the lane's present GDS then gave SIGNOFF PASS with every recorded figure equal.
+``signoff run signoff/reschen_raw_lp.toml --record`` on L12's top then gave SIGNOFF PASS (commit ``1241874``): 31 checks passed, ``frozen``, ``drc``, ``lvs``, ``levels`` and ``goals`` among them, with setup +0.555 ns at slow, hold +0.052 ns at fast, 46.907 mW with each lane at its own run's 10.2986 mW, and mutants 30 of 30 and 20 of 20.
+``make lp-power-target`` on those two reports reads the top's own part at 5.7127 mW against 20.69 mW, on the lane GDS that both runs name.
 The own checks passed on L12 in its scratch copy: both trunk reports, the scan shift through all 20 chains, the four-state reset run, flat timing (setup +0.605 ns at slow, hold +0.039 ns at fast) and the level checks (lane 56.0% placed, 59.7% routed).
-``signoff run signoff/read_lane_lp.toml`` on the lane's present GDS then gave SIGNOFF PASS with every recorded figure equal, so only the top must be signed off again, and the release run ``make fresh-signoff RELEASE=1.2`` has not been made, so no figure of release 1.2 is yet from a release run.
-The table gives L6's top, the last whose sign-off counted the lanes; L12's own part reads 5.7127 mW from its power table.
 
 .. list-table:: release 1.1 against release 1.2 (sign-off, ``workload`` run, ``typ_1p20V_25C``)
    :header-rows: 1
@@ -119,35 +116,35 @@ The table gives L6's top, the last whose sign-off counted the lanes; L12's own p
      - lane R6
      - lane L5
      - top's own part X4
-     - top's own part L6
+     - top's own part L12
      - top X4
-     - top L6
+     - top L12
    * - total
      - 14.9227
      - 10.2986 (-31.0%)
      - 24.3486
-     - 5.7892 (-76.2%)
+     - 5.7127 (-76.5%)
      - 84.0392
-     - 46.9835 (-44.1%)
+     - 46.9069 (-44.2%)
    * - clock network
      - 5.3085
      - 3.5509
      - 9.3084
-     - 2.6001
+     - 2.5207
      - 
      - 
    * - sequential
      - 6.7749
      - 3.8942
      - 13.6813
-     - 1.6047
+     - 1.6042
      - 
      - 
    * - combinational
      - 2.7163
      - 2.7306
      - 1.1363
-     - 1.3619
+     - 1.3653
      - 
      - 
    * - macro (SRAMs)
@@ -161,12 +158,76 @@ The table gives L6's top, the last whose sign-off counted the lanes; L12's own p
      - 15.3800
      - 10.7605 (-30.0%)
      - 24.4662
-     - 5.9353 (-75.7%)
+     - 5.8576 (-76.1%)
      - 85.9863
-     - 48.9773 (-43.0%)
+     - 48.8997 (-43.1%)
 
-The window figures are ``make power-window-lp`` on L5's lane and L6's top against release 1.1's recorded windows (``runs/power_window_1_1.json``), from 17,926.8 to 410,986.0 ns.
-The full breakdown of release 1.2 is ``make power-breakdown-lp`` on the same reports.
-By unit, the lane's copy store fell from 2.70 to 0.89 mW, the register file from 0.32 to 0.11 mW, the block comparison from 0.36 to 0.13 mW and the output stage from 0.18 to 0.05 mW, and the lane's clock buffers from 303 ``clkbuf`` cells and 4.53 mW to 159 cells and 2.39 mW; the equalizer, whose registers load on most cycles, stayed at 2.82 mW.
-At the top, the rewrite output fell from 5.19 to 0.56 mW, the rewrite buffer from 4.88 to 1.21 mW, the lane counters from 2.94 to 0.07 mW and the top-level cells from 9.89 to 3.04 mW, among them the clock buffers, from 526 cells and 8.60 mW to 113 cells and 1.57 mW.
-The plan had estimated 5.2 mW of saving in the lane and 15.3 mW in the top's own part; the sign-off measured 4.62 mW and 18.56 mW.
+The window figures are ``make power-window-lp`` on L5's lane and L12's top against release 1.1's recorded windows (``runs/power_window_1_1.json``), from 17,926.8 to 410,986.0 ns: the lane at 70.0% of release 1.1's, the top with its lanes at 56.9% and the top's own part at 23.9%, against the limit of 85%.
+L6's top, with other west pins, had read 46.9835 mW in all and 5.7892 mW in its own part.
+The full breakdown of release 1.2 is ``make power-breakdown-lp`` on the same reports (``build/power/power_1_2.rst``).
+By unit, the lane's copy store fell from 2.70 to 0.89 mW, the register file from 0.32 to 0.11 mW, the block comparison from 0.36 to 0.13 mW and the output stage from 0.18 to 0.05 mW, and the lane's clock buffers from 546 cells and 4.68 mW to 623 cells and 2.65 mW; the equalizer, whose registers load on most cycles, stayed at 2.82 mW.
+At the top, the rewrite output fell from 5.19 to 0.57 mW, the rewrite buffer from 4.88 to 1.19 mW, the lane counters from 2.94 to 0.05 mW and the top-level cells from 9.89 to 3.16 mW, and the top's clock buffers from 541 cells and 8.96 mW to 829 cells and 2.06 mW: the gates split the tree into more, smaller branches, most of which stand still.
+The plan had estimated 5.2 mW of saving in the lane and 15.3 mW in the top's own part; the sign-off measured 4.62 mW (L5) and 18.64 mW (L12).
+
+Worst paths
+-----------
+
+From the sign-off's timing reports of L5 (``read_lane_lp``) and L12 (``reschen_raw_lp``), mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and check
+     - slack (ns)
+     - start
+     - end
+   * - lane, setup at slow
+     - +0.205
+     - ``scan_in[3]``
+     - ``u_store/g_time[44].value[5]``
+   * - lane, setup at slow
+     - +0.243
+     - ``scan_in[0]``
+     - ``u_input/sample_odd[3]``
+   * - lane, setup at slow
+     - +0.317
+     - ``wc_valid``
+     - ``down_valid``
+   * - lane, hold at fast
+     - +0.041
+     - ``u_equalizer/history[21]``
+     - ``u_detector_odd/flat_branch[4]``
+   * - lane, hold at fast
+     - +0.042
+     - ``u_equalizer/filled[1]``
+     - ``u_equalizer/sum_valid``
+   * - top, setup at slow
+     - +0.555
+     - ``fmt_data[16]``
+     - ``u_write_distributor/hold_id_match``
+   * - top, setup at slow
+     - +0.639
+     - ``u_lane1`` (a lane output)
+     - a register of ``u_rewrite_output``'s queue, behind the queue's gate
+   * - top, hold at fast
+     - +0.052
+     - ``fmt_last``
+     - ``u_write_distributor/hold_last``
+   * - top, hold at fast
+     - +0.055
+     - ``rw_ready``
+     - ``u_rewrite_output/rw_header``
+
+The lane's worst setup paths are its scan and port paths against the port budget; its worst hold paths are inside the equalizer and detector at fast.
+At the top, the worst setup paths are the formatter's inputs and the lanes' outputs into the rewrite output's queue, whose clock runs through the queue's gate.
+
+Pictures
+--------
+
+.. figure:: lp_lane_routed.png
+
+   Release 1.2's lane, run L5, routed (from its GDS, ``flow/scripts/image.py``).
+
+.. figure:: lp_top_routed.png
+
+   Release 1.2's top, run L12, routed, with release 1.0's outline and pins (from its GDS, ``flow/scripts/image.py``).

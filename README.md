@@ -13,20 +13,20 @@ Release 2.0 runs the channel clock at 8.0 ns with release 1.1's function, built 
 
 Release 1.2 is release 1.1's function at 115 MHz in the same long-life grade with clock gates in front of the register groups that the `workload` run shows idle: 22 in the lane, 30 at the top and one in each SRAM wrapper. Both levels are built again from the RTL, and the top is a drop-in for release 1.0's. Its changes are `lp/release_1_2.patch`, which `make lp-src` lays over release 1.1's patch in a copy at `build/lp12`; `make lp-TARGET` builds there, and `make signoff-lp` (`make fresh-signoff RELEASE=1.2` in a fresh clone) builds both levels beside release 1.0's top, signs them off and runs every own check. The breakdown of release 1.1 that the plan rests on is `runs/power_1_1.rst`, the plan is the implementation chapter's last section, and the runs are `runs/power_1_2.rst`.
 
-Release 1.2 is not signed off yet. The lane is: `signoff run signoff/read_lane_lp.toml --record` gave SIGNOFF PASS on run L5 with 10.2986 mW against release 1.1's 14.9227 mW (-31.0%). The top with release 1.0's pins routed in run L12 (setup +0.538 ns, hold +0.051 ns, flat +0.605 and +0.039 ns) and its sign-off passed every finished check, `frozen` on ports, pins, pin order and outline among them, but `lvs`, which stopped because the lane's GDS had been written again since the lane's sign-off, and a stale `tb/pending` row for `frozen`, since removed. The lane was then signed off again on its present GDS (SIGNOFF PASS, the recorded figures compared and equal), the top must be signed off again after it, and the release run `make fresh-signoff RELEASE=1.2` has not been made, so no figure below comes from a release run. The figures come from the builds of commits `98f91f4` (lane, L5), `90e0463` (top, L6) and `64c6b84` (top, L12, built in a scratch copy with that commit's flow).
+Both levels of release 1.2 are signed off on the checkout's build: `signoff run signoff/read_lane_lp.toml --record` gave SIGNOFF PASS on run L5 (10.2986 mW against release 1.1's 14.9227 mW, -31.0%), and `signoff run signoff/reschen_raw_lp.toml --record` gave SIGNOFF PASS on run L12 (46.907 mW against 84.0392 mW, -44.2%), with `frozen` holding ports, pins, pin order and outline to release 1.0's top. The release run `make fresh-signoff RELEASE=1.2` has not been made yet, so no figure below comes from a release run. The figures come from the builds of commits `98f91f4` (lane, L5) and `64c6b84` (top, L12, built in a scratch copy with that commit's flow), signed off at commit `1241874`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lane power | at most 12.68 mW | 10.2986 mW | L5 |
-| top power | at most 71.43 mW | 46.9835 mW (L6, pins not release 1.0's); L12's own part 5.7127 mW, its lanes not counted in that run | L6, L12 |
-| top's own part | at most 20.69 mW (85% of 24.3486 mW) | 5.7892 mW (`make lp-power-target` passes on L5 and L6's reports) | L5, L6 |
-| replay window, 17,926.8 to 410,986.0 ns | at most 85% of release 1.1's | lane 10.7605 against 15.3800 mW (70.0%), top 48.9773 against 85.9863 mW (57.0%), own part 5.9353 against 24.4662 mW (24.3%) | L5, L6, `make power-window-lp` |
-| channel clock | 115 MHz at slow_1p08V_125C, aged derates | lane +0.205 ns; top +0.538 ns in the flow, flat +0.605 ns | L5, L12 |
-| hold | no violation at slow and fast | lane +0.041 ns; top +0.051 ns at fast in the flow, flat +0.039 ns | L5, L12 |
-| drop-in top | release 1.0's outline, ports, pin shapes and pin order | `frozen` holds ports, pins, pin order and outline | L12 |
+| top power | at most 71.43 mW | 46.907 mW, each lane at 10.2986 mW | L12 |
+| top's own part | at most 20.69 mW (85% of 24.3486 mW) | 5.7127 mW (`make lp-power-target` on L5's and L12's reports, which name the same lane GDS) | L5, L12 |
+| replay window, 17,926.8 to 410,986.0 ns | at most 85% of release 1.1's | lane 10.7605 against 15.3800 mW (70.0%), top 48.8997 against 85.9863 mW (56.9%), own part 5.8576 against 24.4662 mW (23.9%) | L5, L12, `make power-window-lp` |
+| channel clock | 115 MHz at slow_1p08V_125C, aged derates | lane +0.205 ns; top +0.555 ns, flat +0.605 ns | L5, L12 |
+| hold | no violation at slow and fast | lane +0.041 ns; top +0.052 ns at fast, flat +0.039 ns | L5, L12 |
+| drop-in top | release 1.0's outline, ports, pin shapes and pin order | `frozen` passes on ports, pins, pin order and outline | L12 |
 | function | release 1.1's | 396 lockstep runs against release 1.1's RTL pass; all 14 changed modules proved equivalent | `make lockstep`, `make lockstep-formal` |
-| mutants | 85% and 70% caught | lane 26 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | L5, L6 |
-| other sign-off checks | as release 1.1 | lane all pass; top of L12: every finished check passes but `lvs` (lane GDS written again since its sign-off), DRC, levels and record unfinished | L5, L12 |
+| mutants | 85% and 70% caught | lane 26 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | L5, L12 |
+| other sign-off checks | as release 1.1 | all pass at both levels: DRC, LVS, IR drop, electrical, equivalence, gate-level runs, coverage, levels | L5, L12 |
 
 ## Release 2.0.1
 
