@@ -97,7 +97,7 @@ reschen_raw_lp,hold_slack_ns,0.046581
 reschen_raw_lp,max_delays_ns,66.085
 reschen_raw_lp,period_ns,8.695
 reschen_raw_lp,power_mw,46.909
-reschen_raw_lp,setup_slack_ns,0.508913
+reschen_raw_lp,setup_slack_ns,0.508646
 reschen_raw_lp,synth_cells,18489
 reschen_raw_lp,timed_endpoints,15393
 reschen_raw_lp,wire_length_um,2.0161e+06
