@@ -1471,3 +1471,12 @@ Its formatter and rewrite pins were placed from the lane's height, one row more 
 With those pins the top places at +0.3 ns, but its timing repair in the global-route stage left one unit of overflow in the centre channel, and routing with that overflow allowed sent the lanes' buses round the die (runs L7 to L11).
 The top's timing and antennas are therefore repaired on its global routes by its route repair stage alone (``GLOBAL_ROUTE_REPAIR = 0``), which routes every net again after each repair, and run L12 routed with setup +0.538 ns at slow and hold +0.051 ns at fast, and flat +0.605 ns and +0.039 ns, with ``frozen`` holding release 1.0's pins.
 Its sign-off gave SIGNOFF PASS with setup +0.555 ns at slow, hold +0.052 ns at fast and 46.907 mW, of which 5.7127 mW is its own part.
+
+L12 could not be built again from another folder.
+The route repair stage sets its session to one thread, since on several its repairs placed cells differently from run to run, but the session itself was started on seven; so started, the first design repair on L12's global route gave a different placement in each of five trials, and the first release run's routes went apart from L12's there and stopped on 8 units of overflow.
+Started on one thread, the stage still placed buffers differently from another folder, or with one more environment variable, where the legalizer failed on buffers over the lanes: the placement follows the memory layout, which the paths' lengths and the environment change.
+In release 1.2 the stage therefore runs through ``flow/scripts/canonical_stage.sh``: on one thread, with the repository reached through a link of fixed length in a fresh temporary folder, and with only a fixed environment.
+So run, the checkout's build (L14) and the release run's (LR3) gave the same global routes and the same final DEF and netlists.
+L14's final ECO, which draws every trunk-rule net anew, left one 1.88 um trunk segment on Metal3, and the ECO stage now draws such segments anew on the trunk layers, as the lane's detailed route stage does (``flow/scripts/trunk_strays.tcl``).
+Run L15, the result, signed off with setup +0.509 ns at slow, hold +0.047 ns at fast and 46.909 mW, of which 5.7147 mW is its own part.
+Release 1.0's top has the same stage as released, and two of the fresh clones of this work built it with another layout; its flow is not changed, since that would change the released layout (README, Release 1.2).

@@ -678,5 +678,75 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 425,490
      - :doc:`power_1_2`
+   * - LR1
+     - both
+     - release run ``make fresh-signoff RELEASE=1.2`` of ``60d3e28``: lane equal to L5 byte for byte, top equal to L12 up to its route repair, which placed buffers elsewhere (session started on seven threads) and stopped on 8 units of overflow after the antenna repair
+     - 
+     - 
+     - 
+     - 8
+     - 
+     - 
+     - :doc:`power_1_2`
+   * - L13
+     - ``reschen_raw``
+     - ``e5d90df``, the route repair started on one thread; went apart from its twin in LR2 in the first design repair (another folder), stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power_1_2`
+   * - L14
+     - ``reschen_raw``
+     - ``d95111e``, the route repair through ``canonical_stage.sh``; ``reschen_raw_lp`` SIGNOFF PASS with ``--record`` (commit ``658b251``), 46.909 mW; the own trunk report failed on a 1.88 um Metal3 jog that the final ECO drew
+     - +0.509 (sign-off)
+     - 0
+     - +0.047 (fast, sign-off)
+     - 3 (route repair)
+     - 0 (sign-off)
+     - 425,921
+     - :doc:`power_1_2`
+   * - LR3
+     - both
+     - release run of ``d95111e``, records of L14 pulled in: lane and top equal to L5 and L14 byte for byte; SIGNOFF PASS on both under ``--release`` with ``lock``, ``record`` and ``frozen`` compared; own checks pass but the top's trunk report and the hand-off (the jog of L14); flat +0.565 and +0.039 ns
+     - +0.205 / +0.509 (sign-off)
+     - 0
+     - +0.041 / +0.047 (fast, sign-off)
+     - 
+     - 0 (sign-off)
+     - as L5 and L14
+     - :doc:`power_1_2`
+   * - L15
+     - ``reschen_raw``
+     - ``93f7791``, L14 up to the final ECO, which now draws trunk strays anew on the trunk layers (one net, one round); trunk report passes; ``reschen_raw_lp`` SIGNOFF PASS with ``--record`` (commit ``75b9947``), 46.909 mW, own part 5.7147 mW
+     - +0.509 (sign-off)
+     - 0
+     - +0.047 (fast, sign-off)
+     - 
+     - 0 (sign-off)
+     - 425,921
+     - :doc:`power_1_2`
+   * - H10
+     - both
+     - release 2.0, ``make fresh-signoff RELEASE=2.0`` of ``d95111e`` with an empty build folder, the grade on 7 threads beside release 1.0's top on 8: both grade levels equal to H6 and H7 and release 1.0's levels equal to T21's, byte for byte; SIGNOFF PASS at both levels under ``--release`` with ``lock``, ``record`` and ``frozen`` compared; every own check and the hand-off pass (10 of 10 steps)
+     - +0.257 / +0.441 (sign-off)
+     - 0
+     - +0.037 / +0.052 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - as H6 and H7
+     - :doc:`grade_closure`
+   * - T26
+     - both
+     - releases 1.0 and 1.1, ``make fresh-signoff RELEASE=1.1`` of ``1241874``: release 1.0's lane equal to T21's, its top with another layout from the route repair on; ``read_lane`` SIGNOFF PASS, ``reschen_raw`` SIGNOFF FAIL on ``electrical`` (11 pins over the slew limit), the ECO stopped on its rerouted-nets check (26 nets); stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power_1_2`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.

@@ -115,3 +115,11 @@ Every other check of that run passed, ``frozen`` and ``electrical`` among them, 
 The own checks of H8 all passed on the rebuilt levels: trunk reports at both levels, scan shift, four-state reset simulation, flat timing and level checks.
 ``make grade-handoff`` built the grade's hand-off (59 files, the manifest naming release 2.0 and commit ``393bc36``), whose manifest and timing excerpt are ``runs/grade_handoff_manifest.txt`` and ``runs/grade_handoff_timing.txt``.
 ``signoff run --release`` was not run on the grade, since the listed mutant rows are open items and its bars allow none.
+
+H10, a release run during release 1.2's work
+--------------------------------------------
+
+H10 is ``make fresh-signoff RELEASE=2.0`` in a fresh clone of ``d95111e`` beside the checkout with an empty build folder, the grade on 7 threads beside release 1.0's top on 8, at a lower priority than release 1.2's runs beside it.
+The build took 3,965 s.
+Both grade levels came out equal to H6's lane and H7's top byte for byte (DEF, by the SHA-256 sums in ``runs/grade_handoff_manifest.txt``), and release 1.0's levels equal to T21's.
+``read_lane_125`` and ``reschen_raw_125`` gave SIGNOFF PASS under ``--release`` with ``lock``, ``record`` and, at the top, ``frozen`` compared (setup +0.257 and +0.441 ns, hold +0.037 and +0.052 ns), and every own check and the hand-off passed, 10 of 10 steps.

@@ -99,15 +99,48 @@ The route repair stage then left no overflow and no detour, and took the top fro
 Routed and extracted, L12's top has setup +0.538 ns at slow and hold +0.051 ns at fast in the flow, and the final ECO added one hold buffer.
 The lane's global-route stage takes the released path when the variable is unset, and its layout stayed L5's.
 
+The route repair from another folder
+------------------------------------
+
+The first release run, LR1 (``make fresh-signoff RELEASE=1.2`` in a fresh clone of ``60d3e28``), rebuilt L5's lane byte for byte and the top equal to L12 up to the route repair stage: netlist, placement, tree and global route had the same bytes and reports.
+In the route repair stage, its first design repair left other buffers where the legalizer failed (``wire12808`` among them, where L12 had ``wire13716``), and the routes went apart from there: 8 units of overflow after the antenna repair, against the stage's limit of 4, stopped the build.
+The stage sets the session to one thread, but the session was started on seven.
+Probes ran the stage on L12's global route up to the end of its first design repair and compared every cell's place (scratch scripts, not kept):
+
+* five trials in sessions started on seven threads and set to one, in one folder, with and without address randomization, gave five placements, 27 to 291 cells apart;
+* three trials in sessions started on one thread, in the clone's folder, gave one placement; two in the checkout's copy gave another, and one in the clone's folder with one more environment variable gave a third;
+* three trials through ``canonical_stage.sh``, which reaches the repository through a link of fixed length in a fresh temporary folder and gives the stage only a fixed environment, gave one placement from the checkout's copy and from the clone's, under two different link names.
+
+Commit ``e5d90df`` started the stage on one thread; its build in the checkout (L13) and its release run LR2 went apart in the first design repair, as the probes then showed, and both were stopped.
+Commit ``d95111e`` runs the stage through ``canonical_stage.sh``.
+Run L14 is the top built so in the checkout from the global route on, on L5's lane, and LR3 is the release run of the same commit.
+
+Release 1.0's top has the same stage as released, started on eight threads and set to one.
+Its release runs had rebuilt it byte for byte each time (T21, T23, T24, H8, and LR1's build of release 1.0's top), but a fresh clone of ``1241874`` run for release 1.1 in this session (``make fresh-signoff RELEASE=1.1``, under a load of about 20) placed the route repair's buffers elsewhere, and its top then failed ``electrical`` (11 pins over the slew limit, 1.07 ns against 0.9 ns) and the release 1.1 ECO's check that no untouched net changed (26 nets rerouted against 22).
+Release 1.0's flow is not changed here, since its layout is the released one; this is listed as open in the README.
+
 Where release 1.2 stands
 ------------------------
 
-The lane of L5 and the top of L12, with release 1.0's pins, are release 1.2's levels.
-The first sign-off of L12's top passed every check that finished, ``frozen`` on ports, pins, pin order and outline among them, but ``lvs`` stopped with an error on the lane: L9 had written the lane's GDS again, with the same DEF as L5 but other bytes, so no lane sign-off named that GDS, and for the same reason that run counted no lane power.
-``signoff run signoff/read_lane_lp.toml`` on the lane's present GDS then gave SIGNOFF PASS with every recorded figure equal.
-``signoff run signoff/reschen_raw_lp.toml --record`` on L12's top then gave SIGNOFF PASS (commit ``1241874``): 31 checks passed, ``frozen``, ``drc``, ``lvs``, ``levels`` and ``goals`` among them, with setup +0.555 ns at slow, hold +0.052 ns at fast, 46.907 mW with each lane at its own run's 10.2986 mW, and mutants 30 of 30 and 20 of 20.
-``make lp-power-target`` on those two reports reads the top's own part at 5.7127 mW against 20.69 mW, on the lane GDS that both runs name.
-The own checks passed on L12 in its scratch copy: both trunk reports, the scan shift through all 20 chains, the four-state reset run, flat timing (setup +0.605 ns at slow, hold +0.039 ns at fast) and the level checks (lane 56.0% placed, 59.7% routed).
+The lane of L5 and the top of L14, with release 1.0's pins, are release 1.2's levels.
+
+L12's top was signed off first. Its first sign-off passed every check that finished, ``frozen`` on ports, pins, pin order and outline among them, but ``lvs`` stopped with an error on the lane: L9 had written the lane's GDS again, with the same DEF as L5 but other bytes, so no lane sign-off named that GDS, and for the same reason that run counted no lane power.
+After the lane was signed off again on its present GDS (SIGNOFF PASS, every recorded figure equal), ``signoff run signoff/reschen_raw_lp.toml --record`` on L12's top gave SIGNOFF PASS (commit ``1241874``) with setup +0.555 ns at slow, hold +0.052 ns at fast and 46.907 mW, and the own checks had passed on L12 in its scratch copy.
+L12 could not be built again from another folder (above), so its record was replaced by L14's.
+
+L14 is the checkout's build of commit ``d95111e``: the lane again equal to L5, byte for byte, and the top from the global route on.
+The route repair stage left 4, 4 and 3 units of overflow after its design, second design and timing repairs and 3 after the antenna and slew repairs, within the stage's limit of 4, and took the top from -0.664 ns on the first global routes to -0.044 ns at slow, hold +0.210 ns.
+Routed and extracted, the flow read setup +0.501 ns at slow and hold +0.043 ns at fast, and the final ECO changed one cell.
+``signoff run signoff/read_lane_lp.toml`` on the lane's new GDS gave SIGNOFF PASS with every recorded figure equal, and ``signoff run signoff/reschen_raw_lp.toml --record`` on L14's top gave SIGNOFF PASS (commit ``658b251``): 31 checks passed, ``frozen``, ``drc``, ``lvs``, ``levels`` and ``goals`` among them, with setup +0.509 ns at slow, hold +0.047 ns at fast, 46.909 mW with each lane at its own run's 10.2986 mW, and mutants 30 of 30 and 20 of 20.
+The release run LR3 of the same commit, with L14's records pulled into its clone, rebuilt the lane and the top equal to L5 and L14 byte for byte (DEF and netlists) and gave SIGNOFF PASS on both under ``--release``, with ``lock``, ``record`` and ``frozen`` compared.
+Its own checks passed but two: the scan shift through all 20 chains, the four-state reset run, flat timing (setup +0.565 ns at slow, hold +0.039 ns at fast), the level checks (lane 59.7% routed), the top's own power target, the replay window and the lockstep runs (396 of 396); the top's trunk report failed on ``clknet_0_u_rewrite_buffer/pending_clk[5]``, which had a 1.88 um segment on Metal3 between two Metal4 segments at (994.94, 2871.86), and the hand-off, which runs that report, failed with it.
+The trunk report of L14's detailed route had passed: the jog came from the final ECO, which takes the wires of every trunk-rule net off and draws them anew.
+
+L15 (commit ``93f7791``) is L14 up to that ECO, whose stage now draws each trunk segment left off the trunk layers anew on them, as the detailed route stage of the lane does (``trunk_strays.tcl``): one net in one round, after which none was left, and the trunk report passed.
+``signoff run signoff/reschen_raw_lp.toml --record`` on L15's top gave SIGNOFF PASS (commit ``75b9947``): 31 checks passed, with setup +0.509 ns at slow, hold +0.047 ns at fast and 46.909 mW.
+``make lp-power-target`` on L5's and L15's reports, which name the same lane GDS, reads the top's own part at 5.7147 mW against 20.69 mW, and ``make power-window-lp`` reads the replay window at 70.0% of release 1.1's in the lane, 56.9% at the top with its lanes and 24.0% in the top's own part.
+
+LR4TEXT
 
 .. list-table:: release 1.1 against release 1.2 (sign-off, ``workload`` run, ``typ_1p20V_25C``)
    :header-rows: 1
@@ -116,35 +149,35 @@ The own checks passed on L12 in its scratch copy: both trunk reports, the scan s
      - lane R6
      - lane L5
      - top's own part X4
-     - top's own part L12
+     - top's own part L15
      - top X4
-     - top L12
+     - top L15
    * - total
      - 14.9227
      - 10.2986 (-31.0%)
      - 24.3486
-     - 5.7127 (-76.5%)
+     - 5.7147 (-76.5%)
      - 84.0392
-     - 46.9069 (-44.2%)
+     - 46.9090 (-44.2%)
    * - clock network
      - 5.3085
      - 3.5509
      - 9.3084
-     - 2.5207
+     - 2.5244
      - 
      - 
    * - sequential
      - 6.7749
      - 3.8942
      - 13.6813
-     - 1.6042
+     - 1.6043
      - 
      - 
    * - combinational
      - 2.7163
      - 2.7306
      - 1.1363
-     - 1.3653
+     - 1.3635
      - 
      - 
    * - macro (SRAMs)
@@ -158,21 +191,21 @@ The own checks passed on L12 in its scratch copy: both trunk reports, the scan s
      - 15.3800
      - 10.7605 (-30.0%)
      - 24.4662
-     - 5.8576 (-76.1%)
+     - 5.8598 (-76.0%)
      - 85.9863
-     - 48.8997 (-43.1%)
+     - 48.9019 (-43.1%)
 
-The window figures are ``make power-window-lp`` on L5's lane and L12's top against release 1.1's recorded windows (``runs/power_window_1_1.json``), from 17,926.8 to 410,986.0 ns: the lane at 70.0% of release 1.1's, the top with its lanes at 56.9% and the top's own part at 23.9%, against the limit of 85%.
-L6's top, with other west pins, had read 46.9835 mW in all and 5.7892 mW in its own part.
+The window figures are ``make power-window-lp`` on L5's lane and L15's top against release 1.1's recorded windows (``runs/power_window_1_1.json``), from 17,926.8 to 410,986.0 ns: the lane at 70.0% of release 1.1's, the top with its lanes at 56.9% and the top's own part at 24.0%, against the limit of 85%.
+L6's top, with other west pins, had read 46.9835 mW in all and 5.7892 mW in its own part, and L12's 46.9069 and 5.7127 mW.
 The full breakdown of release 1.2 is ``make power-breakdown-lp`` on the same reports (``build/power/power_1_2.rst``).
 By unit, the lane's copy store fell from 2.70 to 0.89 mW, the register file from 0.32 to 0.11 mW, the block comparison from 0.36 to 0.13 mW and the output stage from 0.18 to 0.05 mW, and the lane's clock buffers from 546 cells and 4.68 mW to 623 cells and 2.65 mW; the equalizer, whose registers load on most cycles, stayed at 2.82 mW.
 At the top, the rewrite output fell from 5.19 to 0.57 mW, the rewrite buffer from 4.88 to 1.19 mW, the lane counters from 2.94 to 0.05 mW and the top-level cells from 9.89 to 3.16 mW, and the top's clock buffers from 541 cells and 8.96 mW to 829 cells and 2.06 mW: the gates split the tree into more, smaller branches, most of which stand still.
-The plan had estimated 5.2 mW of saving in the lane and 15.3 mW in the top's own part; the sign-off measured 4.62 mW (L5) and 18.64 mW (L12).
+The plan had estimated 5.2 mW of saving in the lane and 15.3 mW in the top's own part; the sign-off measured 4.62 mW (L5) and 18.63 mW (L15).
 
 Worst paths
 -----------
 
-From the sign-off's timing reports of L5 (``read_lane_lp``) and L12 (``reschen_raw_lp``), mode ``func``.
+From the sign-off's timing reports of L5 (``read_lane_lp``) and L15 (``reschen_raw_lp``), mode ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -202,24 +235,24 @@ From the sign-off's timing reports of L5 (``read_lane_lp``) and L12 (``reschen_r
      - ``u_equalizer/filled[1]``
      - ``u_equalizer/sum_valid``
    * - top, setup at slow
-     - +0.555
-     - ``fmt_data[16]``
+     - +0.509
+     - ``fmt_data[11]``
      - ``u_write_distributor/hold_id_match``
    * - top, setup at slow
-     - +0.639
-     - ``u_lane1`` (a lane output)
-     - a register of ``u_rewrite_output``'s queue, behind the queue's gate
+     - +0.630
+     - ``u_lane3`` (a lane output)
+     - ``u_rewrite_output/order_area[127]``, behind the order list's gate
    * - top, hold at fast
-     - +0.052
-     - ``fmt_last``
-     - ``u_write_distributor/hold_last``
+     - +0.047
+     - ``fmt_head[1]``
+     - ``u_write_distributor/hold_head[1]``
    * - top, hold at fast
-     - +0.055
+     - +0.050
      - ``rw_ready``
-     - ``u_rewrite_output/rw_header``
+     - ``u_rewrite_output/rw_data[21]``
 
 The lane's worst setup paths are its scan and port paths against the port budget; its worst hold paths are inside the equalizer and detector at fast.
-At the top, the worst setup paths are the formatter's inputs and the lanes' outputs into the rewrite output's queue, whose clock runs through the queue's gate.
+At the top, the worst setup paths are the formatter's inputs and the lanes' outputs into the rewrite output's order list, whose clock runs through the list's gate; the worst hold paths are the formatter's and ``rw_ready``'s inputs, against the port budgets.
 
 Pictures
 --------
@@ -230,4 +263,4 @@ Pictures
 
 .. figure:: lp_top_routed.png
 
-   Release 1.2's top, run L12, routed, with release 1.0's outline and pins (from its GDS, ``flow/scripts/image.py``).
+   Release 1.2's top, run L15, routed, with release 1.0's outline and pins (from its GDS, ``flow/scripts/image.py``).
