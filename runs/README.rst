@@ -748,5 +748,15 @@ Hold, overflow and DRC are not measured before routing.
      - 
      - 
      - :doc:`power_1_2`
+   * - LR4
+     - both
+     - release run ``make fresh-signoff RELEASE=1.2`` of ``93f7791`` with an empty build folder, 7 threads beside release 1.0's top on 8, L15's records of ``75b9947`` pulled in: lane and top equal to L5 and L15 byte for byte, release 1.0's levels equal to T21's; SIGNOFF PASS on both under ``--release`` with ``lock``, ``record`` and ``frozen`` compared; every own check and the hand-off pass (14 of 14 steps); flat +0.565 and +0.039 ns
+     - +0.205 / +0.509 (sign-off)
+     - 0
+     - +0.041 / +0.047 (fast, sign-off)
+     - 
+     - 0 (sign-off)
+     - 301,158 / 425,921
+     - :doc:`power_1_2`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.

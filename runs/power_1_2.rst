@@ -140,7 +140,10 @@ L15 (commit ``93f7791``) is L14 up to that ECO, whose stage now draws each trunk
 ``signoff run signoff/reschen_raw_lp.toml --record`` on L15's top gave SIGNOFF PASS (commit ``75b9947``): 31 checks passed, with setup +0.509 ns at slow, hold +0.047 ns at fast and 46.909 mW.
 ``make lp-power-target`` on L5's and L15's reports, which name the same lane GDS, reads the top's own part at 5.7147 mW against 20.69 mW, and ``make power-window-lp`` reads the replay window at 70.0% of release 1.1's in the lane, 56.9% at the top with its lanes and 24.0% in the top's own part.
 
-LR4TEXT
+The release run LR4 (``make fresh-signoff RELEASE=1.2`` in a fresh clone of ``93f7791`` beside the checkout with an empty build folder, release 1.2 on 7 threads beside release 1.0's top on 8, with L15's records of ``75b9947`` pulled in during its build) took 3,853 s to build.
+It rebuilt the lane and the top equal to L5 and L15 byte for byte (DEF and netlists), and release 1.0's levels equal to T21's.
+``read_lane_lp`` and ``reschen_raw_lp`` gave SIGNOFF PASS under ``--release``, with ``lock`` and ``record`` compared at both and ``frozen`` at the top (30 and 32 checks passed).
+Every own check passed, 14 of 14 steps: both trunk reports, the scan shift through 4 lane chains and 20 top chains, the four-state reset run, flat timing (setup +0.565 ns at slow, hold +0.039 ns at fast), the level checks (lane 59.7% routed, top 72.7%), the top's own power target (5.7147 mW), the replay window (70.0%, 56.9% and 24.0% of release 1.1's), the lockstep runs (396 of 396) and the hand-off, whose manifest (59 files, naming release 1.2, run LR4 and commit ``75b9947``) and timing excerpt are ``runs/lp_handoff_manifest.txt`` and ``runs/lp_handoff_timing.txt``.
 
 .. list-table:: release 1.1 against release 1.2 (sign-off, ``workload`` run, ``typ_1p20V_25C``)
    :header-rows: 1
