@@ -3,7 +3,7 @@
 Reschen-RAW is the four-lane helical-scan read channel with read-after-write verification of an archival tape drive controller.
 Each of four read lanes equalizes its read head's samples, detects them with two interleaved PR4 Viterbi detectors, frames and decodes the 8b/10b sync blocks, and compares every block with the copy of what its write head wrote.
 The top distributes the written copies, returns every flagged block for rewrite, and carries an AHB-Lite slave for thresholds and counters.
-It is implemented on IHP SG13G2 under a 15-year long-life library grade, as four hardened `read_lane` partitions and the `reschen_raw` top: releases 1.0 and 1.1 at 115 MHz, and release 2.0, a speed grade of release 1.1, at 125 MHz.
+It is implemented on IHP SG13G2 under a 15-year long-life library grade, as four hardened `read_lane` partitions and the `reschen_raw` top: releases 1.0 and 1.1 at 115 MHz, release 1.2, release 1.1 with clock gates at 56% of its power at the top and 69% in the lane on the `workload` run, at 115 MHz, and release 2.0, a speed grade of release 1.1, at 125 MHz.
 
 <img src="runs/grade_top_routed.png" width="200" alt="routed top of the 125 MHz grade with the four lanes in the south"> <img src="runs/grade_lane_routed.png" width="200" alt="routed lane of the 125 MHz grade with its two SRAMs">
 
