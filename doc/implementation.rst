@@ -956,6 +956,13 @@ Its route repair on the global routes again stopped on ``EST-0104`` in every fur
      -
      - 818 um2
 
+T21's top was not rebuilt byte for byte in every fresh clone.
+Its route repair stage sets its session to one thread, but the session was started on eight, and two of the five fresh clones made during release 1.2 (T26 and LR3) built the top with other placements from that stage on; release 1.2's Closure below gives the cause.
+The stage now runs through ``scripts/canonical_stage.sh``, as release 1.2's does: on one thread, with the repository reached through a link of fixed length in a fresh temporary folder, and with only a fixed environment.
+The global routes were built again from T21's clock tree database in a scratch clone (on six threads, with the same reports as T21's), and the stage so run from two folders (trials T27 and T28) wrote T21's global route database byte for byte, in 6.5 minutes.
+The same stage on release 2.0's grade top, from the global routes built again from H7's clock tree (trial H11), wrote H7's database byte for byte.
+The stage's script and settings are unchanged, and the layouts of releases 1.0, 1.1 and 2.0 with them.
+
 The release run T18, ``make signoff`` in a fresh clone of ``1816423`` with eight threads, on the lane of run R5 and the RTL before the fix of finding F8, is the previous top on record.
 Its whole sign-off run gives SIGNOFF PASS with 30 checks passed: setup +0.441 ns at slow, hold +0.036 ns at fast, no pin over a transition, load or fanout limit at any corner, routing, DRC, LVS and antennas clean and 0.14% of IR drop.
 The top first passed in run T16, the flow of commit ``a13caf1`` from the global route on, on the clock tree database of run T11. The release run T17 (``make signoff`` in a fresh clone of ``1bb2197``) rebuilt it from synthesis with the same DEF and the same sign-off figures, and T18, whose lane differs from R4 in one clock net, gave the top the same DEF again.
@@ -1475,8 +1482,8 @@ Its sign-off gave SIGNOFF PASS with setup +0.555 ns at slow, hold +0.052 ns at f
 L12 could not be built again from another folder.
 The route repair stage sets its session to one thread, since on several its repairs placed cells differently from run to run, but the session itself was started on seven; so started, the first design repair on L12's global route gave a different placement in each of five trials, and the first release run's routes went apart from L12's there and stopped on 8 units of overflow.
 Started on one thread, the stage still placed buffers differently from another folder, or with one more environment variable, where the legalizer failed on buffers over the lanes: the placement follows the memory layout, which the paths' lengths and the environment change.
-In release 1.2 the stage therefore runs through ``flow/scripts/canonical_stage.sh``: on one thread, with the repository reached through a link of fixed length in a fresh temporary folder, and with only a fixed environment.
+In release 1.2 the stage therefore runs through ``scripts/canonical_stage.sh``: on one thread, with the repository reached through a link of fixed length in a fresh temporary folder, and with only a fixed environment.
 So run, the checkout's build (L14) and the release run's (LR3) gave the same global routes and the same final DEF and netlists.
 L14's final ECO, which draws every trunk-rule net anew, left one 1.88 um trunk segment on Metal3, and the ECO stage now draws such segments anew on the trunk layers, as the lane's detailed route stage does (``flow/scripts/trunk_strays.tcl``).
 Run L15, the result, signed off with setup +0.509 ns at slow, hold +0.047 ns at fast and 46.909 mW, of which 5.7147 mW is its own part.
-Release 1.0's top has the same stage as released, and two of the fresh clones of this work built it with another layout; its flow is not changed, since that would change the released layout (README, Release 1.2).
+Release 1.0's top had the same stage as released, and two of the fresh clones of this work built it with another layout. Its stage runs through the same script since trials T27 and T28 gave T21's database with it byte for byte (Top clock tree and routing, Results).

@@ -15,7 +15,7 @@ What changed
 * 30 clock gates at the top and one in each of its two SRAM wrappers, in front of the rewrite buffer's pending words, low halves, IDs and area list, the lane counters, the down bus and copy counts, the bridge's held request and answer, and the rewrite output's order list, header queue, prefetch, staged data, output register, counts and ring pointers.
 * Every gate's ``test_enable`` is ``scan_en``, and every gate in front of registers with an asynchronous reset is open while that reset is asserted.
 * The scan stitch, which moves a register with a reset into a band of registers that has none; the top's first design repair on global routes, with eight legalization passes; the top's timing and antenna repairs on global routes, made by its route repair stage alone (``GLOBAL_ROUTE_REPAIR = 0``); and the top's west pin window, placed from release 1.0's lane height.
-* The top's route repair stage, which runs through ``canonical_stage.sh`` on one thread, with the repository reached by a link of fixed length and a fixed environment, so that a fresh clone places its buffers as the checkout does (``runs/power_1_2.rst``, The route repair from another folder).
+* The top's route repair stage, which runs through ``scripts/canonical_stage.sh`` on one thread, with the repository reached by a link of fixed length and a fixed environment, so that a fresh clone places its buffers as the checkout does (``runs/power_1_2.rst``, The route repair from another folder). Release 1.0's flow, which releases 1.1 and 2.0 build on, runs its route repair stage through the same script since trials T27, T28 and H11 gave T21's and H7's databases with it byte for byte (implementation chapter, Top clock tree and routing).
 * The top's final ECO stage, which draws trunk segments left off the trunk layers anew on them (``trunk_strays.tcl``), as the lane's detailed route stage does.
 * The hand-off, which builds release 1.2's levels.
 
@@ -27,14 +27,14 @@ What is unchanged
 * The function at the ports, the register map and every register's value in every cycle, held to release 1.1's by the lockstep runs and the module proofs (verification chapter of the copy, Release 1.2).
 * The testbench, its cases and run list, and release 1.1's patch, which are locked, and the ``workload`` run on which power is judged.
 * The period, uncertainty, port budgets, drivers and loads, derates, transition limits, trunk rule, layers, IR-drop shares, die-area goals, utilization and every other target of release 1.1.
-* The released RTL, constraints and flow, so that ``make`` still builds releases 1.0 and 1.1 and ``make grade-...`` release 2.0 from their release commits' inputs (``make same-design``); release 1.0's top is not rebuilt byte for byte in every folder (README, Release 1.2).
+* The released RTL, constraints, flow scripts and settings, so that ``make`` still builds releases 1.0 and 1.1 and ``make grade-...`` release 2.0 from their release commits' inputs (``make same-design``, which names the route repair stage's script as the one change).
 
 What was not run again
 ~~~~~~~~~~~~~~~~~~~~~~
 
 * The reference model, its cases and the protocol models, whose function does not change.
 * Release 1.1's window runs, whose figures are recorded in ``runs/power_window_1_1.json`` from R6's and X4's layouts.
-* Nothing of releases 1.0, 1.1 and 2.0 was run again in the checkout. Their fresh-clone runs in this work are in the README (Release 1.2): release 2.0's (H10) rebuilt both grade levels byte for byte and passed; release 1.1's rebuilt release 1.0's top with another layout, which failed ``electrical`` and the ECO's rerouted-nets check, and was stopped. Release 1.0's flow is unchanged in release 1.2, and this is open.
+* Nothing of releases 1.0, 1.1 and 2.0 was run again in the checkout. Their fresh-clone runs in this work are in the README (Release 1.2): release 2.0's (H10) rebuilt both grade levels byte for byte and passed; release 1.1's (T26) rebuilt release 1.0's top with another layout, which failed ``electrical`` and the ECO's rerouted-nets check, and was stopped. Release 1.0's route repair stage has since run through ``scripts/canonical_stage.sh``, which gave T21's database byte for byte (trials T27 and T28).
 
 Release 2.0.1
 -------------

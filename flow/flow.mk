@@ -220,6 +220,15 @@ lane-trunks-fails: $(LANE_BUILD)/6_final.odb
 # reschen_raw, clock tree to GDS on the routed lane's views
 TOP_FINAL := $(foreach file,odb def v spef,$(TOP_BUILD)/6_final.$(file)) $(foreach corner,slow fast,$(TOP_BUILD)/6_final_$(corner).spef)
 TOP_ROUTED = $(call FLOW_STAGE,reschen_raw,$(1),$(2)) LANE_VIEW=routed
+# The top's route repair stage runs on one thread with the same paths and
+# environment in every folder (scripts/canonical_stage.sh). It sets its
+# session to one thread itself (top_route_repair.tcl), but started on eight
+# it placed buffers differently in two of five fresh clones (T26 and LR3),
+# and started on one it placed them differently from another folder.
+# Through the script, release 1.0's stage gave T21's database byte for
+# byte from two folders (trials T27 and T28, implementation chapter,
+# Top clock tree and routing), so release 1.0's layout is unchanged.
+TOP_ROUTED_CANONICAL = bash $(FLOW_REPO)/scripts/canonical_stage.sh $(FLOW_REPO) reschen_raw $(1) $(2) LANE_VIEW=routed
 LANE_INSERTION = $$(sed -n 's/^timing routed slow: mean register arrival \([0-9.]*\) ns\( on clk\)\{0,1\}$$/\1/p' $(LANE_BUILD)/views_routed_slow.log)
 
 .PHONY: top-cts top-global-route top-route top-final top-gds top-trunks
@@ -240,9 +249,10 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/clock_tree.odb $(TOP_CONFIG) $(call stamp,$(F
 
 # the top's design rules are repaired again on the global routes
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/reschen_raw/route.mk) $(call stamp,$(FLOW_DIR)/scripts/global_route.tcl) \
-  $(call stamp,$(FLOW_DIR)/scripts/top_route_repair.tcl $(FLOW_DIR)/scripts/lane_edge_obstructions.tcl $(FLOW_DIR)/scripts/strap_tracks.tcl)
+  $(call stamp,$(FLOW_DIR)/scripts/top_route_repair.tcl $(FLOW_DIR)/scripts/lane_edge_obstructions.tcl $(FLOW_DIR)/scripts/strap_tracks.tcl) \
+  $(call stamp,$(FLOW_REPO)/scripts/canonical_stage.sh)
 	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/global_route.tcl,global_route)
-	$(call TOP_ROUTED,$(FLOW_DIR)/scripts/top_route_repair.tcl,top_route_repair)
+	$(call TOP_ROUTED_CANONICAL,top_route_repair.tcl,top_route_repair)
 
 # the top's last router violations are rerouted afresh, as a stage of its own
 $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/global_route.odb $(TOP_CONFIG) $(call stamp,$(FLOW_DIR)/reschen_raw/route.mk) $(call stamp,$(FLOW_DIR)/scripts/detail_route.tcl) \

@@ -758,5 +758,35 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 301,158 / 425,921
      - :doc:`power_1_2`
+   * - T27
+     - ``reschen_raw``
+     - release 1.0's route repair stage through ``canonical_stage.sh`` (one thread, link of fixed length, fixed environment) on global routes built again from T21's clock tree database in a scratch clone: T21's global route database byte for byte, 6.5 minutes
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - as T21
+     - :doc:`power_1_2`
+   * - T28
+     - ``reschen_raw``
+     - as T27 from another folder: T21's global route database byte for byte
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - as T21
+     - :doc:`power_1_2`
+   * - H11
+     - ``reschen_raw_125``
+     - the grade's route repair stage through ``canonical_stage.sh`` on global routes built again from H7's clock tree database: H7's global route database byte for byte
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - as H7
+     - :doc:`power_1_2`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.

@@ -117,7 +117,9 @@ Run L14 is the top built so in the checkout from the global route on, on L5's la
 
 Release 1.0's top has the same stage as released, started on eight threads and set to one.
 Its release runs had rebuilt it byte for byte each time (T21, T23, T24, H8, and LR1's build of release 1.0's top), but a fresh clone of ``1241874`` run for release 1.1 in this session (``make fresh-signoff RELEASE=1.1``, under a load of about 20) placed the route repair's buffers elsewhere, and its top then failed ``electrical`` (11 pins over the slew limit, 1.07 ns against 0.9 ns) and the release 1.1 ECO's check that no untouched net changed (26 nets rerouted against 22).
-Release 1.0's flow is not changed here, since its layout is the released one; this is listed as open in the README.
+Since commit ``d95111e`` gave one placement in every folder, release 1.0's stage was tried through the same script on its own global routes, built again from T21's clock tree database in a scratch clone with the same reports as T21's.
+Two trials from two folders (T27 and T28) wrote T21's global route database byte for byte, and a trial of the grade's stage on global routes built again from H7's clock tree (H11) wrote H7's.
+Release 1.0's flow therefore runs its route repair stage through the script too (now ``scripts/canonical_stage.sh``, which release 1.2's copy takes from it), with its released layout; the README gives the fresh-clone runs since.
 
 Where release 1.2 stands
 ------------------------

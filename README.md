@@ -34,7 +34,7 @@ Releases 1.0, 1.1 and 2.0 beside it, in fresh clones made in this session:
 - Release 2.0 (run H10, `make fresh-signoff RELEASE=2.0` of `d95111e`, empty build folder, the grade on 7 threads beside release 1.0's top on 8): both grade levels equal to H6 and H7 byte for byte (DEF), release 1.0's levels equal to T21's, SIGNOFF PASS on `read_lane_125` and `reschen_raw_125` under `--release` with `lock`, `record` and `frozen` compared, and every own check and the hand-off passing (10 of 10 steps).
 - Releases 1.0 and 1.1 (`make fresh-signoff RELEASE=1.1` of `1241874`): release 1.0's lane equal to T21's, but its top came out with another layout; `read_lane` gave SIGNOFF PASS, the rebuilt `reschen_raw` failed `electrical` (11 pins over the 0.9 ns slew limit, 1.07 ns at worst), and release 1.1's ECO stopped on its check that no untouched net changed (26 nets rerouted against 22). The run was stopped there. **This is open.**
 
-Open: release 1.0's top is not rebuilt byte for byte in every folder. Its route repair stage, as released, starts on eight threads and sets the session to one, and its buffers' places then depend on the run (`runs/power_1_2.rst`, The route repair from another folder). Of the fresh clones in this session that built release 1.0's top, three of five rebuilt it byte for byte (LR1, H10 and LR4) and two did not (release 1.1's run above, and LR3's, where it served only as `frozen`'s start: ports, pins, pin order and outline, which the route repair does not move). The checkout's release 1.0 layout is T21's. Release 1.0's flow is left unchanged, since a change would give another layout than the released one; release 1.2's route repair runs through `flow/scripts/canonical_stage.sh` in its copy, and its release runs rebuilt its top byte for byte.
+Release 1.0's top was not rebuilt byte for byte in every folder. Its route repair stage, as released, started on eight threads and set the session to one, and its buffers' places then depended on the run (`runs/power_1_2.rst`, The route repair from another folder): of five fresh clones in this work that built release 1.0's top, three rebuilt it byte for byte (LR1, H10 and LR4) and two did not (T26 above, and LR3's, where it served only as `frozen`'s start). The stage now runs through `scripts/canonical_stage.sh`, on one thread, through a link of fixed length and with a fixed environment, as release 1.2's does. So run on global routes built again from T21's clock tree, it gave T21's database byte for byte from two folders (trials T27 and T28), and on the grade's, H7's (trial H11); the stage's script and settings are unchanged (`make same-design` names the two changed files). **Open:** a fresh-clone run of releases 1.0 and 1.1 on this flow.
 
 ## Release 2.0.1
 
