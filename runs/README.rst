@@ -788,5 +788,25 @@ Hold, overflow and DRC are not measured before routing.
      - 
      - as H7
      - :doc:`power_1_2`
+   * - T29
+     - both
+     - releases 1.0 and 1.1, ``make fresh-signoff RELEASE=1.1`` of ``0596d2e`` (the route repair as released) alone on the machine, empty build folder, 8 threads, 80 minutes: release 1.0's levels equal to T21's and the ECO equal to X4's, byte for byte; SIGNOFF PASS on ``read_lane``, ``reschen_raw`` and ``reschen_raw_eco1`` under ``--release`` with ``lock`` and ``record`` compared and ``frozen`` passing; every own check and the hand-off pass (12 of 12 steps)
+     - +0.267 / +0.338 / +0.337 (sign-off)
+     - 0
+     - +0.019 / +0.065 / +0.064 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - as T21 and X4
+     - :doc:`power_1_2`
+   * - H12
+     - both
+     - release 2.0, ``make fresh-signoff RELEASE=2.0`` of ``22a08ae`` (the route repair through ``canonical_stage.sh``), empty build folder, the grade on 7 threads beside release 1.0's top on 8, 67 minutes: both grade levels equal to H6 and H7 and release 1.0's levels equal to T21's, byte for byte; SIGNOFF PASS at both levels under ``--release`` with ``lock``, ``record`` and ``frozen`` compared; every own check and the hand-off pass (10 of 10 steps)
+     - +0.257 / +0.441 (sign-off)
+     - 0
+     - +0.037 / +0.052 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - as H6 and H7
+     - :doc:`grade_closure`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.

@@ -123,3 +123,11 @@ H10 is ``make fresh-signoff RELEASE=2.0`` in a fresh clone of ``d95111e`` beside
 The build took 3,965 s.
 Both grade levels came out equal to H6's lane and H7's top byte for byte (DEF, by the SHA-256 sums in ``runs/grade_handoff_manifest.txt``), and release 1.0's levels equal to T21's.
 ``read_lane_125`` and ``reschen_raw_125`` gave SIGNOFF PASS under ``--release`` with ``lock``, ``record`` and, at the top, ``frozen`` compared (setup +0.257 and +0.441 ns, hold +0.037 and +0.052 ns), and every own check and the hand-off passed, 10 of 10 steps.
+
+H12, a release run on the route repair through the canonical stage
+------------------------------------------------------------------
+
+H12 is ``make fresh-signoff RELEASE=2.0`` in a fresh clone of ``22a08ae``, whose flow runs the top's route repair stage through ``scripts/canonical_stage.sh`` for release 1.0's top and for the grade's, alone on the machine but for release 1.1's run T29 in its sign-off steps, with an empty build folder, the grade on 7 threads beside release 1.0's top on 8.
+The build took 2,702 s, and both route repair stages ran on one thread through the script.
+Both grade levels came out equal to H6's lane and H7's top byte for byte (DEF), and release 1.0's levels equal to T21's.
+``read_lane_125`` and ``reschen_raw_125`` gave SIGNOFF PASS under ``--release`` with ``lock``, ``record`` and, at the top, ``frozen`` compared (setup +0.257 and +0.441 ns, hold +0.037 and +0.052 ns), and every own check and the hand-off passed, 10 of 10 steps.
