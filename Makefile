@@ -32,6 +32,7 @@ help:
 	@echo "make lp-TARGET  TARGET in the copy of release 1.2, the power recovery (lp/)"
 	@echo "make signoff-lp  both release 1.2 levels from a clean checkout, the sign-off command and the own checks"
 	@echo "make lp-power-target  the top's own power of release 1.2, from one release run's sign-off reports"
+	@echo "make lp-strict-antenna  the kit's antenna deck made strict on release 1.2's routed top (10 minutes)"
 	@echo "make fresh-signoff RELEASE=1.1|2.0|1.2  a release's sign-off in a fresh clone beside the checkout"
 	@echo "make check-power-keys  no [power] or [sim] key in signoff/ beyond the locked limits'"
 	@echo "make check-patches  every patch dry-run on the checkout in its layer, at fuzz 0"

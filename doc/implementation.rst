@@ -1486,4 +1486,13 @@ In release 1.2 the stage therefore runs through ``scripts/canonical_stage.sh``: 
 So run, the checkout's build (L14) and the release run's (LR3) gave the same global routes and the same final DEF and netlists.
 L14's final ECO, which draws every trunk-rule net anew, left one 1.88 um trunk segment on Metal3, and the ECO stage now draws such segments anew on the trunk layers, as the lane's detailed route stage does (``flow/scripts/trunk_strays.tcl``).
 Run L15, the result, signed off with setup +0.509 ns at slow, hold +0.047 ns at fast and 46.909 mW, of which 5.7147 mW is its own part.
+The kit's antenna deck made strict, so that a diode or a driver counts only where it joins the net at or below the checked metal, was then run on the GDS of L15, of its lane L5, of T21 and of the grade's top H7, one KLayout session each, about 10 minutes a top (``checks/strict_antenna/run.sh``, which writes the deck from the kit's at run time and fails on a marker over 220; ``make lp-strict-antenna`` on release 1.2's top).
+It found nothing on L5, T21 or H7, and on L15 one net over the limit: ``vf_data[80]``, ``u_lane2``'s output ``vf_data[16]``, with cumulative ratios of 330.2 and 331.7 against 200 at the gates of ``fanout13833`` and ``fanout13834``.
+Inside the lane, the output buffer ``output642`` joins that pin through a Metal5 jumper, so the pin's 282 um of Metal4 and the top's Metal4 wire reach the two buffers' gates with no diffusion on them until Metal5 is made.
+``global_route.tcl`` places a diode beside each gate that a lane output drives, but these two buffers came later, from the route repair's design repair.
+The sign-off's antenna check and the kit's own deck pass the net, since they count the driver wherever it joins the net.
+On L15, 47 gates on lane outputs have no diode within 20 um (31 on T21); the strict deck passes all the others, since their lanes' drivers join the pins below Metal5.
+The top's final ECO therefore places a diode beside each gate of the nets listed in the copy's ``flow/reschen_raw/antenna_eco_nets.txt``, now ``vf_data[80]`` alone, and routes that net again.
+Run L16 is L15 with that ECO: two diodes beside the two buffers, one net routed again, and the netlist otherwise L15's.
+The strict deck then found nothing, and the sign-off gave SIGNOFF PASS with setup +0.509 ns at slow, hold +0.047 ns at fast and 46.909 mW, of which 5.7147 mW is its own part, each equal to L15's to the digits given here, with 11 um2 more cell area.
 Release 1.0's top had the same stage as released, and two of the fresh clones of this work built it with another layout. Its stage runs through the same script since trials T27 and T28 gave T21's database with it byte for byte (Top clock tree and routing, Results).

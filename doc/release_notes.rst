@@ -17,6 +17,7 @@ What changed
 * The scan stitch, which moves a register with a reset into a band of registers that has none; the top's first design repair on global routes, with eight legalization passes; the top's timing and antenna repairs on global routes, made by its route repair stage alone (``GLOBAL_ROUTE_REPAIR = 0``); and the top's west pin window, placed from release 1.0's lane height.
 * The top's route repair stage, which runs through ``scripts/canonical_stage.sh`` on one thread, with the repository reached by a link of fixed length and a fixed environment, so that a fresh clone places its buffers as the checkout does (``runs/power_1_2.rst``, The route repair from another folder). Release 1.0's flow, which releases 1.1 and 2.0 build on, runs its route repair stage through the same script since trials T27, T28 and H11 gave T21's and H7's databases with it byte for byte (implementation chapter, Top clock tree and routing).
 * The top's final ECO stage, which draws trunk segments left off the trunk layers anew on them (``trunk_strays.tcl``), as the lane's detailed route stage does.
+* The top's final ECO stage, which places a diode beside each gate of the nets listed in ``flow/reschen_raw/antenna_eco_nets.txt`` of the copy: ``vf_data[80]``, whose lane driver joins its pin only through Metal5 and whose two route-repair buffers reached cumulative antenna ratios of 330.2 and 331.7 under the kit's deck made strict (run L16; ``make lp-strict-antenna``).
 * The hand-off, which builds release 1.2's levels.
 
 These are ``lp/release_1_2.patch``, laid over release 1.1's patch in a copy by ``make lp-src``, and the sign-off configurations ``signoff/read_lane_lp.toml`` and ``signoff/reschen_raw_lp.toml``.
@@ -34,6 +35,7 @@ What was not run again
 
 * The reference model, its cases and the protocol models, whose function does not change.
 * Release 1.1's window runs, whose figures are recorded in ``runs/power_window_1_1.json`` from R6's and X4's layouts.
+* The lockstep runs and the lane's sign-off on run L16, whose RTL and lane are L15's; the top's sign-off, own checks and window were run again on it.
 * Nothing of releases 1.0, 1.1 and 2.0 was run again in the checkout. Their fresh-clone runs in this work are in the README (Release 1.2): release 2.0's (H10) rebuilt both grade levels byte for byte and passed; release 1.1's (T26) rebuilt release 1.0's top with another layout, which failed ``electrical`` and the ECO's rerouted-nets check, and was stopped. Release 1.1's run T29, alone on the machine, rebuilt release 1.0's levels and release 1.1's ECO byte for byte and passed, 12 of 12 steps. Release 1.0's route repair stage has since run through ``scripts/canonical_stage.sh``, which gave T21's database byte for byte (trials T27 and T28), and release 2.0's run H12 on it rebuilt release 1.0's and the grade's levels byte for byte and passed, 10 of 10 steps.
 
 Release 2.0.1

@@ -64,3 +64,13 @@ lp-power-target-fails:
 	grep -q "^the top's 49.0 mW is below 4 lane figures, 50.0 mW$$" $(OWN_FAILS)/below.log
 	! python3 scripts/power/own_part.py --top $(OWN_FAILS)/sound.json --lane $(OWN_FAILS)/other/report.json > $(OWN_FAILS)/other.log
 	grep -q 'the lane GDS $(OWN_GDS) hashed 111111111111, the lane run hashed 222222222222$$' $(OWN_FAILS)/other.log
+
+# The kit's antenna deck made strict, on release 1.2's routed top: a diode
+# or a driver counts only where it joins the net at or below the checked
+# metal (checks/strict_antenna). About 10 minutes on one thread, so outside
+# CI. STRICT_GDS names another GDS; L15's, before the final ECO's diodes on
+# vf_data[80], failed it with ratios of 330.2 and 331.7.
+STRICT_GDS ?= build/lp12/build/flow/reschen_raw/6_final.gds
+.PHONY: lp-strict-antenna
+lp-strict-antenna:
+	bash checks/strict_antenna/run.sh $(STRICT_GDS) reschen_raw build/checks/strict_antenna/lp_top

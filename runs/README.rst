@@ -808,5 +808,15 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - as H6 and H7
      - :doc:`grade_closure`
+   * - L16
+     - ``reschen_raw``
+     - release 1.2, L15 with two antenna diodes from the final ECO beside the gates of ``vf_data[80]`` (commit ``b303691``), whose strict antenna ratios were 330.2 and 331.7; the strict deck then marks none; ``reschen_raw_lp`` SIGNOFF PASS with ``--record`` (commit ``ed84d4e``), 46.909 mW, own part 5.7147 mW; trunks, scan, reset, flat (+0.565 and +0.039 ns), level checks and window pass in the checkout
+     - +0.509 (sign-off)
+     - 0
+     - +0.047 (fast, sign-off)
+     - 
+     - 0 (sign-off)
+     - 425,932
+     - :doc:`power_1_2`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.

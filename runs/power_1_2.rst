@@ -143,6 +143,21 @@ L15 (commit ``93f7791``) is L14 up to that ECO, whose stage now draws each trunk
 ``signoff run signoff/reschen_raw_lp.toml --record`` on L15's top gave SIGNOFF PASS (commit ``75b9947``): 31 checks passed, with setup +0.509 ns at slow, hold +0.047 ns at fast and 46.909 mW.
 ``make lp-power-target`` on L5's and L15's reports, which name the same lane GDS, reads the top's own part at 5.7147 mW against 20.69 mW, and ``make power-window-lp`` reads the replay window at 70.0% of release 1.1's in the lane, 56.9% at the top with its lanes and 24.0% in the top's own part.
 
+The strict antenna deck and L16
+-------------------------------
+
+After LR4, the kit's antenna deck made strict, so that a diode or a driver counts only where it joins the net at or below the checked metal, was run on L15's GDS and, for comparison, on L5's, T21's and H7's (KLayout, one thread, about 10 minutes a top). The deck is written from the kit's at run time by ``checks/strict_antenna/run.sh``, which fails on a marker over 220; ``make lp-strict-antenna`` runs it on release 1.2's routed top.
+L5, T21 and H7 gave no marker.
+L15 gave 16 markers at 4 gate shapes, on four layers each, all on ``vf_data[80]``: ``u_lane2``'s output ``vf_data[16]``, whose Metal4 reaches the gates of ``fanout13833`` at (1,125.5, 2,277.7) and ``fanout13834`` at (1,124.3, 2,470.8) with cumulative ratios of 330.2 and 331.7 (Metal4 alone 328.2) against the limit of 200, where up to 220 is taken as standing.
+In L5's DEF the lane's output buffer ``output642`` reaches the pin through Metal2, Metal3 and a short Metal4 stub, then a Metal5 jumper from x = 806.4 to 971.5 um, and then 282 um of Metal4 to the pin at the lane's north edge.
+Until Metal5 is made, that Metal4 and the top's Metal4 wire to the two buffers carry no diffusion.
+The two buffers are the route repair's, added after ``global_route.tcl`` had placed a diode beside each gate that a lane output drives; the sign-off's ``antenna`` check and the kit's deck count the driver on the whole net and pass it.
+
+Run L16 (commit ``b303691``) is L15 with a diode beside each gate of the nets in the copy's ``flow/reschen_raw/antenna_eco_nets.txt``, placed by the final ECO stage: two ``sg13g2_antennanp`` beside the two buffers, at (1,125.6, 2,279.3) and (1,125.6, 2,468.3), with ``vf_data[80]`` routed again and the trunk-rule nets drawn anew as in every run of that stage (one trunk stray, drawn anew on the trunk layers).
+Its netlist is L15's with the two diodes, and the strict deck gives no marker on its GDS.
+``signoff run signoff/reschen_raw_lp.toml --record`` on L16's top gave SIGNOFF PASS (commit ``ed84d4e``): 31 checks passed, with setup +0.509 ns at slow, hold +0.047 ns at fast, 46.909 mW and 425,932 um2 of cells, 11 um2 more than L15.
+In the checkout, its trunk report, the scan shift, the four-state reset run, flat timing (setup +0.565 ns at slow, hold +0.039 ns at fast), the level checks (top 72.7% routed), the top's own power target (5.7147 mW) and the replay window (70.0%, 56.9% and 24.0% of release 1.1's, as L15's) passed; the lockstep runs, which read only the RTL, were not run again there.
+
 The release run LR4 (``make fresh-signoff RELEASE=1.2`` in a fresh clone of ``93f7791`` beside the checkout with an empty build folder, release 1.2 on 7 threads beside release 1.0's top on 8, with L15's records of ``75b9947`` pulled in during its build) took 3,853 s to build.
 It rebuilt the lane and the top equal to L5 and L15 byte for byte (DEF and netlists), and release 1.0's levels equal to T21's.
 ``read_lane_lp`` and ``reschen_raw_lp`` gave SIGNOFF PASS under ``--release``, with ``lock`` and ``record`` compared at both and ``frozen`` at the top (30 and 32 checks passed).
@@ -269,4 +284,4 @@ Pictures
 
 .. figure:: lp_top_routed.png
 
-   Release 1.2's top, run L15, routed, with release 1.0's outline and pins (from its GDS, ``flow/scripts/image.py``).
+   Release 1.2's top, run L16, routed, with release 1.0's outline and pins (from its GDS, ``flow/scripts/image.py``).

@@ -13,22 +13,23 @@ Release 2.0 runs the channel clock at 8.0 ns with release 1.1's function, built 
 
 Release 1.2 is release 1.1's function at 115 MHz in the same long-life grade with clock gates in front of the register groups that the `workload` run shows idle: 22 in the lane, 30 at the top and one in each SRAM wrapper. Both levels are built again from the RTL, and the top is a drop-in for release 1.0's. Its changes are `lp/release_1_2.patch`, which `make lp-src` lays over release 1.1's patch in a copy at `build/lp12`; `make lp-TARGET` builds there, and `make signoff-lp` (`make fresh-signoff RELEASE=1.2` in a fresh clone) builds both levels beside release 1.0's top, signs them off and runs every own check. The breakdown of release 1.1 that the plan rests on is `runs/power_1_1.rst`, the plan is the implementation chapter's last section, and the runs are `runs/power_1_2.rst`.
 
-Release 1.2 is signed off at both levels. `signoff run signoff/read_lane_lp.toml --record` gave SIGNOFF PASS on run L5 (10.2986 mW against release 1.1's 14.9227 mW, -31.0%), and `signoff run signoff/reschen_raw_lp.toml --record` gave SIGNOFF PASS on run L15 (46.909 mW against 84.0392 mW, -44.2%), with `frozen` holding ports, pins, pin order and outline to release 1.0's top. Its release run LR4 (`make fresh-signoff RELEASE=1.2` in a fresh clone of `93f7791` with an empty build folder, 7 threads beside release 1.0's top on 8, L15's records of `75b9947` pulled in during the build) rebuilt both levels equal to L5 and L15 byte for byte, gave SIGNOFF PASS on `read_lane_lp` and `reschen_raw_lp` under `--release` with `lock`, `record` and `frozen` compared, and passed every own check and the hand-off, 14 of 14 steps (hand-off manifest `runs/lp_handoff_manifest.txt`, timing excerpt `runs/lp_handoff_timing.txt`). The figures come from the lane of L5 (commit `98f91f4`, rebuilt equal in L14) and the top of L15 (commit `93f7791`), signed off at commit `75b9947`.
+Release 1.2 is signed off at both levels. `signoff run signoff/read_lane_lp.toml --record` gave SIGNOFF PASS on run L5 (10.2986 mW against release 1.1's 14.9227 mW, -31.0%), and `signoff run signoff/reschen_raw_lp.toml --record` gave SIGNOFF PASS on run L16 (46.909 mW against 84.0392 mW, -44.2%), with `frozen` holding ports, pins, pin order and outline to release 1.0's top. L16 is L15 with two antenna diodes that the top's final ECO places beside the gates of `vf_data[80]`, where the kit's antenna deck made strict found cumulative ratios of 330.2 and 331.7 against 200 on L15 (`make lp-strict-antenna`; `runs/power_1_2.rst`, The strict antenna deck and L16); on L16 it finds none, and its sign-off figures equal L15's to the digits given here. The release run LR4 (`make fresh-signoff RELEASE=1.2` in a fresh clone of `93f7791` with an empty build folder, 7 threads beside release 1.0's top on 8, L15's records of `75b9947` pulled in during the build) rebuilt both levels equal to L5 and L15 byte for byte, gave SIGNOFF PASS on `read_lane_lp` and `reschen_raw_lp` under `--release` with `lock`, `record` and `frozen` compared, and passed every own check and the hand-off, 14 of 14 steps (hand-off manifest `runs/lp_handoff_manifest.txt`, timing excerpt `runs/lp_handoff_timing.txt`). The figures come from the lane of L5 (commit `98f91f4`, rebuilt equal in L14) and the top of L16 (commit `b303691`), signed off at commit `ed84d4e`. **Open:** the release run of L16's flow, `make fresh-signoff RELEASE=1.2` of `b303691` (LR5), had not ended when this was written.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lane power | at most 12.68 mW | 10.2986 mW | L5 |
-| top power | at most 71.43 mW | 46.909 mW, each lane at 10.2986 mW | L15 |
-| top's own part | at most 20.69 mW (85% of 24.3486 mW) | 5.7147 mW (`make lp-power-target` on L5's and L15's reports, which name the same lane GDS) | L5, L15 |
-| replay window, 17,926.8 to 410,986.0 ns | at most 85% of release 1.1's | lane 10.7605 against 15.3800 mW (70.0%), top 48.9019 against 85.9863 mW (56.9%), own part 5.8598 against 24.4662 mW (24.0%) | L5, L15, `make power-window-lp` |
-| channel clock | 115 MHz at slow_1p08V_125C, aged derates | lane +0.205 ns; top +0.509 ns, flat +0.565 ns | L5, L15, LR4 |
-| hold | no violation at slow and fast | lane +0.041 ns; top +0.047 ns at fast, flat +0.039 ns | L5, L15, LR4 |
-| drop-in top | release 1.0's outline, ports, pin shapes and pin order | `frozen` passes on ports, pins, pin order and outline | L15 |
-| clock trunks | Metal4 and Metal5 at double width | every trunk segment of both levels on Metal4 and Metal5 at 0.40 um or more, the rest pin escapes | L5, L15 |
+| top power | at most 71.43 mW | 46.909 mW, each lane at 10.2986 mW | L16 |
+| top's own part | at most 20.69 mW (85% of 24.3486 mW) | 5.7147 mW (`make lp-power-target` on L5's and L16's reports, which name the same lane GDS) | L5, L16 |
+| replay window, 17,926.8 to 410,986.0 ns | at most 85% of release 1.1's | lane 10.7605 against 15.3800 mW (70.0%), top 48.9019 against 85.9863 mW (56.9%), own part 5.8598 against 24.4662 mW (24.0%) | L5, L16, `make power-window-lp` |
+| channel clock | 115 MHz at slow_1p08V_125C, aged derates | lane +0.205 ns; top +0.509 ns, flat +0.565 ns | L5, L16 |
+| hold | no violation at slow and fast | lane +0.041 ns; top +0.047 ns at fast, flat +0.039 ns | L5, L16 |
+| drop-in top | release 1.0's outline, ports, pin shapes and pin order | `frozen` passes on ports, pins, pin order and outline | L16 |
+| clock trunks | Metal4 and Metal5 at double width | every trunk segment of both levels on Metal4 and Metal5 at 0.40 um or more, the rest pin escapes | L5, L16 |
 | function | release 1.1's | 396 lockstep runs against release 1.1's RTL pass; all 14 changed modules proved equivalent | `make lockstep` (LR4), `make lockstep-formal` |
-| mutants | 85% and 70% caught | lane 26 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | L5, L15 |
-| scan, reset, flat timing, level checks | pass | 4 lane and 20 top chains shifted, no control output unknown after reset, flat as above, lane 59.7% and top 72.7% routed | LR4 |
-| other sign-off checks | as release 1.1 | all pass at both levels: DRC, LVS, IR drop, electrical, equivalence, gate-level runs, coverage, levels | L5, L15 |
+| mutants | 85% and 70% caught | lane 26 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | L5, L16 |
+| scan, reset, flat timing, level checks | pass | 4 lane and 20 top chains shifted, no control output unknown after reset, flat as above, lane 59.7% and top 72.7% routed | LR4 (L15), L16 |
+| other sign-off checks | as release 1.1 | all pass at both levels: DRC, LVS, IR drop, electrical, equivalence, gate-level runs, coverage, levels | L5, L16 |
+| strict antenna deck (own, not a target) | no gate over a cumulative ratio of 220 | none marked on L16's top; 330.2 and 331.7 on L15's, before the ECO's diodes | L16, `make lp-strict-antenna` |
 
 Releases 1.0, 1.1 and 2.0 beside it, in fresh clones made in this session:
 - Release 2.0, run H12 (`make fresh-signoff RELEASE=2.0` of `22a08ae`, the route repair through `scripts/canonical_stage.sh`, empty build folder, the grade on 7 threads beside release 1.0's top on 8, 67 minutes): both grade levels equal to H6 and H7 byte for byte (DEF), release 1.0's levels equal to T21's, SIGNOFF PASS on `read_lane_125` and `reschen_raw_125` under `--release` with `lock`, `record` and `frozen` compared, and every own check and the hand-off passing (10 of 10 steps).
