@@ -146,7 +146,7 @@ L15 (commit ``93f7791``) is L14 up to that ECO, whose stage now draws each trunk
 The strict antenna deck and L16
 -------------------------------
 
-After LR4, the kit's antenna deck made strict, so that a diode or a driver counts only where it joins the net at or below the checked metal, was run on L15's GDS and, for comparison, on L5's, T21's and H7's (KLayout, one thread, about 10 minutes a top). The deck is written from the kit's at run time by ``checks/strict_antenna/run.sh``, which fails on a marker over 220; ``make lp-strict-antenna`` runs it on release 1.2's routed top.
+After LR4, the kit's antenna deck made strict, so that a diode or a driver counts only where it joins the net at or below the checked metal, was run on L15's GDS and, for comparison, on L5's, T21's and H7's (KLayout, one thread, about 10 minutes a top). The deck is written from the kit's at run time by ``checks/strict_antenna/run.sh``, which fails on a marker over 220; ``make lp-strict-antenna`` runs it on release 1.2's routed top. The script failed on L15's GDS (4 gate shapes over 220) and passed on L16's (none marked).
 L5, T21 and H7 gave no marker.
 L15 gave 16 markers at 4 gate shapes, on four layers each, all on ``vf_data[80]``: ``u_lane2``'s output ``vf_data[16]``, whose Metal4 reaches the gates of ``fanout13833`` at (1,125.5, 2,277.7) and ``fanout13834`` at (1,124.3, 2,470.8) with cumulative ratios of 330.2 and 331.7 (Metal4 alone 328.2) against the limit of 200, where up to 220 is taken as standing.
 In L5's DEF the lane's output buffer ``output642`` reaches the pin through Metal2, Metal3 and a short Metal4 stub, then a Metal5 jumper from x = 806.4 to 971.5 um, and then 282 um of Metal4 to the pin at the lane's north edge.

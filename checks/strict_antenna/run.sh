@@ -13,6 +13,8 @@ deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$deck_dir/antenna.drc" ] || { echo "strict-antenna: $deck_dir/antenna.drc is missing"; exit 1; }
 [ -f "$gds" ] || { echo "strict-antenna: $gds is missing"; exit 1; }
 mkdir -p "$out"
+# KLayout reads a relative report path from the GDS's folder
+out=$(cd "$out" && pwd)
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
   -e "s|^ *script_dir = .*|script_dir = '$deck_dir'|" "$deck_dir/antenna.drc" > "$out/strict.drc"
 # each of the three edits must have taken, or the deck is the kit's
