@@ -818,5 +818,15 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 425,932
      - :doc:`power_1_2`
+   * - LR5
+     - both
+     - release run ``make fresh-signoff RELEASE=1.2`` of ``b303691`` with an empty build folder, 7 threads beside release 1.0's top on 8, L16's records of ``ed84d4e`` pulled in, 112 minutes: lane and top equal to L5 and L16 byte for byte, release 1.0's levels equal to T21's; SIGNOFF PASS on both under ``--release`` with ``lock``, ``record`` and ``frozen`` compared; every own check and the hand-off pass (14 of 14 steps); flat +0.565 and +0.039 ns
+     - +0.205 / +0.509 (sign-off)
+     - 0
+     - +0.041 / +0.047 (fast, sign-off)
+     - 
+     - 0 (sign-off)
+     - 301,158 / 425,932
+     - :doc:`power_1_2`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.

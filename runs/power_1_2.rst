@@ -158,6 +158,12 @@ Its netlist is L15's with the two diodes, and the strict deck gives no marker on
 ``signoff run signoff/reschen_raw_lp.toml --record`` on L16's top gave SIGNOFF PASS (commit ``ed84d4e``): 31 checks passed, with setup +0.509 ns at slow, hold +0.047 ns at fast, 46.909 mW and 425,932 um2 of cells, 11 um2 more than L15.
 In the checkout, its trunk report, the scan shift, the four-state reset run, flat timing (setup +0.565 ns at slow, hold +0.039 ns at fast), the level checks (top 72.7% routed), the top's own power target (5.7147 mW) and the replay window (70.0%, 56.9% and 24.0% of release 1.1's, as L15's) passed; the lockstep runs, which read only the RTL, were not run again there.
 
+The release run LR5 (``make fresh-signoff RELEASE=1.2`` in a fresh clone of ``b303691`` beside the checkout with an empty build folder, release 1.2 on 7 threads beside release 1.0's top on 8, with L16's records of ``ed84d4e`` pulled in during its build) took 4,557 s to build and 112 minutes in all.
+It rebuilt the lane and the top equal to L5 and L16 byte for byte (DEF and netlists), and release 1.0's levels equal to T21's, both tops' route repair stages running through ``scripts/canonical_stage.sh``.
+``read_lane_lp`` and ``reschen_raw_lp`` gave SIGNOFF PASS under ``--release``, with ``lock`` and ``record`` compared at both and ``frozen`` at the top (30 and 32 checks passed).
+Every own check passed, 14 of 14 steps: both trunk reports, the scan shift, the four-state reset run, flat timing (setup +0.565 ns at slow, hold +0.039 ns at fast), the level checks (lane 59.7% routed, top 72.7%), the top's own power target (5.7147 mW), the replay window (70.0%, 56.9% and 24.0% of release 1.1's), the lockstep runs (396 of 396) and the hand-off, whose manifest (59 files, naming release 1.2, run LR5 and commit ``ed84d4e``) is ``runs/lp_handoff_manifest.txt``; its timing excerpt came out equal to LR4's.
+The strict antenna deck is not a step of the release run; ``make lp-strict-antenna`` passed on L16's GDS in the checkout, whose DEF LR5's equals.
+
 The release run LR4 (``make fresh-signoff RELEASE=1.2`` in a fresh clone of ``93f7791`` beside the checkout with an empty build folder, release 1.2 on 7 threads beside release 1.0's top on 8, with L15's records of ``75b9947`` pulled in during its build) took 3,853 s to build.
 It rebuilt the lane and the top equal to L5 and L15 byte for byte (DEF and netlists), and release 1.0's levels equal to T21's.
 ``read_lane_lp`` and ``reschen_raw_lp`` gave SIGNOFF PASS under ``--release``, with ``lock`` and ``record`` compared at both and ``frozen`` at the top (30 and 32 checks passed).

@@ -13,7 +13,7 @@ Release 2.0 runs the channel clock at 8.0 ns with release 1.1's function, built 
 
 Release 1.2 is release 1.1's function at 115 MHz in the same long-life grade with clock gates in front of the register groups that the `workload` run shows idle: 22 in the lane, 30 at the top and one in each SRAM wrapper. Both levels are built again from the RTL, and the top is a drop-in for release 1.0's. Its changes are `lp/release_1_2.patch`, which `make lp-src` lays over release 1.1's patch in a copy at `build/lp12`; `make lp-TARGET` builds there, and `make signoff-lp` (`make fresh-signoff RELEASE=1.2` in a fresh clone) builds both levels beside release 1.0's top, signs them off and runs every own check. The breakdown of release 1.1 that the plan rests on is `runs/power_1_1.rst`, the plan is the implementation chapter's last section, and the runs are `runs/power_1_2.rst`.
 
-Release 1.2 is signed off at both levels. `signoff run signoff/read_lane_lp.toml --record` gave SIGNOFF PASS on run L5 (10.2986 mW against release 1.1's 14.9227 mW, -31.0%), and `signoff run signoff/reschen_raw_lp.toml --record` gave SIGNOFF PASS on run L16 (46.909 mW against 84.0392 mW, -44.2%), with `frozen` holding ports, pins, pin order and outline to release 1.0's top. L16 is L15 with two antenna diodes that the top's final ECO places beside the gates of `vf_data[80]`, where the kit's antenna deck made strict found cumulative ratios of 330.2 and 331.7 against 200 on L15 (`make lp-strict-antenna`; `runs/power_1_2.rst`, The strict antenna deck and L16); on L16 it finds none, and its sign-off figures equal L15's to the digits given here. The release run LR4 (`make fresh-signoff RELEASE=1.2` in a fresh clone of `93f7791` with an empty build folder, 7 threads beside release 1.0's top on 8, L15's records of `75b9947` pulled in during the build) rebuilt both levels equal to L5 and L15 byte for byte, gave SIGNOFF PASS on `read_lane_lp` and `reschen_raw_lp` under `--release` with `lock`, `record` and `frozen` compared, and passed every own check and the hand-off, 14 of 14 steps (hand-off manifest `runs/lp_handoff_manifest.txt`, timing excerpt `runs/lp_handoff_timing.txt`). The figures come from the lane of L5 (commit `98f91f4`, rebuilt equal in L14) and the top of L16 (commit `b303691`), signed off at commit `ed84d4e`. **Open:** the release run of L16's flow, `make fresh-signoff RELEASE=1.2` of `b303691` (LR5), had not ended when this was written.
+Release 1.2 is signed off at both levels. `signoff run signoff/read_lane_lp.toml --record` gave SIGNOFF PASS on run L5 (10.2986 mW against release 1.1's 14.9227 mW, -31.0%), and `signoff run signoff/reschen_raw_lp.toml --record` gave SIGNOFF PASS on run L16 (46.909 mW against 84.0392 mW, -44.2%), with `frozen` holding ports, pins, pin order and outline to release 1.0's top. L16 is L15 with two antenna diodes that the top's final ECO places beside the gates of `vf_data[80]`, where the kit's antenna deck made strict found cumulative ratios of 330.2 and 331.7 against 200 on L15 (`make lp-strict-antenna`; `runs/power_1_2.rst`, The strict antenna deck and L16); on L16 it finds none, and its sign-off figures equal L15's to the digits given here. The earlier release run LR4 (`make fresh-signoff RELEASE=1.2` in a fresh clone of `93f7791` with an empty build folder, 7 threads beside release 1.0's top on 8, L15's records of `75b9947` pulled in during the build) rebuilt both levels equal to L5 and L15 byte for byte, gave SIGNOFF PASS on `read_lane_lp` and `reschen_raw_lp` under `--release` with `lock`, `record` and `frozen` compared, and passed every own check and the hand-off, 14 of 14 steps. The figures come from the lane of L5 (commit `98f91f4`, rebuilt equal in L14) and the top of L16 (commit `b303691`), signed off at commit `ed84d4e`. The release run LR5 (`make fresh-signoff RELEASE=1.2` in a fresh clone of `b303691` with an empty build folder, 7 threads beside release 1.0's top on 8, L16's records of `ed84d4e` pulled in during the build, 112 minutes) rebuilt both levels equal to L5 and L16 byte for byte (DEF and netlists) and release 1.0's levels equal to T21's, gave SIGNOFF PASS on `read_lane_lp` and `reschen_raw_lp` under `--release` with `lock`, `record` and `frozen` compared, and passed every own check and the hand-off, 14 of 14 steps (hand-off manifest `runs/lp_handoff_manifest.txt`, run LR5; the timing excerpt `runs/lp_handoff_timing.txt` came out equal to LR4's).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -21,13 +21,13 @@ Release 1.2 is signed off at both levels. `signoff run signoff/read_lane_lp.toml
 | top power | at most 71.43 mW | 46.909 mW, each lane at 10.2986 mW | L16 |
 | top's own part | at most 20.69 mW (85% of 24.3486 mW) | 5.7147 mW (`make lp-power-target` on L5's and L16's reports, which name the same lane GDS) | L5, L16 |
 | replay window, 17,926.8 to 410,986.0 ns | at most 85% of release 1.1's | lane 10.7605 against 15.3800 mW (70.0%), top 48.9019 against 85.9863 mW (56.9%), own part 5.8598 against 24.4662 mW (24.0%) | L5, L16, `make power-window-lp` |
-| channel clock | 115 MHz at slow_1p08V_125C, aged derates | lane +0.205 ns; top +0.509 ns, flat +0.565 ns | L5, L16 |
-| hold | no violation at slow and fast | lane +0.041 ns; top +0.047 ns at fast, flat +0.039 ns | L5, L16 |
+| channel clock | 115 MHz at slow_1p08V_125C, aged derates | lane +0.205 ns; top +0.509 ns, flat +0.565 ns | L5, L16, LR5 |
+| hold | no violation at slow and fast | lane +0.041 ns; top +0.047 ns at fast, flat +0.039 ns | L5, L16, LR5 |
 | drop-in top | release 1.0's outline, ports, pin shapes and pin order | `frozen` passes on ports, pins, pin order and outline | L16 |
 | clock trunks | Metal4 and Metal5 at double width | every trunk segment of both levels on Metal4 and Metal5 at 0.40 um or more, the rest pin escapes | L5, L16 |
-| function | release 1.1's | 396 lockstep runs against release 1.1's RTL pass; all 14 changed modules proved equivalent | `make lockstep` (LR4), `make lockstep-formal` |
+| function | release 1.1's | 396 lockstep runs against release 1.1's RTL pass; all 14 changed modules proved equivalent | `make lockstep` (LR4, LR5), `make lockstep-formal` |
 | mutants | 85% and 70% caught | lane 26 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | L5, L16 |
-| scan, reset, flat timing, level checks | pass | 4 lane and 20 top chains shifted, no control output unknown after reset, flat as above, lane 59.7% and top 72.7% routed | LR4 (L15), L16 |
+| scan, reset, flat timing, level checks | pass | 4 lane and 20 top chains shifted, no control output unknown after reset, flat as above, lane 59.7% and top 72.7% routed | L16, LR5 |
 | other sign-off checks | as release 1.1 | all pass at both levels: DRC, LVS, IR drop, electrical, equivalence, gate-level runs, coverage, levels | L5, L16 |
 | strict antenna deck (own, not a target) | no gate over a cumulative ratio of 220 | none marked on L16's top; 330.2 and 331.7 on L15's, before the ECO's diodes | L16, `make lp-strict-antenna` |
 
@@ -37,7 +37,7 @@ Releases 1.0, 1.1 and 2.0 beside it, in fresh clones made in this session:
 - Releases 1.0 and 1.1, run T29 (`make fresh-signoff RELEASE=1.1` of `0596d2e`, alone on the machine, empty build folder, 8 threads, 80 minutes): release 1.0's lane and top equal to T21's and release 1.1's ECO equal to X4's, byte for byte (DEF and netlists); SIGNOFF PASS on `read_lane`, `reschen_raw` and `reschen_raw_eco1` under `--release` with `lock` and `record` compared and `frozen` passing (setup +0.267, +0.338 and +0.337 ns at slow, hold +0.019, +0.065 and +0.064 ns at fast); every own check and the hand-off passing (12 of 12 steps).
 - Releases 1.0 and 1.1, run T26 (`make fresh-signoff RELEASE=1.1` of `1241874`, under a load of about 20): release 1.0's lane equal to T21's, but its top came out with another layout; `read_lane` gave SIGNOFF PASS, the rebuilt `reschen_raw` failed `electrical` (11 pins over the 0.9 ns slew limit, 1.07 ns at worst), and release 1.1's ECO stopped on its check that no untouched net changed (26 nets rerouted against 22). The run was stopped there.
 
-Release 1.0's top was not rebuilt byte for byte in every folder. Its route repair stage, as released, started on eight threads and set the session to one, and its buffers' places then depended on the run (`runs/power_1_2.rst`, The route repair from another folder): of six fresh clones in this work that built release 1.0's top that way, four rebuilt it byte for byte (LR1, H10, LR4 and T29) and two did not (T26 above, and LR3's, where it served only as `frozen`'s start). The stage now runs through `scripts/canonical_stage.sh`, on one thread, through a link of fixed length and with a fixed environment, as release 1.2's does. So run on global routes built again from T21's clock tree, it gave T21's database byte for byte from two folders (trials T27 and T28), and on the grade's, H7's (trial H11), and H12 rebuilt release 1.0's levels and the grade's through it, byte for byte; the stage's script and settings are unchanged (`make same-design` names the two changed files). Releases 1.0 and 1.1 were signed off from a fresh clone in T29, before the change; with it, their levels are the same bytes as T29's, which H12 shows for release 1.0's, and release 1.1's ECO starts from them. A fresh-clone run of release 1.1 on the changed flow was not made.
+Release 1.0's top was not rebuilt byte for byte in every folder. Its route repair stage, as released, started on eight threads and set the session to one, and its buffers' places then depended on the run (`runs/power_1_2.rst`, The route repair from another folder): of six fresh clones in this work that built release 1.0's top that way, four rebuilt it byte for byte (LR1, H10, LR4 and T29) and two did not (T26 above, and LR3's, where it served only as `frozen`'s start). The stage now runs through `scripts/canonical_stage.sh`, on one thread, through a link of fixed length and with a fixed environment, as release 1.2's does. So run on global routes built again from T21's clock tree, it gave T21's database byte for byte from two folders (trials T27 and T28), and on the grade's, H7's (trial H11), and H12 and LR5 rebuilt release 1.0's levels (and H12 the grade's) through it, byte for byte; the stage's script and settings are unchanged (`make same-design` names the two changed files). Releases 1.0 and 1.1 were signed off from a fresh clone in T29, before the change; with it, their levels are the same bytes as T29's, which H12 shows for release 1.0's, and release 1.1's ECO starts from them. A fresh-clone run of release 1.1 on the changed flow was not made.
 
 ## Release 2.0.1
 
