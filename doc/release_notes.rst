@@ -36,7 +36,7 @@ What was not run again
 * The reference model, its cases and the protocol models, whose function does not change.
 * Release 1.1's window runs, whose figures are recorded in ``runs/power_window_1_1.json`` from R6's and X4's layouts.
 * The lockstep runs and the lane's sign-off in the checkout on run L16, whose RTL and lane are L15's; the top's sign-off, own checks and window were run again on it there, and the release run LR5 ran every step on L16's flow.
-* Nothing of releases 1.0, 1.1 and 2.0 was run again in the checkout. Their fresh-clone runs in this work are in the README (Release 1.2): release 2.0's (H10) rebuilt both grade levels byte for byte and passed; release 1.1's (T26) rebuilt release 1.0's top with another layout, which failed ``electrical`` and the ECO's rerouted-nets check, and was stopped. Release 1.1's run T29, alone on the machine, rebuilt release 1.0's levels and release 1.1's ECO byte for byte and passed, 12 of 12 steps. Release 1.0's route repair stage has since run through ``scripts/canonical_stage.sh``, which gave T21's database byte for byte (trials T27 and T28), and release 2.0's run H12 on it rebuilt release 1.0's and the grade's levels byte for byte and passed, 10 of 10 steps.
+* Nothing of releases 1.0, 1.1 and 2.0 was run again in the checkout. Their fresh-clone runs in this work are in the README (Release 1.2): release 2.0's (H10) rebuilt both grade levels byte for byte and passed; release 1.1's (T26) rebuilt release 1.0's top with another layout, which failed ``electrical`` and the ECO's rerouted-nets check, and was stopped. Release 1.1's run T29, alone on the machine, rebuilt release 1.0's levels and release 1.1's ECO byte for byte and passed, 12 of 12 steps. Release 1.0's route repair stage has since run through ``scripts/canonical_stage.sh``, which gave T21's database byte for byte (trials T27 and T28), and on it release 2.0's run H12 rebuilt release 1.0's and the grade's levels byte for byte and passed, 10 of 10 steps, and release 1.1's run T30 rebuilt releases 1.0 and 1.1 byte for byte and passed, 12 of 12 steps.
 
 Release 2.0.1
 -------------

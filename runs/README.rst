@@ -828,5 +828,15 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 301,158 / 425,932
      - :doc:`power_1_2`
+   * - T30
+     - both
+     - releases 1.0 and 1.1, ``make fresh-signoff RELEASE=1.1`` of ``bf8e9ca`` (the route repair through ``canonical_stage.sh``) alone on the machine, empty build folder, 8 threads, 85 minutes: release 1.0's levels equal to T21's and the ECO equal to X4's, byte for byte; SIGNOFF PASS on ``read_lane``, ``reschen_raw`` and ``reschen_raw_eco1`` under ``--release`` with ``lock`` and ``record`` compared and ``frozen`` passing; every own check and the hand-off pass (12 of 12 steps)
+     - +0.267 / +0.338 / +0.337 (sign-off)
+     - 0
+     - +0.019 / +0.065 / +0.064 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - as T21 and X4
+     - :doc:`power_1_2`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.

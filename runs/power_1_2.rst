@@ -121,6 +121,7 @@ Since commit ``d95111e`` gave one placement in every folder, release 1.0's stage
 Two trials from two folders (T27 and T28) wrote T21's global route database byte for byte, and a trial of the grade's stage on global routes built again from H7's clock tree (H11) wrote H7's.
 Release 1.0's flow therefore runs its route repair stage through the script too (now ``scripts/canonical_stage.sh``, which release 1.2's copy takes from it), with its released layout; the README gives the fresh-clone runs since.
 Before that change, run T29 (``make fresh-signoff RELEASE=1.1`` of ``0596d2e``, alone on the machine) took the stage as released and rebuilt T21's top byte for byte, as three of the five earlier clones had; its release 1.0 and 1.1 levels gave SIGNOFF PASS under ``--release`` (README, Release 1.2).
+Run T30, the same of ``bf8e9ca`` with the stage through the script, rebuilt the same bytes and passed the same way.
 
 Where release 1.2 stands
 ------------------------

@@ -34,10 +34,11 @@ Release 1.2 is signed off at both levels. `signoff run signoff/read_lane_lp.toml
 Releases 1.0, 1.1 and 2.0 beside it, in fresh clones made in this session:
 - Release 2.0, run H12 (`make fresh-signoff RELEASE=2.0` of `22a08ae`, the route repair through `scripts/canonical_stage.sh`, empty build folder, the grade on 7 threads beside release 1.0's top on 8, 67 minutes): both grade levels equal to H6 and H7 byte for byte (DEF), release 1.0's levels equal to T21's, SIGNOFF PASS on `read_lane_125` and `reschen_raw_125` under `--release` with `lock`, `record` and `frozen` compared, and every own check and the hand-off passing (10 of 10 steps).
 - Release 2.0, run H10 (`make fresh-signoff RELEASE=2.0` of `d95111e`, empty build folder, the grade on 7 threads beside release 1.0's top on 8): both grade levels equal to H6 and H7 byte for byte (DEF), release 1.0's levels equal to T21's, SIGNOFF PASS on `read_lane_125` and `reschen_raw_125` under `--release` with `lock`, `record` and `frozen` compared, and every own check and the hand-off passing (10 of 10 steps).
-- Releases 1.0 and 1.1, run T29 (`make fresh-signoff RELEASE=1.1` of `0596d2e`, alone on the machine, empty build folder, 8 threads, 80 minutes): release 1.0's lane and top equal to T21's and release 1.1's ECO equal to X4's, byte for byte (DEF and netlists); SIGNOFF PASS on `read_lane`, `reschen_raw` and `reschen_raw_eco1` under `--release` with `lock` and `record` compared and `frozen` passing (setup +0.267, +0.338 and +0.337 ns at slow, hold +0.019, +0.065 and +0.064 ns at fast); every own check and the hand-off passing (12 of 12 steps).
+- Releases 1.0 and 1.1, run T30 (`make fresh-signoff RELEASE=1.1` of `bf8e9ca`, the route repair through `scripts/canonical_stage.sh`, alone on the machine, empty build folder, 8 threads, 85 minutes): release 1.0's lane and top equal to T21's and release 1.1's ECO equal to X4's, byte for byte (DEF and netlists); SIGNOFF PASS on `read_lane`, `reschen_raw` and `reschen_raw_eco1` under `--release` with `lock` and `record` compared and `frozen` passing, with T29's figures; every own check and the hand-off passing (12 of 12 steps).
+- Releases 1.0 and 1.1, run T29 (`make fresh-signoff RELEASE=1.1` of `0596d2e`, the route repair as released, alone on the machine, empty build folder, 8 threads, 80 minutes): release 1.0's lane and top equal to T21's and release 1.1's ECO equal to X4's, byte for byte (DEF and netlists); SIGNOFF PASS on `read_lane`, `reschen_raw` and `reschen_raw_eco1` under `--release` with `lock` and `record` compared and `frozen` passing (setup +0.267, +0.338 and +0.337 ns at slow, hold +0.019, +0.065 and +0.064 ns at fast); every own check and the hand-off passing (12 of 12 steps).
 - Releases 1.0 and 1.1, run T26 (`make fresh-signoff RELEASE=1.1` of `1241874`, under a load of about 20): release 1.0's lane equal to T21's, but its top came out with another layout; `read_lane` gave SIGNOFF PASS, the rebuilt `reschen_raw` failed `electrical` (11 pins over the 0.9 ns slew limit, 1.07 ns at worst), and release 1.1's ECO stopped on its check that no untouched net changed (26 nets rerouted against 22). The run was stopped there.
 
-Release 1.0's top was not rebuilt byte for byte in every folder. Its route repair stage, as released, started on eight threads and set the session to one, and its buffers' places then depended on the run (`runs/power_1_2.rst`, The route repair from another folder): of six fresh clones in this work that built release 1.0's top that way, four rebuilt it byte for byte (LR1, H10, LR4 and T29) and two did not (T26 above, and LR3's, where it served only as `frozen`'s start). The stage now runs through `scripts/canonical_stage.sh`, on one thread, through a link of fixed length and with a fixed environment, as release 1.2's does. So run on global routes built again from T21's clock tree, it gave T21's database byte for byte from two folders (trials T27 and T28), and on the grade's, H7's (trial H11), and H12 and LR5 rebuilt release 1.0's levels (and H12 the grade's) through it, byte for byte; the stage's script and settings are unchanged (`make same-design` names the two changed files). Releases 1.0 and 1.1 were signed off from a fresh clone in T29, before the change; with it, their levels are the same bytes as T29's, which H12 shows for release 1.0's, and release 1.1's ECO starts from them. A fresh-clone run of release 1.1 on the changed flow was not made.
+Release 1.0's top was not rebuilt byte for byte in every folder. Its route repair stage, as released, started on eight threads and set the session to one, and its buffers' places then depended on the run (`runs/power_1_2.rst`, The route repair from another folder): of six fresh clones in this work that built release 1.0's top that way, four rebuilt it byte for byte (LR1, H10, LR4 and T29) and two did not (T26 above, and LR3's, where it served only as `frozen`'s start). The stage now runs through `scripts/canonical_stage.sh`, on one thread, through a link of fixed length and with a fixed environment, as release 1.2's does. So run on global routes built again from T21's clock tree, it gave T21's database byte for byte from two folders (trials T27 and T28), and on the grade's, H7's (trial H11), and H12 and LR5 rebuilt release 1.0's levels (and H12 the grade's) through it, byte for byte; the stage's script and settings are unchanged (`make same-design` names the two changed files). Releases 1.0 and 1.1 were signed off from a fresh clone in T29, before the change, and in T30 on it, with the same bytes and figures.
 
 ## Release 2.0.1
 
