@@ -1495,5 +1495,5 @@ On L15, 47 gates on lane outputs have no diode within 20 um (31 on T21); the str
 The top's final ECO therefore places a diode beside each gate of the nets listed in the copy's ``flow/reschen_raw/antenna_eco_nets.txt``, now ``vf_data[80]`` alone, and routes that net again.
 Run L16 is L15 with that ECO: two diodes beside the two buffers, one net routed again, and the netlist otherwise L15's.
 The strict deck then found nothing, and the sign-off gave SIGNOFF PASS with setup +0.509 ns at slow, hold +0.047 ns at fast and 46.909 mW, of which 5.7147 mW is its own part, each equal to L15's to the digits given here, with 11 um2 more cell area.
-The release run LR5 rebuilt L16's top and L5's lane byte for byte from a fresh clone and passed every step (README, Release 1.2).
+The release run LR5 rebuilt L16's top and L5's lane byte for byte from a fresh clone and passed every step (release notes, Release 1.2).
 Release 1.0's top had the same stage as released, and two of the fresh clones of this work built it with another layout. Its stage runs through the same script since trials T27 and T28 gave T21's database with it byte for byte (Top clock tree and routing, Results).

@@ -15,7 +15,7 @@ What changed
 * 30 clock gates at the top and one in each of its two SRAM wrappers, in front of the rewrite buffer's pending words, low halves, IDs and area list, the lane counters, the down bus and copy counts, the bridge's held request and answer, and the rewrite output's order list, header queue, prefetch, staged data, output register, counts and ring pointers.
 * Every gate's ``test_enable`` is ``scan_en``, and every gate in front of registers with an asynchronous reset is open while that reset is asserted.
 * The scan stitch, which moves a register with a reset into a band of registers that has none; the top's first design repair on global routes, with eight legalization passes; the top's timing and antenna repairs on global routes, made by its route repair stage alone (``GLOBAL_ROUTE_REPAIR = 0``); and the top's west pin window, placed from release 1.0's lane height.
-* The top's route repair stage, which runs through ``scripts/canonical_stage.sh`` on one thread, with the repository reached by a link of fixed length and a fixed environment, so that a fresh clone places its buffers as the checkout does (``runs/power_1_2.rst``, The route repair from another folder). Release 1.0's flow, which releases 1.1 and 2.0 build on, runs its route repair stage through the same script since trials T27, T28 and H11 gave T21's and H7's databases with it byte for byte (implementation chapter, Top clock tree and routing).
+* The top's route repair stage, which runs through ``scripts/canonical_stage.sh`` on one thread, with the repository reached by a link of fixed length and a fixed environment, so that a fresh clone places its buffers as the checkout does (``runs/power_1_2.rst``, The route repair from another folder). Release 1.0's flow, on which releases 1.1 and 2.0 build, now runs its top's route repair stage through the same script, because as released, started on eight threads and set to one, that stage placed its buffers differently from one run or folder to another, and two fresh clones (T26 and LR3) built release 1.0's top with another layout. So run, the stage gave T21's and H7's global route databases byte for byte (trials T27, T28 and H11).
 * The top's final ECO stage, which draws trunk segments left off the trunk layers anew on them (``trunk_strays.tcl``), as the lane's detailed route stage does.
 * The top's final ECO stage, which places a diode beside each gate of the nets listed in ``flow/reschen_raw/antenna_eco_nets.txt`` of the copy: ``vf_data[80]``, whose lane driver joins its pin only through Metal5 and whose two route-repair buffers reached cumulative antenna ratios of 330.2 and 331.7 under the kit's deck made strict (run L16; ``make lp-strict-antenna``).
 * The hand-off, which builds release 1.2's levels.
@@ -36,7 +36,33 @@ What was not run again
 * The reference model, its cases and the protocol models, whose function does not change.
 * Release 1.1's window runs, whose figures are recorded in ``runs/power_window_1_1.json`` from R6's and X4's layouts.
 * The lockstep runs and the lane's sign-off in the checkout on run L16, whose RTL and lane are L15's; the top's sign-off, own checks and window were run again on it there, and the release run LR5 ran every step on L16's flow.
-* Nothing of releases 1.0, 1.1 and 2.0 was run again in the checkout. Their fresh-clone runs in this work are in the README (Release 1.2): release 2.0's (H10) rebuilt both grade levels byte for byte and passed; release 1.1's (T26) rebuilt release 1.0's top with another layout, which failed ``electrical`` and the ECO's rerouted-nets check, and was stopped. Release 1.1's run T29, alone on the machine, rebuilt release 1.0's levels and release 1.1's ECO byte for byte and passed, 12 of 12 steps. Release 1.0's route repair stage has since run through ``scripts/canonical_stage.sh``, which gave T21's database byte for byte (trials T27 and T28), and on it release 2.0's run H12 rebuilt release 1.0's and the grade's levels byte for byte and passed, 10 of 10 steps, and release 1.1's run T30 rebuilt releases 1.0 and 1.1 byte for byte and passed, 12 of 12 steps.
+* Nothing of releases 1.0, 1.1 and 2.0 was run again in the checkout. Their fresh-clone runs made during this work are listed under Release 2.0.1 (H10 and H12) and Release 1.1 (T26, T29 and T30).
+
+Levels and release runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane is run L5's, signed off with ``--record`` at commit ``98f91f4`` and rebuilt equal in L14.
+The top is run L16's (commit ``b303691``), signed off with ``--record`` at commit ``ed84d4e``.
+L16 is L15 with two antenna diodes beside the gates of ``vf_data[80]``, and its sign-off figures equal L15's.
+The sign-off's ``goals`` check read 640 cycles a block at both levels and a worst verify latency of 48 cycles at the top, and its ``ir`` check 0.06% of drop in the lane of L5 and 0.11% at the top of L16.
+The lane's die is 1,004.16 x 1,028.16 um (1,032,437 um2 against the goal of 1,038,000 um2), one row taller than release 1.0's, and the top keeps release 1.0's die.
+
+Each release run is ``make fresh-signoff RELEASE=1.2`` in a fresh clone beside the checkout with an empty build folder, release 1.2 on 7 threads beside release 1.0's top on 8, with the records of the named commit pulled in during the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clone, records
+     - result
+   * - LR4
+     - ``93f7791``, L15's of ``75b9947``
+     - Both levels equal to L5 and L15 byte for byte, and release 1.0's levels equal to T21's. SIGNOFF PASS on ``read_lane_lp`` and ``reschen_raw_lp`` under ``--release`` with ``lock``, ``record`` and ``frozen`` compared. Every own check and the hand-off pass, 14 of 14 steps.
+   * - LR5
+     - ``b303691``, L16's of ``ed84d4e``
+     - 112 minutes. Both levels equal to L5 and L16 byte for byte (DEF and netlists), and release 1.0's levels equal to T21's. SIGNOFF PASS as in LR4, and 14 of 14 steps, with the hand-off manifest ``runs/lp_handoff_manifest.txt`` and a timing excerpt equal to LR4's.
+
+The earlier release runs LR1 to LR3 and both of these are described in the run record Release 1.2 power recovery.
 
 Release 2.0.1
 -------------
@@ -49,7 +75,7 @@ What changed
 
 * The top-level testbench: new phases in ``chanreset``, ``ahbreset``, ``bridge``, ``equalizer``, ``framing`` and ``testmode`` and a passive verify-latency check, each written from a behaviour that the interface chapter or the specification states (verification chapter, Runs and Surviving mutants). The run list, the cases and the ``workload`` run's stimulus are unchanged.
 * The verify latency is held to the specification's budget, 48 cycles in releases 1.0 and 1.1 and 49 in release 2.0, in each release's own copy of the testbench.
-* The unit testbenches run in ``make unit-benches`` and in CI on the RTL of each release they apply to, and each is shown failing on a wrong expected value. The vector generator's equalizer and detector models now restart at a track end, which removes the 20 and 1 mismatches that every release's RTL had shown.
+* The seven unit testbenches run in ``make unit-benches`` and in CI on the RTL of each release they apply to, and each is shown failing on a wrong expected value. The vector generator's equalizer and detector models now restart at a track end, which removes the 20 and 1 mismatches that every release's RTL had shown.
 * The interface chapter states three rules that the new checks rest on and the RTL already kept: an address phase driven during ``hresetn`` is taken only in the first cycle after it, the first sample pair after a channel reset starts a track, and a block that ends before its byte 2 is outside the verify bound.
 * ``make check-runs``, ``make same-design`` and their failing cases, and ``SIGNOFF_BARS=--release`` in the release runs.
 * ``tb/pending`` holds no sign-off row. Three survivors that no short run can show are listed there under keys of the project's own.
@@ -65,6 +91,31 @@ What was run again
 
 * Mutant draws of every configuration with the new bench, and with seeds 2 and 3 at both grade levels and release 1.1's (run M1, ``runs/bench_2_0_1.rst``), and ``gatesim`` on every configuration's built netlists.
 * ``make fresh-signoff RELEASE=2.0`` (run H9) and ``RELEASE=1.1`` (run T25), each in a fresh clone with an empty build folder and judged by the release bars.
+
+Release runs
+~~~~~~~~~~~~
+
+Each run on the grade is ``make fresh-signoff RELEASE=2.0`` (H9 in its two steps, with the final bench pulled in between them) in a fresh clone beside the checkout with an empty build folder, the grade on 7 threads beside release 1.0's top on 8, judged by the release bars.
+H10 and H12 were made during release 1.2's work, H12 on the route repair stage through ``scripts/canonical_stage.sh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - result
+   * - H9
+     - build of ``3c7bba0``, then ``a32ea83`` pulled in for the sign-off
+     - Both grade levels equal to H6 and H7 byte for byte, and release 1.0's levels equal to T21's. SIGNOFF PASS on ``read_lane_125`` and ``reschen_raw_125`` under ``--release`` with ``lock``, ``record`` and ``frozen`` compared. Every own check and the hand-off pass, 10 of 10 steps.
+   * - H10
+     - ``d95111e``
+     - As H9, 10 of 10 steps.
+   * - H12
+     - ``22a08ae``
+     - 67 minutes, otherwise as H9, 10 of 10 steps.
+
+The runs T25, T29 and T30 of releases 1.0 and 1.1 with this testbench are listed under Release 1.1.
+H9 and T25 are described in the run record Release 2.0.1: the bench, and H10 and H12 in the run record Release 2.0 closure.
 
 Release 2.0
 -----------
@@ -107,11 +158,24 @@ What was not run again
 The testbench's sweep over 32 seeds was run on the grade's copy (``make grade-bench-seeds``): all 384 runs pass at the locked scripts' period of 8.695 ns, with a worst verify latency of 49 cycles.
 The protocol models were run again (``make model`` on the grade's copy): the message model as before, and the pipeline model without the bypass (1,757,844 states, no error).
 
+Levels and release run
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lane is run H6's and the top run H7's, both built with the grade patch of ``2a7b275``.
+H6's lane was built at ``c724880``, whose lane inputs are the same.
+H6's lane die is 1,004.16 x 1,020.60 um (1,024,846 um2 against the goal of 1,038,000 um2), one row shorter than release 1.0's, with 0.07% of IR drop, and H7's top keeps release 1.0's die of 6,742,027 um2 (goal 6,880,000 um2), with 0.13%.
+
+The release run H8 is ``make fresh-signoff RELEASE=2.0`` in a fresh clone of ``2a7b275`` with an empty build folder, the grade on 7 threads beside release 1.0's top on 8, with the records commit ``393bc36`` pulled in during the build (45 minutes).
+It rebuilt both grade levels equal to H6 and H7 byte for byte and release 1.0's levels equal to T24's, passed every own check at 8.0 ns and built the grade's hand-off (``runs/grade_handoff_manifest.txt``, ``runs/grade_handoff_timing.txt``).
+The lane gave SIGNOFF OPEN with only ``mutants`` open and its record compared.
+The top's sign-off, run again in the same clone after the lane's had ended, gave SIGNOFF OPEN with 30 checks passing, and only ``mutants`` (as listed) and ``levels`` (which follows the lane's OPEN) open.
+``signoff run --release`` was not run on the grade, since its bars allow no listed row.
+
 Release 1.1
 -----------
 
 Release 1.1 changes one rule of register access: a write to a read-only register completes with an ERROR response and changes nothing, where release 1.0 ignored it and completed with OKAY.
-It is built as a metal-only ECO on release 1.0's routed top, from the top's spare cells, and release 1.0 stays buildable beside it.
+It is commit ``86e1911``, built as a metal-only ECO on release 1.0's routed top, from the top's spare cells, and release 1.0 stays buildable beside it.
 
 What changed
 ~~~~~~~~~~~~
@@ -137,11 +201,121 @@ What was not run again
 * The reference model and its cases, which do not model register access.
 * The protocol models (``make model``), whose messages do not change, because a refused write puts no beat on any bus.
 
+Targets
+~~~~~~~
+
+The lane is release 1.0's run R6 and the top is the ECO's layout X4 on release 1.0's top T21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - channel clock
+     - 115 MHz (8.695 ns) at ``slow_1p08V_125C`` with aged derates
+     - lane +0.267 ns, top +0.337 ns, flat +0.380 ns
+     - R6, X4
+   * - AHB clock
+     - 50 MHz, asynchronous
+     - met on every ``hclk`` path of the top
+     - X4
+   * - hold, slow and fast corners
+     - no violation
+     - lane +0.019 ns, top +0.064 ns and flat +0.012 ns, each at fast
+     - R6, X4
+   * - throughput
+     - one block per 640 cycles per lane
+     - 640 cycles between verdicts
+     - bench ``workload``
+   * - verify latency
+     - at most 50 cycles
+     - 48 cycles worst over twelve runs, and no run over 50 in 384 runs of the seed sweep
+     - bench ``gaps``, sweep B2
+   * - partition utilization
+     - 56%, near square
+     - 56.1% on the placed netlist and 59.4% routed (the placer's buffers 12,799 um2, clock tree 14,903 um2, design and hold repair 5,788 um2), core 994.56 x 1,009.26 um
+     - R6
+   * - top outline
+     - near 1.6:1, channels at most 35 um
+     - 2,052.48 x 3,284.82 um, channels 34.56 and 34.02 um
+     - T21, X4
+   * - transition limits
+     - 0.9 ns data, 0.5 ns clock
+     - met at both levels and every corner
+     - R6, X4
+   * - clock trunks
+     - Metal4 and Metal5 at double width
+     - lane 782 trunk segments and top 878 on Metal4 and Metal5 at 0.40 um or more, with 541 and 271 pin escapes on Metal2 and Metal3 within 20 um of a pin and none elsewhere
+     - R6, X4
+   * - static IR drop
+     - 3% per rail, 1.5% in each level
+     - lane 0.06%, top 0.12%
+     - R6, X4
+   * - lane size
+     - about 17,000 cells, ``TAPS`` 3 to 7
+     - 15,621 cells synthesized at ``TAPS`` 7, 18,571 placed after routing
+     - R6
+   * - coverage
+     - 90% of lines and branches
+     - 100% and 100% at both levels
+     - sign-off ``coverage``
+   * - mutants
+     - 26 of 30 and 14 of 20 caught
+     - with release 2.0.1's testbench, lane 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20
+     - M1, T25
+   * - die area goals
+     - lane at most 1,038,000 um2, top at most 6,880,000 um2
+     - lane 1,004.16 x 1,024.38 um (1,028,641 um2), top 6,742,027 um2
+     - R6, X4
+   * - spare cells
+     - about 1% of each level's cells
+     - lane 17 groups (153 logic cells, 2,653 um2), top 28 groups (252 logic cells, 4,369 um2), of which release 1.1 uses 6 cells
+     - R6, X4
+   * - ECO
+     - no cell added, removed or moved, rerouted nets recorded
+     - no cell added, removed, moved or resized, 20 nets rerouted by sign-off's count (22 new, reconnected or with new wires in the DEF comparison)
+     - X4
+
+Release runs
+~~~~~~~~~~~~
+
+Each run is ``make signoff`` (``make fresh-signoff RELEASE=1.1`` from T25 on, T25 in its two steps) in a fresh clone beside the checkout with an empty build folder and 8 threads.
+It rebuilds release 1.0's levels, applies the ECO and signs off ``read_lane``, ``reschen_raw`` and ``reschen_raw_eco1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - result
+   * - T24
+     - ``86e1911``
+     - 108 minutes: build of release 1.0's levels 43, ECO and hand-off 7, sign-off of ``read_lane`` 6, ``reschen_raw`` 22 and ``reschen_raw_eco1`` 22, own checks 8. Release 1.0's levels equal to T21's and the ECO equal to X4's, byte for byte. SIGNOFF PASS on all three with ``lock`` and ``record`` compared and ``frozen`` passing, and every own check on both tops passes, 12 of 12 steps. Its hand-off manifest and timing excerpt were ``runs/handoff_manifest.txt`` and ``runs/handoff_timing.txt``.
+   * - T25
+     - build of ``3c7bba0``, then ``44d95a6`` with release 2.0.1's testbench for the sign-off
+     - Layouts as in T24, SIGNOFF PASS on all three under ``--release``, 12 of 12 steps.
+   * - T26
+     - ``1241874``, under a load of about 20
+     - Release 1.0's lane equal to T21's and its top with another layout. ``read_lane`` gave SIGNOFF PASS, the rebuilt ``reschen_raw`` failed ``electrical`` (11 pins over the 0.9 ns slew limit, 1.07 ns at worst), and the ECO stopped on its check that no untouched net changed (26 nets rerouted against 22). The run was stopped there.
+   * - T29
+     - ``0596d2e``, the route repair as released, alone on the machine
+     - 80 minutes. Layouts as in T24, and SIGNOFF PASS on all three under ``--release`` with setup +0.267, +0.338 and +0.337 ns at slow and hold +0.019, +0.065 and +0.064 ns at fast, 12 of 12 steps.
+   * - T30
+     - ``bf8e9ca``, the route repair through ``scripts/canonical_stage.sh``, alone on the machine
+     - 85 minutes. Layouts and figures as in T29, 12 of 12 steps.
+
+Of the six fresh clones made during release 1.2's work that built release 1.0's top with its route repair stage as released, four rebuilt it byte for byte (LR1, H10, LR4 and T29).
+The other two did not, T26 and LR3, where that top served only as the start of ``frozen``.
+Since the stage runs through ``scripts/canonical_stage.sh``, H12, LR5 and T30 have rebuilt it byte for byte (run record Release 1.2 power recovery, The route repair from another folder).
+T24 is described in the run record Release 1.1 ECO, and T25 in the run record Release 2.0.1: the bench.
+
 Release 1.0
 -----------
 
 Release 1.0 is the first hand-off of Reschen-RAW to chip integration: the routed ``read_lane`` partition and the routed ``reschen_raw`` top with its four lanes, on IHP SG13G2 at 115 MHz under the long-life library grade.
-It is built by ``make signoff`` from a clean checkout of the release commit, and ``make handoff`` collects its views (hand-off chapter).
+It is commit ``91ee5cb``, built by ``make signoff`` from a clean checkout, and ``make handoff`` collects its views (hand-off chapter).
 
 Contents
 ~~~~~~~~
@@ -170,6 +344,31 @@ Changes from the layout of run T18
 * The top's constraints set the kit's fanout limit of 8 on its nets, which the lane's view leaves unset at the lane's outputs (finding F10).
 * The lane's global route stage routes every net again after its repairs, instead of routing the changed nets by increment.
 * The level check holds the lane's floorplan utilization on the placed netlist to 56% within 1 point and reports the growth to the routed lane by cause.
+
+Release runs
+~~~~~~~~~~~~
+
+Each run is ``make signoff`` in a fresh clone beside the checkout with 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - result
+   * - T21
+     - ``15e8ab6``
+     - Both levels from the RTL to GDS with the fix of finding F8 and the spare cells. Every check passed but ``record``, which still held T18's figures, and every own check passed. Sign-off with ``--record`` on T21's files then gave SIGNOFF PASS at both levels (lane R6) and wrote ``runs/signoff.csv``.
+   * - T22
+     - ``91ee5cb``, on a copy of T21's build folder, so its layout is T21's
+     - SIGNOFF PASS at both levels with ``lock`` and ``record`` compared, 9 of 9 steps, and the hand-off built. ``signoff run --release`` then passed at both levels on T22's files.
+   * - T23
+     - ``fc4970d``, empty build folder, build step alone
+     - 41 minutes, DEF and netlists of both levels equal to T21's byte for byte.
+
+One more ``make signoff`` of ``91ee5cb`` in a fresh clone beside the checkout at 8 threads, with no run name on record, took 116 minutes (build 73, sign-off of ``read_lane`` 10 and of ``reschen_raw`` 28, own checks 5), passed 9 of 9 steps and gave release 1.0's figures exactly.
+T21 and T22 are described in the run record Routed top, and releases 1.0 and 1.1 are signed off again in the release runs of release 1.1 (T25, T29 and T30).
+The RTL was frozen at ``11a3b55``, which changed the lane's track start from ``9af2420`` because the ``equalizer`` run failed for 9 of 30 seeds other than its own (finding F8).
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

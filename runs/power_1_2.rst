@@ -119,8 +119,8 @@ Release 1.0's top has the same stage as released, started on eight threads and s
 Its release runs had rebuilt it byte for byte each time (T21, T23, T24, H8, and LR1's build of release 1.0's top), but a fresh clone of ``1241874`` run for release 1.1 in this session (``make fresh-signoff RELEASE=1.1``, under a load of about 20) placed the route repair's buffers elsewhere, and its top then failed ``electrical`` (11 pins over the slew limit, 1.07 ns against 0.9 ns) and the release 1.1 ECO's check that no untouched net changed (26 nets rerouted against 22).
 Since commit ``d95111e`` gave one placement in every folder, release 1.0's stage was tried through the same script on its own global routes, built again from T21's clock tree database in a scratch clone with the same reports as T21's.
 Two trials from two folders (T27 and T28) wrote T21's global route database byte for byte, and a trial of the grade's stage on global routes built again from H7's clock tree (H11) wrote H7's.
-Release 1.0's flow therefore runs its route repair stage through the script too (now ``scripts/canonical_stage.sh``, which release 1.2's copy takes from it), with its released layout; the README gives the fresh-clone runs since.
-Before that change, run T29 (``make fresh-signoff RELEASE=1.1`` of ``0596d2e``, alone on the machine) took the stage as released and rebuilt T21's top byte for byte, as three of the five earlier clones had; its release 1.0 and 1.1 levels gave SIGNOFF PASS under ``--release`` (README, Release 1.2).
+Release 1.0's flow therefore runs its route repair stage through the script too (now ``scripts/canonical_stage.sh``, which release 1.2's copy takes from it), with its released layout; the release notes give the fresh-clone runs since.
+Before that change, run T29 (``make fresh-signoff RELEASE=1.1`` of ``0596d2e``, alone on the machine) took the stage as released and rebuilt T21's top byte for byte, as three of the five earlier clones had; its release 1.0 and 1.1 levels gave SIGNOFF PASS under ``--release`` (release notes, Release 1.1).
 Run T30, the same of ``bf8e9ca`` with the stage through the script, rebuilt the same bytes and passed the same way.
 
 Where release 1.2 stands
