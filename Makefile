@@ -7,6 +7,7 @@ include checks/physical.mk
 include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
+include compact/compact.mk
 include scripts/power/power.mk
 include scripts/power/estimate.mk
 include checks/lockstep/lockstep.mk
@@ -33,7 +34,9 @@ help:
 	@echo "make signoff-lp  both release 1.2 levels from a clean checkout, the sign-off command and the own checks"
 	@echo "make lp-power-target  the top's own power of release 1.2, from one release run's sign-off reports"
 	@echo "make lp-strict-antenna  the kit's antenna deck made strict on release 1.2's routed top (10 minutes)"
-	@echo "make fresh-signoff RELEASE=1.1|2.0|1.2  a release's sign-off in a fresh clone beside the checkout"
+	@echo "make compact-TARGET  TARGET of release 1.2's copy on release 3.0's compact top (compact/)"
+	@echo "make signoff-compact  release 3.0 from a clean checkout, the sign-off command and the own checks"
+	@echo "make fresh-signoff RELEASE=1.1|2.0|1.2|3.0  a release's sign-off in a fresh clone beside the checkout"
 	@echo "make check-power-keys  no [power] or [sim] key in signoff/ beyond the locked limits'"
 	@echo "make check-patches  every patch dry-run on the checkout in its layer, at fuzz 0"
 

@@ -293,3 +293,72 @@ The work item of release 1.2, its plan and its locked limits were reviewed again
      - serious
      - A configuration with a row in ``tb/pending`` runs its release run without ``--release`` and must give SIGNOFF OPEN with only the listed rows failing (``scripts/signoff_lp.sh``), and the README then says that it is not signed off at that level.
      - none needed: no miss of release 1.2 is listed
+
+Review of the one-SRAM lane, a first plan for release 3.0
+---------------------------------------------------------
+
+A first plan for release 3.0 put each lane's copy store on one ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` in place of two 512x64 SRAMs.
+It was reviewed against the requirements, the project at release 1.2 and its locked limits, and dropped because of D2, before any RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1. On a second-copy ID match at byte 2 the copy store reads word 0 of the matched copy again, and bytes 3 to 7 need it 5 cycles later. With one port, a copy written in the 15 cycles after byte 2 holds that read back about 19 cycles, so a clean block counts 3 errored bytes.
+     - serious
+     - Plan dropped.
+     - none: no RTL was written
+   * - D2. A run of copies to one lane arrives as 16 writes in every 17 cycles, which the interface allows, and leaves a block with three copies waiting about 37 free port cycles against the 51 or more that forwarding and comparison need. Only two banks, or a write distributor that paces copies to one lane, would serve, and the second changes the formatter interface.
+     - serious
+     - Plan dropped.
+     - none: no RTL was written
+   * - D3. The plan's SRAM read budget started from a corrected figure with the clock advance on the wrong side; the read has 8.695 + 0.69 - 0.26 = 9.125 ns, and a two-cycle read would have failed, since a copy's word 0 can arrive in the cycle after a read.
+     - serious
+     - Plan dropped.
+     - none: no RTL was written
+   * - D4. No locked run writes a copy where D1 and D2 fail, so a release with both faults would pass every locked run and the planned comparison.
+     - serious
+     - Plan dropped.
+     - none: no RTL was written
+   * - D5. A count of six SRAMs in the top's netlist passes on the old lane, since the top holds the lanes as black boxes.
+     - minor
+     - Plan dropped.
+     - none: no RTL was written
+
+Review of the compact top for release 3.0
+-----------------------------------------
+
+The work item of release 3.0, its plan and its locked limits were reviewed against the requirements and the project at release 1.2, for places where the item would fail as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1. A copy of its own, made as ``lp-src`` makes ``build/lp12``, would build a lane of its own and close the top on it, and naming that lane's GDS fails ``levels``; linking the copy's lane folder lets release 1.2's rules remake L5 in place.
+     - serious
+     - The compact top builds in release 1.2's copy, in ``build/compact`` there, with release 1.2's flow and ``compact/release_3_0.patch`` in a flow folder of its own, and every lane file given to make as old, so that no rule of the compact build remakes the lane. The release run first requires the lane to be current (``make compact-lane-current``: every stamp below the lane targets holds its file's hash, and make finds them up to date), then compares the lane's database, DEF, netlists, parasitics and views with run LR5's, and the lane GDS's hash with the one that ``read_lane_lp``'s report names before the top's sign-off.
+     - the release run, and ``make compact-lane-current-fails`` in CI
+   * - C2. ``make same-design`` held release 1.2 to HEAD and would apply release 3.0's patch to both sides, so a hunk on an RTL file or the lane's flow would pass.
+     - serious
+     - Release 1.2 is held to ``b303691``, the commit that LR5 built, with every later change named in ``scripts/same_design.txt``. Release 3.0's tree, release 1.2's copy with the compact flow folder, must equal release 1.2 at ``b303691`` byte for byte in its RTL, constraints and flow, the top's settings and ``top_*.tcl`` scripts apart, and takes no names.
+     - ``make same-design`` and ``make same-design-fails`` (a scratch patch with one RTL hunk) in CI
+   * - C3. No 1.6:1 die under the area goal holds the 2x2 cluster, and the floorplan check fails the compact die on its aspect bar.
+     - serious
+     - Release 3.0's specification replaces the ratio with the controller's slot, 2,052.48 um wide and at most 2,750 um high, and the compact top's settings give the check the slot's bounds in place of the ratio. Releases 1.0 to 2.0 keep the 1.6:1 bar.
+     - ``make compact-top-check`` in the release run
+   * - C4. Rounding a ratio of 1.34 up to whole rows gives 724 rows and a 2,751.84 um die, over the slot, whose area still passes the goal.
+     - minor
+     - The outline is set from a row count, 723 rows. The floorplan check holds the die to 2,750 um.
+     - ``make compact-floorplan-rows-fails`` (the 724-row die) in CI
+   * - C5. A top built in the same copy would write release 1.2's hand-off record and replace LR5's manifest.
+     - minor
+     - The compact hand-off is written to ``build/lp12/build/handoff_compact``, and its manifest, for release 3.0, and timing excerpt go to ``runs/compact_handoff_manifest.txt`` and ``runs/compact_handoff_timing.txt``.
+     - the release run's hand-off

@@ -4,7 +4,7 @@
 # builds in its own build folder. Releases 1.0 and 1.1 stay as they are.
 GRADE := build/g125
 GRADE_PATCH := grade/release_2_0.patch
-GRADE_COPIED := Makefile rtl tb tests constraints flow scripts checks eco grade lp designs signoff doc model murphi
+GRADE_COPIED := Makefile rtl tb tests constraints flow scripts checks eco grade lp compact designs signoff doc model murphi
 
 # The grade builds on seven threads, so that release 1.0's top, the start of
 # its frozen comparison, can build beside it on eight.
@@ -34,13 +34,13 @@ signoff-grade:
 
 # A release's sign-off in a fresh clone of HEAD beside this checkout, with an
 # empty build folder and the release bars: RELEASE = 1.1 (releases 1.0 and
-# 1.1), 2.0 or 1.2.
+# 1.1), 2.0, 1.2 or 3.0.
 RELEASE ?= 2.0
 FRESH ?= ../reschen-raw-$(RELEASE)
-FRESH_TARGET := $(if $(filter 2.0,$(RELEASE)),signoff-grade,$(if $(filter 1.2,$(RELEASE)),signoff-lp,signoff))
+FRESH_TARGET := $(if $(filter 2.0,$(RELEASE)),signoff-grade,$(if $(filter 1.2,$(RELEASE)),signoff-lp,$(if $(filter 3.0,$(RELEASE)),signoff-compact,signoff)))
 .PHONY: fresh-signoff
 fresh-signoff:
-	test "$(RELEASE)" = 1.1 -o "$(RELEASE)" = 2.0 -o "$(RELEASE)" = 1.2
+	test "$(RELEASE)" = 1.1 -o "$(RELEASE)" = 2.0 -o "$(RELEASE)" = 1.2 -o "$(RELEASE)" = 3.0
 	test ! -e $(FRESH)
 	git clone --quiet $(CURDIR) $(FRESH)
 	$(MAKE) --no-print-directory -C $(FRESH) SIGNOFF_BARS=--release $(FRESH_TARGET)

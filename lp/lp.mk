@@ -4,7 +4,7 @@
 # own build folder. Releases 1.0, 1.1 and 2.0 stay as they are.
 LP := build/lp12
 LP_PATCH := lp/release_1_2.patch
-LP_COPIED := Makefile rtl tb tests constraints flow scripts checks eco grade lp designs signoff doc model murphi
+LP_COPIED := Makefile rtl tb tests constraints flow scripts checks eco grade lp compact designs signoff doc model murphi
 
 # seven threads, so that release 1.0's top, the start of the frozen
 # comparison, can build beside it on eight

@@ -5,8 +5,9 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures {}
 
-# global placement leaves cells off the rows, so hold their legal places
-if {$::env(CHECK_STAGE) ne "placed"} {
+# global placement leaves cells off the rows, so hold their legal places;
+# the floorplan has none placed yet
+if {$::env(CHECK_STAGE) ni {placed floorplan}} {
   detailed_placement
 }
 
@@ -43,10 +44,22 @@ if {[info exists ::env(CORE_UTILIZATION)]} {
   }
 }
 
-# outline
-set ratio [expr {[$die dy] / double([$die dx])}]
-if {$ratio < $::env(ASPECT_MIN) || $ratio > $::env(ASPECT_MAX)} {
-  fail [format "height to width %.2f is outside %s to %s" $ratio $::env(ASPECT_MIN) $::env(ASPECT_MAX)]
+# outline: the ratio, or the width and height of a slot where the level is
+# given one
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+puts "check: die [um [$die dx]] x [um [$die dy]] um, core of [expr {[$core dy] / $row_height}] rows"
+if {[info exists ::env(DIE_HEIGHT_MAX)]} {
+  if {[$die dx] != [dbu $::env(DIE_WIDTH)]} {
+    fail "die width [um [$die dx]] um is not the slot's $::env(DIE_WIDTH) um"
+  }
+  if {[$die dy] > [dbu $::env(DIE_HEIGHT_MAX)]} {
+    fail "die height [um [$die dy]] um is over the slot's $::env(DIE_HEIGHT_MAX) um"
+  }
+} else {
+  set ratio [expr {[$die dy] / double([$die dx])}]
+  if {$ratio < $::env(ASPECT_MIN) || $ratio > $::env(ASPECT_MAX)} {
+    fail [format "height to width %.2f is outside %s to %s" $ratio $::env(ASPECT_MIN) $::env(ASPECT_MAX)]
+  }
 }
 
 # keep-out around every macro

@@ -6,6 +6,7 @@ root=${1:-.}
 work=${2:-build/check_patches}
 base=eco/release_1_1.patch
 layered="grade/release_2_0.patch lp/release_1_2.patch"
+compact=compact/release_3_0.patch
 
 failures=0
 fail() {
@@ -38,7 +39,7 @@ mkdir -p "$work"
 
 # every patch has its place in the layering
 while read -r found; do
-  case " $base $layered " in
+  case " $base $layered $compact " in
     *" $found "*) ;;
     *) fail "$found has no place in the layering of the patches" ;;
   esac
@@ -55,6 +56,17 @@ if patch -d "$work/release_1_1" -p1 --batch --forward --fuzz=0 --quiet --no-back
   done
 else
   fail "release 1.1's copy could not be made, so $layered were not tried"
+fi
+
+# release 3.0 on release 1.2's copy, of which it patches the flow folder
+# and the specification
+mkdir -p "$work/release_1_2"
+if [ -d "$work/release_1_1/flow" ] && rsync -a "$work/release_1_1/" "$work/release_1_2/" \
+  && patch -d "$work/release_1_2" -p1 --batch --forward --fuzz=0 --quiet --no-backup-if-mismatch \
+    < "$root/lp/release_1_2.patch" > "$work/release_1_2.log" 2>&1; then
+  dry_run "$work/release_1_2" "$compact"
+else
+  fail "release 1.2's flow could not be made, so $compact was not tried"
 fi
 
 if [ $failures -ne 0 ]; then

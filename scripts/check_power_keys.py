@@ -10,6 +10,7 @@ from pathlib import Path
 LOCKED = {
     "read_lane_lp.limits.toml": {"power": {"mode": "func", "corner": "typ_1p20V_25C"}},
     "reschen_raw_lp.limits.toml": {"power": {"mode": "func", "corner": "typ_1p20V_25C"}},
+    "reschen_raw_compact.limits.toml": {"power": {"mode": "func", "corner": "typ_1p20V_25C"}},
 }
 TABLES = ("power", "sim")
 

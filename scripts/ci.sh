@@ -91,6 +91,17 @@ release_1_2() {
   step lp-top-early signoff_step "$log_dir/lp-top-early" signoff/reschen_raw_lp.toml $(placed_views build/lp12/build/flow) \
     --early build/lp12/build/flow/reschen_raw/1_synth.v --out build/signoff_runs/reschen_raw_lp.early
 
+  # release 3.0's compact top, in release 1.2's copy on the same lane views;
+  # its bench, mutants and coverage are reschen_raw_lp's above
+  step compact-design signoff_step "$log_dir/compact-design" signoff/reschen_raw_compact.toml \
+    --only lock,design --out build/signoff_runs/reschen_raw_compact.design
+  step compact-top-synth make --no-print-directory compact-top-synth
+  step compact-top-early signoff_step "$log_dir/compact-top-early" signoff/reschen_raw_compact.toml \
+    $(placed_views build/lp12/build/flow) --early build/lp12/build/compact/reschen_raw/1_synth.v \
+    --out build/signoff_runs/reschen_raw_compact.early
+  step compact-floorplan-rows-fails make --no-print-directory compact-floorplan-rows-fails
+  step compact-lane-current-fails make --no-print-directory compact-lane-current-fails
+
   # bad-input steps of release 1.2's own checks, each named after its target
 }
 

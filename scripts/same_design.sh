@@ -14,16 +14,20 @@ declare -A commit=(
 # so its build inputs are taken from the commit before and checked equal.
 tagged_2_0=393bc36626b0ecd87b2fb6845dc9e0eb68bc483f
 
-# Release 1.2 has no release commit yet, so its copy is held to HEAD.
-commit[1.2]=$(git rev-parse --verify --quiet HEAD) || { echo "same-design: no HEAD commit" >&2; exit 1; }
+# Release 1.2 is held to the commit that its release run LR5 built. Release
+# 3.0 builds in release 1.2's copy and must leave its design as that commit
+# made it.
+commit[1.2]=b30369177d790ebabad6a18eecb7b3fc88f4bb6a
+commit[3.0]=${commit[1.2]}
 
 declare -A copy=(
   [1.0]=.
   [1.1]=build/eco1/src
   [2.0]=build/g125
   [1.2]=build/lp12
+  [3.0]=
 )
-releases="1.0 1.1 2.0 1.2"
+releases="1.0 1.1 2.0 1.2 3.0"
 if [ $# -gt 0 ]; then
   releases=$1
   [ -n "${commit[$releases]:-}" ] || { echo "same-design: no release $releases" >&2; exit 2; }
@@ -47,7 +51,7 @@ fail() {
 
 # history
 [ "$(git rev-parse --show-toplevel)" = "$(pwd -P)" ] || { echo "same-design: $(pwd -P) is not the top of a git checkout" >&2; exit 1; }
-for release in 1.0 1.1 2.0; do
+for release in 1.0 1.1 2.0 1.2; do
   git rev-parse --verify --quiet "${commit[$release]}^{commit}" > /dev/null \
     || { echo "same-design: commit ${commit[$release]} of release $release is not in this clone's history" >&2; exit 1; }
   git merge-base --is-ancestor "${commit[$release]}" HEAD \
@@ -63,6 +67,7 @@ tagged_inputs=$(git diff --name-only "${commit[2.0]}" "$tagged_2_0" -- rtl const
 while read -r release path reason; do
   case "$release" in ''|'#'*) continue ;; esac
   [ -n "${commit[$release]:-}" ] || fail "$reasons: no release $release"
+  [ "$release" != 3.0 ] || fail "$reasons: release 3.0 is compared byte for byte and takes no names"
   [ -n "$reason" ] || fail "$reasons: $release $path has no reason"
   [[ "$path" =~ $nameable ]] || fail "$reasons: $path is a layout input and can't be named"
 done < "$reasons"
@@ -77,8 +82,22 @@ layers() {
     1.0) ;;
     1.1) echo eco/release_1_1.patch ;;
     2.0) echo eco/release_1_1.patch grade/release_2_0.patch ;;
-    1.2) echo eco/release_1_1.patch lp/release_1_2.patch ;;
+    1.2|3.0) echo eco/release_1_1.patch lp/release_1_2.patch ;;
   esac
+}
+
+# Release 3.0's tree: release 1.2's copy with the compact top's flow folder
+# and specification in place of its own
+compact_tree() {
+  local folder=$work/tree_3.0 compact=${copy[1.2]}/build/compact
+  [ -d "$compact/flow" ] && [ -f "$compact/doc/specification.rst" ] \
+    || { echo "same-design: $compact holds no flow folder or specification" >&2; exit 1; }
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  rsync -a --exclude /build "${copy[1.2]}/" "$folder/"
+  rsync -a --delete "$compact/flow/" "$folder/flow/"
+  cp "$compact/doc/specification.rst" "$folder/doc/specification.rst"
+  copy[3.0]=$folder
 }
 
 # reference tree as the release commit's own copy step made it
@@ -102,19 +121,20 @@ reference() {
 # copies that they patch. Python caches from running flow scripts are left
 # out too.
 listing() {
-  local root=$1 pattern=$2
+  local root=$1 pattern=$2 excluded=${3:-^$}
   (cd "$root" && find . -path ./build -prune -o \( -type f -o -type l \) -print) \
-    | sed 's|^\./||' | { grep -E "^($pattern)\$" || true; } | { grep -Ev '\.patch$|(^|/)__pycache__/' || true; }
+    | sed 's|^\./||' | { grep -E "^($pattern)\$" || true; } | { grep -Ev '\.patch$|(^|/)__pycache__/' || true; } \
+    | { grep -Ev "^($excluded)\$" || true; }
 }
 
 compare() {
-  local release=$1 root=$2 pattern=$3
+  local release=$1 root=$2 pattern=$3 excluded=${4:-}
   local reference=$work/reference_$release
   parts=$((parts + 1))
   local list=$work/lists/$release.$parts
   [ -d "$root" ] || { fail "$release  $root is missing"; return; }
-  listing "$reference" "$pattern" > "$list.reference"
-  listing "$root" "$pattern" > "$list.copy"
+  listing "$reference" "$pattern" "$excluded" > "$list.reference"
+  listing "$root" "$pattern" "$excluded" > "$list.copy"
   [ -s "$list.reference" ] || { fail "$release  no files of ${commit[$release]} under $root match $pattern"; return; }
   local path reason state
   while read -r path; do
@@ -130,7 +150,7 @@ compare() {
       state="differs"
     fi
     reason=$(reason_of "$release" "$path")
-    if [ -n "$reason" ] && [[ "$path" =~ $nameable ]]; then
+    if [ -n "$reason" ] && [[ "$path" =~ $nameable ]] && [ "$release" != 3.0 ]; then
       named=$((named + 1))
       echo "$release  $path $state, named: $reason"
     else
@@ -181,9 +201,9 @@ bench() {
       same_tree "$release" "$work/bench_$release/tb" "$root/tb" "the checkout's tb/ with $(layers "$release" | sed 's/ / and /')"
       same_tree "$release" tests "$root/tests" "the checkout's tests/"
       ;;
-    1.2)
-      same_tree 1.2 "${copy[1.1]}/tb" "$root/tb" "release 1.1's copy of tb/ (${copy[1.1]})"
-      same_tree 1.2 "${copy[1.1]}/tests" "$root/tests" "release 1.1's copy of tests/ (${copy[1.1]})"
+    1.2|3.0)
+      same_tree "$release" "${copy[1.1]}/tb" "$root/tb" "release 1.1's copy of tb/ (${copy[1.1]})"
+      same_tree "$release" "${copy[1.1]}/tests" "$root/tests" "release 1.1's copy of tests/ (${copy[1.1]})"
       ;;
   esac
 }
@@ -204,6 +224,13 @@ for release in $releases; do
       compare 1.1 . "$flow_files|$eco_files"
       ;;
     2.0|1.2) compare "$release" "${copy[$release]}" "$source_files|$flow_files|$eco_files" ;;
+    3.0)
+      # Only the top's floorplan settings and floorplan script may differ
+      # from release 1.2; the RTL, the constraints and every lane flow file
+      # must not.
+      [ -n "${copy[3.0]}" ] || compact_tree
+      compare 3.0 "${copy[3.0]}" "rtl/.*|constraints/.*|flow/.*" "flow/reschen_raw/.*|flow/scripts/top_[^/]*"
+      ;;
   esac
   bench "$release"
 

@@ -1,0 +1,157 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+source scripts/steps.sh build/signoff_logs_compact
+
+# rows of tb/pending whose key matches NAME, for NAME:CHECK keys (with a
+# colon, sign-off items) or for an own check's key without one
+rows() {
+  local name=$1 kind=$2 key reason
+  [ -f tb/pending ] || return 0
+  while read -r key reason; do
+    case $key in ''|'#'*) continue ;; esac
+    if [ "$kind" = signoff ] && [[ $key == *:* ]] && [[ $name == ${key%%:*} ]]; then
+      echo "$key $reason"
+    elif [ "$kind" = own ] && [ "$key" = "$name" ]; then
+      echo "$key $reason"
+    fi
+  done < tb/pending
+}
+
+# A configuration with a miss listed in tb/pending runs without --release
+# and must give SIGNOFF OPEN; any other must give SIGNOFF PASS under
+# SIGNOFF_BARS (--release for a release run).
+signoff_release() {
+  local name=$1 listed out status verdict=PASS bars=${SIGNOFF_BARS:-}
+  listed=$(rows "$name" signoff)
+  if [ -n "$listed" ]; then
+    verdict=OPEN
+    bars=
+    echo "$name has rows in tb/pending, so it runs without --release and must give SIGNOFF OPEN:"
+    sed 's/^/  /' <<< "$listed"
+  fi
+  out=$(signoff run "signoff/$name.toml" $bars)
+  status=$?
+  echo "$out"
+  [ $status -eq 0 ] && grep -q "^SIGNOFF $verdict" <<< "$out"
+}
+
+# An own check listed in tb/pending under its name stands open: its failure
+# is the listed miss, and a pass fails so that the row is removed.
+own() {
+  local name=$1 listed
+  shift
+  listed=$(rows "$name" own)
+  if [ -z "$listed" ]; then
+    "$@"
+    return
+  fi
+  echo "listed in tb/pending: $listed"
+  if "$@"; then
+    echo "$name passes, so its row in tb/pending must be removed"
+    return 1
+  fi
+  echo "$name fails as listed"
+}
+
+# Release 1.0's top, the start of the frozen comparison, builds beside
+# release 1.2's lane; the compact top follows once the lane is current.
+build_all() {
+  make --no-print-directory top-final > build/signoff_logs_compact/release_1_0.log 2>&1 &
+  local release=$!
+  make --no-print-directory lp-lane-views lp-lane-final lp-lane-gds lp-lane-routed-views \
+    && make --no-print-directory compact-lane-current \
+    && make --no-print-directory compact-top-final compact-top-gds
+  local compact=$?
+  wait $release
+  local first=$?
+  [ $compact -eq 0 ] && [ $first -eq 0 ]
+}
+
+# The lane's database, DEF, netlists, parasitics and views must be run
+# LR5's, byte for byte: each handed-off file by the hash in LR5's hand-off
+# manifest, the others by hashes of LR5's build typed in here. A SPEF
+# carries the time of its extraction, so its *DATE line is left out.
+lane_l5() {
+  local lane=build/lp12/build/flow/read_lane manifest=runs/lp_handoff_manifest.txt failures=0 file expected actual
+  grep -q '^run LR5$' "$manifest" || { echo "$manifest is not run LR5's"; return 1; }
+  while read -r file expected; do
+    if [[ $expected == read_lane/* ]]; then
+      expected=$(awk -v name="$expected" '$3 == name { print $1 }' "$manifest")
+    fi
+    if [ ! -f "$lane/$file" ]; then
+      actual=missing
+    elif [[ $file == *.spef ]]; then
+      actual=$(grep -v '^\*DATE ' "$lane/$file" | sha256sum | cut -d' ' -f1)
+    else
+      actual=$(sha256sum < "$lane/$file" | cut -d' ' -f1)
+    fi
+    if [ -z "$expected" ] || [ "$expected" != "$actual" ]; then
+      echo "$lane/$file differs from LR5's"
+      failures=$((failures + 1))
+    else
+      echo "$lane/$file equals LR5's"
+    fi
+  done <<'END'
+1_synth.v 51148bd9c1fed7d8b08f543009191cbfe97e762171dd37a2df12ec1b332d5dd2
+6_final.odb read_lane/read_lane.odb
+6_final.def read_lane/read_lane.def
+6_final.v read_lane/read_lane.physical.v
+6_final_slow.spef aa446611c093df550630cb1cca49f2849a521465f44e2ebf8d47aa44a5f6f6aa
+6_final.spef 753875a7b39b44c30ef08cdcb9f7f3f81fe14d9dc9a05879487de3064d7575eb
+6_final_fast.spef 407ea096c38ad35ce8beadb95fe584d61bfa4a374df832f7d7fd2a2055c6a320
+read_lane_routed.lef read_lane/read_lane.lef
+read_lane_routed_slow.lib read_lane/read_lane_slow.lib
+read_lane_routed_typ.lib read_lane/read_lane_typ.lib
+read_lane_routed_fast.lib read_lane/read_lane_fast.lib
+END
+  [ $failures -eq 0 ]
+}
+
+# The top's sign-off must read the lane GDS that read_lane_lp's signed.
+lane_gds() {
+  local gds=build/lp12/build/flow/read_lane/6_final.gds
+  python3 - "$gds" build/signoff/read_lane_lp/report.json <<'END'
+import hashlib, json, sys
+gds, report = sys.argv[1:]
+signed = json.load(open(report))["inputs"].get(gds)
+actual = hashlib.sha256(open(gds, "rb").read()).hexdigest()
+print(f"{gds}: {actual[:12]}, read_lane_lp signed {str(signed)[:12]}")
+sys.exit(0 if signed == actual else 1)
+END
+}
+
+# every lane file of release 3.0's hand-off, netlists included, is in LR5's
+# hand-off with the same hash
+lane_handoff_l5() {
+  local manifest=build/lp12/build/handoff_compact/MANIFEST
+  local entries missing
+  entries=$(grep -c ' read_lane/' "$manifest") || { echo "$manifest lists no lane file"; return 1; }
+  missing=$(grep ' read_lane/' "$manifest" | awk '{ print $1, $3 }' | grep -vxFf <(awk '{ print $1, $3 }' runs/lp_handoff_manifest.txt))
+  if [ -n "$missing" ]; then
+    echo "lane files of $manifest that LR5's hand-off does not hold:"
+    echo "$missing"
+    return 1
+  fi
+  echo "the $entries lane files of $manifest equal LR5's"
+}
+
+step build build_all
+step lane-l5 lane_l5
+step read_lane_lp signoff_release read_lane_lp
+step lane-gds lane_gds
+step reschen_raw_compact signoff_release reschen_raw_compact
+step top-check make --no-print-directory compact-top-check
+step strip make --no-print-directory compact-strip-utilization
+step top-trunks make --no-print-directory compact-top-trunks
+step scan-shift make --no-print-directory compact-scan-shift
+step reset-xcheck make --no-print-directory compact-reset-xcheck
+step flat-timing make --no-print-directory compact-flat-timing
+step level-checks make --no-print-directory compact-level-checks
+step power make --no-print-directory compact-power
+step handoff make --no-print-directory compact-handoff
+step lane-handoff-l5 lane_handoff_l5
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
