@@ -2,9 +2,10 @@
 # The compact top is built inside release 1.2's copy (lp/lp.mk), on that
 # copy's lane, run L5, so that the lane's build, stamps and platform are
 # release 1.2's. Its flow folder is release 1.2's flow with
-# compact/release_3_0.patch, in build/compact of the copy, and it builds
-# in build/compact there. Release 1.2's own files in the copy are left as
-# they are.
+# compact/release_3_0.patch, in build/compact/flow of the copy, beside
+# release 3.0's specification and integration chapter, and it builds in
+# build/compact there. Release 1.2's own files in the copy are left as they
+# are.
 COMPACT_PATCH := compact/release_3_0.patch
 COMPACT_CORES ?= $(LP_CORES)
 COMPACT_HANDOFF_RUN ?= local
@@ -43,7 +44,7 @@ compact-src: lp-src
 	rm -rf $(COMPACT)/new
 	mkdir -p $(COMPACT)/new/doc $(COMPACT)/flow $(COMPACT)/doc
 	cp -r $(LP)/flow $(COMPACT)/new/
-	cp $(LP)/doc/specification.rst $(COMPACT)/new/doc/
+	cp $(LP)/doc/specification.rst $(LP)/doc/integration.rst $(COMPACT)/new/doc/
 	patch -d $(COMPACT)/new -p1 --quiet --fuzz=0 --no-backup-if-mismatch < $(COMPACT_PATCH)
 	rsync -rlc --delete $(COMPACT)/new/flow/ $(COMPACT)/flow/
 	rsync -rlc --delete $(COMPACT)/new/doc/ $(COMPACT)/doc/
@@ -73,6 +74,12 @@ compact-lane-current-fails: lp-src
 	echo 0000 > $(COMPACT_FAILS)/stamps/flow/read_lane/config.mk.sha
 	! python3 compact/lane_current.py $(LP) --stamps $(COMPACT_FAILS)/stamps > $(COMPACT_FAILS)/stamp.log 2>&1
 	grep -q '^lane-current: FAIL flow/read_lane/config.mk differs from its stamp$$' $(COMPACT_FAILS)/stamp.log
+
+# The kit's antenna deck made strict on the compact top's GDS, as on
+# release 1.2's (lp-strict-antenna); about 10 minutes, outside CI
+.PHONY: compact-strict-antenna
+compact-strict-antenna:
+	bash checks/strict_antenna/run.sh $(COMPACT)/reschen_raw/6_final.gds reschen_raw build/checks/strict_antenna/compact_top
 
 # Both levels of release 3.0 from a clean checkout, the sign-off command and
 # the own checks; hours, so outside CI.

@@ -58,8 +58,8 @@ else
   fail "release 1.1's copy could not be made, so $layered were not tried"
 fi
 
-# release 3.0 on release 1.2's copy, of which it patches the flow folder
-# and the specification
+# release 3.0 on release 1.2's copy, of which it patches the flow folder,
+# the specification and the integration chapter
 mkdir -p "$work/release_1_2"
 if [ -d "$work/release_1_1/flow" ] && rsync -a "$work/release_1_1/" "$work/release_1_2/" \
   && patch -d "$work/release_1_2" -p1 --batch --forward --fuzz=0 --quiet --no-backup-if-mismatch \

@@ -86,17 +86,17 @@ layers() {
   esac
 }
 
-# Release 3.0's tree: release 1.2's copy with the compact top's flow folder
-# and specification in place of its own
+# Release 3.0's tree: release 1.2's copy with the compact top's flow folder,
+# specification and integration chapter in place of its own
 compact_tree() {
   local folder=$work/tree_3.0 compact=${copy[1.2]}/build/compact
-  [ -d "$compact/flow" ] && [ -f "$compact/doc/specification.rst" ] \
-    || { echo "same-design: $compact holds no flow folder or specification" >&2; exit 1; }
+  [ -d "$compact/flow" ] && [ -f "$compact/doc/specification.rst" ] && [ -f "$compact/doc/integration.rst" ] \
+    || { echo "same-design: $compact holds no flow folder, specification or integration chapter" >&2; exit 1; }
   rm -rf "$folder"
   mkdir -p "$folder"
   rsync -a --exclude /build "${copy[1.2]}/" "$folder/"
   rsync -a --delete "$compact/flow/" "$folder/flow/"
-  cp "$compact/doc/specification.rst" "$folder/doc/specification.rst"
+  cp "$compact/doc/specification.rst" "$compact/doc/integration.rst" "$folder/doc/"
   copy[3.0]=$folder
 }
 
@@ -225,11 +225,11 @@ for release in $releases; do
       ;;
     2.0|1.2) compare "$release" "${copy[$release]}" "$source_files|$flow_files|$eco_files" ;;
     3.0)
-      # Only the top's floorplan settings and floorplan script may differ
-      # from release 1.2; the RTL, the constraints and every lane flow file
-      # must not.
+      # Only the top's settings and the scripts that only the top's stages
+      # run may differ from release 1.2; the RTL, the constraints and every
+      # flow file that the lane reads must not.
       [ -n "${copy[3.0]}" ] || compact_tree
-      compare 3.0 "${copy[3.0]}" "rtl/.*|constraints/.*|flow/.*" "flow/reschen_raw/.*|flow/scripts/top_[^/]*"
+      compare 3.0 "${copy[3.0]}" "rtl/.*|constraints/.*|flow/.*" "flow/reschen_raw/.*|flow/scripts/(top_[^/]*|route_eco\.tcl)"
       ;;
   esac
   bench "$release"
