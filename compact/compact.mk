@@ -121,6 +121,14 @@ strip-utilization:
 	$(call FLOW_STAGE,reschen_raw,$(FLOW_REPO)/compact/strip_utilization.tcl,strip_placed) STRIP_STAGE=placed
 	$(call FLOW_STAGE,reschen_raw,$(FLOW_REPO)/compact/strip_utilization.tcl,strip_routed) STRIP_STAGE=6_final
 
+# The floorplan check on the placed top, with the slot's bounds. (top-check
+# also runs the integrity check, whose supply part fails on every top at
+# placement, since the centre channel's VDD strap is made whole only in the
+# final stage.)
+.PHONY: floorplan-check
+floorplan-check: $(TOP_BUILD)/placed.odb
+	$(call FLOW_STAGE,reschen_raw,$(FLOW_REPO)/scripts/check_floorplan.tcl,check_floorplan) CHECK_STAGE=placed
+
 # The floorplan check must fail on the die of 724 rows, 2,751.84 um high,
 # which an outline ratio of 1.34 would give.
 ROWS_FAILS = $(TOP_BUILD)/rows_724

@@ -348,12 +348,12 @@ The work item of release 3.0, its plan and its locked limits were reviewed again
      - the release run, and ``make compact-lane-current-fails`` in CI
    * - C2. ``make same-design`` held release 1.2 to HEAD and would apply release 3.0's patch to both sides, so a hunk on an RTL file or the lane's flow would pass.
      - serious
-     - Release 1.2 is held to ``b303691``, the commit that LR5 built, with every later change named in ``scripts/same_design.txt``. Release 3.0's tree, release 1.2's copy with the compact flow folder, must equal release 1.2 at ``b303691`` byte for byte in its RTL, constraints and flow, the top's settings and ``top_*.tcl`` scripts apart, and takes no names.
+     - Release 1.2 is held to ``b303691``, the commit that LR5 built, with every later change named in ``scripts/same_design.txt``. Release 3.0's tree, release 1.2's copy with the compact flow folder, must equal release 1.2 at ``b303691`` byte for byte in its RTL, constraints and flow, the top's settings and the scripts that only the top's stages run (``top_*.tcl``, ``route_eco.tcl``) apart, and takes no names.
      - ``make same-design`` and ``make same-design-fails`` (a scratch patch with one RTL hunk) in CI
    * - C3. No 1.6:1 die under the area goal holds the 2x2 cluster, and the floorplan check fails the compact die on its aspect bar.
      - serious
      - Release 3.0's specification replaces the ratio with the controller's slot, 2,052.48 um wide and at most 2,750 um high, and the compact top's settings give the check the slot's bounds in place of the ratio. Releases 1.0 to 2.0 keep the 1.6:1 bar.
-     - ``make compact-top-check`` in the release run
+     - ``make compact-floorplan-check`` in the release run
    * - C4. Rounding a ratio of 1.34 up to whole rows gives 724 rows and a 2,751.84 um die, over the slot, whose area still passes the goal.
      - minor
      - The outline is set from a row count, 723 rows. The floorplan check holds the die to 2,750 um.

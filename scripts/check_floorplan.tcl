@@ -228,7 +228,10 @@ foreach inst $cells {
     fail "[$inst getName] is not a scan flop"
   }
 }
-set flops [lmap inst $cells {expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+# spare flops wait for an ECO and join no chain, as in the scan trace
+set flops [lmap inst $cells {
+  expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![regexp {^spare_\d+_flop_\d+$} [$inst getName]] ? $inst : [continue]}
+}]
 set inputs [lsearch -all -inline [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]
 if {[llength $inputs] != $::env(SCAN_CHAINS)} {
   fail "[llength $inputs] scan inputs for $::env(SCAN_CHAINS) chains"

@@ -142,7 +142,7 @@ step lane-l5 lane_l5
 step read_lane_lp signoff_release read_lane_lp
 step lane-gds lane_gds
 step reschen_raw_compact signoff_release reschen_raw_compact
-step top-check make --no-print-directory compact-top-check
+step floorplan make --no-print-directory compact-floorplan-check
 step strip make --no-print-directory compact-strip-utilization
 step top-trunks make --no-print-directory compact-top-trunks
 step scan-shift make --no-print-directory compact-scan-shift
