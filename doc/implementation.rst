@@ -1497,3 +1497,116 @@ Run L16 is L15 with that ECO: two diodes beside the two buffers, one net routed 
 The strict deck then found nothing, and the sign-off gave SIGNOFF PASS with setup +0.509 ns at slow, hold +0.047 ns at fast and 46.909 mW, of which 5.7147 mW is its own part, each equal to L15's to the digits given here, with 11 um2 more cell area.
 The release run LR5 rebuilt L16's top and L5's lane byte for byte from a fresh clone and passed every step (release notes, Release 1.2).
 Release 1.0's top had the same stage as released, and two of the fresh clones of this work built it with another layout. Its stage runs through the same script since trials T27 and T28 gave T21's database with it byte for byte (Top clock tree and routing, Results).
+
+Release 3.0, the compact top
+----------------------------
+
+Release 3.0 is release 1.2 in a later controller's slot for the read channel, 2,052.48 um wide and at most 2,750 um from south to north.
+It keeps release 1.2's RTL, function, ports, register map, clocks, modes, budgets, library grade, clock gates and hardened lane (run L5), and only the top is floorplanned again and closed from its synthesis.
+For release 3.0 the slot replaces the outline ratio of 1.6:1, which releases 1.0 to 2.0 keep.
+``compact/release_3_0.patch`` changes release 1.2's flow in a flow folder of its own, ``build/lp12/build/compact/flow``, and ``make compact-TARGET`` runs a target of release 1.2's copy on the compact top, which builds in ``build/lp12/build/compact/reschen_raw``.
+The lane's build, stamps and platform are then L5's, and every lane file is given to make as old, so that no rule of the compact build can make the lane again.
+The patch touches the top's settings, its floorplan, clock tree, route repair and final ECO scripts, and the specification's outline and integration chapter of the copy, and nothing that the lane reads.
+
+Outline and strip
+~~~~~~~~~~~~~~~~~
+
+The outline is set from a row count, because a ratio rounds up to whole rows: 1.34 gives 724 rows and a 2,751.84 um die, over the slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - release 1.2
+     - release 3.0
+   * - rows of the core (``CORE_ROWS``)
+     - 865, from the ratio
+     - 723
+   * - core height, rows of 3.78 um
+     - 3,269.70 um
+     - 2,732.94 um
+   * - die, with 7.56 um margins in y and 4.80 um in x
+     - 2,052.48 x 3,284.82 um, 6,742,027 um2
+     - 2,052.48 x 2,748.06 um, 5,640,338 um2 (16.3% less)
+   * - north lanes' north edge
+     - 2,105.46 um
+     - 2,105.46 um
+   * - north strip, to the core's north edge
+     - 1,171.80 um
+     - 635.04 um
+   * - strip rows used by the top's own cells at placement
+     - 18.0%
+     - 37.7%
+
+The lane cluster, its channels of 34.56 and 34.02 um, the lanes' orientations and the two rows under the south lanes are release 1.2's, so the core width and everything south of the strip are unchanged.
+The two SRAMs of the rewrite buffer stand side by side along the north edge from the west corner at 4.80 and 809.28 um, ``R0`` with their pins facing south, now at 2,549.16 um, with their 10 um keep-outs.
+The top's logic fills the strip below and east of them.
+What is tied to the lanes keeps its released value, because the lanes do not move: the north mouth's blockages, the channel's cell-free rows and clock window, the centre channel's supply pair and its bridge, and the TopMetal1 straps' offset and pitch (runs T6 and T7 showed that moving the channel's power costs 1.3 to 2.3 ns).
+
+Pins
+~~~~
+
+The ports, their edges and their order are release 1.0's top's, held by ``[frozen] keep = ["ports", "pin_order"]``; their places follow the shorter strip, so the top is not a drop-in for release 1.0's (integration chapter of release 3.0's copy).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge, layer
+     - window
+     - pins
+     - spacing
+   * - ``fmt_*``, ``rw_*``
+     - west, Metal3
+     - 2,131.92 to 2,539.16 um, from where release 1.0's north lanes ended (``PIN_LANE_HEIGHT``) to the SRAMs' keep-out, 407.24 um
+     - 171
+     - 2.37 um, on the 0.42 um track grid (5.49 um in release 1.2)
+   * - clocks, resets, test and ``ahb_*``
+     - north, Metal4
+     - 1,603.76 to 2,047.68 um, east of the SRAMs' keep-out, 443.92 um
+     - 139
+     - 3.17 um, on the 0.48 um track grid, as in release 1.2
+   * - ``adc*``
+     - south, Metal4
+     - as in release 1.2
+     - 52
+     - as in release 1.2
+
+Power grid
+~~~~~~~~~~
+
+The grid script is release 1.2's.
+The TopMetal2 stripes are drawn across the core at release 1.2's pitch and offset, so the strip carries 17 of them (9 VDD, 8 VSS, 37.8 um apart) where release 1.2's carried 31, and the TopMetal1 straps in the strip are release 1.2's.
+
+Clock tree
+~~~~~~~~~~
+
+The lanes' trunk runs from the ``clk`` pin south to 10 um above the north lanes, west to the centre channel and down it to the crossing, with a ``sg13g2_buf_16`` at most every 500 um, one in the channel's window at the lanes' clock pins and one at the crossing.
+The pin is 536.76 um further south than in release 1.2, so the trunk is about 540 um shorter and has six buffers in place of seven, and the lanes' clock pins come 0.24 ns earlier at slow.
+The register tree is delayed at its root by a chain of ``sg13g2_buf_2`` until its registers are clocked ``LANE_REGISTER_LEAD`` (0.15 ns) after the lanes' registers at slow, as release 1.2's tree left them (0.11 ns at its clock tree, 0.15 ns at sign-off), since the lanes' outputs into the rewrite buffer bind setup.
+The chain takes the tree's root off the clock port's net, and the lane pins then come earlier: in run K1 0.23 ns, measured once before the chain, left the lanes 0.27 ns ahead, beyond the level check's 0.26 ns.
+The gap is therefore measured again after every step of the chain.
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The scan bands and the spare cells' sites are found by the same scripts as in release 1.2.
+The top's ``clk`` registers fall into three bands of 1,003, 1,003 and 1,002 registers and its ``hclk`` registers into one of 81, as before.
+The spare groups' grid, made finer until each of the 28 groups has a free site in the strip out of the channels, has a pitch of 141.2 um over 44 free sites, against 224.0 um over 38 in release 1.2.
+
+Closure
+~~~~~~~
+
+The runs are in ``runs/compact_3_0.rst``.
+The strip's rows are about twice as full as release 1.2's, and four repairs that release 1.2's top did without were needed to close it:
+
+* The route repair keeps its new cells out of the centre channel's clock window (``CHANNEL_KEEPOUT``, 1,008.96 to 1,043.52 um by 1,579.38 to 1,603.38 um). Run K2's first design repair put a buffer there, and its net's route jogged over ``u_lane3`` on no horizontal track: 8 units of overflow.
+* The route repair's hold repair leaves 0.1 ns of setup (``ROUTE_REPAIR_HOLD_SETUP_MARGIN``). In run K3 it put a 1.33 ns delay cell on ``u_lane3``'s ``vf_data[16]``, whose other loads lie on the worst path into the rewrite output's order list, and K3 signed off at -0.055 ns.
+* The final ECO sizes up the drivers of pins over the slew limit and repairs setup by sizing, with its design repair still off. The antenna repair's diodes put five ``sg13g2_buf_1`` of the scan enable's tree over the limit after the last design repair that works (K3: 36 pins, up to 1.10 ns at sign-off), and a design repair in the ECO sends new nets round the channels, as in release 1.0's runs T4 and T11.
+
+* The final ECO closes the lanes' edge bands to its routes, as the route stage does. In run K5 it routed ``vf_data[80]`` in the north lanes' band and left a Metal4 via 0.175 um from a wire of ``u_lane3`` that the lane's abstract does not show (one M4.b marker at sign-off).
+
+The slew margin of the route repair was also raised from 35% to 50% in run K4, to no effect on those five drivers, and it stands.
+Run K6 signed off with setup +0.301 ns at slow, hold +0.081 ns at fast, 0.119% of IR drop and 46.868 mW, of which 5.6742 mW is the top's own part (release 1.2's: 5.7147 mW), and flat timing gave +0.266 ns and +0.040 ns, with the lanes' registers 0.15 ns ahead of the top's at slow and 0.03 ns behind at fast.
+The strip's rows are 42.6% used after routing, and the wire is 1,891,628 um against release 1.2's 2,016,106 um.
+

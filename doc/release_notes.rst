@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is release 1.2 in a later controller's slot for the read channel, 2,052.48 um wide and at most 2,750 um high.
+Its top is floorplanned again in 723 rows, a die of 2,052.48 x 2,748.06 um (5,640,338 um2, 16.3% less than release 1.2's), and closed from its synthesis on release 1.2's hardened lane, run L5.
+The top is not a drop-in for release 1.0's: it keeps the ports, edges and pin order, but not the outline or the pins' places (integration chapter of the copy).
+Releases 1.0, 1.1, 1.2 and 2.0 stay buildable and signed off beside it, as they are.
+
+What changed
+~~~~~~~~~~~~
+
+* The outline, from a row count in place of the ratio of 1.6:1, which release 3.0's specification replaces with the controller's slot; the floorplan check holds the slot's width and height.
+* The pins' places on the west and north edges, in windows of 407.24 and 443.92 um, and everything that the strip's height sets: the TopMetal2 stripes over the strip, the lanes' clock trunk, the scan bands and the spare cells' sites.
+* The register tree's balance to the lanes, which measures the lanes' clock pins again after each step of its root chain and leaves the lanes' registers 0.15 ns ahead of the top's (``LANE_REGISTER_LEAD``).
+* The route repair on the global routes, which keeps its new cells out of the centre channel's clock window (``CHANNEL_KEEPOUT``), repairs slews with a margin of 50% in place of 35%, and leaves 0.1 ns of setup when it repairs hold.
+* The final ECO, which sizes up the drivers of the pins left over the slew limit and repairs setup by sizing, without a design repair.
+
+These are ``compact/release_3_0.patch`` on release 1.2's flow, specification and integration chapter in a folder of release 1.2's copy, ``compact/compact.mk``, and the sign-off configuration ``signoff/reschen_raw_compact.toml`` with the locked ``reschen_raw_compact.limits.toml``.
+Outside release 3.0, ``scripts/canonical_stage.sh`` takes a flow folder by ``CANONICAL_FLOW`` and runs the same command without it, and ``make same-design`` holds release 1.2 to ``b303691``, the commit that its release run LR5 built.
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+* Release 1.2's RTL, testbench, cases, constraints, clock gates and every lane flow file, byte for byte (``make same-design``), and the lane itself, run L5, whose database, DEF, netlists, parasitics and views the release run compares with LR5's.
+* The function, ports, register map, clocks, modes, budgets, uncertainty, derates, transition limits, trunk rule, layers, IR-drop share, library grade, full scan, clock gating and spare cells.
+* Everything that is tied to the lanes: the cluster and its channels, the north mouth's blockages, the channel's window, the centre channel's supply pair and bridge, and the TopMetal1 straps.
+
+What was not run again
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The testbench, mutants, coverage and lockstep runs on this configuration's own files, which are ``reschen_raw_lp``'s, as ``make same-design`` shows; CI runs them there, and the sign-off runs the locked bench on the compact top's netlists.
+* The lane's flow, whose results are L5's.
+* The power window study of release 1.2; the top's own power is reported against release 1.2's (``make compact-power``), as no target.
+
 Release 1.2
 -----------
 

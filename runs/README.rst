@@ -838,5 +838,65 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - as T21 and X4
      - :doc:`power_1_2`
+   * - K1
+     - ``reschen_raw``
+     - release 3.0, the compact top in 723 rows on L5's lane, from its synthesis to the clock tree; the strip's rows 37.7% used at placement; the root chain sized from one measurement left the lanes' registers 0.27 ns ahead
+     - -0.029 (placed) / -0.186 (clock tree)
+     - -0.59 (placed)
+     - 
+     - 0 (global route)
+     - 
+     - 
+     - :doc:`compact_3_0`
+   * - K2
+     - ``reschen_raw``
+     - K1 with the root chain measured after every step and the lanes' registers 0.15 ns ahead; the route repair stopped on 8 units of overflow where a repair buffer in the centre channel's clock window drew a net over ``u_lane3``
+     - -0.274 (clock tree)
+     - 
+     - 
+     - 8 (route repair)
+     - 
+     - 
+     - :doc:`compact_3_0`
+   * - K3
+     - ``reschen_raw``
+     - K2 with the route repair's new cells kept out of the clock window; routed; sign-off failed ``slack`` (a 1.33 ns hold delay cell on ``u_lane3``'s ``vf_data[16]``) and ``electrical`` (36 pins of the scan enable's tree up to 1.098 ns); the strict antenna deck marked 2 shapes, none over 220
+     - -0.055 (sign-off)
+     - -0.29
+     - +0.052 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 426,141
+     - :doc:`compact_3_0`
+   * - K4
+     - ``reschen_raw``
+     - K3 with the route repair's hold repair leaving 0.1 ns of setup and its slew margin at 50%; routed; +0.296 ns on the extraction before the final ECO
+     - +0.007 (global route)
+     - 0
+     - +0.114 (fast, global route)
+     - 0
+     - 
+     - 
+     - :doc:`compact_3_0`
+   * - K5
+     - ``reschen_raw``
+     - release 3.0, K4 with the final ECO sizing up the drivers of slew misses and repairing setup by sizing; flat +0.266 and +0.040 ns, lanes 0.148 ns ahead at slow; floorplan check, trunks, scan shift, reset, flat timing and level checks pass
+     - +0.301 (flow)
+     - 0
+     - +0.078 (fast, flow)
+     - 0
+     - 
+     - 
+     - :doc:`compact_3_0`
+   * - K6
+     - ``reschen_raw``
+     - release 3.0, K5 with the final ECO's routes kept out of the lanes' edge bands (K5's sign-off failed ``drc`` on one M4.b marker beside ``u_lane3``); ``reschen_raw_compact`` SIGNOFF PASS with ``--record`` (commit ``fb008dd``), 46.868 mW, own part 5.6742 mW; floorplan check, trunks, scan shift, reset, flat (+0.266 and +0.040 ns), level checks and the strict antenna deck pass in the checkout
+     - +0.301 (sign-off)
+     - 0
+     - +0.081 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 430,846
+     - :doc:`compact_3_0`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.
