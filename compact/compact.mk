@@ -38,7 +38,8 @@ COMPACT_MAKE = $(MAKE) --no-print-directory -C $(LP) COMPACT_COPY=1 FLOW_CORES=$
   $(addprefix -o ,$(COMPACT_LANE_FILES))
 
 # The flow folder is refreshed in place, so that files whose content is
-# unchanged keep their dates.
+# unchanged keep their dates. The hand-off's scan_chains.py finds the
+# checks two folders above its own, where a link leads to the copy's.
 .PHONY: compact-src
 compact-src: lp-src
 	rm -rf $(COMPACT)/new
@@ -49,6 +50,7 @@ compact-src: lp-src
 	rsync -rlc --delete $(COMPACT)/new/flow/ $(COMPACT)/flow/
 	rsync -rlc --delete $(COMPACT)/new/doc/ $(COMPACT)/doc/
 	rm -rf $(COMPACT)/new
+	ln -sfn ../../checks $(COMPACT)/checks
 
 # any target of the copy on the compact top, for example make
 # compact-top-place, compact-top-final or compact-flat-timing
@@ -101,8 +103,12 @@ COMPACT_HANDOFF = $(LP)/build/handoff_compact
 COMPACT_MANIFEST = python3 $(LP)/flow/scripts/manifest.py $(COMPACT_HANDOFF) --repository $(CURDIR) \
   --run '$(COMPACT_HANDOFF_RUN)' --release 3.0 --out $(COMPACT_HANDOFF)/MANIFEST
 .PHONY: compact-handoff compact-handoff-record
+# The lane's trunk report is release 1.2's own target, made by the copy's
+# flow, since the compact flow folder's lane settings would find the copy
+# one folder too deep.
 compact-handoff: compact-src
-	$(COMPACT_MAKE) HANDOFF_REPOSITORY=$(CURDIR) HANDOFF_RUN='$(COMPACT_HANDOFF_RUN)' handoff
+	$(MAKE) --no-print-directory lp-lane-trunks
+	$(COMPACT_MAKE) HANDOFF_REPOSITORY=$(CURDIR) HANDOFF_RUN='$(COMPACT_HANDOFF_RUN)' -o lane-trunks handoff
 	$(COMPACT_MANIFEST)
 
 compact-handoff-record:

@@ -122,13 +122,16 @@ sys.exit(0 if signed == actual else 1)
 END
 }
 
-# every lane file of release 3.0's hand-off, netlists included, is in LR5's
-# hand-off with the same hash
+# Every lane file of release 3.0's hand-off, netlists included, is in LR5's
+# hand-off with the same hash. The GDS and the SPEF carry the time at which
+# they were written, so they are left out here; lane_l5 compares the SPEF
+# without it.
 lane_handoff_l5() {
   local manifest=build/lp12/build/handoff_compact/MANIFEST
   local entries missing
-  entries=$(grep -c ' read_lane/' "$manifest") || { echo "$manifest lists no lane file"; return 1; }
-  missing=$(grep ' read_lane/' "$manifest" | awk '{ print $1, $3 }' | grep -vxFf <(awk '{ print $1, $3 }' runs/lp_handoff_manifest.txt))
+  entries=$(grep ' read_lane/' "$manifest" | grep -cEv '\.(gds|spef)$') || { echo "$manifest lists no lane file"; return 1; }
+  missing=$(grep ' read_lane/' "$manifest" | grep -Ev '\.(gds|spef)$' | awk '{ print $1, $3 }' \
+    | grep -vxFf <(awk '{ print $1, $3 }' runs/lp_handoff_manifest.txt))
   if [ -n "$missing" ]; then
     echo "lane files of $manifest that LR5's hand-off does not hold:"
     echo "$missing"
