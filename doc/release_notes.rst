@@ -35,6 +35,27 @@ What was not run again
 * The lane's flow, whose results are L5's.
 * The power window study of release 1.2; the top's own power is reported against release 1.2's (``make compact-power``), as no target.
 
+Levels and release runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane is run L5's.
+The top is run K6's, built from commit ``cabfbb5`` and signed off with ``--record`` at commit ``fb008dd``: setup +0.301 ns at slow, hold +0.081 ns at fast, 0.119% of IR drop and 46.868 mW, of which 5.6742 mW is its own part.
+
+The release run is ``make fresh-signoff RELEASE=3.0`` in a fresh clone beside the checkout with an empty build folder, release 3.0 on 7 threads beside release 1.0's top on 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clone, pulled in during the run
+     - result
+   * - KR1
+     - ``d71aab8``
+     - Stopped by hand after its build, whose compact top equalled run K5 byte for byte, once K5's sign-off had found the M4.b marker that the final ECO's routes left.
+   * - KR2
+     - ``cabfbb5``; K6's records of ``fb008dd`` and the hand-off fix of ``79405a7`` before the steps that read them
+     - 85 minutes. The compact top's DEF and netlists equal K6's byte for byte, the lane's database, DEF, netlists, parasitics (without their write time) and views equal L5's as LR5 handed them off, and release 1.0's top equals T21's. SIGNOFF PASS on ``read_lane_lp`` and ``reschen_raw_compact`` under ``--release``, with ``lock``, ``record`` and ``frozen`` compared, and the lane GDS's hash equal to the one that ``read_lane_lp``'s report names. Every own check and the hand-off pass (``runs/compact_handoff_manifest.txt``, ``runs/compact_handoff_timing.txt``). The last step, 14 of 15 before it passing, compared the hand-off's lane GDS and SPEF with LR5's too and failed on their write times; run again in the clone in the form of ``79405a7``, which leaves those two out, it passed on the other 16 lane files.
+
 Release 1.2
 -----------
 

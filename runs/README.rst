@@ -898,5 +898,15 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 430,846
      - :doc:`compact_3_0`
+   * - KR2
+     - both
+     - release 3.0, ``make fresh-signoff RELEASE=3.0`` of ``cabfbb5`` with an empty build folder, 7 threads beside release 1.0's top on 8, K6's records of ``fb008dd`` and the hand-off fix of ``79405a7`` pulled in, 85 minutes: the compact top equal to K6 and the lane to L5 (LR5's hand-off), release 1.0's top equal to T21, byte for byte; SIGNOFF PASS on ``read_lane_lp`` and ``reschen_raw_compact`` under ``--release`` with ``lock``, ``record`` and ``frozen`` compared; 14 of 15 steps, the lane hand-off comparison failing on the GDS's and SPEF's write times and passing when run again without them
+     - +0.205 / +0.301 (sign-off)
+     - 0
+     - +0.041 / +0.081 (fast, sign-off)
+     - 
+     - 0 (sign-off)
+     - 301,158 / 430,846
+     - :doc:`compact_3_0`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.

@@ -144,5 +144,15 @@ The global routes had no overflow there or anywhere after each repair of K3 to K
    :width: 400
    :alt: routed compact top, run K6, with the four lanes in the south and the strip with the SRAMs along the north edge
 
+Release run
+-----------
+
+KR2, ``make fresh-signoff RELEASE=3.0`` of ``cabfbb5`` in a fresh clone, built release 1.2's lane and the compact top on 7 threads beside release 1.0's top on 8 in 57 minutes, and took 85 minutes in all.
+The compact top's global route, DEF and netlists equal K6's byte for byte, the lane's equal L5's as LR5 handed them off, and release 1.0's top equals T21's, through the route repair's changed ``canonical_stage.sh``.
+``read_lane_lp`` and ``reschen_raw_compact`` gave SIGNOFF PASS under ``--release``, the second with ``record`` compared to K6's records (``fb008dd``, pulled into the clone during the build) and ``frozen`` to release 1.0's top.
+Every own check passed, and the hand-off of ``79405a7``'s form (pulled in before that step) wrote ``runs/compact_handoff_manifest.txt`` and ``runs/compact_handoff_timing.txt``.
+Its last step failed as first written: it compared every lane file of the hand-off with LR5's, the GDS and SPEF too, which carry their write time.
+Run again in the clone without those two, it passed on the other 16 files; the lane's SPEF without its time line is compared by the run's ``lane-l5`` step, which passed.
+
 Not run again here: the lane's flow and sign-off (L5's, compared with LR5's hand-off in the release run), the testbench, mutants, coverage and lockstep on this configuration's own files (``reschen_raw_lp``'s, the same files), and the power window study.
 
