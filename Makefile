@@ -91,7 +91,7 @@ check-runs-fails:
 	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
 	  del design["bench"]["plusargs"][3]; json.dump(design, open(path, "w"), indent=2)' build/check_runs_fails/reschen_raw_125.json
 	! python3 tb/check_runs.py --designs build/check_runs_fails > build/check_runs_fails/check.log
-	grep -q "^build/check_runs_fails/reschen_raw_125.json: runs differ from tb/runs.txt; missing \['+test=noise" build/check_runs_fails/check.log
+	grep -q "^build/check_runs_fails/reschen_raw_125.json: runs differ from build/g125/tb/runs.txt; missing \['+test=noise" build/check_runs_fails/check.log
 
 # every run over 32 seeds, outside CI, and over three more seeds in CI
 .PHONY: bench-seeds bench-seeds-ci bench-seeds-fails

@@ -7,6 +7,8 @@
 # build/compact there. Release 1.2's own files in the copy are left as they
 # are.
 COMPACT_PATCH := compact/release_3_0.patch
+# release 3.1's change to the compact top's flow, on release 3.0's
+COMPACT_REPAIR := compact/release_3_1.patch
 COMPACT_CORES ?= $(LP_CORES)
 COMPACT_HANDOFF_RUN ?= local
 
@@ -47,6 +49,7 @@ compact-src: lp-src
 	cp -r $(LP)/flow $(COMPACT)/new/
 	cp $(LP)/doc/specification.rst $(LP)/doc/integration.rst $(COMPACT)/new/doc/
 	patch -d $(COMPACT)/new -p1 --quiet --fuzz=0 --no-backup-if-mismatch < $(COMPACT_PATCH)
+	patch -d $(COMPACT)/new -p1 --quiet --fuzz=0 --no-backup-if-mismatch < $(COMPACT_REPAIR)
 	rsync -rlc --delete $(COMPACT)/new/flow/ $(COMPACT)/flow/
 	rsync -rlc --delete $(COMPACT)/new/doc/ $(COMPACT)/doc/
 	rm -rf $(COMPACT)/new

@@ -362,3 +362,40 @@ The work item of release 3.0, its plan and its locked limits were reviewed again
      - minor
      - The compact hand-off is written to ``build/lp12/build/handoff_compact``, and its manifest, for release 3.0, and timing excerpt go to ``runs/compact_handoff_manifest.txt`` and ``runs/compact_handoff_timing.txt``.
      - the release run's hand-off
+
+Repairs of releases 1.3, 2.1 and 3.1
+------------------------------------
+
+Releases 1.2, 2.0.1 and 3.0 were worked against the requirements with concrete cases at the ports, each replayed on their RTL.
+G1 to G3 are faults, mended in releases 1.3 and 2.1 by the repair layers in ``repair/`` and carried into release 3.1 with release 1.3's RTL.
+G4 and G5 are targets met only in part, listed as misses.
+Releases 1.0 to 3.0 keep all five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1. Five copies A to E on head 0, payloads equal from byte 3 on, DISTANCE 12. Six extra channel bits before B's comma: the flywheel's block took copy B and was cut after byte 0 (B missed), block B took the due copy C and passed on its ID alone, damaged block C was flagged as D, and copy C never came back. A false comma in A, or a block lost in writing (copy A counted as verified), failed the same way.
+     - serious
+     - A valid ID that names no copy of the window leaves the block unassigned, even when it took the head copy at its start, and counts it in ``UNMATCHED``. A block that a comma or the track end ends before byte 2 is dropped, and its copy stays the head copy. The interface's Framing and Verdicts state both rules, and the reference model follows them.
+     - ``slip``, ``falsecomma``, ``lostblock``, ``assign`` and the unit bench of the lane (tracks 10 and 11); each fails on release 1.2's RTL
+   * - G2. ``rw_ready`` low from reset, DISTANCE 0 and 48 blocks, block i to head i mod 4: all 48 copies timed out, and the last copy of each lane came back as a no-data header, with ``RW_OVERFLOW`` at 4.
+     - serious
+     - Every flagged verdict commits its lane's data area, of 48. A lane that needs an area while all are used is held back with ``vf_ready`` low until the rewrite stream frees one, so the formatter waits only through its existing bounds. The top takes read data beats whatever ``vf_ready`` is, and a lane parks a refused copy or verdict beat for waiting read data, so register reads are answered while lanes are held back. The order queue holds 48 blocks. The no-data bit and ``RW_OVERFLOW`` read 0.
+     - ``holdback``, ``areas``, ``overflow``, the unit bench of the top datapath (stalled stream) and of the lane (track 12); each fails on release 1.2's RTL
+   * - G3. DISTANCE 4083 and one block that never comes: no age exceeds D + 21, and the copy was still held after 4,300 ticks.
+     - moderate
+     - The time-out limit is D + 21, or 4094 when that is larger, so every value of DISTANCE gives a time-out, at age 4095 from 4074 up.
+     - ``timeout`` (DISTANCE 4083, 4095, 4074 and 4072) and the unit bench of the lane; both fail on release 1.2's RTL
+   * - G4. Every clock net above the leaf level belongs on Metal4 and Metal5 at double width, and the trunk report accepted single-width Metal2 and Metal3 segments within 20 um of a pin: 870 of them in release 1.3's lane (run F1), up to 17.96 um long.
+     - serious
+     - None in these releases. The escapes are listed in ``tb/pending``, and the trunk report run with no pin escape admitted (``lane-trunk-escapes``, ``top-trunk-escapes``) fails on them in every release run.
+     - ``make lp-lane-trunk-escapes`` and the other levels' targets, which fail as listed
+   * - G5. Nine copies written about 17 cycles apart that time out together, then a block read with one errored byte: its header came 190 cycles after its last sample pair at 8.695 ns and 191 at 8.0 ns, against the verify bound of 50.
+     - moderate
+     - None in these releases. The interface guarantees the bound only while at most three copies wait ahead of the block at its byte 2, and the README lists the latency beyond it as a miss.
+     - ``+test=waiting``, a measurement run outside the sign-off run list (verification chapter, Latency behind waiting copies)

@@ -3,8 +3,9 @@
 # over release 1.1's patch in a copy of the repository at build/g125, which
 # builds in its own build folder. Releases 1.0 and 1.1 stay as they are.
 GRADE := build/g125
+GRADE_REPAIR := repair/release_2_1.patch
 GRADE_PATCH := grade/release_2_0.patch
-GRADE_COPIED := Makefile rtl tb tests constraints flow scripts checks eco grade lp compact designs signoff doc model murphi
+GRADE_COPIED := Makefile rtl tb tests constraints flow scripts checks eco grade lp compact repair designs signoff doc model murphi
 
 # The grade builds on seven threads, so that release 1.0's top, the start of
 # its frozen comparison, can build beside it on eight.
@@ -19,6 +20,7 @@ grade-src:
 	cp -r $(GRADE_COPIED) $(GRADE).new/
 	patch -d $(GRADE).new -p1 --quiet --fuzz=0 --no-backup-if-mismatch < eco/release_1_1.patch
 	patch -d $(GRADE).new -p1 --quiet --fuzz=0 --no-backup-if-mismatch < $(GRADE_PATCH)
+	patch -d $(GRADE).new -p1 --quiet --fuzz=0 --no-backup-if-mismatch < $(GRADE_REPAIR)
 	rsync -rlc --delete --exclude /build $(GRADE).new/ $(GRADE)/
 	rm -rf $(GRADE).new
 

@@ -3,8 +3,9 @@
 # 1.1's patch in a copy of the repository at build/lp12, which builds in its
 # own build folder. Releases 1.0, 1.1 and 2.0 stay as they are.
 LP := build/lp12
+LP_REPAIR := repair/release_1_3.patch
 LP_PATCH := lp/release_1_2.patch
-LP_COPIED := Makefile rtl tb tests constraints flow scripts checks eco grade lp compact designs signoff doc model murphi
+LP_COPIED := Makefile rtl tb tests constraints flow scripts checks eco grade lp compact repair designs signoff doc model murphi
 
 # seven threads, so that release 1.0's top, the start of the frozen
 # comparison, can build beside it on eight
@@ -19,6 +20,7 @@ lp-src:
 	cp -r $(LP_COPIED) $(LP).new/
 	patch -d $(LP).new -p1 --quiet --fuzz=0 --no-backup-if-mismatch < eco/release_1_1.patch
 	patch -d $(LP).new -p1 --quiet --fuzz=0 --no-backup-if-mismatch < $(LP_PATCH)
+	patch -d $(LP).new -p1 --quiet --fuzz=0 --no-backup-if-mismatch < $(LP_REPAIR)
 	rsync -rlc --delete --exclude /build $(LP).new/ $(LP)/
 	rm -rf $(LP).new
 

@@ -23,7 +23,8 @@ LANE_JITTER = 24
 
 class BlockPlan:
     def __init__(self, block_id, payload, on_tape=True, copy="normal", values=None, raw=None,
-                 flips=None, age=None, write_cycle=None, dropouts=(), noise=None):
+                 flips=None, age=None, write_cycle=None, dropouts=(), noise=None, lead=(),
+                 overwrite=None):
         self.id = block_id
         self.payload = payload
         self.on_tape = on_tape
@@ -35,6 +36,8 @@ class BlockPlan:
         self.write_cycle = write_cycle
         self.dropouts = list(dropouts)
         self.noise = noise
+        self.lead = list(lead)
+        self.overwrite = dict(overwrite or {})
         self.tape = None
         self.start_cycle = None
         self.last_pair_cycle = None
@@ -78,9 +81,10 @@ class LanePlan:
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, rules=top.OLD):
         self.name = name
         self.seed = seed
+        self.rules = rules
         self.random = random.Random(seed)
         self.lanes = [LanePlan(n) for n in range(top.LANES)]
         self.window = None
@@ -88,7 +92,9 @@ class Case:
         self.checks = []
         self.prepare = []
         self.allowed_hazards = set()
+        self.old_checks = []
         self.result = None
+        self.old_result = None
 
     def payload(self, fill=None):
         if fill is not None:
@@ -115,7 +121,8 @@ def build_lane(case, plan, cycles_total):
             track.cycles = []
             continue
         for block in on_tape:
-            block.tape = channel.Block(block.id, block.payload, block.values, block.raw, block.flips)
+            block.tape = channel.Block(block.id, block.payload, block.values, block.raw, block.flips,
+                                       block.lead, block.overwrite)
         bits = channel.track_bits([block.tape for block in on_tape], track.preamble, track.postamble)
         ideal = channel.ideal_samples(channel.precode(bits))
         dropouts = []
@@ -272,23 +279,26 @@ def run_case(case, log=print):
     for plan, adc in zip(case.lanes, adcs):
         adc = adc[:last_sample + 200]
         lane_events, hazards = lane_model.run_front_end(adc, plan.coefficients)
+        hazards = [h for h in hazards if h[0] not in case.allowed_hazards]
         assert not hazards, "%s lane %d: %s" % (case.name, plan.number, hazards)
         events.append(lane_events)
         baseline = event_signature(lane_events)
         for variant in VARIANTS:
             other, other_hazards = lane_model.run_front_end(adc, plan.coefficients, variant)
+            other_hazards = [h for h in other_hazards if h[0] not in case.allowed_hazards]
             assert not other_hazards and event_signature(other) == baseline, \
                 "%s lane %d depends on %r" % (case.name, plan.number, variant)
 
     thresholds = [plan.threshold for plan in case.lanes]
     distances = [plan.distance for plan in case.lanes]
     first = top.simulate(beats, events, thresholds, distances, horizon - top.DRAIN_CYCLES,
-                         case.window)
+                         case.window, rules=case.rules)
     last = max([cycle for cycle, _ in first["sent"]] + [last_sample, beats[-1][0]])
-    run = (last + 400 + 99) // 100 * 100
+    # data beats can trail the last header by far when rw_ready held many headers back
+    run = (max(last + 400, first["last_beat"] + 100) + 99) // 100 * 100
     results = []
     for timing in robustness_timings():
-        result = top.simulate(beats, events, thresholds, distances, run, case.window, timing)
+        result = top.simulate(beats, events, thresholds, distances, run, case.window, timing, case.rules)
         hazards = [h for h in result["hazards"] if h[0] not in case.allowed_hazards]
         assert not hazards, "%s: hazards %s under %s" % (case.name, hazards, vars(timing))
         results.append(result)
@@ -297,13 +307,19 @@ def run_case(case, log=print):
         assert verdict_signature(result) == reference, \
             "%s: outcome depends on timing %s" % (case.name, vars(timing))
     case.result = results[0]
+    case.events = events
     case.run = run
     case.adcs = [adc[:run] for adc in adcs]
     case.beats = beats
     for check in case.checks:
         check(case)
-    log("%s: %d cycles, %d headers, %d formatter beats" % (
-        case.name, run, len(case.result["sent"]), len(beats)))
+    if case.old_checks:
+        case.old_result = top.simulate(beats, events, thresholds, distances, run, case.window, rules=top.OLD)
+        for check in case.old_checks:
+            check(case)
+    prefix = "" if case.rules == top.OLD else case.rules + "/"
+    log("%s%s: %d cycles, %d headers, %d formatter beats" % (
+        prefix, case.name, run, len(case.result["sent"]), len(beats)))
     return case
 
 
@@ -312,6 +328,9 @@ def latency_lines(case):
     window = case.window
     for cycle, verdict in case.result["sent"]:
         if verdict.retired or verdict.block is None or verdict.block.early:
+            continue
+        # a block whose lane waited for a data area after its byte 2 is outside the bound
+        if verdict.waited or verdict.area_wait:
             continue
         source = verdict.block.last_source
         if window is not None and not (source + 100 < window[0] or verdict.cycle > window[1] + 300):

@@ -15,13 +15,17 @@ POSTAMBLE_BYTE = 0xB5
 class Block:
     """One sync block as written, with the defects that the tape adds."""
 
-    def __init__(self, block_id, payload, values=None, raw=None, flips=None):
+    def __init__(self, block_id, payload, values=None, raw=None, flips=None, lead=(), overwrite=None):
         self.id = block_id
         self.bytes = [code.K28_5, block_id & 0xFF, block_id >> 8] + list(payload)
         assert len(self.bytes) == BLOCK_BYTES
         self.values = dict(values or {})
         self.raw = dict(raw or {})
         self.flips = set(flips or ())
+        # channel bits written ahead of the comma (a bit slip), and 10-bit groups written over the block
+        # at bit offsets from its first bit
+        self.lead = list(lead)
+        self.overwrite = dict(overwrite or {})
         self.first_bit = None
 
 
@@ -44,20 +48,22 @@ def block_groups(block, rd):
 
 def track_bits(blocks, preamble_groups, postamble_groups):
     rd = code.MINUS
-    groups = []
+    bits = []
     for _ in range(preamble_groups):
         written, rd = code.encode_data(PREAMBLE_BYTE, rd)
-        groups.append(written)
+        bits.extend(code.code_bits(written))
     for block in blocks:
-        block.first_bit = 10 * len(groups)
+        bits.extend(block.lead)
+        block.first_bit = len(bits)
         written, rd = block_groups(block, rd)
-        groups.extend(written)
+        for group in written:
+            bits.extend(code.code_bits(group))
+        for offset, group in block.overwrite.items():
+            first = block.first_bit + offset
+            bits[first:first + 10] = code.code_bits(group)
     for _ in range(postamble_groups):
         written, rd = code.encode_data(POSTAMBLE_BYTE, rd)
-        groups.append(written)
-    bits = []
-    for group in groups:
-        bits.extend(code.code_bits(group))
+        bits.extend(code.code_bits(written))
     return bits
 
 

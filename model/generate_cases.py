@@ -6,6 +6,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import build  # noqa: E402
 from model import code8b10b as code  # noqa: E402
+from model import top  # noqa: E402
 from model.build import BlockPlan, Case, TrackPlan  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -59,8 +60,8 @@ def expect(condition, message):
 
 # workload
 
-def workload():
-    case = Case("workload", 11)
+def workload(rules=top.OLD):
+    case = Case("workload", 11, rules)
     isis = [
         [{0: 64, -1: 9, 1: 5}, {0: 64, -1: 7, 1: 6}],
         [{0: 64, -1: 10, 1: 4, -2: 2}, {0: 64, -1: 9, 1: 5, -2: 2}],
@@ -99,8 +100,8 @@ def workload():
 
 # gaps
 
-def gaps():
-    case = Case("gaps", 12)
+def gaps(rules=top.OLD):
+    case = Case("gaps", 12, rules)
     isi = [{0: 64, -1: 8, 1: 6}, {0: 64, -1: 7, 1: 5}]
     blocks = 5
     for plan in case.lanes:
@@ -150,8 +151,8 @@ INVALID = [0b0100100100, 0b1011011011, 0b0010100100, 0b1101011011]
 D21_5 = 0b1010101010
 
 
-def missed():
-    case = Case("missed", 13)
+def missed(rules=top.OLD):
+    case = Case("missed", 13, rules)
     lanes = case.lanes
     start = 2100
 
@@ -243,9 +244,15 @@ def missed():
         expect(v2[7].retired and v2[7].missed, "missed: orphan copy times out")
         v3 = {v.copy.id: v for v in verdicts_of(case, 3)}
         expect(v3[corrupt[2].id].flagged and not v3[corrupt[2].id].missed, "missed: invalid ID byte")
-        expect(v3[corrupt[5].id].errored == 1, "missed: wrong ID value")
         expect(second[2].id not in v3, "missed: dropped copy has no verdict")
-        expect(case.result["lanes"][3].unmatched == 1, "missed: one unmatched block")
+        if case.rules == top.OLD:
+            expect(v3[corrupt[5].id].errored == 1, "missed: wrong ID value")
+            expect(case.result["lanes"][3].unmatched == 1, "missed: one unmatched block")
+        else:
+            # the block with the wrong ID is left unassigned, and the next block's ID match retires its copy
+            wrong = v3[corrupt[5].id]
+            expect(wrong.missed and wrong.retired, "missed: wrong ID value leaves the copy to be retired")
+            expect(case.result["lanes"][3].unmatched == 2, "missed: two unmatched blocks")
         expect(case.result["dropped"] == 3, "missed: three formatter blocks dropped")
         for n, blocks in enumerate(absent):
             verdicts = {v.copy.id: v for v in verdicts_of(case, n)}
@@ -282,8 +289,8 @@ def track_end_cycle(track):
     return track.start + track_cycles(len(track.blocks), gaps) + 10 * (track.preamble - 5)
 
 
-def noise():
-    case = Case("noise", 14)
+def noise(rules=top.OLD):
+    case = Case("noise", 14, rules)
     lanes = case.lanes
     start = 2100
 
@@ -389,8 +396,8 @@ def noise():
 
 # rewrite buffer overflow and a full copy store
 
-def overflow():
-    case = Case("overflow", 15)
+def overflow(rules=top.OLD):
+    case = Case("overflow", 15, rules)
     lanes = case.lanes
 
     # lane 2 holds 64 copies with a dead head, so fmt_ready falls until they time out
@@ -416,35 +423,234 @@ def overflow():
     def place(case):
         ends = sorted(block.last_pair_cycle + 42 for plan in lanes
                       for block in plan.tracks[-1].blocks)
-        case.window = (ends[9] + 80, ends[9 + 60] + 20)
+        if case.rules == top.OLD:
+            case.window = (ends[9] + 80, ends[9 + 60] + 20)
+        else:
+            # rw_ready rises while every lane holds one verdict back for a data area. Held longer, lanes
+            # refuse blocks while two verdicts wait, and whether they do depends on when they get their
+            # areas back.
+            case.window = (ends[9] + 80, ends[9 + 51] + 80)
 
     case.prepare.append(place)
 
     def check(case):
         result = case.result
-        expect(result["overflow"] == 16, "overflow: %d no-data headers" % result["overflow"])
         retired = verdicts_of(case, 2)[:66]
         expect([v.copy.id for v in retired] == [b.id for b in hoard], "overflow: hoard order")
         expect(all(v.retired for v in retired), "overflow: hoard timed out")
-        expect(result["max_headers"] >= 60, "overflow: header ring")
         no_data = [v for _, v in result["sent"] if v.no_data]
-        expect(len(no_data) == 16, "overflow: no-data headers")
+        if case.rules == top.OLD:
+            expect(result["overflow"] == 16, "overflow: %d no-data headers" % result["overflow"])
+            expect(result["max_headers"] >= 60, "overflow: header ring")
+            expect(len(no_data) == 16, "overflow: no-data headers")
+            return
+        expect(result["overflow"] == 0 and not no_data, "overflow: every header with data")
+        expect(result["max_held"] == top.DATA_AREAS, "overflow: all areas in use")
+        held_back = set(v.lane for lane in result["lanes"] for v in lane.verdicts if v.waited)
+        expect(held_back == set(range(4)), "overflow: every lane held back, %s" % sorted(held_back))
+        for plan in lanes:
+            verdicts = verdicts_of(case, plan.number)[-blocks:]
+            expect([v.copy.id for v in verdicts] == [b.id for b in plan.tracks[-1].blocks]
+                   and all(v.flagged and not v.missed for v in verdicts),
+                   "overflow: lane %d blocks verified in place" % plan.number)
 
     case.checks.append(check)
     return case
 
 
+# the repaired releases: a bit slip, a false comma, a block lost before the tape, a held-back rewrite stream
+
+# Every copy leads its comma at the pins by 16 ticks, so the next block's copy is already due when a
+# block starts.
+COPY_LEAD = 16 * top.TICK_CYCLES
+SLIP = [1, 0, 1, 1, 0, 1]
+FALSE_COMMA_BIT = 483
+HOLD_END = 3600
+
+
+def five_blocks(case, ids):
+    first = BlockPlan(ids.take(), case.payload())
+    payload = case.payload()
+    return [first] + [BlockPlan(ids.take(), list(payload)) for _ in range(4)]
+
+
+def xor_bytes(block, first=10, last=59, mask=0x55):
+    for position in range(first, last + 1):
+        block.values[position] = block.payload[position - 3] ^ mask
+
+
+def copies_ahead(track):
+    def place(case):
+        for block in track.blocks:
+            block.write_cycle = track.cycles[block.tape.first_bit // 2] - COPY_LEAD
+    return place
+
+
+def framed(case, lane):
+    return [block for _, kind, block in case.events[lane] if kind == "start"]
+
+
+def slip(rules=top.REPAIRED):
+    case = Case("slip", 16, rules)
+    plan = case.lanes[0]
+    plan.distance = 12
+    blocks = five_blocks(case, Ids(0x6000))
+    blocks[1].lead = SLIP
+    xor_bytes(blocks[2])
+    track = TrackPlan(2100, blocks, sigma=1.0)
+    plan.tracks.append(track)
+    case.prepare.append(copies_ahead(track))
+    case.allowed_hazards.add("comma elsewhere")
+
+    def check(case):
+        verdicts = verdicts_of(case, 0)
+        got = [(v.copy.id, v.flagged, v.missed, v.retired) for v in verdicts]
+        expect(got == [(b.id, index == 2, False, False) for index, b in enumerate(blocks)],
+               "slip: verdicts %s" % got)
+        expect(verdicts[2].errored >= 50, "slip: block C errored bytes")
+        expect(case.result["lanes"][0].unmatched == 0, "slip: no unmatched block")
+        starts = framed(case, 0)
+        second = [block.id for block in starts].index(blocks[1].id)
+        cut = starts[second - 1]
+        expect(cut.by_flywheel and cut.early and len(cut.bytes) == 1,
+               "slip: predicted block cut after byte 0")
+        expect([v.copy.id for _, v in case.result["sent"]] == [blocks[2].id], "slip: headers")
+
+    def old_check(case):
+        sent = [v.copy.id for _, v in case.old_result["sent"]]
+        expect(blocks[2].id not in sent, "slip: copy C returned under the old rules")
+
+    case.checks.append(check)
+    case.old_checks.append(old_check)
+    return case
+
+
+def falsecomma(rules=top.REPAIRED):
+    case = Case("falsecomma", 17, rules)
+    plan = case.lanes[0]
+    plan.distance = 12
+    blocks = five_blocks(case, Ids(0x6100))
+    blocks[0].overwrite = {FALSE_COMMA_BIT: code.COMMA_MINUS}
+    xor_bytes(blocks[2])
+    track = TrackPlan(2100, blocks, sigma=1.0)
+    plan.tracks.append(track)
+    case.prepare.append(copies_ahead(track))
+    case.allowed_hazards.add("comma elsewhere")
+
+    def check(case):
+        verdicts = verdicts_of(case, 0)
+        got = [(v.copy.id, v.flagged, v.missed, v.retired) for v in verdicts]
+        expect(got == [(b.id, index < 3, False, False) for index, b in enumerate(blocks)],
+               "falsecomma: verdicts %s" % got)
+        expect(case.result["lanes"][0].unmatched == 1, "falsecomma: real block B unmatched")
+        starts = framed(case, 0)
+        expect(len(starts) == 7 and starts[1].comma and starts[1].id is None and starts[1].early,
+               "falsecomma: false block with an invalid ID")
+        expect(starts[2].id == blocks[1].id and starts[2].copy is None,
+               "falsecomma: real block B unassigned")
+        expect([v.copy.id for _, v in case.result["sent"]] == [b.id for b in blocks[:3]],
+               "falsecomma: headers")
+
+    def old_check(case):
+        verdict = [v for v in case.old_result["lanes"][0].verdicts if v.copy.id == blocks[2].id][0]
+        expect(not verdict.flagged, "falsecomma: copy C flagged under the old rules")
+
+    case.checks.append(check)
+    case.old_checks.append(old_check)
+    return case
+
+
+def lostblock(rules=top.REPAIRED):
+    case = Case("lostblock", 18, rules)
+    plan = case.lanes[0]
+    ids = Ids(0x6200)
+    payload = case.payload()
+    blocks = [BlockPlan(ids.take(), list(payload)) for _ in range(4)]
+    blocks[0].on_tape = False
+    blocks[1].values = {2: (blocks[1].id >> 8) ^ 0x40}
+    plan.tracks.append(TrackPlan(2100, blocks, sigma=1.0))
+
+    def place(case):
+        blocks[0].write_cycle = blocks[1].start_cycle - case.default_age(0) - 320
+
+    case.prepare.append(place)
+
+    def check(case):
+        verdicts = verdicts_of(case, 0)
+        got = [(v.copy.id, v.flagged, v.missed, v.retired) for v in verdicts]
+        expect(got == [(b.id, index < 2, index < 2, index < 2) for index, b in enumerate(blocks)],
+               "lostblock: verdicts %s" % got)
+        expect(case.result["lanes"][0].unmatched == 1, "lostblock: block B unmatched")
+        expect([v.copy.id for _, v in case.result["sent"]] == [b.id for b in blocks[:2]],
+               "lostblock: headers")
+
+    def old_check(case):
+        verdict = case.old_result["lanes"][0].verdicts[0]
+        expect(verdict.copy.id == blocks[0].id and not verdict.flagged,
+               "lostblock: copy A not verified under the old rules")
+
+    case.checks.append(check)
+    case.old_checks.append(old_check)
+    return case
+
+
+def holdback(rules=top.REPAIRED):
+    case = Case("holdback", 19, rules)
+    ids = Ids(0x6300)
+    copies = [[] for _ in case.lanes]
+    for index in range(48):
+        block = BlockPlan(ids.take(), case.payload(), on_tape=False, write_cycle=40 + 16 * index)
+        copies[index % 4].append(block)
+    for plan in case.lanes:
+        plan.distance = 0
+        plan.tracks.append(TrackPlan(0, copies[plan.number], dead=True))
+    case.window = (0, HOLD_END)
+
+    def check(case):
+        result = case.result
+        for plan in case.lanes:
+            verdicts = verdicts_of(case, plan.number)
+            expect([v.copy.id for v in verdicts] == [b.id for b in copies[plan.number]]
+                   and all(v.retired and v.missed for v in verdicts),
+                   "holdback: lane %d time-outs" % plan.number)
+        expect(len(result["sent"]) == 48 and not any(v.no_data for _, v in result["sent"]),
+               "holdback: headers")
+        expect(result["overflow"] == 0, "holdback: overflow")
+        # A lane can take an area after its last copy and keep it unused, so the last copy of a later
+        # lane can wait for rw_ready.
+        for lane in result["lanes"]:
+            early = [v.cycle for v in lane.verdicts[:-1]]
+            expect(max(early) + 400 < HOLD_END,
+                   "holdback: lane %d time-outs before rw_ready rises" % lane.lane)
+        expect(result["sent"][0][0] == HOLD_END + 1, "holdback: first header")
+
+    def old_check(case):
+        no_data = [v.copy.id for _, v in case.old_result["sent"] if v.no_data]
+        expect(len(no_data) == 4, "holdback: old no-data headers %s" % no_data)
+
+    case.checks.append(check)
+    case.old_checks.append(old_check)
+    return case
+
+
 CASES = [workload, gaps, missed, noise, overflow]
+REPAIRED_CASES = [slip, falsecomma, lostblock, holdback]
 
 
 def main(names):
-    os.makedirs(ROOT, exist_ok=True)
-    for factory in CASES:
-        if names and factory.__name__ not in names:
-            continue
-        case = factory()
-        build.run_case(case)
-        build.write_case(case, ROOT)
+    for rules in top.RULES:
+        factories = CASES
+        root = ROOT
+        if rules != top.OLD:
+            factories = CASES + REPAIRED_CASES
+            root = os.path.join(ROOT, rules)
+        os.makedirs(root, exist_ok=True)
+        for factory in factories:
+            if names and factory.__name__ not in names:
+                continue
+            case = factory(rules)
+            build.run_case(case)
+            build.write_case(case, root)
 
 
 if __name__ == "__main__":

@@ -3,10 +3,18 @@ from collections import deque
 LANES = 4
 COPY_SLOTS = 64
 DATA_SLOTS = 44
+DATA_AREAS = 48
+VERDICT_QUEUE = 2
+EXPIRY_CAP = 4094
 HEADER_CAPACITY = 264
 TICK_CYCLES = 64
 TICK_OFFSET = 2044
 DRAIN_CYCLES = 2000
+
+# rule sets: release 1.0 and 1.1, and the repaired releases
+OLD = "old"
+REPAIRED = "repaired"
+RULES = (OLD, REPAIRED)
 
 # nominal delays, only for event times
 DELIVER = 3
@@ -55,6 +63,8 @@ class Verdict:
         self.flagged = flagged
         self.block = block
         self.no_data = False
+        self.waited = False
+        self.area_wait = False
 
     def key(self):
         return (self.lane, self.copy.id, self.copy.serial, self.errored, self.burst,
@@ -64,8 +74,9 @@ class Verdict:
 class LaneCopies:
     """Copy store, assignment, time-out and retirement rules of one lane."""
 
-    def __init__(self, lane, threshold, distance, timing, hazards):
+    def __init__(self, lane, threshold, distance, timing, hazards, rules=OLD):
         self.lane = lane
+        self.repaired = rules == REPAIRED
         self.errored_limit = threshold & 0xFF
         self.burst_limit = (threshold >> 8) & 0xFF
         self.distance = distance & 0xFFF
@@ -78,9 +89,18 @@ class LaneCopies:
         self.unmatched = 0
         self.verdicts = []
         self.current = None
+        # repaired rules: blocks ended before their copy was forwarded, and the lane's data area
+        self.waiting = deque()
+        self.area = True
+        self.area_waits = 0
 
     def held(self):
-        return len(self.store) + self.retiring
+        return len(self.store) + self.retiring + len(self.waiting)
+
+    def expiry(self):
+        if self.repaired:
+            return min(self.distance + 21, EXPIRY_CAP)
+        return self.distance + 21
 
     def age(self, copy, cycle):
         return (tick(cycle, self.timing.tick_offset) - copy.tick) & 0xFFF
@@ -96,6 +116,9 @@ class LaneCopies:
         self.jobs.append(("retire", copy))
 
     def start(self, block, cycle):
+        if self.repaired:
+            self.start_repaired(block, cycle)
+            return
         if self.jobs or (self.job is not None and self.job[0] == "retire"):
             self.hazards.append(("block start during retirement", self.lane, cycle))
         self.current = block
@@ -109,6 +132,9 @@ class LaneCopies:
 
     def byte2(self, block, cycle):
         if block is not self.current:
+            return
+        if self.repaired:
+            self.byte2_repaired(block, cycle)
             return
         if block.id is None:
             if block.copy is None:
@@ -165,20 +191,13 @@ class LaneCopies:
         copy = block.copy
         if copy is None:
             return
+        if self.repaired:
+            self.end_repaired(block, copy, cycle)
+            return
         if block.early:
             self.hazards.append(("assigned block ended early", self.lane, cycle, copy.id))
         assert self.store and self.store[0] is copy
-        missed = not (block.comma or block.matched)
-        if missed:
-            errored = burst = 0
-        else:
-            flags = block.errored(copy.bytes)
-            errored = sum(flags)
-            burst = run = 0
-            for flag in flags:
-                run = run + 1 if flag else 0
-                burst = max(burst, run)
-        flagged = missed or errored > self.errored_limit or burst > self.burst_limit
+        missed, errored, burst, flagged = self.judge(block, copy)
         if self.job is None or self.job[1] is not copy:
             self.hazards.append(("verdict before forwarding", self.lane, cycle))
             self.jobs = deque(job for job in self.jobs if job[1] is not copy)
@@ -192,7 +211,133 @@ class LaneCopies:
         self.verdicts.append(Verdict(self.lane, copy, when + VERDICT_PIPE, errored, burst, missed,
                                      False, flagged, block))
 
+    def judge(self, block, copy):
+        missed = not (block.comma or block.matched)
+        if missed:
+            errored = burst = 0
+        else:
+            flags = block.errored(copy.bytes)
+            errored = sum(flags)
+            burst = run = 0
+            for flag in flags:
+                run = run + 1 if flag else 0
+                burst = max(burst, run)
+        flagged = missed or errored > self.errored_limit or burst > self.burst_limit
+        return missed, errored, burst, flagged
+
+    # repaired rules
+
+    def retiring_now(self):
+        if self.job is not None and self.job[0] == "retire":
+            return True
+        return any(job[0] == "retire" for job in self.jobs)
+
+    def assign(self, block, copy):
+        copy.block = block
+        block.copy = copy
+
+    def start_repaired(self, block, cycle):
+        if self.retiring_now():
+            self.hazards.append(("block start during retirement", self.lane, cycle))
+        self.current = block
+        block.copy = None
+        block.matched = False
+        block.area_waits = None
+        if not (self.store and self.due(self.store[0], cycle)):
+            return
+        # two verdicts waiting for forwarding leave no room for a third
+        if len(self.waiting) >= VERDICT_QUEUE:
+            self.hazards.append(("block start while two verdicts wait", self.lane, cycle))
+            return
+        self.assign(block, self.store[0])
+
+    def byte2_repaired(self, block, cycle):
+        block.area_waits = self.area_waits
+        if block.id is None:
+            if block.copy is None:
+                self.unmatched += 1
+            else:
+                self.jobs.append(("block", block.copy))
+            return
+        match = None
+        for index, copy in enumerate(list(self.store)[:3]):
+            if copy.id == block.id:
+                match = index
+                break
+        if match is not None and block.copy is None and len(self.waiting) >= VERDICT_QUEUE:
+            self.hazards.append(("ID match refused while two verdicts wait", self.lane, cycle))
+            match = None
+        if match is None:
+            # the head copy stays the head copy for a later block
+            if block.copy is not None:
+                block.copy.block = None
+                block.copy = None
+            self.unmatched += 1
+            return
+        if block.copy is not None:
+            block.copy.block = None
+            block.copy = None
+        for _ in range(match):
+            self.retire(self.store.popleft())
+        self.assign(block, self.store[0])
+        block.matched = True
+        self.jobs.append(("block", block.copy))
+
+    def end_repaired(self, block, copy, cycle):
+        # a block that ends before byte 2 is dropped, and its copy stays the head copy
+        if block.byte2_cycle is None:
+            copy.block = None
+            block.copy = None
+            return
+        assert self.store and self.store[0] is copy
+        missed, errored, burst, flagged = self.judge(block, copy)
+        self.store.popleft()
+        verdict = Verdict(self.lane, copy, cycle, errored, burst, missed, False, flagged, block)
+        self.waiting.append(verdict)
+
+    def emit(self, verdict, cycle):
+        verdict.waited = cycle > verdict.cycle
+        if verdict.block is not None:
+            verdict.area_wait = verdict.block.area_waits != self.area_waits
+        verdict.cycle = cycle + VERDICT_PIPE
+        self.verdicts.append(verdict)
+        # a flagged verdict commits the lane's data area
+        if verdict.flagged:
+            self.area = False
+
+    def clock_repaired(self, cycle):
+        job = self.job
+        if job is not None and cycle >= job[3]:
+            kind, copy = job[0], job[1]
+            if kind == "retire":
+                self.retiring -= 1
+                self.emit(Verdict(self.lane, copy, cycle, missed=True, retired=True), cycle)
+                self.job = None
+            elif self.waiting and self.waiting[0].copy is copy:
+                verdict = self.waiting.popleft()
+                if verdict.cycle < cycle and verdict.block.area_waits == self.area_waits:
+                    self.hazards.append(("verdict waits for forwarding", self.lane, cycle))
+                self.emit(verdict, cycle)
+                self.job = None
+        if self.job is None and self.jobs:
+            if self.area:
+                kind, copy = self.jobs.popleft()
+                self.job = (kind, copy, cycle, cycle + self.timing.forward)
+            else:
+                self.area_waits += 1
+                head = self.store[0] if self.store else None
+                if head is not None and head.block is None and self.age(head, cycle) > self.expiry():
+                    self.hazards.append(("time-out while the lane waits for an area", self.lane, cycle))
+        if self.job is None and not self.jobs and self.store:
+            head = self.store[0]
+            if head.block is None and self.age(head, cycle) > self.expiry():
+                self.store.popleft()
+                self.retire(head)
+
     def clock(self, cycle):
+        if self.repaired:
+            self.clock_repaired(cycle)
+            return
         if self.job is not None and self.job[0] == "retire" and cycle >= self.job[3]:
             copy = self.job[1]
             self.retiring -= 1
@@ -270,8 +415,10 @@ class Formatter:
 
 
 class Rewrite:
-    def __init__(self, timing):
+    def __init__(self, timing, rules=OLD):
         self.timing = timing
+        self.repaired = rules == REPAIRED
+        self.free_areas = DATA_AREAS - LANES
         self.headers = deque()
         self.data = deque()
         self.sending = None
@@ -280,11 +427,12 @@ class Rewrite:
         self.sent = []
         self.frees = deque()
         self.max_headers = 0
+        self.last_beat = 0
 
     def verdict(self, verdict):
         if not verdict.flagged:
             return
-        if self.committed < DATA_SLOTS:
+        if self.repaired or self.committed < DATA_SLOTS:
             self.committed += 1
         else:
             verdict.no_data = True
@@ -296,6 +444,7 @@ class Rewrite:
         while self.frees and self.frees[0] <= cycle:
             self.frees.popleft()
             self.committed -= 1
+            self.free_areas += 1
         if not ready:
             return
         if self.headers:
@@ -305,6 +454,7 @@ class Rewrite:
                 self.data.append([verdict, 0])
             return
         if self.data:
+            self.last_beat = cycle
             entry = self.data[0]
             entry[1] += 1
             if entry[1] == 16:
@@ -312,17 +462,19 @@ class Rewrite:
                 self.frees.append(cycle + 1 + self.timing.free_delay)
 
 
-def simulate(beats, lane_events, thresholds, distances, run_cycles, window, timing=None):
+def simulate(beats, lane_events, thresholds, distances, run_cycles, window, timing=None, rules=OLD):
     """Formatter, copy stores, verdicts and rewrite buffer over the whole run.
 
     lane_events[n] is the framer event list of lane n, window is the rw_ready-low
-    cycle range or None.
+    cycle range or None, rules is OLD or REPAIRED.
     """
+    assert rules in RULES
     timing = timing or Timing()
     hazards = []
-    lanes = [LaneCopies(n, thresholds[n], distances[n], timing, hazards) for n in range(LANES)]
+    lanes = [LaneCopies(n, thresholds[n], distances[n], timing, hazards, rules) for n in range(LANES)]
     formatter = Formatter(beats, timing)
-    rewrite = Rewrite(timing)
+    rewrite = Rewrite(timing, rules)
+    max_held = 0
     queues = []
     for n in range(LANES):
         shifted = [(cycle + timing.framer_shift[n], kind, block) for cycle, kind, block in lane_events[n]]
@@ -342,6 +494,15 @@ def simulate(beats, lane_events, thresholds, distances, run_cycles, window, timi
             lanes[head].add(Copy(head, block_id, words, when, tick(when, timing.tick_offset), serial))
             serial += 1
             last_activity = cycle
+        if rules == REPAIRED:
+            # one area a cycle, to the lowest lane without one
+            for lane in lanes:
+                if not lane.area and rewrite.free_areas > 0:
+                    lane.area = True
+                    rewrite.free_areas -= 1
+                    break
+            held_areas = DATA_AREAS - rewrite.free_areas - sum(lane.area for lane in lanes)
+            max_held = max(max_held, held_areas)
         for n, lane in enumerate(lanes):
             queue = queues[n]
             while queue and queue[0][0] <= cycle:
@@ -367,7 +528,7 @@ def simulate(beats, lane_events, thresholds, distances, run_cycles, window, timi
         if rewrite.headers or rewrite.data:
             last_activity = cycle
     for lane in lanes:
-        if lane.store or lane.jobs or lane.job is not None:
+        if lane.store or lane.jobs or lane.job is not None or lane.waiting:
             hazards.append(("copies left at the end", lane.lane, len(lane.store)))
     if formatter.next != len(beats):
         hazards.append(("formatter beats not taken", len(beats) - formatter.next))
@@ -382,6 +543,8 @@ def simulate(beats, lane_events, thresholds, distances, run_cycles, window, timi
         "dropped": formatter.dropped,
         "hazards": hazards,
         "max_headers": rewrite.max_headers,
+        "max_held": max_held,
+        "last_beat": rewrite.last_beat,
     }
 
 

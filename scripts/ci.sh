@@ -32,8 +32,6 @@ placed_views() {
 
 # release 1.0's levels, the bench and the checks of the checkout
 checkout() {
-  step check-runs make --no-print-directory check-runs
-  step check-runs-fails make --no-print-directory check-runs-fails
   step check-power-keys make --no-print-directory check-power-keys
   step check-power-keys-fails make --no-print-directory check-power-keys-fails
   step check-patches make --no-print-directory check-patches
@@ -106,9 +104,12 @@ release_1_2() {
 }
 
 # The unit benches and same-design make every copy again, so they run alone
-# after the groups.
+# after the groups, and the run lists are checked against the copies' benches
+# that they leave.
 copies() {
   step unit-benches make --no-print-directory unit-benches
+  step check-runs make --no-print-directory check-runs
+  step check-runs-fails make --no-print-directory check-runs-fails
   step same-design make --no-print-directory same-design
   step same-design-fails make --no-print-directory same-design-fails
   step lockstep-fails make --no-print-directory lockstep-fails

@@ -100,7 +100,17 @@ compact_tree() {
   copy[3.0]=$folder
 }
 
-# reference tree as the release commit's own copy step made it
+# The repairs of releases 2.1, 1.3 and 3.1 are the checkout's own layers on
+# the copies of releases 2.0 and 1.2, so each reference is its release
+# commit's copy with the checkout's repair.
+repair() {
+  case $1 in
+    2.0) echo repair/release_2_1.patch ;;
+    1.2|3.0) echo repair/release_1_3.patch ;;
+  esac
+}
+
+# reference tree as the release commit's own copy step made it, repaired
 reference() {
   local release=$1
   local folder=$work/reference_$release
@@ -114,6 +124,9 @@ reference() {
       exit 1
     fi
     patch -d "$folder" -p1 --quiet --fuzz=0 --no-backup-if-mismatch < "$folder/$layer"
+  done
+  for layer in $(repair "$release"); do
+    patch -d "$folder" -p1 --quiet --fuzz=0 --no-backup-if-mismatch < "$layer"
   done
 }
 
@@ -159,9 +172,8 @@ compare() {
   done < <(sort -u "$list.reference" "$list.copy")
 }
 
-# A copy's tb/ and tests/ must be the bench that its release's patches make
-# from the checkout's locked bench. Release 1.2 patches no bench file, so it
-# runs release 1.1's.
+# A copy's tb/ and tests/ must be the bench that its release's patches and
+# repair make from the checkout's bench.
 made_bench() {
   local release=$1
   local folder=$work/bench_$release
@@ -169,7 +181,7 @@ made_bench() {
   mkdir -p "$folder"
   rsync -a --exclude /build --exclude /.git ./ "$folder/"
   local layer
-  for layer in $(layers "$release"); do
+  for layer in $(layers "$release") $(repair "$release"); do
     patch -d "$folder" -p1 --quiet --fuzz=0 --no-backup-if-mismatch < "$layer"
   done
 }
@@ -196,14 +208,10 @@ bench() {
   local root=${copy[$release]}
   case $release in
     1.0) echo "1.0  the bench is the checkout's tb/ and tests/" ;;
-    1.1|2.0)
+    *)
       made_bench "$release"
-      same_tree "$release" "$work/bench_$release/tb" "$root/tb" "the checkout's tb/ with $(layers "$release" | sed 's/ / and /')"
+      same_tree "$release" "$work/bench_$release/tb" "$root/tb" "the checkout's tb/ with $(echo $(layers "$release") $(repair "$release") | sed 's/ / and /g')"
       same_tree "$release" tests "$root/tests" "the checkout's tests/"
-      ;;
-    1.2|3.0)
-      same_tree "$release" "${copy[1.1]}/tb" "$root/tb" "release 1.1's copy of tb/ (${copy[1.1]})"
-      same_tree "$release" "${copy[1.1]}/tests" "$root/tests" "release 1.1's copy of tests/ (${copy[1.1]})"
       ;;
   esac
 }

@@ -3,6 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 source scripts/steps.sh build/signoff_logs_grade
+source scripts/pending.sh
 
 # only SIGNOFF PASS counts; OPEN and FAIL are the next work. SIGNOFF_BARS=--release
 # judges every level by the release bars.
@@ -33,6 +34,8 @@ step read_lane_125 signoff_pass signoff/read_lane_125.toml
 step reschen_raw_125 signoff_pass signoff/reschen_raw_125.toml
 step lane-trunks make --no-print-directory grade-lane-trunks
 step top-trunks make --no-print-directory grade-top-trunks
+step lane-trunk-escapes own lane-trunk-escapes make --no-print-directory grade-lane-trunk-escapes
+step top-trunk-escapes own top-trunk-escapes make --no-print-directory grade-top-trunk-escapes
 step scan-shift make --no-print-directory grade-scan-shift
 step reset-xcheck make --no-print-directory grade-reset-xcheck
 step flat-timing make --no-print-directory grade-flat-timing

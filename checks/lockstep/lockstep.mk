@@ -1,23 +1,35 @@
 # release 1.2 against release 1.1, in lockstep on the testbench and by formal equivalence
 LOCKSTEP_BUILD := build/checks/lockstep
-LOCKSTEP_NEW_RTL ?= build/lp12/rtl
+# Release 1.2's RTL as its own patches make it, without release 1.3's
+# repair, which changes the function on purpose
+LOCKSTEP_RELEASE_1_2 := $(LOCKSTEP_BUILD)/release_1_2
+LOCKSTEP_NEW_RTL ?= $(LOCKSTEP_RELEASE_1_2)/rtl
 LOCKSTEP_OLD_RTL ?= build/eco1/src/rtl
 LOCKSTEP_BENCH ?= build/eco1/src/tb
 LOCKSTEP_SEEDS ?= $(shell seq -s ' ' 1 32)
 LOCKSTEP_JOBS ?= 4
 LOCKSTEP_SCRIPTS := checks/lockstep/run.sh checks/lockstep/reference_copy.py checks/lockstep/lockstep_shadow.sv
 
-# The copies of both releases are made by their own targets (eco-src and the
-# release 1.2 copy), so a missing copy fails here instead of being rebuilt.
-.PHONY: lockstep lockstep-fails
-lockstep: $(LOCKSTEP_SCRIPTS)
+# Release 1.1's copy is made by eco-src, so a missing copy fails here
+# instead of being rebuilt. Release 1.2's RTL is made here.
+.PHONY: lockstep lockstep-fails lockstep-src
+lockstep-src:
+	rm -rf $(LOCKSTEP_RELEASE_1_2)
+	mkdir -p $(LOCKSTEP_RELEASE_1_2)
+	cp -r rtl $(LOCKSTEP_RELEASE_1_2)/
+	for layer in eco/release_1_1.patch lp/release_1_2.patch; do \
+	  awk '/^diff --git / { keep = ($$3 ~ /^a\/rtl\//) } keep' $$layer | \
+	    patch -d $(LOCKSTEP_RELEASE_1_2) -p1 --quiet --fuzz=0 --no-backup-if-mismatch || exit 1; \
+	done
+
+lockstep: $(LOCKSTEP_SCRIPTS) lockstep-src
 	LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) bash checks/lockstep/run.sh $(LOCKSTEP_BUILD)/runs \
 	  $(LOCKSTEP_NEW_RTL) $(LOCKSTEP_OLD_RTL) $(LOCKSTEP_BENCH) "$(LOCKSTEP_SEEDS)"
 
 # A copy of the new RTL without the MISSED increment must fail at the first
 # AHB read that returns the count. The missed run reads it.
 LOCKSTEP_BAD := $(LOCKSTEP_BUILD)/fails
-lockstep-fails: $(LOCKSTEP_SCRIPTS)
+lockstep-fails: $(LOCKSTEP_SCRIPTS) lockstep-src
 	rm -rf $(LOCKSTEP_BAD)
 	mkdir -p $(LOCKSTEP_BAD)/rtl
 	cp $(LOCKSTEP_NEW_RTL)/*.sv $(LOCKSTEP_BAD)/rtl/
@@ -44,13 +56,13 @@ LOCKSTEP_FORMAL = mkdir -p $(1) && sed -n '/^module sg13g2_slgcp_1/,/^endmodule/
   --limit $(LOCKSTEP_FORMAL_LIMIT) --depth $(LOCKSTEP_FORMAL_DEPTH) $(3)
 
 .PHONY: lockstep-formal lockstep-formal-fails
-lockstep-formal: $(LOCKSTEP_FORMAL_SCRIPTS)
+lockstep-formal: $(LOCKSTEP_FORMAL_SCRIPTS) lockstep-src
 	rm -rf $(LOCKSTEP_BUILD)/formal
 	$(call LOCKSTEP_FORMAL,$(LOCKSTEP_BUILD)/formal,$(LOCKSTEP_NEW_RTL))
 
 # the proof of lane_counters must fail on the copy without the MISSED increment
 LOCKSTEP_FORMAL_BAD := $(LOCKSTEP_BUILD)/formal_fails
-lockstep-formal-fails: $(LOCKSTEP_FORMAL_SCRIPTS)
+lockstep-formal-fails: $(LOCKSTEP_FORMAL_SCRIPTS) lockstep-src
 	rm -rf $(LOCKSTEP_FORMAL_BAD)
 	mkdir -p $(LOCKSTEP_FORMAL_BAD)/rtl
 	cp $(LOCKSTEP_NEW_RTL)/*.sv $(LOCKSTEP_FORMAL_BAD)/rtl/
