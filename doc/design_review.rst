@@ -391,7 +391,7 @@ Releases 1.0 to 3.0 keep all five.
      - moderate
      - The time-out limit is D + 21, or 4094 when that is larger, so every value of DISTANCE gives a time-out, at age 4095 from 4074 up.
      - ``timeout`` (DISTANCE 4083, 4095, 4074 and 4072) and the unit bench of the lane; both fail on release 1.2's RTL
-   * - G4. Every clock net above the leaf level belongs on Metal4 and Metal5 at double width, and the trunk report accepted single-width Metal2 and Metal3 segments within 20 um of a pin: 870 of them in release 1.3's lane (run F1), up to 17.96 um long.
+   * - G4. Every clock net above the leaf level belongs on Metal4 and Metal5 at double width, and the trunk report accepted single-width Metal2 and Metal3 segments within 20 um of a pin: 878 of them in release 1.3's lane (run F9), up to 17.96 um long, and 696 in release 2.1's (F2), up to 32.84 um.
      - serious
      - None in these releases. The escapes are listed in ``tb/pending``, and the trunk report run with no pin escape admitted (``lane-trunk-escapes``, ``top-trunk-escapes``) fails on them in every release run.
      - ``make lp-lane-trunk-escapes`` and the other levels' targets, which fail as listed

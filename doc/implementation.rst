@@ -1610,3 +1610,16 @@ The slew margin of the route repair was also raised from 35% to 50% in run K4, t
 Run K6 signed off with setup +0.301 ns at slow, hold +0.081 ns at fast, 0.119% of IR drop and 46.868 mW, of which 5.6742 mW is the top's own part (release 1.2's: 5.7147 mW), and flat timing gave +0.266 ns and +0.040 ns, with the lanes' registers 0.15 ns ahead of the top's at slow and 0.03 ns behind at fast.
 The strip's rows are 42.6% used after routing, and the wire is 1,891,628 um against release 1.2's 2,016,106 um.
 
+
+Releases 1.3, 2.1 and 3.1, the repairs
+--------------------------------------
+
+Releases 1.3 and 2.1 are releases 1.2 and 2.0.1 with the repairs of design review findings G1 to G3, built in the same copies with the layers ``repair/release_1_3.patch`` and ``repair/release_2_1.patch``, and release 3.1 is release 3.0's compact top on release 1.3's copy with ``compact/release_3_1.patch`` after release 3.0's patch.
+The RTL changes are small: the copy store's assignment at byte 2 and its drop rule, the verdict's early-end count, the lane's output register, which parks a refused beat for read data, and the rewrite buffer's and output's area rules, order queue and counters.
+Every level was laid out again from its synthesis with its release's floorplan, grid, clock structure and settings, and these flow changes were needed to close them (``runs/repairs.rst``):
+
+* The lane's tree step shares out the loads of any clock buffer over the kit's fanout limit of 8 among new buffers beside it (``lane_cts.tcl``). The tree of the window registers' gated clock had middle levels of no length in release 1.3's first lane, and its root drove 16 leaf buffers.
+* Release 2.1's route repair gets eight passes of legalization, as release 1.2's, and keeps its new cells out of the centre channel's clock window, as release 3.0's (``CHANNEL_KEEPOUT``). Its buffers of long nets had piled into the window, and two nets then jogged over the north lanes' edges on no horizontal track.
+* The final ECO of releases 1.3 and 2.1 sizes up the buffers that drive a pin over the slew limit and puts a ``sg13g2_buf_16`` repeater halfway along a net whose driver is already that size or is no buffer, which the legalizer takes to the nearest row (``slew_eco.tcl`` in release 1.3, ``route_eco.tcl`` in release 2.1). Release 1.3's detailed routes left 18 pins over the limit, the north lanes' ``adc_data`` inputs among them, and release 2.1's one net of 1,750 um round the north lanes.
+* Release 2.1's final ECO repairs setup by sizing, and clocks ``u_rewrite_output/ring_mode`` through two ``sg13g2_dlygate4sd1_1`` (``clock_delay_eco.txt``), with the same cells in front of its scan input. The path from ``rw_ready`` into it missed setup after the routes, with its clock 0.29 ns ahead of the port registers' mean arrival and 2.29 ns to spare on every path from it; one ``sg13g2_dlygate4sd3_1`` took it 0.59 ns past that mean at sign-off, over the port skew limit of 0.5 ns.
+* Release 3.1's final ECO gives a trunk stray that its two rounds of stray repair leave guides on both trunk layers over the gcells beside it across its direction. The root net ``clknet_0_clk`` had stepped 5.48 um onto Metal3 under a TopMetal1 strap's via stack, 21 um from a buffer's input.

@@ -36,13 +36,14 @@ signoff-grade:
 
 # A release's sign-off in a fresh clone of HEAD beside this checkout, with an
 # empty build folder and the release bars: RELEASE = 1.1 (releases 1.0 and
-# 1.1), 2.0, 1.2 or 3.0.
-RELEASE ?= 2.0
+# 1.1), 2.1, 1.3 or 3.1. Releases 1.2, 2.0 and 3.0 are built from their own
+# commits, since HEAD's copies carry the repairs.
+RELEASE ?= 2.1
 FRESH ?= ../reschen-raw-$(RELEASE)
-FRESH_TARGET := $(if $(filter 2.0,$(RELEASE)),signoff-grade,$(if $(filter 1.2,$(RELEASE)),signoff-lp,$(if $(filter 3.0,$(RELEASE)),signoff-compact,signoff)))
+FRESH_TARGET := $(if $(filter 2.1,$(RELEASE)),signoff-grade,$(if $(filter 1.3,$(RELEASE)),signoff-lp,$(if $(filter 3.1,$(RELEASE)),signoff-compact,signoff)))
 .PHONY: fresh-signoff
 fresh-signoff:
-	test "$(RELEASE)" = 1.1 -o "$(RELEASE)" = 2.0 -o "$(RELEASE)" = 1.2 -o "$(RELEASE)" = 3.0
+	test "$(RELEASE)" = 1.1 -o "$(RELEASE)" = 2.1 -o "$(RELEASE)" = 1.3 -o "$(RELEASE)" = 3.1
 	test ! -e $(FRESH)
 	git clone --quiet $(CURDIR) $(FRESH)
 	$(MAKE) --no-print-directory -C $(FRESH) SIGNOFF_BARS=--release $(FRESH_TARGET)

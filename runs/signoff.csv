@@ -15,32 +15,32 @@ read_lane,timed_endpoints,13262
 read_lane,wire_length_um,888534
 read_lane_125,bench_block_cycles,640
 read_lane_125,bench_verify_latency,46
-read_lane_125,cell_area_um2,295838
-read_lane_125,core_area_um2,1.00001e+06
-read_lane_125,die_area_um2,1.02485e+06
+read_lane_125,cell_area_um2,299697
+read_lane_125,core_area_um2,1.00753e+06
+read_lane_125,die_area_um2,1.03244e+06
 read_lane_125,excepted_endpoints,0
 read_lane_125,exceptions,4
-read_lane_125,hold_slack_ns,0.037059
+read_lane_125,hold_slack_ns,0.029421
 read_lane_125,period_ns,8
-read_lane_125,power_mw,16.8387
-read_lane_125,setup_slack_ns,0.257495
-read_lane_125,synth_cells,15822
-read_lane_125,timed_endpoints,13242
-read_lane_125,wire_length_um,907391
+read_lane_125,power_mw,17.0715
+read_lane_125,setup_slack_ns,0.275631
+read_lane_125,synth_cells,16143
+read_lane_125,timed_endpoints,13446
+read_lane_125,wire_length_um,917886
 read_lane_lp,bench_block_cycles,640
 read_lane_lp,bench_verify_latency,45
-read_lane_lp,cell_area_um2,301158
-read_lane_lp,core_area_um2,1.00753e+06
-read_lane_lp,die_area_um2,1.03244e+06
+read_lane_lp,cell_area_um2,304714
+read_lane_lp,core_area_um2,1.01129e+06
+read_lane_lp,die_area_um2,1.03623e+06
 read_lane_lp,excepted_endpoints,0
 read_lane_lp,exceptions,4
-read_lane_lp,hold_slack_ns,0.041133
+read_lane_lp,hold_slack_ns,0.029946
 read_lane_lp,period_ns,8.695
-read_lane_lp,power_mw,10.2986
-read_lane_lp,setup_slack_ns,0.204998
-read_lane_lp,synth_cells,15577
-read_lane_lp,timed_endpoints,13334
-read_lane_lp,wire_length_um,905242
+read_lane_lp,power_mw,10.3894
+read_lane_lp,setup_slack_ns,0.197216
+read_lane_lp,synth_cells,15891
+read_lane_lp,timed_endpoints,13540
+read_lane_lp,wire_length_um,906040
 reschen_raw,bench_block_cycles,640
 reschen_raw,bench_verify_latency,45
 reschen_raw,cell_area_um2,411776
@@ -58,19 +58,19 @@ reschen_raw,timed_endpoints,15322
 reschen_raw,wire_length_um,1.97202e+06
 reschen_raw_125,bench_block_cycles,640
 reschen_raw_125,bench_verify_latency,46
-reschen_raw_125,cell_area_um2,422078
+reschen_raw_125,cell_area_um2,423833
 reschen_raw_125,core_area_um2,6.6796e+06
 reschen_raw_125,die_area_um2,6.74203e+06
 reschen_raw_125,excepted_endpoints,335
 reschen_raw_125,exceptions,15
-reschen_raw_125,hold_slack_ns,0.05247
+reschen_raw_125,hold_slack_ns,0.045408
 reschen_raw_125,max_delays_ns,64
 reschen_raw_125,period_ns,8
-reschen_raw_125,power_mw,96.4698
-reschen_raw_125,setup_slack_ns,0.44118
-reschen_raw_125,synth_cells,19285
-reschen_raw_125,timed_endpoints,15843
-reschen_raw_125,wire_length_um,1.9589e+06
+reschen_raw_125,power_mw,97.9239
+reschen_raw_125,setup_slack_ns,0.263693
+reschen_raw_125,synth_cells,18945
+reschen_raw_125,timed_endpoints,15761
+reschen_raw_125,wire_length_um,1.99242e+06
 reschen_raw_compact,bench_block_cycles,640
 reschen_raw_compact,bench_verify_latency,45
 reschen_raw_compact,cell_area_um2,430846
@@ -103,16 +103,16 @@ reschen_raw_eco1,timed_endpoints,15322
 reschen_raw_eco1,wire_length_um,1.97362e+06
 reschen_raw_lp,bench_block_cycles,640
 reschen_raw_lp,bench_verify_latency,45
-reschen_raw_lp,cell_area_um2,425932
+reschen_raw_lp,cell_area_um2,419125
 reschen_raw_lp,core_area_um2,6.6796e+06
 reschen_raw_lp,die_area_um2,6.74203e+06
 reschen_raw_lp,excepted_endpoints,335
 reschen_raw_lp,exceptions,15
-reschen_raw_lp,hold_slack_ns,0.046582
+reschen_raw_lp,hold_slack_ns,0.047403
 reschen_raw_lp,max_delays_ns,66.085
 reschen_raw_lp,period_ns,8.695
-reschen_raw_lp,power_mw,46.909
-reschen_raw_lp,setup_slack_ns,0.508645
-reschen_raw_lp,synth_cells,18489
-reschen_raw_lp,timed_endpoints,15393
-reschen_raw_lp,wire_length_um,2.01611e+06
+reschen_raw_lp,power_mw,47.1631
+reschen_raw_lp,setup_slack_ns,0.625891
+reschen_raw_lp,synth_cells,17893
+reschen_raw_lp,timed_endpoints,15309
+reschen_raw_lp,wire_length_um,1.96931e+06

@@ -125,8 +125,11 @@ reference() {
     fi
     patch -d "$folder" -p1 --quiet --fuzz=0 --no-backup-if-mismatch < "$folder/$layer"
   done
+  # only the repair's hunks on the files compared here, since its bench and
+  # chapter hunks follow later bench releases than the release commit
   for layer in $(repair "$release"); do
-    patch -d "$folder" -p1 --quiet --fuzz=0 --no-backup-if-mismatch < "$layer"
+    awk '/^diff --git / { keep = ($3 ~ /^a\/(rtl\/|constraints\/|flow\/|doc\/specification\.rst$)/) } keep' "$layer" \
+      | patch -d "$folder" -p1 --quiet --fuzz=0 --no-backup-if-mismatch
   done
 }
 
