@@ -98,13 +98,13 @@ signoff-compact:
 compact-power:
 	python3 scripts/power/own_part.py --top build/signoff/reschen_raw_compact/report.json --lane build/signoff/read_lane_lp/report.json
 
-# The hand-off of release 3.0: release 1.2's hand-off of the copy's lane and
+# The hand-off of release 3.1: release 1.3's hand-off of the copy's lane and
 # the compact top, in build/lp12/build/handoff_compact, and its manifest
-# written again for release 3.0. The manifest and timing excerpt for runs/
-# have names of their own, so that release 1.2's are kept.
+# written again for release 3.1. The manifest and timing excerpt for runs/
+# have names of their own, so that release 1.3's are kept.
 COMPACT_HANDOFF = $(LP)/build/handoff_compact
 COMPACT_MANIFEST = python3 $(LP)/flow/scripts/manifest.py $(COMPACT_HANDOFF) --repository $(CURDIR) \
-  --run '$(COMPACT_HANDOFF_RUN)' --release 3.0 --out $(COMPACT_HANDOFF)/MANIFEST
+  --run '$(COMPACT_HANDOFF_RUN)' --release 3.1 --out $(COMPACT_HANDOFF)/MANIFEST
 .PHONY: compact-handoff compact-handoff-record
 # The lane's trunk report is release 1.2's own target, made by the copy's
 # flow, since the compact flow folder's lane settings would find the copy

@@ -1,6 +1,44 @@
 Release notes
 =============
 
+Releases 1.3, 2.1 and 3.1
+-------------------------
+
+Releases 1.3, 2.1 and 3.1 are releases 1.2, 2.0.1 and 3.0 with the repairs of design review findings G1 to G3, and they replace them for chip integration.
+Releases 1.0 to 3.0 keep the three faults and stay buildable from their own commits; HEAD's copies of releases 1.2 and 2.0 carry the repairs.
+
+What changed
+~~~~~~~~~~~~
+
+* Block assignment: a valid ID that names no copy of the window leaves its block unassigned, even when it took the head copy at its start, and counts it in ``UNMATCHED``.
+* Early ends: a block that a comma ends before its byte 2 is dropped, as one that the track end ends, so a slip of any size leaves the flywheel's block no verdict.
+* The rewrite buffer: every flagged verdict keeps its data in one of 48 areas, a lane that needs an area while all are used is held back, and the top takes read data beats whatever ``vf_ready`` is, with the lane parking a refused beat for them. The no-data bit and ``RW_OVERFLOW`` read 0.
+* The time-out limit is ``D + 21``, or 4094 when that is larger, so every ``DISTANCE`` gives a time-out.
+* The interface chapter, specification, protocol model chapter and reference model state these rules, and close nine rules that the interface left open (register bits outside fields, the reset's first sampled edges, header order, a comma in the cycle of byte 2, equal IDs, waiting verdicts of retired copies, ``RW_STATUS``'s header count, ``UNMATCHED``'s meaning and the held words of the rewrite buffer's banks).
+* The testbench replays the cases of ``tests/cases/repaired`` and has the parts ``slip``, ``falsecomma``, ``lostblock``, ``holdback``, ``assign``, ``areas`` and ``timeout`` in its twelve runs; the unit benches and the Murphi models follow the repaired rules.
+* The flow changes of the implementation chapter, Releases 1.3, 2.1 and 3.1, the repairs.
+
+These are ``repair/release_1_3.patch`` and ``repair/release_2_1.patch`` on the copies of releases 1.2 and 2.0, and ``compact/release_3_1.patch`` on release 3.0's compact flow.
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+* The ports, register map, clocks, modes, budgets, floorplans, outlines, pins, grids, clock structures and library grade of releases 1.2, 2.0.1 and 3.0.
+* The sign-off configurations and their locked limits: ``read_lane_lp`` and ``reschen_raw_lp`` for release 1.3, ``read_lane_125`` and ``reschen_raw_125`` for release 2.1, and ``read_lane_lp`` and ``reschen_raw_compact`` for release 3.1.
+
+Levels and runs
+~~~~~~~~~~~~~~~
+
+Every level was laid out again from its synthesis (``runs/repairs.rst``): release 1.3's lane in run F9 and top in F16, release 2.1's lane in F2 and top in F17, and release 3.1's compact top in F19 on F9.
+Each signed off with ``--record``, and the own checks passed on each, the trunk reports without pin escapes failing as ``tb/pending`` lists; the figures are in the README.
+No release run was made in a fresh clone.
+
+What is open
+~~~~~~~~~~~~
+
+* The clock trunks' pin escapes on Metal2 and Metal3 at single width (design review, G4), listed in ``tb/pending``.
+* The verify latency behind copies that wait, 190 cycles at 8.695 ns and 191 at 8.0 ns in the measurement run ``waiting`` (design review, G5).
+
 Release 3.0
 -----------
 

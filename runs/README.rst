@@ -908,5 +908,115 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 301,158 / 430,846
      - :doc:`compact_3_0`
+   * - F1
+     - ``read_lane``
+     - release 1.3, from synthesis on the repaired RTL; sign-off failed ``electrical`` on the root of ``u_store/window_clk`` driving 16 leaf buffers, and ``design`` on the bench's 19 runs (at most 12)
+     - +0.243 (flow)
+     - 0
+     - +0.029 (fast, flow)
+     - 
+     - 0
+     - 
+     - :doc:`repairs`
+   * - F2
+     - ``read_lane``
+     - release 2.1 at 8.0 ns, from synthesis; ``read_lane_125`` SIGNOFF PASS with ``--record``, 17.072 mW
+     - +0.276 (sign-off)
+     - 0
+     - +0.029 (fast, sign-off)
+     - 
+     - 0 (sign-off)
+     - 299,697
+     - :doc:`repairs`
+   * - F4
+     - ``reschen_raw``
+     - release 2.1 on F2; the route repair stopped four times on ``DPL-0036``, its buffers of long nets in the centre channel's window
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`repairs`
+   * - F6
+     - ``reschen_raw``
+     - F4 with eight passes of the route repair: through after six, then 6 units of overflow beside the window, against 4 let through
+     - 
+     - 
+     - 
+     - 6
+     - 
+     - 
+     - :doc:`repairs`
+   * - F7
+     - ``reschen_raw``
+     - F6 with the window closed to the repair's new cells: no overflow; the final report -0.169 ns from ``rw_ready`` into ``ring_mode``
+     - -0.169 (flow)
+     - -0.17
+     - +0.057 (fast, flow)
+     - 0
+     - 
+     - 
+     - :doc:`repairs`
+   * - F12, F13
+     - ``reschen_raw``
+     - F7's final ECO with setup sizing (-0.232 ns), then with a ``sg13g2_dlygate4sd3_1`` on ``ring_mode``'s clock (+0.374 ns, one pin at 1.06 ns of transition, and the port skew limit broken by 0.093 ns at sign-off)
+     - +0.374 (flow)
+     - 0
+     - +0.029 (fast, flow)
+     - 
+     - 
+     - 
+     - :doc:`repairs`
+   * - F14, F15, F17
+     - ``reschen_raw``
+     - the final ECO with a repeater on the slew miss of a ``sg13g2_buf_16`` (F15: one for the net) and two ``sg13g2_dlygate4sd1_1`` on ``ring_mode`` (F17); ``reschen_raw_125`` SIGNOFF PASS with ``--record``
+     - @GSO@
+     - 0
+     - @GSOH@
+     - 
+     - 0 (sign-off)
+     - @GCELL@
+     - :doc:`repairs`
+   * - F5, F8
+     - ``reschen_raw``
+     - release 3.1's compact top on F1: the trunk report failed on a 5.48 um Metal3 jog of ``clknet_0_clk``; F8's final ECO with guides beside the stray left none
+     - +0.069 (flow)
+     - 0
+     - +0.074 (fast, flow)
+     - 
+     - 
+     - 
+     - :doc:`repairs`
+   * - F9
+     - ``read_lane``
+     - F1 from its tree, with a clock buffer's loads over the fanout limit shared among new buffers; ``read_lane_lp`` SIGNOFF PASS with ``--record``, 10.389 mW
+     - +0.197 (sign-off)
+     - 0
+     - +0.030 (fast, sign-off)
+     - 
+     - 0 (sign-off)
+     - 304,714
+     - :doc:`repairs`
+   * - F10, F16
+     - ``reschen_raw``
+     - release 1.3's top on F9; the routes left 18 pins over the transition limit, and F16's final ECO sizes their drivers and puts repeaters on three nets; ``reschen_raw_lp`` SIGNOFF PASS with ``--record``
+     - @LSO@
+     - 0
+     - @LSOH@
+     - 
+     - 0 (sign-off)
+     - @LCELL@
+     - :doc:`repairs`
+   * - F11, F18, F19, F20
+     - ``reschen_raw``
+     - release 3.1's compact top on F9; F18's final ECO left a trunk stray off its guides and F19's none; flat timing on F19 read -0.014 ns on ``u_lane2``'s outputs, and F20's ECO sizes setup to 0.2 ns on the lanes' views; ``reschen_raw_compact`` @CVERD@
+     - @CSO@
+     - 0
+     - @CSOH@
+     - 
+     - 0 (sign-off)
+     - @CCELL@
+     - :doc:`repairs`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.

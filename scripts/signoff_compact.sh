@@ -6,7 +6,7 @@ source scripts/steps.sh build/signoff_logs_compact
 source scripts/pending.sh
 
 # Release 1.0's top, the start of the frozen comparison, builds beside
-# release 1.2's lane; the compact top follows once the lane is current.
+# release 1.3's lane; the compact top follows once the lane is current.
 build_all() {
   make --no-print-directory top-final > build/signoff_logs_compact/release_1_0.log 2>&1 &
   local release=$!
@@ -20,12 +20,13 @@ build_all() {
 }
 
 # The lane's database, DEF, netlists, parasitics and views must be run
-# LR5's, byte for byte: each handed-off file by the hash in LR5's hand-off
-# manifest, the others by hashes of LR5's build typed in here. A SPEF
-# carries the time of its extraction, so its *DATE line is left out.
-lane_l5() {
+# F9's, byte for byte: each handed-off file by the hash in release 1.3's
+# hand-off manifest of F9 and F16, the others by hashes of F9's build typed
+# in here. A SPEF carries the time of its extraction, so its *DATE line is
+# left out.
+lane_f9() {
   local lane=build/lp12/build/flow/read_lane manifest=runs/lp_handoff_manifest.txt failures=0 file expected actual
-  grep -q '^run LR5$' "$manifest" || { echo "$manifest is not run LR5's"; return 1; }
+  grep -q '^run F9, F16$' "$manifest" || { echo "$manifest is not the hand-off of runs F9 and F16"; return 1; }
   while read -r file expected; do
     if [[ $expected == read_lane/* ]]; then
       expected=$(awk -v name="$expected" '$3 == name { print $1 }' "$manifest")
@@ -38,19 +39,19 @@ lane_l5() {
       actual=$(sha256sum < "$lane/$file" | cut -d' ' -f1)
     fi
     if [ -z "$expected" ] || [ "$expected" != "$actual" ]; then
-      echo "$lane/$file differs from LR5's"
+      echo "$lane/$file differs from F9's"
       failures=$((failures + 1))
     else
-      echo "$lane/$file equals LR5's"
+      echo "$lane/$file equals F9's"
     fi
   done <<'END'
-1_synth.v 51148bd9c1fed7d8b08f543009191cbfe97e762171dd37a2df12ec1b332d5dd2
+1_synth.v bf08f37936a33d2469e4f7ad4316bb502614cac219ba6991db738d61be7c5299
 6_final.odb read_lane/read_lane.odb
 6_final.def read_lane/read_lane.def
 6_final.v read_lane/read_lane.physical.v
-6_final_slow.spef aa446611c093df550630cb1cca49f2849a521465f44e2ebf8d47aa44a5f6f6aa
-6_final.spef 753875a7b39b44c30ef08cdcb9f7f3f81fe14d9dc9a05879487de3064d7575eb
-6_final_fast.spef 407ea096c38ad35ce8beadb95fe584d61bfa4a374df832f7d7fd2a2055c6a320
+6_final_slow.spef 844f9ddc6304243cb5f352aac6e405bcb74ab23f97872098ad2012ba3068e20e
+6_final.spef 06ecd8952f5786b1bb2832fd4283728506c789d8e5a03c17a89eb983e97f4267
+6_final_fast.spef 9beeae88e40310eb67e5bf744026332d3664416c0cc12d192998d09627c15dd9
 read_lane_routed.lef read_lane/read_lane.lef
 read_lane_routed_slow.lib read_lane/read_lane_slow.lib
 read_lane_routed_typ.lib read_lane/read_lane_typ.lib
@@ -72,26 +73,26 @@ sys.exit(0 if signed == actual else 1)
 END
 }
 
-# Every lane file of release 3.0's hand-off, netlists included, is in LR5's
-# hand-off with the same hash. The GDS and the SPEF carry the time at which
-# they were written, so they are left out here; lane_l5 compares the SPEF
-# without it.
-lane_handoff_l5() {
+# Every lane file of release 3.1's hand-off, netlists included, is in release
+# 1.3's hand-off with the same hash. The GDS and the SPEF carry the time at
+# which they were written, so they are left out here; lane_f9 compares the
+# SPEF without it.
+lane_handoff_f9() {
   local manifest=build/lp12/build/handoff_compact/MANIFEST
   local entries missing
   entries=$(grep ' read_lane/' "$manifest" | grep -cEv '\.(gds|spef)$') || { echo "$manifest lists no lane file"; return 1; }
   missing=$(grep ' read_lane/' "$manifest" | grep -Ev '\.(gds|spef)$' | awk '{ print $1, $3 }' \
     | grep -vxFf <(awk '{ print $1, $3 }' runs/lp_handoff_manifest.txt))
   if [ -n "$missing" ]; then
-    echo "lane files of $manifest that LR5's hand-off does not hold:"
+    echo "lane files of $manifest that release 1.3's hand-off does not hold:"
     echo "$missing"
     return 1
   fi
-  echo "the $entries lane files of $manifest equal LR5's"
+  echo "the $entries lane files of $manifest equal release 1.3's hand-off"
 }
 
 step build build_all
-step lane-l5 lane_l5
+step lane-f9 lane_f9
 step read_lane_lp signoff_release read_lane_lp
 step lane-gds lane_gds
 step reschen_raw_compact signoff_release reschen_raw_compact
@@ -105,7 +106,7 @@ step flat-timing make --no-print-directory compact-flat-timing
 step level-checks make --no-print-directory compact-level-checks
 step power make --no-print-directory compact-power
 step handoff make --no-print-directory compact-handoff
-step lane-handoff-l5 lane_handoff_l5
+step lane-handoff-f9 lane_handoff_f9
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
