@@ -98,7 +98,7 @@ step lane-gds lane_gds
 step reschen_raw_compact signoff_release reschen_raw_compact
 step floorplan make --no-print-directory compact-floorplan-check
 step strip make --no-print-directory compact-strip-utilization
-step top-trunks make --no-print-directory compact-top-trunks
+step top-trunks own compact-top-trunks make --no-print-directory compact-top-trunks
 step top-trunk-escapes own top-trunk-escapes make --no-print-directory compact-top-trunk-escapes
 step scan-shift make --no-print-directory compact-scan-shift
 step reset-xcheck make --no-print-directory compact-reset-xcheck

@@ -31,20 +31,20 @@ The [run table](runs/README.rst) links each run to its record; the release notes
 
 | target | 1.3, 115 MHz | 2.1, 125 MHz | 3.1, 115 MHz |
 |---|---|---|---|
-| setup at slow_1p08V_125C, aged derates | lane +0.197, top @LPSETUP@, flat +0.615 ns | lane +0.276, top @GSETUP@, flat +0.277 ns | lane as in 1.3, top @CSETUP@, flat @CFLATS@ ns |
-| hold at slow and fast | lane +0.030, top @LPHOLD@, flat +0.028 ns, at fast | lane +0.029, top @GHOLD@, flat +0.032 ns, at fast | lane as in 1.3, top @CHOLD@, flat @CFLATH@ ns, at fast |
+| setup at slow_1p08V_125C, aged derates | lane +0.197, top +0.626, flat +0.615 ns | lane +0.276, top +0.264, flat +0.277 ns | lane as in 1.3, top @CSETUP@, flat @CFLATS@ ns |
+| hold at slow and fast | lane +0.030, top +0.047, flat +0.028 ns, at fast | lane +0.029, top +0.045, flat +0.032 ns, at fast | lane as in 1.3, top @CHOLD@, flat @CFLATH@ ns, at fast |
 | `hclk` 50 MHz, scan shift 25 MHz | met in sign-off, 4 lane and 20 top chains shifted | the same | met in sign-off, 20 top chains shifted |
 | transition limits, 0.9 ns data and 0.5 ns clock | met at every corner | met at every corner | met at every corner |
 | one block per 640 cycles | 640 cycles | 640 cycles at 8.0 ns | 640 cycles |
-| verify latency at most 50 cycles | @LPLAT@ cycles worst; a miss behind copies that wait (below) | @GLAT@ cycles worst at 8.0 ns; the same miss | as in 1.3 |
-| utilization 56%, near square | @LPUTIL@ | @GUTIL@ | the lane of 1.3; the strip's rows @CSTRIP@ |
+| verify latency at most 50 cycles | 45 cycles worst; a miss behind copies that wait (below) | 46 cycles worst at 8.0 ns; the same miss | as in 1.3 |
+| utilization 56%, near square | lane 56.1% placed, 59.8% routed | @GUTIL@ | the lane of 1.3; the strip's rows @CSTRIP@ |
 | top near 1.6:1 (3.1: the slot, 2,052.48 um wide, at most 2,750 um high), channels at most 35 um, release 1.0's pins | 2,052.48 x 3,284.82 um, `frozen` passes on ports, pins, pin order and outline, level checks pass | the same | 2,052.48 x 2,748.06 um in 723 rows, `frozen` passes on ports and pin order, level checks pass |
-| IR drop, 1.5% in each level | @LPIR@ | @GIR@ | @CIR@ |
+| IR drop, 1.5% in each level | lane 0.06%, top 0.12% | lane 0.07%, top 0.13% | @CIR@ |
 | trunks on Metal4 and Metal5 at double width | a miss: pin escapes at 0.20 um on Metal2 and Metal3, 878 in the lane and 619 at the top (below); every segment on Metal4 and Metal5 at 0.40 um or more | the same miss, 696 and 525 | the same miss at the top, @CESC@ |
 | die area goals, lane 1,038,000 um2 and top 6,880,000 um2 (5,650,000 um2 for 3.1) | lane 1,036,230 um2, top 6,742,027 um2 | lane 1,032,440 um2, top 6,742,027 um2 | top 5,640,338 um2 |
-| power on the `workload` run | lane 10.389 mW against 12.68, top @LPPOW@ against 71.43, own part @LPOWN@ against 20.69 | no target | top @CPOW@, not a target |
+| power on the `workload` run | lane 10.389 mW against 12.68, top 47.163 mW against 71.43, own part 5.6054 mW against 20.69 | no target | top @CPOW@, not a target |
 | function | the repaired rules, every bench run passes; the reference model's cases and the unit benches | the same at 8.0 ns | 1.3's RTL and bench (`make same-design`) |
-| mutants, 26 of 30 and 14 of 20 | @LPMUT@ | @GMUT@ | as in 1.3 |
+| mutants, 26 of 30 and 14 of 20 | lane 26 and 19, top 29 and 20 | lane 29 and 20, top 28 and 20 | as in 1.3 |
 | other sign-off checks | pass at both levels | pass at both levels | pass |
 
 ## What is open
