@@ -960,7 +960,7 @@ Hold, overflow and DRC are not measured before routing.
      - :doc:`repairs`
    * - F12, F13
      - ``reschen_raw``
-     - F7's final ECO with setup sizing (-0.232 ns), then with a ``sg13g2_dlygate4sd3_1`` on ``ring_mode``'s clock (+0.374 ns, one pin at 1.06 ns of transition, and the port skew limit broken by 0.093 ns at sign-off)
+     - F7's final ECO with setup sizing (-0.232 ns), then with a ``sg13g2_dlygate4sd3_1`` on ``ring_mode``'s clock (+0.374 ns, one pin at 1.06 ns of transition)
      - +0.374 (flow)
      - 0
      - +0.029 (fast, flow)
@@ -970,13 +970,13 @@ Hold, overflow and DRC are not measured before routing.
      - :doc:`repairs`
    * - F14, F15, F17
      - ``reschen_raw``
-     - the final ECO with a repeater on the slew miss of a ``sg13g2_buf_16`` (F15: one for the net) and two ``sg13g2_dlygate4sd1_1`` on ``ring_mode`` (F17); ``reschen_raw_125`` SIGNOFF PASS with ``--record``
-     - @GSO@
+     - the final ECO with a repeater on the slew miss of a ``sg13g2_buf_16`` (F15: one for the net, whose sign-off failed the port skew limit on ``ring_mode``'s clock by 0.093 ns) and two ``sg13g2_dlygate4sd1_1`` on ``ring_mode`` (F17); ``reschen_raw_125`` SIGNOFF PASS with ``--record``
+     - +0.264 (sign-off)
      - 0
-     - @GSOH@
+     - +0.045 (fast, sign-off)
      - 
      - 0 (sign-off)
-     - @GCELL@
+     - 423,830
      - :doc:`repairs`
    * - F5, F8
      - ``reschen_raw``
@@ -1001,16 +1001,16 @@ Hold, overflow and DRC are not measured before routing.
    * - F10, F16
      - ``reschen_raw``
      - release 1.3's top on F9; the routes left 18 pins over the transition limit, and F16's final ECO sizes their drivers and puts repeaters on three nets; ``reschen_raw_lp`` SIGNOFF PASS with ``--record``
-     - @LSO@
+     - +0.626 (sign-off)
      - 0
-     - @LSOH@
+     - +0.047 (fast, sign-off)
      - 
      - 0 (sign-off)
-     - @LCELL@
+     - 419,125
      - :doc:`repairs`
    * - F11, F18, F19, F20
      - ``reschen_raw``
-     - release 3.1's compact top on F9; F18's final ECO left a trunk stray off its guides and F19's none; flat timing on F19 read -0.014 ns on ``u_lane2``'s outputs, and F20's ECO sizes setup to 0.2 ns on the lanes' views; ``reschen_raw_compact`` @CVERD@
+     - release 3.1's compact top on F9; F18's final ECO left a trunk stray off its guides and F19's none; flat timing on F19 read -0.014 ns on ``u_lane2``'s outputs, F20's ECO sizes setup to 0.2 ns on the lanes' views, and F20 and F21 leave one trunk stray (listed); ``reschen_raw_compact`` @CVERD@
      - @CSO@
      - 0
      - @CSOH@

@@ -22,7 +22,7 @@ The lane's tree step now shares out any clock buffer's loads over the fanout lim
 F2's tree had no such driver and was kept.
 The first attempt of F9 stopped in the final stage, since the new buffers and their nets had the same names, which made the SPEF's nodes read as pins (``STA-1652 ... pin clkbuf_0_u_store_window_clk_split_1:93 not found``); the nets are now named ``clknet_..._split_N``.
 
-Both lanes signed off with ``--record``: ``read_lane_lp`` on F9 at +0.197 ns and +0.030 ns, 10.389 mW, and ``read_lane_125`` on F2 at +0.276 ns and +0.029 ns, 17.072 mW, every check passing.
+Both lanes signed off with ``--record``, every check passing (Sign-off below).
 Their trunk reports pass, and the report without pin escapes fails as listed: 878 segments on Metal2 and Metal3 (2,500.4 um, up to 17.96 um long) in F9 and 696 (1,934.7 um, up to 32.84 um) in F2.
 
 Release 2.1's top
@@ -47,12 +47,28 @@ Setup sizing in the final ECO (F12) changed one cell and left -0.232 ns.
 Run F13 put a ``sg13g2_dlygate4sd3_1`` on the register's clock pin and another in front of its scan input, named in ``flow/reschen_raw/clock_delay_eco.txt``, with the hold repair after them: +0.374 ns.
 F13 left one pin over the transition limit, ``place12479/A`` at 1.06 ns, on a 1,750 um net from the strip round the north lanes that a ``sg13g2_buf_16`` of the route repair drives, which sizing cannot help.
 The final ECO now puts a repeater of the same size halfway along such a net, which the legalizer takes to the nearest row (F14 put two, one for each of the net's two pins over the limit, and run F15 one for the net).
+F15's sign-off failed one item:
+
+::
+
+   fail port_skew/func/slow_1p08V_125C/clk: 0.59284 ns (at most 0.5), u_rewrite_output/ring_mode$_DFF_PN0_/CLK at 3.375, mean 2.782; 1 of 221 port registers over
+
+``ring_mode`` captures a port's path, and the delay cell took its clock from 0.29 ns ahead of the port registers' mean to 0.59 ns behind it, where the flow had estimated 0.54 ns for the cell.
+Run F17 clocks it through two ``sg13g2_dlygate4sd1_1`` instead, and closed at +0.217 ns in the flow, on the same path, and at +0.264 ns in sign-off.
 
 Release 1.3's and 3.1's tops
 ----------------------------
 
 Run F3 built release 1.3's top on F1, and run F5 release 3.1's compact top, both closed in the flow, and both were built again on F9 as runs F10 and F11.
-F10 closed at +0.628 ns and +0.032 ns in the flow.
+
+F10's detailed routes left 18 pins over the transition limit at slow, up to 1.28 ns, on nets that the route repair had left within the limit on their global routes:
+
+::
+
+   place12431/A                            0.90    1.28   -0.38 (VIOLATED)
+   u_lane2/adc_data[2]                     0.90    1.19   -0.29 (VIOLATED)
+
+Release 1.2's final ECO repairs hold alone, so run F16 gave release 1.3's final ECO the compact top's repair of them (``slew_eco.tcl``): seven drivers sized up in its first step and three in its second, and repeaters on three nets whose drivers could not be sized, with no pin left over the limit.
 
 F5's trunk report failed on one segment:
 
@@ -61,6 +77,98 @@ F5's trunk report failed on one segment:
    trunks: clknet_0_clk has a segment on Metal3 at 1250.30 2358.20
 
 The final ECO draws the trunk-rule nets anew, and its two rounds of stray repair left a 5.48 um Metal3 jog of the root net ``clknet_0_clk``, 21 um from ``clkbuf_1_1_0_clk``'s input, just beyond the 20 um of a pin escape.
-Its Metal5 track beside the clock buffers' row passes a TopMetal1 VSS strap whose via stack to the rails stands at 7.56 um pitch, and the net stepped under it.
-The compact top's final ECO (``compact/release_3_1.patch``) now gives a stray that those rounds leave guides on both trunk layers over the gcells beside it across its direction, and draws it anew: run F8, on F5's routed database, left no stray after one such round, at +0.069 ns and +0.074 ns in the flow.
-F11 is the compact top again from its floorplan on F9, with the same flow as F8.
+Its Metal5 track along the clock buffers' row passes over a VSS rail where a TopMetal1 strap's via stack to the rails stands, and the net stepped under it on Metal3.
+The compact top's final ECO (``compact/release_3_1.patch``) now gives a stray that those rounds leave guides on both trunk layers over the gcells beside it across its direction, and draws it anew: run F8, on F5's routed database, left no stray after one such round.
+F11 built the compact top again on F9, and its final stage ran again with each change of the ECO (F18 to F21):
+
+.. list-table:: the compact top's final stage on F11 (flow's figures, ns)
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup
+     - hold
+     - trunk strays left
+     - flat setup
+   * - F18
+     - release 1.3's slew repair added (none to repair)
+     - +0.079
+     - +0.075
+     - 1, off its net's guides, so that the rounds beside it added none
+     -
+   * - F19
+     - the guide nearest to a stray that no guide holds
+     - +0.079
+     - +0.075
+     - 0
+     - -0.014
+   * - F20
+     - setup sized to 0.2 ns on the lanes' views
+     - +0.149
+     - +0.075
+     - 1
+     -
+   * - F21
+     - four rounds with guides beside a stray
+     - +0.149
+     - +0.075
+     - 1
+     - +0.104
+
+F19's flat timing read ``u_lane2``'s ``vf_valid`` into the rewrite output at -0.014 ns, against +0.079 ns with the lane's view, through a chain of ``sg13g2_buf_1`` of fanout 8; sizing setup to 0.2 ns on the views closed it.
+F20 and F21 left one stray of ``clknet_0_u_rewrite_buffer/pending_clk[5]``, a 5.00 um Metal3 jog at 1306.46 2355.26 um where the net's Metal5 track passes over a VDD rail's via stack under a TopMetal1 strap, through four rounds with guides beside it.
+It stands in ``tb/pending`` (``compact-top-trunks``), and F21 is release 3.1's top.
+
+Sign-off
+--------
+
+.. list-table:: sign-off with ``--record`` (slow setup, fast hold, ns)
+   :header-rows: 1
+
+   * - level
+     - run
+     - setup
+     - hold
+     - IR drop
+     - power
+     - mutants (all, control)
+   * - ``read_lane_lp``
+     - F9
+     - +0.197
+     - +0.030
+     - 0.06%
+     - 10.389 mW
+     - 26 of 30, 19 of 20
+   * - ``reschen_raw_lp``
+     - F16
+     - +0.626
+     - +0.047
+     - 0.12%
+     - 47.163 mW, own part 5.6054 mW
+     - 29 of 30, 20 of 20
+   * - ``read_lane_125``
+     - F2
+     - +0.276
+     - +0.029
+     - 0.07%
+     - 17.072 mW
+     - 29 of 30, 20 of 20
+   * - ``reschen_raw_125``
+     - F17
+     - +0.264
+     - +0.045
+     - 0.13%
+     - 97.924 mW
+     - 28 of 30, 20 of 20
+   * - ``reschen_raw_compact``
+     - F21
+     - @CSO@
+     - @CSOH@
+     - @CIRR@
+     - @CPOWR@
+     - @CMUT@
+
+Each was run again with the final bench, whose part ``timeout`` was timed to the lanes' tick after the top's draws had left bit 1 of a lane's ``DISTANCE`` stuck at 0 in ``D + 21``; that mutant, drawn in ``u_lane2``, still survives, since only lane 3 has a limit below the cap (verification chapter of the copies).
+The own checks passed on each level: the trunk reports (but F21's, listed), the scan shift through every chain, the four-state reset run, flat timing (+0.615 and +0.028 ns for release 1.3, +0.277 and +0.032 ns for release 2.1, +0.104 and +0.025 ns for release 3.1), the level checks and release 1.3's own power.
+The trunk reports without pin escapes fail as listed.
+No fresh-clone release run was made of these releases.

@@ -19,14 +19,14 @@ Releases 1.0 to 3.0 carry three faults that releases 1.3, 2.1 and 3.1 mend (desi
 | 1.2 | 1.1's function with clock gates, 115 MHz | `b303691`, records `ed84d4e` | `read_lane_lp`, `reschen_raw_lp` | SIGNOFF PASS under `--release` (LR5) | LR5, of `b303691` |
 | 2.0, 2.0.1 | 125 MHz speed grade of 1.1, and its layouts with a stronger testbench | `393bc36`, `a32ea83` | `read_lane_125`, `reschen_raw_125` | 2.0.1: SIGNOFF PASS under `--release` (H9, H12) | H12, of `22a08ae` |
 | 3.0 | 1.2 in the controller's slot of 2,052.48 x 2,748.06 um, on 1.2's lane | `cabfbb5`, records `fb008dd` | `read_lane_lp`, `reschen_raw_compact` | SIGNOFF PASS under `--release` (K6, KR2) | KR2, of `cabfbb5` |
-| 1.3 | 1.2 with the repairs, 115 MHz | this commit | `read_lane_lp`, `reschen_raw_lp` | SIGNOFF PASS (F9, F16) | none |
-| 2.1 | 2.0.1 with the repairs, 125 MHz | this commit | `read_lane_125`, `reschen_raw_125` | SIGNOFF PASS (F2, F17) | none |
-| 3.1 | 3.0 with the repairs, on 1.3's lane | this commit | `read_lane_lp`, `reschen_raw_compact` | SIGNOFF PASS (F9, F18) | none |
+| 1.3 | 1.2 with the repairs, 115 MHz | `6bdb46b` | `read_lane_lp`, `reschen_raw_lp` | SIGNOFF PASS (F9, F16) | none |
+| 2.1 | 2.0.1 with the repairs, 125 MHz | `6bdb46b` | `read_lane_125`, `reschen_raw_125` | SIGNOFF PASS (F2, F17) | none |
+| 3.1 | 3.0 with the repairs, on 1.3's lane | `6bdb46b` | `read_lane_lp`, `reschen_raw_compact` | @CVERDICT@ (F9, F21) | none |
 
 ## Targets and results
 
 Chip integration takes release 1.3 at 115 MHz, 2.1 at 125 MHz, or 3.1 at 115 MHz in the later controller's slot.
-The figures are from the sign-off runs of the lanes F9 and F2 and the tops F16, F17 and F18 with `--record`, and from the own checks on them ([repaired releases](runs/repairs.rst)).
+The figures are from the sign-off runs of the lanes F9 and F2 and the tops F16, F17 and F21 with `--record`, and from the own checks on them ([repaired releases](runs/repairs.rst)).
 The [run table](runs/README.rst) links each run to its record; the release notes keep the figures of the earlier releases.
 
 | target | 1.3, 115 MHz | 2.1, 125 MHz | 3.1, 115 MHz |
@@ -51,7 +51,9 @@ The [run table](runs/README.rst) links each run to its record; the release notes
 
 - Clock trunks: the requirements put every clock net above the leaf level on Metal4 and Metal5 at twice minimum width, and the trunks leave their buffers' pins on Metal2 and Metal3 at 0.20 um, up to 32.84 um long. The trunk report admits a segment within 20 um of a pin; run with no pin escape admitted (`make lp-lane-trunk-escapes` and the other levels' targets) it fails, as `tb/pending` lists under `lane-trunk-escapes` and `top-trunk-escapes` with each level's figures.
 - Verify latency: the 50-cycle bound holds only while at most three copies wait ahead of a block in its lane at its byte 2 (interface chapter, Verify latency). A block read behind nine copies that time out together came 190 cycles after its last sample pair at 8.695 ns and 191 at 8.0 ns (`+test=waiting`, a measurement outside the sign-off runs).
-- No fresh-clone release run was made of releases 1.3, 2.1 and 3.1, and their levels were built in one folder, the tops' final stages run again after fixes (runs F16, F17 and F18).
+- No fresh-clone release run was made of releases 1.3, 2.1 and 3.1, and their levels were built in one folder, the tops' final stages run again after fixes (runs F16, F17 and F21).
+- Release 3.1's top keeps one trunk segment off Metal4 and Metal5 beyond a pin escape, a 5.00 um Metal3 jog of `clknet_0_u_rewrite_buffer/pending_clk[5]` under a TopMetal1 strap's via stack, so its trunk report fails (`compact-top-trunks` in `tb/pending`).
+- The tops' mutant draws leave bit 1 of `u_lane2`'s `DISTANCE` stuck at 0 in the time-out's sum `D + 21` (survivors 29 of `reschen_raw_lp` and 28 of `reschen_raw_125`): the part `timeout` has a limit below the cap of 4094 on lane 3 alone. The bars are met with it.
 - `tb/pending` also lists three mutants that no short run can show (verification chapter, Surviving mutants): bit 1 of the framer's `track_pairs` stuck at 0 in `read_lane` and `read_lane_125`, and bit 25 of a lane's `FLAGGED` count held at 0 in `reschen_raw_125`.
 - The protocol models check the repaired rewrite buffer with three data areas and leave out the other reasons that `vf_ready` falls (protocol model chapter of the copies).
 - The top's design repairs after the antenna repair on global routes stop on `EST-0104`, and the final ECO runs no design repair (implementation chapter, Not covered yet).
