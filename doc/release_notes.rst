@@ -29,7 +29,7 @@ What is unchanged
 Levels and runs
 ~~~~~~~~~~~~~~~
 
-Every level was laid out again from its synthesis (``runs/repairs.rst``): release 1.3's lane in run F9 and top in F16, release 2.1's lane in F2 and top in F17, and release 3.1's compact top in F21 on F9.
+Every level was laid out again from its synthesis (``runs/repairs.rst``): release 1.3's lane in run F9 and top in F16, release 2.1's lane in F2 and top in F17, and release 3.1's compact top in F22 on F9.
 Each signed off with ``--record`` on the design and bench of commit ``6bdb46b``, and the own checks passed on each but release 3.1's trunk report, with the trunk reports without pin escapes failing as ``tb/pending`` lists; the figures are in the README.
 No release run was made in a fresh clone.
 

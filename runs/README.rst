@@ -1008,9 +1008,9 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 419,125
      - :doc:`repairs`
-   * - F11, F18, F19, F20
+   * - F11, F18 to F22
      - ``reschen_raw``
-     - release 3.1's compact top on F9; F18's final ECO left a trunk stray off its guides and F19's none; flat timing on F19 read -0.014 ns on ``u_lane2``'s outputs, F20's ECO sizes setup to 0.2 ns on the lanes' views, and F20 and F21 leave one trunk stray (listed); ``reschen_raw_compact`` @CVERD@
+     - release 3.1's compact top on F9; F18's final ECO left a trunk stray off its guides and F19's none; flat timing on F19 read -0.014 ns on ``u_lane2``'s outputs, F20's ECO sizes setup to 0.2 ns on the lanes' views, F20 to F22 leave one trunk stray (listed), and F22 sizes up the driver of a tree net that holds a spare flop, after F21's sign-off failed the clock transition check at typ on it; ``reschen_raw_compact`` @CVERD@
      - @CSO@
      - 0
      - @CSOH@

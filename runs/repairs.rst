@@ -114,10 +114,17 @@ F11 built the compact top again on F9, and its final stage ran again with each c
      - +0.075
      - 1
      - +0.104
+   * - F22
+     - the register tree's net that holds a spare flop driven by a ``sg13g2_buf_16``
+     - +0.150
+     - +0.075
+     - 1
+     - +0.105
 
 F19's flat timing read ``u_lane2``'s ``vf_valid`` into the rewrite output at -0.014 ns, against +0.079 ns with the lane's view, through a chain of ``sg13g2_buf_1`` of fanout 8; sizing setup to 0.2 ns on the views closed it.
 F20 and F21 left one stray of ``clknet_0_u_rewrite_buffer/pending_clk[5]``, a 5.00 um Metal3 jog at 1306.46 2355.26 um where the net's Metal5 track passes over a VDD rail's via stack under a TopMetal1 strap, through four rounds with guides beside it.
-It stands in ``tb/pending`` (``compact-top-trunks``), and F21 is release 3.1's top.
+It stands in ``tb/pending`` (``compact-top-trunks``).
+F21's sign-off failed ``clocks`` on one pin, ``spare_13_flop_0/CLK`` at 157 ps of transition at typ against 150 ps: the spare flop hangs on a net of the register tree's third level beside six leaf buffers, and run F22 sizes that net's driver up. F22 is release 3.1's top.
 
 Sign-off
 --------
@@ -161,7 +168,7 @@ Sign-off
      - 97.924 mW
      - 28 of 30, 20 of 20
    * - ``reschen_raw_compact``
-     - F21
+     - F22
      - @CSO@
      - @CSOH@
      - @CIRR@
@@ -169,6 +176,29 @@ Sign-off
      - @CMUT@
 
 Each was run again with the final bench, whose part ``timeout`` was timed to the lanes' tick after the top's draws had left bit 1 of a lane's ``DISTANCE`` stuck at 0 in ``D + 21``; that mutant, drawn in ``u_lane2``, still survives, since only lane 3 has a limit below the cap (verification chapter of the copies).
-The own checks passed on each level: the trunk reports (but F21's, listed), the scan shift through every chain, the four-state reset run, flat timing (+0.615 and +0.028 ns for release 1.3, +0.277 and +0.032 ns for release 2.1, +0.104 and +0.025 ns for release 3.1), the level checks and release 1.3's own power.
+The own checks passed on each level: the trunk reports (but F22's, listed), the scan shift through every chain, the four-state reset run, flat timing (+0.615 and +0.028 ns for release 1.3, +0.277 and +0.032 ns for release 2.1, +0.105 and +0.025 ns for release 3.1), the level checks and release 1.3's own power.
 The trunk reports without pin escapes fail as listed.
 No fresh-clone release run was made of these releases.
+
+Pictures
+--------
+
+.. figure:: repaired_1_3_lane_routed.png
+   :width: 320
+
+   Release 1.3's routed lane, run F9.
+
+.. figure:: repaired_1_3_top_routed.png
+   :width: 320
+
+   Release 1.3's routed top, run F16.
+
+.. figure:: repaired_2_1_top_routed.png
+   :width: 320
+
+   Release 2.1's routed top, run F17.
+
+.. figure:: repaired_3_1_top_routed.png
+   :width: 320
+
+   Release 3.1's routed compact top, run F22.
