@@ -1622,4 +1622,4 @@ Every level was laid out again from its synthesis with its release's floorplan, 
 * Release 2.1's route repair gets eight passes of legalization, as release 1.2's, and keeps its new cells out of the centre channel's clock window, as release 3.0's (``CHANNEL_KEEPOUT``). Its buffers of long nets had piled into the window, and two nets then jogged over the north lanes' edges on no horizontal track.
 * The final ECO of releases 1.3 and 2.1 sizes up the buffers that drive a pin over the slew limit and puts a ``sg13g2_buf_16`` repeater halfway along a net whose driver is already that size or is no buffer, which the legalizer takes to the nearest row (``slew_eco.tcl`` in release 1.3, ``route_eco.tcl`` in release 2.1). Release 1.3's detailed routes left 18 pins over the limit, the north lanes' ``adc_data`` inputs among them, and release 2.1's one net of 1,750 um round the north lanes.
 * Release 2.1's final ECO repairs setup by sizing, and clocks ``u_rewrite_output/ring_mode`` through two ``sg13g2_dlygate4sd1_1`` (``clock_delay_eco.txt``), with the same cells in front of its scan input. The path from ``rw_ready`` into it missed setup after the routes, with its clock 0.29 ns ahead of the port registers' mean arrival and 2.29 ns to spare on every path from it; one ``sg13g2_dlygate4sd3_1`` took it 0.59 ns past that mean at sign-off, over the port skew limit of 0.5 ns.
-* Release 3.1's final ECO gives a trunk stray that its two rounds of stray repair leave guides on both trunk layers over the gcells beside it across its direction, for up to four rounds, and sizes setup to 0.2 ns on the lanes' views. The root net ``clknet_0_clk`` had stepped 5.48 um onto Metal3 under a TopMetal1 strap's via stack, 21 um from a buffer's input, and flat timing had read a lane's outputs 0.09 ns worse than the views. In the released top (run F22) one such jog of ``clknet_0_u_rewrite_buffer/pending_clk[5]`` is left, listed in ``tb/pending``.
+* Release 3.1's final ECO gives a trunk stray that its two rounds of stray repair leave guides on both trunk layers over the gcells beside it across its direction, for up to four rounds, sizes setup to 0.2 ns on the lanes' views, and sizes up the driver of the register tree's net that holds a spare flop. The root net ``clknet_0_clk`` had stepped 5.48 um onto Metal3 under a TopMetal1 strap's via stack, 21 um from a buffer's input, and flat timing had read a lane's outputs 0.09 ns worse than the views. In the released top (run F22) one such jog of ``clknet_0_u_rewrite_buffer/pending_clk[5]`` is left, listed in ``tb/pending``.

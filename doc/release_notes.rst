@@ -30,7 +30,7 @@ Levels and runs
 ~~~~~~~~~~~~~~~
 
 Every level was laid out again from its synthesis (``runs/repairs.rst``): release 1.3's lane in run F9 and top in F16, release 2.1's lane in F2 and top in F17, and release 3.1's compact top in F22 on F9.
-Each signed off with ``--record`` on the design and bench of commit ``6bdb46b``, and the own checks passed on each but release 3.1's trunk report, with the trunk reports without pin escapes failing as ``tb/pending`` lists; the figures are in the README.
+Each signed off with ``--record`` on the design and bench of commit ``6bdb46b`` (release 3.1's top with the final ECO of ``45467ae``), and the own checks passed on each but release 3.1's trunk report and level checks, with the trunk reports without pin escapes failing as ``tb/pending`` lists; the figures are in the README.
 No release run was made in a fresh clone.
 
 What is open
@@ -38,7 +38,7 @@ What is open
 
 * The clock trunks' pin escapes on Metal2 and Metal3 at single width (design review, G4), listed in ``tb/pending``.
 * The verify latency behind copies that wait, 190 cycles at 8.695 ns and 191 at 8.0 ns in the measurement run ``waiting`` (design review, G5).
-* One trunk jog on Metal3 in release 3.1's top (``compact-top-trunks`` in ``tb/pending``).
+* One trunk jog on Metal3 in release 3.1's top (``compact-top-trunks`` in ``tb/pending``), and its level checks, which read one lane's clock 0.065 ns off its view (``compact-level-checks``).
 * The tops' surviving mutant of a lane's ``DISTANCE`` bit in ``D + 21`` (verification chapter of the copies).
 
 Release 3.0

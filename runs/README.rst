@@ -1010,13 +1010,13 @@ Hold, overflow and DRC are not measured before routing.
      - :doc:`repairs`
    * - F11, F18 to F22
      - ``reschen_raw``
-     - release 3.1's compact top on F9; F18's final ECO left a trunk stray off its guides and F19's none; flat timing on F19 read -0.014 ns on ``u_lane2``'s outputs, F20's ECO sizes setup to 0.2 ns on the lanes' views, F20 to F22 leave one trunk stray (listed), and F22 sizes up the driver of a tree net that holds a spare flop, after F21's sign-off failed the clock transition check at typ on it; ``reschen_raw_compact`` @CVERD@
-     - @CSO@
+     - release 3.1's compact top on F9; F18's final ECO left a trunk stray off its guides and F19's none; flat timing on F19 read -0.014 ns on ``u_lane2``'s outputs, F20's ECO sizes setup to 0.2 ns on the lanes' views, F20 to F22 leave one trunk stray (listed), F22's level checks read u_lane2's clock 0.065 ns off its view (listed), and F22 sizes up the driver of a tree net that holds a spare flop, after F21's sign-off failed the clock transition check at typ on it; ``reschen_raw_compact`` SIGNOFF PASS with ``--record``, 47.026 mW
+     - +0.150 (sign-off)
      - 0
-     - @CSOH@
+     - +0.047 (fast, sign-off)
      - 
      - 0 (sign-off)
-     - @CCELL@
+     - 421,400
      - :doc:`repairs`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.

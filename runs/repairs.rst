@@ -169,16 +169,17 @@ Sign-off
      - 28 of 30, 20 of 20
    * - ``reschen_raw_compact``
      - F22
-     - @CSO@
-     - @CSOH@
-     - @CIRR@
-     - @CPOWR@
-     - @CMUT@
+     - +0.150
+     - +0.047
+     - 0.10%
+     - 47.026 mW, own part 5.4687 mW
+     - 29 of 30, 20 of 20
 
 Each was run again with the final bench, whose part ``timeout`` was timed to the lanes' tick after the top's draws had left bit 1 of a lane's ``DISTANCE`` stuck at 0 in ``D + 21``; that mutant, drawn in ``u_lane2``, still survives, since only lane 3 has a limit below the cap (verification chapter of the copies).
-The own checks passed on each level: the trunk reports (but F22's, listed), the scan shift through every chain, the four-state reset run, flat timing (+0.615 and +0.028 ns for release 1.3, +0.277 and +0.032 ns for release 2.1, +0.105 and +0.025 ns for release 3.1), the level checks and release 1.3's own power.
+The own checks passed on each level but release 3.1's level checks, which read ``u_lane2``'s register clock 0.065 ns later flat than from its view at slow, against 0.05 ns allowed (listed in ``tb/pending``): the trunk reports (but F22's, listed), the scan shift through every chain, the four-state reset run, flat timing (+0.615 and +0.028 ns for release 1.3, +0.277 and +0.032 ns for release 2.1, +0.105 and +0.025 ns for release 3.1), the level checks and release 1.3's own power.
 The trunk reports without pin escapes fail as listed.
 No fresh-clone release run was made of these releases.
+Release 3.1's hand-off (``make compact-handoff``) stops on its top's trunk report, a prerequisite, so ``runs/compact_handoff_manifest.txt`` and ``runs/compact_handoff_timing.txt`` still hold release 3.0's (KR2); releases 1.3 and 2.1 were handed off (``runs/lp_handoff_*`` of F9 and F16, ``runs/grade_handoff_*`` of F2 and F17).
 
 Pictures
 --------

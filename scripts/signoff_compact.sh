@@ -103,7 +103,7 @@ step top-trunk-escapes own top-trunk-escapes make --no-print-directory compact-t
 step scan-shift make --no-print-directory compact-scan-shift
 step reset-xcheck make --no-print-directory compact-reset-xcheck
 step flat-timing make --no-print-directory compact-flat-timing
-step level-checks make --no-print-directory compact-level-checks
+step level-checks own compact-level-checks make --no-print-directory compact-level-checks
 step power make --no-print-directory compact-power
 step handoff make --no-print-directory compact-handoff
 step lane-handoff-f9 lane_handoff_f9

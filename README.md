@@ -21,7 +21,7 @@ Releases 1.0 to 3.0 carry three faults that releases 1.3, 2.1 and 3.1 mend (desi
 | 3.0 | 1.2 in the controller's slot of 2,052.48 x 2,748.06 um, on 1.2's lane | `cabfbb5`, records `fb008dd` | `read_lane_lp`, `reschen_raw_compact` | SIGNOFF PASS under `--release` (K6, KR2) | KR2, of `cabfbb5` |
 | 1.3 | 1.2 with the repairs, 115 MHz | `6bdb46b` | `read_lane_lp`, `reschen_raw_lp` | SIGNOFF PASS (F9, F16) | none |
 | 2.1 | 2.0.1 with the repairs, 125 MHz | `6bdb46b` | `read_lane_125`, `reschen_raw_125` | SIGNOFF PASS (F2, F17) | none |
-| 3.1 | 3.0 with the repairs, on 1.3's lane | `6bdb46b` | `read_lane_lp`, `reschen_raw_compact` | @CVERDICT@ (F9, F22) | none |
+| 3.1 | 3.0 with the repairs, on 1.3's lane | `45467ae` | `read_lane_lp`, `reschen_raw_compact` | SIGNOFF PASS (F9, F22) | none |
 
 ## Targets and results
 
@@ -31,18 +31,18 @@ The [run table](runs/README.rst) links each run to its record; the release notes
 
 | target | 1.3, 115 MHz | 2.1, 125 MHz | 3.1, 115 MHz |
 |---|---|---|---|
-| setup at slow_1p08V_125C, aged derates | lane +0.197, top +0.626, flat +0.615 ns | lane +0.276, top +0.264, flat +0.277 ns | lane as in 1.3, top @CSETUP@, flat +0.105 ns |
-| hold at slow and fast | lane +0.030, top +0.047, flat +0.028 ns, at fast | lane +0.029, top +0.045, flat +0.032 ns, at fast | lane as in 1.3, top @CHOLD@, flat +0.025 ns, at fast |
+| setup at slow_1p08V_125C, aged derates | lane +0.197, top +0.626, flat +0.615 ns | lane +0.276, top +0.264, flat +0.277 ns | lane as in 1.3, top +0.150, flat +0.105 ns |
+| hold at slow and fast | lane +0.030, top +0.047, flat +0.028 ns, at fast | lane +0.029, top +0.045, flat +0.032 ns, at fast | lane as in 1.3, top +0.047, flat +0.025 ns, at fast |
 | `hclk` 50 MHz, scan shift 25 MHz | met in sign-off, 4 lane and 20 top chains shifted | the same | met in sign-off, 20 top chains shifted |
 | transition limits, 0.9 ns data and 0.5 ns clock | met at every corner | met at every corner | met at every corner |
 | one block per 640 cycles | 640 cycles | 640 cycles at 8.0 ns | 640 cycles |
 | verify latency at most 50 cycles | 45 cycles worst; a miss behind copies that wait (below) | 46 cycles worst at 8.0 ns; the same miss | as in 1.3 |
-| utilization 56%, near square | lane 56.1% placed, 59.8% routed | lane 56.0% placed, 59.5% routed | the lane of 1.3; the strip's rows @CSTRIP@ |
-| top near 1.6:1 (3.1: the slot, 2,052.48 um wide, at most 2,750 um high), channels at most 35 um, release 1.0's pins | 2,052.48 x 3,284.82 um, `frozen` passes on ports, pins, pin order and outline, level checks pass | the same | 2,052.48 x 2,748.06 um in 723 rows, `frozen` passes on ports and pin order, level checks pass |
-| IR drop, 1.5% in each level | lane 0.06%, top 0.12% | lane 0.07%, top 0.13% | @CIR@ |
+| utilization 56%, near square | lane 56.1% placed, 59.8% routed | lane 56.0% placed, 59.5% routed | the lane of 1.3; the strip's rows 42.3% used routed |
+| top near 1.6:1 (3.1: the slot, 2,052.48 um wide, at most 2,750 um high), channels at most 35 um, release 1.0's pins | 2,052.48 x 3,284.82 um, `frozen` passes on ports, pins, pin order and outline, level checks pass | the same | 2,052.48 x 2,748.06 um in 723 rows, `frozen` passes on ports and pin order; the level checks fail on one lane's view (below) |
+| IR drop, 1.5% in each level | lane 0.06%, top 0.12% | lane 0.07%, top 0.13% | top 0.10% |
 | trunks on Metal4 and Metal5 at double width | a miss: pin escapes at 0.20 um on Metal2 and Metal3, 878 in the lane and 619 at the top (below); every segment on Metal4 and Metal5 at 0.40 um or more | the same miss, 696 and 525 | the same miss at the top, 781, and one Metal3 jog beyond a pin escape (below) |
 | die area goals, lane 1,038,000 um2 and top 6,880,000 um2 (5,650,000 um2 for 3.1) | lane 1,036,230 um2, top 6,742,027 um2 | lane 1,032,440 um2, top 6,742,027 um2 | top 5,640,338 um2 |
-| power on the `workload` run | lane 10.389 mW against 12.68, top 47.163 mW against 71.43, own part 5.6054 mW against 20.69 | no target | top @CPOW@, not a target |
+| power on the `workload` run | lane 10.389 mW against 12.68, top 47.163 mW against 71.43, own part 5.6054 mW against 20.69 | no target | top 47.026 mW, own part 5.4687 mW, not a target |
 | function | the repaired rules, every bench run passes; the reference model's cases and the unit benches | the same at 8.0 ns | 1.3's RTL and bench (`make same-design`) |
 | mutants, 26 of 30 and 14 of 20 | lane 26 and 19, top 29 and 20 | lane 29 and 20, top 28 and 20 | as in 1.3 |
 | other sign-off checks | pass at both levels | pass at both levels | pass |
@@ -52,7 +52,8 @@ The [run table](runs/README.rst) links each run to its record; the release notes
 - Clock trunks: the requirements put every clock net above the leaf level on Metal4 and Metal5 at twice minimum width, and the trunks leave their buffers' pins on Metal2 and Metal3 at 0.20 um, up to 32.84 um long. The trunk report admits a segment within 20 um of a pin; run with no pin escape admitted (`make lp-lane-trunk-escapes` and the other levels' targets) it fails, as `tb/pending` lists under `lane-trunk-escapes` and `top-trunk-escapes` with each level's figures.
 - Verify latency: the 50-cycle bound holds only while at most three copies wait ahead of a block in its lane at its byte 2 (interface chapter, Verify latency). A block read behind nine copies that time out together came 190 cycles after its last sample pair at 8.695 ns and 191 at 8.0 ns (`+test=waiting`, a measurement outside the sign-off runs).
 - No fresh-clone release run was made of releases 1.3, 2.1 and 3.1, and their levels were built in one folder, the tops' final stages run again after fixes (runs F16, F17 and F22).
-- Release 3.1's top keeps one trunk segment off Metal4 and Metal5 beyond a pin escape, a 5.00 um Metal3 jog of `clknet_0_u_rewrite_buffer/pending_clk[5]` under a TopMetal1 strap's via stack, so its trunk report fails (`compact-top-trunks` in `tb/pending`).
+- Release 3.1's top keeps one trunk segment off Metal4 and Metal5 beyond a pin escape, a 5.00 um Metal3 jog of `clknet_0_u_rewrite_buffer/pending_clk[5]` under a TopMetal1 strap's via stack, so its trunk report fails (`compact-top-trunks` in `tb/pending`), and its hand-off, which needs that report, is not made.
+- Release 3.1's level checks fail: the clock arrival at `u_lane2`'s registers reads 0.065 ns later flat than from the lane's view at slow, against 0.05 ns allowed (`compact-level-checks` in `tb/pending`); flat timing passes.
 - The tops' mutant draws leave bit 1 of `u_lane2`'s `DISTANCE` stuck at 0 in the time-out's sum `D + 21` (survivors 29 of `reschen_raw_lp` and 28 of `reschen_raw_125`): the part `timeout` has a limit below the cap of 4094 on lane 3 alone. The bars are met with it.
 - `tb/pending` also lists three mutants that no short run can show (verification chapter, Surviving mutants): bit 1 of the framer's `track_pairs` stuck at 0 in `read_lane` and `read_lane_125`, and bit 25 of a lane's `FLAGGED` count held at 0 in `reschen_raw_125`.
 - The protocol models check the repaired rewrite buffer with three data areas and leave out the other reasons that `vf_ready` falls (protocol model chapter of the copies).
