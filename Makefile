@@ -36,7 +36,7 @@ help:
 	@echo "make lp-strict-antenna  the kit's antenna deck made strict on release 1.2's routed top (10 minutes)"
 	@echo "make compact-TARGET  TARGET of release 1.2's copy on release 3.0's compact top (compact/)"
 	@echo "make signoff-compact  release 3.0 from a clean checkout, the sign-off command and the own checks"
-	@echo "make fresh-signoff RELEASE=1.1|2.1|1.3|3.1  a release's sign-off in a fresh clone beside the checkout"
+	@echo "make fresh-signoff RELEASE=1.1|2.2|1.4|3.2  a release's sign-off in a fresh clone beside the checkout"
 	@echo "make check-power-keys  no [power] or [sim] key in signoff/ beyond the locked limits'"
 	@echo "make check-patches  every patch dry-run on the checkout in its layer, at fuzz 0"
 

@@ -7,8 +7,8 @@
 # build/compact there. Release 1.2's own files in the copy are left as they
 # are.
 COMPACT_PATCH := compact/release_3_0.patch
-# release 3.1's change to the compact top's flow, on release 3.0's
-COMPACT_REPAIR := compact/release_3_1.patch
+# release 3.2's change to the compact top's flow, on release 3.0's
+COMPACT_REPAIR := compact/release_3_2.patch
 COMPACT_CORES ?= $(LP_CORES)
 COMPACT_HANDOFF_RUN ?= local
 
@@ -98,13 +98,13 @@ signoff-compact:
 compact-power:
 	python3 scripts/power/own_part.py --top build/signoff/reschen_raw_compact/report.json --lane build/signoff/read_lane_lp/report.json
 
-# The hand-off of release 3.1: release 1.3's hand-off of the copy's lane and
+# The hand-off of release 3.2: release 1.4's hand-off of the copy's lane and
 # the compact top, in build/lp12/build/handoff_compact, and its manifest
-# written again for release 3.1. The manifest and timing excerpt for runs/
-# have names of their own, so that release 1.3's are kept.
+# written again for release 3.2. The manifest and timing excerpt for runs/
+# have names of their own, so that release 1.4's are kept.
 COMPACT_HANDOFF = $(LP)/build/handoff_compact
 COMPACT_MANIFEST = python3 $(LP)/flow/scripts/manifest.py $(COMPACT_HANDOFF) --repository $(CURDIR) \
-  --run '$(COMPACT_HANDOFF_RUN)' --release 3.1 --out $(COMPACT_HANDOFF)/MANIFEST
+  --run '$(COMPACT_HANDOFF_RUN)' --release 3.2 --out $(COMPACT_HANDOFF)/MANIFEST
 .PHONY: compact-handoff compact-handoff-record
 # The lane's trunk report is release 1.2's own target, made by the copy's
 # flow, since the compact flow folder's lane settings would find the copy

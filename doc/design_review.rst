@@ -395,7 +395,40 @@ Releases 1.0 to 3.0 keep all five.
      - serious
      - None in these releases. The escapes are listed in ``tb/pending``, and the trunk report run with no pin escape admitted (``lane-trunk-escapes``, ``top-trunk-escapes``) fails on them in every release run.
      - ``make lp-lane-trunk-escapes`` and the other levels' targets, which fail as listed
-   * - G5. Nine copies written about 17 cycles apart that time out together, then a block read with one errored byte: its header came 190 cycles after its last sample pair at 8.695 ns and 191 at 8.0 ns, against the verify bound of 50.
+   * - G5. Nine copies written about 17 cycles apart that time out together, then a block read with one errored byte: its header came up to 207 cycles after its last sample pair at 8.695 ns and 208 at 8.0 ns, against the verify bound of 50. Each copy that waits beyond three adds one forwarding of 99 to 103 cycles, and with 63 copies ahead, the most that a lane of 64 holds, the header came 4,669 cycles after (4,670 at 8.0 ns).
      - moderate
      - None in these releases. The interface guarantees the bound only while at most three copies wait ahead of the block at its byte 2, and the README lists the latency beyond it as a miss.
-     - ``+test=waiting``, a measurement run outside the sign-off run list (verification chapter, Latency behind waiting copies)
+     - ``+test=waiting`` and its sweep over 4 to 63 copies, measurements outside the sign-off run list (verification chapter, Latency behind waiting copies)
+
+Repairs of releases 1.4, 2.2 and 3.2
+------------------------------------
+
+Releases 1.3, 2.1 and 3.1 were worked against the requirements with concrete cases at the ports, and their layouts against the own checks.
+H1 is a fault of their RTL and H2 a fault of their flow, both mended in releases 1.4, 2.2 and 3.2, which are laid out again.
+H3 and H4 change the README and the chapters only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1. Lane 0 at DISTANCE 12, copies A to D on head 0, block A never written and byte 1 of block B written as K23.7. Block B took copy A at its start, kept it at byte 2 because its ID was invalid, and passed against it with one errored byte, so copy A counted as verified and its data was lost.
+     - serious
+     - The verdict of a block whose ID was invalid at byte 2 is flagged whatever the thresholds (``block_compare``), so such a block never passes a copy and stays within the verify bound. The interface's Verdicts states the rule, and the reference model follows it.
+     - ``unreadid``, a part of ``missed``, which fails on release 1.3's RTL; the case ``noise`` of the repaired rules, whose six blocks with a disparity error in an ID byte are now flagged
+   * - H2. Release 3.1's top (run F22): a 5.00 um Metal3 jog of a register-tree trunk beyond the pin-escape allowance, and ``u_lane2``'s registers clocked 0.065 ns later flat than its view and the top's arrival give, against 0.05 ns. The buffer at ``u_lane2``'s clock pin stood 525 um down the centre channel, moved there by the wide legalization after the route repair's antenna repair, which its net then followed (0.170 pF against 0.059 at the other lanes).
+     - serious
+     - The route repair holds every clock buffer in place through all of its legalizations, not only the first design repair's. The layout is made again, so the trunk report is judged on new routes.
+     - the level checks and the trunk report of release 3.2's top, and its hand-off, in its release run
+   * - H3. The README's verify latency row gave one measurement behind copies that wait (190 cycles), and left out two cases: a block refused while two verdicts wait, and a block whose valid ID is misread as another value, whose copies return as missed and retired when a later ID match or the time-out retires them.
+     - moderate
+     - The README lists all three with figures from the bench's measurements and the sweep of the part ``waiting``.
+     - the verification chapter, Latency behind waiting copies
+   * - H4. The README gave 45 cycles as the worst verify latency (46 at 8.0 ns), while the run ``gaps``, with flagged blocks of all four lanes ending in one cycle, reaches 48 (49 at 8.0 ns), the specification's budget.
+     - minor
+     - The README gives 48 and 49 cycles and names the run.
+     - ``gaps`` prints ``FIGURE verify_latency``
+

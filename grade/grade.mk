@@ -3,7 +3,7 @@
 # over release 1.1's patch in a copy of the repository at build/g125, which
 # builds in its own build folder. Releases 1.0 and 1.1 stay as they are.
 GRADE := build/g125
-GRADE_REPAIR := repair/release_2_1.patch
+GRADE_REPAIR := repair/release_2_2.patch
 GRADE_PATCH := grade/release_2_0.patch
 GRADE_COPIED := Makefile rtl tb tests constraints flow scripts checks eco grade lp compact repair designs signoff doc model murphi
 
@@ -36,14 +36,14 @@ signoff-grade:
 
 # A release's sign-off in a fresh clone of HEAD beside this checkout, with an
 # empty build folder and the release bars: RELEASE = 1.1 (releases 1.0 and
-# 1.1), 2.1, 1.3 or 3.1. Releases 1.2, 2.0 and 3.0 are built from their own
-# commits, since HEAD's copies carry the repairs.
-RELEASE ?= 2.1
+# 1.1), 2.2, 1.4 or 3.2. Releases 1.2, 1.3, 2.0, 2.1, 3.0 and 3.1 are built
+# from their own commits, since HEAD's copies carry the later repairs.
+RELEASE ?= 2.2
 FRESH ?= ../reschen-raw-$(RELEASE)
-FRESH_TARGET := $(if $(filter 2.1,$(RELEASE)),signoff-grade,$(if $(filter 1.3,$(RELEASE)),signoff-lp,$(if $(filter 3.1,$(RELEASE)),signoff-compact,signoff)))
+FRESH_TARGET := $(if $(filter 2.2,$(RELEASE)),signoff-grade,$(if $(filter 1.4,$(RELEASE)),signoff-lp,$(if $(filter 3.2,$(RELEASE)),signoff-compact,signoff)))
 .PHONY: fresh-signoff
 fresh-signoff:
-	test "$(RELEASE)" = 1.1 -o "$(RELEASE)" = 2.1 -o "$(RELEASE)" = 1.3 -o "$(RELEASE)" = 3.1
+	test "$(RELEASE)" = 1.1 -o "$(RELEASE)" = 2.2 -o "$(RELEASE)" = 1.4 -o "$(RELEASE)" = 3.2
 	test ! -e $(FRESH)
 	git clone --quiet $(CURDIR) $(FRESH)
 	$(MAKE) --no-print-directory -C $(FRESH) SIGNOFF_BARS=--release $(FRESH_TARGET)

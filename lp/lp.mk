@@ -3,7 +3,7 @@
 # 1.1's patch in a copy of the repository at build/lp12, which builds in its
 # own build folder. Releases 1.0, 1.1 and 2.0 stay as they are.
 LP := build/lp12
-LP_REPAIR := repair/release_1_3.patch
+LP_REPAIR := repair/release_1_4.patch
 LP_PATCH := lp/release_1_2.patch
 LP_COPIED := Makefile rtl tb tests constraints flow scripts checks eco grade lp compact repair designs signoff doc model murphi
 

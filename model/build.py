@@ -24,7 +24,7 @@ LANE_JITTER = 24
 class BlockPlan:
     def __init__(self, block_id, payload, on_tape=True, copy="normal", values=None, raw=None,
                  flips=None, age=None, write_cycle=None, dropouts=(), noise=None, lead=(),
-                 overwrite=None):
+                 overwrite=None, controls=None):
         self.id = block_id
         self.payload = payload
         self.on_tape = on_tape
@@ -38,6 +38,7 @@ class BlockPlan:
         self.noise = noise
         self.lead = list(lead)
         self.overwrite = dict(overwrite or {})
+        self.controls = dict(controls or {})
         self.tape = None
         self.start_cycle = None
         self.last_pair_cycle = None
@@ -122,7 +123,7 @@ def build_lane(case, plan, cycles_total):
             continue
         for block in on_tape:
             block.tape = channel.Block(block.id, block.payload, block.values, block.raw, block.flips,
-                                       block.lead, block.overwrite)
+                                       block.lead, block.overwrite, block.controls)
         bits = channel.track_bits([block.tape for block in on_tape], track.preamble, track.postamble)
         ideal = channel.ideal_samples(channel.precode(bits))
         dropouts = []

@@ -15,7 +15,8 @@ POSTAMBLE_BYTE = 0xB5
 class Block:
     """One sync block as written, with the defects that the tape adds."""
 
-    def __init__(self, block_id, payload, values=None, raw=None, flips=None, lead=(), overwrite=None):
+    def __init__(self, block_id, payload, values=None, raw=None, flips=None, lead=(), overwrite=None,
+                 controls=None):
         self.id = block_id
         self.bytes = [code.K28_5, block_id & 0xFF, block_id >> 8] + list(payload)
         assert len(self.bytes) == BLOCK_BYTES
@@ -26,6 +27,8 @@ class Block:
         # at bit offsets from its first bit
         self.lead = list(lead)
         self.overwrite = dict(overwrite or {})
+        # bytes written as a control group of the given value
+        self.controls = dict(controls or {})
         self.first_bit = None
 
 
@@ -36,6 +39,9 @@ def block_groups(block, rd):
         if index in block.values:
             value = block.values[index]
             control = False
+        if index in block.controls:
+            value = block.controls[index]
+            control = True
         written, next_rd = code.encode(value, control, rd)
         if index in block.raw:
             written = block.raw[index]

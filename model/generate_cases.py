@@ -633,8 +633,51 @@ def holdback(rules=top.REPAIRED):
     return case
 
 
+def unreadid(rules=top.REPAIRED):
+    case = Case("unreadid", 20, rules)
+    plan = case.lanes[0]
+    plan.distance = 12
+    ids = Ids(0x6400)
+    payload = case.payload()
+    blocks = [BlockPlan(ids.take(), list(payload)) for _ in range(4)]
+    blocks[0].on_tape = False
+    # byte 1 of block B written as the control group K23.7, so its ID cannot be read
+    blocks[1].controls = {1: 0xF7}
+    track = TrackPlan(2100, blocks, preamble=4)
+    plan.tracks.append(track)
+
+    def place(case):
+        for block in blocks[1:]:
+            block.write_cycle = track.cycles[block.tape.first_bit // 2] - COPY_LEAD
+        blocks[0].write_cycle = blocks[1].write_cycle - 40
+
+    case.prepare.append(place)
+
+    def check(case):
+        verdicts = verdicts_of(case, 0)
+        got = [(v.copy.id, v.flagged, v.missed, v.retired) for v in verdicts]
+        want = [(blocks[0].id, True, False, False), (blocks[1].id, True, True, True),
+                (blocks[2].id, False, False, False), (blocks[3].id, False, False, False)]
+        expect(got == want, "unreadid: verdicts %s" % got)
+        expect(verdicts[0].errored == 1, "unreadid: copy A judged with one errored byte")
+        starts = framed(case, 0)
+        expect(starts[0].id is None and starts[0].copy.id == blocks[0].id,
+               "unreadid: block B with an invalid ID keeps copy A")
+        expect([v.copy.id for _, v in case.result["sent"]] == [b.id for b in blocks[:2]],
+               "unreadid: headers")
+
+    def old_check(case):
+        verdict = case.old_result["lanes"][0].verdicts[0]
+        expect(verdict.copy.id == blocks[0].id and not verdict.flagged,
+               "unreadid: copy A not verified under the old rules")
+
+    case.checks.append(check)
+    case.old_checks.append(old_check)
+    return case
+
+
 CASES = [workload, gaps, missed, noise, overflow]
-REPAIRED_CASES = [slip, falsecomma, lostblock, holdback]
+REPAIRED_CASES = [slip, falsecomma, lostblock, holdback, unreadid]
 
 
 def main(names):

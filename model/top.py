@@ -223,6 +223,9 @@ class LaneCopies:
                 run = run + 1 if flag else 0
                 burst = max(burst, run)
         flagged = missed or errored > self.errored_limit or burst > self.burst_limit
+        # repaired rules: a block whose ID could not be read at byte 2 never passes its copy
+        if self.repaired and block.id is None:
+            flagged = True
         return missed, errored, burst, flagged
 
     # repaired rules

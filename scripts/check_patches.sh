@@ -6,10 +6,10 @@ root=${1:-.}
 work=${2:-build/check_patches}
 base=eco/release_1_1.patch
 layered="grade/release_2_0.patch lp/release_1_2.patch"
-repair_grade=repair/release_2_1.patch
-repair_lp=repair/release_1_3.patch
+repair_grade=repair/release_2_2.patch
+repair_lp=repair/release_1_4.patch
 compact=compact/release_3_0.patch
-compact_repair=compact/release_3_1.patch
+compact_repair=compact/release_3_2.patch
 
 failures=0
 fail() {
@@ -61,7 +61,7 @@ else
   fail "release 1.1's copy could not be made, so $layered were not tried"
 fi
 
-# the repairs on the copies of releases 2.0 and 1.2 (releases 2.1 and 1.3)
+# the repairs on the copies of releases 2.0 and 1.2 (releases 2.2 and 1.4)
 mkdir -p "$work/release_2_0"
 if [ -d "$work/release_1_1/flow" ] && rsync -a "$work/release_1_1/" "$work/release_2_0/" \
   && patch -d "$work/release_2_0" -p1 --batch --forward --fuzz=0 --quiet --no-backup-if-mismatch \
@@ -80,20 +80,20 @@ else
   fail "release 1.2's copy could not be made, so $repair_lp was not tried"
 fi
 
-# release 3.1 on release 1.3's copy, of which it patches the flow folder,
+# release 3.2 on release 1.4's copy, of which it patches the flow folder,
 # the specification and the integration chapter
-mkdir -p "$work/release_1_3"
-if [ -d "$work/release_1_2/flow" ] && rsync -a "$work/release_1_2/" "$work/release_1_3/" \
-  && patch -d "$work/release_1_3" -p1 --batch --forward --fuzz=0 --quiet --no-backup-if-mismatch \
-    < "$root/$repair_lp" > "$work/release_1_3.log" 2>&1; then
-  dry_run "$work/release_1_3" "$compact"
+mkdir -p "$work/release_1_4"
+if [ -d "$work/release_1_2/flow" ] && rsync -a "$work/release_1_2/" "$work/release_1_4/" \
+  && patch -d "$work/release_1_4" -p1 --batch --forward --fuzz=0 --quiet --no-backup-if-mismatch \
+    < "$root/$repair_lp" > "$work/release_1_4.log" 2>&1; then
+  dry_run "$work/release_1_4" "$compact"
 else
-  fail "release 1.3's copy could not be made, so $compact was not tried"
+  fail "release 1.4's copy could not be made, so $compact was not tried"
 fi
 
-# release 3.1's change on release 3.0's compact flow
+# release 3.2's change on release 3.0's compact flow
 mkdir -p "$work/release_3_0"
-if [ -d "$work/release_1_3/flow" ] && rsync -a "$work/release_1_3/" "$work/release_3_0/" \
+if [ -d "$work/release_1_4/flow" ] && rsync -a "$work/release_1_4/" "$work/release_3_0/" \
   && patch -d "$work/release_3_0" -p1 --batch --forward --fuzz=0 --quiet --no-backup-if-mismatch \
     < "$root/$compact" > "$work/release_3_0.log" 2>&1; then
   dry_run "$work/release_3_0" "$compact_repair"

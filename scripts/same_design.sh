@@ -100,13 +100,13 @@ compact_tree() {
   copy[3.0]=$folder
 }
 
-# The repairs of releases 2.1, 1.3 and 3.1 are the checkout's own layers on
+# The repairs of releases 2.2, 1.4 and 3.2 are the checkout's own layers on
 # the copies of releases 2.0 and 1.2, so each reference is its release
 # commit's copy with the checkout's repair.
 repair() {
   case $1 in
-    2.0) echo repair/release_2_1.patch ;;
-    1.2|3.0) echo repair/release_1_3.patch ;;
+    2.0) echo repair/release_2_2.patch ;;
+    1.2|3.0) echo repair/release_1_4.patch ;;
   esac
 }
 

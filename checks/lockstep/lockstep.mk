@@ -1,6 +1,6 @@
 # release 1.2 against release 1.1, in lockstep on the testbench and by formal equivalence
 LOCKSTEP_BUILD := build/checks/lockstep
-# Release 1.2's RTL as its own patches make it, without release 1.3's
+# Release 1.2's RTL as its own patches make it, without release 1.4's
 # repair, which changes the function on purpose
 LOCKSTEP_RELEASE_1_2 := $(LOCKSTEP_BUILD)/release_1_2
 LOCKSTEP_NEW_RTL ?= $(LOCKSTEP_RELEASE_1_2)/rtl
