@@ -1614,7 +1614,7 @@ The strip's rows are 42.6% used after routing, and the wire is 1,891,628 um agai
 Releases 1.3, 2.1 and 3.1, the repairs
 --------------------------------------
 
-Releases 1.3 and 2.1 are releases 1.2 and 2.0.1 with the repairs of design review findings G1 to G3, built in the same copies with the layers ``repair/release_1_3.patch`` and ``repair/release_2_1.patch``, and release 3.1 is release 3.0's compact top on release 1.3's copy with ``compact/release_3_1.patch`` after release 3.0's patch.
+Releases 1.3 and 2.1 are releases 1.2 and 2.0.1 with the repairs of design review findings G1 to G3, built in the same copies with repair layers on them, and release 3.1 is release 3.0's compact top on release 1.3's copy with a layer after release 3.0's patch. The layers are now ``repair/release_1_4.patch``, ``repair/release_2_2.patch`` and ``compact/release_3_2.patch``, which carry releases 1.4, 2.2 and 3.2 (below); releases 1.3, 2.1 and 3.1 build from their commits.
 The RTL changes are small: the copy store's assignment at byte 2 and its drop rule, the verdict's early-end count, the lane's output register, which parks a refused beat for read data, and the rewrite buffer's and output's area rules, order queue and counters.
 Every level was laid out again from its synthesis with its release's floorplan, grid, clock structure and settings, and these flow changes were needed to close them (``runs/repairs.rst``):
 
@@ -1623,3 +1623,14 @@ Every level was laid out again from its synthesis with its release's floorplan, 
 * The final ECO of releases 1.3 and 2.1 sizes up the buffers that drive a pin over the slew limit and puts a ``sg13g2_buf_16`` repeater halfway along a net whose driver is already that size or is no buffer, which the legalizer takes to the nearest row (``slew_eco.tcl`` in release 1.3, ``route_eco.tcl`` in release 2.1). Release 1.3's detailed routes left 18 pins over the limit, the north lanes' ``adc_data`` inputs among them, and release 2.1's one net of 1,750 um round the north lanes.
 * Release 2.1's final ECO repairs setup by sizing, and clocks ``u_rewrite_output/ring_mode`` through two ``sg13g2_dlygate4sd1_1`` (``clock_delay_eco.txt``), with the same cells in front of its scan input. The path from ``rw_ready`` into it missed setup after the routes, with its clock 0.29 ns ahead of the port registers' mean arrival and 2.29 ns to spare on every path from it; one ``sg13g2_dlygate4sd3_1`` took it 0.59 ns past that mean at sign-off, over the port skew limit of 0.5 ns.
 * Release 3.1's final ECO gives a trunk stray that its two rounds of stray repair leave guides on both trunk layers over the gcells beside it across its direction, for up to four rounds, sizes setup to 0.2 ns on the lanes' views, and sizes up the driver of the register tree's net that holds a spare flop. The root net ``clknet_0_clk`` had stepped 5.48 um onto Metal3 under a TopMetal1 strap's via stack, 21 um from a buffer's input, and flat timing had read a lane's outputs 0.09 ns worse than the views. In the released top (run F22) one such jog of ``clknet_0_u_rewrite_buffer/pending_clk[5]`` is left, listed in ``tb/pending``.
+
+Releases 1.4, 2.2 and 3.2
+-------------------------
+
+Releases 1.4, 2.2 and 3.2 flag the verdict of a block whose ID is invalid at byte 2 (design review, H1), one register and one gate in ``block_compare``, and every level was laid out again from its synthesis (``runs/repairs_1_4.rst``).
+Three flow changes closed them:
+
+* The lane's global route stage repairs again on the routes that its first repair gave: a design repair with 20% margins, a hold repair with 0.03 ns more margin than the first, and a sizing of the buffers that drive an SRAM input over 0.35 ns on placement's estimate, up to three steps, before legalizing and routing every net again. Release 2.2's first lane had 0.005 ns of hold at fast after its repair's routes and -0.024 ns after detailed routing, on a scan input; release 1.4's first lane had an SRAM data input at 0.614 ns routed against its 0.595 ns limit, driven by a ``sg13g2_buf_2`` over 481 um that the global routes estimated at 0.237 ns and placement at 0.434 ns. Release 2.2's lane was built before the sizing step was added and passed without it, so its copy of the stage has only the two repairs.
+* The tops' route repair holds every clock buffer in place through all of its legalizations (design review, H2). Release 3.1's top had its buffer at ``u_lane2``'s clock pin moved 525 um down the centre channel by the wide legalization after the antenna repair, which put that lane's registers 0.065 ns later than its view gives.
+* Release 3.2's route repair frees the cells that it holds in the window at the north lanes' clock pins and legalizes them again when the placement check fails after its first repair: in run N8 a ``sg13g2_buf_4`` there, 0.96 um from ``u_lane3``, failed the rows check (``DPL-0004``).
+

@@ -1,6 +1,33 @@
 Release notes
 =============
 
+Releases 1.4, 2.2 and 3.2
+-------------------------
+
+Releases 1.4, 2.2 and 3.2 are releases 1.3, 2.1 and 3.1 with the repairs of design review findings H1 and H2, and they replace them for chip integration.
+Releases 1.3, 2.1 and 3.1 keep the fault of H1 and stay buildable from their own commits.
+
+What changed
+~~~~~~~~~~~~
+
+* Verdicts: a block whose ID is invalid at byte 2 gets a flagged verdict against the copy that it took at its start, whatever the thresholds, so that it never passes a copy (H1). The interface chapter's Verdicts and the reference model state the rule.
+* The testbench replays the new case ``unreadid`` as the last part of ``missed``; the repaired ``noise`` case and the lane's unit bench expect the blocks with an invalid ID flagged. The part ``waiting`` takes the number of copies, the track starts and the phase of the writes, and ``tb/waiting_sweep.py`` sweeps them.
+* The tops' route repair holds every clock buffer in place through all its legalizations (H2), and release 3.2's frees and legalizes again a held cell that fails the rows check after the first repair.
+* The lane's global route stage repairs slew and hold again on the repaired routes and sizes up the buffers that drive SRAM inputs over 0.35 ns on placement's estimate.
+
+These are ``repair/release_1_4.patch`` and ``repair/release_2_2.patch`` on the copies of releases 1.2 and 2.0, and ``compact/release_3_2.patch`` on release 3.0's compact flow, each holding the repairs of the previous repaired release too.
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+* The ports, register map, clocks, modes, budgets, floorplans, outlines, pins, grids, clock structures and library grade of releases 1.3, 2.1 and 3.1.
+* The sign-off configurations and their locked limits: ``read_lane_lp`` and ``reschen_raw_lp`` for release 1.4, ``read_lane_125`` and ``reschen_raw_125`` for release 2.2, and ``read_lane_lp`` and ``reschen_raw_compact`` for release 3.2.
+
+Levels and runs
+~~~~~~~~~~~~~~~
+
+Every level was laid out again from its synthesis (``runs/repairs_1_4.rst``), and the figures are in the README.
+
 Releases 1.3, 2.1 and 3.1
 -------------------------
 
@@ -37,7 +64,7 @@ What is open
 ~~~~~~~~~~~~
 
 * The clock trunks' pin escapes on Metal2 and Metal3 at single width (design review, G4), listed in ``tb/pending``.
-* The verify latency behind copies that wait, 190 cycles at 8.695 ns and 191 at 8.0 ns in the measurement run ``waiting`` (design review, G5).
+* The verify latency behind copies that wait (design review, G5), with the figures of release 1.4's sweep.
 * One trunk jog on Metal3 in release 3.1's top (``compact-top-trunks`` in ``tb/pending``), and its level checks, which read one lane's clock 0.065 ns off its view (``compact-level-checks``).
 * The tops' surviving mutant of a lane's ``DISTANCE`` bit in ``D + 21`` (verification chapter of the copies).
 

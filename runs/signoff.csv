@@ -15,32 +15,32 @@ read_lane,timed_endpoints,13262
 read_lane,wire_length_um,888534
 read_lane_125,bench_block_cycles,640
 read_lane_125,bench_verify_latency,46
-read_lane_125,cell_area_um2,299697
+read_lane_125,cell_area_um2,300886
 read_lane_125,core_area_um2,1.00753e+06
 read_lane_125,die_area_um2,1.03244e+06
 read_lane_125,excepted_endpoints,0
 read_lane_125,exceptions,4
-read_lane_125,hold_slack_ns,0.029421
+read_lane_125,hold_slack_ns,0.040908
 read_lane_125,period_ns,8
-read_lane_125,power_mw,17.0715
-read_lane_125,setup_slack_ns,0.275631
-read_lane_125,synth_cells,16143
-read_lane_125,timed_endpoints,13446
-read_lane_125,wire_length_um,917886
+read_lane_125,power_mw,17.1353
+read_lane_125,setup_slack_ns,0.264011
+read_lane_125,synth_cells,16154
+read_lane_125,timed_endpoints,13452
+read_lane_125,wire_length_um,923619
 read_lane_lp,bench_block_cycles,640
 read_lane_lp,bench_verify_latency,45
-read_lane_lp,cell_area_um2,304714
+read_lane_lp,cell_area_um2,306479
 read_lane_lp,core_area_um2,1.01129e+06
 read_lane_lp,die_area_um2,1.03623e+06
 read_lane_lp,excepted_endpoints,0
 read_lane_lp,exceptions,4
-read_lane_lp,hold_slack_ns,0.029946
+read_lane_lp,hold_slack_ns,0.0378
 read_lane_lp,period_ns,8.695
-read_lane_lp,power_mw,10.3894
-read_lane_lp,setup_slack_ns,0.197216
-read_lane_lp,synth_cells,15891
-read_lane_lp,timed_endpoints,13540
-read_lane_lp,wire_length_um,906040
+read_lane_lp,power_mw,10.3457
+read_lane_lp,setup_slack_ns,0.176885
+read_lane_lp,synth_cells,15884
+read_lane_lp,timed_endpoints,13546
+read_lane_lp,wire_length_um,905270
 reschen_raw,bench_block_cycles,640
 reschen_raw,bench_verify_latency,45
 reschen_raw,cell_area_um2,411776

@@ -6,7 +6,7 @@ source scripts/steps.sh build/signoff_logs_compact
 source scripts/pending.sh
 
 # Release 1.0's top, the start of the frozen comparison, builds beside
-# release 1.3's lane; the compact top follows once the lane is current.
+# release 1.4's lane; the compact top follows once the lane is current.
 build_all() {
   make --no-print-directory top-final > build/signoff_logs_compact/release_1_0.log 2>&1 &
   local release=$!
@@ -20,13 +20,13 @@ build_all() {
 }
 
 # The lane's database, DEF, netlists, parasitics and views must be run
-# F9's, byte for byte: each handed-off file by the hash in release 1.3's
-# hand-off manifest of F9 and F16, the others by hashes of F9's build typed
+# N5's, byte for byte: each handed-off file by the hash in release 1.4's
+# hand-off manifest of N5 and N6, the others by hashes of N5's build typed
 # in here. A SPEF carries the time of its extraction, so its *DATE line is
 # left out.
-lane_f9() {
+lane_n5() {
   local lane=build/lp12/build/flow/read_lane manifest=runs/lp_handoff_manifest.txt failures=0 file expected actual
-  grep -q '^run F9, F16$' "$manifest" || { echo "$manifest is not the hand-off of runs F9 and F16"; return 1; }
+  grep -q '^run N5, N6$' "$manifest" || { echo "$manifest is not the hand-off of runs N5 and N6"; return 1; }
   while read -r file expected; do
     if [[ $expected == read_lane/* ]]; then
       expected=$(awk -v name="$expected" '$3 == name { print $1 }' "$manifest")
@@ -39,19 +39,19 @@ lane_f9() {
       actual=$(sha256sum < "$lane/$file" | cut -d' ' -f1)
     fi
     if [ -z "$expected" ] || [ "$expected" != "$actual" ]; then
-      echo "$lane/$file differs from F9's"
+      echo "$lane/$file differs from N5's"
       failures=$((failures + 1))
     else
-      echo "$lane/$file equals F9's"
+      echo "$lane/$file equals N5's"
     fi
   done <<'END'
-1_synth.v bf08f37936a33d2469e4f7ad4316bb502614cac219ba6991db738d61be7c5299
+1_synth.v eeeb45f69f5ace732fe850625b3c2b2846d829acabeed15ec5fb1ecff3bb28a1
 6_final.odb read_lane/read_lane.odb
 6_final.def read_lane/read_lane.def
 6_final.v read_lane/read_lane.physical.v
-6_final_slow.spef 844f9ddc6304243cb5f352aac6e405bcb74ab23f97872098ad2012ba3068e20e
-6_final.spef 06ecd8952f5786b1bb2832fd4283728506c789d8e5a03c17a89eb983e97f4267
-6_final_fast.spef 9beeae88e40310eb67e5bf744026332d3664416c0cc12d192998d09627c15dd9
+6_final_slow.spef 45307e0181266213690314516f7cc43de9f0df5e82b5b2deed4f2a6828daa8ae
+6_final.spef 024315c834e623a9f7fe3d8f0e9679a1c0d82fdf27c9fd3826b76ed0289ab3c7
+6_final_fast.spef 6b799fdd74abd80404a2003518ba7741f3953ac021c56bdbd6744f9241f7c6d4
 read_lane_routed.lef read_lane/read_lane.lef
 read_lane_routed_slow.lib read_lane/read_lane_slow.lib
 read_lane_routed_typ.lib read_lane/read_lane_typ.lib
@@ -73,26 +73,26 @@ sys.exit(0 if signed == actual else 1)
 END
 }
 
-# Every lane file of release 3.1's hand-off, netlists included, is in release
-# 1.3's hand-off with the same hash. The GDS and the SPEF carry the time at
-# which they were written, so they are left out here; lane_f9 compares the
+# Every lane file of release 3.2's hand-off, netlists included, is in release
+# 1.4's hand-off with the same hash. The GDS and the SPEF carry the time at
+# which they were written, so they are left out here; lane_n5 compares the
 # SPEF without it.
-lane_handoff_f9() {
+lane_handoff_n5() {
   local manifest=build/lp12/build/handoff_compact/MANIFEST
   local entries missing
   entries=$(grep ' read_lane/' "$manifest" | grep -cEv '\.(gds|spef)$') || { echo "$manifest lists no lane file"; return 1; }
   missing=$(grep ' read_lane/' "$manifest" | grep -Ev '\.(gds|spef)$' | awk '{ print $1, $3 }' \
     | grep -vxFf <(awk '{ print $1, $3 }' runs/lp_handoff_manifest.txt))
   if [ -n "$missing" ]; then
-    echo "lane files of $manifest that release 1.3's hand-off does not hold:"
+    echo "lane files of $manifest that release 1.4's hand-off does not hold:"
     echo "$missing"
     return 1
   fi
-  echo "the $entries lane files of $manifest equal release 1.3's hand-off"
+  echo "the $entries lane files of $manifest equal release 1.4's hand-off"
 }
 
 step build build_all
-step lane-f9 lane_f9
+step lane-n5 lane_n5
 step read_lane_lp signoff_release read_lane_lp
 step lane-gds lane_gds
 step reschen_raw_compact signoff_release reschen_raw_compact
@@ -106,7 +106,7 @@ step flat-timing make --no-print-directory compact-flat-timing
 step level-checks own compact-level-checks make --no-print-directory compact-level-checks
 step power make --no-print-directory compact-power
 step handoff make --no-print-directory compact-handoff
-step lane-handoff-f9 lane_handoff_f9
+step lane-handoff-n5 lane_handoff_n5
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
