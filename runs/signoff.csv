@@ -58,19 +58,19 @@ reschen_raw,timed_endpoints,15322
 reschen_raw,wire_length_um,1.97202e+06
 reschen_raw_125,bench_block_cycles,640
 reschen_raw_125,bench_verify_latency,46
-reschen_raw_125,cell_area_um2,423833
+reschen_raw_125,cell_area_um2,421578
 reschen_raw_125,core_area_um2,6.6796e+06
 reschen_raw_125,die_area_um2,6.74203e+06
 reschen_raw_125,excepted_endpoints,335
 reschen_raw_125,exceptions,15
-reschen_raw_125,hold_slack_ns,0.045408
+reschen_raw_125,hold_slack_ns,0.040548
 reschen_raw_125,max_delays_ns,64
 reschen_raw_125,period_ns,8
-reschen_raw_125,power_mw,97.9239
-reschen_raw_125,setup_slack_ns,0.263693
+reschen_raw_125,power_mw,97.9361
+reschen_raw_125,setup_slack_ns,0.272482
 reschen_raw_125,synth_cells,18945
 reschen_raw_125,timed_endpoints,15761
-reschen_raw_125,wire_length_um,1.99242e+06
+reschen_raw_125,wire_length_um,1.95121e+06
 reschen_raw_compact,bench_block_cycles,640
 reschen_raw_compact,bench_verify_latency,45
 reschen_raw_compact,cell_area_um2,421400
