@@ -103,16 +103,16 @@ reschen_raw_eco1,timed_endpoints,15322
 reschen_raw_eco1,wire_length_um,1.97362e+06
 reschen_raw_lp,bench_block_cycles,640
 reschen_raw_lp,bench_verify_latency,45
-reschen_raw_lp,cell_area_um2,419125
+reschen_raw_lp,cell_area_um2,418393
 reschen_raw_lp,core_area_um2,6.6796e+06
 reschen_raw_lp,die_area_um2,6.74203e+06
-reschen_raw_lp,excepted_endpoints,335
+reschen_raw_lp,excepted_endpoints,337
 reschen_raw_lp,exceptions,15
-reschen_raw_lp,hold_slack_ns,0.047403
+reschen_raw_lp,hold_slack_ns,0.030722
 reschen_raw_lp,max_delays_ns,66.085
 reschen_raw_lp,period_ns,8.695
-reschen_raw_lp,power_mw,47.1631
-reschen_raw_lp,setup_slack_ns,0.625891
+reschen_raw_lp,power_mw,46.9238
+reschen_raw_lp,setup_slack_ns,0.511848
 reschen_raw_lp,synth_cells,17893
-reschen_raw_lp,timed_endpoints,15309
-reschen_raw_lp,wire_length_um,1.96931e+06
+reschen_raw_lp,timed_endpoints,15310
+reschen_raw_lp,wire_length_um,1.95038e+06
