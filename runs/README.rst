@@ -1018,5 +1018,105 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 421,400
      - :doc:`repairs`
+   * - N1
+     - ``read_lane``
+     - release 1.4's lane from synthesis; its sign-off failed ``electrical`` on an SRAM data input at 0.614 ns against 0.595
+     - +0.178 (flow)
+     - 0
+     - -0.000 (fast, flow)
+     - 
+     - 
+     - 
+     - :doc:`repairs_1_4`
+   * - N2
+     - ``read_lane``
+     - release 2.2's lane from synthesis at 8.0 ns; a scan input missed hold after detailed routing
+     - +0.296 (flow)
+     - 0
+     - -0.024 (fast, flow)
+     - 
+     - 
+     - 
+     - :doc:`repairs_1_4`
+   * - N3
+     - ``read_lane``
+     - N1 from its global route with the second repair round; the SRAM input still at 0.61 ns
+     - +0.200 (flow)
+     - 0
+     - +0.031 (fast, flow)
+     - 
+     - 
+     - 
+     - :doc:`repairs_1_4`
+   * - N4
+     - ``read_lane``
+     - N2 from its global route with the second repair round; ``read_lane_125`` SIGNOFF PASS with ``--record``, 17.135 mW
+     - +0.264 (sign-off)
+     - 0
+     - +0.041 (fast, sign-off)
+     - 
+     - 0 (sign-off)
+     - 300,886
+     - :doc:`repairs_1_4`
+   * - N5
+     - ``read_lane``
+     - N1 from its global route with the second repair round and the SRAM input drivers sized; ``read_lane_lp`` SIGNOFF PASS with ``--record``, 10.346 mW
+     - +0.177 (sign-off)
+     - 0
+     - +0.038 (fast, sign-off)
+     - 
+     - 0 (sign-off)
+     - 306,479
+     - :doc:`repairs_1_4`
+   * - N6
+     - ``reschen_raw``
+     - release 1.4's top on N5 from synthesis, the clock buffers held through the route repair; ``reschen_raw_lp`` SIGNOFF PASS with ``--record``, 46.924 mW
+     - +0.512 (sign-off)
+     - 0
+     - +0.031 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 418,393
+     - :doc:`repairs_1_4`
+   * - N7
+     - ``reschen_raw``
+     - release 2.2's top on N4 from synthesis, as N6; ``reschen_raw_125`` SIGNOFF PASS with ``--record``
+     - +0.272 (sign-off)
+     - 0
+     - +0.041 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 421,578
+     - :doc:`repairs_1_4`
+   * - N8
+     - ``reschen_raw``
+     - release 3.2's compact top on N5; stopped in the route repair on a held cell off the legalizer's rows (DPL-0004)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`repairs_1_4`
+   * - N9
+     - ``reschen_raw``
+     - N8 from its global route, the held cells legalized again; the final ECO's stray repair cleared two trunk strays; level checks and trunk report pass; ``reschen_raw_compact`` SIGNOFF FAIL on ``clocks`` (176 ps at typ on two registers of a tree net above the leaves, against 150)
+     - +0.224 (flow)
+     - 0
+     - +0.046 (fast, flow)
+     - 3 units before detailed routing
+     - 
+     - 
+     - :doc:`repairs_1_4`
+   * - N10
+     - ``reschen_raw``
+     - N9's final stage again, the drivers of the register tree's nets that hold registers sized up; ``reschen_raw_compact`` SIGNOFF PASS (N5, N10)
+     - +0.212 (sign-off)
+     - 0
+     - +0.035 (fast, sign-off)
+     - 
+     - 0 (sign-off)
+     - 421,766
+     - :doc:`repairs_1_4`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.

@@ -73,19 +73,19 @@ reschen_raw_125,timed_endpoints,15761
 reschen_raw_125,wire_length_um,1.95121e+06
 reschen_raw_compact,bench_block_cycles,640
 reschen_raw_compact,bench_verify_latency,45
-reschen_raw_compact,cell_area_um2,421400
+reschen_raw_compact,cell_area_um2,421766
 reschen_raw_compact,core_area_um2,5.58307e+06
 reschen_raw_compact,die_area_um2,5.64034e+06
 reschen_raw_compact,excepted_endpoints,335
 reschen_raw_compact,exceptions,15
-reschen_raw_compact,hold_slack_ns,0.047491
+reschen_raw_compact,hold_slack_ns,0.035301
 reschen_raw_compact,max_delays_ns,66.085
 reschen_raw_compact,period_ns,8.695
-reschen_raw_compact,power_mw,47.0264
-reschen_raw_compact,setup_slack_ns,0.149681
+reschen_raw_compact,power_mw,46.8314
+reschen_raw_compact,setup_slack_ns,0.212418
 reschen_raw_compact,synth_cells,17893
 reschen_raw_compact,timed_endpoints,15309
-reschen_raw_compact,wire_length_um,1.81837e+06
+reschen_raw_compact,wire_length_um,1.80673e+06
 reschen_raw_eco1,bench_block_cycles,640
 reschen_raw_eco1,bench_verify_latency,45
 reschen_raw_eco1,cell_area_um2,411776

@@ -4,13 +4,14 @@ Reschen-RAW is the read channel with read-after-write verification of an archiva
 Four read lanes check every block that the drum's read heads recover against the copy of what its write head wrote, and the top distributes the copies, returns flagged blocks for rewrite and carries an AHB-Lite slave.
 It is implemented on IHP SG13G2 under a 15-year long-life library grade, as the hardened partition `read_lane`, placed four times, inside the top `reschen_raw`.
 
-<img src="runs/repaired_1_3_top_routed.png" width="240" alt="routed top of release 1.3, run F16, with the four lanes in the south">
+<img src="runs/repaired_1_4_top_routed.png" width="240" alt="routed top of release 1.4, run N6, with the four lanes in the south">
 
 ## Releases
 
 What each release changed, and every release run, is in the [release notes](doc/release_notes.rst).
 The chapters in `doc/` describe release 1.0, and the implementation chapter, design review and release notes cover every release; each later release's patch changes the other chapters in its copy.
-Releases 1.0 to 3.0 carry three faults that releases 1.3, 2.1 and 3.1 mend (design review, G1 to G3): a block whose valid ID names another copy could be judged against the due head copy, a stall of `rw_ready` dropped the data of flagged blocks, and a `DISTANCE` of 4074 or more disabled the time-out.
+Releases 1.0 to 3.0 carry three faults that the repaired releases mend (design review, G1 to G3): a block whose valid ID names another copy could be judged against the due head copy, a stall of `rw_ready` dropped the data of flagged blocks, and a `DISTANCE` of 4074 or more disabled the time-out.
+Releases 1.0 to 3.1 carry a fourth, which releases 1.4, 2.2 and 3.2 mend (design review, H1): a block whose ID cannot be read could pass against the due head copy that it took at its start, so a copy that never reached tape was counted as verified.
 
 | release | what it is | commit | sign-off configurations | sign-off state | last fresh-clone release run |
 |---|---|---|---|---|---|
@@ -19,48 +20,50 @@ Releases 1.0 to 3.0 carry three faults that releases 1.3, 2.1 and 3.1 mend (desi
 | 1.2 | 1.1's function with clock gates, 115 MHz | `b303691`, records `ed84d4e` | `read_lane_lp`, `reschen_raw_lp` | SIGNOFF PASS under `--release` (LR5) | LR5, of `b303691` |
 | 2.0, 2.0.1 | 125 MHz speed grade of 1.1, and its layouts with a stronger testbench | `393bc36`, `a32ea83` | `read_lane_125`, `reschen_raw_125` | 2.0.1: SIGNOFF PASS under `--release` (H9, H12) | H12, of `22a08ae` |
 | 3.0 | 1.2 in the controller's slot of 2,052.48 x 2,748.06 um, on 1.2's lane | `cabfbb5`, records `fb008dd` | `read_lane_lp`, `reschen_raw_compact` | SIGNOFF PASS under `--release` (K6, KR2) | KR2, of `cabfbb5` |
-| 1.3 | 1.2 with the repairs, 115 MHz | `6bdb46b` | `read_lane_lp`, `reschen_raw_lp` | SIGNOFF PASS (F9, F16) | none |
-| 2.1 | 2.0.1 with the repairs, 125 MHz | `6bdb46b` | `read_lane_125`, `reschen_raw_125` | SIGNOFF PASS (F2, F17) | none |
-| 3.1 | 3.0 with the repairs, on 1.3's lane | `45467ae` | `read_lane_lp`, `reschen_raw_compact` | SIGNOFF PASS (F9, F22) | none |
+| 1.3, 2.1 | 1.2 and 2.0.1 with the repairs of G1 to G3 | `6bdb46b` | as 1.2 and 2.0 | SIGNOFF PASS (F9, F16; F2, F17) | none |
+| 3.1 | 3.0 with those repairs, on 1.3's lane | `45467ae`, records `e8b4331` | `read_lane_lp`, `reschen_raw_compact` | SIGNOFF PASS (F9, F22); its trunk report and level checks fail | none |
+| 1.4 | 1.3 with the repair of H1, 115 MHz | `b37a712` | `read_lane_lp`, `reschen_raw_lp` | SIGNOFF PASS (N5, N6) | none |
+| 2.2 | 2.1 with the repair of H1, 125 MHz | `35ae17a` | `read_lane_125`, `reschen_raw_125` | SIGNOFF PASS (N4, N7) | none |
+| 3.2 | 3.1 with the repairs of H1 and H2, on 1.4's lane | the hand-off record's commit | `read_lane_lp`, `reschen_raw_compact` | SIGNOFF PASS (N5, N10) | none |
 
 ## Targets and results
 
-Chip integration takes release 1.3 at 115 MHz, 2.1 at 125 MHz, or 3.1 at 115 MHz in the later controller's slot.
-The figures are from the sign-off runs of the lanes F9 and F2 and the tops F16, F17 and F22 with `--record`, and from the own checks on them ([repaired releases](runs/repairs.rst)).
+Chip integration takes release 1.4 at 115 MHz, 2.2 at 125 MHz, or 3.2 at 115 MHz in the later controller's slot.
+The figures are from the sign-off runs of the lanes N5 and N4 and the tops N6, N7 and N10 with `--record`, and from the own checks on them ([repaired releases 1.4, 2.2 and 3.2](runs/repairs_1_4.rst)).
 The [run table](runs/README.rst) links each run to its record; the release notes keep the figures of the earlier releases.
 
-| target | 1.3, 115 MHz | 2.1, 125 MHz | 3.1, 115 MHz |
+| target | 1.4, 115 MHz | 2.2, 125 MHz | 3.2, 115 MHz |
 |---|---|---|---|
-| setup at slow_1p08V_125C, aged derates | lane +0.197, top +0.626, flat +0.615 ns | lane +0.276, top +0.264, flat +0.277 ns | lane as in 1.3, top +0.150, flat +0.105 ns |
-| hold at slow and fast | lane +0.030, top +0.047, flat +0.028 ns, at fast | lane +0.029, top +0.045, flat +0.032 ns, at fast | lane as in 1.3, top +0.047, flat +0.025 ns, at fast |
+| setup at slow_1p08V_125C, aged derates | lane +0.177, top +0.512, flat +0.472 ns | lane +0.264, top +0.272, flat +0.281 ns | lane as in 1.4, top +0.212, flat +0.175 ns |
+| hold at slow and fast | lane +0.038, top +0.031, flat +0.034 ns, at fast | lane +0.041, top +0.041, flat +0.049 ns, at fast | lane as in 1.4, top +0.035, flat +0.036 ns, at fast |
 | `hclk` 50 MHz, scan shift 25 MHz | met in sign-off, 4 lane and 20 top chains shifted | the same | met in sign-off, 20 top chains shifted |
 | transition limits, 0.9 ns data and 0.5 ns clock | met at every corner | met at every corner | met at every corner |
 | one block per 640 cycles | 640 cycles | 640 cycles at 8.0 ns | 640 cycles |
-| verify latency at most 50 cycles | 45 cycles worst; a miss behind copies that wait (below) | 46 cycles worst at 8.0 ns; the same miss | as in 1.3 |
-| utilization 56%, near square | lane 56.1% placed, 59.8% routed | lane 56.0% placed, 59.5% routed | the lane of 1.3; the strip's rows 42.3% used routed |
-| top near 1.6:1 (3.1: the slot, 2,052.48 um wide, at most 2,750 um high), channels at most 35 um, release 1.0's pins | 2,052.48 x 3,284.82 um, `frozen` passes on ports, pins, pin order and outline, level checks pass | the same | 2,052.48 x 2,748.06 um in 723 rows, `frozen` passes on ports and pin order; the level checks fail on one lane's view (below) |
-| IR drop, 1.5% in each level | lane 0.06%, top 0.12% | lane 0.07%, top 0.13% | top 0.10% |
-| trunks on Metal4 and Metal5 at double width | a miss: pin escapes at 0.20 um on Metal2 and Metal3, 878 in the lane and 619 at the top (below); every segment on Metal4 and Metal5 at 0.40 um or more | the same miss, 696 and 525 | the same miss at the top, 781, and one Metal3 jog beyond a pin escape (below) |
-| die area goals, lane 1,038,000 um2 and top 6,880,000 um2 (5,650,000 um2 for 3.1) | lane 1,036,230 um2, top 6,742,027 um2 | lane 1,032,440 um2, top 6,742,027 um2 | top 5,640,338 um2 |
-| power on the `workload` run | lane 10.389 mW against 12.68, top 47.163 mW against 71.43, own part 5.6054 mW against 20.69 | no target | top 47.026 mW, own part 5.4687 mW, not a target |
-| function | the repaired rules, every bench run passes; the reference model's cases and the unit benches | the same at 8.0 ns | 1.3's RTL and bench (`make same-design`) |
-| mutants, 26 of 30 and 14 of 20 | lane 26 and 19, top 29 and 20 | lane 29 and 20, top 28 and 20 | as in 1.3 |
+| verify latency at most 50 cycles | 48 cycles worst, in the run `gaps`, whose flagged blocks of all four lanes end in one cycle (the budget of the specification); misses behind copies that wait and for unassigned blocks (below) | 49 cycles worst at 8.0 ns, in `gaps`; the same misses | as in 1.4 |
+| utilization 56%, near square | lane 56.1% placed, 60.0% routed | lane 56.0% placed, 59.7% routed | the lane of 1.4; the strip's rows 42.4% used routed |
+| top near 1.6:1 (3.2: the slot, 2,052.48 um wide, at most 2,750 um high), channels at most 35 um, release 1.0's pins | 2,052.48 x 3,284.82 um, `frozen` passes on ports, pins, pin order and outline, level checks pass | the same | 2,052.48 x 2,748.06 um in 723 rows, `frozen` passes on ports and pin order, level checks pass |
+| IR drop, 1.5% in each level | lane 0.06%, top 0.13% | lane 0.08%, top 0.13% | top 0.12% |
+| trunks on Metal4 and Metal5 at double width | a miss: pin escapes at 0.20 um on Metal2 and Metal3, 846 in the lane and 632 at the top (below); every segment on Metal4 and Metal5 at 0.40 um or more | the same miss, 623 and 484 | the same miss at the top, 787 |
+| die area goals, lane 1,038,000 um2 and top 6,880,000 um2 (5,650,000 um2 for 3.2) | lane 1,036,233 um2, top 6,742,027 um2 | lane 1,032,437 um2, top 6,742,027 um2 | top 5,640,338 um2 |
+| power on the `workload` run | lane 10.346 mW against 12.68, top 46.924 mW against 71.43, own part 5.5412 mW against 20.69 | no target | top 46.831 mW, own part 5.4487 mW, not a target |
+| function | the repaired rules, every bench run passes; the reference model's cases and the unit benches | the same at 8.0 ns | 1.4's RTL and bench (`make same-design`) |
+| mutants, 26 of 30 and 14 of 20 | lane 26 and 19, top 29 and 20 | lane 30 and 20, top 28 and 20 | as in 1.4 |
 | other sign-off checks | pass at both levels | pass at both levels | pass |
 
 ## What is open
 
-- Clock trunks: the requirements put every clock net above the leaf level on Metal4 and Metal5 at twice minimum width, and the trunks leave their buffers' pins on Metal2 and Metal3 at 0.20 um, up to 32.84 um long. The trunk report admits a segment within 20 um of a pin; run with no pin escape admitted (`make lp-lane-trunk-escapes` and the other levels' targets) it fails, as `tb/pending` lists under `lane-trunk-escapes` and `top-trunk-escapes` with each level's figures.
-- Verify latency: the 50-cycle bound holds only while at most three copies wait ahead of a block in its lane at its byte 2 (interface chapter, Verify latency). A block read behind nine copies that time out together came 190 cycles after its last sample pair at 8.695 ns and 191 at 8.0 ns (`+test=waiting`, a measurement outside the sign-off runs).
-- No fresh-clone release run was made of releases 1.3, 2.1 and 3.1, and their levels were built in one folder, the tops' final stages run again after fixes (runs F16, F17 and F22).
-- Release 3.1's top keeps one trunk segment off Metal4 and Metal5 beyond a pin escape, a 5.00 um Metal3 jog of `clknet_0_u_rewrite_buffer/pending_clk[5]` under a TopMetal1 strap's via stack, so its trunk report fails (`compact-top-trunks` in `tb/pending`), and its hand-off, which needs that report, is not made.
-- Release 3.1's level checks fail: the clock arrival at `u_lane2`'s registers reads 0.065 ns later flat than from the lane's view at slow, against 0.05 ns allowed (`compact-level-checks` in `tb/pending`); flat timing passes.
+- Clock trunks: the requirements put every clock net above the leaf level on Metal4 and Metal5 at twice minimum width, and the trunks leave their buffers' pins on Metal2 and Metal3 at 0.20 um, up to 28.04 um long. The trunk report admits a segment within 20 um of a pin; run with no pin escape admitted (`make lp-lane-trunk-escapes` and the other levels' targets) it fails, as `tb/pending` lists under `lane-trunk-escapes` and `top-trunk-escapes` with each level's figures.
+- Verify latency: the 50-cycle bound holds only while at most three copies wait ahead of a block in its lane at its byte 2 and the block takes its copy (interface chapter, Verify latency and Verdicts). Three cases miss it:
+  - Behind n copies that wait, a block's header came at most 48 + 100 x (n - 3) cycles after its last sample pair in every run of the sweep of `+test=waiting` (`tb/waiting_sweep.py`: 4 to 63 copies, one lane, `rw_ready` high); the worst was 4,788 cycles with 63 copies, the most that a lane holds ahead of a block (4,789 at 8.0 ns), and 330 with nine. Each copy still waiting at byte 2 beyond three adds one forwarding of 99 to 103 cycles; other lanes forwarding at the same time would add more, which was not measured.
+  - A block that arrives while two verdicts wait in its lane, and a block whose valid ID is misread as the ID of no copy of the window, are left unassigned: the copy returns as a missed and retired header with its data when a later block's ID match retires it (216 cycles after the block in the last trial of `+test=waiting`) or, for the last block of a track, at its time-out, which the time-out rule puts at most D + 22 ticks after the copy's write, up to about 1,600 cycles after the block (from the rule, not measured).
+- No fresh-clone release run was made of releases 1.4, 2.2 and 3.2; their levels were built in one folder (runs N1 to N10).
 - The tops' mutant draws leave bit 1 of `u_lane2`'s `DISTANCE` stuck at 0 in the time-out's sum `D + 21` (survivors 29 of `reschen_raw_lp` and 28 of `reschen_raw_125`): the part `timeout` has a limit below the cap of 4094 on lane 3 alone. The bars are met with it.
-- `tb/pending` also lists three mutants that no short run can show (verification chapter, Surviving mutants): bit 1 of the framer's `track_pairs` stuck at 0 in `read_lane` and `read_lane_125`, and bit 25 of a lane's `FLAGGED` count held at 0 in `reschen_raw_125`.
+- `tb/pending` also lists two mutants that no short run can show (verification chapter, Surviving mutants): bit 1 of the framer's `track_pairs` stuck at 0 in `read_lane`, and bit 25 of a lane's `FLAGGED` count held at 0 in `reschen_raw_125`.
 - The protocol models check the repaired rewrite buffer with three data areas and leave out the other reasons that `vf_ready` falls (protocol model chapter of the copies).
 - The top's design repairs after the antenna repair on global routes stop on `EST-0104`, and the final ECO runs no design repair (implementation chapter, Not covered yet).
-- The kit's antenna deck made strict was not run on the tops of releases 1.3, 2.1 and 3.1 (it ran by hand on 1.2's and 3.0's).
+- The kit's antenna deck made strict was not run on the tops of releases 1.3 to 3.2 (it ran by hand on 1.2's and 3.0's).
 - `make top-check` fails on every top at placement, since the centre channel's VDD strap is made whole only in the final stage.
-- `reschen_raw_compact` names release 1.3's RTL and bench (`make same-design`), so CI runs its bench, mutants and coverage on `reschen_raw_lp`.
+- `reschen_raw_compact` names release 1.4's RTL and bench (`make same-design`), so CI runs its bench, mutants and coverage on `reschen_raw_lp`.
 - No tool reads the hand-off's STIL file or checks the top's abstract and Liberty views, and its timing at fast rests on the flow's extraction (hand-off chapter, Not checked and open).
 
 ## Tools
@@ -72,11 +75,12 @@ The sign-off is the installed command `signoff`, configured in `signoff/`, and o
 
 - `make ci` runs the checks of every landing, as `.ci/run` calls them.
 - `make signoff` rebuilds releases 1.0 and 1.1 from a clean checkout, signs off their three configurations and runs the own checks (hours, outside CI).
-- `make fresh-signoff RELEASE=1.1|1.3|2.1|3.1` runs a release's sign-off in a fresh clone beside the checkout, judged by the release bars; releases 1.2, 2.0 and 3.0 build from their commits.
+- `make fresh-signoff RELEASE=1.1|1.4|2.2|3.2` runs a release's sign-off in a fresh clone beside the checkout, judged by the release bars; releases 1.2, 1.3, 2.0, 2.1, 3.0 and 3.1 build from their commits.
 - `make handoff` builds the hand-off views of release 1.1 in `build/handoff` (`HANDOFF_RELEASE=1.0` for release 1.0).
 - `make eco-src` makes release 1.1's copy in `build/eco1/src`; `make eco-layout eco-gds eco-checks` builds and checks the ECO.
-- `make grade-TARGET` runs a target in release 2.1's copy `build/g125` (`grade-handoff`), and `make signoff-grade` signs it off.
-- `make lp-TARGET` runs a target in release 1.3's copy `build/lp12` (`lp-handoff`), and `make signoff-lp` signs it off.
-- `make compact-TARGET` runs a target of that copy on release 3.1's top (`compact-top-final`, `compact-handoff`), and `make signoff-compact` signs release 3.1 off.
+- `make grade-TARGET` runs a target in release 2.2's copy `build/g125` (`grade-handoff`), and `make signoff-grade` signs it off.
+- `make lp-TARGET` runs a target in release 1.4's copy `build/lp12` (`lp-handoff`), and `make signoff-lp` signs it off.
+- `make compact-TARGET` runs a target of that copy on release 3.2's top (`compact-top-final`, `compact-handoff`), and `make signoff-compact` signs release 3.2 off.
+- The bench in a copy, `python3 tb/waiting_sweep.py build/bench/obj/Vreschen_raw_tb`, sweeps the latency behind copies that wait (minutes, outside CI).
 
 `make help` lists the other targets.
