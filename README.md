@@ -24,7 +24,7 @@ Releases 1.0 to 3.1 carry a fourth, which releases 1.4, 2.2 and 3.2 mend (design
 | 3.1 | 3.0 with those repairs, on 1.3's lane | `45467ae`, records `e8b4331` | `read_lane_lp`, `reschen_raw_compact` | SIGNOFF PASS (F9, F22); its trunk report and level checks fail | none |
 | 1.4 | 1.3 with the repair of H1, 115 MHz | `b37a712` | `read_lane_lp`, `reschen_raw_lp` | SIGNOFF PASS (N5, N6) | none |
 | 2.2 | 2.1 with the repair of H1, 125 MHz | `35ae17a` | `read_lane_125`, `reschen_raw_125` | SIGNOFF PASS (N4, N7) | none |
-| 3.2 | 3.1 with the repairs of H1 and H2, on 1.4's lane | the hand-off record's commit | `read_lane_lp`, `reschen_raw_compact` | SIGNOFF PASS (N5, N10) | none |
+| 3.2 | 3.1 with the repairs of H1 and H2, on 1.4's lane | `8ed1018` | `read_lane_lp`, `reschen_raw_compact` | SIGNOFF PASS (N5, N10) | none |
 
 ## Targets and results
 
