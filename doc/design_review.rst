@@ -422,7 +422,7 @@ H3 and H4 change the README and the chapters only.
    * - H2. Release 3.1's top (run F22): a 5.00 um Metal3 jog of a register-tree trunk beyond the pin-escape allowance, and ``u_lane2``'s registers clocked 0.065 ns later flat than its view and the top's arrival give, against 0.05 ns. The buffer at ``u_lane2``'s clock pin stood 525 um down the centre channel, moved there by the wide legalization after the route repair's antenna repair, which its net then followed (0.170 pF against 0.059 at the other lanes).
      - serious
      - The route repair holds every clock buffer in place through all of its legalizations, not only the first design repair's. The layout is made again, so the trunk report is judged on new routes.
-     - the level checks and the trunk report of release 3.2's top, and its hand-off, in its release run
+     - the level checks and the trunk report of release 3.2's top, which pass on run N10, and its hand-off, made on N10; the compact release run runs both as own checks
    * - H3. The README's verify latency row gave one measurement behind copies that wait (190 cycles), and left out two cases: a block refused while two verdicts wait, and a block whose valid ID is misread as another value, whose copies return as missed and retired when a later ID match or the time-out retires them.
      - moderate
      - The README lists all three with figures from the bench's measurements and the sweep of the part ``waiting``.

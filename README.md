@@ -55,7 +55,7 @@ The [run table](runs/README.rst) links each run to its record; the release notes
 - Clock trunks: the requirements put every clock net above the leaf level on Metal4 and Metal5 at twice minimum width, and the trunks leave their buffers' pins on Metal2 and Metal3 at 0.20 um, up to 28.04 um long. The trunk report admits a segment within 20 um of a pin; run with no pin escape admitted (`make lp-lane-trunk-escapes` and the other levels' targets) it fails, as `tb/pending` lists under `lane-trunk-escapes` and `top-trunk-escapes` with each level's figures.
 - Verify latency: the 50-cycle bound holds only while at most three copies wait ahead of a block in its lane at its byte 2 and the block takes its copy (interface chapter, Verify latency and Verdicts). Three cases miss it:
   - Behind n copies that wait, a block's header came at most 48 + 100 x (n - 3) cycles after its last sample pair in every run of the sweep of `+test=waiting` (`tb/waiting_sweep.py`: 4 to 63 copies, one lane, `rw_ready` high); the worst was 4,788 cycles with 63 copies, the most that a lane holds ahead of a block (4,789 at 8.0 ns), and 330 with nine. Each copy still waiting at byte 2 beyond three adds one forwarding of 99 to 103 cycles; other lanes forwarding at the same time would add more, which was not measured.
-  - A block that arrives while two verdicts wait in its lane, and a block whose valid ID is misread as the ID of no copy of the window, are left unassigned: the copy returns as a missed and retired header with its data when a later block's ID match retires it (216 cycles after the block in the last trial of `+test=waiting`) or, for the last block of a track, at its time-out, which the time-out rule puts at most D + 22 ticks after the copy's write, up to about 1,600 cycles after the block (from the rule, not measured).
+  - A block that arrives while two verdicts wait in its lane, and a block whose valid ID is misread as the ID of no copy of the window, are left unassigned: the copy returns as a missed and retired header with its data when a later block's ID match retires it (216 cycles after the block in the last trial of `+test=waiting`) or, for the last block of a track, at its time-out, which the time-out rule puts about D + 22 ticks (64 cycles each) after the copy's write, so up to about (D + 22) x 64 - 640 cycles after the block, some 1,500 at `DISTANCE` 12 (from the rule, not measured).
 - No fresh-clone release run was made of releases 1.4, 2.2 and 3.2; their levels were built in one folder (runs N1 to N10).
 - The tops' mutant draws leave bit 1 of `u_lane2`'s `DISTANCE` stuck at 0 in the time-out's sum `D + 21` (survivors 29 of `reschen_raw_lp` and 28 of `reschen_raw_125`): the part `timeout` has a limit below the cap of 4094 on lane 3 alone. The bars are met with it.
 - `tb/pending` also lists two mutants that no short run can show (verification chapter, Surviving mutants): bit 1 of the framer's `track_pairs` stuck at 0 in `read_lane`, and bit 25 of a lane's `FLAGGED` count held at 0 in `reschen_raw_125`.
