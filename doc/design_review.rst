@@ -404,8 +404,8 @@ Repairs of releases 1.4, 2.2 and 3.2
 ------------------------------------
 
 Releases 1.3, 2.1 and 3.1 were worked against the requirements with concrete cases at the ports, and their layouts against the own checks.
-H1 is a fault of their RTL and H2 a fault of their flow, both mended in releases 1.4, 2.2 and 3.2, which are laid out again.
-H3 and H4 change the README and the chapters only.
+J1 is a fault of their RTL and J2 a fault of their flow, both mended in releases 1.4, 2.2 and 3.2, which are laid out again.
+J3 and J4 change the README and the chapters only, and J5, found on the new layouts, is listed as a miss.
 
 .. list-table::
    :header-rows: 1
@@ -415,20 +415,24 @@ H3 and H4 change the README and the chapters only.
      - severity
      - fix
      - covered by
-   * - H1. Lane 0 at DISTANCE 12, copies A to D on head 0, block A never written and byte 1 of block B written as K23.7. Block B took copy A at its start, kept it at byte 2 because its ID was invalid, and passed against it with one errored byte, so copy A counted as verified and its data was lost.
+   * - J1. Lane 0 at DISTANCE 12, copies A to D on head 0, block A never written and byte 1 of block B written as K23.7. Block B took copy A at its start, kept it at byte 2 because its ID was invalid, and passed against it with one errored byte, so copy A counted as verified and its data was lost.
      - serious
      - The verdict of a block whose ID was invalid at byte 2 is flagged whatever the thresholds (``block_compare``), so such a block never passes a copy and stays within the verify bound. The interface's Verdicts states the rule, and the reference model follows it.
      - ``unreadid``, a part of ``missed``, which fails on release 1.3's RTL; the case ``noise`` of the repaired rules, whose six blocks with a disparity error in an ID byte are now flagged
-   * - H2. Release 3.1's top (run F22): a 5.00 um Metal3 jog of a register-tree trunk beyond the pin-escape allowance, and ``u_lane2``'s registers clocked 0.065 ns later flat than its view and the top's arrival give, against 0.05 ns. The buffer at ``u_lane2``'s clock pin stood 525 um down the centre channel, moved there by the wide legalization after the route repair's antenna repair, which its net then followed (0.170 pF against 0.059 at the other lanes).
+   * - J2. Release 3.1's top (run F22): a 5.00 um Metal3 jog of a register-tree trunk beyond the pin-escape allowance, and ``u_lane2``'s registers clocked 0.065 ns later flat than its view and the top's arrival give, against 0.05 ns. The buffer at ``u_lane2``'s clock pin stood 525 um down the centre channel, moved there by the wide legalization after the route repair's antenna repair, which its net then followed (0.170 pF against 0.059 at the other lanes).
      - serious
      - The route repair holds every clock buffer in place through all of its legalizations, not only the first design repair's. The layout is made again, so the trunk report is judged on new routes.
      - the level checks and the trunk report of release 3.2's top, which pass on run N10, and its hand-off, made on N10; the compact release run runs both as own checks
-   * - H3. The README's verify latency row gave one measurement behind copies that wait (190 cycles), and left out two cases: a block refused while two verdicts wait, and a block whose valid ID is misread as another value, whose copies return as missed and retired when a later ID match or the time-out retires them.
+   * - J3. The README's verify latency row gave one measurement behind copies that wait (190 cycles), and left out two cases: a block refused while two verdicts wait, and a block whose valid ID is misread as another value, whose copies return as missed and retired when a later ID match or the time-out retires them.
      - moderate
      - The README lists all three with figures from the bench's measurements and the sweep of the part ``waiting``.
      - the verification chapter, Latency behind waiting copies
-   * - H4. The README gave 45 cycles as the worst verify latency (46 at 8.0 ns), while the run ``gaps``, with flagged blocks of all four lanes ending in one cycle, reaches 48 (49 at 8.0 ns), the specification's budget.
+   * - J4. The README gave 45 cycles as the worst verify latency (46 at 8.0 ns), while the run ``gaps``, with flagged blocks of all four lanes ending in one cycle, reaches 48 (49 at 8.0 ns), the specification's budget.
      - minor
      - The README gives 48 and 49 cycles and names the run.
      - ``gaps`` prints ``FIGURE verify_latency``
+   * - J5. The kit's antenna deck made strict, run by hand on the new tops, marks 16 gate shapes over the ratio of 220 on release 1.4's top (up to 389.9) and 16 on release 2.2's (up to 421.7), all on buffers of five of the lanes' ``vf_data`` outputs in each; release 3.2's top has none over 220. Sign-off's antenna check passes all three.
+     - moderate
+     - None in these releases. Release 1.4's final ECO puts diodes beside the gates of the nets named in ``antenna_eco_nets.txt``, which does not name these nets, and release 2.2's final ECO has no such step. Listed in ``tb/pending``.
+     - ``make lp-strict-antenna`` and ``checks/strict_antenna/run.sh`` on the other tops, by hand
 

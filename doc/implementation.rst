@@ -1627,10 +1627,10 @@ Every level was laid out again from its synthesis with its release's floorplan, 
 Releases 1.4, 2.2 and 3.2
 -------------------------
 
-Releases 1.4, 2.2 and 3.2 flag the verdict of a block whose ID is invalid at byte 2 (design review, H1), one register and one gate in ``block_compare``, and every level was laid out again from its synthesis (``runs/repairs_1_4.rst``).
+Releases 1.4, 2.2 and 3.2 flag the verdict of a block whose ID is invalid at byte 2 (design review, J1), one register and one gate in ``block_compare``, and every level was laid out again from its synthesis (``runs/repairs_1_4.rst``).
 Three flow changes closed them:
 
 * The lane's global route stage repairs again on the routes that its first repair gave: a design repair with 20% margins, a hold repair with 0.03 ns more margin than the first, and a sizing of the buffers that drive an SRAM input over 0.35 ns on placement's estimate, up to three steps, before legalizing and routing every net again. Release 2.2's first lane had 0.005 ns of hold at fast after its repair's routes and -0.024 ns after detailed routing, on a scan input; release 1.4's first lane had an SRAM data input at 0.614 ns routed against its 0.595 ns limit, driven by a ``sg13g2_buf_2`` over 481 um that the global routes estimated at 0.237 ns and placement at 0.434 ns. Release 2.2's lane was built before the sizing step was added and passed without it, so its copy of the stage has only the two repairs.
-* The tops' route repair holds every clock buffer in place through all of its legalizations (design review, H2). Release 3.1's top had its buffer at ``u_lane2``'s clock pin moved 525 um down the centre channel by the wide legalization after the antenna repair, which put that lane's registers 0.065 ns later than its view gives.
+* The tops' route repair holds every clock buffer in place through all of its legalizations (design review, J2). Release 3.1's top had its buffer at ``u_lane2``'s clock pin moved 525 um down the centre channel by the wide legalization after the antenna repair, which put that lane's registers 0.065 ns later than its view gives.
 * Release 3.2's route repair frees the cells that it holds in the window at the north lanes' clock pins and legalizes them again when the placement check fails after its first repair: in run N8 a ``sg13g2_buf_4`` there, 0.96 um from ``u_lane3``, failed the rows check (``DPL-0004``).
 * Release 3.2's final ECO sizes up to ``sg13g2_buf_16`` the driver of every net of the register tree above its leaves that holds registers, where release 3.1's named one buffer: run N9's sign-off read 176 ps of clock transition at typ on two registers of the rewrite buffer on ``clknet_3_6_0_clk_regs``, against the 150 ps of the clock check, and the ECO of run N10 sized six such drivers.

@@ -4,15 +4,15 @@ Release notes
 Releases 1.4, 2.2 and 3.2
 -------------------------
 
-Releases 1.4, 2.2 and 3.2 are releases 1.3, 2.1 and 3.1 with the repairs of design review findings H1 and H2, and they replace them for chip integration.
-Releases 1.3, 2.1 and 3.1 keep the fault of H1 and stay buildable from their own commits.
+Releases 1.4, 2.2 and 3.2 are releases 1.3, 2.1 and 3.1 with the repairs of design review findings J1 and J2, and they replace them for chip integration.
+Releases 1.3, 2.1 and 3.1 keep the fault of J1 and stay buildable from their own commits.
 
 What changed
 ~~~~~~~~~~~~
 
-* Verdicts: a block whose ID is invalid at byte 2 gets a flagged verdict against the copy that it took at its start, whatever the thresholds, so that it never passes a copy (H1). The interface chapter's Verdicts and the reference model state the rule.
+* Verdicts: a block whose ID is invalid at byte 2 gets a flagged verdict against the copy that it took at its start, whatever the thresholds, so that it never passes a copy (J1). The interface chapter's Verdicts and the reference model state the rule.
 * The testbench replays the new case ``unreadid`` as the last part of ``missed``; the repaired ``noise`` case and the lane's unit bench expect the blocks with an invalid ID flagged. The part ``waiting`` takes the number of copies, the track starts and the phase of the writes, and ``tb/waiting_sweep.py`` sweeps them.
-* The tops' route repair holds every clock buffer in place through all its legalizations (H2), and release 3.2's frees and legalizes again a held cell that fails the rows check after the first repair.
+* The tops' route repair holds every clock buffer in place through all its legalizations (J2), and release 3.2's frees and legalizes again a held cell that fails the rows check after the first repair.
 * The lane's global route stage repairs slew and hold again on the repaired routes and sizes up the buffers that drive SRAM inputs over 0.35 ns on placement's estimate.
 
 These are ``repair/release_1_4.patch`` and ``repair/release_2_2.patch`` on the copies of releases 1.2 and 2.0, and ``compact/release_3_2.patch`` on release 3.0's compact flow, each holding the repairs of the previous repaired release too.
@@ -26,7 +26,18 @@ What is unchanged
 Levels and runs
 ~~~~~~~~~~~~~~~
 
-Every level was laid out again from its synthesis (``runs/repairs_1_4.rst``), and the figures are in the README.
+Every level was laid out again from its synthesis (``runs/repairs_1_4.rst``): release 1.4's lane in run N5 and top in N6, release 2.2's lane in N4 and top in N7, and release 3.2's compact top in N10 on N5.
+Each signed off with ``--record``, and the own checks passed on each, with the trunk reports without pin escapes failing as ``tb/pending`` lists; the figures are in the README.
+The hand-offs of all three releases are recorded in ``runs/``.
+Release 1.4's release run NR1, in a fresh clone of ``7e68b54``, passed all 16 steps with SIGNOFF PASS under ``--release`` at both levels, and rebuilt N5 and N6 byte for byte; no release run was made of releases 2.2 and 3.2.
+
+What is open
+~~~~~~~~~~~~
+
+* The clock trunks' pin escapes on Metal2 and Metal3 at single width (design review, G4), listed in ``tb/pending``.
+* The verify latency behind copies that wait (design review, G5), of a block refused while two verdicts wait, and of a block whose valid ID is misread, with the figures of the verification chapters and the README (design review, J3).
+* The tops' surviving mutant of a lane's ``DISTANCE`` bit in ``D + 21`` (verification chapter of the copies).
+* The kit's antenna deck made strict fails release 1.4's and 2.2's tops on buffers of five ``vf_data`` nets each (design review, J5), listed in ``tb/pending``.
 
 Releases 1.3, 2.1 and 3.1
 -------------------------

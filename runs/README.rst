@@ -1118,5 +1118,15 @@ Hold, overflow and DRC are not measured before routing.
      - 0 (sign-off)
      - 421,766
      - :doc:`repairs_1_4`
+   * - NR1
+     - both
+     - release 1.4's release run in a fresh clone of ``7e68b54``: 16 of 16 steps pass, ``read_lane_lp`` and ``reschen_raw_lp`` SIGNOFF PASS under ``--release``, lane and top equal to N5 and N6
+     - +0.177 and +0.512 (sign-off)
+     - 0
+     - +0.038 and +0.031 (fast, sign-off)
+     - 
+     - 0 (sign-off)
+     - 
+     - :doc:`repairs_1_4`
 
 The bench's seed sweeps B1 (before the fix of finding F8) and B2 (after it) are recorded in :doc:`bench_seeds`, and the mutant draws and gate-level runs M1 of release 2.0.1's bench in :doc:`bench_2_0_1`.

@@ -1,7 +1,7 @@
 Repaired releases 1.4, 2.2 and 3.2
 ==================================
 
-Releases 1.4, 2.2 and 3.2 carry the repair of design review finding H1 in the lane's verdict and the flow changes of H2 (design review, Repairs of releases 1.4, 2.2 and 3.2).
+Releases 1.4, 2.2 and 3.2 carry the repair of design review finding J1 in the lane's verdict and the flow changes of J2 (design review, Repairs of releases 1.4, 2.2 and 3.2).
 Every level was laid out again from its synthesis, in the copies of releases 1.2 (``build/lp12``) and 2.0 (``build/g125``) with the layers ``repair/release_1_4.patch`` and ``repair/release_2_2.patch``, and release 3.2's compact top on release 1.4's lane with ``compact/release_3_2.patch``, on seven threads each.
 Timing is at ``slow_1p08V_125C`` with the aged derates and the setup uncertainty, and hold at ``fast_1p32V_m40C``; the flow's figures are its own final reports, and sign-off's are ``signoff run`` on the routed level.
 
@@ -155,4 +155,41 @@ Hand-offs
 ---------
 
 Release 1.4's hand-off of N5 and N6 and release 2.2's of N4 and N7 were made on clean trees (``runs/lp_handoff_manifest.txt``, ``runs/grade_handoff_manifest.txt``, 59 files each), and release 3.2's of N5 and N10 on the clean tree that ``runs/compact_handoff_manifest.txt`` names.
-No release run was made in a fresh clone.
+Release run
+-----------
+
+Run NR1 is release 1.4's release run, ``make fresh-signoff RELEASE=1.4`` in a fresh clone of ``7e68b54`` with an empty build folder, on release 1.0's top for the frozen comparison.
+It passed all 16 steps in about 100 minutes: ``read_lane_lp`` and ``reschen_raw_lp`` gave SIGNOFF PASS under ``--release``, and every own check and the hand-off passed.
+Its lane's and top's DEF and netlists equal N5's and N6's byte for byte, and every file of its hand-off but the GDS and SPEF, which carry the time of their writing, has the hash of the recorded hand-off of N5 and N6.
+No release run was made of releases 2.2 and 3.2.
+
+Strict antenna deck
+-------------------
+
+The kit's antenna deck made strict (``checks/strict_antenna``) ran by hand on the three tops after their sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - gate shapes marked
+     - over 220
+     - largest ratio
+     - nets
+   * - N6, release 1.4
+     - 16
+     - 16
+     - 389.9
+     - ``vf_data[65]``, ``[66]``, ``[75]``, ``[97]``, ``[98]``
+   * - N7, release 2.2
+     - 28
+     - 16
+     - 421.7
+     - ``vf_data[71]``, ``[74]``, ``[75]``, ``[107]``, ``[110]``
+   * - N10, release 3.2
+     - 4
+     - 0
+     - 200.6
+     - 
+
+Each marked gate is a buffer on a lane's ``vf_data`` output at the top. The final ECO of releases 1.2 and 1.4 puts diodes beside the gates of the nets that ``flow/reschen_raw/antenna_eco_nets.txt`` names (``vf_data[80]``); the nets above are not named, and release 2.2's final ECO has no such step. They are not mended in these releases.

@@ -11,7 +11,7 @@ It is implemented on IHP SG13G2 under a 15-year long-life library grade, as the 
 What each release changed, and every release run, is in the [release notes](doc/release_notes.rst).
 The chapters in `doc/` describe release 1.0, and the implementation chapter, design review and release notes cover every release; each later release's patch changes the other chapters in its copy.
 Releases 1.0 to 3.0 carry three faults that the repaired releases mend (design review, G1 to G3): a block whose valid ID names another copy could be judged against the due head copy, a stall of `rw_ready` dropped the data of flagged blocks, and a `DISTANCE` of 4074 or more disabled the time-out.
-Releases 1.0 to 3.1 carry a fourth, which releases 1.4, 2.2 and 3.2 mend (design review, H1): a block whose ID cannot be read could pass against the due head copy that it took at its start, so a copy that never reached tape was counted as verified.
+Releases 1.0 to 3.1 carry a fourth, which releases 1.4, 2.2 and 3.2 mend (design review, J1): a block whose ID cannot be read could pass against the due head copy that it took at its start, so a copy that never reached tape was counted as verified.
 
 | release | what it is | commit | sign-off configurations | sign-off state | last fresh-clone release run |
 |---|---|---|---|---|---|
@@ -22,9 +22,9 @@ Releases 1.0 to 3.1 carry a fourth, which releases 1.4, 2.2 and 3.2 mend (design
 | 3.0 | 1.2 in the controller's slot of 2,052.48 x 2,748.06 um, on 1.2's lane | `cabfbb5`, records `fb008dd` | `read_lane_lp`, `reschen_raw_compact` | SIGNOFF PASS under `--release` (K6, KR2) | KR2, of `cabfbb5` |
 | 1.3, 2.1 | 1.2 and 2.0.1 with the repairs of G1 to G3 | `6bdb46b` | as 1.2 and 2.0 | SIGNOFF PASS (F9, F16; F2, F17) | none |
 | 3.1 | 3.0 with those repairs, on 1.3's lane | `45467ae`, records `e8b4331` | `read_lane_lp`, `reschen_raw_compact` | SIGNOFF PASS (F9, F22); its trunk report and level checks fail | none |
-| 1.4 | 1.3 with the repair of H1, 115 MHz | `b37a712` | `read_lane_lp`, `reschen_raw_lp` | SIGNOFF PASS (N5, N6) | none |
-| 2.2 | 2.1 with the repair of H1, 125 MHz | `35ae17a` | `read_lane_125`, `reschen_raw_125` | SIGNOFF PASS (N4, N7) | none |
-| 3.2 | 3.1 with the repairs of H1 and H2, on 1.4's lane | `8ed1018` | `read_lane_lp`, `reschen_raw_compact` | SIGNOFF PASS (N5, N10) | none |
+| 1.4 | 1.3 with the repair of J1, 115 MHz | `b37a712` | `read_lane_lp`, `reschen_raw_lp` | SIGNOFF PASS under `--release` (NR1, which rebuilt N5 and N6) | NR1, of `7e68b54` |
+| 2.2 | 2.1 with the repair of J1, 125 MHz | `35ae17a` | `read_lane_125`, `reschen_raw_125` | SIGNOFF PASS (N4, N7) | none |
+| 3.2 | 3.1 with the repairs of J1 and J2, on 1.4's lane | `8ed1018` | `read_lane_lp`, `reschen_raw_compact` | SIGNOFF PASS (N5, N10) | none |
 
 ## Targets and results
 
@@ -56,12 +56,12 @@ The [run table](runs/README.rst) links each run to its record; the release notes
 - Verify latency: the 50-cycle bound holds only while at most three copies wait ahead of a block in its lane at its byte 2 and the block takes its copy (interface chapter, Verify latency and Verdicts). Three cases miss it:
   - Behind n copies that wait, a block's header came at most 48 + 100 x (n - 3) cycles after its last sample pair in every run of the sweep of `+test=waiting` (`tb/waiting_sweep.py`: 4 to 63 copies, one lane, `rw_ready` high); the worst was 4,788 cycles with 63 copies, the most that a lane holds ahead of a block (4,789 at 8.0 ns), and 330 with nine. Each copy still waiting at byte 2 beyond three adds one forwarding of 99 to 103 cycles; other lanes forwarding at the same time would add more, which was not measured.
   - A block that arrives while two verdicts wait in its lane, and a block whose valid ID is misread as the ID of no copy of the window, are left unassigned: the copy returns as a missed and retired header with its data when a later block's ID match retires it (216 cycles after the block in the last trial of `+test=waiting`) or, for the last block of a track, at its time-out, which the time-out rule puts about D + 22 ticks (64 cycles each) after the copy's write, so up to about (D + 22) x 64 - 640 cycles after the block, some 1,500 at `DISTANCE` 12 (from the rule, not measured).
-- No fresh-clone release run was made of releases 1.4, 2.2 and 3.2; their levels were built in one folder (runs N1 to N10).
+- Release 1.4's release run NR1, in a fresh clone of `7e68b54`, passed all 16 steps, with SIGNOFF PASS under `--release` at both levels and a lane, top and hand-off equal to N5's and N6's but for the time in the GDS and SPEF. No release run was made of releases 2.2 and 3.2, whose levels were built in one folder.
+- The kit's antenna deck made strict (`make lp-strict-antenna`, outside the sign-off scripts) passes release 3.2's top and fails release 1.4's and 2.2's: 16 gate shapes over the ratio of 220 on each, up to 389.9 and 421.7, all on the gates of buffers on the lanes' `vf_data` outputs (five nets in each top). Release 1.4's final ECO puts diodes beside the gates of the nets that `antenna_eco_nets.txt` names, which does not yet name these nets; release 2.2's has no such step. Not mended in these releases.
 - The tops' mutant draws leave bit 1 of `u_lane2`'s `DISTANCE` stuck at 0 in the time-out's sum `D + 21` (survivors 29 of `reschen_raw_lp` and 28 of `reschen_raw_125`): the part `timeout` has a limit below the cap of 4094 on lane 3 alone. The bars are met with it.
 - `tb/pending` also lists two mutants that no short run can show (verification chapter, Surviving mutants): bit 1 of the framer's `track_pairs` stuck at 0 in `read_lane`, and bit 25 of a lane's `FLAGGED` count held at 0 in `reschen_raw_125`.
 - The protocol models check the repaired rewrite buffer with three data areas and leave out the other reasons that `vf_ready` falls (protocol model chapter of the copies).
 - The top's design repairs after the antenna repair on global routes stop on `EST-0104`, and the final ECO runs no design repair (implementation chapter, Not covered yet).
-- The kit's antenna deck made strict was not run on the tops of releases 1.3 to 3.2 (it ran by hand on 1.2's and 3.0's).
 - `make top-check` fails on every top at placement, since the centre channel's VDD strap is made whole only in the final stage.
 - `reschen_raw_compact` names release 1.4's RTL and bench (`make same-design`), so CI runs its bench, mutants and coverage on `reschen_raw_lp`.
 - No tool reads the hand-off's STIL file or checks the top's abstract and Liberty views, and its timing at fast rests on the flow's extraction (hand-off chapter, Not checked and open).
