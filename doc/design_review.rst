@@ -405,7 +405,7 @@ Repairs of releases 1.4, 2.2 and 3.2
 
 Releases 1.3, 2.1 and 3.1 were worked against the requirements with concrete cases at the ports, and their layouts against the own checks.
 J1 is a fault of their RTL and J2 a fault of their flow, both mended in releases 1.4, 2.2 and 3.2, which are laid out again.
-J3 and J4 change the README and the chapters only, and J5, found on the new layouts, is listed as a miss.
+J3, J4 and J6 change the README and the chapters only, and J5, found on the new layouts, is listed as a miss.
 
 .. list-table::
    :header-rows: 1
@@ -435,4 +435,8 @@ J3 and J4 change the README and the chapters only, and J5, found on the new layo
      - moderate
      - None in these releases. Release 1.4's final ECO puts diodes beside the gates of the nets named in ``antenna_eco_nets.txt``, which does not name these nets, and release 2.2's final ECO has no such step. Listed in ``tb/pending``.
      - ``make lp-strict-antenna`` and ``checks/strict_antenna/run.sh`` on the other tops, by hand
+   * - J6. Lanes 0 to 3 at DISTANCE 2, 63 copies that never reach tape written to each lane in turn, then in each lane a block with one errored byte: lane 3's header comes later than the README's worst behind waiting copies, which was measured in lane 0 alone. A block whose track starts while more than two copies ahead of its own are still undecided is left unassigned, a cause that the README did not name, and its copy returns only after every copy ahead, later than that worst as well.
+     - moderate
+     - The README gives both cases from the rules. An area that the rewrite stream frees goes to the lowest-numbered lane held back for one, and the stream keeps up with about three lanes, so a lane waits while the lanes below it forward flagged blocks, without bound for lane 3. The third cause of an unassigned block is named, and its copy's return in one lane is bounded at about (D + 22) x 64 - 640 + 64 x 103 cycles.
+     - None: no bench run forwards in more than one lane behind waiting copies, and the sweep counts its unassigned runs apart, without a latency.
 

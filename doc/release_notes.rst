@@ -35,7 +35,7 @@ What is open
 ~~~~~~~~~~~~
 
 * The clock trunks' pin escapes on Metal2 and Metal3 at single width (design review, G4), listed in ``tb/pending``.
-* The verify latency behind copies that wait (design review, G5), of a block refused while two verdicts wait, and of a block whose valid ID is misread, with the figures of the verification chapters and the README (design review, J3).
+* The verify latency behind copies that wait (design review, G5), behind the flagged blocks of lower-numbered lanes, and of a block left unassigned, refused while two verdicts wait, behind copies still undecided or with its valid ID misread, with the figures of the verification chapters and the README (design review, J3 and J6).
 * The tops' surviving mutant of a lane's ``DISTANCE`` bit in ``D + 21`` (verification chapter of the copies).
 * The kit's antenna deck made strict fails release 1.4's and 2.2's tops on buffers of five ``vf_data`` nets each (design review, J5), listed in ``tb/pending``.
 

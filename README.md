@@ -39,7 +39,7 @@ The [run table](runs/README.rst) links each run to its record; the release notes
 | `hclk` 50 MHz, scan shift 25 MHz | met in sign-off, 4 lane and 20 top chains shifted | the same | met in sign-off, 20 top chains shifted |
 | transition limits, 0.9 ns data and 0.5 ns clock | met at every corner | met at every corner | met at every corner |
 | one block per 640 cycles | 640 cycles | 640 cycles at 8.0 ns | 640 cycles |
-| verify latency at most 50 cycles | 48 cycles worst, in the run `gaps`, whose flagged blocks of all four lanes end in one cycle (the budget of the specification); misses behind copies that wait and for unassigned blocks (below) | 49 cycles worst at 8.0 ns, in `gaps`; the same misses | as in 1.4 |
+| verify latency at most 50 cycles | 48 cycles worst, in the run `gaps`, whose flagged blocks of all four lanes end in one cycle (the budget of the specification); misses behind copies that wait, behind lower lanes' flagged blocks and for unassigned blocks (below) | 49 cycles worst at 8.0 ns, in `gaps`; the same misses | as in 1.4 |
 | utilization 56%, near square | lane 56.1% placed, 60.0% routed | lane 56.0% placed, 59.7% routed | the lane of 1.4; the strip's rows 42.4% used routed |
 | top near 1.6:1 (3.2: the slot, 2,052.48 um wide, at most 2,750 um high), channels at most 35 um, release 1.0's pins | 2,052.48 x 3,284.82 um, `frozen` passes on ports, pins, pin order and outline, level checks pass | the same | 2,052.48 x 2,748.06 um in 723 rows, `frozen` passes on ports and pin order, level checks pass |
 | IR drop, 1.5% in each level | lane 0.06%, top 0.13% | lane 0.08%, top 0.13% | top 0.12% |
@@ -53,9 +53,10 @@ The [run table](runs/README.rst) links each run to its record; the release notes
 ## What is open
 
 - Clock trunks: the requirements put every clock net above the leaf level on Metal4 and Metal5 at twice minimum width, and the trunks leave their buffers' pins on Metal2 and Metal3 at 0.20 um, up to 28.04 um long. The trunk report admits a segment within 20 um of a pin; run with no pin escape admitted (`make lp-lane-trunk-escapes` and the other levels' targets) it fails, as `tb/pending` lists under `lane-trunk-escapes` and `top-trunk-escapes` with each level's figures.
-- Verify latency: the 50-cycle bound holds only while at most three copies wait ahead of a block in its lane at its byte 2 and the block takes its copy (interface chapter, Verify latency and Verdicts). Three cases miss it:
-  - Behind n copies that wait, a block's header came at most 48 + 100 x (n - 3) cycles after its last sample pair in every run of the sweep of `+test=waiting` (`tb/waiting_sweep.py`: 4 to 63 copies, one lane, `rw_ready` high); the worst was 4,788 cycles with 63 copies, the most that a lane holds ahead of a block (4,789 at 8.0 ns), and 330 with nine. Each copy still waiting at byte 2 beyond three adds one forwarding of 99 to 103 cycles; other lanes forwarding at the same time would add more, which was not measured.
-  - A block that arrives while two verdicts wait in its lane, and a block whose valid ID is misread as the ID of no copy of the window, are left unassigned: the copy returns as a missed and retired header with its data when a later block's ID match retires it (216 cycles after the block in the last trial of `+test=waiting`) or, for the last block of a track, at its time-out, which the time-out rule puts about D + 22 ticks (64 cycles each) after the copy's write, so up to about (D + 22) x 64 - 640 cycles after the block, some 1,500 at `DISTANCE` 12 (from the rule, not measured).
+- Verify latency: the 50-cycle bound holds only while at most three copies wait ahead of a block in its lane at its byte 2, the block takes its copy and its lane is not held back for a data area (interface chapter, Verify latency and Verdicts). Three cases miss it:
+  - Behind n copies that wait, a block's header came at most 48 + 100 x (n - 3) cycles after its last sample pair in every run of the sweep of `+test=waiting` (`tb/waiting_sweep.py`: 4 to 63 copies, lane 0 alone, `rw_ready` high); the worst was 4,788 cycles with 63 copies, the most that a lane holds ahead of a block (4,789 at 8.0 ns), and 330 with nine. Each copy still waiting at byte 2 beyond three adds one forwarding of 99 to 103 cycles.
+  - Lanes forwarding flagged blocks at once share the 48 data areas, and an area that the rewrite stream frees goes to the lowest-numbered lane held back for one. The stream reads a block's 16 data words two in every four cycles, at least 32 cycles a block, behind copy writes to the same banks, about as fast as three lanes forward (one block each in 99 to 103 cycles). So a lane waits while the lanes below it forward flagged blocks, and lane 3 forwards next to nothing while lanes 0 to 2 all do: its header comes later by about one block of the stream (at least 32 cycles) for each flagged block that they forward while all three do, without bound while the formatter keeps them supplied with copies that time out (from the rules; no bench run forwards in more than one lane).
+  - A block is left unassigned when it arrives while two verdicts wait in its lane, when more than two copies ahead of its own are still undecided at its byte 2 (copies of lost blocks before their time-out), or when its valid ID is misread as the ID of no copy of the window. Its copy returns as a missed and retired header with its data once a later block's ID match retires it (216 cycles after the block in the last trial of `+test=waiting`) or it times out, and every copy ahead of it has been forwarded. The time-out comes about D + 22 ticks (64 cycles each) after the copy's write, up to about (D + 22) x 64 - 640 cycles after the block, and then each copy still waiting, its own included, takes one forwarding: at most about (D + 22) x 64 - 640 + 64 x 103 cycles, 7,488 at `DISTANCE` 2 and 8,128 at 12, in one lane, and more while lanes below it forward flagged blocks, as above (from the rules).
 - Release 1.4's release run NR1, in a fresh clone of `7e68b54`, passed all 16 steps, with SIGNOFF PASS under `--release` at both levels and a lane, top and hand-off equal to N5's and N6's but for the time in the GDS and SPEF. No release run was made of releases 2.2 and 3.2, whose levels were built in one folder.
 - The kit's antenna deck made strict (`make lp-strict-antenna`, outside the sign-off scripts) passes release 3.2's top and fails release 1.4's and 2.2's: 16 gate shapes over the ratio of 220 on each, up to 389.9 and 421.7, all on the gates of buffers on the lanes' `vf_data` outputs (five nets in each top). Release 1.4's final ECO puts diodes beside the gates of the nets that `antenna_eco_nets.txt` names, which does not yet name these nets; release 2.2's has no such step. Not mended in these releases.
 - The tops' mutant draws leave bit 1 of `u_lane2`'s `DISTANCE` stuck at 0 in the time-out's sum `D + 21` (survivors 29 of `reschen_raw_lp` and 28 of `reschen_raw_125`): the part `timeout` has a limit below the cap of 4094 on lane 3 alone. The bars are met with it.
